@@ -1,0 +1,675 @@
+Barbtail-DIR interface
+======================
+
+Barbtail-DIR is one of the two directory slices of the six-core MCU. It takes
+coherence requests from the cores, looks each one up in an 8-way directory,
+snoops the cores that hold the line, collects their acknowledges, grants the
+requester and asks the L2 controller for data. This note gives everything that
+can be seen at the ports and in the ring registers. The bench and the
+reference model are written from it.
+
+Conventions
+-----------
+
+Cycle ``n`` is the core clock period that ends at rising edge ``n`` of ``clk``.
+A signal "in cycle n" is driven during that period and sampled at edge ``n``.
+A transfer is *accepted at edge A* when the slice samples it at edge ``A``. A
+response "``k`` cycles after A" is driven by a register loaded at edge
+``A + k`` and is therefore visible in cycle ``A + k + 1``.
+
+``N`` is a core number, 0 to 5. A *line* is the 26-bit line address. Bit 0 of
+the line selects the slice, bit 1 the bank, bits 10:2 the set and bits 25:11
+the 15-bit tag. The parameter ``SLICE`` (default 0) is the value of bit 0 that
+this slice serves.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 78 MHz (12.82 ns); 25 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core-domain reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 20 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring-domain reset, active low
+   * - ``coreN_req_valid``, ``coreN_req_data``
+     - in
+     - 1, 40
+     - clk
+     - request, one credit each
+   * - ``coreN_req_credit``
+     - out
+     - 1
+     - clk
+     - one pulse returns one credit
+   * - ``coreN_snp_valid``, ``coreN_snp_data``
+     - out
+     - 1, 32
+     - clk
+     - snoop, valid/ready
+   * - ``coreN_snp_ready``
+     - in
+     - 1
+     - clk
+     - core takes the snoop
+   * - ``coreN_ack_valid``, ``coreN_ack_id``
+     - in
+     - 1, 6
+     - clk
+     - snoop acknowledge, always accepted
+   * - ``coreN_cpl_valid``, ``coreN_cpl_data``
+     - out
+     - 1, 12
+     - clk
+     - completion, always taken by the core
+   * - ``l2_req_valid``, ``l2_req_data``
+     - out
+     - 1, 40
+     - clk
+     - request to the L2 controller, valid/ready
+   * - ``l2_req_ready``
+     - in
+     - 1
+     - clk
+     - L2 takes the request
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - ring_clk
+     - register ring, input side
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - ring_clk
+     - register ring, output side
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - bypasses the reset synchronizers, clocks the ring domain from ``clk``
+   * - ``scan_en``
+     - in
+     - 1
+     - clk
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - clk
+     - scan chains (stitched in the layout; ``scan_out`` is 0 in the RTL)
+
+Every output is driven by a register, except ``scan_out`` after stitching.
+
+Field layouts
+-------------
+
+.. list-table:: Request (``coreN_req_data``)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 39:14
+     - line address (26)
+   * - 13:10
+     - opcode (4)
+   * - 9:0
+     - requester tag (10)
+
+.. list-table:: Opcodes
+   :header-rows: 1
+
+   * - code
+     - name
+     - meaning
+   * - 0
+     - ReadShared
+     - read a copy that others may share
+   * - 1
+     - ReadUnique
+     - read the only copy, to write it
+   * - 2
+     - Upgrade
+     - a sharer asks for the only copy without data
+   * - 3
+     - CleanEvict
+     - the core has dropped a clean copy
+   * - 4
+     - DirtyEvict
+     - the core has written its dirty copy back to L2 and dropped it
+   * - 5 to 15
+     - (error)
+     - protocol error
+
+.. list-table:: Snoop (``coreN_snp_data``)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:7
+     - line address bits 25:1
+   * - 6
+     - type: 0 invalidate, 1 downgrade
+   * - 5:0
+     - tracker index, returned as ``ack_id``
+
+.. list-table:: Completion (``coreN_cpl_data``)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 11:2
+     - requester tag
+   * - 1:0
+     - grant: 0 shared, 1 exclusive, 2 done, 3 error
+
+.. list-table:: L2 request (``l2_req_data``)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 39:15
+     - line address bits 25:1
+   * - 14:13
+     - L2 opcode: 0 read shared, 1 read unique (2 and 3 are reserved and never sent)
+   * - 12:10
+     - requester core
+   * - 9:0
+     - requester tag
+
+The L2 controller sends the line's data straight to the requester. That path
+is outside this block.
+
+Request channels
+----------------
+
+Each core has an eight-entry request queue. A core may send a request (one
+cycle of ``req_valid``) only while it holds a credit, and each request uses
+one. The slice returns a credit with one cycle of ``req_credit`` when the
+request leaves the queue (issue). Credits owed to a core are counted, so the
+slice never loses one when several fall due together. They leave one per
+cycle.
+
+After reset the core holds no credits. Once the directory is initialised (see
+Resets) the slice returns eight credits to every core, one per cycle. A
+request that arrives while the queue is full is dropped and counted as a
+protocol error. While ``rst_n`` is low and during the initialisation,
+``req_valid`` is ignored and nothing is counted.
+
+Directory
+---------
+
+The directory has two banks of four ways and 512 sets. Each entry holds a
+15-bit tag, a 3-bit state and a 6-bit sharer vector (bit ``N`` for core
+``N``), protected by a (30,24) SEC-DED code.
+
+.. list-table:: Directory states
+   :header-rows: 1
+
+   * - code
+     - state
+     - sharer vector
+   * - 0
+     - Invalid
+     - 0
+   * - 1
+     - Shared: the listed cores hold clean copies
+     - one or more bits
+   * - 2
+     - Owned: the one listed core holds the line, clean or dirty
+     - exactly one bit
+
+The other codes are never written. A lookup that reads one (after an error
+that the code cannot see) treats that way as a double-bit error.
+
+Transactions
+------------
+
+Every request takes a tracker entry when it issues. The tracker serializes
+a line: a queue head whose line is held by any tracker entry waits in its
+queue. The outcome of a request depends only on the directory state it finds,
+as below. ``c`` is the requester. "Snoop" sends a snoop of the given type to
+each listed core; the grant waits for all of their acknowledges (the final
+acknowledge).
+
+.. list-table:: ReadShared from c
+   :header-rows: 1
+
+   * - found
+     - snoops
+     - L2
+     - grant
+     - new entry
+   * - miss or Invalid
+     - none (see Eviction)
+     - read shared
+     - shared, at once
+     - Shared {c}
+   * - Shared S
+     - none
+     - read shared
+     - shared, at once
+     - Shared S + {c}
+   * - Owned by o, o /= c
+     - downgrade to o
+     - read shared, after the final acknowledge
+     - shared, after the final acknowledge
+     - Shared {o, c}
+   * - Owned by c
+     - none
+     - read shared
+     - shared, at once
+     - Shared {c}
+
+.. list-table:: ReadUnique from c, and Upgrade from a core that is not a sharer
+   :header-rows: 1
+
+   * - found
+     - snoops
+     - L2
+     - grant
+     - new entry
+   * - miss or Invalid
+     - none (see Eviction)
+     - read unique
+     - exclusive, at once
+     - Owned {c}
+   * - Shared S
+     - invalidate to S - {c}
+     - read unique, at once
+     - exclusive, after the final acknowledge (at once if S - {c} is empty)
+     - Owned {c}
+   * - Owned by o, o /= c
+     - invalidate to o
+     - read unique, after the final acknowledge
+     - exclusive, after the final acknowledge
+     - Owned {c}
+   * - Owned by c
+     - none
+     - read unique
+     - exclusive, at once
+     - Owned {c}
+
+.. list-table:: Upgrade from a sharer c
+   :header-rows: 1
+
+   * - found
+     - snoops
+     - L2
+     - grant
+     - new entry
+   * - Shared S, c in S
+     - invalidate to S - {c}
+     - none
+     - exclusive, after the final acknowledge (at once if S - {c} is empty)
+     - Owned {c}
+   * - Owned by c
+     - none
+     - none
+     - exclusive, at once
+     - Owned {c}
+
+.. list-table:: CleanEvict and DirtyEvict from c
+   :header-rows: 1
+
+   * - found
+     - grant
+     - new entry
+   * - Shared S, c in S, S /= {c}
+     - done
+     - Shared S - {c}
+   * - Shared {c} or Owned by c
+     - done
+     - Invalid (the whole entry is written as zero)
+   * - anything else (c holds no copy)
+     - done
+     - unchanged
+
+An Upgrade from a core that the directory no longer lists (it was
+invalidated while its Upgrade waited) is handled as ReadUnique, so the core
+gets the data from L2. A DirtyEvict from a core that is only a sharer (it was
+downgraded meanwhile) is handled as CleanEvict; its data already went to L2
+with the downgrade.
+
+A request with an opcode of 5 or more, or whose line bit 0 is not ``SLICE``,
+takes its tracker entry and its lookup like any other, then gets an error
+grant with no snoop, no L2 request and no directory change, and is counted as
+a protocol error.
+
+"At once" means at the dispatch stage. The directory entry is written with
+its new value by the lookup itself, so a later lookup of the line already
+sees it, however long the snoops take. No other request to the line can
+issue before the entry frees.
+
+Eviction
+~~~~~~~~
+
+A miss needs a way. The victim is chosen among the ways that are not busy
+(below): the lowest-numbered Invalid way, else the bank's round-robin way if
+it is free, else the next free way after it in increasing order (mod 4). When
+the victim was valid, the bank's round-robin pointer becomes victim + 1 (mod
+4). Each bank has one pointer, reset to 0.
+
+A valid victim with sharers (line V) is not overwritten by the lookup. The
+missing request keeps the victim way busy and sends an invalidate of V to
+every core in V's sharer vector. The snoops carry V's address. At the final
+acknowledge the requester is granted as for a miss (shared or exclusive) and
+its L2 request is sent. The entry then replays once, only to write its own
+line into the held way, and frees after that write. Until then the tracker
+holds the requested line and the way, so a request for the requested line
+waits in its queue and a request for V finds a busy way and waits.
+
+Busy ways and replays
+~~~~~~~~~~~~~~~~~~~~~
+
+A way is busy while a tracker entry holds it. An entry holds the way that its
+lookup hit or chose, from its lookup until it frees. The lookup sees the
+ways held by all older entries, including those whose lookups are one or two
+cycles ahead in the pipeline. A way that was only rewritten to correct an
+error is not busy.
+
+A lookup waits in its entry, with no directory change, when
+
+- it hits a busy way,
+- it misses and every way of its set is busy, or
+- it misses and an older entry is already waiting for a way in the same set
+  (so that a younger miss cannot take a way that an older one waits for).
+
+A waiting entry holds its line (same-line requests still wait in their
+queues) but no way. It records the entry that blocks it: the holder of the hit
+way, the holder of the round-robin way, or the older waiting entry. It
+becomes ready to replay when that entry frees, including a free that happened
+after its lookup searched the tracker. A replay is a new lookup of the same
+request, with the same outcome rules.
+
+Replays and install writes issue in a slot of the requester's core, ahead of
+that core's queue head.
+
+Double-bit errors
+~~~~~~~~~~~~~~~~~
+
+A way with a double-bit error has an unknown line. Such a way is never a
+victim and is never rewritten by a lookup. Every lookup of its set gets an
+error grant, with no snoop, no L2 request, no directory write (single-bit
+scrubs in that set included), and the double-bit count rises. The set stays
+in this state until the next core-domain reset initialises the directory. An
+install write of an entry that holds a way of that set still writes its own
+way.
+
+Single-bit errors
+~~~~~~~~~~~~~~~~~
+
+A lookup corrects single-bit errors in the ways it reads, uses the corrected
+values and writes each corrected way back in its own write cycle. Errors are
+detected only in ways read from the macros, never in values taken from the
+bypass. The single-bit count rises by one for each lookup that corrected one
+or more ways, and the double-bit count by one for each lookup that found one
+or more double-bit errors.
+
+Error injection
+~~~~~~~~~~~~~~~
+
+Writing the INJECT register arms a one-shot injection in the core domain. The
+next directory write made by a lookup or an install write (not the
+initialisation) flips bit ``p`` of the stored 30-bit codeword (single) or bits
+``p`` and ``p + 1`` mod 30 (double) of the lowest-numbered way that it writes.
+Only the stored copy is changed: a lookup of that set issued within three
+cycles of the write takes the intended value from the bypass, and a later one
+reads the error from the macro. The armed injection is cleared by a core-domain
+reset and is not restored by the reload of the registers that follows it.
+
+Codeword
+~~~~~~~~
+
+The 30-bit codeword is a Hamming code over the 24 data bits with an overall
+parity bit, so that an all-zero word is a valid Invalid entry. The data bits
+are ``{sharers[5:0], state[2:0], tag[14:0]}`` (tag in bits 14:0). Check bit
+``k`` (0 to 4) is the even parity of the data bits whose position in the
+Hamming numbering has bit ``k`` set, where data bits take positions 3, 5, 6,
+7, 9, ... (every position from 3 to 29 that is not a power of two) in order
+from tag bit 0. Check bit 5 is the even parity of all 24 data bits and the
+other five check bits. The macro word is ``{2'b00, check[5:0], data[23:0]}``.
+
+Pipeline timing
+---------------
+
+A request accepted at edge ``A`` can issue at edge ``A + 1`` (E0). The lookup
+reads at E1, has its data at E2, decides at E3 and dispatches at E4 (directory
+write, snoop, L2 and grant bits). A grant due at once is loaded into the
+completion register at E5 = ``A + 6``, so an uncontended hit that needs no
+snoop is granted 6 cycles after acceptance. A directory update made by a
+lookup is seen by a lookup of the same set issued in the next cycle.
+
+Issue and scheduling
+--------------------
+
+One request or replay issues per cycle. A core's *candidate* is its oldest
+entry that is ready to replay, else its queue head if that is eligible. A head
+is eligible when
+
+- the core is enabled (ENABLE register),
+- no tracker entry holds the head's line,
+- no other core's head for the same line has been waiting longer (below), and
+- the tracker has an entry that the core may take.
+
+Tracker entries: each enabled core is guaranteed two. A core may take a free
+entry when the free entries outnumber the entries still owed to the other
+enabled cores (for each, two minus the entries it holds, if positive).
+
+Slots: the 12-entry slot table holds a core number per slot (6 and 7 mean no
+owner). The slot pointer advances by one every cycle once the initialisation
+ends, starting at slot 0. The owner of the current slot issues its candidate
+if it has one. Otherwise the slot passes to the first core with a candidate
+after the core that won the last passed slot, in increasing order mod 6. So
+no cycle is lost while any core has a candidate, and a core's candidate
+issues at the latest in the core's next own slot. With ``G`` the longest
+distance between two successive slots of a core in the table (12 for a core
+with one slot, 6 with the reset table), its candidate waits at most ``G - 1``
+cycles after it becomes a candidate.
+
+Same-line order: a head that is blocked because a tracker entry holds its line
+is *waiting* from the first such cycle until it issues. When a line frees,
+among the heads for that line the one that has been waiting longest issues
+first. The order of heads that started waiting in the same cycle is free.
+
+Worst-case miss time: a head that waits on a line issues after the
+transactions of the heads that waited before it, each followed by at most
+``G - 1`` cycles of slot wait.
+
+Snoops, acknowledges, grants and L2
+-----------------------------------
+
+Each tracker entry keeps what it still has to send (a snoop for each core, an
+L2 request, a grant) and one pending-acknowledge bit for each snooped core.
+The senders take from these bits when they have room:
+
+- Snoop queue of core ``N``: eight entries. It takes one snoop per cycle
+  while it has room, choosing among entries in round-robin order. Snoops to
+  one core leave in the order they entered its queue. ``snp_valid`` and
+  ``snp_data`` hold until ``snp_ready``.
+- L2 output: one register, loaded in round-robin order among entries when it
+  is empty or its request is taken in that cycle. ``l2_req_valid`` and
+  ``l2_req_data`` hold until ``l2_req_ready``.
+- Completion port of core ``N``: one completion per cycle, ``cpl_valid``
+  for one cycle. Grants that fell due at a final acknowledge go before grants
+  due at once, and the order within each group is round robin.
+
+So back-pressure on a snoop channel or on L2 never stops the lookups. It
+only keeps tracker entries longer.
+
+An acknowledge (``ack_valid`` with ``ack_id``) clears the pending bit of that
+core in that entry. The acknowledge is registered at the port, and the entry
+tests for the final acknowledge and loads the grant in the next cycle, so a
+final acknowledge accepted at edge ``A`` gives its grant at ``A + 1``. When
+``k`` grants for one core fall due at the same edge and no other grant for
+that core falls due meanwhile, they leave at ``A + 1`` to ``A + k``; the
+3-cycle limit therefore holds for up to three grants due together. An
+acknowledge for an entry that expects none from that core, or an ``ack_id``
+of ``TRACKER_ENTRIES`` or more, is counted as a protocol error and ignored.
+
+An entry frees in the cycle after it has sent everything, received every
+acknowledge and made its install write, if any.
+
+Rules at the cores and at L2
+----------------------------
+
+The slice relies on these rules.
+
+- A core accepts snoops and sends acknowledges without waiting for any
+  completion of its own, with one exception: a core that has received the
+  grant for a line whose fill from L2 has not yet arrived holds the
+  acknowledge of a snoop of that line until the fill arrives. Before the grant
+  it acknowledges at once.
+- Before it acknowledges a snoop of a dirty line, or sends DirtyEvict, a core
+  writes the data back to L2 and has it accepted.
+- On a downgrade a core keeps a clean shared copy. On an invalidate it keeps
+  none.
+- A core that had an Upgrade outstanding and was invalidated meanwhile
+  expects the data from L2 with its exclusive grant.
+- The L2 controller serves requests to one line in the order it accepts them.
+- ``rst_n`` resets the coherence domain. While it is low, and before it
+  rises, every core drops its credits, its outstanding requests, fills and
+  acknowledges, and invalidates its L1 data cache.
+
+Register ring
+-------------
+
+The ring is an 8-bit daisy chain on ``ring_clk``. A frame is three beats on
+consecutive cycles of ``ring_in_valid``: the node address, a command (bit 7
+set for a write, bits 6:0 the register index) and the data. A cycle with
+``ring_in_valid`` low ends a frame, and beats after the third are passed on
+unchanged. The node passes every beat to ``ring_out`` one cycle later. For a
+frame with its address (parameter ``RING_NODE``, default 8'h20) the node
+carries out the command and replaces the data beat of a read with the
+register's value. Frames for other nodes pass unchanged.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - index
+     - name
+     - access
+     - reset
+     - content
+   * - 0x00 to 0x0B
+     - SLOT0 to SLOT11
+     - read/write
+     - slot ``i`` holds ``i`` mod 6
+     - bits 2:0 core number (6 and 7: no owner)
+   * - 0x0C
+     - ENABLE
+     - read/write
+     - 0x3F
+     - bit ``N`` enables core ``N``'s queue head
+   * - 0x0D
+     - INJECT
+     - write only, reads 0
+     -
+     - bits 7:6 mode (1 single, 2 double, 0 and 3 none), bits 4:0 bit ``p`` (30 and 31 mean 0)
+   * - 0x10
+     - CE_COUNT
+     - read only
+     - 0
+     - lookups that corrected a single-bit error, saturating at 255
+   * - 0x11
+     - DE_COUNT
+     - read only
+     - 0
+     - lookups that found a double-bit error, saturating at 255
+   * - 0x12
+     - PROTO_COUNT
+     - read only
+     - 0
+     - protocol errors, saturating at 255
+
+Other indices read as 0 and ignore writes. Unused bits read as 0.
+
+The counters are kept in the core domain and cleared only by ``rst_n``. The
+programmed registers (slot table and enables) are kept in the ring domain.
+The core domain uses a copy that is reloaded by a handshake whenever the ring
+registers change and after each reset of either domain. A write reaches the
+core copy about ten ring cycles after its frame, and the whole copy changes in
+one cycle. Counter values reach the ring registers the same way, so a read
+returns a value up to about ten ring cycles old.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-stage
+synchronizer of their own clock. In ``test_mode`` the synchronizers are
+bypassed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``rst_n`` alone
+     - 2 ``clk`` cycles
+     - Empties every request queue, snoop queue, completion and L2 register
+       and the tracker, clears the counters and the armed injection, and
+       initialises the directory: 512 cycles that write an Invalid entry into
+       every set of both banks. The slot pointer restarts at 0. Credits are
+       then returned. The ring registers keep their values, and the core copy
+       is reloaded from them.
+   * - ``ring_rst_n`` alone
+     - 2 ``ring_clk`` cycles
+     - Returns the ring registers to their reset values and drops any frame
+       in progress. The core copy takes the reset values at the next reload.
+       Core traffic goes on.
+   * - both
+     - as each
+     - both of the above
+
+While ``rst_n`` is low and during the initialisation, every core output is
+low, and ``req_valid``, ``ack_valid``, ``snp_ready`` and ``l2_req_ready`` are
+ignored. The first credit pulse is in the cycle after the initialisation
+ends, and a request may be sent in the cycle after it. While ``ring_rst_n`` is
+low, ``ring_out_valid`` is low and ``ring_in_valid`` is ignored. A frame may
+start at the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
+
+Ordering summary
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet on
+     - outcome
+   * - one line
+     - one transaction at a time, in issue order; among heads that waited, the longest waiter first
+   * - one set
+     - each lookup sees every earlier update of the set (bypass)
+   * - one way
+     - a busy way is never a victim; a hit on it waits and replays
+   * - one completion port
+     - one grant per cycle; final-acknowledge grants first, round robin within each group
+   * - one snoop queue
+     - filled in round-robin order of entries, sent in queue order
+   * - the L2 output
+     - round-robin order of entries; for one line, in transaction order
+   * - a full tracker
+     - heads wait; each enabled core keeps two entries
+   * - replays
+     - ahead of the queue head of their own core, in that core's slots
