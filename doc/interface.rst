@@ -392,18 +392,23 @@ A lookup waits in its entry, with no directory change, when
 
 - it hits a busy way,
 - it misses and every way of its set is busy, or
-- it misses and an older entry is already waiting for a way in the same set
-  (so that a younger miss cannot take a way that an older one waits for).
+- it misses and another entry is already waiting for a way in the same set
+  (so that a later miss cannot take a way that an earlier one waits for).
+
+CleanEvict and DirtyEvict never wait for a way. One that misses completes at
+once, and one that hits holds its way like any other lookup.
 
 A waiting entry holds its line (same-line requests still wait in their
 queues) but no way. It records the entry that blocks it: the holder of the hit
-way, the holder of the round-robin way, or the older waiting entry. It
+way, the holder of the round-robin way, or the entry of that set that was
+the last to start waiting. It
 becomes ready to replay when that entry frees, including a free that happened
 after its lookup searched the tracker. A replay is a new lookup of the same
 request, with the same outcome rules.
 
-Replays and install writes issue in a slot of the requester's core, ahead of
-that core's queue head.
+Replays and install writes are the requester core's candidate, ahead of that
+core's queue head (see Issue and scheduling). An install write reads nothing,
+so it neither corrects nor counts errors.
 
 Double-bit errors
 ~~~~~~~~~~~~~~~~~
@@ -433,6 +438,8 @@ Writing the INJECT register arms a one-shot injection in the core domain. The
 next directory write made by a lookup or an install write (not the
 initialisation) flips bit ``p`` of the stored 30-bit codeword (single) or bits
 ``p`` and ``p + 1`` mod 30 (double) of the lowest-numbered way that it writes.
+A lookup writes only the ways whose value changes, so a lookup that leaves
+its set unchanged does not take the injection.
 Only the stored copy is changed: a lookup of that set issued within three
 cycles of the write takes the intended value from the bypass, and a later one
 reads the error from the macro. The armed injection is cleared by a core-domain
@@ -463,8 +470,9 @@ lookup is seen by a lookup of the same set issued in the next cycle.
 Issue and scheduling
 --------------------
 
-One request or replay issues per cycle. A core's *candidate* is its oldest
-entry that is ready to replay, else its queue head if that is eligible. A head
+One request or replay issues per cycle. A core's *candidate* is its
+lowest-numbered entry that is ready to replay, else its queue head if that is
+eligible. A head
 is eligible when
 
 - the core is enabled (ENABLE register),
@@ -585,7 +593,7 @@ register's value. Frames for other nodes pass unchanged.
      - INJECT
      - write only, reads 0
      -
-     - bits 7:6 mode (1 single, 2 double, 0 and 3 none), bits 4:0 bit ``p`` (30 and 31 mean 0)
+     - bits 7:6 mode (1 single, 2 double, 0 and 3 disarm), bits 4:0 bit ``p`` (30 and 31 mean 0); a new command replaces an armed one
    * - 0x10
      - CE_COUNT
      - read only
@@ -672,4 +680,4 @@ Ordering summary
    * - a full tracker
      - heads wait; each enabled core keeps two entries
    * - replays
-     - ahead of the queue head of their own core, in that core's slots
+     - ahead of the queue head of their own core, lowest entry number first

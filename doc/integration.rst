@@ -1,0 +1,164 @@
+Barbtail-DIR integration notes
+==============================
+
+Barbtail-DIR is delivered as one flat hardened block, ``barbtail_dir``, for
+sky130 HD with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside it.
+The MCU places two of them, one for each value of line address bit 0. The
+ports and their behaviour are in the interface specification, and the
+floorplan and budgets in the specification.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout (target ``handoff``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - GDS
+     - merged layout with the cells and macros, pin shapes on both the pin and
+       the drawing datatypes
+   * - LEF abstract
+     - outline, pins, supply straps on met5 and obstructions on met1 to met4
+       with the reserved met4 tracks left open outside the macros
+   * - Liberty
+     - timing model for each corner: ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+   * - netlist
+     - final Verilog netlist with the scan chains stitched
+   * - SPEF
+     - parasitics of the final layout, one file for each RC corner
+   * - SDC
+     - the constraints by mode, ``func`` and ``shift``
+
+The Liberty models of the slow and fast corners carry the macros' arcs from
+their typical-only view with a 10% derate, so every arc through a macro is an
+estimate.
+
+Rules the slice relies on
+-------------------------
+
+The cores and the L2 controller must keep every rule of the interface
+specification, section Rules at the cores and at L2. Two of them fall to the
+chip rather than to a core's own cache logic:
+
+- ``rst_n`` resets the whole coherence domain, so every core must drop its
+  credits, requests, fills and acknowledges and invalidate its L1 while it is
+  low.
+- The L2 controller serves requests to one line in the order it accepts them.
+
+A core must send each request to the slice whose ``SLICE`` equals bit 0 of
+its line. A request that reaches the other slice gets an error grant and is
+counted as a protocol error.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - requirement at the boundary
+   * - ``clk``
+     - 78 MHz in function, 25 MHz in scan shift
+   * - ``ring_clk``
+     - 20 MHz, asynchronous to ``clk``, not used in scan shift
+   * - ``rst_n``
+     - asynchronous assertion, at least 2 ``clk`` cycles low, released in any cycle
+   * - ``ring_rst_n``
+     - asynchronous assertion, at least 2 ``ring_clk`` cycles low
+   * - ``test_mode``
+     - static, low in function
+
+Input and output delays are budgeted at 5.8 ns for the core channels, 5.1 ns
+for the L2 channel and 20 ns for the ring, with a ``sky130_fd_sc_hd__buf_2``
+driver and 20 fF of load. They count from the mean clock arrival at the
+block's port registers, so the chip should balance its own registers on these
+paths to the block's clock insertion delay. Figure from the first routed run.
+
+Power
+-----
+
+The block has no power ring and no supply pins below met5. Its supplies are
+the met5 straps, which run across the whole die and end on the west and east
+edges. The chip must connect every strap end on both edges. The block's static
+drop limit of 2.5% of each rail counts from the strap ends. The chip's own drop
+up to the strap ends adds to it and must come out of the chip's share of the
+supply budget. The block's figure assumes 3 mW in each macro. Figure from the
+first routed run.
+
+Reserved met4 tracks
+--------------------
+
+One met4 track in four is kept free of the block's shapes outside the macros,
+for the chip's own routing. In block coordinates these are the tracks at
+x = 0.46 + 3.68 j um, and the block keeps its met4 at least 0.45 um from their
+centre lines. The block must be placed in R0 with its origin on the chip's
+met4 track grid (a multiple of 0.92 um from the grid origin in x) for the chip
+router to find them. The chip uses no met4 over the macros, where these tracks
+are not free.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+   * - north
+     - cores 0 to 2, in core order from the west, over the middle of the edge
+     - met2
+   * - south
+     - cores 3 to 5, in core order from the west, over the middle of the edge
+     - met2
+   * - east
+     - L2 request channel, at mid height
+     - met3
+   * - west
+     - ``clk``, ``ring_clk``, the resets, the ring, ``test_mode``, ``scan_en`` and the scan chains, at mid height
+     - met3
+
+No signal or clock of the block uses met5, and the chip should route none over
+the block on met5.
+
+Scan
+----
+
+The block has eight full-scan chains from ``scan_in[i]`` to ``scan_out[i]``,
+equal in length within 5%. In shift both the core and the ring domain run on
+``clk`` at 25 MHz, with ``test_mode`` and ``scan_en`` high. ``test_mode`` also
+bypasses the reset synchronizers, so ``rst_n`` and ``ring_rst_n`` act directly.
+We expect about 1,050 flip-flops a chain. Figure from scan stitching.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - default
+     - use
+   * - ``SLICE``
+     - 0
+     - value of line address bit 0 that this slice serves
+   * - ``RING_NODE``
+     - 8'h20
+     - node address of the slice on the register ring
+   * - ``TRACKER_ENTRIES``
+     - 32
+     - tracker depth, set from the first synthesis and the workload
+
+The parameters are fixed in the hardened block. The slice for bit 0 = 1 needs
+its own build with ``SLICE`` = 1 and a different ``RING_NODE``, and its own
+views.
+
+What is estimated
+-----------------
+
+- Every timing arc through a macro, in the block's own sign-off and in its
+  Liberty models, rests on the macros' typical-only view with a 10% derate.
+- The block's IR drop rests on the same view and the assumed 3 mW a macro.

@@ -1,0 +1,754 @@
+Barbtail-DIR specification
+==========================
+
+Barbtail-DIR is one of the two directory slices that keep the private L1 data
+caches of the six-core MCU coherent. Lines are interleaved between the slices
+by bit 0 of the line address. The slice takes coherence requests from the six
+cores, looks each one up in an 8-way directory held in eight 512x32 SRAMs,
+snoops the cores that hold the line, counts their acknowledges, grants the
+requester and asks the L2 controller for the data. It sustains one lookup per
+cycle at 78 MHz on sky130 HD.
+
+This note is the plan for the slice: its structure, floorplan, clocking,
+budgets and verification. What can be seen at the ports and in the ring
+registers is specified in the interface specification, which we refer to by
+section and do not repeat. Where the two differ, the interface specification
+holds.
+
+Design
+------
+
+Units and data flow
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - content
+   * - ingress
+     - ``barbtail_ingress`` x6
+     - eight-entry request queue, credit count and return
+   * - slot scheduler
+     - ``barbtail_scheduler``
+     - core copy of the slot table, slot pointer, candidate pick, same-line order
+   * - transaction tracker
+     - ``barbtail_tracker``
+     - ``TRACKER_ENTRIES`` entries, line search for six heads, set search, acknowledge count
+   * - directory pipeline
+     - ``barbtail_dir_pipe``
+     - read, read-data register, ECC decode, tag compare, update, bypass, ECC encode, dispatch
+   * - directory memory
+     - ``barbtail_dir_sram`` x8
+     - one way of one bank, port 1 reads and port 0 writes
+   * - snoop egress
+     - ``barbtail_snoop_queue`` x6
+     - eight-entry snoop queue with its output register
+   * - completion and L2
+     - ``barbtail_grant``, ``barbtail_l2_out``
+     - completion picker and register per core, L2 output register
+   * - register ring
+     - ``barbtail_ring``
+     - ring node, programmed registers, crossings to and from the core domain
+   * - wrappers
+     - ``barbtail_clock_gate``, ``barbtail_sync``, ``barbtail_reset_sync``, ``barbtail_clock_mux``
+     - the only places besides the SRAM wrapper that instantiate library cells
+
+A request enters its core's ingress queue. The scheduler picks one candidate
+per cycle among the six cores and issues it into the pipeline, which takes a
+tracker entry for it at the same edge. The pipeline reads the four ways of the
+bank, decides the outcome and writes the directory back. It then sets bits in
+the tracker entry for what the entry still has to send: a snoop for each
+listed core, an L2 request and a grant. The snoop queues, the L2 output and the
+completion pickers take from these bits when they have room, so back-pressure
+never stops the pipeline. Acknowledges come back to the tracker, and the entry
+frees once it has sent everything and counted every acknowledge.
+
+Pipeline
+~~~~~~~~
+
+Bank ``b`` holds way ``w`` in macro ``b*4 + w``. A lookup reads all four ways
+of its bank through port 1 and writes back through port 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - edge
+     - work
+   * - S0 issue
+     - E0
+     - pick, tracker allocate, queue pop, credit return
+   * - S1 read
+     - E1
+     - port 1 address and ``csb1`` captured by the four macros of the bank, tracker set search registered as the busy mask
+   * - S2 data
+     - E2
+     - read data valid after the falling edge, registered beside the update logic
+   * - S3 update
+     - E3
+     - ECC decode and correction, bypass mux, tag compare, hit and victim select, next state and sharers
+   * - S4 write
+     - E4
+     - ECC encode, port 0 write captured, dispatch bits set in the tracker entry
+   * - S5 out
+     - E5
+     - completion register at the port
+
+A request accepted at edge A can issue at A+1, so a hit that needs no snoop
+loads its completion register at A+6. This meets the 6-cycle limit of the
+statement of work with no margin, and no register may be added between the
+request port and E5.
+
+The same-set loop runs from the S3 register through the bypass mux, tag
+compare, victim select and state update back into the S3 register. ECC decode
+stays outside the loop because bypassed values are already corrected. A write
+captured at E4 is visible to a read captured at E5 or later, so the bypass
+holds the writes of the three older lookups (bank, set, every way written and
+its value), newest first. A read at distance 4 takes the array.
+
+When a lookup writes a way on the edge at which a younger lookup reads the same
+word, the SRAM wrapper holds ``csb1`` of that macro high and the bypass
+supplies the way. Error flags, counts and scrubs are taken only for ways read
+from the macros.
+
+Claims are carried apart from written ways. The S1 search, registered at E1,
+gives the ways held by tracker entries. It misses the claims that the two
+older lookups one and two cycles ahead make at their own E3. Those claims
+reach S3 through the pipeline, and S3 builds the busy mask from the search
+result and these claims only. A way that was rewritten only to correct an
+error is not busy. A blocker that frees after the search wakes the waiting
+entry at once.
+
+Tracker
+~~~~~~~
+
+Each entry holds the line, the request kind, requester and tag, the bank, set
+and way it holds, the victim line when it evicts, the sharer snapshot, one
+pending-acknowledge bit for each snooped core, and the send bits (six snoop
+bits, an L2 bit and a grant bit). An entry that waits for a way also records
+the index of the entry that blocks it.
+
+Every cycle the tracker compares the six queue heads against the line of every
+valid entry, and the S1 lookup against the bank and set of every entry. An
+acknowledge is registered at the port, and in the next cycle the entry clears
+its pending bit, tests for the final acknowledge and loads the grant. An entry
+frees in the cycle after it has sent everything, received every acknowledge
+and made its install write.
+
+Each core has one completion port, so ``k`` grants of one core that fall due
+at the same final-acknowledge edge ``A`` leave at ``A + 1`` to ``A + k``. The
+3-cycle limit of the statement of work therefore holds for up to three grants
+due together, and the bench reports the latency for larger ``k``.
+
+Scheduler and worst-case wait
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules for candidates, eligibility, slots, entry reservation and same-line
+order are in the interface specification, section Issue and scheduling. The
+bounds below follow from them and are what the bench checks.
+
+Let ``G`` be the longest distance between two successive slots of core ``c``
+in the table (12 for one slot, 6 with the reset table). A candidate issues at
+the latest in the core's next own slot, so it waits at most ``G - 1`` cycles,
+and two successive issues of the core are at most ``G`` cycles apart. A
+request accepted at edge ``A`` with ``q`` requests ahead of it in its queue and
+``r`` replays of the same core due before it issues by
+
+    ``A + (q + r + 1) * G``
+
+provided its line is free and the core holds fewer than two tracker entries
+(the two reserved entries then always leave one that it may take). A head that
+waits on a busy line issues after the transactions of the heads that waited on
+that line before it, each followed by at most ``G - 1`` cycles of slot wait.
+A core that owns no slot has no bound and is served only by passed slots.
+
+Memories and ECC
+~~~~~~~~~~~~~~~~
+
+The eight macros are ``sky130_sram_2kbyte_1rw1r_32x512_8``. Port 0 is used
+for writes only (``web0`` low, ``wmask0`` all ones) and port 1 for reads. Each
+word holds a 30-bit codeword in bits 29:0, and bits 31:30 are written as zero
+and ignored on read.
+
+The codeword is the (30,24) SEC-DED code of the interface specification,
+section Codeword. The decoder computes the five Hamming syndrome bits and the
+overall parity over the 30 bits:
+
+- syndrome zero and parity even: no error,
+- parity odd and syndrome 29 or less: a single error, at the position that the
+  syndrome names or at check bit 5 when the syndrome is zero, which is
+  corrected,
+- any other case: a double error.
+
+A corrected state code of 3 to 7 is treated as a double error. After
+``rst_n`` the pipeline writes an all-zero word into every set of both banks
+(512 cycles) before the credits are returned.
+
+Register ring and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring node, the frame format and the registers are in the interface
+specification, section Register ring. The programmed registers (slot table and
+enables, 42 bits) live in the ring domain. The counters and the armed
+injection live in the core domain.
+
+Both directions use a toggle handshake. On a change of the programmed
+registers, or after a reset of either domain, the ring side copies them into a
+transfer register that stays stable until the core side has acknowledged it. A
+write during a transfer marks one more transfer. The core side sees the
+request toggle through a two-stage synchronizer and loads its whole copy in
+one cycle. The counters come back the same way. The transfer data are bounded
+by a maximum delay of 10 ns, under one core period, so they arrive before the
+synchronized toggle. The handshake must return to a full reload from any
+state in which one side was reset alone. The INJECT write crosses as a one-shot
+toggle and is not part of the reload.
+
+Clocks, resets and modes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode ``func``
+     - mode ``shift``
+     - drives
+   * - ``clk``
+     - 12.82 ns (78 MHz)
+     - 40.0 ns (25 MHz)
+     - everything but the ring domain, and the ring domain in ``test_mode``
+   * - ``ring_clk``
+     - 50.0 ns (20 MHz), asynchronous to ``clk``
+     - not used
+     - the ring domain
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer of its own clock. In ``test_mode`` the synchronizers are
+bypassed to the port, and ``barbtail_clock_mux`` drives the ring domain from
+``clk`` so that every chain shifts on one clock. The reset lengths and effects
+are in the interface specification, section Resets.
+
+Clock gating and idle power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four unit-level gates sit at the root of the ``clk`` tree in the centre band:
+north queues, south queues, tracker, and pipeline with the eight macro clocks.
+A fifth gate after the clock mux at the west edge serves the ring domain. Fine
+gates below them serve each queue entry, each tracker entry and each pipeline
+register group.
+The enables of the queue gates include the incoming ``req_valid`` directly, so
+the first request after an idle spell is not lost. That port to gate path is
+part of the 6.64 ns input budget.
+
+With every request channel idle, only these stay clocked:
+
+- the ``clk`` trunk from the port to the four root gates, and the gates,
+- the acknowledge and request port logic that forms the gate enables,
+- the slot pointer and the credit counters,
+- the synchronizers of the crossings and the ring input register.
+
+The statement of work limits idle standard-cell power to 15% of the sustained
+workload's. Both figures come from the power runs (see Verification plan).
+Figure from the first power run.
+
+Scan
+~~~~
+
+Full scan uses eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, shifted
+on ``clk`` at 25 MHz with ``scan_en`` high and ``test_mode`` high. Chains are
+stitched by location after the first global placement. The longest chain may
+be at most 5% longer than the shortest. No chain ends on the first stage of a
+synchronizer. Clock gates take ``scan_en`` on their test enable.
+
+From the field widths we expect about 8,400 flip-flops at 32 tracker entries,
+so about 1,050 a chain and 42 us of shift per load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flip-flops (estimate)
+     - basis
+   * - ingress
+     - 2,000
+     - 6 x 8 x 40 bits, pointers and credit counts
+   * - snoop egress
+     - 1,800
+     - 6 x 8 x 32 bits, output registers
+   * - tracker
+     - 3,200
+     - 32 entries of about 100 bits
+   * - directory pipeline
+     - 900
+     - read data 4 x 30, S3, bypass 3 x (4 x 30 + 10), S4
+   * - completion, L2, acknowledge ports
+     - 160
+     - 6 x 13, 41, 6 x 7
+   * - scheduler, ring and crossings
+     - 310
+     - slot pointer, order state, ring registers, copies, counters
+   * - total
+     - about 8,400
+     -
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+Utilization is the standard-cell area at floorplan plus the macro area, over
+the core area. We size the core for 45% at 1.4:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - macro area
+     - 8 x 683.1 um x 416.54 um
+     - 2.276 mm2
+   * - standard cells
+     - about 34,000 cells, from the architecture note, section Floorplan
+     - 0.40 mm2
+   * - core area
+     - (0.40 + 2.276) / 0.45
+     - 5.95 mm2
+   * - core size
+     - sqrt(5.95 mm2 x 1.4) by that over 1.4
+     - 2890 um by 2059 um (6283 sites by 757 rows)
+   * - die size
+     - core plus 10 um on each side
+     - 2910 um by 2079 um
+
+The outline is set again from the first synthesis by the same formula. The
+bands and channels below follow from it.
+
+Macro groups and channels
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros are turned into the R90 family, so that their met4 pin faces
+(``dout1`` on one, ``din0`` and ``dout0`` on the other) are vertical and can be
+placed between two reserved met4 tracks. Each bank is a 2x2 group:
+
+- The four read faces of a group look into the 60 um read channel between its
+  two columns.
+- Each macro's port 0 control face (``clk0``, ``csb0``, ``web0`` and seven address
+  bits, on met3) looks into the middle channel between the two rows.
+- The outer column's ``din0`` face looks toward the core edge channel, and the
+  inner column's toward the centre band.
+
+In a group a row is 2 x 416.54 + 60 = 893.1 um wide, and the group is
+2 x 683.1 plus the middle channel tall.
+
+The middle channel carries 128 read bits, the port 0 controls of four macros,
+the west or east pins that reach the centre (clocks, resets, scan, test) and
+the 70 bits of the ring crossings, about 230 nets. None of them can pass over
+a macro, because its obstruction covers met1 to met4. At 65% of the met3
+tracks (0.68 um pitch) and a third of the met1 tracks, a channel carries about
+1.9 nets per micron. A 120 um channel would be full, so we make it 150 um.
+The read channel carries at most 64 read bits each way at its mouth, on met2
+and the free met4 tracks, and 60 um is enough.
+
+.. list-table:: Floorplan in core coordinates (um, before snapping)
+   :header-rows: 1
+
+   * - region
+     - x
+     - y
+   * - west edge channel
+     - 0 to 152.0
+     - whole height
+   * - bank 0 outer column, read channel, inner column
+     - 152.0 to 568.5, 568.5 to 628.5, 628.5 to 1045.1
+     - 271.4 to 1787.6
+   * - centre band
+     - 1045.1 to 1845.1
+     - 271.4 to 1787.6
+   * - bank 1 inner column, read channel, outer column
+     - 1845.1 to 2261.6, 2261.6 to 2321.6, 2321.6 to 2738.2
+     - 271.4 to 1787.6
+   * - east edge channel
+     - 2738.2 to 2890.2
+     - whole height
+   * - south band, bottom row, middle channel, top row, north band
+     - whole width
+     - 0 to 271.4, 271.4 to 954.5, 954.5 to 1104.5, 1104.5 to 1787.6, 1787.6 to 2059.0
+
+The x position of each macro is then moved by less than 1.84 um so that both
+of its met4 pin faces clear the reserved tracks (see Manufacturing rules). No
+pin face is flush with the core edge.
+
+``dout1`` may carry only 0.028 pF, so each bit gets a buffer within 100 um of
+its pin. The channels therefore have rows with taps. Keep-outs stand only on
+stretches of a macro face that have no pins, and the channels carry soft
+placement blockages so that only buffers and repair cells are placed there.
+
+Bands
+~~~~~
+
+- The centre band holds the scheduler, tracker and pipeline, about 20,000
+  cells (0.24 mm2) in 1.21 mm2. The S2 read-data registers sit in its middle,
+  beside the update logic.
+- The north band holds the ingress and snoop queues and completion registers of
+  cores 0 to 2, over the centre band. The south band holds those of cores 3 to
+  5.
+- The L2 output register sits at the east side of the centre band.
+- The ring node, its registers and the clock mux sit in the west edge channel
+  at the height of the middle channel.
+
+The farthest ``dout1`` pin lies 531 um along its face from the middle channel.
+Its bit travels that, plus about 100 um across the channels, 417 um across the
+inner column and up to 400 um into the centre band, about 1.45 mm in all.
+
+The outer columns' write data (32 bits a macro) and every macro's port 1
+control face (``csb1`` and five address bits, on met3), which looks into the
+north or south band, are reached through those bands. The write path has a
+full cycle (see Timing budgets).
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - count
+     - layer
+     - placement
+   * - north
+     - cores 0, 1, 2 (west to east)
+     - 288
+     - met2
+     - over the centre band, 2.76 um pitch (every sixth track), about 795 um
+   * - south
+     - cores 3, 4, 5 (west to east)
+     - 288
+     - met2
+     - as north
+   * - east
+     - L2 request channel
+     - 42
+     - met3
+     - at the height of the middle channel, 2.72 um pitch, about 114 um
+   * - west
+     - clocks, resets, ring, ``test_mode``, ``scan_en``, scan chains
+     - 40
+     - met3
+     - as east, about 109 um
+
+Each core has 96 pins (request 41, credit 1, snoop 34, acknowledge 7,
+completion 13). No signal or clock uses met5.
+
+Manufacturing rules and their cost
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three rules of the statement of work are applied by script from the
+installed kit at build time. The rule report checks them on the routed design
+as defined here.
+
+Reserved met4 tracks. The met4 tracks lie at x = 0.46 + 0.92 k um from the die
+origin. Tracks with k a multiple of 4 (every 3.68 um) are reserved outside the
+macros. No met4 shape of the block may come within 0.45 um of a reserved
+track's centre line (half a minimum wire and one spacing), so a chip wire of
+minimum width can use it. The free gap between two reserved bands is 2.78 um.
+
+- The cost is a quarter of the met4 tracks outside the macros, about 8% of all
+  vertical capacity (met2 and met4).
+- A rotated macro is 416.54 um wide, 113 track groups plus 0.70 um. With one
+  met4 pin face 1.49 um east of a reserved track, both faces have 1.04 um of
+  met4 clear of the bands outside the macro. The floorplan script sets each x
+  this way.
+
+Padding. Every cell with five or more signal pins has one site (0.46 um) of
+padding on each side. The site beside it must hold no cell other than a filler
+cell without devices. Every scan flip-flop is padded (``sdfxtp`` has five signal
+pins, ``sdfrtp`` six). With about 8,400 flip-flops and an assumed quarter of
+the other 20,000 logic cells, about 13,400 cells take two extra sites
+(2.5 um2) each, 0.034 mm2 or 0.6 points of utilization. The swap to scan
+flip-flops adds 6.26 um2 each, 0.053 mm2 or 0.9 points. The padded density
+matters most in the tracker, which is mostly flip-flops and comparators.
+
+Clock trunks. A trunk net is the clock port net and every clock net that drives
+a clock gate or clock buffer. Trunk nets route on met3 and met4 only. A met1 or
+met2 shape of a trunk net counts as pin access only when it lies within 2 um of
+the pin it reaches. Leaf nets, which drive only register and macro clock pins,
+may use any signal layer. The cost is the via stacks at every gate and buffer
+input and the met3 tracks that the trunk takes through the west middle channel.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width
+     - pitch
+   * - met1
+     - rails on every row
+     - 0.48 um
+     - 2.72 um
+   * - met4
+     - vertical straps outside the macros, VDD and VSS alternating, each centred between two reserved tracks
+     - 1.6 um
+     - 29.44 um between nets, 58.88 um per net
+   * - met5
+     - horizontal straps across the whole die, VDD and VSS alternating
+     - 3.2 um
+     - 27.2 um between nets, 54.4 um per net
+   * - met5
+     - macro grid, one strap over each met4 ring segment of each macro row
+     - 1.6 um
+     - at the ring segments
+
+In the R90 family the macros' met4 ring segments (``vssd1`` outermost,
+``vccd1`` inside it) run horizontally along the top and bottom faces, parallel
+to the met5 straps. The macro grid therefore places a 1.6 um met5 strap
+straight over each segment (1.8 um apart) and runs it across the whole die.
+The four macros of a row share these straps because their rings lie at the same
+height. Core straps within 5 um of a macro grid strap are left out.
+
+The chip reaches the block only at the ends of its met5 straps, so the grid is
+fed there on the west and east edges (``power.sources`` at both ends of every
+met5 strap). The block has no ring.
+
+IR drop
+~~~~~~~
+
+The limit is 2.5% of each rail, 45 mV at the typical corner (1.80 V), with
+3 mW in each macro. The standard-cell power is not known before the first
+workload run, and we take 24 mW, equal to the macros, for this estimate.
+
+- A met5 strap across the die is 2910 um of 3.2 um wide metal at
+  0.0285 ohm/sq, 25.9 ohm. About 37 straps of each net cross the core height.
+- Standard cells, taken all at the middle of the die, draw 0.36 mA a strap. A
+  strap fed at both ends drops I R / 4 = 2.3 mV at the middle.
+- Each group's 12 mW comes in about 600 um from its edge on the 27 straps that
+  cross the groups, 0.25 mA a strap. That adds about 1.3 mV across the first
+  600 um, and no more toward the middle.
+- The met1 rails between met4 straps add microvolts.
+
+The expected drop is about 4 mV, under 10 mV with vias, on each rail. This
+stays under the limit for up to about 450 mW of standard-cell power. The
+strap pitch is set by the macro connection and by routing, not by static drop.
+The figures rest on the typical-only macro views. Figure from the first
+routed run.
+
+Timing budgets
+--------------
+
+Budgets are for ss, 1.60 V, 100 C with 5% OCV, a clock period of 12.82 ns and
+a setup uncertainty of 0.38 ns. Hold is checked also at ff_n40C_1v95 with
+50 ps of uncertainty. The macro has a typical view only and sign-off derates it
+by 10% at every corner, so its figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - available
+     - expected
+   * - period less setup uncertainty
+     - 12.82 - 0.38 = 12.44 ns
+     -
+   * - core input to first register, register to core output
+     - 12.44 - 5.8 = 6.64 ns
+     - registers beside the pins
+   * - L2 input to register, register to L2 output
+     - 12.44 - 5.1 = 7.34 ns
+     - about 1 mm of wire from the east edge
+   * - ``dout1`` to S2 register (estimate)
+     - 12.44 - 6.41 (half period) - 0.58 (0.529 ns derated) = 5.45 ns, less setup
+     - 1.45 mm of buffered wire
+   * - S0 register to macro address and ``csb1`` (estimate)
+     - 12.44 - 0.11 (0.103 ns setup derated) = 12.33 ns
+     - about 2.4 mm to the outer columns, through the north and south bands
+   * - S3 register through ECC encode to ``din0`` at E4 (estimate)
+     - 12.33 ns
+     - about 2.4 mm for the outer columns, through the north and south bands
+   * - S2 register through ECC decode to S3
+     - 12.44 ns
+     - about 7 ns of logic
+   * - same-set loop, S3 to S3
+     - 12.44 ns
+     - about 4.5 ns of logic, all in the centre band
+   * - queue heads through tracker search and pick to S0
+     - 12.44 ns
+     - the tightest logic path. Figure from the first synthesis.
+   * - ring input and output
+     - 50 - 0.38 - 20 = 29.6 ns
+     -
+   * - ring crossings and asynchronous reset inputs
+     - 10 ns maximum delay
+     -
+   * - skew
+     - 0.6 ns
+     - at risk with gates at the root
+
+The macro read budget assumes a 50% duty cycle, and any skew between a
+macro's clock pin and its S2 register counts against it. The address and mask
+pins of the macros have a 0.04 ns slew limit that no cell meets. They are
+listed as a macro pin exception and held to the constraints' own limit.
+
+Sizing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells (estimate)
+   * - ingress, 6 x 8 x 40
+     - 4,500
+   * - scheduler
+     - 1,000
+   * - tracker, 32 entries, six-head search, set search, six acknowledge ports
+     - 12,500
+   * - directory pipeline with bypass and ECC
+     - 4,000
+   * - snoop queues, 6 x 8 x 32
+     - 3,600
+   * - completion, L2 output
+     - 1,000
+   * - register ring and crossings
+     - 1,500
+   * - buffers and inverters from synthesis
+     - 5,500
+   * - total
+     - about 34,000
+
+The tracker costs about 390 cells an entry, so the accepted range of 24 to 48
+entries moves the total by about -3,100 to +6,200 cells. The sign-off ceiling
+is 68,000.
+
+Tracker depth
+~~~~~~~~~~~~~
+
+Every issued lookup holds an entry from E0 until it frees, so the entries
+needed follow Little's law:
+
+    ``N = lambda * T``, with ``T = f_h * T_h + f_s * T_s + f_e * T_e``
+
+``lambda`` is the issue rate (1 a cycle) and ``f_h``, ``f_s`` and ``f_e`` are
+the shares of lookups that need no snoop, that snoop, and that evict a victim
+with sharers. Counting in cycles from the issue edge:
+
+- ``T_h = 6 + W_l2``. The grant and the L2 request leave at E5 and the entry
+  frees in the next cycle. ``W_l2`` is the mean wait for the L2 output beyond
+  E5 (zero for evicts).
+- ``T_s = 8 + W_snp + L_ack + W_l2``. The snoop enters its queue at E5 and is
+  visible from cycle 6. ``W_snp`` is its wait to be taken, ``L_ack`` the
+  core's latency from taking it to the acknowledge, then one cycle to the grant
+  and one to free. With several snooped cores the longest counts.
+- ``T_e = 13 + W_snp + L_ack + W_rp``. The install write can issue from the
+  cycle after the grant, after a slot wait ``W_rp`` (at most ``G - 1``). It
+  writes at its E4 and the entry frees one cycle later.
+
+Two conditions come before the depth, because no depth meets the rate without
+them:
+
+- The L2 ready duty must exceed the share of lookups that send an L2 request,
+  and each core's ``snp_ready`` duty must exceed the rate of snoops to it.
+- Install writes and busy-way replays take issue cycles. The lookup rate
+  counts first issues only, so it can reach 99 per hundred cycles only when
+  ``f_e`` plus the replay share stays under about 1%.
+
+As an example, if every lookup snooped with ``L_ack`` = 30 and no waits,
+``T`` is 38 and 24 entries are too few.
+
+We take ``TRACKER_ENTRIES`` as the next multiple of four at or above
+``1.2 * N``, within 24 to 48. Among values that meet the workload run, the one
+whose synthesis comes nearest 34,000 cells is kept. If ``1.2 * N`` is above
+48, the bench's workload is outside what the slice can sustain and the
+statement of work's range has to be revisited.
+
+.. list-table:: Bench parameters
+   :header-rows: 1
+
+   * - parameter
+     - value
+   * - ``L_ack``, mean acknowledge latency
+     - From the bench's core model.
+   * - ``snp_ready`` duty per core
+     - From the bench's core model.
+   * - ``l2_req_ready`` duty
+     - From the bench's L2 model.
+   * - ``f_h``, ``f_s``, ``f_e``
+     - From the bench's workload.
+   * - resulting ``N`` and ``TRACKER_ENTRIES``
+     - Figure from the bench's parameters.
+
+Verification plan
+-----------------
+
+- A transaction-level reference model of the slice, written from the
+  interface specification before the RTL.
+- A self-checking top-level testbench, written by someone other than the RTL's
+  author, compares the ports against the reference model. It runs on RTL and on
+  the netlists in the simulator and in Verilator.
+- Two Murphi models, run by ``make model``: the messages (two cores, two lines
+  in one set, an unexpected message is an error) and the pipeline (cycle by
+  cycle with the tracker, bypass, busy mask, eviction and replay). They check
+  ownership, data, order and deadlock. Each counterexample becomes a bench
+  test. Results from the first model runs.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - ``+test=workload``
+     - all six cores sustained, ``FIGURE lookup_rate_pct`` at least 99, activity for power
+   * - ``+test=idle``
+     - all request channels idle, activity for the idle-power figure
+   * - ``+test=latency``
+     - every uncontended hit granted within 6 cycles, final acknowledge to grant within ``k`` cycles for ``k`` grants of one core due together
+   * - ``+test=wait``
+     - five cores saturating, the sixth core's issue within the wait bound above
+   * - ``+test=review``
+     - the failing cases of the design review, one ``+case`` each
+   * - ``+test=reset``
+     - each reset alone and both together at their minimum length, in mid-traffic, from a random start state, in each cycle of a ring transfer, and an access in the first cycle after each reset
+   * - ``+test=ecc``
+     - single and double injection from the ring, counters, error grants
+
+.. list-table:: Own checks
+   :header-rows: 1
+
+   * - check
+     - limit
+   * - scan shift through every chain
+     - every chain passes a pattern
+   * - four-state reset simulation
+     - no control output unknown after reset
+   * - utilization at floorplan
+     - 45%, within the rounding to sites and rows
+   * - scan chain balance
+     - longest at most 1.05 x shortest
+   * - idle power
+     - at most 15% of the workload's standard-cell power
+   * - manufacturability rule report
+     - no trunk segment below met3 beyond pin access, an empty site beside every padded cell, no shape near a reserved track
+   * - floorplan check in CI
+     - outline, macro orientation and clearance of reserved tracks, pin sides and layers, chains
+
+Each of these checks must be seen to fail once on a bad input, which is kept
+under ``tests/cases/``.
+
+What is estimated
+-----------------
+
+- Macro timing and IR drop rest on the typical-only macro view with a 10%
+  derate.
+- Cell counts, flip-flop counts, padding and the standard-cell area are
+  estimates until the first synthesis.
+- The standard-cell power in the IR estimate is assumed.
+- The expected logic delays in the timing budgets come from the architecture
+  note, section Timing budgets, and are not yet measured.
+- The tracker depth waits for the bench's core and L2 parameters.
