@@ -1,7 +1,7 @@
 # BUILD SETTINGS
 BUILD := build
 THREADS ?= 8
-TRACKER_ENTRIES ?= 32
+TRACKER_ENTRIES ?= 24
 
 .PHONY: all
 all: place

@@ -1,0 +1,59 @@
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports -quiet $pattern] {
+            lappend names [get_name $port]
+        }
+    }
+    if {$names eq {}} {
+        error "no port matches $patterns"
+    }
+    return $names
+}
+
+set die_box [[ord::get_db_block] getDieArea]
+set die_width [expr {double([$die_box dx]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set die_height [expr {double([$die_box dy]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+
+# CORE CHANNELS
+# Each core gets a third of its edge, core 0 and core 3 at the west end.
+set third [expr {$die_width / 3}]
+set constrained {}
+foreach edge {top bottom} groups [list $pins_north $pins_south] {
+    foreach patterns $groups index {0 1 2} {
+        set low [expr {max($pin_corner_keepout, $index * $third)}]
+        set high [expr {min($die_width - $pin_corner_keepout, ($index + 1) * $third)}]
+        set names [port_names $patterns]
+        set_io_pin_constraint -pin_names $names -region $edge:$low-$high
+        lappend constrained {*}$names
+    }
+}
+
+# WEST AND EAST
+# L2, clocks, resets and the ring enter in a window around the middle channels of the macro
+# groups. Scan and test pins may use the whole west edge.
+set window_low [expr {($die_height - $west_east_pin_span) / 2}]
+set window_high [expr {($die_height + $west_east_pin_span) / 2}]
+set names [port_names $pins_east]
+set_io_pin_constraint -pin_names $names -region right:$window_low-$window_high
+lappend constrained {*}$names
+set names [port_names $pins_west_middle]
+set_io_pin_constraint -pin_names $names -region left:$window_low-$window_high
+lappend constrained {*}$names
+set names [port_names $pins_west]
+set_io_pin_constraint -pin_names $names \
+    -region left:$pin_corner_keepout-[expr {$die_height - $pin_corner_keepout}]
+lappend constrained {*}$names
+
+set loose {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $constrained} {
+        lappend loose [$bterm getName]
+    }
+}
+if {$loose ne {}} {
+    error "ports without a pin side: $loose"
+}
+
+place_pins -hor_layers $pin_layer_we -ver_layers $pin_layer_ns \
+    -corner_avoidance $pin_corner_keepout -min_distance 2 -min_distance_in_tracks

@@ -1,0 +1,179 @@
+source flow/settings.tcl
+
+read_liberty $cell_lib
+read_liberty $sram_lib
+read_db $build_dir/5_global.odb
+
+set block [ord::get_db_block]
+
+# SCAN FLOPS
+set flops {}
+foreach inst [$block getInsts] {
+    set scan_data [$inst findITerm SCD]
+    if {$scan_data eq "NULL" || [$scan_data getNet] ne "NULL"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set output [$inst findITerm Q]
+    if {$output eq "NULL"} {
+        set output [$inst findITerm Q_N]
+    }
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $output]
+}
+set count [llength $flops]
+if {$count < $scan_chains} {
+    error "only $count scan flops for $scan_chains chains"
+}
+
+proc is_sync_first_stage {inst} {
+    foreach pattern $::sync_first_stage {
+        if {[string match $pattern [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# CHAIN ORDER
+# The flops are cut into horizontal bands of equal count, one chain each. A chain runs east
+# along the upper half of its band and back west along the lower half, so that both of its
+# ends lie near the scan pins on the west edge.
+set by_y [lsort -integer -index 2 $flops]
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set first [expr {$chain * $count / $scan_chains}]
+    set last [expr {($chain + 1) * $count / $scan_chains - 1}]
+    set band [lrange $by_y $first $last]
+    set half [expr {[llength $band] / 2}]
+    set lower [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
+    set upper [lsort -integer -index 1 [lrange $band $half end]]
+    set order [concat $upper $lower]
+
+    # A synchronizer's first stage never ends a chain, because its output would reach the scan
+    # port without synchronization. It changes places with the nearest flop before it.
+    set end [expr {[llength $order] - 1}]
+    if {[is_sync_first_stage [lindex $order end 0]]} {
+        for {set index [expr {$end - 1}]} {$index >= 0} {incr index -1} {
+            if {![is_sync_first_stage [lindex $order $index 0]]} {
+                set swap [lindex $order $index]
+                lset order $index [lindex $order end]
+                lset order end $swap
+                break
+            }
+        }
+    }
+    if {[is_sync_first_stage [lindex $order end 0]]} {
+        error "chain $chain has only synchronizer first stages"
+    }
+    lappend chains $order
+}
+
+# STITCH
+proc port_net {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set inst [$iterm getInst]
+        set net [odb::dbNet_create $::block "[$inst getName]_scan_out"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# The scan outputs are tied low in the RTL. Once a port has left its net, the cells that then
+# drive nothing are removed, back to the tie cell.
+proc remove_dead {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            return
+        }
+        lappend drivers [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+    foreach inst $drivers {
+        set inputs {}
+        set used 0
+        foreach iterm [$inst getITerms] {
+            set other [$iterm getNet]
+            if {$other eq "NULL" || [$other getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                set used 1
+            } else {
+                lappend inputs $other
+            }
+        }
+        if {!$used} {
+            odb::dbInst_destroy $inst
+            foreach input [lsort -unique $inputs] {
+                remove_dead $input
+            }
+        }
+    }
+}
+
+proc free_output_port {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "no port $name"
+    }
+    set old [$bterm getNet]
+    if {$old ne "NULL"} {
+        $bterm disconnect
+        remove_dead $old
+    }
+    return $bterm
+}
+
+set report [open $report_dir/scan_chains.rpt w]
+set dbu [$block getDbUnitsPerMicron]
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set order [lindex $chains $chain]
+    set previous [port_net [format $scan_in_pattern $chain]]
+    foreach flop $order {
+        [[lindex $flop 0] findITerm SCD] connect $previous
+        set previous [output_net [lindex $flop 3]]
+    }
+    [free_output_port [format $scan_out_pattern $chain]] connect $previous
+    lappend lengths [llength $order]
+    set head [lindex $order 0]
+    set tail [lindex $order end]
+    puts $report [format "chain %d length %d first %s at (%.1f, %.1f) last %s at (%.1f, %.1f)" \
+        $chain [llength $order] \
+        [[lindex $head 0] getName] [expr {double([lindex $head 1]) / $dbu}] [expr {double([lindex $head 2]) / $dbu}] \
+        [[lindex $tail 0] getName] [expr {double([lindex $tail 1]) / $dbu}] [expr {double([lindex $tail 2]) / $dbu}]]
+}
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+puts $report [format "flops %d, chains %d, longest %d, shortest %d, spread %.2f %%" \
+    $count $scan_chains $longest $shortest [expr {100.0 * ($longest - $shortest) / $longest}]]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    puts $report "chain $chain"
+    foreach flop [lindex $chains $chain] {
+        puts $report "  [[lindex $flop 0] getName]"
+    }
+}
+close $report
+if {$longest - $shortest > $scan_balance * $longest} {
+    error "scan chains differ by more than [expr {100 * $scan_balance}] %"
+}
+
+write_db $build_dir/6_stitch.odb

@@ -1,0 +1,88 @@
+# DESIGN AND INPUTS
+set design barbtail_dir
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/synth/$design.v"}]
+set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/$design.func.sdc"}]
+set kit_views [expr {[info exists ::env(KIT_VIEWS)] ? $::env(KIT_VIEWS) : "build/kit"}]
+set report_dir $build_dir/reports
+
+# KIT
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_lef $kit_views/$sram_master.lef                 ;# copy with input gate areas
+set sram_lib $kit_views/${sram_master}_TT_1p8V_25C.lib   ;# copy without the 0.04 ns pin slew limit
+set site unithd
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_master sky130_fd_sc_hd__conb_1
+set dont_use {
+    sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate4sd1_1
+}
+
+# FLOORPLAN
+set target_utilization 0.45      ;# (cells at floorplan + macros) / core
+set aspect_ratio 1.4             ;# core width / height
+set core_margin 10.0             ;# die edge to core edge, both directions
+set macro_channel 60.0           ;# least channel between macros and at pin faces
+set edge_channel 60.0            ;# core edge to the outer pin face of each group
+set tap_distance 14
+set sram_read_pins dout1*
+set sram_read_select csb1        ;# faces the middle channel of its group
+set macro_gcell_offset 0.8       ;# lower macro edge above a 6.9 um gcell line
+
+# PINS
+set pin_layer_ns met2
+set pin_layer_we met3
+set pins_north {core0_* core1_* core2_*}
+set pins_south {core3_* core4_* core5_*}
+set pins_east {l2_*}
+set pins_west_middle {clk rst_n ring_clk ring_rst_n ring_in_* ring_out_*}
+set pins_west {scan_in* scan_out* scan_en test_mode}
+set west_east_pin_span 240.0     ;# pins of the middle window, centred on the core
+set pin_corner_keepout 120.0
+
+# MANUFACTURING RULES
+set reserved_layer met4
+set reserved_every 4             ;# one track in four
+set reserved_phase 0             ;# index mod 4 of the reserved tracks, counted from the die edge
+set reserved_width 0.30          ;# a minimum-width wire of the chip's own routing
+set pad_min_signal_pins 5
+set pad_sites 1
+set clock_trunk_layers met3-met4
+set signal_layers met1-met4
+set grid_only_layer met5
+
+# POWER GRID
+set power_net VDD
+set ground_net VSS
+set rail_width 0.48
+set met4_strap_width 1.6
+set met4_strap_period 14         ;# in reserved-track periods
+set met4_strap_gap 7             ;# VDD to VSS, in reserved-track periods
+set met5_strap_width 1.6
+set met5_strap_pitch 27.6        ;# four gcells, so every macro row keeps its gcell offset
+set sram_ring_vdd_offset 5.63    ;# centre of the lower vccd1 met4 band of an R90 macro
+set sram_ring_vss_offset 2.23
+
+# PLACEMENT
+# The clock tree and repair add 7 to 10 points after placement, and about 68 % is the most
+# that routes clean on met1 to met4, so placement may end at 58 %.
+set max_placed_utilization 0.58
+set place_density 0.50
+set place_seed 1
+set max_displacement 300
+
+# SCAN
+set scan_chains 8
+set scan_balance 0.05
+set scan_enable_port scan_en
+set scan_swap_cells {*__df* *__edf* *__dlclkp*}
+set scan_in_pattern {scan_in[%d]}
+set scan_out_pattern {scan_out[%d]}
+set sync_first_stage {*.u_stage0}   ;# first flop of every synchronizer
+
+# TIMING
+set wns_limit -0.64

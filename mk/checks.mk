@@ -1,0 +1,25 @@
+# FLOORPLAN AND SCAN CHECK
+# Holds the placed DEF and the flow's settings to the floorplan and scan targets.
+CHECK_FLOORPLAN_ENV = FLOW_BUILD=$(BUILD)/flow KIT_VIEWS=$(BUILD)/kit
+
+.PHONY: check-floorplan check-floorplan-case
+
+check-floorplan:
+	$(CHECK_FLOORPLAN_ENV) openroad -exit -no_init scripts/check_floorplan.tcl > $(BUILD)/flow/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL)|passed' $(BUILD)/flow/check_floorplan.log; \
+	    test $$status -eq 0 && grep -q ', 0 failed$$' $(BUILD)/flow/check_floorplan.log
+
+# The damaged copy turns one macro to R0, moves a core 0 pin to the east edge and cuts chain 3
+# from its scan input, and the check must fail on each of the three.
+CASE_DIR := $(BUILD)/flow/case
+
+check-floorplan-case:
+	mkdir -p $(CASE_DIR)
+	CASE_DEF_IN=$(BUILD)/flow/barbtail_dir.place.def CASE_DEF_OUT=$(CASE_DIR)/damaged.def $(CHECK_FLOORPLAN_ENV) \
+	    openroad -exit -no_init tests/cases/check_floorplan/damage.tcl > $(CASE_DIR)/damage.log 2>&1
+	! CHECK_DEF=$(CASE_DIR)/damaged.def $(CHECK_FLOORPLAN_ENV) \
+	    openroad -exit -no_init scripts/check_floorplan.tcl > $(CASE_DIR)/check.log 2>&1
+	grep -E '^FAIL' $(CASE_DIR)/check.log
+	grep -q '^FAIL macro orientation' $(CASE_DIR)/check.log
+	grep -q '^FAIL pin sides and layers' $(CASE_DIR)/check.log
+	grep -q '^FAIL scan chain tracing' $(CASE_DIR)/check.log
