@@ -1,0 +1,35 @@
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so each job runs in the
+# real folder of build/ with its inputs in in/.
+EQ_CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+EQ_SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+PLACED_NETLIST ?= $(BUILD)/flow/barbtail_dir.place.v
+EQ_SCAN_PORTS := scan_out
+EQ_MUTATE ?=
+
+.PHONY: equivalence equivalence-synth
+
+# The placed netlist of the flow against the RTL.
+equivalence: place
+	test -f $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory eq-run EQ_NAME=placed EQ_NETLIST=$(PLACED_NETLIST)
+
+# The synthesized netlist against the RTL.
+equivalence-synth: $(SYNTH_NETLIST)
+	$(MAKE) --no-print-directory eq-run EQ_NAME=synth EQ_NETLIST=$(SYNTH_NETLIST)
+
+.PHONY: eq-run
+eq-run:
+	rm -rf $(BUILD)/eqcheck/$(EQ_NAME)
+	mkdir -p $(BUILD)/eqcheck/$(EQ_NAME)/in
+	gatesyn ref --top $(SYNTH_TOP) --lib $(EQ_CELL_LIB) --lib $(EQ_SRAM_LIB) -G TRACKER_ENTRIES=$(TRACKER_ENTRIES) \
+	    --remove-port $(EQ_SCAN_PORTS) --findings $(BUILD)/eqcheck/$(EQ_NAME)/findings.txt \
+	    -o $(BUILD)/eqcheck/$(EQ_NAME)/in/reference.v $(RTL_FILES) > $(BUILD)/eqcheck/$(EQ_NAME)/reference.log 2>&1 \
+	    || { tail -20 $(BUILD)/eqcheck/$(EQ_NAME)/reference.log; exit 1; }
+	scripts/netlist_drop_ports $(EQ_NETLIST) $(SYNTH_TOP) $(EQ_SCAN_PORTS) > $(BUILD)/eqcheck/$(EQ_NAME)/in/netlist.v
+	$(if $(EQ_MUTATE),sed -i -f $(EQ_MUTATE) $(BUILD)/eqcheck/$(EQ_NAME)/in/netlist.v)
+	cp -r $(SYNTH_DIR)/stages $(BUILD)/eqcheck/$(EQ_NAME)/in/stages
+	sed -e 's|@TOP@|$(SYNTH_TOP)|' -e 's|@CELL_LIB@|$(EQ_CELL_LIB)|' -e 's|@SRAM_LIB@|$(EQ_SRAM_LIB)|' -e 's|@THREADS@|$(THREADS)|' \
+	    tools/eqcheck.job > $(BUILD)/eqcheck/$(EQ_NAME)/job.yaml
+	cd $$(readlink -f $(BUILD)/eqcheck/$(EQ_NAME)) && eqcheck --config job.yaml > run.log 2>&1; \
+	    status=$$?; grep -E 'Verdict|difference' run.log | tail -5; exit $$status

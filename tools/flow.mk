@@ -1,0 +1,114 @@
+# LAYOUT THROUGH PLACEMENT
+# One laypnr run per stage, each reading the database of the stage before. A stage reruns when
+# the content of its scripts, settings or inputs changes, or when an earlier stage did.
+FLOW_DIR := $(BUILD)/flow
+FLOW_NETLIST ?= $(BUILD)/synth/barbtail_dir.v
+FLOW_SDC ?= constraints/barbtail_dir.func.sdc
+FLOW_SDC_ALL := $(FLOW_SDC) constraints/barbtail_dir.common.sdc
+KIT_DIR := $(BUILD)/kit
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+SRAM_KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+PNR ?= laypnr
+PNR_RUN = mkdir -p $(FLOW_DIR)/logs; \
+          FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) KIT_VIEWS=$(KIT_DIR) \
+          /usr/bin/time -f '%e s, %M kB' -o $(FLOW_DIR)/logs/$(1).time \
+          $(PNR) -exit -no_init -threads $(THREADS) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
+          || { tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }; \
+          echo "$(1): $$(cat $(FLOW_DIR)/logs/$(1).time)"
+
+.PHONY: kit-views floorplan scan-swap rules power global-place scan-stitch place
+
+# KIT VIEWS
+kit-views: $(KIT_DIR)/$(SRAM).lef
+
+$(BUILD)/stamps/kit.stamp: FORCE
+	@$(STAMP) $@ scripts/kit_views.py $(SRAM_KIT_LEF) $(SRAM_KIT_LIB)
+
+$(KIT_DIR)/$(SRAM).lef: $(BUILD)/stamps/kit.stamp
+	python3 scripts/kit_views.py $(SRAM_KIT_LEF) $(SRAM_KIT_LIB) $(KIT_DIR)
+
+# STAGES
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+scan-swap: $(FLOW_DIR)/2_scan.odb
+rules: $(FLOW_DIR)/3_rules.odb
+power: $(FLOW_DIR)/4_power.odb
+global-place: $(FLOW_DIR)/5_global.odb
+scan-stitch: $(FLOW_DIR)/6_stitch.odb
+place: $(FLOW_DIR)/7_place.odb
+
+$(BUILD)/stamps/floorplan.stamp: $(BUILD)/stamps/kit.stamp $(FLOW_NETLIST) FORCE
+	@$(STAMP) $@ flow/settings.tcl flow/floorplan.tcl flow/pins.tcl $(FLOW_NETLIST) $(FLOW_SDC_ALL) $<
+
+$(BUILD)/stamps/scan_swap.stamp: $(BUILD)/stamps/floorplan.stamp FORCE
+	@$(STAMP) $@ flow/settings.tcl flow/scan_swap.tcl $<
+
+$(BUILD)/stamps/rules.stamp: $(BUILD)/stamps/scan_swap.stamp FORCE
+	@$(STAMP) $@ flow/settings.tcl flow/rules.tcl $<
+
+$(BUILD)/stamps/power.stamp: $(BUILD)/stamps/rules.stamp FORCE
+	@$(STAMP) $@ flow/settings.tcl flow/power.tcl $<
+
+$(BUILD)/stamps/global_place.stamp: $(BUILD)/stamps/power.stamp FORCE
+	@$(STAMP) $@ flow/settings.tcl flow/global_place.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<
+
+$(BUILD)/stamps/scan_stitch.stamp: $(BUILD)/stamps/global_place.stamp FORCE
+	@$(STAMP) $@ flow/settings.tcl flow/scan_stitch.tcl $<
+
+$(BUILD)/stamps/detail_place.stamp: $(BUILD)/stamps/scan_stitch.stamp FORCE
+	@$(STAMP) $@ flow/settings.tcl flow/detail_place.tcl flow/pins.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<
+
+$(FLOW_DIR)/1_floorplan.odb: $(BUILD)/stamps/floorplan.stamp | $(KIT_DIR)/$(SRAM).lef
+	@$(call PNR_RUN,floorplan)
+
+$(FLOW_DIR)/2_scan.odb: $(BUILD)/stamps/scan_swap.stamp | $(FLOW_DIR)/1_floorplan.odb
+	@$(call PNR_RUN,scan_swap)
+
+$(FLOW_DIR)/3_rules.odb: $(BUILD)/stamps/rules.stamp | $(FLOW_DIR)/2_scan.odb
+	@$(call PNR_RUN,rules)
+
+$(FLOW_DIR)/4_power.odb: $(BUILD)/stamps/power.stamp | $(FLOW_DIR)/3_rules.odb
+	@$(call PNR_RUN,power)
+
+$(FLOW_DIR)/5_global.odb: $(BUILD)/stamps/global_place.stamp | $(FLOW_DIR)/4_power.odb
+	@$(call PNR_RUN,global_place)
+
+$(FLOW_DIR)/6_stitch.odb: $(BUILD)/stamps/scan_stitch.stamp | $(FLOW_DIR)/5_global.odb
+	@$(call PNR_RUN,scan_stitch)
+
+$(FLOW_DIR)/7_place.odb: $(BUILD)/stamps/detail_place.stamp | $(FLOW_DIR)/6_stitch.odb
+	@$(call PNR_RUN,detail_place)
+	@sed -n 's/^placed worst/place: worst/p' $(FLOW_DIR)/logs/detail_place.log
+
+# PLACEMENT CHECK CASES
+# Each case runs the placement stage again on a bad input, a damaged copy of the stitched
+# database or a broken constraint file, and passes only if the stage fails with its message.
+PLACE_CASES := unmatched unconstrained overlap_macro offgrid_macro cut_macro_supply
+PLACE_CASE_SAYS_unmatched := messages while reading
+PLACE_CASE_SAYS_unconstrained := unconstrained endpoint
+PLACE_CASE_SAYS_overlap_macro := detailed placement checks failed
+PLACE_CASE_SAYS_offgrid_macro := off the manufacturing grid
+PLACE_CASE_SAYS_cut_macro_supply := power grid VDD
+
+.PHONY: check-place-cases
+
+check-place-cases: $(FLOW_DIR)/6_stitch.odb
+	@for name in $(PLACE_CASES); do \
+	    case_dir=$(FLOW_DIR)/case_$$name; rm -rf $$case_dir; mkdir -p $$case_dir/reports; sdc=$(FLOW_SDC); \
+	    if [ -f tests/cases/place/$$name.tcl ]; then \
+	        CASE_IN=$(FLOW_DIR)/6_stitch.odb CASE_OUT=$$case_dir/6_stitch.odb KIT_VIEWS=$(KIT_DIR) \
+	            $(PNR) -exit -no_init tests/cases/place/$$name.tcl > $$case_dir/damage.log 2>&1 || exit 1; \
+	    else \
+	        cp $(FLOW_DIR)/6_stitch.odb $$case_dir/; sdc=tests/cases/place/$$name.sdc; \
+	    fi; \
+	    if FLOW_BUILD=$$case_dir FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$$sdc KIT_VIEWS=$(KIT_DIR) \
+	        $(PNR) -exit -no_init -threads $(THREADS) flow/detail_place.tcl > $$case_dir/place.log 2>&1; then \
+	        echo "$$name: the stage passed on a bad input"; exit 1; \
+	    fi; \
+	    case "$$name" in \
+	        unmatched) says="$(PLACE_CASE_SAYS_unmatched)";; unconstrained) says="$(PLACE_CASE_SAYS_unconstrained)";; \
+	        overlap_macro) says="$(PLACE_CASE_SAYS_overlap_macro)";; offgrid_macro) says="$(PLACE_CASE_SAYS_offgrid_macro)";; \
+	        cut_macro_supply) says="$(PLACE_CASE_SAYS_cut_macro_supply)";; \
+	    esac; \
+	    grep -m1 -E "FAIL .*$$says|ERROR.*$$says" $$case_dir/place.log || { echo "$$name: failed without '$$says'"; tail -5 $$case_dir/place.log; exit 1; }; \
+	done
