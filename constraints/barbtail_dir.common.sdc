@@ -1,0 +1,19 @@
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical view only, so its own arcs get twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+
+# SLEW LIMIT
+# The SRAM address and mask pins carry a Liberty limit of 0.04 ns that no cell can drive. OpenSTA takes
+# a slew limit for the whole design only, so these pins are held to this value instead (half the
+# cells' own 1.5 ns), and sign-off lists them as macro pin exceptions.
+set_max_transition 0.75 [current_design]

@@ -1,0 +1,107 @@
+include = "signoff/barbtail_dir.limits.toml"
+design = "design.json"
+
+# The routed database and GDS join once the router runs; until then the placed DEF stands in.
+[files]
+synth = "build/synth/barbtail_dir.v"
+def = "build/flow/barbtail_dir.place.def"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["model/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/barbtail_dir.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/barbtail_dir.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+# PORTS BEYOND THE LOCKED BUDGETS
+# Clocks, resets, test ports and scan in functional mode, and every port in shift mode, where the
+# chains and the ring domain run on clk at 25 MHz.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.8]
+output_ns = [0.0, 5.8]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_bridge.program_request", "u_ring.u_bridge.program_ack", "u_ring.u_bridge.counts_request", "u_ring.u_bridge.counts_ack"]
+reason = "request and acknowledge toggles of the two ring handshakes, each through a two-stage synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_bridge.held_slot", "u_ring.u_bridge.held_enable", "u_ring.u_bridge.held_command", "u_ring.u_bridge.held_mode", "u_ring.u_bridge.held_bit"]
+reason = "the program bundle holds from its request toggle until the acknowledge returns, and the core copy loads through a gate enabled by the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_bridge.counts_data"]
+reason = "the counter bundle holds from its request toggle until the acknowledge returns, and the ring copy loads on the synchronized toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n", "u_core_reset.u_sync.u_stage1"]
+modes = ["func"]
+reason = "each reset is asserted at once and released through a two-stage synchronizer of the clock it resets"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "a chain stitched by location can end on a ring-domain flip-flop, and scan_out carries nothing in functional mode, where scan_en is held low"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers to the ports, and both resets stay high while the chains shift"
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]
+reason = "the SRAM view limits address and mask slew to 0.04 ns, which no cell drives; the pins are held to the constraints' own limit of 0.75 ns"
+
+# SUPPLY FEED
+# The chip reaches the grid only at the ends of the met5 straps on the west and east edges.
+# Placeholder: the two points below are not on any strap. Replace them with one [layer, x, y]
+# point in um for each strap end of each net, from the floorplan's met5 straps.
+[power]
+sources.VDD = [["met5", 0.0, 0.0]]
+sources.VSS = [["met5", 0.0, 0.0]]

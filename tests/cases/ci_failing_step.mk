@@ -1,0 +1,4 @@
+.PHONY: ci-failing
+ci-failing:
+	@echo "this step fails on purpose"
+	@false
