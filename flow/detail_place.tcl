@@ -29,6 +29,19 @@ source flow/pins.tcl
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 
 # REPAIR AND LEGALIZATION
+# Case analysis holds the test ports in every mode, and repair leaves the net of a held port
+# with all its loads. The ports are freed while repair builds their buffer trees, and the
+# constraints are read again before timing.
+unset_case_analysis [get_ports $test_ports]
+
+# In shift mode the ring clock port is not a clock, and its net from the west pin to the ring
+# clock mux is timed as data. A clock buffer beside the pin drives that net.
+set ring_pin [$block findBTerm $ring_clock_port]
+set pin_box [[lindex [$ring_pin getBPins] 0] getBBox]
+set buffer_x [expr {double([$pin_box xMax]) / $dbu + $port_buffer_inset}]
+set buffer_y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
+insert_buffer -net $ring_clock_port -buffer_cell $port_clock_buffer -location [list $buffer_x $buffer_y] \
+    -buffer_name ${ring_clock_port}_port_buffer -net_name ${ring_clock_port}_port
 estimate_parasitics -placement
 repair_design
 detailed_placement -max_displacement $max_displacement
@@ -41,6 +54,19 @@ repair_design
 detailed_placement -max_displacement $max_displacement
 global_connect
 check_placement -verbose -report_file_name $report_dir/placement_faults.rpt
+
+# TEST PORT TREES
+estimate_parasitics -placement
+tee -quiet -variable free_limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set limits_file [open $report_dir/test_port_limits.rpt w]
+puts $limits_file "slew, capacitance and fanout with $test_ports switching"
+puts -nonewline $limits_file $free_limits
+close $limits_file
+set free_violations [regexp -all {\(VIOLATED\)} $free_limits]
+if {$free_violations > 0} {
+    lappend failures "$free_violations slew, capacitance or fanout violations with $test_ports switching"
+}
+read_sdc $sdc_file
 
 # MACROS
 set macro_boxes {}

@@ -67,10 +67,13 @@ puts $report [format "met5 straps %.2f um wide, pitch %.2f um, first VSS centre 
 close $report
 
 # FEED POINTS
-# The chip reaches the grid only at the ends of the met5 straps on the west and east edges.
-# One point per strap end, in the form that the sign-off configuration takes.
+# The chip reaches the grid only at the ends of the met5 straps on the west and east edges, so
+# sign-off feeds it there, one point per strap end. The fragment is committed beside the
+# sign-off configuration and must equal this one.
 set die [$block getDieArea]
-set sources [open $report_dir/power_sources.toml w]
+set sources [open $build_dir/$design.power.toml w]
+puts $sources "# Written by flow/power.tcl: the met5 strap ends on the west and east die edges."
+puts $sources "\[power\]"
 foreach net [list $power_net $ground_net] {
     set points {}
     foreach swire [[$block findNet $net] getSWires] {
@@ -90,8 +93,11 @@ foreach net [list $power_net $ground_net] {
         error "no $grid_only_layer strap of $net reaches the die edge"
     }
     set points [lsort -real -index 0 [lsort -real -index 1 [lsort -unique $points]]]
-    set entries [lmap point $points {format {["%s", %.3f, %.3f]} $grid_only_layer {*}$point}]
-    puts $sources "sources.$net = \[[join $entries {, }]\]"
+    puts $sources "sources.$net = \["
+    foreach point $points {
+        puts $sources [format {    ["%s", %.3f, %.3f],} $grid_only_layer {*}$point]
+    }
+    puts $sources "\]"
 }
 close $sources
 

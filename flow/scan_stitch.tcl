@@ -25,13 +25,64 @@ if {$count < $scan_chains} {
     error "only $count scan flops for $scan_chains chains"
 }
 
-proc is_sync_first_stage {inst} {
-    foreach pattern $::sync_first_stage {
-        if {[string match $pattern [$inst getName]]} {
-            return 1
+# CLOCK DOMAINS
+# The flops of each domain are found by following its clock from the port through buffers,
+# inverters and clock gates. The ring domain starts at the cell that the ring clock port drives
+# (the clock mux), and the core domain search stops there.
+proc clock_sinks {net stop} {
+    set sinks {}
+    set nets [list $net]
+    set seen [dict create [$net getId] 1]
+    while {$nets ne {}} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[$inst getName] in $stop} {
+                continue
+            }
+            set master [$inst getMaster]
+            if {[$master isSequential] && [$inst findITerm GCLK] eq "NULL"} {
+                if {[[$iterm getMTerm] getName] eq "CLK"} {
+                    dict set sinks [$inst getName] 1
+                }
+                continue
+            }
+            foreach output [$inst getITerms] {
+                set next [$output getNet]
+                if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $seen [$next getId]]} {
+                    dict set seen [$next getId] 1
+                    lappend nets $next
+                }
+            }
         }
     }
-    return 0
+    return $sinks
+}
+
+set ring_sources {}
+foreach iterm [[[$block findBTerm $ring_clock_port] getNet] getITerms] {
+    lappend ring_sources [[$iterm getInst] getName]
+}
+set ring_flops [clock_sinks [[$block findBTerm $ring_clock_port] getNet] {}]
+set core_flops [clock_sinks [[$block findBTerm $core_clock_port] getNet] $ring_sources]
+if {[dict size $ring_flops] == 0 || [dict size $core_flops] == 0} {
+    error "clock tracing found [dict size $core_flops] core and [dict size $ring_flops] ring domain flops"
+}
+
+# A chain ends on a core domain flop that is not the first stage of a synchronizer. A ring
+# domain flop at scan_out would cross into the core clock unsynchronized, and a first stage
+# would pass its unsettled value to the port.
+proc may_end_chain {inst} {
+    foreach pattern $::sync_first_stage {
+        if {[string match $pattern [$inst getName]]} {
+            return 0
+        }
+    }
+    return [dict exists $::core_flops [$inst getName]]
 }
 
 # CHAIN ORDER
@@ -49,12 +100,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set upper [lsort -integer -index 1 [lrange $band $half end]]
     set order [concat $upper $lower]
 
-    # A synchronizer's first stage never ends a chain, because its output would reach the scan
-    # port without synchronization. It changes places with the nearest flop before it.
-    set end [expr {[llength $order] - 1}]
-    if {[is_sync_first_stage [lindex $order end 0]]} {
-        for {set index [expr {$end - 1}]} {$index >= 0} {incr index -1} {
-            if {![is_sync_first_stage [lindex $order $index 0]]} {
+    # The last flop changes places with the nearest one before it that may end a chain.
+    if {![may_end_chain [lindex $order end 0]]} {
+        for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+            if {[may_end_chain [lindex $order $index 0]]} {
                 set swap [lindex $order $index]
                 lset order $index [lindex $order end]
                 lset order end $swap
@@ -62,8 +111,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             }
         }
     }
-    if {[is_sync_first_stage [lindex $order end 0]]} {
-        error "chain $chain has only synchronizer first stages"
+    if {![may_end_chain [lindex $order end 0]]} {
+        error "chain $chain has no core domain flop that may end it"
     }
     lappend chains $order
 }
@@ -163,6 +212,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
+puts $report [format "core domain flops %d, ring domain flops %d" [dict size $core_flops] [dict size $ring_flops]]
 puts $report [format "flops %d, chains %d, longest %d, shortest %d, spread %.2f %%" \
     $count $scan_chains $longest $shortest [expr {100.0 * ($longest - $shortest) / $longest}]]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {

@@ -11,6 +11,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set cell_lib_fast $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_lef $kit_views/$sram_master.lef                 ;# copy with input gate areas
 set sram_lib $kit_views/${sram_master}_TT_1p8V_25C.lib   ;# copy without the 0.04 ns pin slew limit
@@ -71,9 +72,11 @@ set sram_ring_vss_offset 2.23
 # The clock tree and repair add 7 to 10 points after placement, and about 68 % is the most
 # that routes clean on met1 to met4, so placement may end at 58 %.
 set max_placed_utilization 0.58
-set place_density 0.50
+set place_density 0.45          ;# 0.50 crowded the centre band at the east channel mouth
 set place_seed 1
 set max_displacement 300
+set port_clock_buffer sky130_fd_sc_hd__clkbuf_8
+set port_buffer_inset 20.0      ;# pin to buffer, in um
 
 # SCAN
 set scan_chains 8
@@ -83,6 +86,9 @@ set scan_swap_cells {*__df* *__edf* *__dlclkp*}
 set scan_in_pattern {scan_in[%d]}
 set scan_out_pattern {scan_out[%d]}
 set sync_first_stage {*.u_stage0}   ;# first flop of every synchronizer
+set core_clock_port clk
+set ring_clock_port ring_clk         ;# drives the ring clock mux
+set test_ports {scan_en test_mode}   ;# held by case analysis in every mode
 
 # TIMING
 set wns_limit -0.64

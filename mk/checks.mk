@@ -23,3 +23,18 @@ check-floorplan-case:
 	grep -q '^FAIL macro orientation' $(CASE_DIR)/check.log
 	grep -q '^FAIL pin sides and layers' $(CASE_DIR)/check.log
 	grep -q '^FAIL scan chain tracing' $(CASE_DIR)/check.log
+
+# POWER FEED CHECK
+# The committed feed points must equal those that the power stage has just written.
+POWER_FRAGMENT ?= signoff/barbtail_dir.power.toml
+
+.PHONY: check-power-sources check-power-sources-case
+
+check-power-sources: power
+	diff -u $(POWER_FRAGMENT) $(BUILD)/flow/barbtail_dir.power.toml > $(BUILD)/flow/power_sources.diff \
+	    || { head -20 $(BUILD)/flow/power_sources.diff; echo "$(POWER_FRAGMENT) differs from the power stage's feed points"; exit 1; }
+	@echo "$(POWER_FRAGMENT) equals the power stage's feed points"
+
+# The case copy has one VDD point moved by a strap pitch, and the check must fail on it.
+check-power-sources-case:
+	! $(MAKE) --no-print-directory check-power-sources POWER_FRAGMENT=tests/cases/power_sources_moved.toml

@@ -1,4 +1,4 @@
-include = "signoff/barbtail_dir.limits.toml"
+include = ["signoff/barbtail_dir.limits.toml", "signoff/barbtail_dir.power.toml"]
 design = "design.json"
 
 # The routed database and GDS join once the router runs; until then the placed DEF stands in.
@@ -83,13 +83,6 @@ reason = "each reset is asserted at once and released through a two-stage synchr
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring.*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "a chain stitched by location can end on a ring-domain flip-flop, and scan_out carries nothing in functional mode, where scan_en is held low"
-
-[[crossing]]
-scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers to the ports, and both resets stay high while the chains shift"
@@ -97,11 +90,3 @@ reason = "test_mode bypasses the reset synchronizers to the ports, and both rese
 [[timing.macro_pin]]
 name = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]
 reason = "the SRAM view limits address and mask slew to 0.04 ns, which no cell drives; the pins are held to the constraints' own limit of 0.75 ns"
-
-# SUPPLY FEED
-# The chip reaches the grid only at the ends of the met5 straps on the west and east edges.
-# Placeholder: the two points below are not on any strap. Replace them with one [layer, x, y]
-# point in um for each strap end of each net, from the floorplan's met5 straps.
-[power]
-sources.VDD = [["met5", 0.0, 0.0]]
-sources.VSS = [["met5", 0.0, 0.0]]

@@ -1,0 +1,18 @@
+run,date,commit or note,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc_count,cells,core_area_um2,utilization_pct
+sizing-24,2026-12-23,depth decision on the RTL before b280ff7,synthesis,,,,,,34911,,
+sizing-32,2026-12-23,depth decision on the RTL before b280ff7,synthesis,,,,,,43190,,
+sizing-40,2026-12-23,depth decision on the RTL before b280ff7,synthesis,,,,,,51850,,
+sizing-48,2026-12-23,depth decision on the RTL before b280ff7,synthesis,,,,,,60313,,
+resize-24,2026-12-23,9ea1e73 synth-sizing,synthesis,0.16,,,,,35376,,
+resize-32,2026-12-23,9ea1e73 synth-sizing,synthesis,0.06,,,,,43065,,
+resize-40,2026-12-23,9ea1e73 synth-sizing,synthesis,0.14,,,,,51787,,
+resize-48,2026-12-23,9ea1e73 synth-sizing,synthesis,0.09,,,,,59183,,
+place-32,2026-12-23,32 entries; placed WNS +0.31,trial global route,-3.45,,,12% of die over capacity,,,,
+regions-band,2026-12-23,32 entries; queues held in north and south bands; placed WNS +0.41,trial global route,-4.71,,,11% of die over capacity,,,,
+regions-core,2026-12-23,32 entries; one region per core,global placement,,,,up to 291% density at region corners,,,,
+regions-pins,2026-12-23,32 entries; queues guided by their pins only; placed WNS +0.23,trial global route,-1.67,,,,,,,
+place-24-a,2026-12-23,9ea1e73 clean rebuild,placement,0.653,0.00,,,,35376,5808448,
+place-24-b,2026-12-23,test port trees; ring clock buffer; chain ends; density 0.50,placement,0.599,0.00,0.087,,,35376,5808448,
+route-24-b,2026-12-23,trial global route of place-24-b,trial global route,-0.620,-46.63,,0 on met1-met4; 6.7% of die above 100%,,35376,5808448,
+place-24-c,2026-12-23,as place-24-b with density 0.45,placement,0.489,0.00,0.138,,,35376,5808448,48.43
+route-24-c,2026-12-23,trial global route of place-24-c,trial global route,-0.377,-23.31,,0 on met1-met4; 6.0% of die above 100%,,35376,5808448,48.43
