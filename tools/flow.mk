@@ -80,15 +80,48 @@ $(FLOW_DIR)/7_place.odb: $(BUILD)/stamps/detail_place.stamp | $(FLOW_DIR)/6_stit
 	@$(call PNR_RUN,detail_place)
 	@sed -n 's/^placed worst/place: worst/p' $(FLOW_DIR)/logs/detail_place.log
 
+# PLACED TIMING AND TRIAL ROUTE
+# Setup at ss and hold at ff in each mode with ideal clocks, and a global route of the placed
+# design that is kept apart from the flow. Neither writes a database.
+.PHONY: place-report trial-route
+
+place-report: $(FLOW_DIR)/7_place.odb
+	@for mode in func shift; do \
+	    FLOW_BUILD=$(FLOW_DIR) FLOW_SDC=constraints/barbtail_dir.$$mode.sdc KIT_VIEWS=$(KIT_DIR) \
+	        $(PNR) -exit -no_init -threads $(THREADS) flow/place_report.tcl > $(FLOW_DIR)/logs/place_report_$$mode.log 2>&1 \
+	        || { tail -20 $(FLOW_DIR)/logs/place_report_$$mode.log; exit 1; }; \
+	    tail -1 $(FLOW_DIR)/logs/place_report_$$mode.log; \
+	done
+
+trial-route: $(FLOW_DIR)/7_place.odb
+	@$(call PNR_RUN,trial_route)
+	@sed -n '/Final congestion report/,/^Total/p; /GRT-9011/p; /GRT-9012/p; /^trial route/p' $(FLOW_DIR)/logs/trial_route.log
+
+# PICTURES
+# OpenROAD draws them, since the router draws none. The congestion map routes the placed DEF
+# again in OpenROAD and is kept under build/ only.
+.PHONY: layout-image congestion-image
+
+layout-image: $(FLOW_DIR)/7_place.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/barbtail_dir.place.def IMAGE_PNG=doc/images/barbtail_dir_placed.png \
+	IMAGE_WIDTH=900 IMAGE_COLOURS=64 KIT_VIEWS=$(KIT_DIR) openroad -no_init -exit scripts/layout_image.tcl \
+	    > $(FLOW_DIR)/logs/layout_image.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/layout_image.log; exit 1; }
+
+congestion-image: $(FLOW_DIR)/7_place.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/barbtail_dir.place.def IMAGE_PNG=$(FLOW_DIR)/barbtail_dir.congestion.png \
+	IMAGE_WIDTH=900 IMAGE_COLOURS=64 IMAGE_CONGESTION=1 KIT_VIEWS=$(KIT_DIR) openroad -no_init -exit -threads $(THREADS) \
+	    scripts/layout_image.tcl > $(FLOW_DIR)/logs/congestion_image.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/congestion_image.log; exit 1; }
+
 # PLACEMENT CHECK CASES
 # Each case runs the placement stage again on a bad input, a damaged copy of the stitched
 # database or a broken constraint file, and passes only if the stage fails with its message.
-PLACE_CASES := unmatched unconstrained overlap_macro offgrid_macro cut_macro_supply
+PLACE_CASES := unmatched unconstrained overlap_macro offgrid_macro cut_macro_supply flat_scan_enable
 PLACE_CASE_SAYS_unmatched := messages while reading
 PLACE_CASE_SAYS_unconstrained := unconstrained endpoint
 PLACE_CASE_SAYS_overlap_macro := detailed placement checks failed
 PLACE_CASE_SAYS_offgrid_macro := off the manufacturing grid
 PLACE_CASE_SAYS_cut_macro_supply := power grid VDD
+PLACE_CASE_SAYS_flat_scan_enable := with scan_en test_mode switching
 
 .PHONY: check-place-cases
 
@@ -109,6 +142,7 @@ check-place-cases: $(FLOW_DIR)/6_stitch.odb
 	        unmatched) says="$(PLACE_CASE_SAYS_unmatched)";; unconstrained) says="$(PLACE_CASE_SAYS_unconstrained)";; \
 	        overlap_macro) says="$(PLACE_CASE_SAYS_overlap_macro)";; offgrid_macro) says="$(PLACE_CASE_SAYS_offgrid_macro)";; \
 	        cut_macro_supply) says="$(PLACE_CASE_SAYS_cut_macro_supply)";; \
+	        flat_scan_enable) says="$(PLACE_CASE_SAYS_flat_scan_enable)";; \
 	    esac; \
 	    grep -m1 -E "FAIL .*$$says|ERROR.*$$says" $$case_dir/place.log || { echo "$$name: failed without '$$says'"; tail -5 $$case_dir/place.log; exit 1; }; \
 	done
