@@ -1,0 +1,95 @@
+# BENCH
+# The bench builds in Verilator and runs once per entry of BENCH_RUNS, each with its own plusargs
+# and the core clock period added last. The library cells in the RTL wrappers come from
+# tb/barbtail_cell_models.sv, not from the kit's Verilog: Verilator evaluates the kit's sequential
+# primitives in the same step as their clock edge and drops their unit delay, so an RTL register
+# that samples a synchronizer output takes the new value and the ring's toggle handshake never
+# loads. Sign-off brings its own cell models, so the cell file is not one of the bench files.
+BENCH_DIR := $(BUILD)/bench
+BENCH_TOP := barbtail_dir_tb
+BENCH_FILES := tb/barbtail_bench_pkg.sv tb/barbtail_report.sv model/barbtail_dir_model.sv \
+               tb/barbtail_l2_model.sv tb/barbtail_core_model.sv tb/barbtail_dir_tb.sv
+BENCH_RTL ?= $(sort $(filter %_pkg.sv,$(wildcard rtl/*.sv))) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+SRAM_MODEL ?= model/sky130_sram_2kbyte_1rw1r_32x512_8.v
+CELL_MODELS := tb/barbtail_cell_models.sv
+BENCH_PERIOD_NS := 12.82
+BENCH_THREADS ?= 4
+
+BENCH_RUNS := workload stress idle latency resets backpressure review_order review_data ring ecc \
+              testmode
+BENCH_ARGS_workload := +test=workload +seed=1
+BENCH_ARGS_stress := +test=stress +seed=10
+BENCH_ARGS_idle := +test=idle +seed=2
+BENCH_ARGS_latency := +test=latency +seed=3
+BENCH_ARGS_resets := +test=resets +seed=4
+BENCH_ARGS_backpressure := +test=backpressure +seed=5
+BENCH_ARGS_review_order := +test=review_order +seed=6
+BENCH_ARGS_review_data := +test=review_data +seed=7
+BENCH_ARGS_ring := +test=ring +seed=8
+BENCH_ARGS_ecc := +test=ecc +seed=9
+BENCH_ARGS_testmode := +test=testmode +seed=11
+RUN ?= $(BENCH_RUNS)
+
+BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
+
+$(BENCH_BIN): $(BENCH_FILES) $(CELL_MODELS) $(BENCH_RTL) $(SRAM_MODEL) mk/sim.mk
+	@test -n "$(BENCH_RTL)" || { echo "bench: no RTL in rtl/"; exit 1; }
+	@test -f $(SRAM_MODEL) || { echo "bench: SRAM model $(SRAM_MODEL) is missing"; exit 1; }
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  --x-initial unique --x-assign unique \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj \
+	  $(CELL_MODELS) $(SRAM_MODEL) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
+
+# A run passes only when its last line is BENCH PASS and no line reports a failure. The design
+# starts from random register values, as it does at gate level.
+bench_one = run=$(1); args='$(BENCH_ARGS_$(1))'; seed=$${args\#\#*seed=}; \
+  start=$$(date +%s%N); \
+  $(BENCH_BIN) $$args +verilator+rand+reset+2 +verilator+seed+$$seed +verilator+quiet \
+    +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$run.log 2>&1; status=$$?; \
+  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+  last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -1); \
+  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] \
+     && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(BENCH_DIR)/$$run.log; then \
+    printf '%-14s PASS %6d ms\n' $$run $$milliseconds; \
+  else \
+    printf '%-14s FAIL %6d ms  %s\n' $$run $$milliseconds \
+      "$$(grep -m1 'BENCH FAIL\|%Error' $(BENCH_DIR)/$$run.log)"; failed=1; \
+  fi;
+
+.PHONY: bench bench-build
+bench-build: $(BENCH_BIN)
+
+bench: $(BENCH_BIN)
+	@test -z "$(filter-out $(BENCH_RUNS),$(RUN))" || { echo "bench: unknown run $(filter-out $(BENCH_RUNS),$(RUN))"; exit 1; }
+	@failed=0; $(foreach run,$(RUN),$(call bench_one,$(run))) exit $$failed
+
+# PLANTED FAULTS
+# Each line of tests/cases/bench_faults.txt names a run, an RTL file and a sed edit that breaks the
+# design. The edit is applied to a copy of rtl/, and the named run must fail on it.
+BENCH_FAULTS := tests/cases/bench_faults.txt
+close_paren := )
+bench_args_case = case $$run in $(foreach name,$(BENCH_RUNS),$(name)$(close_paren) args='$(BENCH_ARGS_$(name))';;) esac;
+
+.PHONY: bench-faults
+bench-faults: $(BENCH_FAULTS)
+	@status=0; number=0; \
+	while read -r run file edit; do \
+	  number=$$((number + 1)); dir=$(BENCH_DIR)/faults/$$number; \
+	  rm -rf $$dir; mkdir -p $$dir/rtl; cp rtl/*.sv $$dir/rtl/; \
+	  sed -e "$$edit" $$file > $$dir/$$file; \
+	  if cmp -s $$file $$dir/$$file; then echo "fault $$number: edit does not apply to $$file"; status=1; continue; fi; \
+	  verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	    --x-initial unique --x-assign unique --top-module $(BENCH_TOP) -Mdir $$dir/obj \
+	    $(CELL_MODELS) $(SRAM_MODEL) $(patsubst rtl/%,$$dir/rtl/%,$(BENCH_RTL)) $(BENCH_FILES) \
+	    > $$dir/build.log 2>&1 || { echo "fault $$number: build failed"; status=1; continue; }; \
+	  args=''; $(call bench_args_case) \
+	  $$dir/obj/V$(BENCH_TOP) $$args +verilator+quiet +period_ns=$(BENCH_PERIOD_NS) > $$dir/$$run.log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$dir/$$run.log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "fault $$number ($$file): run $$run still passes"; status=1; \
+	  else \
+	    echo "fault $$number ($$file): run $$run fails: $$(grep -m1 'BENCH FAIL' $$dir/$$run.log)"; \
+	  fi; \
+	done < $(BENCH_FAULTS); \
+	exit $$status

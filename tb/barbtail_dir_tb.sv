@@ -1,0 +1,1464 @@
+`timescale 1ns/1ps
+
+import barbtail_bench_pkg::*;
+
+module barbtail_dir_tb;
+
+  // CORE MODEL SETTINGS
+  // | setting                | default | meaning                                              |
+  // | ACK_LATENCY            | 2       | cycles from snoop handshake to acknowledge            |
+  // | WRITE_BACK_LATENCY     | 3       | cycles for L2 to accept a dirty line before the ack   |
+  // | SNOOP_READY_PCT        | 90      | share of cycles with snp_ready high                   |
+  // | L2_READY_PCT           | 90      | share of cycles with l2_req_ready high                |
+  // | FILL_LATENCY           | 4       | cycles from L2 accepting a read to the fill at a core |
+  // +ack_latency, +snoop_ready_pct and +l2_ready_pct override the three settings of the same names.
+  localparam int ACK_LATENCY = 2;
+  localparam int WRITE_BACK_LATENCY = 3;
+  localparam int SNOOP_READY_PCT = 90;
+  localparam int L2_READY_PCT = 90;
+  localparam int FILL_LATENCY = 4;
+  localparam real RING_PERIOD_NS = 50.0;
+
+  // CLOCKS AND RESETS
+  real period_ns;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+
+  // PORTS
+  logic [5:0] req_valid;
+  logic [39:0] req_data [CORES];
+  wire [5:0] req_credit;
+  wire [5:0] snp_valid;
+  wire [31:0] snp_data [CORES];
+  logic [5:0] snp_ready;
+  logic [5:0] ack_valid;
+  logic [5:0] ack_id [CORES];
+  wire [5:0] cpl_valid;
+  wire [11:0] cpl_data [CORES];
+  wire l2_req_valid;
+  wire [39:0] l2_req_data;
+  logic l2_req_ready;
+  logic ring_in_valid;
+  logic [7:0] ring_in_data;
+  wire ring_out_valid;
+  wire [7:0] ring_out_data;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = 8'h00;
+  wire [7:0] scan_out;
+
+  barbtail_dir dut (
+    .clk(clk), .rst_n(rst_n), .ring_clk(ring_clk), .ring_rst_n(ring_rst_n),
+    .core0_req_valid(req_valid[0]), .core0_req_data(req_data[0]), .core0_req_credit(req_credit[0]),
+    .core0_snp_valid(snp_valid[0]), .core0_snp_data(snp_data[0]), .core0_snp_ready(snp_ready[0]),
+    .core0_ack_valid(ack_valid[0]), .core0_ack_id(ack_id[0]),
+    .core0_cpl_valid(cpl_valid[0]), .core0_cpl_data(cpl_data[0]),
+    .core1_req_valid(req_valid[1]), .core1_req_data(req_data[1]), .core1_req_credit(req_credit[1]),
+    .core1_snp_valid(snp_valid[1]), .core1_snp_data(snp_data[1]), .core1_snp_ready(snp_ready[1]),
+    .core1_ack_valid(ack_valid[1]), .core1_ack_id(ack_id[1]),
+    .core1_cpl_valid(cpl_valid[1]), .core1_cpl_data(cpl_data[1]),
+    .core2_req_valid(req_valid[2]), .core2_req_data(req_data[2]), .core2_req_credit(req_credit[2]),
+    .core2_snp_valid(snp_valid[2]), .core2_snp_data(snp_data[2]), .core2_snp_ready(snp_ready[2]),
+    .core2_ack_valid(ack_valid[2]), .core2_ack_id(ack_id[2]),
+    .core2_cpl_valid(cpl_valid[2]), .core2_cpl_data(cpl_data[2]),
+    .core3_req_valid(req_valid[3]), .core3_req_data(req_data[3]), .core3_req_credit(req_credit[3]),
+    .core3_snp_valid(snp_valid[3]), .core3_snp_data(snp_data[3]), .core3_snp_ready(snp_ready[3]),
+    .core3_ack_valid(ack_valid[3]), .core3_ack_id(ack_id[3]),
+    .core3_cpl_valid(cpl_valid[3]), .core3_cpl_data(cpl_data[3]),
+    .core4_req_valid(req_valid[4]), .core4_req_data(req_data[4]), .core4_req_credit(req_credit[4]),
+    .core4_snp_valid(snp_valid[4]), .core4_snp_data(snp_data[4]), .core4_snp_ready(snp_ready[4]),
+    .core4_ack_valid(ack_valid[4]), .core4_ack_id(ack_id[4]),
+    .core4_cpl_valid(cpl_valid[4]), .core4_cpl_data(cpl_data[4]),
+    .core5_req_valid(req_valid[5]), .core5_req_data(req_data[5]), .core5_req_credit(req_credit[5]),
+    .core5_snp_valid(snp_valid[5]), .core5_snp_data(snp_data[5]), .core5_snp_ready(snp_ready[5]),
+    .core5_ack_valid(ack_valid[5]), .core5_ack_id(ack_id[5]),
+    .core5_cpl_valid(cpl_valid[5]), .core5_cpl_data(cpl_data[5]),
+    .l2_req_valid(l2_req_valid), .l2_req_data(l2_req_data), .l2_req_ready(l2_req_ready),
+    .ring_in_valid(ring_in_valid), .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid), .ring_out_data(ring_out_data),
+    .test_mode(test_mode), .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out)
+  );
+
+  // BENCH STATE
+  barbtail_report report;
+  barbtail_random rng;
+  barbtail_coherence coherence;
+  barbtail_l2_model l2;
+  barbtail_core_model cores [CORES];
+  barbtail_dir_model model;
+
+  string test_name;
+  int seed;
+  int ack_latency;
+  int snoop_ready_pct;
+  longint cycle = 0;
+  bit finishing = 1'b0;
+
+  localparam int PHASE_RESET = 0;
+  localparam int PHASE_INIT = 1;
+  localparam int PHASE_RUN = 2;
+  int phase = PHASE_RESET;
+  int reset_edges = 0;
+  longint release_cycle = 0;
+  int init_cycles = -1;
+  bit garbage_inputs = 1'b0;
+  bit quiet_inputs = 1'b0;
+  bit init_reported = 1'b0;
+  bit reset_seen = 1'b0;
+
+  // port history for the holding rules
+  bit prev_snp_valid [CORES];
+  logic [31:0] prev_snp_data [CORES];
+  bit prev_snp_ready [CORES];
+  bit prev_l2_valid = 1'b0;
+  logic [39:0] prev_l2_data = '0;
+  bit prev_l2_ready = 1'b0;
+
+  // test controls
+  bit bogus_ack_pending [CORES];
+  int bogus_ack_index [CORES];
+  longint window_start = -1;
+  longint window_end = -1;
+  int window_issues = 0;
+  int issues_total = 0;
+  int issue_count [CORES];
+  longint last_issue_cycle [CORES];
+  int max_fa_latency = 0;
+  longint last_ack_cycle = -1;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_edges <= reset_edges + 1;
+    else reset_edges <= 0;
+  end
+
+  // CLOCK GENERATION
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 12.82;
+    #(period_ns / 2.0);
+    forever begin
+      clk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  real ring_phase_ns = 0.0;
+  initial begin
+    #1.0;
+    #(ring_phase_ns);
+    forever begin
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // PER-CYCLE ENGINE
+  function automatic void check_core_outputs_low(bit allow_credit);
+    for (int c = 0; c < CORES; c++) begin
+      if ((!allow_credit && req_credit[c] !== 1'b0) || snp_valid[c] !== 1'b0 || cpl_valid[c] !== 1'b0
+          || snp_data[c] !== '0 || cpl_data[c] !== '0)
+        report.fail($sformatf("core %0d output not low during reset or initialisation", c));
+    end
+    if (l2_req_valid !== 1'b0 || l2_req_data !== '0)
+      report.fail("L2 output not low during reset or initialisation");
+  endfunction
+
+  function automatic void drive_inputs_idle();
+    for (int c = 0; c < CORES; c++) begin
+      req_valid[c] = garbage_inputs ? rng.chance(30) : 1'b0;
+      req_data[c] = garbage_inputs ? {rng.next(), rng.next()} : '0;
+      ack_valid[c] = garbage_inputs ? rng.chance(30) : 1'b0;
+      ack_id[c] = garbage_inputs ? rng.next() : '0;
+      snp_ready[c] = garbage_inputs ? rng.chance(50) : 1'b0;
+      prev_snp_valid[c] = 0;
+      prev_snp_ready[c] = 0;
+    end
+    l2_req_ready = garbage_inputs ? rng.chance(50) : 1'b0;
+    prev_l2_valid = 0;
+    prev_l2_ready = 0;
+  endfunction
+
+  function automatic void reset_models();
+    model.reset();
+    coherence.reset();
+    l2.drop_fills();
+    for (int c = 0; c < CORES; c++) begin
+      bit keep_generating = cores[c].generate_traffic;
+      cores[c].reset();
+      cores[c].generate_traffic = keep_generating;
+      bogus_ack_pending[c] = 0;
+    end
+  endfunction
+
+  function automatic void run_cycle();
+    bit l2_ready_now;
+
+    // completions
+    for (int c = 0; c < CORES; c++) begin
+      barbtail_txn t = model.cpl_cycle(c, cpl_valid[c], cpl_data[c], cycle);
+      if (t != null) begin
+        cores[c].grant(t.tag, cpl_data[c][1:0], cycle);
+        if (t.grant_at_ack && t.final_ack_cycle >= 0 && cycle - t.final_ack_cycle - 1 > max_fa_latency)
+          max_fa_latency = int'(cycle - t.final_ack_cycle - 1);
+      end
+    end
+
+    // L2 output
+    l2_ready_now = l2.decide_ready();
+    if (prev_l2_valid && !prev_l2_ready && (l2_req_valid !== 1'b1 || l2_req_data !== prev_l2_data))
+      report.fail("L2 request dropped or changed before l2_req_ready");
+    void'(model.l2_cycle(l2_req_valid, l2_req_data, l2_ready_now, cycle));
+    if (l2_req_valid && l2_ready_now) l2.accept(l2_req_data, cycle);
+    prev_l2_valid = l2_req_valid;
+    prev_l2_data = l2_req_data;
+    prev_l2_ready = l2_ready_now;
+    l2_req_ready = l2_ready_now;
+
+    // snoops
+    for (int k = 0; k < CORES; k++) begin
+      bit ready = cores[k].snoop_ready();
+      if (prev_snp_valid[k] && !prev_snp_ready[k] && (snp_valid[k] !== 1'b1 || snp_data[k] !== prev_snp_data[k]))
+        report.fail($sformatf("snoop to core %0d dropped or changed before snp_ready", k));
+      model.snoop_cycle(k, snp_valid[k], snp_data[k], ready, cycle);
+      if (snp_valid[k] && ready) cores[k].snoop(snp_data[k], cycle);
+      prev_snp_valid[k] = snp_valid[k];
+      prev_snp_data[k] = snp_data[k];
+      prev_snp_ready[k] = ready;
+      snp_ready[k] = ready;
+    end
+
+    // fills from L2
+    while (l2.fill_ready(cycle)) begin
+      int core;
+      int tag;
+      int unsigned line;
+      int version;
+      l2.pop_fill(core, tag, line, version);
+      cores[core].fill(tag, line, version, cycle);
+    end
+
+    // acknowledges
+    for (int k = 0; k < CORES; k++) begin
+      int index;
+      cores[k].snoop_tick(cycle);
+      if (cores[k].next_ack(cycle, index)) begin
+        ack_valid[k] = 1'b1;
+        ack_id[k] = index;
+        model.ack(k, index, cycle);
+        last_ack_cycle = cycle;
+      end else if (bogus_ack_pending[k]) begin
+        ack_valid[k] = 1'b1;
+        ack_id[k] = bogus_ack_index[k];
+        bogus_ack_pending[k] = 0;
+        model.expect_protocol_error();
+      end else begin
+        ack_valid[k] = 1'b0;
+        ack_id[k] = quiet_inputs ? 6'd0 : 6'(rng.next());
+      end
+    end
+
+    // requests
+    for (int c = 0; c < CORES; c++) begin
+      int unsigned line;
+      int op;
+      int tag;
+      bit no_credit;
+      if (cores[c].pick_request(cycle, line, op, tag, no_credit)) begin
+        barbtail_txn t;
+        req_valid[c] = 1'b1;
+        req_data[c] = pack_request(line, op, tag);
+        t = model.request(c, line, op, tag, cycle);
+        if (t == null) cores[c].forget(tag);
+      end else begin
+        req_valid[c] = 1'b0;
+        req_data[c] = quiet_inputs ? 40'd0 : {rng.next(), rng.next()};
+      end
+    end
+
+    // credits count from the next cycle
+    for (int c = 0; c < CORES; c++) begin
+      if (req_credit[c]) begin
+        cores[c].credits++;
+        if (cores[c].credits > QUEUE_DEPTH)
+          report.fail($sformatf("core %0d holds %0d credits", c, cores[c].credits));
+        model.credit(c, cycle);
+        if (model.pulses[c] > QUEUE_DEPTH) begin
+          issues_total++;
+          issue_count[c]++;
+          last_issue_cycle[c] = cycle;
+          if (cycle >= window_start && cycle < window_end) window_issues++;
+        end
+      end
+    end
+  endfunction
+
+  // The engine samples the outputs and drives the inputs at the falling edge, half a cycle away
+  // from the edge at which the slice samples, so neither side races the other.
+  always @(negedge clk) begin : engine
+    cycle++;
+    report.cycle = cycle;
+    if (!reset_seen) begin
+      reset_seen = !rst_n;
+      drive_inputs_idle();
+    end
+    if (!reset_seen) begin
+    end else if (!rst_n) begin
+      if (phase != PHASE_RESET) begin
+        phase = PHASE_RESET;
+        reset_models();
+      end
+      if (reset_edges >= 1) check_core_outputs_low(0);
+      drive_inputs_idle();
+    end else begin
+      if (phase == PHASE_RESET) begin
+        phase = PHASE_INIT;
+        release_cycle = cycle;
+        init_reported = 0;
+      end
+      if (phase == PHASE_INIT) begin
+        check_core_outputs_low(1);
+        if (req_credit != '0) begin
+          if (req_credit !== 6'h3F) report.fail($sformatf("first credits %b not given to every core", req_credit));
+          if (cycle - release_cycle < INIT_CYCLES)
+            report.fail($sformatf("credits %0d cycles after reset, before the initialisation", cycle - release_cycle));
+          init_cycles = int'(cycle - release_cycle);
+          phase = PHASE_RUN;
+          for (int c = 0; c < CORES; c++) begin
+            prev_snp_valid[c] = 0;
+            prev_snp_ready[c] = 0;
+          end
+          prev_l2_valid = 0;
+          prev_l2_ready = 0;
+        end else begin
+          if (cycle - release_cycle > INIT_CYCLES + 40 && !init_reported) begin
+            report.fail("no credits after the initialisation");
+            init_reported = 1;
+          end
+          drive_inputs_idle();
+        end
+      end
+      if (phase == PHASE_RUN) run_cycle();
+    end
+    model.cycle_end(cycle);
+    if (report.errors >= report.limit && !finishing) finish_run();
+  end
+
+  // RING
+  // In test mode the ring domain runs on clk, and so does the bench's side of the ring.
+  wire ring_bench_clk = test_mode ? clk : ring_clk;
+  logic [8:0] ring_beats [$];
+  int ring_reads_done = 0;
+  int ring_last_value = 0;
+  int ring_slot [12];
+  int ring_enable = 8'h3F;
+  int ring_pos = -1;
+  logic [7:0] ring_frame_node = '0;
+  logic [7:0] ring_frame_command = '0;
+  bit ring_prev_valid = 1'b0;
+  logic [7:0] ring_prev_data = '0;
+  bit ring_expect_read = 1'b0;
+  int ring_read_index = 0;
+  longint ring_cycle = 0;
+  int ring_reset_edges = 0;
+  int ring_edges_since_release = 0;
+  bit ring_in_reset = 1'b0;
+  bit ring_reset_seen = 1'b0;
+  longint ring_write_cycle = 0;
+  int ring_frames = 0;
+
+  always @(posedge ring_bench_clk) begin
+    if (!ring_rst_n) begin
+      ring_reset_edges <= ring_reset_edges + 1;
+      ring_edges_since_release <= 0;
+    end else begin
+      ring_reset_edges <= 0;
+      ring_edges_since_release <= ring_edges_since_release + 1;
+    end
+  end
+
+  function automatic void ring_registers_reset();
+    for (int i = 0; i < 12; i++) ring_slot[i] = i % 6;
+    ring_enable = 8'h3F;
+  endfunction
+
+  function automatic int ring_expected(int index);
+    if (index < 12) return ring_slot[index];
+    if (index == REG_ENABLE) return ring_enable;
+    return 0;
+  endfunction
+
+  function automatic void ring_check_output();
+    if (ring_out_valid !== ring_prev_valid) begin
+      report.fail($sformatf("ring_out_valid %b, expected %b", ring_out_valid, ring_prev_valid));
+    end else if (ring_prev_valid && ring_expect_read) begin
+      int value = ring_out_data;
+      bit good;
+      if (ring_read_index == REG_CE_COUNT || ring_read_index == REG_DE_COUNT
+          || ring_read_index == REG_PROTO_COUNT)
+        good = model.counter_matches(ring_read_index, value, cycle - 120);
+      else
+        good = value == ring_expected(ring_read_index);
+      if (!good)
+        report.fail($sformatf("ring read of register 0x%02h returned 0x%02h", ring_read_index, value));
+      ring_last_value = value;
+      ring_reads_done++;
+    end else if (ring_prev_valid && ring_out_data !== ring_prev_data) begin
+      report.fail($sformatf("ring beat 0x%02h passed on as 0x%02h", ring_prev_data, ring_out_data));
+    end
+  endfunction
+
+  function automatic void ring_decode(bit valid, logic [7:0] data);
+    ring_expect_read = 0;
+    if (!valid) begin
+      ring_pos = -1;
+      return;
+    end
+    ring_pos = ring_prev_valid ? ring_pos + 1 : 0;
+    if (ring_pos == 0) ring_frame_node = data;
+    if (ring_pos == 1) ring_frame_command = data;
+    if (ring_pos == 2 && ring_frame_node == RING_NODE) begin
+      int index = ring_frame_command[6:0];
+      ring_frames++;
+      if (ring_frame_command[7]) begin
+        ring_write_cycle = cycle;
+        if (index < 12) ring_slot[index] = data[2:0];
+        if (index == REG_ENABLE) ring_enable = data[5:0];
+      end else begin
+        ring_expect_read = 1;
+        ring_read_index = index;
+      end
+    end
+  endfunction
+
+  always @(negedge ring_bench_clk) begin : ring_engine
+    bit valid;
+    logic [7:0] data;
+    ring_cycle++;
+    if (!ring_reset_seen) begin
+      ring_reset_seen = !ring_rst_n;
+      ring_in_valid = 1'b0;
+      ring_in_data = '0;
+    end
+    if (!ring_reset_seen) begin
+    end else if (!ring_rst_n) begin
+      if (!ring_in_reset) begin
+        ring_in_reset = 1;
+        ring_registers_reset();
+      end
+      if (ring_reset_edges >= 1 && ring_out_valid !== 1'b0)
+        report.fail("ring_out_valid high during ring reset");
+      ring_prev_valid = 0;
+      ring_expect_read = 0;
+      ring_pos = -1;
+      ring_in_valid = 1'b0;
+      ring_in_data = '0;
+    end else begin
+      ring_in_reset = 0;
+      if (ring_reset_edges == 0) ring_check_output();
+      valid = 0;
+      data = rng.next();
+      if (ring_beats.size() > 0 && ring_edges_since_release >= 2) {valid, data} = ring_beats.pop_front();
+      ring_in_valid = valid;
+      ring_in_data = (valid || !quiet_inputs) ? data : 8'h00;
+      ring_decode(valid, data);
+      ring_prev_valid = valid;
+      ring_prev_data = data;
+    end
+  end
+
+  task automatic ring_send(logic [7:0] node, logic [7:0] command, logic [7:0] data, int extra = 0);
+    ring_beats.push_back({1'b1, node});
+    ring_beats.push_back({1'b1, command});
+    ring_beats.push_back({1'b1, data});
+    for (int i = 0; i < extra; i++) ring_beats.push_back({1'b1, 8'(rng.next())});
+    ring_beats.push_back({1'b0, 8'h00});
+    while (ring_beats.size() != 0) @(negedge ring_bench_clk);
+    @(negedge ring_bench_clk);
+  endtask
+
+  task automatic ring_write(int index, int data);
+    ring_send(RING_NODE, 8'h80 | index[7:0], data[7:0]);
+  endtask
+
+  task automatic ring_read(int index, output int value);
+    int reads_before = ring_reads_done;
+    ring_send(RING_NODE, index[7:0], 8'(rng.next()));
+    while (ring_reads_done <= reads_before) @(negedge ring_bench_clk);
+    value = ring_last_value;
+  endtask
+
+  // Writes reach the core copy about ten ring cycles after the frame.
+  task automatic ring_settle();
+    repeat (16) @(negedge ring_bench_clk);
+  endtask
+
+  task automatic read_counters_exact();
+    int value;
+    repeat (24) @(negedge ring_bench_clk);
+    for (int index = REG_CE_COUNT; index <= REG_PROTO_COUNT; index++) begin
+      ring_read(index, value);
+      if (value != model.counter_now(index))
+        report.fail($sformatf("register 0x%02h reads %0d, expected %0d", index, value,
+                              model.counter_now(index)));
+    end
+  endtask
+
+  // HELPERS
+  function automatic int unsigned line_at(int bank, int set, int tag);
+    return make_line(bank, set, tag);
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit all_quiet();
+    for (int c = 0; c < CORES; c++) if (!cores[c].idle()) return 0;
+    return model.open_transactions() == 0 && !l2.fill_ready(64'h7FFF_FFFF_FFFF_FFFF);
+  endfunction
+
+  task automatic wait_quiet(int limit = 4000);
+    longint start = cycle;
+    while (!all_quiet()) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        report.fail($sformatf("not quiet after %0d cycles (%0d transactions open)", limit,
+                              model.open_transactions()));
+        return;
+      end
+    end
+    cycles(4);
+  endtask
+
+  // Ready once every core has had its eight initial credits.
+  task automatic wait_ready();
+    bit ready = 0;
+    while (!ready) begin
+      @(posedge clk);
+      ready = phase == PHASE_RUN;
+      for (int c = 0; c < CORES; c++) if (model.pulses[c] < QUEUE_DEPTH) ready = 0;
+    end
+    cycles(2);
+  endtask
+
+  task automatic send(int core, int unsigned line, int op);
+    cores[core].queue(line, op);
+  endtask
+
+  task automatic send_wait(int core, int unsigned line, int op);
+    cores[core].queue(line, op);
+    wait_quiet();
+  endtask
+
+  task automatic core_reset(int length, real offset_ns);
+    @(posedge clk);
+    #(offset_ns);
+    rst_n = 1'b0;
+    repeat (length) @(posedge clk);
+    #(offset_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset(int length, real offset_ns);
+    @(posedge ring_bench_clk);
+    #(offset_ns);
+    ring_rst_n = 1'b0;
+    repeat (length) @(posedge ring_bench_clk);
+    #(offset_ns);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic all_acks(bit hold);
+    for (int c = 0; c < CORES; c++) cores[c].hold_acks = hold;
+  endtask
+
+  task automatic set_traffic(bit on, int shared_sets, int private_pct);
+    for (int c = 0; c < CORES; c++) begin
+      cores[c].set_footprint(shared_sets, 400 + c);
+      cores[c].private_pct = private_pct;
+      cores[c].generate_traffic = on;
+    end
+  endtask
+
+  task automatic stop_traffic();
+    for (int c = 0; c < CORES; c++) cores[c].generate_traffic = 0;
+  endtask
+
+  task automatic check_latency(int core, int expected, string what);
+    int measured = int'(cores[core].last_grant_cycle - cores[core].last_sent_cycle - 1);
+    if (measured != expected)
+      report.fail($sformatf("%s: granted %0d cycles after acceptance, expected %0d", what, measured, expected));
+  endtask
+
+  task automatic end_of_run();
+    wait_quiet();
+    for (int c = 0; c < CORES; c++)
+      if (cores[c].credits != QUEUE_DEPTH)
+        report.fail($sformatf("core %0d ends with %0d credits", c, cores[c].credits));
+    read_counters_exact();
+  endtask
+
+  function automatic void finish_run();
+    finishing = 1;
+    $display("FIGURE cycles %0d", cycle);
+    if (init_cycles >= 0) $display("FIGURE init_cycles %0d", init_cycles);
+    $display("FIGURE lookups %0d", model.lookups);
+    if (report.errors > 0) $display("BENCH FAIL %0d errors in run %s", report.errors, test_name);
+    else $display("BENCH PASS");
+    $finish;
+  endfunction
+
+  // TESTS
+  task automatic expect_issue(int core, int count_before, bit expected, string what);
+    if ((issue_count[core] > count_before) != expected)
+      report.fail($sformatf("%s: core %0d %s", what, core, expected ? "did not issue" : "issued while disabled"));
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    real rate;
+    int window = 3000;
+    set_traffic(1, 24, 10);
+    cycles(300);
+    window_start = cycle;
+    window_end = cycle + window;
+    window_issues = 0;
+    $display("FIGURE window_start_ns %0d", longint'($realtime));
+    cycles(window);
+    $display("FIGURE window_end_ns %0d", longint'($realtime));
+    stop_traffic();
+    rate = 100.0 * window_issues / window;
+    $display("FIGURE lookup_rate_pct %0.2f", rate);
+    end_of_run();
+    $display("FIGURE snoop_share_pct %0.2f", 100.0 * model.snooping_lookups / model.lookups);
+    $display("FIGURE evict_share_pct %0.2f", 100.0 * model.evicting_lookups / model.lookups);
+    $display("FIGURE dispatch_latency_max %0d", model.ao_latency_max);
+    $display("FIGURE entry_lifetime_mean_cycles %0.2f", 1.0 * model.lifetime_sum / model.lifetime_count);
+    $display("FIGURE transactions_open_max %0d", model.occupancy_max);
+    if (rate < 99.0) report.fail($sformatf("lookup rate %0.2f per hundred cycles", rate));
+  endtask
+
+  // STRESS
+  // Slow acknowledges, low ready duty and busy private sets keep the tracker full and evict often.
+  task automatic test_stress();
+    for (int c = 0; c < CORES; c++) begin
+      cores[c].ack_latency = 9;
+      cores[c].snoop_ready_pct = 60;
+    end
+    l2.ready_pct = 70;
+    set_traffic(1, 12, 25);
+    cycles(2500);
+    stop_traffic();
+    end_of_run();
+    $display("FIGURE stress_snoop_share_pct %0.2f", 100.0 * model.snooping_lookups / model.lookups);
+    $display("FIGURE stress_evict_share_pct %0.2f", 100.0 * model.evicting_lookups / model.lookups);
+  endtask
+
+  // TEST MODE
+  // The reset synchronizers are bypassed and the ring domain runs on clk.
+  task automatic test_testmode();
+    int value;
+    int issued_before;
+    for (int index = 0; index < 20; index++) ring_read(index, value);
+    send_wait(1, line_at(0, 40, 1), OP_READ_SHARED);
+    check_latency(1, 6, "miss in test mode");
+    send_wait(2, line_at(0, 40, 1), OP_READ_UNIQUE);
+    ring_write(REG_ENABLE, 8'h3E);
+    ring_write(REG_SLOT0 + 4, 2);
+    ring_settle();
+    issued_before = issue_count[0];
+    send(0, line_at(0, 41, 1), OP_READ_SHARED);
+    cycles(60);
+    expect_issue(0, issued_before, 0, "ENABLE bit 0 cleared in test mode");
+    ring_write(REG_ENABLE, 8'h3F);
+    ring_settle();
+    wait_quiet();
+    ring_reset(2, 1.0);
+    ring_read(REG_SLOT0 + 4, value);
+    core_reset(2, 1.0);
+    wait_ready();
+    send_wait(3, line_at(1, 41, 1), OP_READ_SHARED);
+    check_latency(3, 6, "miss after a core reset in test mode");
+    end_of_run();
+  endtask
+
+  // IDLE
+  task automatic test_idle();
+    int value;
+    for (int c = 0; c < CORES; c++) cores[c].snoop_ready_pct = 100;
+    l2.ready_pct = 100;
+    ring_read(REG_ENABLE, value);
+    ring_read(REG_SLOT0 + 5, value);
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    cycles(2500);
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    ring_read(REG_PROTO_COUNT, value);
+    end_of_run();
+  endtask
+
+  // LATENCY
+  task automatic six_grants_setup(int count, int set);
+    // victim set for core 0 whose own line is evicted, so core 0 acknowledges its own grant
+    for (int tag = 1; tag <= 4; tag++) send_wait(0, line_at(1, set, tag), OP_READ_SHARED);
+    for (int k = 1; k < count; k++) send_wait(k, line_at(0, set + k / 4, k), OP_READ_UNIQUE);
+  endtask
+
+  task automatic test_latency();
+    int unsigned line = line_at(0, 10, 1);
+
+    send_wait(1, line, OP_READ_SHARED);
+    check_latency(1, 6, "uncontended miss");
+    send_wait(0, line, OP_READ_SHARED);
+    check_latency(0, 6, "uncontended hit");
+    $display("FIGURE hit_latency_cycles %0d", cores[0].last_grant_cycle - cores[0].last_sent_cycle - 1);
+
+    // every core, lone hit
+    for (int c = 0; c < CORES; c++) begin
+      int unsigned shared_line = line_at(c % 2, 20 + c, 3);
+      send_wait((c + 1) % CORES, shared_line, OP_READ_SHARED);
+      send_wait(c, shared_line, OP_READ_SHARED);
+      check_latency(c, 6, $sformatf("lone hit of core %0d", c));
+      send_wait(c, shared_line, OP_UPGRADE);
+    end
+
+    // final acknowledge to grant
+    max_fa_latency = 0;
+    send_wait(2, line, OP_READ_UNIQUE);
+    $display("FIGURE final_ack_grant_cycles %0d", max_fa_latency);
+    if (max_fa_latency != 1) report.fail($sformatf("final acknowledge to grant took %0d cycles", max_fa_latency));
+
+    // two grants due together
+    send_wait(1, line_at(0, 11, 1), OP_READ_UNIQUE);
+    send_wait(2, line_at(1, 11, 1), OP_READ_UNIQUE);
+    all_acks(1);
+    send(0, line_at(0, 11, 1), OP_READ_UNIQUE);
+    send(0, line_at(1, 11, 1), OP_READ_UNIQUE);
+    cycles(40);
+    max_fa_latency = 0;
+    all_acks(0);
+    wait_quiet();
+    $display("FIGURE grants2_last_cycles %0d", max_fa_latency);
+    if (max_fa_latency != 2) report.fail($sformatf("two grants due together, last after %0d cycles", max_fa_latency));
+
+    // six grants due together
+    six_grants_setup(6, 12);
+    all_acks(1);
+    send(0, line_at(1, 12, 5), OP_READ_SHARED);
+    for (int k = 1; k < 6; k++) send(0, line_at(0, 12 + k / 4, k), OP_READ_UNIQUE);
+    cycles(60);
+    max_fa_latency = 0;
+    all_acks(0);
+    wait_quiet();
+    $display("FIGURE grants6_last_cycles %0d", max_fa_latency);
+    if (max_fa_latency != 6) report.fail($sformatf("six grants due together, last after %0d cycles", max_fa_latency));
+    end_of_run();
+  endtask
+
+  // RESETS
+  task automatic enable_check(bit enabled, int tag, string what);
+    int issued_before = issue_count[5];
+    send(5, line_at(1, 401, tag), OP_READ_SHARED);
+    cycles(120);
+    expect_issue(5, issued_before, enabled, what);
+  endtask
+
+  task automatic test_resets();
+    int value;
+    int unsigned first_line = line_at(0, 3, 7);
+
+    // core reset alone, mid-traffic, minimum length
+    set_traffic(1, 8, 3);
+    cycles(rng.range(150, 300));
+    core_reset(2, rng.range(1, 99) * period_ns / 100.0);
+    wait_ready();
+    cycles(200);
+
+    // ring reset alone, mid-traffic, minimum length, then a frame at the first edge allowed
+    send(1, line_at(0, 9, 9), 9);
+    ring_write(REG_SLOT0 + 3, 5);
+    ring_reset(2, rng.range(1, 99) * RING_PERIOD_NS / 100.0);
+    ring_read(REG_SLOT0 + 3, value);
+    cycles(200);
+
+    // counters kept through a ring reset
+    repeat (24) @(negedge ring_bench_clk);
+    ring_read(REG_PROTO_COUNT, value);
+    if (value != model.proto_count)
+      report.fail($sformatf("PROTO_COUNT reads %0d after a ring reset, expected %0d", value, model.proto_count));
+
+    // both together
+    fork
+      core_reset(2, rng.range(1, 99) * period_ns / 100.0);
+      ring_reset(2, rng.range(1, 99) * RING_PERIOD_NS / 100.0);
+    join
+    ring_read(REG_ENABLE, value);
+    wait_ready();
+    cycles(200);
+    stop_traffic();
+    wait_quiet();
+
+    // request in the cycle after the first credit
+    fork
+      core_reset(2, rng.range(1, 99) * period_ns / 100.0);
+      begin
+        while (phase != PHASE_RESET) @(posedge clk);
+        while (phase != PHASE_INIT) @(posedge clk);
+        send(0, first_line, OP_READ_SHARED);
+      end
+    join
+    wait_ready();
+    wait_quiet();
+    if (cores[0].last_sent_cycle != model.first_credit_cycle[0] + 1)
+      report.fail($sformatf("first request sent in cycle %0d, first credit in cycle %0d",
+                            cores[0].last_sent_cycle, model.first_credit_cycle[0]));
+
+    // core reset swept across a ring-to-core transfer of ENABLE
+    for (int offset = 0; offset < 48; offset++) begin
+      int enable = offset % 2 ? 8'h3F : 8'h1F;
+      int frames = ring_frames;
+      fork
+        ring_write(REG_ENABLE, enable);
+        begin
+          while (ring_frames == frames) @(negedge ring_bench_clk);
+          cycles(offset);
+          core_reset(2, 1.0);
+        end
+      join
+      wait_ready();
+      enable_check(enable[5], offset % 4 + 1, $sformatf("core reset %0d cycles after ENABLE write", offset));
+    end
+
+    // ring reset swept across the same transfer
+    for (int offset = 0; offset < 14; offset++) begin
+      int frames = ring_frames;
+      fork
+        ring_write(REG_ENABLE, 8'h1F);
+        begin
+          while (ring_frames == frames) @(negedge ring_bench_clk);
+          repeat (offset) @(posedge ring_bench_clk);
+          ring_reset(2, 3.0);
+        end
+      join
+      ring_read(REG_ENABLE, value);
+      ring_settle();
+      enable_check(1, offset % 4 + 1, $sformatf("ring reset %0d ring cycles after ENABLE write", offset));
+    end
+    end_of_run();
+  endtask
+
+  // BACKPRESSURE
+  task automatic test_backpressure();
+    // nine invalidations of one core while it takes no snoops
+    for (int i = 0; i < 10; i++) send(5, line_at(i % 2, 60 + i, 1), OP_READ_SHARED);
+    wait_quiet();
+    cores[5].snoop_ready_low = 1;
+    for (int i = 0; i < 10; i++) send(i % 5, line_at(i % 2, 60 + i, 1), OP_READ_UNIQUE);
+    cycles(200);
+    cores[5].snoop_ready_low = 0;
+    wait_quiet();
+
+    set_traffic(1, 16, 3);
+    cycles(300);
+    l2.force_low = 1;
+    for (int c = 0; c < CORES; c++) cores[c].snoop_ready_low = 1;
+    cycles(200);
+    l2.force_low = 0;
+    for (int c = 0; c < CORES; c++) cores[c].snoop_ready_low = 0;
+    cycles(300);
+    stop_traffic();
+    end_of_run();
+  endtask
+
+  // REVIEW: ORDERING AND RESOURCES
+  task automatic fill_set(int bank, int set, int holder);
+    for (int tag = 1; tag <= 4; tag++) send_wait(holder, line_at(bank, set, tag), OP_READ_SHARED);
+  endtask
+
+  task automatic test_review_order();
+    int issued;
+    int worst;
+
+    // R1: Upgrade waits on a slow acknowledge while a miss in the set needs a victim
+    send_wait(1, line_at(0, 70, 1), OP_READ_SHARED);
+    send_wait(2, line_at(0, 70, 1), OP_READ_SHARED);
+    for (int tag = 2; tag <= 4; tag++) send_wait(3, line_at(0, 70, tag), OP_READ_SHARED);
+    cores[2].hold_acks = 1;
+    send(1, line_at(0, 70, 1), OP_UPGRADE);
+    cycles(20);
+    send(4, line_at(0, 70, 5), OP_READ_SHARED);
+    cycles(60);
+    cores[2].hold_acks = 0;
+    wait_quiet();
+    send_wait(5, line_at(0, 70, 1), OP_READ_UNIQUE);
+
+    // R5: every tracker entry holds a miss while L2 takes nothing
+    l2.force_low = 1;
+    issued = issues_total;
+    for (int i = 0; i < 48; i++) send(i % CORES, line_at(i % 2, 80 + i / 2, 1), OP_READ_SHARED);
+    cycles(150);
+    $display("FIGURE misses_outstanding %0d", issues_total - issued);
+    if (issues_total - issued != TRACKER_ENTRIES + 1)
+      report.fail($sformatf("%0d misses issued with L2 stalled, expected %0d tracker entries and the L2 register",
+                            issues_total - issued, TRACKER_ENTRIES + 1));
+    l2.force_low = 0;
+    wait_quiet();
+
+    // R7: same-set lookups at distances 1 to 4
+    for (int distance = 1; distance <= 4; distance++) begin
+      int set = 130 + distance;
+      send(1, line_at(1, set, 1), OP_READ_SHARED);
+      cycles(distance);
+      send(2, line_at(1, set, 2), OP_READ_SHARED);
+      wait_quiet();
+      send(3, line_at(1, set, 3), OP_READ_SHARED);
+      cycles(distance);
+      send(4, line_at(1, set, 1), OP_READ_UNIQUE);
+      wait_quiet();
+      send(5, line_at(1, set, 2), OP_READ_UNIQUE);
+      cycles(distance);
+      send(0, line_at(1, set, 3), OP_READ_UNIQUE);
+      wait_quiet();
+      send(1, line_at(1, set, 4), OP_READ_SHARED);
+      cycles(distance);
+      send(2, line_at(1, set, 5), OP_READ_SHARED);
+      wait_quiet();
+    end
+
+    // case 1: a lookup right behind a miss that claims the victim a core then reads
+    fill_set(0, 140, 3);
+    send(1, line_at(0, 140, 5), OP_READ_SHARED);
+    cycles(1);
+    send(2, line_at(0, 140, model.rr[0] + 1), OP_READ_SHARED);
+    wait_quiet();
+
+    // case 5: four busy ways freed together, then two misses to the set
+    for (int tag = 1; tag <= 4; tag++) send_wait(tag == 4 ? 5 : tag, line_at(1, 141, tag), OP_READ_SHARED);
+    all_acks(1);
+    for (int tag = 1; tag <= 4; tag++) send(0, line_at(1, 141, tag), OP_READ_UNIQUE);
+    cycles(30);
+    send(4, line_at(1, 141, 5), OP_READ_SHARED);
+    cycles(3);
+    send(4, line_at(1, 141, 6), OP_READ_UNIQUE);
+    cycles(30);
+    all_acks(0);
+    wait_quiet();
+
+    // case 5 again, with three misses from different cores queued on the set, freed in each slot
+    for (int c = 0; c < CORES; c++) cores[c].snoop_ready_pct = 100;
+    l2.ready_pct = 100;
+    for (int delay = 0; delay < 12; delay++) begin
+      int set = 142 + delay;
+      for (int tag = 1; tag <= 4; tag++) send_wait(tag == 4 ? 5 : tag, line_at(1, set, tag), OP_READ_SHARED);
+      all_acks(1);
+      for (int tag = 1; tag <= 4; tag++) send(0, line_at(1, set, tag), OP_READ_UNIQUE);
+      cycles(30);
+      send(4, line_at(1, set, 5), OP_READ_SHARED);
+      cycles(2);
+      send(5, line_at(1, set, 6), OP_READ_UNIQUE);
+      cycles(2);
+      send(3, line_at(1, set, 7), OP_READ_SHARED);
+      cycles(20);
+      while ((cycle - model.first_credit_cycle[0]) % 12 != delay) @(posedge clk);
+      all_acks(0);
+      wait_quiet();
+    end
+
+    // R10: four cores queue on one line in a random order, freed in each slot of the table
+    for (int c = 0; c < CORES; c++) cores[c].snoop_ready_pct = 100;
+    l2.ready_pct = 100;
+    for (int round = 0; round < 24; round++) begin
+      int unsigned line = line_at(1, 160 + round, 1);
+      int holder = round % 5;
+      int order [$];
+      for (int c = 0; c < 5; c++) if (c != holder) order.push_back(c);
+      for (int i = order.size() - 1; i > 0; i--) begin
+        int j = rng.range(0, i);
+        int swap = order[i];
+        order[i] = order[j];
+        order[j] = swap;
+      end
+      send_wait(5, line, OP_READ_SHARED);
+      cores[5].hold_acks = 1;
+      send(holder, line, OP_READ_UNIQUE);
+      cycles(12);
+      foreach (order[i]) begin
+        send(order[i], line, OP_READ_SHARED);
+        cycles(3);
+      end
+      cycles(10);
+      while ((cycle - model.first_credit_cycle[0]) % 12 != round % 12) @(posedge clk);
+      cores[5].hold_acks = 0;
+      wait_quiet();
+      for (int i = 1; i < order.size(); i++)
+        if (cores[order[i]].last_grant_cycle < cores[order[i - 1]].last_grant_cycle)
+          report.fail($sformatf("core %0d went ahead of core %0d, which waited longer on line 0x%07h",
+                                order[i], order[i - 1], line));
+    end
+    for (int c = 0; c < CORES; c++) cores[c].snoop_ready_pct = snoop_ready_pct;
+    l2.ready_pct = L2_READY_PCT;
+
+    // R6: five cores saturate, core 0 owns one slot
+    for (int slot = 0; slot < 12; slot++) ring_write(REG_SLOT0 + slot, slot == 0 ? 0 : 1 + (slot - 1) % 5);
+    ring_settle();
+    for (int i = 0; i < 16; i++) send(0, line_at(i % 2, 170 + i / 2, 2), OP_READ_SHARED);
+    wait_quiet();
+    set_traffic(1, 24, 0);
+    cores[0].generate_traffic = 0;
+    cycles(100);
+    worst = 0;
+    for (int i = 0; i < 16; i++) begin
+      if (i == 8) l2.force_low = 1;
+      send(0, line_at(i % 2, 170 + i / 2, 2), i < 8 ? OP_UPGRADE : OP_CLEAN_EVICT);
+      while (!cores[0].idle()) @(posedge clk);
+      if (cores[0].last_grant_cycle - cores[0].last_sent_cycle - 1 > worst)
+        worst = int'(cores[0].last_grant_cycle - cores[0].last_sent_cycle - 1);
+      cycles(rng.range(1, 12));
+    end
+    l2.force_low = 0;
+    stop_traffic();
+    $display("FIGURE slot_wait_worst_cycles %0d", worst - 6);
+    if (worst > 6 + 11) report.fail($sformatf("core 0 waited %0d cycles for a grant, bound is %0d", worst, 17));
+    for (int slot = 0; slot < 12; slot++) ring_write(REG_SLOT0 + slot, slot % 6);
+    end_of_run();
+  endtask
+
+  // REVIEW: DATA AND CORE RULES
+  task automatic test_review_data();
+    int unsigned line;
+
+    // R8: dirty owner downgraded, data checked at the fill
+    line = line_at(0, 200, 1);
+    send_wait(0, line, OP_READ_UNIQUE);
+    send_wait(1, line, OP_READ_SHARED);
+    send_wait(2, line, OP_READ_UNIQUE);
+    send_wait(3, line, OP_READ_UNIQUE);
+
+    // R9: Upgrade from a core invalidated while it waited is handled as ReadUnique
+    line = line_at(1, 201, 1);
+    send_wait(1, line, OP_READ_SHARED);
+    send_wait(2, line, OP_READ_SHARED);
+    cores[1].hold_acks = 1;
+    send(2, line, OP_UPGRADE);
+    cycles(10);
+    send(1, line, OP_UPGRADE);
+    cycles(5);
+    cores[1].hold_acks = 0;
+    wait_quiet();
+
+    // R9: DirtyEvict from a core invalidated meanwhile leaves the new owner in place
+    line = line_at(0, 202, 1);
+    send_wait(0, line, OP_READ_UNIQUE);
+    cores[0].hold_acks = 1;
+    send(1, line, OP_READ_UNIQUE);
+    cycles(10);
+    send(0, line, OP_DIRTY_EVICT);
+    cycles(5);
+    cores[0].hold_acks = 0;
+    wait_quiet();
+    send_wait(2, line, OP_READ_SHARED);
+
+    // R9: DirtyEvict from a core downgraded meanwhile is a CleanEvict
+    line = line_at(1, 203, 1);
+    send_wait(3, line, OP_READ_UNIQUE);
+    cores[3].hold_acks = 1;
+    send(4, line, OP_READ_SHARED);
+    cycles(10);
+    send(3, line, OP_DIRTY_EVICT);
+    cycles(5);
+    cores[3].hold_acks = 0;
+    wait_quiet();
+    send_wait(5, line, OP_READ_UNIQUE);
+
+    // R9 and case 2: a snoop that reaches a core between its grant and its fill
+    line = line_at(0, 204, 1);
+    l2.force_low = 1;
+    send(0, line, OP_READ_SHARED);
+    cycles(12);
+    send(1, line, OP_READ_UNIQUE);
+    cycles(40);
+    l2.force_low = 0;
+    wait_quiet();
+
+    // case 2: a core acknowledges at once before its own grant
+    line = line_at(1, 205, 1);
+    send_wait(2, line, OP_READ_SHARED);
+    send_wait(3, line, OP_READ_SHARED);
+    cores[3].hold_acks = 1;
+    send(2, line, OP_UPGRADE);
+    cycles(8);
+    send(3, line, OP_UPGRADE);
+    cycles(8);
+    cores[3].hold_acks = 0;
+    wait_quiet();
+
+    // case 3: evicting miss granted in the cycle after its final acknowledge
+    fill_set(0, 206, 4);
+    max_fa_latency = 0;
+    send_wait(0, line_at(0, 206, 5), OP_READ_UNIQUE);
+    if (max_fa_latency != 1)
+      report.fail($sformatf("evicting miss granted %0d cycles after its final acknowledge", max_fa_latency));
+
+    // protocol errors: bad opcode, wrong slice, stray acknowledges
+    send_wait(1, line_at(0, 207, 1), 7);
+    send_wait(2, line_at(0, 207, 2) ^ 1, OP_READ_SHARED);
+    bogus_ack_index[4] = 40;
+    bogus_ack_pending[4] = 1;
+    cycles(4);
+    bogus_ack_index[3] = 5;
+    bogus_ack_pending[3] = 1;
+    cycles(4);
+    read_counters_exact();
+
+    // PROTO_COUNT saturates
+    for (int i = 0; i < 260; i++) begin
+      bogus_ack_index[i % CORES] = 32 + i % 32;
+      bogus_ack_pending[i % CORES] = 1;
+      if (i % CORES == CORES - 1) cycles(1);
+    end
+    cycles(8);
+    end_of_run();
+  endtask
+
+  // RING
+  task automatic test_ring();
+    int value;
+    int issued_before;
+    int ring_test_table [12] = '{1, 6, 2, 7, 4, 6, 5, 3, 1, 7, 2, 0};
+
+    for (int index = 0; index < 20; index++) ring_read(index, value);
+    ring_read(8'h7F, value);
+    for (int index = 0; index < 12; index++) ring_write(index, 8'hF8 | ((index + 3) % 8));
+    ring_write(REG_ENABLE, 8'hFF);
+    ring_write(REG_CE_COUNT, 8'h55);
+    ring_write(8'h0E, 8'h12);
+    for (int index = 0; index < 20; index++) ring_read(index, value);
+    ring_send(8'h21, 8'h80 | REG_ENABLE, 8'h00);
+    ring_send(8'h21, REG_ENABLE, 8'h33);
+    ring_send(RING_NODE, REG_SLOT0 + 2, 8'h00, 3);
+    ring_send(RING_NODE, 8'h80 | REG_ENABLE, 8'h3F, 2);
+    ring_read(REG_ENABLE, value);
+    for (int index = 0; index < 12; index++) ring_write(index, index % 6);
+
+    // enable change under traffic
+    set_traffic(1, 16, 0);
+    cycles(200);
+    ring_write(REG_ENABLE, 8'h3B);
+    ring_settle();
+    issued_before = issue_count[2];
+    cycles(200);
+    expect_issue(2, issued_before, 0, "ENABLE bit 2 cleared");
+    ring_write(REG_ENABLE, 8'h3F);
+    ring_settle();
+    issued_before = issue_count[2];
+    cycles(100);
+    expect_issue(2, issued_before, 1, "ENABLE bit 2 set again");
+
+    // slot table change under traffic: core 3 keeps one slot
+    foreach (ring_test_table[slot]) ring_write(slot, ring_test_table[slot]);
+    ring_settle();
+    cores[3].generate_traffic = 0;
+    while (!cores[3].idle()) @(posedge clk);
+    for (int i = 0; i < 8; i++) begin
+      int unsigned line = line_at(i % 2, 300 + i, 1);
+      send(3, line, OP_READ_SHARED);
+      while (!cores[3].idle()) @(posedge clk);
+      if (cores[3].last_grant_cycle - cores[3].last_sent_cycle - 1 > 6 + 11)
+        report.fail($sformatf("core 3 with one slot granted after %0d cycles",
+                              cores[3].last_grant_cycle - cores[3].last_sent_cycle - 1));
+      send(3, line, OP_CLEAN_EVICT);
+      while (!cores[3].idle()) @(posedge clk);
+    end
+    stop_traffic();
+    wait_quiet();
+    for (int slot = 0; slot < 12; slot++) ring_write(slot, slot % 6);
+
+    // queue overflow while a core is disabled
+    ring_write(REG_ENABLE, 8'h37);
+    ring_settle();
+    for (int i = 0; i < 8; i++) send(3, line_at(0, 310 + i, 1), OP_READ_SHARED);
+    cycles(20);
+    cores[3].queue(line_at(0, 319, 1), OP_READ_SHARED, 1);
+    cycles(20);
+    ring_write(REG_ENABLE, 8'h3F);
+    ring_settle();
+    wait_quiet();
+    end_of_run();
+  endtask
+
+  // ECC
+  task automatic test_ecc();
+    int unsigned line;
+
+    // single-bit error is corrected and counted once
+    line = line_at(0, 30, 1);
+    ring_write(REG_INJECT, (1 << 6) | 5);
+    ring_settle();
+    model.arm_injection(1);
+    send_wait(1, line, OP_READ_SHARED);
+    cycles(10);
+    send_wait(2, line, OP_READ_SHARED);
+    send_wait(3, line, OP_READ_UNIQUE);
+    read_counters_exact();
+
+    // bit 31 means bit 0
+    line = line_at(1, 32, 1);
+    ring_write(REG_INJECT, (1 << 6) | 31);
+    ring_settle();
+    model.arm_injection(1);
+    send_wait(1, line, OP_READ_UNIQUE);
+    cycles(10);
+    send_wait(2, line, OP_READ_SHARED);
+
+    // mode 3 injects nothing
+    line = line_at(0, 33, 1);
+    ring_write(REG_INJECT, (3 << 6) | 4);
+    ring_settle();
+    send_wait(1, line, OP_READ_SHARED);
+    cycles(10);
+    send_wait(2, line, OP_READ_UNIQUE);
+
+    // double-bit error: every lookup of the set gets an error grant
+    line = line_at(1, 31, 1);
+    ring_write(REG_INJECT, (2 << 6) | 29);
+    ring_settle();
+    model.arm_injection(2);
+    send_wait(1, line, OP_READ_SHARED);
+    cycles(10);
+    send_wait(2, line, OP_READ_SHARED);
+    send_wait(3, line_at(1, 31, 2), OP_READ_UNIQUE);
+    send_wait(4, line_at(0, 31, 2), OP_READ_UNIQUE);
+    send_wait(1, line, OP_CLEAN_EVICT);
+    read_counters_exact();
+
+    // DE_COUNT saturates
+    for (int i = 0; i < 260; i++) send(i % CORES, line_at(1, 31, 2 + (i % CORES) * 16 + (i / CORES) % 16), OP_READ_SHARED);
+    wait_quiet();
+    read_counters_exact();
+
+    // R12: an armed injection does not survive a core reset
+    ring_write(REG_INJECT, (2 << 6) | 3);
+    ring_settle();
+    core_reset(4, 2.0);
+    wait_ready();
+    for (int tag = 1; tag <= 2; tag++) begin
+      send_wait(0, line_at(0, 0, tag), OP_READ_SHARED);
+      cycles(10);
+      send_wait(1, line_at(0, 0, tag), OP_READ_UNIQUE);
+      send_wait(2, line_at(1, 0, tag), OP_READ_SHARED);
+      cycles(10);
+      send_wait(3, line_at(1, 0, tag), OP_READ_UNIQUE);
+    end
+    end_of_run();
+  endtask
+
+  // Each run has a process of its own, and waits poll a clock. Verilator splits long processes
+  // into several functions and then loses the locals of a dynamic wait or fork between them.
+  bit tests_started = 1'b0;
+
+  initial begin
+    while (!tests_started) @(posedge clk);
+    if (test_name == "workload") begin
+      wait_ready();
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!tests_started) @(posedge clk);
+    if (test_name == "testmode") begin
+      wait_ready();
+      test_testmode();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!tests_started) @(posedge clk);
+    if (test_name == "stress") begin
+      wait_ready();
+      test_stress();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!tests_started) @(posedge clk);
+    if (test_name == "idle") begin
+      wait_ready();
+      test_idle();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!tests_started) @(posedge clk);
+    if (test_name == "latency") begin
+      wait_ready();
+      test_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!tests_started) @(posedge clk);
+    if (test_name == "resets") begin
+      wait_ready();
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!tests_started) @(posedge clk);
+    if (test_name == "backpressure") begin
+      wait_ready();
+      test_backpressure();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!tests_started) @(posedge clk);
+    if (test_name == "review_order") begin
+      wait_ready();
+      test_review_order();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!tests_started) @(posedge clk);
+    if (test_name == "review_data") begin
+      wait_ready();
+      test_review_data();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!tests_started) @(posedge clk);
+    if (test_name == "ring") begin
+      wait_ready();
+      test_ring();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!tests_started) @(posedge clk);
+    if (test_name == "ecc") begin
+      if (test_name == "idle") quiet_inputs = 1;
+      wait_ready();
+      test_ecc();
+      finish_run();
+    end
+  end
+
+
+  // RUN
+  // Both resets start released so that the reset synchronizers come out of their start state, and
+  // then fall. Otherwise a synchronized reset that starts low never falls, and registers behind a
+  // closed clock gate never see their asynchronous reset in simulation.
+  task automatic power_on_reset();
+    real offset = rng.range(1, 90) * period_ns / 100.0;
+    int core_cycles = test_name == "resets" ? rng.range(2, 9) : 4;
+    int ring_cycles = test_name == "resets" ? rng.range(2, 5) : 3;
+    repeat (4) @(posedge ring_clk);
+    #(offset);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    fork
+      begin
+        repeat (core_cycles) @(posedge clk);
+        #(offset);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (ring_cycles) @(posedge ring_clk);
+        #(offset);
+        ring_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // WATCHDOG
+  // About twice the length of each run, so that a hung design ends early.
+  function automatic int run_limit_cycles(string name);
+    case (name)
+      "resets": return 90000;
+      "latency", "review_data": return 6000;
+      default: return 12000;
+    endcase
+  endfunction
+
+  initial begin
+    string name;
+    real period;
+    if (!$value$plusargs("test=%s", name)) name = "workload";
+    if (!$value$plusargs("period_ns=%f", period)) period = 12.82;
+    #(run_limit_cycles(name) * period);
+    report.fail($sformatf("watchdog: run %s did not finish", name));
+    finish_run();
+  end
+
+  string known_tests [11] = '{"workload", "stress", "idle", "latency", "resets", "backpressure",
+                              "review_order", "review_data", "ring", "ecc", "testmode"};
+
+  function automatic bit known_test();
+    foreach (known_tests[i]) if (known_tests[i] == test_name) return 1;
+    return 0;
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    test_mode = test_name == "testmode";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    report = new();
+    rng = new(longint'(seed) * 7919 + 17);
+    coherence = new(report);
+    l2 = new(report, rng, coherence);
+    l2.ready_pct = L2_READY_PCT;
+    l2.fill_latency = FILL_LATENCY;
+    model = new(report);
+    if (!$value$plusargs("ack_latency=%d", ack_latency)) ack_latency = ACK_LATENCY;
+    if (!$value$plusargs("snoop_ready_pct=%d", snoop_ready_pct)) snoop_ready_pct = SNOOP_READY_PCT;
+    void'($value$plusargs("l2_ready_pct=%d", l2.ready_pct));
+    for (int c = 0; c < CORES; c++) begin
+      cores[c] = new(c, report, rng, coherence, l2);
+      cores[c].ack_latency = ack_latency;
+      cores[c].write_back_latency = WRITE_BACK_LATENCY;
+      cores[c].snoop_ready_pct = snoop_ready_pct;
+      bogus_ack_pending[c] = 0;
+      bogus_ack_index[c] = 0;
+      issue_count[c] = 0;
+      last_issue_cycle[c] = 0;
+      prev_snp_valid[c] = 0;
+      prev_snp_ready[c] = 0;
+      prev_snp_data[c] = '0;
+      req_valid[c] = 1'b0;
+      req_data[c] = '0;
+      ack_valid[c] = 1'b0;
+      ack_id[c] = '0;
+      snp_ready[c] = 1'b0;
+    end
+    l2_req_ready = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    ring_registers_reset();
+    ring_phase_ns = rng.range(0, 4900) / 100.0;
+
+    // power-on reset
+    garbage_inputs = test_name == "resets";
+    power_on_reset();
+    tests_started = 1;
+    if (!known_test()) begin
+      report.fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+  end
+
+endmodule
