@@ -63,9 +63,10 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 5,
     "plusargs": [
       "+test=workload +seed=1",
+      "+test=stress +seed=10",
       "+test=idle +seed=2",
       "+test=latency +seed=3",
       "+test=resets +seed=4",
@@ -73,7 +74,8 @@
       "+test=review_order +seed=6",
       "+test=review_data +seed=7",
       "+test=ring +seed=8",
-      "+test=ecc +seed=9"
+      "+test=ecc +seed=9",
+      "+test=testmode +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

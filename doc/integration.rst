@@ -149,7 +149,7 @@ Parameters
      - 8'h20
      - node address of the slice on the register ring
    * - ``TRACKER_ENTRIES``
-     - 32
+     - 24
      - tracker depth, set from the first synthesis and the workload
 
 The parameters are fixed in the hardened block. The slice for bit 0 = 1 needs
