@@ -580,7 +580,7 @@ by 10% at every corner, so its figures are estimates.
      - about 4.5 ns of logic, all in the centre band
    * - queue heads through tracker search and pick to S0
      - 12.44 ns
-     - the tightest logic path. Figure from the first synthesis.
+     - the tightest logic path: +0.49 ns after placement with ideal clocks (run ``place-24-c``), from an ingress read pointer through the line search and pick to another core's queue count
    * - ring input and output
      - 50 - 0.38 - 20 = 29.6 ns
      -
@@ -668,21 +668,55 @@ whose synthesis comes nearest 34,000 cells is kept. If ``1.2 * N`` is above
 48, the bench's workload is outside what the slice can sustain and the
 statement of work's range has to be revisited.
 
-.. list-table:: Bench parameters
+.. list-table:: Bench parameters (workload run, ``TRACKER_ENTRIES`` = 24)
    :header-rows: 1
 
    * - parameter
      - value
-   * - ``L_ack``, mean acknowledge latency
-     - From the bench's core model.
+   * - ``L_ack``, acknowledge latency of the core model
+     - 2 cycles after the snoop handshake, plus 3 for a dirty write-back
    * - ``snp_ready`` duty per core
-     - From the bench's core model.
-   * - ``l2_req_ready`` duty
-     - From the bench's L2 model.
+     - 90%
+   * - ``l2_req_ready`` duty, fill latency
+     - 90%, 4 cycles
    * - ``f_h``, ``f_s``, ``f_e``
-     - From the bench's workload.
+     - 44%, 55.5%, 0.54%
+   * - mean entry lifetime ``T``, most entries open
+     - 10.3 cycles, 15
    * - resulting ``N`` and ``TRACKER_ENTRIES``
-     - Figure from the bench's parameters.
+     - ``N`` = 10.3, so 1.2 ``N`` rounds up to 16, below the range, and 24 is taken
+
+The figures come from the sign-off bench check of the workload run
+(``bench_entry_lifetime_mean_cycles``, ``bench_transactions_open_max``,
+``bench_snoop_share_pct``, ``bench_evict_share_pct``), which gave a lookup rate
+of 99.4 per hundred cycles at 24 entries. The rate at 24 entries falls as the
+acknowledge latency grows (bench workload with ``+ack_latency``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - acknowledge latency, cycles
+     - 2
+     - 8
+     - 16
+     - 24
+     - 30
+   * - lookup rate per 100 cycles
+     - 99.4
+     - 99.57
+     - 98.87
+     - 93.37
+     - 87.57
+
+A core model slower than about 10 cycles would therefore need a deeper
+tracker. Evictions cost issue cycles too: 1.2% evicting lookups gave 98.63.
+
+The synthesis of the real tracker costs about 1,000 cells an entry, not the
+390 of the estimate above (six-head line search, per-core snoop and grant
+pickers). The counts were 35,376, 43,065, 51,787 and 59,183 cells at 24, 32,
+40 and 48 entries (runs ``resize-24`` to ``resize-48`` in the run table), so
+24 entries is both the depth that the workload needs and the one nearest
+34,000 cells.
 
 Verification plan
 -----------------
