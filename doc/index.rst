@@ -11,6 +11,7 @@ for chip integration.
    interface
    specification
    design_review
+   protocol_models
    integration
 
 - The interface specification gives everything that can be seen at the ports
@@ -20,4 +21,6 @@ for chip integration.
   grid, budgets, sizing and verification.
 - The design review keeps the failing cases found in the plan, their fixes and
   the tests that cover them.
+- The protocol models note says what the two Murphi models check, what
+  they leave out and what they found.
 - The integration notes list the hand-off views and what the chip must provide.
