@@ -555,6 +555,8 @@ The slice relies on these rules.
 - A core that had an Upgrade outstanding and was invalidated meanwhile
   expects the data from L2 with its exclusive grant.
 - The L2 controller serves requests to one line in the order it accepts them.
+- The fill from L2 and the grant of the same request can reach the core in
+  either order, and a core must accept both.
 - ``rst_n`` resets the coherence domain. While it is low, and before it
   rises, every core drops its credits, its outstanding requests, fills and
   acknowledges, and invalidates its L1 data cache.
