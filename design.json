@@ -75,7 +75,8 @@
       "+test=review_data +seed=7",
       "+test=ring +seed=8",
       "+test=ecc +seed=9",
-      "+test=testmode +seed=11"
+      "+test=testmode +seed=11",
+      "+test=replays +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -392,8 +392,9 @@ A lookup waits in its entry, with no directory change, when
 
 - it hits a busy way,
 - it misses and every way of its set is busy, or
-- it misses and another entry is already waiting for a way in the same set
-  (so that a later miss cannot take a way that an earlier one waits for).
+- it misses and an entry that started waiting earlier is still waiting for a
+  way in the same set (so that a later miss cannot take a way that an earlier
+  one waits for).
 
 CleanEvict and DirtyEvict never wait for a way. One that misses completes at
 once, and one that hits holds its way like any other lookup.
@@ -555,6 +556,7 @@ The slice relies on these rules.
 - A core that had an Upgrade outstanding and was invalidated meanwhile
   expects the data from L2 with its exclusive grant.
 - The L2 controller serves requests to one line in the order it accepts them.
+- A core acknowledges only snoops that it has received.
 - The fill from L2 and the grant of the same request can reach the core in
   either order, and a core must accept both.
 - ``rst_n`` resets the coherence domain. While it is low, and before it

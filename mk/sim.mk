@@ -16,7 +16,7 @@ BENCH_PERIOD_NS := 12.82
 BENCH_THREADS ?= 4
 
 BENCH_RUNS := workload stress idle latency resets backpressure review_order review_data ring ecc \
-              testmode
+              testmode replays
 BENCH_ARGS_workload := +test=workload +seed=1
 BENCH_ARGS_stress := +test=stress +seed=10
 BENCH_ARGS_idle := +test=idle +seed=2
@@ -28,6 +28,7 @@ BENCH_ARGS_review_data := +test=review_data +seed=7
 BENCH_ARGS_ring := +test=ring +seed=8
 BENCH_ARGS_ecc := +test=ecc +seed=9
 BENCH_ARGS_testmode := +test=testmode +seed=11
+BENCH_ARGS_replays := +test=replays +seed=12
 RUN ?= $(BENCH_RUNS)
 
 BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)

@@ -48,6 +48,8 @@ class barbtail_txn;
   bit l2_taken;
   bit finished;
   longint release_cycle;
+  longint first_event_cycle;
+  longint finish_cycle;
   bit watchdog_reported;
 
   function new(int serial, int core, int unsigned line, int op, int tag, longint sent_cycle);
@@ -92,7 +94,13 @@ class barbtail_txn;
     l2_taken = 0;
     finished = 0;
     release_cycle = 0;
+    first_event_cycle = -1;
+    finish_cycle = -1;
     watchdog_reported = 0;
+  endfunction
+
+  function void saw_event(longint now);
+    if (first_event_cycle < 0) first_event_cycle = now;
   endfunction
 
   function bit has_event();
@@ -155,6 +163,7 @@ class barbtail_dir_model;
   barbtail_txn l2_current;
   bit snoop_prev_valid[CORES];
   bit snoop_prev_ready[CORES];
+  int final_last[CORES];               // entry of the last final-acknowledge grant, -1 unknown
 
   // COUNTERS AND INJECTION
   int proto_count;
@@ -213,6 +222,7 @@ class barbtail_dir_model;
       first_credit_cycle[c] = -1;
       snoop_prev_valid[c] = 0;
       snoop_prev_ready[c] = 0;
+      final_last[c] = -1;
     end
     queued.delete();
     active.delete();
@@ -798,6 +808,7 @@ class barbtail_dir_model;
         report.fail($sformatf("snoop to core %0d (%s 0x%07h index %0d) does not belong to %s",
                               k, downgrade ? "downgrade" : "invalidate", line, j, t.describe()));
       t.snooped[k] = 1;
+      t.saw_event(now);
       return t;
     end
 
@@ -849,11 +860,15 @@ class barbtail_dir_model;
     if (t.timing_exact() && now < t.issue_cycle + 5)
       report.fail($sformatf("snoop for %s before its dispatch", t.describe()));
     t.snooped[k] = 1;
+    t.saw_event(now);
     return t;
   endfunction
 
   function void snoop_cycle(int k, bit valid, logic [31:0] data, bit ready, longint now);
-    if (valid && (!snoop_prev_valid[k] || snoop_prev_ready[k])) void'(snoop_present(k, data, now));
+    if (valid && (!snoop_prev_valid[k] || snoop_prev_ready[k])) begin
+      barbtail_txn t = snoop_present(k, data, now);
+      if (t != null) maybe_finish(t);
+    end
     if (!valid) begin
       foreach (active[i]) begin
         barbtail_txn t = active[i];
@@ -947,11 +962,38 @@ class barbtail_dir_model;
       if (t.timing_exact() && now - t.sent_cycle - 1 > ao_latency_max)
         ao_latency_max = int'(now - t.sent_cycle - 1);
     end
+    if (t.grant_at_ack) check_final_order(c, t, now);
     t.cpl_seen = 1;
     t.cpl_cycle = now;
+    t.saw_event(now);
     completions++;
     maybe_finish(t);
     return t;
+  endfunction
+
+  // Final-acknowledge grants of one port leave in round-robin order of their tracker entries,
+  // starting after the entry granted last. The entry is known from the snoop index.
+  function void check_final_order(int c, barbtail_txn t, longint now);
+    int expected = -1;
+    int best = TRACKER_ENTRIES * 2;
+    if (t.idx < 0) return;
+    if (final_last[c] >= 0) begin
+      foreach (active[i]) begin
+        barbtail_txn a = active[i];
+        int distance;
+        if (a.core != c || a.cpl_seen || !a.grant_at_ack || a.idx < 0) continue;
+        if (a.final_ack_cycle < 0 || a.final_ack_cycle + 2 > now) continue;
+        distance = (a.idx - final_last[c] - 1 + TRACKER_ENTRIES) % TRACKER_ENTRIES;
+        if (distance < best) begin
+          best = distance;
+          expected = a.idx;
+        end
+      end
+      if (expected >= 0 && expected != t.idx)
+        report.fail($sformatf("core %0d granted entry %0d (%s) out of round-robin order, entry %0d was next after %0d",
+                              c, t.idx, t.describe(), expected, final_last[c]));
+    end
+    final_last[c] = t.idx;
   endfunction
 
   // L2 REQUESTS
@@ -988,6 +1030,7 @@ class barbtail_dir_model;
           end
           t.l2_loaded = 1;
           t.l2_cycle = now;
+          t.saw_event(now);
           l2_current = t;
         end
       end
@@ -1019,8 +1062,9 @@ class barbtail_dir_model;
   function void maybe_finish(barbtail_txn t);
     if (t.finished || !t.cpl_seen || t.victim_open || t.deferred) return;
     if (t.l2_op >= 0 && !t.l2_taken) return;
-    if (t.acked != t.snoop_mask) return;
+    if (t.acked != t.snoop_mask || t.snooped != t.snoop_mask) return;
     t.finished = 1;
+    t.finish_cycle = report.cycle;
     if (t.issue_exact) begin
       lifetime_sum += (t.l2_cycle > t.cpl_cycle ? t.l2_cycle : t.cpl_cycle) - t.issue_cycle;
       lifetime_count++;
@@ -1066,6 +1110,24 @@ class barbtail_dir_model;
     foreach (active[i]) if (!active[i].finished) count++;
     foreach (queued[i]) if (!queued[i].committed) count++;
     return count;
+  endfunction
+
+  function barbtail_txn find(int core, int unsigned line);
+    barbtail_txn found = null;
+    foreach (active[i]) if (active[i].core == core && active[i].line == line) found = active[i];
+    if (found == null) foreach (queued[i]) if (queued[i].core == core && queued[i].line == line) found = queued[i];
+    return found;
+  endfunction
+
+  // A directed test with no other traffic in the bank knows the pointer from the last victim.
+  function void learn_pointer(int bank, int unsigned line);
+    if (!way_of.exists(line) || way_of[line] < 0) begin
+      report.fail($sformatf("way of line 0x%07h unknown to the bench", line));
+      return;
+    end
+    rr[bank] = (way_of[line] + 1) % 4;
+    rr_known[bank] = 1;
+    rr_seq[bank] = seq;
   endfunction
 
   function void arm_injection(int mode);

@@ -18,6 +18,7 @@ module barbtail_dir_tb;
   localparam int L2_READY_PCT = 90;
   localparam int FILL_LATENCY = 4;
   localparam real RING_PERIOD_NS = 50.0;
+  localparam int WAKE_LIMIT = 24;                // cycles from a blocker's final acknowledge to the waiter's replay
 
   // CLOCKS AND RESETS
   real period_ns;
@@ -1036,6 +1037,13 @@ module barbtail_dir_tb;
     send_wait(2, line, OP_READ_UNIQUE);
     send_wait(3, line, OP_READ_UNIQUE);
 
+    // R8: owner made dirty after an Upgrade, then invalidated and downgraded
+    line = line_at(0, 209, 1);
+    send_wait(1, line, OP_READ_SHARED);
+    send_wait(1, line, OP_UPGRADE);
+    send_wait(0, line, OP_READ_UNIQUE);
+    send_wait(2, line, OP_READ_SHARED);
+
     // R9: Upgrade from a core invalidated while it waited is handled as ReadUnique
     line = line_at(1, 201, 1);
     send_wait(1, line, OP_READ_SHARED);
@@ -1047,6 +1055,29 @@ module barbtail_dir_tb;
     cycles(5);
     cores[1].hold_acks = 0;
     wait_quiet();
+
+    // R9: Upgrade waiting behind a ReadUnique that invalidates its core
+    line = line_at(0, 208, 1);
+    send_wait(1, line, OP_READ_SHARED);
+    cores[1].hold_acks = 1;
+    send(0, line, OP_READ_UNIQUE);
+    cycles(10);
+    send(1, line, OP_UPGRADE);
+    cycles(5);
+    cores[1].hold_acks = 0;
+    wait_quiet();
+
+    // R9: CleanEvict from a sharer invalidated meanwhile, then its ReadShared downgrades the owner
+    line = line_at(1, 208, 1);
+    send_wait(1, line, OP_READ_SHARED);
+    cores[1].hold_acks = 1;
+    send(0, line, OP_READ_UNIQUE);
+    cycles(10);
+    send(1, line, OP_CLEAN_EVICT);
+    cycles(5);
+    cores[1].hold_acks = 0;
+    wait_quiet();
+    send_wait(1, line, OP_READ_SHARED);
 
     // R9: DirtyEvict from a core invalidated meanwhile leaves the new owner in place
     line = line_at(0, 202, 1);
@@ -1254,6 +1285,257 @@ module barbtail_dir_tb;
     end_of_run();
   endtask
 
+  // REPLAYS AND ORDER
+  task automatic grants_together(int core, int base_set);
+    int others [$];
+    for (int c = 0; c < CORES; c++) if (c != core) others.push_back(c);
+    for (int i = 0; i < 12; i++) send(others[i % 5], line_at(1, base_set + i / 4, 1 + i % 4), OP_READ_SHARED);
+    wait_quiet();
+    foreach (others[i]) cores[others[i]].hold_acks = 1;
+    for (int i = 0; i < 12; i++) send(core, line_at(1, base_set + i / 4, 1 + i % 4), OP_READ_UNIQUE);
+    cycles(80);
+    all_acks(0);
+    wait_quiet();
+  endtask
+
+  // Two heads wait on one line, the first three cycles ahead of the second, and the line frees in
+  // each slot phase of the table.
+  task automatic line_order_pair(int first, int second, int offset, int unsigned line);
+    int sharer = 0;
+    int holder;
+    while (sharer == first || sharer == second) sharer++;
+    holder = sharer + 1;
+    while (holder == first || holder == second) holder++;
+    send_wait(sharer, line, OP_READ_SHARED);
+    cores[sharer].hold_acks = 1;
+    send(holder, line, OP_READ_UNIQUE);
+    cycles(10);
+    send(first, line, OP_READ_SHARED);
+    cycles(3);
+    send(second, line, OP_READ_SHARED);
+    cycles(8);
+    while ((cycle - model.first_credit_cycle[0]) % 6 != offset) @(posedge clk);
+    cores[sharer].hold_acks = 0;
+    wait_quiet();
+    if (cores[second].last_grant_cycle < cores[first].last_grant_cycle)
+      report.fail($sformatf("core %0d went ahead of core %0d, which waited longer on line 0x%07h",
+                            second, first, line));
+  endtask
+
+  // One acknowledge of a core whose acknowledges are held.
+  task automatic release_one_ack(int core);
+    cores[core].hold_acks = 0;
+    @(posedge clk);
+    cores[core].hold_acks = 1;
+  endtask
+
+  task automatic check_wake(barbtail_txn waiter, longint freed_after, string what);
+    if (waiter == null) begin
+      report.fail($sformatf("%s: waiting request not found", what));
+    end else if (waiter.first_event_cycle < 0 || waiter.first_event_cycle > freed_after + WAKE_LIMIT) begin
+      report.fail($sformatf("%s: %s not replayed within %0d cycles of its blocker's final acknowledge",
+                            what, waiter.describe(), WAKE_LIMIT));
+    end else if (waiter.first_event_cycle <= freed_after) begin
+      report.fail($sformatf("%s: %s replayed before its blocker freed", what, waiter.describe()));
+    end
+  endtask
+
+  // Four holders keep every way of a set busy and the set has three misses waiting in a chain.
+  // Fillers hold other entries, so the waiters take higher entries as the count grows. The holders
+  // free one at a time in way order, and only the one in the round-robin way may wake the first
+  // waiter. Each later waiter replays only after the one ahead of it has freed.
+  task automatic waiter_chain(int fillers, int shift, int set);
+    int hold_core = 5;
+    int filler_hold = 4;
+    int holder_core = set % 4;
+    int filler_cores [5] = '{0, 1, 2, 3, 5};
+    int waiter_cores [3];
+    int unsigned filler_line [$];
+    int pointer;
+    longint released [4];
+    barbtail_txn waiter [3];
+
+    for (int i = 0; i < fillers; i++) filler_line.push_back(line_at(1, 420 + i, 1));
+    for (int k = 0; k < 3; k++) waiter_cores[k] = (fillers + k + shift) % CORES;
+
+    // preload
+    for (int w = 1; w <= 4; w++) send(hold_core, line_at(0, set, w), OP_READ_SHARED);
+    for (int g = 1; g <= 2; g++) send(hold_core, line_at(1, 440, g), OP_READ_SHARED);
+    foreach (filler_line[i]) send(filler_hold, filler_line[i], OP_READ_SHARED);
+    wait_quiet();
+
+    // holders, fillers and waiters
+    // The core that holds the fillers' acknowledges takes two entries itself, so that none stays
+    // reserved for it and the waiters can reach the last entries.
+    cores[hold_core].hold_acks = 1;
+    cores[filler_hold].hold_acks = 1;
+    for (int w = 1; w <= 4; w++) send(holder_core, line_at(0, set, w), OP_READ_UNIQUE);
+    cycles(20);
+    for (int g = 1; g <= 2; g++) send(filler_hold, line_at(1, 440, g), OP_READ_UNIQUE);
+    cycles(12);
+    foreach (filler_line[i]) send(filler_cores[i % 5], filler_line[i], OP_READ_UNIQUE);
+    cycles(30);
+    for (int k = 0; k < 3; k++) begin
+      send(waiter_cores[k], line_at(0, set, 5 + k), OP_READ_SHARED);
+      cycles(12);
+    end
+    cycles(10);
+    for (int k = 0; k < 3; k++) waiter[k] = model.find(waiter_cores[k], line_at(0, set, 5 + k));
+    if (!model.rr_known[0]) report.fail("round-robin pointer of bank 0 unknown to the bench");
+    pointer = model.rr[0];
+
+    // free the holders one at a time
+    for (int w = 0; w < 4; w++) begin
+      released[w] = cycle;
+      release_one_ack(hold_core);
+      cycles(40);
+    end
+    check_wake(waiter[0], released[pointer], $sformatf("first waiter with %0d fillers", fillers));
+    for (int wait_cycles = 0; wait_cycles < 400; wait_cycles++) begin
+      if (waiter[2] == null || waiter[2].finished) break;
+      @(posedge clk);
+    end
+    for (int k = 1; k < 3; k++) begin
+      if (waiter[k - 1] == null || waiter[k] == null) continue;
+      if (waiter[k - 1].finish_cycle < 0 || waiter[k].first_event_cycle < 0)
+        report.fail($sformatf("waiter %0d with %0d fillers: chain did not finish", k, fillers));
+      else if (waiter[k].first_event_cycle <= waiter[k - 1].finish_cycle)
+        report.fail($sformatf("%s replayed before %s, which waited ahead of it, freed",
+                              waiter[k].describe(), waiter[k - 1].describe()));
+    end
+    all_acks(0);
+    wait_quiet();
+    model.learn_pointer(0, line_at(0, set, 7));
+  endtask
+
+  // The blocker frees in each cycle between the waiter's tracker search and its decision, and a
+  // new request takes the freed entry in that window.
+  task automatic blocker_free_window(int offset, int set);
+    int hold_core = 5;
+    int holder_core = 1;
+    int pointer;
+    longint released;
+    barbtail_txn waiter;
+
+    for (int w = 1; w <= 4; w++) send(hold_core, line_at(0, set, w), OP_READ_SHARED);
+    wait_quiet();
+    if (!model.rr_known[0]) report.fail("round-robin pointer of bank 0 unknown to the bench");
+    pointer = model.rr[0];
+    cores[hold_core].hold_acks = 1;
+    send(holder_core, line_at(0, set, pointer + 1), OP_READ_UNIQUE);
+    cycles(10);
+    for (int w = 1; w <= 4; w++) if (w != pointer + 1) send(holder_core, line_at(0, set, w), OP_READ_UNIQUE);
+    cycles(30);
+    send(2, line_at(0, set, 5), OP_READ_SHARED);
+    cycles(offset);
+    released = cycle;
+    release_one_ack(hold_core);
+    send(3, line_at(1, 441 + offset, 1), OP_READ_SHARED);
+    cycles(40);
+    waiter = model.find(2, line_at(0, set, 5));
+    if (waiter == null || waiter.first_event_cycle < 0 || waiter.first_event_cycle > released + WAKE_LIMIT + 8)
+      report.fail($sformatf("waiter whose blocker freed %0d cycles after it was sent did not replay", offset));
+    cores[hold_core].hold_acks = 0;
+    wait_quiet();
+    model.learn_pointer(0, line_at(0, set, 5));
+  endtask
+
+  // X takes the one free way, the round-robin way, and Y waits for X's entry. Y then evicts X,
+  // whose fill is held back, so core 0 holds the acknowledge until its fill arrives.
+  task automatic victim_before_fill(int set);
+    int unsigned x = line_at(0, set, 5);
+    int unsigned y = line_at(0, set, 6);
+    int pointer;
+    barbtail_txn evictor;
+    barbtail_txn later;
+
+    for (int w = 1; w <= 4; w++) send(5, line_at(0, set, w), OP_READ_SHARED);
+    wait_quiet();
+    if (!model.rr_known[0]) report.fail("round-robin pointer of bank 0 unknown to the bench");
+    pointer = model.rr[0];
+    send_wait(5, line_at(0, set, pointer + 1), OP_CLEAN_EVICT);
+    cores[5].hold_acks = 1;
+    for (int w = 1; w <= 4; w++) if (w != pointer + 1) send(1, line_at(0, set, w), OP_READ_UNIQUE);
+    cycles(30);
+    l2.fill_latency = 80;
+    send(0, x, OP_READ_UNIQUE);
+    cycles(2);
+    send(0, y, OP_READ_UNIQUE);
+    cycles(40);
+    l2.fill_latency = FILL_LATENCY;
+    evictor = model.find(0, y);
+    send(2, x, OP_READ_SHARED);
+    cycles(2);
+    later = model.find(2, x);
+    while (!cores[0].idle()) @(posedge clk);
+    cores[5].hold_acks = 0;
+    wait_quiet();
+    if (evictor == null || later == null || evictor.snoop_line != x)
+      report.fail("victim snoop before fill: Y did not take X's way as its victim");
+    else if (later.first_event_cycle <= evictor.finish_cycle)
+      report.fail("victim snoop before fill: a request for X went ahead of Y's install");
+  endtask
+
+  // The round-robin way and the ways after it are busy, so the victim is the next free way.
+  task automatic victim_order(int set, int busy_count);
+    int pointer;
+    for (int w = 1; w <= 4; w++) send(5, line_at(0, set, w), OP_READ_SHARED);
+    wait_quiet();
+    if (!model.rr_known[0]) report.fail("round-robin pointer of bank 0 unknown to the bench");
+    pointer = model.rr[0];
+    cores[5].hold_acks = 1;
+    for (int b = 0; b < busy_count; b++) send(1, line_at(0, set, (pointer + b) % 4 + 1), OP_READ_UNIQUE);
+    cycles(30);
+    send(2, line_at(0, set, 5), OP_READ_SHARED);
+    cycles(30);
+    cores[5].hold_acks = 0;
+    wait_quiet();
+    model.learn_pointer(0, line_at(0, set, 5));
+  endtask
+
+  // Five misses to a set with every way free, in consecutive cycles, then a ReadUnique of each
+  // line, whose snoops show that every line is still listed.
+  task automatic back_to_back_misses(int set);
+    for (int c = 0; c < 5; c++) send(c, line_at(1, set, 1 + c), OP_READ_SHARED);
+    wait_quiet();
+    for (int c = 0; c < 5; c++) send_wait(5, line_at(1, set, 1 + c), OP_READ_UNIQUE);
+  endtask
+
+  task automatic test_replays();
+    int round = 0;
+    for (int c = 0; c < CORES; c++) cores[c].snoop_ready_pct = 100;
+    l2.ready_pct = 100;
+
+    // completion order of grants due together
+    for (int core = 0; core < CORES; core++) grants_together(core, 480 + 3 * core);
+
+    // longest waiter first, for every ordered pair of cores and six slot phases
+    for (int first = 0; first < CORES; first++)
+      for (int second = 0; second < CORES; second++) begin
+        if (first == second) continue;
+        for (int offset = 0; offset < 6; offset++) begin
+          line_order_pair(first, second, offset, line_at(1, 300 + round % 90, 1 + round / 90));
+          round++;
+        end
+      end
+
+    // waiters at each depth of the tracker, with each core in each waiter position
+    round = 0;
+    for (int shift = 0; shift < CORES; shift++)
+      for (int fillers = 0; fillers <= 15; fillers++) begin
+        waiter_chain(fillers, shift, 100 + round);
+        round++;
+      end
+
+    for (int offset = 0; offset <= 10; offset++) blocker_free_window(offset, 210 + offset);
+    for (int busy_count = 1; busy_count <= 3; busy_count++)
+      for (int repeat_count = 0; repeat_count < 4; repeat_count++)
+        victim_order(240 + 4 * busy_count + repeat_count, busy_count);
+    victim_before_fill(230);
+    back_to_back_misses(231);
+    end_of_run();
+  endtask
+
   // Each run has a process of its own, and waits poll a clock. Verilator splits long processes
   // into several functions and then loses the locals of a dynamic wait or fork between them.
   bit tests_started = 1'b0;
@@ -1350,6 +1632,15 @@ module barbtail_dir_tb;
 
   initial begin
     while (!tests_started) @(posedge clk);
+    if (test_name == "replays") begin
+      wait_ready();
+      test_replays();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!tests_started) @(posedge clk);
     if (test_name == "ecc") begin
       if (test_name == "idle") quiet_inputs = 1;
       wait_ready();
@@ -1390,6 +1681,7 @@ module barbtail_dir_tb;
   function automatic int run_limit_cycles(string name);
     case (name)
       "resets": return 90000;
+      "replays": return 160000;
       "latency", "review_data": return 6000;
       default: return 12000;
     endcase
@@ -1405,8 +1697,8 @@ module barbtail_dir_tb;
     finish_run();
   end
 
-  string known_tests [11] = '{"workload", "stress", "idle", "latency", "resets", "backpressure",
-                              "review_order", "review_data", "ring", "ecc", "testmode"};
+  string known_tests [12] = '{"workload", "stress", "idle", "latency", "resets", "backpressure",
+                              "review_order", "review_data", "ring", "ecc", "testmode", "replays"};
 
   function automatic bit known_test();
     foreach (known_tests[i]) if (known_tests[i] == test_name) return 1;
