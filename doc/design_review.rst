@@ -2,7 +2,7 @@ Barbtail-DIR design review
 ==========================
 
 The plan was reviewed twice by engineers who had no part in it and worked from
-the statement of work and the plan alone. Each finding below comes with the
+the requirements and the plan alone. Each finding below comes with the
 case that fails. The plan and the interface specification were changed for
 every one of them. Severity H means the design would miss a requirement or
 not work, M that a target is at risk, and L a minor loss.

@@ -97,8 +97,8 @@ of its bank through port 1 and writes back through port 0.
      - completion register at the port
 
 A request accepted at edge A can issue at A+1, so a hit that needs no snoop
-loads its completion register at A+6. This meets the 6-cycle limit of the
-statement of work with no margin, and no register may be added between the
+loads its completion register at A+6. This meets the 6-cycle limit with no
+margin, and no register may be added between the
 request port and E5.
 
 The same-set loop runs from the S3 register through the bypass mux, tag
@@ -139,7 +139,7 @@ and made its install write.
 
 Each core has one completion port, so ``k`` grants of one core that fall due
 at the same final-acknowledge edge ``A`` leave at ``A + 1`` to ``A + k``. The
-3-cycle limit of the statement of work therefore holds for up to three grants
+3-cycle limit therefore holds for up to three grants
 due together, and the bench reports the latency for larger ``k``.
 
 Scheduler and worst-case wait
@@ -249,8 +249,7 @@ With every request channel idle, only these stay clocked:
 - the slot pointer and the credit counters,
 - the synchronizers of the crossings and the ring input register.
 
-The statement of work limits idle standard-cell power to 15% of the sustained
-workload's. Both figures come from the power runs (see Verification plan).
+Idle standard-cell power is limited to 15% of the sustained workload's. Both figures come from the power runs (see Verification plan).
 Figure from the first power run.
 
 Scan
@@ -447,7 +446,7 @@ completion 13). No signal or clock uses met5.
 Manufacturing rules and their cost
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The three rules of the statement of work are applied by script from the
+The three manufacturability rules are applied by script from the
 installed kit at build time. The rule report checks them on the routed design
 as defined here.
 
@@ -666,7 +665,7 @@ We take ``TRACKER_ENTRIES`` as the next multiple of four at or above
 ``1.2 * N``, within 24 to 48. Among values that meet the workload run, the one
 whose synthesis comes nearest 34,000 cells is kept. If ``1.2 * N`` is above
 48, the bench's workload is outside what the slice can sustain and the
-statement of work's range has to be revisited.
+accepted range of 24 to 48 entries has to be revisited.
 
 .. list-table:: Bench parameters (workload run, ``TRACKER_ENTRIES`` = 24)
    :header-rows: 1

@@ -1,6 +1,6 @@
 # CONTINUOUS INTEGRATION
 CI_DIR := $(BUILD)/ci
-CI_SIGNOFF_CHECKS := lock,design,bench,mutants
+CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CI_PLACE_TARGET ?= place
 PLACED_DEF ?= $(BUILD)/flow/barbtail_dir.place.def
 CI_STEPS := design-bench synth place equivalence early floorplan
