@@ -131,7 +131,7 @@ The block has eight full-scan chains from ``scan_in[i]`` to ``scan_out[i]``,
 equal in length within 5%. In shift both the core and the ring domain run on
 ``clk`` at 25 MHz, with ``test_mode`` and ``scan_en`` high. ``test_mode`` also
 bypasses the reset synchronizers, so ``rst_n`` and ``ring_rst_n`` act directly.
-We expect about 1,050 flip-flops a chain. Figure from scan stitching.
+The chains hold 890 and 891 flip-flops (run ``place-24-c``).
 
 Parameters
 ----------

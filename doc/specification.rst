@@ -261,8 +261,10 @@ stitched by location after the first global placement. The longest chain may
 be at most 5% longer than the shortest. No chain ends on the first stage of a
 synchronizer. Clock gates take ``scan_en`` on their test enable.
 
-From the field widths we expect about 8,400 flip-flops at 32 tracker entries,
-so about 1,050 a chain and 42 us of shift per load.
+From the field widths we expected about 8,400 flip-flops at 32 tracker
+entries. At 24 entries the netlist has 7,125 (6,969 on the core clock and 156
+in the ring domain), stitched into chains of 890 and 891 (run ``place-24-c``),
+so a load shifts in 36 us. Every chain ends on a core-clock flip-flop.
 
 .. list-table::
    :header-rows: 1
@@ -323,8 +325,10 @@ the core area. We size the core for 45% at 1.4:1.
      - core plus 10 um on each side
      - 2910 um by 2079 um
 
-The outline is set again from the first synthesis by the same formula. The
-bands and channels below follow from it.
+The outline is set again from the synthesis by the same formula. At 24
+tracker entries (run ``place-24-c``) the cells take 335,857 um2 at the
+floorplan, so the core is 2851.08 um by 2037.28 um (5.81 mm2, 1.40:1, 44.97%)
+and the die 2871.32 um by 2059.04 um. The outline is fixed at RTL freeze.
 
 Macro groups and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -348,34 +352,45 @@ the west or east pins that reach the centre (clocks, resets, scan, test) and
 the 70 bits of the ring crossings, about 230 nets. None of them can pass over
 a macro, because its obstruction covers met1 to met4. At 65% of the met3
 tracks (0.68 um pitch) and a third of the met1 tracks, a channel carries about
-1.9 nets per micron. A 120 um channel would be full, so we make it 150 um.
-The read channel carries at most 64 read bits each way at its mouth, on met2
-and the free met4 tracks, and 60 um is enough.
+1.9 nets per micron, so a 120 um channel would be full. We first planned
+150 um.
 
-.. list-table:: Floorplan in core coordinates (um, before snapping)
+The layout uses 62.1 um instead. In the R90 family a macro's supply rings run
+horizontally, and the met5 grid reaches a macro only through a strap pair that
+lies over its lower vccd1 and vssd1 band. With a strap pitch of 27.6 um (four
+routing cells) the rows sit where those bands fall under a strap pair, and
+62.1 um is the smallest channel that does so. The read-face buffers take most
+of the read bits out of the channel at once, and the trial global route of
+run ``route-24-c`` had no overflow on met1 to met4. Its worst spot (125% of
+what detailed routing can fill) is at the mouth of bank 1's middle channel,
+which is therefore the first place to widen, by one strap pitch at a time, if
+detailed routing fails there. The read channel carries at most 64 read bits
+each way at its mouth, on met2 and the free met4 tracks, and 60 um is enough.
+
+.. list-table:: Floorplan as placed (die coordinates, um, run ``place-24-c``)
    :header-rows: 1
 
    * - region
      - x
      - y
    * - west edge channel
-     - 0 to 152.0
+     - 10.1 to 71.9
      - whole height
    * - bank 0 outer column, read channel, inner column
-     - 152.0 to 568.5, 568.5 to 628.5, 628.5 to 1045.1
-     - 271.4 to 1787.6
+     - 71.9 to 488.4, 488.4 to 550.3, 550.3 to 966.8
+     - 304.4 to 1732.7
    * - centre band
-     - 1045.1 to 1845.1
-     - 271.4 to 1787.6
+     - 966.8 to 1904.5
+     - whole height
    * - bank 1 inner column, read channel, outer column
-     - 1845.1 to 2261.6, 2261.6 to 2321.6, 2321.6 to 2738.2
-     - 271.4 to 1787.6
+     - 1904.5 to 2321.1, 2321.1 to 2382.9, 2382.9 to 2799.5
+     - 304.4 to 1732.7
    * - east edge channel
-     - 2738.2 to 2890.2
+     - 2799.5 to 2861.2
      - whole height
    * - south band, bottom row, middle channel, top row, north band
      - whole width
-     - 0 to 271.4, 271.4 to 954.5, 954.5 to 1104.5, 1104.5 to 1787.6, 1787.6 to 2059.0
+     - 10.9 to 304.4, 304.4 to 987.5, 987.5 to 1049.6, 1049.6 to 1732.7, 1732.7 to 2048.2
 
 The x position of each macro is then moved by less than 1.84 um so that both
 of its met4 pin faces clear the reserved tracks (see Manufacturing rules). No
@@ -392,9 +407,13 @@ Bands
 - The centre band holds the scheduler, tracker and pipeline, about 20,000
   cells (0.24 mm2) in 1.21 mm2. The S2 read-data registers sit in its middle,
   beside the update logic.
-- The north band holds the ingress and snoop queues and completion registers of
-  cores 0 to 2, over the centre band. The south band holds those of cores 3 to
-  5.
+- The ingress and snoop queues and completion registers of cores 0 to 2 were
+  planned for the north band and those of cores 3 to 5 for the south band. In
+  the layout they are placed by their pins alone, and land at the north and
+  south ends of the centre band. Region guides that held them in the bands
+  gave more slack after placement but lost it after a trial global route
+  (-4.71 ns against -1.67 ns, with 11% of the die over capacity), so we keep
+  the placer's choice (run record Queue regions at 32 entries).
 - The L2 output register sits at the east side of the centre band.
 - The ring node, its registers and the clock mux sit in the west edge channel
   at the height of the middle channel.
