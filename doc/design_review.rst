@@ -220,3 +220,149 @@ Second review
        set gets an error grant with no directory change until the next core
        reset.
      - ``+test=ecc``: double injection into a valid way, then requests to the set
+
+Review after placement
+----------------------
+
+The plan was reviewed again once the layout had reached placement, because
+the floorplan, the tracker depth and several protocol rules had changed. Two
+reviewers who had no part in the work read only the requirements and the
+plan. P rows concern the protocol and pipeline, L rows the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 5 32 20
+
+   * - #
+     - failing case
+     - sev
+     - decision
+     - covered by
+   * - P1
+     - A miss waits behind an earlier waiter of its set. If the earlier waiter
+       replays and would have to wait behind the later one, each waits for
+       the other.
+     - H
+     - The RTL already lets the replay of a waiter ignore the other waiters.
+       The interface specification now says so.
+     - ``+test=replays`` (chain of three waiters), pipeline model
+   * - P2
+     - Four owners acknowledge on the same edge for four ReadUnique requests
+       of one core. The fourth grant leaves at A+4, past the 3-cycle limit.
+     - H
+     - Not fixed. One completion port carries one grant a cycle, and the
+       first review accepted the bound A+k. A cap on a core's entries would
+       break "outstanding misses equal the tracker entries". Listed as open.
+     - ``+test=latency`` (k = 2 ends at A+2, k = 6 at A+6)
+   * - P3
+     - A miss that waits for a way is overtaken by hits to the freed way,
+       which hold it again, so its wait has no bound under adversarial L2
+       back-pressure.
+     - M
+     - Open. Proposed fix: hand the freed way to the oldest waiter of the set.
+     - none yet
+   * - P4
+     - The lowest-numbered ready replay of a core goes first, so a looping
+       waiter can hold back an install write of the same core.
+     - M
+     - Open, with P3. Proposed fix: replays and installs in the order they
+       became ready.
+     - none yet
+   * - P5
+     - A disabled core's head, or one that can take no entry, stays the
+       longest waiter on a line and blocks the others. A core with no slot
+       can hold a line and a way forever under load.
+     - M
+     - The slot table must give every enabled core a slot (stated in the
+       interface specification). The waiter order is open. Proposed fix: a
+       head that cannot issue does not count as a longer waiter.
+     - none yet
+   * - P6
+     - A reset of one domain leaves the toggle handshake matched, so the core
+       copy or the counters stay stale.
+     - M
+     - Already handled. A reset of either domain resets both ends of both
+       handshakes and both sides send again. The interface specification now
+       says so.
+     - ``+test=resets`` (each reset swept across a transfer)
+   * - P7
+     - After ``rst_n`` the edge detector re-arms a consumed INJECT.
+     - M
+     - Already handled. Only a transfer that carries a new command arms the
+       injection, and a reset drops a command in flight.
+     - ``+test=ecc`` (inject, core reset, traffic to set 0)
+   * - P8
+     - A miss one or two cycles behind a waiting miss does not see it and
+       takes the way.
+     - M
+     - Already handled. The waits of the lookups ahead are forwarded with
+       their claims.
+     - ``+test=replays``, pipeline model
+   * - P9
+     - An install write over a way with a double-bit error clears the error,
+       so the set does not stay in error.
+     - M
+     - The interface specification now says that the set is in error while
+       a way holds the error.
+     - ``+test=ecc``
+   * - P10
+     - Outcomes left open: an evict that hits a busy way, a scrub and the
+       injection, counts of replayed lookups, error requests and busy ways,
+       the bypass window, ways held by younger entries.
+     - L
+     - Each settled in the interface specification as the RTL does it.
+     - existing runs
+   * - P11
+     - Heads that start waiting in the same cycle, and a core enabled while
+       the tracker is full, fall outside the stated bounds.
+     - L
+     - Stated as they are. No change.
+     -
+   * - L1
+     - The 62.1 um row channel carries about 120 nets against about 230 that
+       pass the middle of a group.
+     - H
+     - Open. The trial global route had no overflow but 125% of what
+       detailed routing can fill at bank 1's channel mouth. A trial with a
+       144.9 um channel failed the placement check, because the macro edges
+       then fell inside a row. To revisit at routing.
+     - run ``route-24-c``
+   * - L2
+     - The plan's strap pitch (27.2 um) does not match the row alignment
+       (27.6 um).
+     - M
+     - Fixed in the plan, which now gives the grid as built.
+     - ``make place`` (power grid and supply checks)
+   * - L3
+     - Separate met5 straps over each macro ring segment would break met5
+       spacing.
+     - M
+     - They were not built. The core straps lie over the lower ring band of
+       each macro, and the plan now says so.
+     - ``make place`` (supply check)
+   * - L4
+     - With the queues at the ends of the centre band, the path from one
+       core's queue head through the pick to another core's count is about
+       1.8 mm, under different unit clock gates.
+     - H
+     - Open. +0.49 ns after placement with ideal clocks and -0.38 ns after a
+       trial global route. Proposed fix: head registers beside the tracker.
+       To measure after the clock tree.
+     - runs ``place-24-c``, ``route-24-c``
+   * - L5
+     - The east and west pin groups are taller than the row channel.
+     - L
+     - Open, for the next floorplan change.
+     -
+   * - L6
+     - Some met4 strap origins would cross a macro pin face.
+     - L
+     - The floorplan check passes with every met4 pin clear of straps and
+       reserved tracks. The strap origin is not yet part of the check.
+     - ``make check-floorplan``
+   * - L7
+     - In shift the ring-domain clock is earlier than the core's, so a chain
+       hop from a ring flop to a core flop can miss hold.
+     - L
+     - Open, for hold repair after the clock tree (or a lockup latch).
+     - none yet

@@ -384,11 +384,12 @@ Busy ways and replays
 
 A way is busy while a tracker entry holds it. An entry holds the way that its
 lookup hit or chose, from its lookup until it frees. The lookup sees the
-ways held by all older entries, including those whose lookups are one or two
+ways held by all other entries, including those whose lookups are one or two
 cycles ahead in the pipeline. A way that was only rewritten to correct an
 error is not busy.
 
-A lookup waits in its entry, with no directory change, when
+A lookup sees as busy every way held by any other entry, whatever its age.
+It waits in its entry, with no directory change, when
 
 - it hits a busy way,
 - it misses and every way of its set is busy, or
@@ -396,8 +397,11 @@ A lookup waits in its entry, with no directory change, when
   way in the same set (so that a later miss cannot take a way that an earlier
   one waits for).
 
-CleanEvict and DirtyEvict never wait for a way. One that misses completes at
-once, and one that hits holds its way like any other lookup.
+CleanEvict and DirtyEvict never wait for a free way. One that misses
+completes at once, and one that hits holds its way like any other lookup, so
+it waits when that way is busy. A replay of an entry that waited for a way
+does not wait behind the other waiters of its set, so that two waiters can
+never wait for each other.
 
 A waiting entry holds its line (same-line requests still wait in their
 queues) but no way. It records the entry that blocks it: the holder of the hit
@@ -418,9 +422,11 @@ A way with a double-bit error has an unknown line. Such a way is never a
 victim and is never rewritten by a lookup. Every lookup of its set gets an
 error grant, with no snoop, no L2 request, no directory write (single-bit
 scrubs in that set included), and the double-bit count rises. The set stays
-in this state until the next core-domain reset initialises the directory. An
-install write of an entry that holds a way of that set still writes its own
-way.
+in this state while any of its ways holds a double-bit error, which lasts
+until the next core-domain reset initialises the directory, unless an install
+write replaces that way. An install write of an entry that holds a way of that
+set still writes its own way. Requests with an error opcode or the wrong
+slice bit get their error grant at once and never wait.
 
 Single-bit errors
 ~~~~~~~~~~~~~~~~~
@@ -439,11 +445,12 @@ Writing the INJECT register arms a one-shot injection in the core domain. The
 next directory write made by a lookup or an install write (not the
 initialisation) flips bit ``p`` of the stored 30-bit codeword (single) or bits
 ``p`` and ``p + 1`` mod 30 (double) of the lowest-numbered way that it writes.
-A lookup writes only the ways whose value changes, so a lookup that leaves
-its set unchanged does not take the injection.
-Only the stored copy is changed: a lookup of that set issued within three
-cycles of the write takes the intended value from the bypass, and a later one
-reads the error from the macro. The armed injection is cleared by a core-domain
+A lookup writes only the ways whose value changes (a scrub is such a write),
+so a lookup that writes nothing does not take the injection. A ring reset
+drops a command still in flight but leaves an armed injection armed.
+Only the stored copy is changed: a lookup of that set issued one to three
+cycles after the writing lookup takes the intended value from the bypass, and
+a later one reads the error from the macro. The armed injection is cleared by a core-domain
 reset and is not restored by the reload of the registers that follows it.
 
 Codeword
@@ -495,6 +502,10 @@ issues at the latest in the core's next own slot. With ``G`` the longest
 distance between two successive slots of a core in the table (12 for a core
 with one slot, 6 with the reset table), its candidate waits at most ``G - 1``
 cycles after it becomes a candidate.
+
+Every enabled core must own at least one slot. A core without one issues
+only in passed slots, so under load its replays and install writes, which
+hold a line and a way, could wait without bound.
 
 Same-line order: a head that is blocked because a tracker entry holds its line
 is *waiting* from the first such cycle until it issues. When a line frees,
@@ -616,13 +627,17 @@ register's value. Frames for other nodes pass unchanged.
 
 Other indices read as 0 and ignore writes. Unused bits read as 0.
 
-The counters are kept in the core domain and cleared only by ``rst_n``. The
+The counters are kept in the core domain and cleared only by ``rst_n``. A
+lookup that waits and replays is counted again at its replay. The
 programmed registers (slot table and enables) are kept in the ring domain.
 The core domain uses a copy that is reloaded by a handshake whenever the ring
 registers change and after each reset of either domain. A write reaches the
 core copy about ten ring cycles after its frame, and the whole copy changes in
 one cycle. Counter values reach the ring registers the same way, so a read
-returns a value up to about ten ring cycles old.
+returns a value up to about ten ring cycles old. A reset of either domain
+resets both ends of both handshakes, and each side then sends its whole
+content again (programmed registers to the core, counters to the ring), so
+neither copy can stay stale after a reset.
 
 Resets
 ------

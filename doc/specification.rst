@@ -515,26 +515,26 @@ Power grid
    * - met4
      - vertical straps outside the macros, VDD and VSS alternating, each centred between two reserved tracks
      - 1.6 um
-     - 29.44 um between nets, 58.88 um per net
+     - 25.76 um between nets (7 reserved-track periods), 51.52 um per net
    * - met5
-     - horizontal straps across the whole die, VDD and VSS alternating
-     - 3.2 um
-     - 27.2 um between nets, 54.4 um per net
-   * - met5
-     - macro grid, one strap over each met4 ring segment of each macro row
+     - horizontal straps across the whole die, VDD and VSS alternating, run out to the west and east edges
      - 1.6 um
-     - at the ring segments
+     - 27.6 um per net (four routing cells)
 
-In the R90 family the macros' met4 ring segments (``vssd1`` outermost,
-``vccd1`` inside it) run horizontally along the top and bottom faces, parallel
-to the met5 straps. The macro grid therefore places a 1.6 um met5 strap
-straight over each segment (1.8 um apart) and runs it across the whole die.
-The four macros of a row share these straps because their rings lie at the same
-height. Core straps within 5 um of a macro grid strap are left out.
+In the R90 family the macros' met4 supply rings (``vssd1`` and ``vccd1``) run
+horizontally along the top and bottom faces, parallel to the met5 straps, and
+the met5 grid can reach a macro only where a strap lies over a ring band. The
+rows of each macro group are therefore placed on the 27.6 um grid of the met5
+straps, so that the lower ``vssd1`` and ``vccd1`` band of every macro lies
+under a VSS and VDD strap pair, and the straps are joined to the bands there.
+The upper band of each macro is fed through the macro's own ring. This fixes
+the row channel at 62.1 um, the smallest multiple of the strap pitch above
+60 um that keeps both rows aligned.
 
 The chip reaches the block only at the ends of its met5 straps, so the grid is
-fed there on the west and east edges (``power.sources`` at both ends of every
-met5 strap). The block has no ring.
+fed there on the west and east edges. The power stage writes these points for
+the sign-off configuration (146 for VDD and 148 for VSS in run
+``place-24-c``). The block has no ring.
 
 IR drop
 ~~~~~~~
@@ -543,20 +543,22 @@ The limit is 2.5% of each rail, 45 mV at the typical corner (1.80 V), with
 3 mW in each macro. The standard-cell power is not known before the first
 workload run, and we take 24 mW, equal to the macros, for this estimate.
 
-- A met5 strap across the die is 2910 um of 3.2 um wide metal at
-  0.0285 ohm/sq, 25.9 ohm. About 37 straps of each net cross the core height.
-- Standard cells, taken all at the middle of the die, draw 0.36 mA a strap. A
+- A met5 strap across the die is 2871 um of 1.6 um wide metal at
+  0.0285 ohm/sq, 51 ohm. About 74 straps of each net cross the core height.
+- Standard cells, taken all at the middle of the die, draw 0.18 mA a strap. A
   strap fed at both ends drops I R / 4 = 2.3 mV at the middle.
-- Each group's 12 mW comes in about 600 um from its edge on the 27 straps that
-  cross the groups, 0.25 mA a strap. That adds about 1.3 mV across the first
-  600 um, and no more toward the middle.
+- Each macro's 3 mW (1.7 mA) comes in on the strap pair over its lower ring
+  band, and the four macros of a row share that pair. On that pair alone the
+  drop would reach about 30 mV at the inner columns. The met4 straps, every
+  51.52 um, spread this current over the neighbouring met5 straps, which is
+  what keeps the drop small.
 - The met1 rails between met4 straps add microvolts.
 
-The expected drop is about 4 mV, under 10 mV with vias, on each rail. This
-stays under the limit for up to about 450 mW of standard-cell power. The
-strap pitch is set by the macro connection and by routing, not by static drop.
-The figures rest on the typical-only macro views. Figure from the first
-routed run.
+The macro feed is the part to watch. The placed
+design, with the power stage's own analysis at the typical corner, default
+activity (128 mW of cells) and 3 mW a macro, gave 0.96% on VDD and 0.97% on
+VSS (17 mV, run ``place-24-a``). The figures rest on the typical-only macro
+views, and sign-off measures the drop on the routed design.
 
 Timing budgets
 --------------
