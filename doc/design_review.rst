@@ -274,9 +274,9 @@ plan. P rows concern the protocol and pipeline, L rows the layout.
        can hold a line and a way forever under load.
      - M
      - The slot table must give every enabled core a slot (stated in the
-       interface specification). The waiter order is open. Proposed fix: a
-       head that cannot issue does not count as a longer waiter.
-     - none yet
+       interface specification). A waiting head that cannot issue (core
+       disabled, or no entry it may take) now gives way to the others.
+     - ``+test=ring`` (a disabled core's waiting head)
    * - P6
      - A reset of one domain leaves the toggle handshake matched, so the core
        copy or the counters stay stale.

@@ -510,7 +510,9 @@ hold a line and a way, could wait without bound.
 Same-line order: a head that is blocked because a tracker entry holds its line
 is *waiting* from the first such cycle until it issues. When a line frees,
 among the heads for that line the one that has been waiting longest issues
-first. The order of heads that started waiting in the same cycle is free.
+first. A waiting head whose core is disabled, or may take no tracker entry,
+gives way to the others until it can issue again, and keeps its place in the
+order. The order of heads that started waiting in the same cycle is free.
 
 Worst-case miss time: a head that waits on a line issues after the
 transactions of the heads that waited before it, each followed by at most

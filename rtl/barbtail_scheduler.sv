@@ -41,6 +41,7 @@ module barbtail_scheduler
   logic [CORES-1:0][CORES-1:0]   waited_longer;   // [j][i]: head j started waiting before head i
   logic [CORES-1:0]              starting;
   logic [CORES-1:0][CORES-1:0]   same_line;
+  logic [CORES-1:0]              able;
   logic [CORES-1:0]              order_blocked;
   logic [CORES-1:0]              eligible;
   logic [CORES-1:0]              candidate;
@@ -67,11 +68,15 @@ module barbtail_scheduler
   // waiting separates them.
   assign starting = head_blocked & ~waiting;
 
+  // A waiter that cannot issue (its core disabled, or no entry it may take) gives way, so that it
+  // never holds back the heads behind it.
+  assign able = core_enable & may_take;
+
   always_comb begin
     for (int i = 0; i < CORES; i++) begin
       order_blocked[i] = 1'b0;
       for (int j = 0; j < CORES; j++) begin
-        if (same_line[i][j] && waiting[j] && (!waiting[i] || waited_longer[j][i])) begin
+        if (same_line[i][j] && waiting[j] && able[j] && (!waiting[i] || waited_longer[j][i])) begin
           order_blocked[i] = 1'b1;
         end
       end
