@@ -1216,7 +1216,58 @@ module barbtail_dir_tb;
     ring_write(REG_ENABLE, 8'h3F);
     ring_settle();
     wait_quiet();
+
+    disabled_waiter(line_at(1, 330, 1));
     end_of_run();
+  endtask
+
+  // Core 2 starts waiting on a held line and is then disabled. Core 4 starts waiting later and must
+  // take the line when it frees, and core 2 must follow once it is enabled again.
+  task automatic disabled_waiter(int unsigned line);
+    int core2_before;
+    int core4_before;
+    longint released;
+    longint enabled;
+
+    // holder with a slow acknowledge
+    send_wait(5, line, OP_READ_SHARED);
+    cores[5].hold_acks = 1;
+    send(0, line, OP_READ_UNIQUE);
+    cycles(10);
+
+    // core 2 waits, then loses its enable
+    core2_before = issue_count[2];
+    send(2, line, OP_READ_SHARED);
+    cycles(10);
+    ring_write(REG_ENABLE, 8'h3B);
+    ring_settle();
+
+    // core 4 waits behind it
+    core4_before = issue_count[4];
+    send(4, line, OP_READ_SHARED);
+    cycles(10);
+    if (issue_count[2] != core2_before || issue_count[4] != core4_before)
+      report.fail("disabled waiter: a waiting head issued while the line was held");
+
+    // line frees
+    cores[5].hold_acks = 0;
+    released = cycle;
+    while (!cores[4].idle() && cycle - released < 300) @(posedge clk);
+    if (!cores[4].idle() || cores[4].last_grant_cycle <= released)
+      report.fail($sformatf("disabled waiter: core 4 not granted on line 0x%07h while core 2 was disabled", line));
+    cycles(40);
+    if (issue_count[2] != core2_before)
+      report.fail("disabled waiter: core 2 issued while disabled");
+
+    // core 2 enabled again
+    ring_write(REG_ENABLE, 8'h3F);
+    enabled = cycle;
+    ring_settle();
+    wait_quiet();
+    if (issue_count[2] == core2_before)
+      report.fail("disabled waiter: core 2 did not issue after it was enabled again");
+    else if (cores[2].last_grant_cycle <= enabled)
+      report.fail("disabled waiter: core 2 not granted after it was enabled again");
   endtask
 
   // ECC
