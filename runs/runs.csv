@@ -16,3 +16,5 @@ place-24-b,2026-12-23,test port trees; ring clock buffer; chain ends; density 0.
 route-24-b,2026-12-23,trial global route of place-24-b,trial global route,-0.620,-46.63,,0 on met1-met4; 6.7% of die above 100%,,35376,5808448,
 place-24-c,2026-12-23,as place-24-b with density 0.45,placement,0.489,0.00,0.138,,,35376,5808448,48.43
 route-24-c,2026-12-23,trial global route of place-24-c,trial global route,-0.377,-23.31,,0 on met1-met4; 6.0% of die above 100%,,35376,5808448,48.43
+place-24-d,2026-12-24,2c2d5e7 waiting head that cannot issue gives way,placement,0.172,0.00,0.167,,,35293,5807511,48.46
+route-24-d,2026-12-24,trial global route of place-24-d,trial global route,-1.007,-433.10,,0 on met1-met4; 6.5% of die above 100%,,35293,5807511,48.46
