@@ -33,14 +33,14 @@ hierarchy does not apply.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at ss, 1.60 V, 100 C, 5% OCV, 0.38 ns uncertainty | 12.82 ns, slack >= 0 | placed +0.49 ns with ideal clocks (-0.38 ns after a trial global route) | `place-24-c`, `route-24-c` |
-| hold at ff | >= 0 | placed +0.138 ns with ideal clocks (estimate) | `place-24-c` |
+| core clock at ss, 1.60 V, 100 C, 5% OCV, 0.38 ns uncertainty | 12.82 ns, slack >= 0 (-0.64 ns at placement) | placed +0.17 ns with ideal clocks; -1.01 ns after a trial global route | `place-24-d`, `route-24-d` |
+| hold at ff | >= 0 | placed +0.167 ns with ideal clocks (estimate) | `place-24-d` |
 | skew | 0.6 ns | no clock tree yet | open |
-| ring clock | 20 MHz | placed, no violation | `place-24-c` |
-| scan | 8 chains within 5%, shift at 25 MHz | 890 and 891 flops (0.11%), shift slack +3.15 ns placed | `place-24-c` |
-| cells | about 34,000 (sign-off ceiling 68,000) | 35,376 at `TRACKER_ENTRIES` = 24 | `resize-24` |
-| macros | eight 512x32 | 2,276,308 um2 | `place-24-c` |
-| outline | 1.4:1 at 45% starting utilization | core 2851.08 x 2037.28 um, 44.97% at floorplan, 48.43% placed | `place-24-c` |
+| ring clock | 20 MHz | placed, no violation | `place-24-d` |
+| scan | 8 chains within 5%, shift at 25 MHz | 890 and 891 flops (0.11%), shift slack +0.95 ns placed | `place-24-d` |
+| cells | about 34,000 | 35,293 at `TRACKER_ENTRIES` = 24 | `place-24-d` |
+| macros | eight 512x32 | 2,276,308 um2 | `place-24-d` |
+| outline | 1.4:1 at 45% starting utilization | core 2850.62 x 2037.28 um, 44.98% at floorplan, 48.46% placed | `place-24-d` |
 | lookup rate, sustained workload | >= 99 per 100 cycles | 99.4 | bench `test=workload` |
 | uncontended hit latency | <= 6 cycles | 6 | bench `test=latency` |
 | final acknowledge to grant | <= 3 cycles | 1 (k grants due together: k) | bench `test=latency` |
@@ -49,11 +49,19 @@ hierarchy does not apply.
 | manufacturability rules | report clean | rules applied at floorplan and placement; report comes with routing | open |
 | sign-off | SIGNOFF PASS | the checks listed above pass; the rest needs a routed design | CI |
 
+Open besides the routed-design work: the timing after a trial global route
+(-1.01 ns on the path from one core's queue head through the pick to another
+core's queue, the first thing to fix before routing), the capacity of the
+62.1 um row channel, a 3-cycle grant limit that holds only for up to three
+grants due together on one core (one completion port carries one grant a
+cycle), and two fairness cases of waiting misses. `doc/design_review.rst`
+lists each with its failing case and proposed fix.
+
 The bench figures come from `signoff run signoff/barbtail_dir.toml --only
 lock,design,bench`, and the layout figures from the runs named, whose records
-are in `runs/`. Every figure in this table was reproduced on a clean checkout
-of commit 08fe436 (`make ci` and `make place-report`), except the IR estimate,
-which is from run `place-24-a`. Macro timing and IR figures rest on the SRAM's
+are in `runs/`. The layout figures are from commit 2c2d5e7 (run
+`place-24-d`), except the IR estimate, which is from run `place-24-a`, and the
+bench figures from the sign-off run on commit 5ebc269. Macro timing and IR figures rest on the SRAM's
 typical-only Liberty view and are estimates.
 
 ## Layout of the repository
