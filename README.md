@@ -10,7 +10,7 @@ as one flat block, `barbtail_dir`.
 
 ![Placed layout](doc/images/barbtail_dir_placed.png)
 
-The picture is the placed design of run `place-24-c` (two 2x2 macro groups in
+The picture is the placed design of run `place-24-d` (two 2x2 macro groups in
 the R90 family, logic in the centre band, cells shown as a density map).
 
 ## Status
