@@ -10,8 +10,10 @@ SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 SRAM_KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 PNR ?= laypnr
+FLOW_TOOL_OPTIONS := tools/flow_options.tcl
 PNR_RUN = mkdir -p $(FLOW_DIR)/logs; \
           FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) KIT_VIEWS=$(KIT_DIR) \
+          FLOW_TOOL_OPTIONS=$(FLOW_TOOL_OPTIONS) \
           /usr/bin/time -f '%e s, %M kB' -o $(FLOW_DIR)/logs/$(1).time \
           $(PNR) -exit -no_init -threads $(THREADS) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
           || { tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }; \
@@ -38,7 +40,7 @@ scan-stitch: $(FLOW_DIR)/6_stitch.odb
 place: $(FLOW_DIR)/7_place.odb
 
 $(BUILD)/stamps/floorplan.stamp: $(BUILD)/stamps/kit.stamp $(FLOW_NETLIST) FORCE
-	@$(STAMP) $@ flow/settings.tcl flow/floorplan.tcl flow/pins.tcl $(FLOW_NETLIST) $(FLOW_SDC_ALL) $<
+	@$(STAMP) $@ flow/settings.tcl $(FLOW_TOOL_OPTIONS) flow/floorplan.tcl flow/pins.tcl $(FLOW_NETLIST) $(FLOW_SDC_ALL) $<
 
 $(BUILD)/stamps/scan_swap.stamp: $(BUILD)/stamps/floorplan.stamp FORCE
 	@$(STAMP) $@ flow/settings.tcl flow/scan_swap.tcl $<
@@ -79,6 +81,50 @@ $(FLOW_DIR)/6_stitch.odb: $(BUILD)/stamps/scan_stitch.stamp | $(FLOW_DIR)/5_glob
 $(FLOW_DIR)/7_place.odb: $(BUILD)/stamps/detail_place.stamp | $(FLOW_DIR)/6_stitch.odb
 	@$(call PNR_RUN,detail_place)
 	@sed -n 's/^placed worst/place: worst/p' $(FLOW_DIR)/logs/detail_place.log
+
+# CLOCK TREE, ROUTING AND FINISHING
+.PHONY: cts global-route detail-route eco finish
+
+cts: $(FLOW_DIR)/8_cts.odb
+global-route: $(FLOW_DIR)/9_global_route.odb
+detail-route: $(FLOW_DIR)/10_detail_route.odb
+eco: $(FLOW_DIR)/11_eco.odb
+finish: $(FLOW_DIR)/barbtail_dir.final.def
+
+$(BUILD)/stamps/cts.stamp: $(BUILD)/stamps/detail_place.stamp FORCE
+	@$(STAMP) $@ flow/settings.tcl $(FLOW_TOOL_OPTIONS) flow/cts.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<
+
+$(BUILD)/stamps/global_route.stamp: $(BUILD)/stamps/cts.stamp FORCE
+	@$(STAMP) $@ flow/settings.tcl $(FLOW_TOOL_OPTIONS) flow/global_route.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<
+
+$(BUILD)/stamps/detail_route.stamp: $(BUILD)/stamps/global_route.stamp FORCE
+	@$(STAMP) $@ flow/settings.tcl $(FLOW_TOOL_OPTIONS) flow/detail_route.tcl $<
+
+$(BUILD)/stamps/eco.stamp: $(BUILD)/stamps/detail_route.stamp FORCE
+	@$(STAMP) $@ flow/settings.tcl $(FLOW_TOOL_OPTIONS) flow/eco.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<
+
+$(BUILD)/stamps/finish.stamp: $(BUILD)/stamps/eco.stamp FORCE
+	@$(STAMP) $@ flow/settings.tcl $(FLOW_TOOL_OPTIONS) flow/finish.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<
+
+$(FLOW_DIR)/8_cts.odb: $(BUILD)/stamps/cts.stamp | $(FLOW_DIR)/7_place.odb
+	@$(call PNR_RUN,cts)
+	@grep '^cts worst' $(FLOW_DIR)/logs/cts.log
+
+$(FLOW_DIR)/9_global_route.odb: $(BUILD)/stamps/global_route.stamp | $(FLOW_DIR)/8_cts.odb
+	@$(call PNR_RUN,global_route)
+	@grep '^global route worst' $(FLOW_DIR)/logs/global_route.log
+
+$(FLOW_DIR)/10_detail_route.odb: $(BUILD)/stamps/detail_route.stamp | $(FLOW_DIR)/9_global_route.odb
+	@$(call PNR_RUN,detail_route)
+	@grep '^detail route' $(FLOW_DIR)/logs/detail_route.log
+
+$(FLOW_DIR)/11_eco.odb: $(BUILD)/stamps/eco.stamp | $(FLOW_DIR)/10_detail_route.odb
+	@$(call PNR_RUN,eco)
+	@grep '^eco setup' $(FLOW_DIR)/logs/eco.log
+
+$(FLOW_DIR)/barbtail_dir.final.def: $(BUILD)/stamps/finish.stamp | $(FLOW_DIR)/11_eco.odb
+	@$(call PNR_RUN,finish)
+	@grep '^final' $(FLOW_DIR)/logs/finish.log
 
 # PLACED TIMING AND TRIAL ROUTE
 # Setup at ss and hold at ff in each mode with ideal clocks, and a global route of the placed
