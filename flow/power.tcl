@@ -55,6 +55,49 @@ add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen -failed_via_report $report_dir/power_failed_vias.rpt
 
+# RAILS AT MACRO EDGES
+# The rail on the row boundary above a macro row overlaps the macros' top edges by 0.38 um, and
+# the grid may start it inside a macro's outline, too close to the macro's own met1. Each rail
+# end inside a macro is cut back to the macro's side.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set rail_layer [[ord::get_db_tech] findLayer met1]
+set trimmed 0
+foreach net [list $power_net $ground_net] {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia] || [$shape getTechLayer] ne $rail_layer} {
+                continue
+            }
+            foreach box $macro_boxes {
+                lassign $box x0 y0 x1 y1
+                if {[$shape xMax] <= $x0 || [$shape xMin] >= $x1 || [$shape yMax] <= $y0 || [$shape yMin] >= $y1} {
+                    continue
+                }
+                set left [$shape xMin]
+                set right [$shape xMax]
+                if {$left >= $x0 && $right > $x1} {
+                    set left $x1
+                } elseif {$right <= $x1 && $left < $x0} {
+                    set right $x0
+                } else {
+                    error "a $net rail crosses macro outline $box"
+                }
+                odb::dbSBox_create $swire $rail_layer $left [$shape yMin] $right [$shape yMax] [$shape getWireShapeType]
+                odb::dbSBox_destroy $shape
+                incr trimmed
+                break
+            }
+        }
+    }
+}
+puts "rail ends cut back at macro outlines: $trimmed"
+
 # CHECKS
 check_power_grid -net $power_net -floorplanning -error_file $report_dir/power_${power_net}.rpt
 check_power_grid -net $ground_net -floorplanning -error_file $report_dir/power_${ground_net}.rpt

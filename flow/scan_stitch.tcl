@@ -114,6 +114,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {![may_end_chain [lindex $order end 0]]} {
         error "chain $chain has no core domain flop that may end it"
     }
+
+    # A chain also begins on a core domain flop. The scan input is timed from the core clock's
+    # mean arrival, and into a ring domain flop that path would fall under the crossing bound,
+    # which leaves out the latency of the flop's clock but not that of the port's delay.
+    if {![dict exists $core_flops [[lindex $order 0 0] getName]]} {
+        for {set index 1} {$index < [llength $order] - 1} {incr index} {
+            if {[dict exists $core_flops [[lindex $order $index 0] getName]]} {
+                set swap [lindex $order $index]
+                lset order $index [lindex $order 0]
+                lset order 0 $swap
+                break
+            }
+        }
+    }
+    if {![dict exists $core_flops [[lindex $order 0 0] getName]]} {
+        error "chain $chain has no core domain flop that may begin it"
+    }
     lappend chains $order
 }
 

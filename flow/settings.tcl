@@ -92,3 +92,30 @@ set test_ports {scan_en test_mode}   ;# held by case analysis in every mode
 
 # TIMING
 set wns_limit -0.64
+
+# CLOCK TREE
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_gate_pattern *__sdlclkp_*
+set sink_cluster_size 20
+set sink_cluster_diameter 60     ;# um
+set skew_limit 0.6
+set setup_margin 0.05
+set hold_margin 0.08             ;# ns at ff, for the change from estimated to extracted wires
+
+# ROUTING
+set antenna_iterations 5
+set antenna_margin 30            ;# percent below the rule's ratio
+set route_iterations 64
+set filler_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# TOOL OPTIONS
+# Options that only the installed router takes stay with its make include, which names the
+# file in FLOW_TOOL_OPTIONS. Without it every stage runs on plain commands.
+set cts_options {}
+set global_route_options {}
+set repair_options {}
+if {[info exists ::env(FLOW_TOOL_OPTIONS)] && $::env(FLOW_TOOL_OPTIONS) ne ""} {
+    source $::env(FLOW_TOOL_OPTIONS)
+}

@@ -11,7 +11,7 @@ source flow/timing.tcl
 # may end with overflow, because it only judges routability before the clock tree.
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 global_route -congestion_report_file $report_dir/trial_route_congestion.rpt -allow_congestion \
-    -keep_to_tracks -verbose
+    -verbose {*}$global_route_options
 
 # TIMING ON ROUTE ESTIMATES
 estimate_parasitics -global_routing

@@ -1,0 +1,57 @@
+source flow/settings.tcl
+
+define_corners slow fast
+read_liberty -corner slow $cell_lib
+read_liberty -corner fast $cell_lib_fast
+read_liberty -corner slow $sram_lib
+read_liberty -corner fast $sram_lib
+read_db $build_dir/8_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source flow/timing.tcl
+
+set block [ord::get_db_block]
+set_placement_padding -masters [[odb::dbStringProperty_find $block padded_masters] getValue] \
+    -left $pad_sites -right $pad_sites
+
+# GLOBAL ROUTE
+# Signals on met1 to met4 and clock nets on met3 and met4, met5 left to the grid. The route
+# must end without overflow.
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+global_route -congestion_report_file $report_dir/global_route_congestion.rpt -verbose {*}$global_route_options
+estimate_parasitics -global_routing
+report_worst_slack -max > $report_dir/global_route_before_repair.rpt
+report_worst_slack -min >> $report_dir/global_route_before_repair.rpt
+report_tns >> $report_dir/global_route_before_repair.rpt
+
+# REPAIR ON ROUTE ESTIMATES
+# As after the tree, scan_en is freed for the hold repair only.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin {*}$repair_options
+unset_case_analysis [get_ports $scan_enable_port]
+repair_timing -hold -hold_margin $hold_margin {*}$repair_options
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental -congestion_report_file $report_dir/global_route_repair_congestion.rpt
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# ANTENNAS
+repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
+detailed_placement -max_displacement $max_displacement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -global_routing
+set timing_file $report_dir/global_route_timing.rpt
+report_worst_slack -max > $timing_file
+report_worst_slack -min >> $timing_file
+report_tns >> $timing_file
+report_check_types -max_slew -max_capacitance -max_fanout >> $timing_file
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew capacitance fanout} >> $timing_file
+report_checks -path_delay min -group_path_count 5 -sort_by_slack >> $timing_file
+puts [format "global route worst setup slack %.3f ns, worst hold slack %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+write_guides $build_dir/$design.guide
+write_db $build_dir/9_global_route.odb
