@@ -72,12 +72,16 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # REPAIR
-# Case analysis holds scan_en in the functional constraints. It is freed for the hold repair, so
-# that the scan paths get their hold buffers with the functional ones.
+# Case analysis holds the test ports in the functional constraints. They are freed for the
+# design repair, which then builds their trees, and for the hold repair, so that scan paths and
+# the ring domain on clk, as in shift mode, get their hold buffers with the functional ones.
 estimate_parasitics -placement
+unset_case_analysis [get_ports $test_ports]
 repair_design
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $setup_margin {*}$repair_options
-unset_case_analysis [get_ports $scan_enable_port]
+unset_case_analysis [get_ports $test_ports]
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose

@@ -12,6 +12,7 @@ set_propagated_clock [all_clocks]
 source flow/timing.tcl
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set_placement_padding -masters [[odb::dbStringProperty_find $block padded_masters] getValue] \
     -left $pad_sites -right $pad_sites
 
@@ -34,10 +35,46 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
+unset_case_analysis [get_ports $test_ports]
 repair_design
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin 0.0 {*}$repair_options
-unset_case_analysis [get_ports $scan_enable_port]
+unset_case_analysis [get_ports $test_ports]
 repair_timing -hold -hold_margin 0.02 {*}$repair_options
+
+# PORT BUFFERS
+# Every switching input must meet a buffer first. Repair removes buffers that it finds of no
+# use to timing, so an input that has lost its own gets a new one beside its pin.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"
+        || [$bterm getName] in [list $core_clock_port $ring_clock_port]} {
+        continue
+    }
+    set iterms [$net getITerms]
+    set buffered 0
+    foreach pattern $port_buffer_pattern {
+        if {[llength $iterms] == 1 && [string match $pattern [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+            set buffered 1
+        }
+    }
+    if {$buffered} {
+        continue
+    }
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
+    set pin_y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
+    set core [$block getCoreArea]
+    set buffer_x [expr {min(max($pin_x, double([$core xMin]) / $dbu + $port_buffer_inset), double([$core xMax]) / $dbu - $port_buffer_inset)}]
+    set buffer_y [expr {min(max($pin_y, double([$core yMin]) / $dbu + $port_buffer_inset), double([$core yMax]) / $dbu - $port_buffer_inset)}]
+    set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    insert_buffer -net [$net getName] -buffer_cell $port_data_buffer -location [list $buffer_x $buffer_y] \
+        -buffer_name ${name}_port_buffer -net_name ${name}_port
+    incr port_buffers
+}
+puts "port buffers added: $port_buffers"
 detailed_placement -max_displacement $max_displacement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {

@@ -76,6 +76,8 @@ set place_density 0.45          ;# 0.50 crowded the centre band at the east chan
 set place_seed 1
 set max_displacement 300
 set port_clock_buffer sky130_fd_sc_hd__clkbuf_8
+set port_data_buffer sky130_fd_sc_hd__buf_4
+set port_buffer_pattern {*__buf_* *__clkbuf_*}
 set port_buffer_inset 20.0      ;# pin to buffer, in um
 
 # SCAN
