@@ -7,12 +7,19 @@ PLACED_NETLIST ?= $(BUILD)/flow/barbtail_dir.place.v
 EQ_SCAN_PORTS := scan_out
 EQ_MUTATE ?=
 
-.PHONY: equivalence equivalence-synth
+.PHONY: equivalence equivalence-synth equivalence-final
 
 # The placed netlist of the flow against the RTL.
 equivalence: place
 	test -f $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory eq-run EQ_NAME=placed EQ_NETLIST=$(PLACED_NETLIST)
+
+# The final netlist of the routed design against the RTL.
+FINAL_NETLIST ?= $(BUILD)/flow/barbtail_dir.final.v
+
+equivalence-final: finish
+	test -f $(FINAL_NETLIST)
+	$(MAKE) --no-print-directory eq-run EQ_NAME=final EQ_NETLIST=$(FINAL_NETLIST)
 
 # The synthesized netlist against the RTL.
 equivalence-synth: $(SYNTH_NETLIST)
