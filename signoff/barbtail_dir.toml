@@ -1,14 +1,18 @@
 include = ["signoff/barbtail_dir.limits.toml", "signoff/barbtail_dir.power.toml"]
 design = "design.json"
 
-# The routed database and GDS join once the router runs; until then the placed DEF stands in.
 [files]
 synth = "build/synth/barbtail_dir.v"
-def = "build/flow/barbtail_dir.place.def"
+def = "build/flow/barbtail_dir.final.def"
+gds = "build/flow/barbtail_dir.gds"
 
+# The layout is made with a run-time copy of the kit's LEF that gives each input an antenna gate
+# area, since the kit's has none.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["model/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
 
 [[mode]]
 name = "func"

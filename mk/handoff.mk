@@ -1,0 +1,133 @@
+# GDS AND HAND-OFF VIEWS
+# The views are written from the final DEF. Each corner's Liberty model and SPEF come from an
+# openroad session of their own, since a session with several corners loaded gives the fast
+# model the slow clock-to-output. `make -j4 handoff` runs the sessions side by side.
+FINAL_DEF ?= $(BUILD)/flow/barbtail_dir.final.def
+FINAL_NETLIST ?= $(BUILD)/flow/barbtail_dir.final.v
+GDS_FILE := $(BUILD)/flow/barbtail_dir.gds
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_THREADS ?= 1
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+HANDOFF_SRAM_LEF := $(BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+HANDOFF_SDC := constraints/barbtail_dir.func.sdc constraints/barbtail_dir.shift.sdc constraints/barbtail_dir.common.sdc
+HANDOFF_FILES := barbtail_dir.gds barbtail_dir.lef barbtail_dir.v barbtail_dir.func.sdc barbtail_dir.shift.sdc \
+                 $(foreach corner,$(HANDOFF_CORNERS),barbtail_dir_$(corner).lib barbtail_dir_$(corner).spef)
+PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/sky130hd/lef
+GDS_MERGE = $(HANDOFF_PYTHON) scripts/gds_merge.py --lef $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef \
+            --lef $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef
+HANDOFF_RUN = mkdir -p $(HANDOFF_DIR)/logs; \
+              HANDOFF_STEP=$(1) HANDOFF_DEF=$(FINAL_DEF) HANDOFF_DIR=$(HANDOFF_DIR) KIT_VIEWS=$(BUILD)/kit \
+              /usr/bin/time -f '%e s, %M kB' -o $(HANDOFF_DIR)/logs/$(1).time \
+              openroad -no_init -exit -threads $(HANDOFF_THREADS) scripts/handoff_views.tcl > $(HANDOFF_DIR)/logs/$(1).log 2>&1 \
+              || { tail -20 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }; \
+              echo "$$(tail -1 $(HANDOFF_DIR)/logs/$(1).log) ($$(cat $(HANDOFF_DIR)/logs/$(1).time))"
+
+.PHONY: gds handoff check-liberty gds-case abstract-case liberty-case
+
+# GDS
+gds: $(GDS_FILE)
+
+$(GDS_FILE): $(FINAL_DEF) scripts/gds_merge.py $(HANDOFF_SRAM_LEF)
+	@mkdir -p $(BUILD)/flow/logs
+	@$(GDS_MERGE) --lef $(HANDOFF_SRAM_LEF) --def $(FINAL_DEF) --out $@ > $(BUILD)/flow/logs/gds_merge.log 2>&1 \
+	    || { grep -v '^Warning' $(BUILD)/flow/logs/gds_merge.log | tail -20; exit 1; }
+	@grep -E '^(DEF|GDS|gds_merge):' $(BUILD)/flow/logs/gds_merge.log
+
+# VIEWS
+handoff: $(HANDOFF_DIR)/MANIFEST
+
+$(HANDOFF_DIR)/barbtail_dir.gds: $(GDS_FILE)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/barbtail_dir.v: $(FINAL_DEF)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_NETLIST) $@
+
+$(HANDOFF_DIR)/barbtail_dir.lef: $(FINAL_DEF) scripts/handoff_views.tcl $(HANDOFF_SRAM_LEF)
+	@$(call HANDOFF_RUN,abstract)
+
+# The RC of each corner is extracted in the same session as its model: max at ss, nominal at
+# tt and min at ff.
+$(HANDOFF_DIR)/barbtail_dir_%.lib $(HANDOFF_DIR)/barbtail_dir_%.spef: $(FINAL_DEF) scripts/handoff_views.tcl $(HANDOFF_SDC) $(HANDOFF_SRAM_LEF)
+	@$(call HANDOFF_RUN,$*)
+	@echo "$*: $$(grep -c '^\*D_NET' $(HANDOFF_DIR)/barbtail_dir_$*.spef) nets in the SPEF"
+
+# The SDC of each mode is written from the slow corner's session, with its SPEF read back.
+$(HANDOFF_DIR)/barbtail_dir.%.sdc: $(HANDOFF_DIR)/barbtail_dir_ss_100C_1v60.spef scripts/handoff_views.tcl $(HANDOFF_SDC)
+	@$(call HANDOFF_RUN,$*)
+
+check-liberty: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/barbtail_dir_$(corner).lib) $(HANDOFF_DIR)/barbtail_dir.v
+	$(HANDOFF_PYTHON) scripts/check_liberty.py --netlist $(HANDOFF_DIR)/barbtail_dir.v --clock clk --clock ring_clk \
+	    --supply VDD --supply VSS $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/barbtail_dir_$(corner).lib)
+
+$(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
+	@$(MAKE) --no-print-directory check-liberty
+	@cd $(HANDOFF_DIR) && { printf '%-36s %12s  %s\n' file bytes sha256; \
+	    for file in $(HANDOFF_FILES); do \
+	        printf '%-36s %12s  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
+	    done; } > MANIFEST.partial && mv MANIFEST.partial MANIFEST
+	@cat $@
+
+# GDS MERGE CASES
+# Each bad input must stop the merge with its own message, and the small routed DEF they are
+# made from must pass. The map without via2 and the fill layers without met2 are run-time copies
+# of the platform's KLayout technology and the kit's Magic technology.
+GDS_CASE_DIR := $(HANDOFF_DIR)/cases
+GDS_CASES := tests/cases/gds_merge
+
+gds-case: $(HANDOFF_SRAM_LEF)
+	@mkdir -p $(GDS_CASE_DIR)
+	@$(GDS_MERGE) --lef $(HANDOFF_SRAM_LEF) --def $(GDS_CASES)/routed.def --out $(GDS_CASE_DIR)/routed.gds \
+	    > $(GDS_CASE_DIR)/routed.log 2>&1 || { cat $(GDS_CASE_DIR)/routed.log; echo "routed: the merge failed on a good input"; exit 1; }
+	@echo "routed: $$(tail -1 $(GDS_CASE_DIR)/routed.log)"
+	@! $(GDS_MERGE) --lef $(GDS_CASES)/blank_macro.lef --def $(GDS_CASES)/blank_macro.def --out $(GDS_CASE_DIR)/blank_macro.gds \
+	    > $(GDS_CASE_DIR)/blank_macro.log 2>&1 || { echo "blank_macro: the merge passed on a bad input"; exit 1; }
+	@grep -m1 '^FAIL no layout for blank_macro' $(GDS_CASE_DIR)/blank_macro.log
+	@! $(GDS_MERGE) --lef $(HANDOFF_SRAM_LEF) --def $(GDS_CASES)/undefined_via.def --out $(GDS_CASE_DIR)/undefined_via.gds \
+	    > $(GDS_CASE_DIR)/undefined_via.log 2>&1 || { echo "undefined_via: the merge passed on a bad input"; exit 1; }
+	@grep -m1 '^FAIL .*vias M1M2_LOST, which no LEF or DEF defines' $(GDS_CASE_DIR)/undefined_via.log
+	@sed "s|'via2.drawing : 69/44';||" $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt > $(GDS_CASE_DIR)/no_via2.lyt
+	@! $(GDS_MERGE) --lef $(HANDOFF_SRAM_LEF) --def $(GDS_CASES)/routed.def --lyt $(GDS_CASE_DIR)/no_via2.lyt \
+	    --out $(GDS_CASE_DIR)/no_via2.gds > $(GDS_CASE_DIR)/no_via2.log 2>&1 || { echo "no_via2: the merge passed on a bad input"; exit 1; }
+	@grep -m1 '^FAIL layers missing from the map .*via2.drawing' $(GDS_CASE_DIR)/no_via2.log
+	@grep -v 'calma MET2FILL' $(PDK_ROOT)/sky130A/libs.tech/magic/sky130A.tech > $(GDS_CASE_DIR)/no_met2_fill.tech
+	@! $(GDS_MERGE) --lef $(HANDOFF_SRAM_LEF) --def $(GDS_CASES)/routed.def --magic-tech $(GDS_CASE_DIR)/no_met2_fill.tech \
+	    --out $(GDS_CASE_DIR)/no_met2_fill.gds > $(GDS_CASE_DIR)/no_met2_fill.log 2>&1 || { echo "no_met2_fill: the merge passed on a bad input"; exit 1; }
+	@grep -m1 '^FAIL no fill layer for met2' $(GDS_CASE_DIR)/no_met2_fill.log
+	@echo "gds-case: the merge passed its good input and stopped on each bad one"
+
+# ABSTRACT CASE
+# The small routed DEF gets two reserved met4 tracks, drawn as the rules stage draws them, and
+# the bad copy a met4 stripe on one of them. The abstract must pass the first and stop on the
+# second.
+ABSTRACT_CASE_RUN = HANDOFF_STEP=abstract HANDOFF_DEF=$(GDS_CASE_DIR)/$(1).def HANDOFF_DIR=$(GDS_CASE_DIR)/$(1) \
+                    KIT_VIEWS=$(BUILD)/kit openroad -no_init -exit scripts/handoff_views.tcl > $(GDS_CASE_DIR)/$(1).log 2>&1
+
+abstract-case: $(HANDOFF_SRAM_LEF)
+	@mkdir -p $(GDS_CASE_DIR)
+	@sed 's/^SPECIALNETS 2 ;/BLOCKAGES 2 ;\n    - LAYER met4 RECT ( 7670 0 ) ( 7970 16320 ) ;\n    - LAYER met4 RECT ( 11350 0 ) ( 11650 16320 ) ;\nEND BLOCKAGES\n&/' \
+	    $(GDS_CASES)/routed.def > $(GDS_CASE_DIR)/reserved.def
+	@sed 's/^ *NEW met5 1600 + SHAPE STRIPE ( 0 12000 ) ( 20240 12000 )$$/&\n      NEW met4 300 + SHAPE STRIPE ( 7820 1000 ) ( 7820 9000 )/' \
+	    $(GDS_CASE_DIR)/reserved.def > $(GDS_CASE_DIR)/reserved_wire.def
+	@$(call ABSTRACT_CASE_RUN,reserved) || { tail -5 $(GDS_CASE_DIR)/reserved.log; echo "reserved: the abstract failed on a good input"; exit 1; }
+	@tail -1 $(GDS_CASE_DIR)/reserved.log
+	@! $(call ABSTRACT_CASE_RUN,reserved_wire) || { echo "reserved_wire: the abstract passed on a bad input"; exit 1; }
+	@grep -m1 '^FAIL met4 obstruction .* of the reserved track at x = 7.820 um' $(GDS_CASE_DIR)/reserved_wire.log
+	@echo "abstract-case: the abstract kept the good input's tracks open and stopped on the bad one"
+
+# LIBERTY VIEW CASES
+# The bad copy misses a bus bit, has one input turned and an extra pin, and clk is no clock.
+LIBERTY_CASES := tests/cases/liberty_view
+
+liberty-case:
+	@mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_PYTHON) scripts/check_liberty.py --netlist $(LIBERTY_CASES)/ports.v --clock clk $(LIBERTY_CASES)/good.lib
+	@! $(HANDOFF_PYTHON) scripts/check_liberty.py --netlist $(LIBERTY_CASES)/ports.v --clock clk $(LIBERTY_CASES)/bad.lib \
+	    > $(HANDOFF_DIR)/liberty_case.log 2>&1 || { cat $(HANDOFF_DIR)/liberty_case.log; echo "liberty-case: the check passed a bad model"; exit 1; }
+	@cat $(HANDOFF_DIR)/liberty_case.log
+	@for says in 'ports missing' 'pins that the netlist lacks' 'pins of the wrong direction' 'clk is not a clock pin'; do \
+	    grep -q "^FAIL .*$$says" $(HANDOFF_DIR)/liberty_case.log || { echo "liberty-case: no '$$says'"; exit 1; }; \
+	done
+	@echo "liberty-case: the check passed the good model and named each fault of the bad one"
