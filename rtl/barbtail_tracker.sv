@@ -101,15 +101,34 @@ module barbtail_tracker
   logic [CORES-1:0][ENTRIES-1:0]       core_member;
 
   logic [ENTRIES-1:0]                  first_free;
+  logic [ENTRIES-1:0]                  next_valid;
+  logic [ENTRIES-1:0]                  next_first_free;
   logic                                free_seen;
 
   // ALLOCATION
+  // The lowest free entry is chosen a cycle ahead from the entries' next state and registered,
+  // because the entry clock gates take their enables from the allocation and have less of the
+  // cycle than the registers below them.
   always_comb begin
     free_seen = 1'b0;
+    for (int j = 0; j < ENTRIES; j++) begin
+      next_valid[j] = alloc_vector[j] | (valid[j] & ~free_vector[j]);
+      next_first_free[j] = ~next_valid[j] & ~free_seen;
+      free_seen = free_seen | ~next_valid[j];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_free <= ENTRIES'(1);
+    end else begin
+      first_free <= next_first_free;
+    end
+  end
+
+  always_comb begin
     alloc_index = '0;
     for (int j = 0; j < ENTRIES; j++) begin
-      first_free[j] = ~valid[j] & ~free_seen;
-      free_seen = free_seen | ~valid[j];
       if (first_free[j]) begin
         alloc_index = alloc_index | INDEX_WIDTH'(j);
       end
