@@ -12,10 +12,11 @@ read_lef $kit/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
 # CELL CHOICE
 # Scan flip-flops, enable flip-flops and clock gates are left to the scan swap and to the RTL
-# wrappers, so that every mapped register has a plain scan twin.
+# wrappers, so that every mapped register has a plain scan twin. and2_0 broke npc.2 beside buf_1
+# in the routed design.
 set_dont_use {
     sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
-    sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate4sd1_1
+    sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__and2_0
     sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
     sky130_fd_sc_hd__dlclkp* sky130_fd_sc_hd__sdlclkp*
 }
