@@ -17,12 +17,14 @@ set_placement_padding -masters [[odb::dbStringProperty_find $block padded_master
     -left $pad_sites -right $pad_sites
 
 # TIMING ON EXTRACTED WIRES
-# The timer takes extracted wires only through a SPEF.
-define_process_corner -ext_model_index 0 slow
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/$design.eco.spef
-read_spef -corner slow $build_dir/$design.eco.spef
-read_spef -corner fast $build_dir/$design.eco.spef
+# The timer takes extracted wires only through a SPEF. The slow corner gets the maximum RC
+# and the fast one the minimum, as in sign-off.
+extract_parasitics -ext_model_file $extraction_rules_slow
+write_spef $build_dir/$design.eco.slow.spef
+extract_parasitics -ext_model_file $extraction_rules_fast
+write_spef $build_dir/$design.eco.fast.spef
+read_spef -corner slow $build_dir/$design.eco.slow.spef
+read_spef -corner fast $build_dir/$design.eco.fast.spef
 set before_setup [sta::worst_slack -max]
 set before_hold [sta::worst_slack -min]
 
@@ -39,9 +41,9 @@ unset_case_analysis [get_ports $test_ports]
 repair_design
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-repair_timing -setup -setup_margin 0.0 {*}$repair_options
+repair_timing -setup -setup_margin $eco_setup_margin {*}$repair_options
 unset_case_analysis [get_ports $test_ports]
-repair_timing -hold -hold_margin 0.02 {*}$repair_options
+repair_timing -hold -hold_margin $eco_hold_margin {*}$repair_options
 
 # PORT BUFFERS
 # Every switching input must meet a buffer first. Repair removes buffers that it finds of no
@@ -90,10 +92,12 @@ detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $bottom
     -top_routing_layer $top_layer -droute_end_iter $route_iterations -verbose 1
 check_antennas -report_file $report_dir/eco_antennas.rpt
 
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/$design.eco.spef
-read_spef -corner slow $build_dir/$design.eco.spef
-read_spef -corner fast $build_dir/$design.eco.spef
+extract_parasitics -ext_model_file $extraction_rules_slow
+write_spef $build_dir/$design.eco.slow.spef
+extract_parasitics -ext_model_file $extraction_rules_fast
+write_spef $build_dir/$design.eco.fast.spef
+read_spef -corner slow $build_dir/$design.eco.slow.spef
+read_spef -corner fast $build_dir/$design.eco.fast.spef
 puts [format "eco setup %.3f -> %.3f ns, hold %.3f -> %.3f ns" $before_setup [sta::worst_slack -max] \
     $before_hold [sta::worst_slack -min]]
 

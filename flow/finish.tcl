@@ -20,12 +20,14 @@ global_connect
 check_placement -verbose
 
 # REPORTS
-# The timer takes extracted wires only through a SPEF.
-define_process_corner -ext_model_index 0 slow
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/$design.final.spef
-read_spef -corner slow $build_dir/$design.final.spef
-read_spef -corner fast $build_dir/$design.final.spef
+# The timer takes extracted wires only through a SPEF. The slow corner gets the maximum RC
+# and the fast one the minimum, as in sign-off.
+extract_parasitics -ext_model_file $extraction_rules_slow
+write_spef $build_dir/$design.final.slow.spef
+extract_parasitics -ext_model_file $extraction_rules_fast
+write_spef $build_dir/$design.final.fast.spef
+read_spef -corner slow $build_dir/$design.final.slow.spef
+read_spef -corner fast $build_dir/$design.final.fast.spef
 set timing_file $report_dir/final_timing.rpt
 report_worst_slack -max > $timing_file
 report_worst_slack -min >> $timing_file

@@ -18,9 +18,10 @@ set sram_lib $kit_views/${sram_master}_TT_1p8V_25C.lib   ;# copy without the 0.0
 set site unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_master sky130_fd_sc_hd__conb_1
+# and2_0 broke npc.2 twice beside buf_1 in the first sign-off of the routed design.
 set dont_use {
     sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
-    sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate4sd1_1
+    sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__and2_0
 }
 
 # FLOORPLAN
@@ -102,15 +103,18 @@ set clock_gate_pattern *__sdlclkp_*
 set sink_cluster_size 20
 set sink_cluster_diameter 60     ;# um
 set skew_limit 0.6
-set setup_margin 0.05
+set setup_margin 0.6             ;# estimates read up to 0.6 ns better than the maximum-RC extraction
 set hold_margin 0.08             ;# ns at ff, for the change from estimated to extracted wires
+set eco_setup_margin 0.03        ;# on extracted wires
+set eco_hold_margin 0.02
 
 # ROUTING
 set antenna_iterations 5
 set antenna_margin 30            ;# percent below the rule's ratio
 set route_iterations 64
 set filler_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-set extraction_rules $platform_dir/rcx_patterns.rules
+set extraction_rules_slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set extraction_rules_fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 # TOOL OPTIONS
 # Options that only the installed router takes stay with its make include, which names the
