@@ -18,3 +18,9 @@ place-24-c,2026-12-23,as place-24-b with density 0.45,placement,0.489,0.00,0.138
 route-24-c,2026-12-23,trial global route of place-24-c,trial global route,-0.377,-23.31,,0 on met1-met4; 6.0% of die above 100%,,35376,5808448,48.43
 place-24-d,2026-12-24,2c2d5e7 waiting head that cannot issue gives way,placement,0.172,0.00,0.167,,,35293,5807511,48.46
 route-24-d,2026-12-24,trial global route of place-24-d,trial global route,-1.007,-433.10,,0 on met1-met4; 6.5% of die above 100%,,35293,5807511,48.46
+route-24-e,2026-12-24,f048263 first routed design; sign-off timing and layout groups,detailed route,0.149,,-0.056,0,0,,5807511,
+signoff-24-a,2026-12-24,26cde18 first whole sign-off on the routed GDS,sign-off,-0.114,-0.114,0.102,0,2 (npc.2),59662,5807511,49.69
+route-24-f1,2026-12-24,flow extracts with maximum and minimum RC (flow's figures),detailed route,-0.130,,0.099,0,0,,5807511,
+route-24-f2,2026-12-24,setup margin 0.6 ns before routing (flow's figures),detailed route,-0.074,,0.100,0,0,,5807511,
+route-24-f3,2026-12-24,b29dfb1 next free tracker entry registered (flow's figures),detailed route,0.112,,0.118,0,0,,5807511,
+route-24-f,2026-12-24,7d1c891 and2_0 kept out (flow's figures),detailed route,0.230,0.00,0.112,0,0,,5807511,
