@@ -73,15 +73,12 @@ set_propagated_clock [all_clocks]
 
 # REPAIR
 # Case analysis holds the test ports in the functional constraints. They are freed for the
-# design repair, which then builds their trees, and for the hold repair, so that scan paths and
-# the ring domain on clk, as in shift mode, get their hold buffers with the functional ones.
+# repairs, which then build their trees and see the shift-mode paths with the functional ones:
+# the scan paths, the ring domain on clk and the bypassed reset synchronizers under their bound.
 estimate_parasitics -placement
 unset_case_analysis [get_ports $test_ports]
 repair_design
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $setup_margin {*}$repair_options
-unset_case_analysis [get_ports $test_ports]
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose

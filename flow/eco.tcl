@@ -39,10 +39,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 unset_case_analysis [get_ports $test_ports]
 repair_design
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $eco_setup_margin {*}$repair_options
-unset_case_analysis [get_ports $test_ports]
 repair_timing -hold -hold_margin $eco_hold_margin {*}$repair_options
 
 # PORT BUFFERS

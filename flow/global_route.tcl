@@ -26,14 +26,11 @@ report_worst_slack -min >> $report_dir/global_route_before_repair.rpt
 report_tns >> $report_dir/global_route_before_repair.rpt
 
 # REPAIR ON ROUTE ESTIMATES
-# As after the tree, the test ports are freed for the design and hold repairs.
+# As after the tree, the test ports are freed for the repairs.
 global_route -start_incremental
 unset_case_analysis [get_ports $test_ports]
 repair_design
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $setup_margin {*}$repair_options
-unset_case_analysis [get_ports $test_ports]
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $report_dir/global_route_repair_congestion.rpt
