@@ -129,7 +129,7 @@ $(FLOW_DIR)/barbtail_dir.final.def: $(BUILD)/stamps/finish.stamp | $(FLOW_DIR)/1
 # PLACED TIMING AND TRIAL ROUTE
 # Setup at ss and hold at ff in each mode with ideal clocks, and a global route of the placed
 # design that is kept apart from the flow. Neither writes a database.
-.PHONY: place-report trial-route
+.PHONY: place-report final-report trial-route
 
 place-report: $(FLOW_DIR)/7_place.odb
 	@for mode in func shift; do \
@@ -137,6 +137,14 @@ place-report: $(FLOW_DIR)/7_place.odb
 	        $(PNR) -exit -no_init -threads $(THREADS) flow/place_report.tcl > $(FLOW_DIR)/logs/place_report_$$mode.log 2>&1 \
 	        || { tail -20 $(FLOW_DIR)/logs/place_report_$$mode.log; exit 1; }; \
 	    tail -1 $(FLOW_DIR)/logs/place_report_$$mode.log; \
+	done
+
+final-report: $(FLOW_DIR)/barbtail_dir.final.def
+	@for mode in func shift; do \
+	    FLOW_BUILD=$(FLOW_DIR) FLOW_SDC=constraints/barbtail_dir.$$mode.sdc KIT_VIEWS=$(KIT_DIR) \
+	        $(PNR) -exit -no_init -threads $(THREADS) flow/final_report.tcl > $(FLOW_DIR)/logs/final_report_$$mode.log 2>&1 \
+	        || { tail -20 $(FLOW_DIR)/logs/final_report_$$mode.log; exit 1; }; \
+	    tail -1 $(FLOW_DIR)/logs/final_report_$$mode.log; \
 	done
 
 trial-route: $(FLOW_DIR)/7_place.odb
