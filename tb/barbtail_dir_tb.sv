@@ -1621,6 +1621,7 @@ module barbtail_dir_tb;
   initial begin
     while (!tests_started) @(posedge clk);
     if (test_name == "idle") begin
+      quiet_inputs = 1;
       wait_ready();
       test_idle();
       finish_run();
@@ -1693,7 +1694,6 @@ module barbtail_dir_tb;
   initial begin
     while (!tests_started) @(posedge clk);
     if (test_name == "ecc") begin
-      if (test_name == "idle") quiet_inputs = 1;
       wait_ready();
       test_ecc();
       finish_run();
