@@ -1,0 +1,100 @@
+# LAYOUT CHECKS
+# Own checks of the routed layout that sign-off does not make. Each passes only on its summary
+# line with no failure.
+FINAL_DEF ?= $(BUILD)/flow/barbtail_dir.final.def
+FLOORPLAN_DEF ?= $(BUILD)/flow/barbtail_dir.floorplan.def
+OWN_DIR := $(BUILD)/signoff-own
+LAYOUT_CASE_DIR := $(BUILD)/layout-checks
+LAYOUT_CHECK_ENV = FLOW_BUILD=$(BUILD)/flow KIT_VIEWS=$(BUILD)/kit
+SKEW_CORNERS ?= ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
+LAYOUT_CHECK = openroad -exit -no_init -threads $(THREADS)
+
+.PHONY: layout-checks rule-report utilization clock-skew
+.PHONY: layout-checks-cases rule-report-case utilization-case clock-skew-case
+
+layout-checks: rule-report utilization clock-skew
+
+rule-report:
+	@mkdir -p $(OWN_DIR)
+	@RULE_DEF=$(FINAL_DEF) RULE_REPORT=$(OWN_DIR)/rule_report.txt $(LAYOUT_CHECK_ENV) \
+	    $(LAYOUT_CHECK) scripts/rule_report.tcl > $(OWN_DIR)/rule_report.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL)|^rule report' $(OWN_DIR)/rule_report.log || tail -5 $(OWN_DIR)/rule_report.log; \
+	    test $$status -eq 0 && grep -q '^rule report: 3 passed, 0 failed$$' $(OWN_DIR)/rule_report.log
+
+utilization:
+	@mkdir -p $(OWN_DIR)
+	@UTIL_FLOORPLAN_DEF=$(FLOORPLAN_DEF) UTIL_FINAL_DEF=$(FINAL_DEF) $(LAYOUT_CHECK_ENV) \
+	    $(LAYOUT_CHECK) scripts/utilization.tcl > $(OWN_DIR)/utilization.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|floorplan|final|utilization)' $(OWN_DIR)/utilization.log || tail -5 $(OWN_DIR)/utilization.log; \
+	    test $$status -eq 0 && grep -q '^utilization: 2 passed, 0 failed$$' $(OWN_DIR)/utilization.log
+
+# One session per corner, so that no figure of one corner leaks into another. SKEW_SPEF
+# replaces extraction, for a run of one corner.
+clock-skew:
+	@mkdir -p $(OWN_DIR)
+	@status=0; for corner in $(SKEW_CORNERS); do \
+	    SKEW_DEF=$(FINAL_DEF) SKEW_CORNER=$$corner SKEW_REPORT_DIR=$(OWN_DIR) $(if $(SKEW_SPEF),SKEW_SPEF=$(SKEW_SPEF)) \
+	        $(LAYOUT_CHECK_ENV) $(LAYOUT_CHECK) scripts/clock_skew.tcl > $(OWN_DIR)/clock_skew_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL)' $(OWN_DIR)/clock_skew_$$corner.log || { tail -5 $(OWN_DIR)/clock_skew_$$corner.log; status=1; }; \
+	    grep -q "^clock skew at $$corner: 3 passed, 0 failed$$" $(OWN_DIR)/clock_skew_$$corner.log || status=1; \
+	done; exit $$status
+
+# BAD INPUTS
+# Each case damages a copy of the layout and passes only when the check fails and names the
+# damage. The damage scripts write the lines that the check must print.
+layout-checks-cases: rule-report-case utilization-case clock-skew-case
+
+# A met2 segment on the clock port net over a macro, an inverter against a scan flip-flop and
+# a met4 segment on the reserved track nearest the die centre.
+rule-report-case:
+	@rm -rf $(LAYOUT_CASE_DIR)/rule_report; mkdir -p $(LAYOUT_CASE_DIR)/rule_report
+	@CASE_DEF_IN=$(FINAL_DEF) CASE_DEF_OUT=$(LAYOUT_CASE_DIR)/rule_report/damaged.def \
+	    CASE_EXPECT=$(LAYOUT_CASE_DIR)/rule_report/expected.txt $(LAYOUT_CHECK_ENV) \
+	    $(LAYOUT_CHECK) tests/cases/layout_checks/rule_report_damage.tcl > $(LAYOUT_CASE_DIR)/rule_report/damage.log 2>&1 \
+	    || { tail -5 $(LAYOUT_CASE_DIR)/rule_report/damage.log; exit 1; }
+	@! RULE_DEF=$(LAYOUT_CASE_DIR)/rule_report/damaged.def RULE_REPORT=$(LAYOUT_CASE_DIR)/rule_report/rule_report.txt \
+	    $(LAYOUT_CHECK_ENV) $(LAYOUT_CHECK) scripts/rule_report.tcl > $(LAYOUT_CASE_DIR)/rule_report/check.log 2>&1
+	@grep -E '^FAIL' $(LAYOUT_CASE_DIR)/rule_report/check.log
+	@grep -q '^FAIL clock trunks on' $(LAYOUT_CASE_DIR)/rule_report/check.log
+	@grep -q '^FAIL empty site beside padded cells' $(LAYOUT_CASE_DIR)/rule_report/check.log
+	@grep -q '^FAIL no shapes on reserved' $(LAYOUT_CASE_DIR)/rule_report/check.log
+	@while IFS= read -r line; do \
+	    grep -qF -- "$$line" $(LAYOUT_CASE_DIR)/rule_report/rule_report.txt || { echo "not reported: $$line"; exit 1; }; \
+	    echo "reported: $$line"; \
+	done < $(LAYOUT_CASE_DIR)/rule_report/expected.txt
+
+# The floorplan copy has every cell at its largest drive strength, and the final copy loses
+# the upper 40% of its rows.
+utilization-case:
+	@rm -rf $(LAYOUT_CASE_DIR)/utilization; mkdir -p $(LAYOUT_CASE_DIR)/utilization
+	@CASE_DEF_IN=$(FLOORPLAN_DEF) CASE_DEF_OUT=$(LAYOUT_CASE_DIR)/utilization/floorplan.def $(LAYOUT_CHECK_ENV) \
+	    $(LAYOUT_CHECK) tests/cases/layout_checks/utilization_inflate.tcl > $(LAYOUT_CASE_DIR)/utilization/inflate.log 2>&1 \
+	    || { tail -5 $(LAYOUT_CASE_DIR)/utilization/inflate.log; exit 1; }
+	@CASE_DEF_IN=$(FINAL_DEF) CASE_DEF_OUT=$(LAYOUT_CASE_DIR)/utilization/final.def $(LAYOUT_CHECK_ENV) \
+	    $(LAYOUT_CHECK) tests/cases/layout_checks/utilization_shrink.tcl > $(LAYOUT_CASE_DIR)/utilization/shrink.log 2>&1 \
+	    || { tail -5 $(LAYOUT_CASE_DIR)/utilization/shrink.log; exit 1; }
+	@! UTIL_FLOORPLAN_DEF=$(LAYOUT_CASE_DIR)/utilization/floorplan.def UTIL_FINAL_DEF=$(LAYOUT_CASE_DIR)/utilization/final.def \
+	    $(LAYOUT_CHECK_ENV) $(LAYOUT_CHECK) scripts/utilization.tcl > $(LAYOUT_CASE_DIR)/utilization/check.log 2>&1
+	@grep -E '^FAIL' $(LAYOUT_CASE_DIR)/utilization/check.log
+	@grep -q '^FAIL utilization at floorplan' $(LAYOUT_CASE_DIR)/utilization/check.log
+	@grep -q '^FAIL final utilization' $(LAYOUT_CASE_DIR)/utilization/check.log
+
+# One leaf clock buffer becomes a delay gate, and its registers must lead the latest pins of
+# their clock at the slow corner. The output wire of another clock buffer is removed, and that buffer must be
+# named as a clock driver without parasitics.
+clock-skew-case:
+	@rm -rf $(LAYOUT_CASE_DIR)/clock_skew; mkdir -p $(LAYOUT_CASE_DIR)/clock_skew
+	@CASE_DEF_IN=$(FINAL_DEF) CASE_DEF_OUT=$(LAYOUT_CASE_DIR)/clock_skew/damaged.def \
+	    CASE_EXPECT=$(LAYOUT_CASE_DIR)/clock_skew/expected.txt CASE_EXPECT_BARE=$(LAYOUT_CASE_DIR)/clock_skew/expected_bare.txt \
+	    $(LAYOUT_CHECK_ENV) $(LAYOUT_CHECK) tests/cases/layout_checks/clock_skew_damage.tcl > $(LAYOUT_CASE_DIR)/clock_skew/damage.log 2>&1 \
+	    || { tail -5 $(LAYOUT_CASE_DIR)/clock_skew/damage.log; exit 1; }
+	@! SKEW_DEF=$(LAYOUT_CASE_DIR)/clock_skew/damaged.def SKEW_CORNER=ss_100C_1v60 SKEW_REPORT_DIR=$(LAYOUT_CASE_DIR)/clock_skew \
+	    $(LAYOUT_CHECK_ENV) $(LAYOUT_CHECK) scripts/clock_skew.tcl > $(LAYOUT_CASE_DIR)/clock_skew/check.log 2>&1
+	@grep -E '^FAIL' $(LAYOUT_CASE_DIR)/clock_skew/check.log
+	@grep -qE '^FAIL (clk|ring_clk) skew at ss_100C_1v60' $(LAYOUT_CASE_DIR)/clock_skew/check.log
+	@grep -q '^FAIL clock network parasitics at ss_100C_1v60' $(LAYOUT_CASE_DIR)/clock_skew/check.log
+	@grep -qxF "    $$(cat $(LAYOUT_CASE_DIR)/clock_skew/expected_bare.txt)" $(LAYOUT_CASE_DIR)/clock_skew/check.log \
+	    || { echo "$$(cat $(LAYOUT_CASE_DIR)/clock_skew/expected_bare.txt) is not named"; exit 1; }
+	@sed -n '/latest (late/{n;p;}' $(LAYOUT_CASE_DIR)/clock_skew/check.log | awk '{print $$3}' \
+	    | grep -xF -f $(LAYOUT_CASE_DIR)/clock_skew/expected.txt \
+	    || { echo "no clock has a pin behind the delay gate as its latest"; exit 1; }
