@@ -1,0 +1,58 @@
+# SIGN-OFF
+# Rebuilds the block from synthesis to GDS and the hand-off views, runs the sign-off command on
+# the whole configuration and then the own checks. Every step runs after a failure too, and the
+# summary counts the failures, which are the next work.
+SIGNOFF_DIR := $(BUILD)/signoff-make
+SIGNOFF_OUT := $(BUILD)/signoff/barbtail_dir
+SIGNOFF_STEPS := layout equivalence handoff command scan-shift reset-x rule-report utilization clock-skew idle-power
+
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
+
+signoff:
+	@mkdir -p $(SIGNOFF_DIR)
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory signoff-$$step > $(SIGNOFF_DIR)/$$step.log 2>&1; then \
+	        result=PASS; passed=$$((passed + 1)); \
+	    else \
+	        result=FAIL; failed=$$((failed + 1)); tail -15 $(SIGNOFF_DIR)/$$step.log; \
+	    fi; \
+	    echo "signoff: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-layout:
+	$(MAKE) --no-print-directory finish gds
+
+signoff-equivalence:
+	$(MAKE) --no-print-directory equivalence-final
+
+signoff-handoff:
+	$(MAKE) --no-print-directory handoff
+
+# The command exits 0 on SIGNOFF OPEN, where every miss is in signoff/pending, so the verdict
+# line is read as well.
+signoff-command:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) > $(SIGNOFF_DIR)/command.txt 2>&1; \
+	    status=$$?; tail -40 $(SIGNOFF_DIR)/command.txt; \
+	    test $$status -eq 0 && tail -1 $(SIGNOFF_DIR)/command.txt | grep -q '^SIGNOFF PASS'
+
+signoff-scan-shift:
+	$(MAKE) --no-print-directory scan-shift
+
+signoff-reset-x:
+	$(MAKE) --no-print-directory reset-x
+
+signoff-rule-report:
+	$(MAKE) --no-print-directory rule-report
+
+signoff-utilization:
+	$(MAKE) --no-print-directory utilization
+
+signoff-clock-skew:
+	$(MAKE) --no-print-directory clock-skew
+
+signoff-idle-power:
+	$(MAKE) --no-print-directory idle-power
