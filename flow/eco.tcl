@@ -28,11 +28,45 @@ read_spef -corner fast $build_dir/$design.eco.fast.spef
 set before_setup [sta::worst_slack -max]
 set before_hold [sta::worst_slack -min]
 
+# CELLS IN PADDING
+# The detailed router places the diodes and load gates of its antenna cure without the padding
+# of their neighbours. A cell of that kind that sits in a padded cell's padding is left free
+# below, so that legalization moves it out.
+set padded_masters [[odb::dbStringProperty_find $block padded_masters] getValue]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set rows {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || ![string match CORE* [[$inst getMaster] getType]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set in_padding {}
+dict for {y cells} $rows {
+    set cells [lsort -integer -index 0 $cells]
+    for {set i 1} {$i < [llength $cells]} {incr i} {
+        lassign [lindex $cells [expr {$i - 1}]] left_min left_max left
+        lassign [lindex $cells $i] right_min right_max right
+        if {$right_min - $left_max >= $pad_sites * $site_width} {
+            continue
+        }
+        set left_padded [expr {[[$left getMaster] getName] in $padded_masters}]
+        set right_padded [expr {[[$right getMaster] getName] in $padded_masters}]
+        if {$left_padded && !$right_padded} {
+            dict set in_padding [$right getName] $right
+        } elseif {$right_padded && !$left_padded} {
+            dict set in_padding [$left getName] $left
+        }
+    }
+}
+puts "cells in a padded cell's padding: [dict size $in_padding]"
+
 # REPAIR
 # Cells that stay are locked while the new and resized ones are legalized, and the nets whose
 # pins moved are routed again.
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $in_padding [$inst getName]]} {
         $inst setPlacementStatus LOCKED
     }
 }

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/clock_nets.tcl
 
 define_corners slow fast
 read_liberty -corner slow $cell_lib
@@ -16,9 +17,13 @@ set_placement_padding -masters [[odb::dbStringProperty_find $block padded_master
     -left $pad_sites -right $pad_sites
 
 # GLOBAL ROUTE
-# Signals on met1 to met4 and clock nets on met3 and met4, met5 left to the grid. The route
-# must end without overflow.
+# Signals on met1 to met4 and clock trunks on met3 and met4, met5 left to the grid. The route
+# must end without overflow. The trunk nets are traced as the clock nets section describes and
+# kept to their layers net by net, apart from the ways into their pins.
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+set trunk_nets [clock_trunk_nets $block [list $core_clock_port $ring_clock_port]]
+keep_nets_on_layers $clock_trunk_layers $trunk_nets
+puts "clock trunk nets kept on $clock_trunk_layers: [llength $trunk_nets]"
 global_route -congestion_report_file $report_dir/global_route_congestion.rpt -verbose {*}$global_route_options
 estimate_parasitics -global_routing
 report_worst_slack -max > $report_dir/global_route_before_repair.rpt

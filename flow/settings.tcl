@@ -122,6 +122,11 @@ set extraction_rules_fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.open
 set cts_options {}
 set global_route_options {}
 set repair_options {}
+# Keeps nets on a range of routing layers. The plain router has no such setting per net, so the
+# trunks then follow the signal range, which the rule report fails.
+proc keep_nets_on_layers {layers nets} {
+    puts "WARNING: no per-net routing layers in this router; [llength $nets] nets keep the signal layers"
+}
 if {[info exists ::env(FLOW_TOOL_OPTIONS)] && $::env(FLOW_TOOL_OPTIONS) ne ""} {
     source $::env(FLOW_TOOL_OPTIONS)
 }
