@@ -95,7 +95,7 @@ $(BUILD)/stamps/cts.stamp: $(BUILD)/stamps/detail_place.stamp FORCE
 	@$(STAMP) $@ flow/settings.tcl $(FLOW_TOOL_OPTIONS) flow/cts.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<
 
 $(BUILD)/stamps/global_route.stamp: $(BUILD)/stamps/cts.stamp FORCE
-	@$(STAMP) $@ flow/settings.tcl $(FLOW_TOOL_OPTIONS) flow/global_route.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<
+	@$(STAMP) $@ flow/settings.tcl $(FLOW_TOOL_OPTIONS) flow/global_route.tcl flow/clock_nets.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<
 
 $(BUILD)/stamps/detail_route.stamp: $(BUILD)/stamps/global_route.stamp FORCE
 	@$(STAMP) $@ flow/settings.tcl $(FLOW_TOOL_OPTIONS) flow/detail_route.tcl $<

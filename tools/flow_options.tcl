@@ -5,3 +5,8 @@ set cts_options [list -max_skew $skew_limit]
 
 # No closer tracks on upper layers, which would land on the reserved met4 tracks.
 set global_route_options {-keep_to_tracks}
+
+# Clock trunks keep to their layers net by net; the ways into pins may leave them.
+proc keep_nets_on_layers {layers nets} {
+    set_net_routing -layers $layers $nets
+}
