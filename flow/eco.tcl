@@ -71,6 +71,100 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
+
+# MACRO CLOCK PINS
+# The tree builder balances the SRAMs' clock pins on its own wire estimates. On the extracted
+# wires, a macro clock pin whose leaf buffer's input lies nearer the registers' mean arrival than
+# the pin itself is hung one level up the tree: it leaves its leaf buffer for that buffer's input
+# net, one buffer delay earlier, and the buffer goes if nothing else is left on it. The changed
+# nets lose their wires and are routed again below.
+set register_mean {}
+foreach clock [list $core_clock_port $ring_clock_port] {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+            continue
+        }
+        set late [get_property $pin arrival_max_rise]
+        if {[string is double -strict $late] && abs($late) < 1e6} {
+            set sum [expr {$sum + $late}]
+            incr count
+        }
+    }
+    if {$count > 0} {
+        dict set register_mean $clock [expr {$sum / $count}]
+    }
+}
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
+            lappend macro_clock_pins $iterm
+        }
+    }
+}
+set rehung_nets {}
+foreach iterm $macro_clock_pins {
+    set net [$iterm getNet]
+    set pin [sta::db_to_sta_pin $iterm]
+    set clocks [get_name [get_property $pin clocks]]
+    if {[llength $clocks] != 1 || ![dict exists $register_mean $clocks]} {
+        continue
+    }
+    set mean [dict get $register_mean $clocks]
+    set late [get_property $pin arrival_max_rise]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set buffer [$driver getInst]
+    set inputs {}
+    foreach buffer_iterm [$buffer getITerms] {
+        if {[$buffer_iterm isInputSignal]} {
+            lappend inputs $buffer_iterm
+        }
+    }
+    if {![string match $clock_buffer_pattern [[$buffer getMaster] getName]] || [llength $inputs] != 1
+        || [[lindex $inputs 0] getNet] eq "NULL"} {
+        continue
+    }
+    set upper_late [get_property [sta::db_to_sta_pin [lindex $inputs 0]] arrival_max_rise]
+    if {abs($upper_late - $mean) >= abs($late - $mean)} {
+        continue
+    }
+    set upper [[lindex $inputs 0] getNet]
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    $iterm disconnect
+    $iterm connect $upper
+    dict set rehung_nets [$upper getName] $upper
+    puts [format "macro clock pin %s: %.3f ns from the registers' mean (%.3f ns), buffer input %.3f ns; now on %s" \
+        $name [expr {$late - $mean}] $mean [expr {$upper_late - $mean}] [$upper getName]]
+    set loads 0
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads == 0} {
+        dict unset rehung_nets [$net getName]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    } else {
+        dict set rehung_nets [$net getName] $net
+    }
+}
+dict for {name net} $rehung_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "macro clock pins hung one level up: [dict size $rehung_nets] nets changed"
+
 unset_case_analysis [get_ports $test_ports]
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin {*}$repair_options

@@ -97,6 +97,7 @@ set test_ports {scan_en test_mode}   ;# held by case analysis in every mode
 set wns_limit -0.64
 
 # CLOCK TREE
+set clock_buffer_pattern *__clkbuf_*
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_gate_pattern *__sdlclkp_*
