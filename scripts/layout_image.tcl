@@ -21,9 +21,15 @@ set controls [list \
     {gui::set_display_controls "Instances/Physical/*" visible false} \
     {gui::set_display_controls "Misc/Instances/Names" visible false} \
     {gui::set_display_controls "Misc/Scale bar" visible true}]
-# Single cells are below a pixel at this size, so they are shown by the placement density map.
+# Single cells are below a pixel at this size, so a placed design is shown by the placement
+# density map. With IMAGE_ROUTED set, the routed wires are drawn instead, with the clock nets on
+# top, and the standard cells are left out.
+set routed [expr {[info exists ::env(IMAGE_ROUTED)] && $::env(IMAGE_ROUTED)}]
 if {$congestion} {
     lappend controls {gui::set_display_controls "Heat Maps/Routing Congestion" visible true}
+} elseif {$routed} {
+    lappend controls {gui::set_display_controls "Instances/StdCells/*" visible false}
+    lappend controls {gui::set_display_controls "Layers/li1" visible false}
 } else {
     lappend controls {gui::set_display_controls "Heat Maps/Placement Density" visible true}
 }
