@@ -154,12 +154,17 @@ trial-route: $(FLOW_DIR)/7_place.odb
 # PICTURES
 # OpenROAD draws them, since the router draws none. The congestion map routes the placed DEF
 # again in OpenROAD and is kept under build/ only.
-.PHONY: layout-image congestion-image
+.PHONY: layout-image routed-image congestion-image
 
 layout-image: $(FLOW_DIR)/7_place.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/barbtail_dir.place.def IMAGE_PNG=doc/images/barbtail_dir_placed.png \
 	IMAGE_WIDTH=900 IMAGE_COLOURS=64 KIT_VIEWS=$(KIT_DIR) openroad -no_init -exit scripts/layout_image.tcl \
 	    > $(FLOW_DIR)/logs/layout_image.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/layout_image.log; exit 1; }
+
+routed-image: $(FLOW_DIR)/barbtail_dir.final.def
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/barbtail_dir.final.def IMAGE_PNG=doc/images/barbtail_dir_routed.png \
+	IMAGE_WIDTH=900 IMAGE_COLOURS=64 IMAGE_ROUTED=1 KIT_VIEWS=$(KIT_DIR) openroad -no_init -exit scripts/layout_image.tcl \
+	    > $(FLOW_DIR)/logs/routed_image.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/routed_image.log; exit 1; }
 
 congestion-image: $(FLOW_DIR)/7_place.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/barbtail_dir.place.def IMAGE_PNG=$(FLOW_DIR)/barbtail_dir.congestion.png \
