@@ -9,7 +9,7 @@ set report_dir $build_dir/reports
 # KIT
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
-set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set cell_lef $kit_views/sky130_fd_sc_hd_merged.lef         ;# copy with the cells' hidden mcon cuts in their pins
 set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set cell_lib_fast $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
