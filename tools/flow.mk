@@ -9,6 +9,8 @@ KIT_DIR := $(BUILD)/kit
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 SRAM_KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+CELL_KIT_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+CELL_KIT_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 PNR ?= laypnr
 FLOW_TOOL_OPTIONS := tools/flow_options.tcl
 PNR_RUN = mkdir -p $(FLOW_DIR)/logs; \
@@ -25,10 +27,11 @@ PNR_RUN = mkdir -p $(FLOW_DIR)/logs; \
 kit-views: $(KIT_DIR)/$(SRAM).lef
 
 $(BUILD)/stamps/kit.stamp: FORCE
-	@$(STAMP) $@ scripts/kit_views.py $(SRAM_KIT_LEF) $(SRAM_KIT_LIB)
+	@$(STAMP) $@ scripts/kit_views.py scripts/cell_lef_cuts.py $(SRAM_KIT_LEF) $(SRAM_KIT_LIB) $(CELL_KIT_LEF) $(CELL_KIT_GDS)
 
 $(KIT_DIR)/$(SRAM).lef: $(BUILD)/stamps/kit.stamp
 	python3 scripts/kit_views.py $(SRAM_KIT_LEF) $(SRAM_KIT_LIB) $(KIT_DIR)
+	python3 scripts/cell_lef_cuts.py $(CELL_KIT_LEF) $(CELL_KIT_GDS) $(KIT_DIR)/$(notdir $(CELL_KIT_LEF))
 
 # STAGES
 floorplan: $(FLOW_DIR)/1_floorplan.odb
