@@ -24,3 +24,7 @@ route-24-f1,2026-12-24,flow extracts with maximum and minimum RC (flow's figures
 route-24-f2,2026-12-24,setup margin 0.6 ns before routing (flow's figures),detailed route,-0.074,,0.100,0,0,,5807511,
 route-24-f3,2026-12-24,b29dfb1 next free tracker entry registered (flow's figures),detailed route,0.112,,0.118,0,0,,5807511,
 route-24-f,2026-12-24,7d1c891 and2_0 kept out (flow's figures),detailed route,0.230,0.00,0.112,0,0,,5807511,
+route-24-g,2026-12-24,539eb9d trunks kept on met3-met4; antenna cells out of padding; late macro clock pins one level up (flow's figures),detailed route,0.134,0.00,0.112,0,0,,5808448,49.74
+signoff-24-b,2026-12-24,whole sign-off of route-24-g,sign-off,0.333,0.00,0.108,0,6 (ct.1_b),61269,5808448,49.80
+route-24-h,2026-12-24,4b05c43 cell LEF with the cells' hidden mcon cuts (flow's figures),detailed route,0.072,0.00,0.108,0,0,,5808448,49.75
+signoff-24-c,2026-12-24,whole sign-off of route-24-h; SIGNOFF PASS,sign-off,0.263,0.00,0.107,0,0,59311,5808448,49.75
