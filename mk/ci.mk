@@ -3,7 +3,8 @@ CI_DIR := $(BUILD)/ci
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CI_PLACE_TARGET ?= place
 PLACED_DEF ?= $(BUILD)/flow/barbtail_dir.place.def
-CI_STEPS := design-bench synth place equivalence early floorplan
+CI_STEPS := design-bench synth place equivalence early floorplan route final-equivalence layout-checks \
+            scan-shift reset-x idle-power
 SIGNOFF_CONFIG := signoff/barbtail_dir.toml
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -44,3 +45,24 @@ ci-early:
 
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan
+
+# The routed design: clock tree, routing and ECO to the final DEF, with the timing of both modes,
+# then the own checks of the routed design. The GDS merge and the whole sign-off run stay out of
+# CI for their time (make signoff runs them).
+ci-route:
+	$(MAKE) --no-print-directory finish final-report
+
+ci-final-equivalence:
+	$(MAKE) --no-print-directory equivalence-final
+
+ci-layout-checks:
+	$(MAKE) --no-print-directory -k rule-report-pending utilization clock-skew
+
+ci-scan-shift:
+	$(MAKE) --no-print-directory scan-shift
+
+ci-reset-x:
+	$(MAKE) --no-print-directory reset-x
+
+ci-idle-power:
+	$(MAKE) --no-print-directory idle-power

@@ -9,7 +9,7 @@ LAYOUT_CHECK_ENV = FLOW_BUILD=$(BUILD)/flow KIT_VIEWS=$(BUILD)/kit
 SKEW_CORNERS ?= ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 LAYOUT_CHECK = openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: layout-checks rule-report utilization clock-skew
+.PHONY: layout-checks rule-report rule-report-pending rule-report-run utilization clock-skew
 .PHONY: layout-checks-cases rule-report-case utilization-case clock-skew-case
 
 layout-checks: rule-report utilization clock-skew
@@ -20,6 +20,33 @@ rule-report:
 	    $(LAYOUT_CHECK) scripts/rule_report.tcl > $(OWN_DIR)/rule_report.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL)|^rule report' $(OWN_DIR)/rule_report.log || tail -5 $(OWN_DIR)/rule_report.log; \
 	    test $$status -eq 0 && grep -q '^rule report: 3 passed, 0 failed$$' $(OWN_DIR)/rule_report.log
+
+# For CI: the rule report as above, except that a failed rule whose key stands in the pending
+# list is reported as open and does not fail the step. The key of a rule is own:rule-report:
+# and the first two words of its name, joined by a hyphen (clock-trunks, empty-site, no-shapes).
+# The report must still run to its summary line, and every other rule must pass;
+# PENDING_LIST=/dev/null shows the step failing on the open items.
+PENDING_LIST ?= signoff/pending
+
+rule-report-pending: rule-report-run
+	@log=$(OWN_DIR)/rule_report.log; \
+	    grep -qE '^rule report: [0-9]+ passed, [0-9]+ failed$$' $$log || { echo "rule report: no summary line"; exit 1; }; \
+	    test "$$(grep -c '^PASS\|^FAIL' $$log)" -eq 3 || { echo "rule report: not three rules"; exit 1; }; \
+	    status=0; \
+	    for key in $$(sed -n 's/^FAIL \([^ :]*\) \([^ :]*\).*/\1-\2/p' $$log); do \
+	        if grep -q "^own:rule-report:$$key[[:space:]]" $(PENDING_LIST); then \
+	            echo "rule report: $$key open, listed in $(PENDING_LIST)"; \
+	        else \
+	            echo "rule report: $$key failed and is not listed in $(PENDING_LIST)"; status=1; \
+	        fi; \
+	    done; exit $$status
+
+rule-report-run:
+	@mkdir -p $(OWN_DIR)
+	@RULE_DEF=$(FINAL_DEF) RULE_REPORT=$(OWN_DIR)/rule_report.txt $(LAYOUT_CHECK_ENV) \
+	    $(LAYOUT_CHECK) scripts/rule_report.tcl > $(OWN_DIR)/rule_report.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL)|^rule report' $(OWN_DIR)/rule_report.log || tail -5 $(OWN_DIR)/rule_report.log; \
+	    test $$status -eq 0 -o $$status -eq 1
 
 utilization:
 	@mkdir -p $(OWN_DIR)
