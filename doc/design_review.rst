@@ -322,11 +322,11 @@ plan. P rows concern the protocol and pipeline, L rows the layout.
      - The 62.1 um row channel carries about 120 nets against about 230 that
        pass the middle of a group.
      - H
-     - Open. The trial global route had no overflow but 125% of what
-       detailed routing can fill at bank 1's channel mouth. A trial with a
-       144.9 um channel failed the placement check, because the macro edges
-       then fell inside a row. To revisit at routing.
-     - run ``route-24-c``
+     - Closed by routing. The trial global route had no overflow but 125%
+       of what detailed routing can fill at bank 1's channel mouth. The
+       routed design has no global-route overflow and no router violation,
+       with the 62.1 um channel as drawn.
+     - runs ``route-24-c``, ``route-24-h``
    * - L2
      - The plan's strap pitch (27.2 um) does not match the row alignment
        (27.6 um).
@@ -345,10 +345,12 @@ plan. P rows concern the protocol and pipeline, L rows the layout.
        core's queue head through the pick to another core's count is about
        1.8 mm, under different unit clock gates.
      - H
-     - Open. +0.49 ns after placement with ideal clocks and -0.38 ns after a
-       trial global route. Proposed fix: head registers beside the tracker.
-       To measure after the clock tree.
-     - runs ``place-24-c``, ``route-24-c``
+     - Closed without the proposed head registers. +0.49 ns after placement
+       with ideal clocks and -0.38 ns after a trial global route; with the
+       unit gates at the centres of their loads, the lowest free tracker
+       entry registered a cycle ahead and a setup margin before routing, the
+       routed design meets setup at ss with maximum RC in sign-off.
+     - runs ``place-24-c``, ``route-24-c``, ``route-24-h``, ``signoff-24-c``
    * - L5
      - The east and west pin groups are taller than the row channel.
      - L
@@ -364,5 +366,7 @@ plan. P rows concern the protocol and pipeline, L rows the layout.
      - In shift the ring-domain clock is earlier than the core's, so a chain
        hop from a ring flop to a core flop can miss hold.
      - L
-     - Open, for hold repair after the clock tree (or a lockup latch).
-     - none yet
+     - Closed by hold repair with the test ports free: hold in ``shift``
+       is met at ff with minimum RC in sign-off, and the scan shift
+       simulation of the final netlist returns every chain's pattern.
+     - runs ``route-24-h``, ``signoff-24-c``, ``make scan-shift``

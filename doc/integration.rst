@@ -36,6 +36,25 @@ The Liberty models of the slow and fast corners carry the macros' arcs from
 their typical-only view with a 10% derate, so every arc through a macro is an
 estimate.
 
+How each view is made, from the final DEF of the routed design:
+
+- Each corner's Liberty model and SPEF come from a session of their own, so
+  that no corner's clock-to-output leaks into another's. The SPEF of each
+  corner is extracted with the kit's RC rules for it: maximum at ss, nominal
+  at tt, minimum at ff. The models are written from a copy of the functional
+  constraints without the ``set_driving_cell`` line, which would otherwise be
+  counted into every arc from an input.
+- The SDC of each mode is written by the timer from the slow corner's session
+  after the clock tree (propagated clocks, the port delays counted from the
+  tree), not copied from ``constraints/``.
+- The abstract obstructs li1 to met4 over the occupied area, leaves the
+  reserved met4 tracks open outside the macros, and gives the met5 supply
+  straps as pins.
+- ``make check-liberty`` reads every model back: 658 ports with their
+  directions, the clocks ``clk`` and ``ring_clk``, 971 timing arcs in each
+  (run ``route-24-h``).
+- ``build/handoff/MANIFEST`` lists each file with its size and SHA-256.
+
 Rules the slice relies on
 -------------------------
 
@@ -131,7 +150,9 @@ The block has eight full-scan chains from ``scan_in[i]`` to ``scan_out[i]``,
 equal in length within 5%. In shift both the core and the ring domain run on
 ``clk`` at 25 MHz, with ``test_mode`` and ``scan_en`` high. ``test_mode`` also
 bypasses the reset synchronizers, so ``rst_n`` and ``ring_rst_n`` act directly.
-The chains hold 890 and 891 flip-flops (run ``place-24-c``).
+The chains hold 893 and 894 flip-flops (run ``route-24-h``). ``make
+scan-shift`` shifts a pattern through every chain of the final netlist and
+reads it back.
 
 Parameters
 ----------

@@ -233,8 +233,10 @@ are in the interface specification, section Resets.
 Clock gating and idle power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Four unit-level gates sit at the root of the ``clk`` tree in the centre band:
-north queues, south queues, tracker, and pipeline with the eight macro clocks.
+Four unit-level gates sit near the root of the ``clk`` tree, 1.5 to 1.9 ns
+from the port of the tree's 5.0 to 5.5 ns at ss, each at the centre of the
+cells that it clocks: north queues, south queues, tracker, and pipeline with the eight
+macro clocks.
 A fifth gate after the clock mux at the west edge serves the ring domain. Fine
 gates below them serve each queue entry, each tracker entry and each pipeline
 register group.
@@ -249,8 +251,13 @@ With every request channel idle, only these stay clocked:
 - the slot pointer and the credit counters,
 - the synchronizers of the crossings and the ring input register.
 
-Idle standard-cell power is limited to 15% of the sustained workload's. Both figures come from the power runs (see Verification plan).
-Figure from the first power run.
+Idle standard-cell power is limited to 15% of the sustained workload's. Both
+figures come from the power runs (see Verification plan). On the routed
+design of run ``route-24-h``, with the activity of the bench's ``workload``
+and ``idle`` runs on the final netlist, the workload draws 35.29 mW in
+standard cells (11.88 mW of it in the clock network) and idle draws 0.74 mW
+(0.51 mW in the clock network), 2.09% of the workload's. All 182 clock gates
+stay closed in the idle window, the four unit gates among them.
 
 Scan
 ~~~~
@@ -262,9 +269,9 @@ be at most 5% longer than the shortest. No chain ends on the first stage of a
 synchronizer. Clock gates take ``scan_en`` on their test enable.
 
 From the field widths we expected about 8,400 flip-flops at 32 tracker
-entries. At 24 entries the netlist has 7,125 (6,969 on the core clock and 156
-in the ring domain), stitched into chains of 890 and 891 (run ``place-24-c``),
-so a load shifts in 36 us. Every chain ends on a core-clock flip-flop.
+entries. At 24 entries the netlist has 7,149, stitched into chains of 893 and
+894 (0.11% apart, run ``route-24-h``), so a load shifts in 36 us. Every chain
+ends on a core-clock flip-flop.
 
 .. list-table::
    :header-rows: 1
@@ -325,10 +332,12 @@ the core area. We size the core for 45% at 1.4:1.
      - core plus 10 um on each side
      - 2910 um by 2079 um
 
-The outline is set again from the synthesis by the same formula. At 24
-tracker entries (run ``place-24-c``) the cells take 335,857 um2 at the
-floorplan, so the core is 2851.08 um by 2037.28 um (5.81 mm2, 1.40:1, 44.97%)
-and the die 2871.32 um by 2059.04 um. The outline is fixed at RTL freeze.
+The outline is set again from the synthesis by the same formula. It is fixed
+at RTL freeze (see the README): the die is 2871.32 um by 2059.04 um, and the
+core 2851.08 um by 2037.28 um (6198 sites by 749 rows, 5.808 mm2, 1.40:1).
+The cells take 336,441 um2 at the floorplan, 44.98% with the macros; after
+the clock tree, repair and the ECO the cells and taps take 613,428 um2, 49.75%
+with the macros (run ``route-24-h``, own utilization check).
 
 Macro groups and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -559,6 +568,66 @@ design, with the power stage's own analysis at the typical corner, default
 activity (128 mW of cells) and 3 mW a macro, gave 0.96% on VDD and 0.97% on
 VSS (17 mV, run ``place-24-a``). The figures rest on the typical-only macro
 views, and sign-off measures the drop on the routed design.
+
+Clock tree and routing
+----------------------
+
+The stages after placement are ``make cts``, ``global-route``,
+``detail-route``, ``eco`` and ``finish``; each saves a database. Figures in
+this section are from run ``route-24-h`` (commit 4b05c43).
+
+- Clock tree. The four unit gates of ``clk`` move to the centre of the cells
+  that each clocks, so that each unit's gated trunk starts among its loads.
+  The tree is built from ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` with a
+  ``clkbuf_16`` root, clusters of at most 20 sinks within 60 um, balanced
+  levels and a 0.6 ns skew bound: 3,524 buffers, 12 to 14 levels, latency
+  4.9 to 5.3 ns at ss on the tree builder's estimate. The unit gates take
+  their clock 1.5 to 1.9 ns from the port. The constraints are read again once
+  the tree exists, so that the port budgets count from the propagated clock.
+- Clock trunks. Every net that drives a clock buffer, inverter, gate or the
+  clock mux (962 nets, found by tracing from the clock ports) is kept on met3
+  and met4 apart from the way into its pins; nets that drive only register
+  and macro clock pins use any signal layer.
+- Global routing on met1 to met4 ends with no overflow. Antennas are repaired
+  with a 30% margin below the rule's ratio after global routing (28 diodes),
+  and the detailed router cures the rest (238 diodes, 13 jumpers). Detailed
+  routing ends with 0 violations.
+- ECO, a script on the routed database: timing is read on extracted wires,
+  maximum RC at ss and minimum at ff as in sign-off. Cells of the antenna cure
+  that sit in a padded cell's padding (27) are legalized out of it. A macro
+  clock pin whose leaf buffer's input lies nearer the registers' mean arrival
+  than the pin itself is moved one level up the tree (one ``clk1`` pin in
+  this run, 0.17 ns after the mean; four ``clk0`` pins and one ``clk1`` in the
+  run before, up to 0.45 ns after).
+  Setup and hold are repaired with margins of 0.03 and 0.02 ns, every
+  switching input gets a buffer beside its pin again, and the changed nets
+  are routed again.
+- The router takes a run-time copy of the cell LEF in which every li1 pin
+  port carries the mcon cuts that the cell's GDS draws there (``SET_B`` of the
+  set flip-flops, ``CLK`` of ``dlclkp_2``); without them it placed cuts that
+  merged with the hidden ones and broke ct.1_b.
+- Finish: fill and decap, extraction with maximum and minimum RC, the final
+  DEF, netlist and SPEF; ``make gds`` merges the GDS.
+
+.. list-table:: Routed design, run ``route-24-h``
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - setup, ``func`` at ss with maximum RC
+     - +0.072 ns (flow's figure)
+   * - setup, ``shift`` at ss
+     - +2.380 ns (flow's figure)
+   * - hold at ff with minimum RC, both modes
+     - +0.108 ns (flow's figure)
+   * - ``clk`` skew, register and macro clock pins (own check)
+     - 0.522 ns at ss, 0.244 ns at ff, 0.346 ns at tt
+   * - ``ring_clk`` skew (own check)
+     - 0.200 ns at ss
+   * - router violations
+     - 0
+   * - rule report
+     - an empty site beside each of 18,329 padded cells and no shape on a reserved met4 track; 4 trunk shapes on met2 lie 2.5 to 2.6 um from a pin, beyond the 2 um allowed for pin access (open)
 
 Timing budgets
 --------------
