@@ -602,6 +602,10 @@ this section are from run ``route-24-h`` (commit 4b05c43).
   Setup and hold are repaired with margins of 0.03 and 0.02 ns, every
   switching input gets a buffer beside its pin again, and the changed nets
   are routed again.
+- Every one of the 256 ``dout1`` pins drives cells within 85 um of its pin
+  (Manhattan distance, farthest ``g_way[3]`` ``dout1[23]``; ``make
+  dout1-report``), inside the 100 um that the pin's 0.028 pF allows; 23 pins
+  drive two cells.
 - The router takes a run-time copy of the cell LEF in which every li1 pin
   port carries the mcon cuts that the cell's GDS draws there (``SET_B`` of the
   set flip-flops, ``CLK`` of ``dlclkp_2``); without them it placed cuts that

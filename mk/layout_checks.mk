@@ -125,3 +125,8 @@ clock-skew-case:
 	@sed -n '/latest (late/{n;p;}' $(LAYOUT_CASE_DIR)/clock_skew/check.log | awk '{print $$3}' \
 	    | grep -xF -f $(LAYOUT_CASE_DIR)/clock_skew/expected.txt \
 	    || { echo "no clock has a pin behind the delay gate as its latest"; exit 1; }
+
+# A report of the distance from each SRAM dout1 pin to its loads, for the specification.
+.PHONY: dout1-report
+dout1-report:
+	@FINAL_DEF=$(FINAL_DEF) $(LAYOUT_CHECK_ENV) $(LAYOUT_CHECK) scripts/dout1_loads.tcl 2>&1 | grep '^DOUT1'
