@@ -72,6 +72,14 @@ scan-shift reset-x idle-power``):
    * - idle power
      - 2.09% of the workload's standard-cell power (pass, limit 15%)
 
+The bad-input cases of these checks were run on the same layout (``make
+layout-checks-cases scan-shift-case reset-x-case idle-power-case``): each
+damaged copy made its check fail with the damage named (trunk shape on met2,
+cell in padding, shape on a reserved track, inflated and shrunk cell area,
+an unannotated clock driver and a late ``ring_clk`` register, a skipped,
+inverted and cut chain, an unreset flop, an open pipeline gate, a busy idle
+run, a slow clock and a ports-only dump).
+
 The own skew check (0.522 ns) reads more than sign-off's ``clock_skew_ns``
 (0.446 ns): the own check takes the spread of the late arrivals over every
 register and macro clock pin, with the derates. The definition of sign-off's
