@@ -28,3 +28,4 @@ route-24-g,2026-12-24,539eb9d trunks kept on met3-met4; antenna cells out of pad
 signoff-24-b,2026-12-24,whole sign-off of route-24-g,sign-off,0.333,0.00,0.108,0,6 (ct.1_b),61269,5808448,49.80
 route-24-h,2026-12-24,4b05c43 cell LEF with the cells' hidden mcon cuts (flow's figures),detailed route,0.072,0.00,0.108,0,0,,5808448,49.75
 signoff-24-c,2026-12-24,whole sign-off of route-24-h; SIGNOFF PASS,sign-off,0.263,0.00,0.107,0,0,59311,5808448,49.75
+signoff-24-d,2026-12-24,make signoff from a clean checkout of 90a46e6: same layout as route-24-h; SIGNOFF PASS; record matched; own checks 9 passed 1 failed (rule report),sign-off,0.263,0.00,0.107,0,0,59311,5808448,49.75

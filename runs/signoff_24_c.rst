@@ -87,3 +87,29 @@ figure was not read.
 
 Next: the four trunk stubs (the detailed router's way from a met1 pin to
 met3 ran 2.5 um on met2 on two nets), listed in ``signoff/pending``.
+
+Rebuilt from a clean checkout (``signoff-24-d``)
+-------------------------------------------------
+
+``make signoff THREADS=8`` on a fresh clone of commit 90a46e6, with an empty
+home folder, rebuilt synthesis, the layout and the GDS, the final-netlist
+equivalence, the hand-off views, the whole sign-off run and the own checks
+in 48 minutes::
+
+    signoff: layout PASS in 348 s
+    signoff: equivalence PASS in 12 s
+    signoff: handoff PASS in 453 s
+    signoff: command PASS in 1556 s
+    signoff: scan-shift PASS in 5 s
+    signoff: reset-x PASS in 1 s
+    signoff: rule-report FAIL in 26 s
+    signoff: utilization PASS in 8 s
+    signoff: clock-skew PASS in 212 s
+    signoff: idle-power PASS in 261 s
+    9 passed, 1 failed
+
+The sign-off command ended in ``SIGNOFF PASS`` with the same figures, and
+its record check compared all 36 items of ``runs/signoff.csv`` and passed.
+Its lock check was not applicable there, since the clone had no locked copy
+beside it. The rule report failed on the same 4 trunk stubs, and every
+other own figure was equal to those above.

@@ -23,6 +23,11 @@ passed, none pending) on the routed GDS of run `route-24-h`, commit 4b05c43.
 The signoff command is the project's sign-off; `runs/signoff.csv` is the
 record that this run wrote, and `runs/signoff_24_c.rst` gives its report.
 
+`make signoff` on a clean checkout of commit 90a46e6 (run `signoff-24-d`, 48
+minutes on 8 threads) rebuilt the same layout from synthesis to GDS and the
+hand-off views, and ended with SIGNOFF PASS, its record check matching
+`runs/signoff.csv` in all 36 items, and the own checks at 9 passed, 1 failed.
+
 One own check is open and stands in `signoff/pending`: the rule report finds
 4 met2 shapes of 2 clock trunk nets 2.5 to 2.6 um from a pin, beyond the 2 um
 allowed for pin access. Every other own check passes on the same layout.
