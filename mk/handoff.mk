@@ -28,7 +28,14 @@ HANDOFF_RUN = mkdir -p $(HANDOFF_DIR)/logs; \
 # GDS
 gds: $(GDS_FILE)
 
-$(GDS_FILE): $(FINAL_DEF) scripts/gds_merge.py $(HANDOFF_SRAM_LEF)
+# The merge and the views run again when the content of their inputs changes (content stamps).
+$(BUILD)/stamps/gds.stamp: FORCE | $(FINAL_DEF) $(HANDOFF_SRAM_LEF)
+	@$(STAMP) $@ scripts/gds_merge.py $(FINAL_DEF) $(HANDOFF_SRAM_LEF)
+
+$(BUILD)/stamps/handoff.stamp: FORCE | $(FINAL_DEF) $(HANDOFF_SRAM_LEF)
+	@$(STAMP) $@ scripts/handoff_views.tcl $(FINAL_DEF) $(FINAL_NETLIST) $(HANDOFF_SDC) $(HANDOFF_SRAM_LEF)
+
+$(GDS_FILE): $(BUILD)/stamps/gds.stamp
 	@mkdir -p $(BUILD)/flow/logs
 	@$(GDS_MERGE) --lef $(HANDOFF_SRAM_LEF) --def $(FINAL_DEF) --out $@ > $(BUILD)/flow/logs/gds_merge.log 2>&1 \
 	    || { grep -v '^Warning' $(BUILD)/flow/logs/gds_merge.log | tail -20; exit 1; }
@@ -41,21 +48,21 @@ $(HANDOFF_DIR)/barbtail_dir.gds: $(GDS_FILE)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/barbtail_dir.v: $(FINAL_DEF)
+$(HANDOFF_DIR)/barbtail_dir.v: $(BUILD)/stamps/handoff.stamp
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_NETLIST) $@
 
-$(HANDOFF_DIR)/barbtail_dir.lef: $(FINAL_DEF) scripts/handoff_views.tcl $(HANDOFF_SRAM_LEF)
+$(HANDOFF_DIR)/barbtail_dir.lef: $(BUILD)/stamps/handoff.stamp
 	@$(call HANDOFF_RUN,abstract)
 
 # The RC of each corner is extracted in the same session as its model: max at ss, nominal at
 # tt and min at ff.
-$(HANDOFF_DIR)/barbtail_dir_%.lib $(HANDOFF_DIR)/barbtail_dir_%.spef: $(FINAL_DEF) scripts/handoff_views.tcl $(HANDOFF_SDC) $(HANDOFF_SRAM_LEF)
+$(HANDOFF_DIR)/barbtail_dir_%.lib $(HANDOFF_DIR)/barbtail_dir_%.spef: $(BUILD)/stamps/handoff.stamp
 	@$(call HANDOFF_RUN,$*)
 	@echo "$*: $$(grep -c '^\*D_NET' $(HANDOFF_DIR)/barbtail_dir_$*.spef) nets in the SPEF"
 
 # The SDC of each mode is written from the slow corner's session, with its SPEF read back.
-$(HANDOFF_DIR)/barbtail_dir.%.sdc: $(HANDOFF_DIR)/barbtail_dir_ss_100C_1v60.spef scripts/handoff_views.tcl $(HANDOFF_SDC)
+$(HANDOFF_DIR)/barbtail_dir.%.sdc: $(HANDOFF_DIR)/barbtail_dir_ss_100C_1v60.spef $(BUILD)/stamps/handoff.stamp
 	@$(call HANDOFF_RUN,$*)
 
 check-liberty: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/barbtail_dir_$(corner).lib) $(HANDOFF_DIR)/barbtail_dir.v
