@@ -70,3 +70,15 @@ min = 99.0
 [[goal]]
 figure = "macro_area_um2"          # all eight 512x32 macros
 min = 2276000
+
+[[goal]]
+figure = "die_area_um2"            # frozen outline: 2871.32 x 2059.04 um, 1.4:1 at 45% starting utilization
+max = 5912200
+
+[[goal]]
+figure = "bench_hit_latency_cycles"            # uncontended hit, acceptance to grant
+max = 6
+
+[[goal]]
+figure = "bench_max_final_ack_grant_worst_cycles"  # worst grant of every run, grants due together included
+max = 3
