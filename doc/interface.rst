@@ -19,8 +19,8 @@ response "``k`` cycles after A" is driven by a register loaded at edge
 
 ``N`` is a core number, 0 to 5. A *line* is the 26-bit line address. Bit 0 of
 the line selects the slice, bit 1 the bank, bits 10:2 the set and bits 25:11
-the 15-bit tag. The parameter ``SLICE`` (default 0) is the value of bit 0 that
-this slice serves.
+the 15-bit tag. The strap ``slice_id`` is the value of bit 0 that this slice
+serves, so one hardened block serves either slice.
 
 Ports
 -----
@@ -103,6 +103,12 @@ Ports
      - 1, 8
      - ring_clk
      - register ring, output side
+   * - ``slice_id``
+     - in
+     - 1
+     - static
+     - line address bit 0 served by this slice, and bit 0 of its ring node
+       address (see Slice strap)
    * - ``test_mode``
      - in
      - 1
@@ -351,7 +357,7 @@ gets the data from L2. A DirtyEvict from a core that is only a sharer (it was
 downgraded meanwhile) is handled as CleanEvict; its data already went to L2
 with the downgrade.
 
-A request with an opcode of 5 or more, or whose line bit 0 is not ``SLICE``,
+A request with an opcode of 5 or more, or whose line bit 0 is not ``slice_id``,
 takes its tracker entry and its lookup like any other, then gets an error
 grant with no snoop, no L2 request and no directory change, and is counted as
 a protocol error.
@@ -389,31 +395,39 @@ cycles ahead in the pipeline. A way that was only rewritten to correct an
 error is not busy.
 
 A lookup sees as busy every way held by any other entry, whatever its age.
-It waits in its entry, with no directory change, when
+A lookup *takes a way* when it hits, or when it misses and needs a victim
+(every miss except a CleanEvict or DirtyEvict). It waits in its entry, with no
+directory change, when
 
 - it hits a busy way,
 - it misses and every way of its set is busy, or
-- it misses and an entry that started waiting earlier is still waiting for a
-  way in the same set (so that a later miss cannot take a way that an earlier
-  one waits for).
+- it takes a way while an entry of the same set that started waiting earlier
+  is still waiting.
 
-CleanEvict and DirtyEvict never wait for a free way. One that misses
-completes at once, and one that hits holds its way like any other lookup, so
-it waits when that way is busy. A replay of an entry that waited for a way
-does not wait behind the other waiters of its set, so that two waiters can
-never wait for each other.
+The entries that wait in one set form the set's *wait queue*, in the order in
+which they started waiting. An entry keeps its place while it replays, and a
+replay never waits behind an entry that started waiting later. So a way that
+frees in a set with waiters goes to the first waiter, and hits and misses
+issued after it wait behind it, however many there are.
+
+A CleanEvict or DirtyEvict that misses takes no way and completes at once,
+also in a set with waiters. One that hits takes its way like any other lookup.
 
 A waiting entry holds its line (same-line requests still wait in their
-queues) but no way. It records the entry that blocks it: the holder of the hit
-way, the holder of the round-robin way, or the entry of that set that was
-the last to start waiting. It
-becomes ready to replay when that entry frees, including a free that happened
-after its lookup searched the tracker. A replay is a new lookup of the same
-request, with the same outcome rules.
+queues) but no way, so the way of a waiting hit can be chosen as the victim
+of an earlier waiter's replay. The replay then misses and is handled as a
+miss. A waiting entry records the entry that blocks it. The first entry of a
+wait queue is blocked by the holder of its hit way, or by the holder of the
+round-robin way when all four are busy. Every later entry is blocked by the
+entry ahead of it in the queue. An entry becomes ready to replay when its
+blocker frees, including a free that happened after its lookup searched the
+tracker. A replay is a new lookup of the same request, with the same outcome
+rules. A replay that waits again keeps its place at the head of the queue
+and records its new blocker.
 
 Replays and install writes are the requester core's candidate, ahead of that
 core's queue head (see Issue and scheduling). An install write reads nothing,
-so it neither corrects nor counts errors.
+so it neither corrects nor counts errors, and it never waits.
 
 Double-bit errors
 ~~~~~~~~~~~~~~~~~
@@ -478,9 +492,12 @@ lookup is seen by a lookup of the same set issued in the next cycle.
 Issue and scheduling
 --------------------
 
-One request or replay issues per cycle. A core's *candidate* is its
-lowest-numbered entry that is ready to replay, else its queue head if that is
-eligible. A head
+One request or replay issues per cycle. A core's *candidate* is the entry of
+that core that became ready earliest (ready to replay, or ready for its install
+write), else its queue head if that is eligible. Entries of one core that
+became ready in the same cycle go in increasing entry number. An entry that
+replays and waits again becomes ready again later, and queues behind the
+entries that became ready meanwhile. A head
 is eligible when
 
 - the core is enabled (ENABLE register),
@@ -514,9 +531,62 @@ first. A waiting head whose core is disabled, or may take no tracker entry,
 gives way to the others until it can issue again, and keeps its place in the
 order. The order of heads that started waiting in the same cycle is free.
 
-Worst-case miss time: a head that waits on a line issues after the
-transactions of the heads that waited before it, each followed by at most
-``G - 1`` cycles of slot wait.
+Worst-case miss time
+~~~~~~~~~~~~~~~~~~~~
+
+Every wait in the slice is served in a fixed order with a bounded number of
+entries ahead: the request queue, the same-line order of heads, a core's
+ready entries, a set's wait queue, the snoop release of a requester, and the
+round robin of the snoop queues, the L2 output and the completion ports. The
+time from acceptance at edge ``A`` to the grant is therefore bounded. The
+bound below adds up the limit of each stage, with every stage at its worst
+at once. It holds while the cores and L2 follow the rules in Rules at the
+cores and at L2, and its terms are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - symbol
+     - meaning
+   * - ``N``
+     - tracker entries (``TRACKER_ENTRIES``, 24)
+   * - ``G``
+     - longest distance between two slots of one core in the slot table (6 with the reset table)
+   * - ``S``
+     - longest time, in cycles, that a core keeps ``snp_ready`` low while ``snp_valid`` is high, plus one
+   * - ``K``
+     - longest time from a snoop's acceptance by a core to the acceptance of its acknowledge, fill holds included
+   * - ``L``
+     - longest time that ``l2_req_ready`` stays low while ``l2_req_valid`` is high, plus one
+
+The stages, in cycles:
+
+- ``D = (N + 8) S + 2``: a released snoop is taken by its core. At most
+  ``N - 1`` entries come before it in the snoop queue's round robin and eight
+  snoops wait in the queue.
+- ``F = D + K``: release to final acknowledge.
+- ``R = ceil(N / 3) (F + 4)``: an entry waits for its snoop release, behind at
+  most ``N - 1`` entries of its requester, three at a time.
+- ``T = 5 + R + F + max(3, N L + 1, N G + 5)``: issue to free of an entry that
+  does not wait for a way (dispatch, release, acknowledges, then the longest
+  of the grant, the L2 request and the install write behind the core's ready
+  entries).
+- ``W = T + (N - 1) (N G + T)``: the longest wait for a way. The first waiter
+  of the set waits for one holder, and each later place waits for the replay
+  and lifetime of the entry ahead.
+- ``I = N G + 6 (W + T + N G)``: a queue head issues after the core's ready
+  entries and its slot, after the holder of its line and up to five heads of
+  other cores that waited longer on that line, each with its slot wait, or
+  after one of its own entries frees when the core may take no entry.
+- ``M = 8 I + W + 5 + R + F + 3``: the request issues behind at most seven
+  requests of its queue, waits for a way, dispatches, is released and is
+  granted within 3 cycles of its final acknowledge.
+
+``M`` is a loose bound, since it assumes every stage at its worst at the same
+time, but it is finite for every request. The bench's ``misstime`` run
+measures the worst time from acceptance to grant under L2 back-pressure and a
+stream of hits to one set, and checks it against ``M`` for the bench's own
+core and L2 models.
 
 Snoops, acknowledges, grants and L2
 -----------------------------------
@@ -542,12 +612,37 @@ only keeps tracker entries longer.
 An acknowledge (``ack_valid`` with ``ack_id``) clears the pending bit of that
 core in that entry. The acknowledge is registered at the port, and the entry
 tests for the final acknowledge and loads the grant in the next cycle, so a
-final acknowledge accepted at edge ``A`` gives its grant at ``A + 1``. When
-``k`` grants for one core fall due at the same edge and no other grant for
-that core falls due meanwhile, they leave at ``A + 1`` to ``A + k``; the
-3-cycle limit therefore holds for up to three grants due together. An
-acknowledge for an entry that expects none from that core, or an ``ack_id``
-of ``TRACKER_ENTRIES`` or more, is counted as a protocol error and ignored.
+final acknowledge accepted at edge ``A`` alone gives its grant at ``A + 1``.
+An acknowledge for an entry that expects none from that core, or an
+``ack_id`` of ``TRACKER_ENTRIES`` or more, is counted as a protocol error and
+ignored.
+
+Snoop release
+~~~~~~~~~~~~~
+
+One completion port sends one grant per cycle, so the number of grants that
+can fall due together at one core must be bounded. An entry is *active* from
+the time its snoops are released until its final-acknowledge grant leaves the
+completion port. At most three entries with the same requester core are
+active at a time.
+
+An entry whose lookup dispatches snoops (invalidates, a downgrade, or the
+invalidates of an eviction) while its requester already has three active
+entries keeps its tracker entry, its line and its way, and its directory
+entry is written by the lookup as usual. Only its snoops stay unsent, and so
+its acknowledges and its grant follow later. Such entries are released in the
+order in which their lookups dispatched, one in the cycle after each grant of
+an active entry of that requester leaves the port. An L2 request that the
+outcome tables send at once is not held by this rule. Misses, hits and
+errors that are granted at once are never held and never count as active.
+
+A released entry's snoops enter the snoop queues at the earliest in the cycle
+after the release, and its acknowledges can be accepted at the earliest two
+cycles after that. So when a final acknowledge is accepted at edge ``A``, at
+most two other final-acknowledge grants of that core can be waiting for the
+port or fall due before edge ``A + 3``, and every final acknowledge reaches
+its grant within ``A + 1`` to ``A + 3``. Grants due at once wait behind
+final-acknowledge grants on the port.
 
 An entry frees in the cycle after it has sent everything, received every
 acknowledge and made its install write, if any.
@@ -584,7 +679,8 @@ consecutive cycles of ``ring_in_valid``: the node address, a command (bit 7
 set for a write, bits 6:0 the register index) and the data. A cycle with
 ``ring_in_valid`` low ends a frame, and beats after the third are passed on
 unchanged. The node passes every beat to ``ring_out`` one cycle later. For a
-frame with its address (parameter ``RING_NODE``, default 8'h20) the node
+frame with its address (``8'h20`` with bit 0 replaced by ``slice_id``, so
+8'h20 for slice 0 and 8'h21 for slice 1) the node
 carries out the command and replaces the data beat of a read with the
 register's value. Frames for other nodes pass unchanged.
 
@@ -641,6 +737,20 @@ resets both ends of both handshakes, and each side then sends its whole
 content again (programmed registers to the core, counters to the ring), so
 neither copy can stay stale after a reset.
 
+Slice strap
+-----------
+
+The MCU's two slices are two instances of this block. ``slice_id`` tells an
+instance which slice it is. The instance serves the lines whose bit 0 equals
+``slice_id`` and answers a request for any other line with an error grant.
+Its ring node address is 8'h20 with bit 0 replaced by ``slice_id``, so the
+two nodes can share one ring. Snoops and L2 requests leave out line bit 0,
+and the receiver restores it from the instance that sent them.
+
+The chip ties ``slice_id`` to a constant. It must not change while either
+reset is high, and it must be at its final value when each reset rises. The
+slice neither registers nor synchronizes it.
+
 Resets
 ------
 
@@ -693,12 +803,14 @@ Ordering summary
    * - one way
      - a busy way is never a victim; a hit on it waits and replays
    * - one completion port
-     - one grant per cycle; final-acknowledge grants first, round robin within each group
+     - one grant per cycle; final-acknowledge grants first, round robin within each group; at most three entries of one requester active, so every grant within 3 cycles of its final acknowledge
    * - one snoop queue
      - filled in round-robin order of entries, sent in queue order
    * - the L2 output
      - round-robin order of entries; for one line, in transaction order
    * - a full tracker
      - heads wait; each enabled core keeps two entries
-   * - replays
-     - ahead of the queue head of their own core, lowest entry number first
+   * - one set, waiting for a way
+     - the set's wait queue, in the order the entries started waiting; later lookups that take a way wait behind it
+   * - replays and install writes
+     - ahead of the queue head of their own core, in the order they became ready (same cycle: lowest entry number first)

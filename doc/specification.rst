@@ -244,6 +244,40 @@ The enables of the queue gates include the incoming ``req_valid`` directly, so
 the first request after an idle spell is not lost. That port to gate path is
 part of the 6.64 ns input budget.
 
+Each unit gate is open only while its unit has work. The table gives, for
+each gate, every cause that may open it. In a cycle with none of its causes the
+gate's enable must be low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - may be open while
+   * - north queues
+     - credits are returned after the initialisation, or for one of cores 0 to 2:
+       ``req_valid`` is high, its request queue holds a request or owes a
+       credit, a snoop for it is queued or at its port, ``ack_valid`` is high
+       in this or the previous cycle, or a grant for it is pending or at its
+       completion port
+   * - south queues
+     - the same for cores 3 to 5
+   * - tracker
+     - a tracker entry is valid, a queue head is valid or waiting, or the L2
+       output holds or picks a request
+   * - pipeline
+     - the initialisation or the credit return runs, a lookup is in S0 to S3,
+       or a candidate can issue
+   * - ring domain
+     - a ring beat arrives or leaves, or a ring handshake sends or loads
+
+So with every transaction granted, every acknowledge in, no credit owed and no
+request arriving, the four ``clk`` gates are closed, and while only cores 3 to
+5 have traffic on lines that cores 0 to 2 do not hold, the north gate stays
+closed (and the same with the sides swapped). The sign-off bench sees only the
+ports, so an own simulation (``make gate-check``) binds a checker to the four
+``clk`` gates and asserts these consequences in idle stretches and under
+one-sided traffic.
+
 With every request channel idle, only these stay clocked:
 
 - the ``clk`` trunk from the port to the four root gates, and the gates,
