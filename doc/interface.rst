@@ -396,8 +396,10 @@ error is not busy.
 
 A lookup sees as busy every way held by any other entry, whatever its age.
 A lookup *takes a way* when it hits, or when it misses and needs a victim
-(every miss except a CleanEvict or DirtyEvict). It waits in its entry, with no
-directory change, when
+(every miss except a CleanEvict or DirtyEvict). A lookup that ends in an error
+grant (an error opcode, the other slice's line, or a set with a double-bit
+error) takes no way, holds none and never waits. Any other lookup waits in its
+entry, with no directory change, when
 
 - it hits a busy way,
 - it misses and every way of its set is busy, or
@@ -421,7 +423,8 @@ wait queue is blocked by the holder of its hit way, or by the holder of the
 round-robin way when all four are busy. Every later entry is blocked by the
 entry ahead of it in the queue. An entry becomes ready to replay when its
 blocker frees, including a free that happened after its lookup searched the
-tracker. A replay is a new lookup of the same request, with the same outcome
+tracker, or when its blocker is the entry ahead in the queue and that entry's
+replay takes its way. A replay is a new lookup of the same request, with the same outcome
 rules. A replay that waits again keeps its place at the head of the queue
 and records its new blocker.
 
@@ -520,9 +523,10 @@ distance between two successive slots of a core in the table (12 for a core
 with one slot, 6 with the reset table), its candidate waits at most ``G - 1``
 cycles after it becomes a candidate.
 
-Every enabled core must own at least one slot. A core without one issues
-only in passed slots, so under load its replays and install writes, which
-hold a line and a way, could wait without bound.
+Every core must own at least one slot, enabled or not. A core without one
+issues only in passed slots, so under load its replays and install writes,
+which hold a line and a way, could wait without bound. Disabling a core stops
+only its queue head, never its replays and install writes.
 
 Same-line order: a head that is blocked because a tracker entry holds its line
 is *waiting* from the first such cycle until it issues. When a line frees,
@@ -571,9 +575,12 @@ The stages, in cycles:
   does not wait for a way (dispatch, release, acknowledges, then the longest
   of the grant, the L2 request and the install write behind the core's ready
   entries).
-- ``W = T + (N - 1) (N G + T)``: the longest wait for a way. The first waiter
-  of the set waits for one holder, and each later place waits for the replay
-  and lifetime of the entry ahead.
+- ``W = N (N G + T)``: the longest wait for a way, up to the issue of the
+  replay that takes it. The first waiter of the set waits for one holder's
+  lifetime, each later place for the replay and lifetime of the entry ahead,
+  and the entry's own replay waits behind the core's ready entries. Every
+  later lookup that takes a way of the set waits behind the waiter, so its
+  replay finds the way it waited for still free and does not wait again.
 - ``I = N G + 6 (W + T + N G)``: a queue head issues after the core's ready
   entries and its slot, after the holder of its line and up to five heads of
   other cores that waited longer on that line, each with its slot wait, or
@@ -586,7 +593,9 @@ The stages, in cycles:
 time, but it is finite for every request. The bench's ``misstime`` run
 measures the worst time from acceptance to grant under L2 back-pressure and a
 stream of hits to one set, and checks it against ``M`` for the bench's own
-core and L2 models.
+core and L2 models. Because ``M`` is loose, the run also checks the order
+that makes it finite: no lookup that issues after a waiter started waiting
+takes a way of that set before the waiter.
 
 Snoops, acknowledges, grants and L2
 -----------------------------------
@@ -622,17 +631,19 @@ Snoop release
 
 One completion port sends one grant per cycle, so the number of grants that
 can fall due together at one core must be bounded. An entry is *active* from
-the time its snoops are released until its final-acknowledge grant leaves the
-completion port. At most three entries with the same requester core are
-active at a time.
+the cycle in which its snoops are released, or its release is decided, until
+its final-acknowledge grant leaves the completion port. At most three entries
+with the same requester core are active at a time.
 
 An entry whose lookup dispatches snoops (invalidates, a downgrade, or the
-invalidates of an eviction) while its requester already has three active
-entries keeps its tracker entry, its line and its way, and its directory
-entry is written by the lookup as usual. Only its snoops stay unsent, and so
-its acknowledges and its grant follow later. Such entries are released in the
+invalidates of an eviction) is *held* when its requester already has three
+active entries, or has any held entry, in the cycle of its dispatch. A held
+entry keeps its tracker entry, its line and its way, and its directory entry
+is written by the lookup as usual. Only its snoops stay unsent, and so its
+acknowledges and its grant follow later. Held entries are released in the
 order in which their lookups dispatched, one in the cycle after each grant of
-an active entry of that requester leaves the port. An L2 request that the
+an active entry of that requester leaves the port. A dispatch in the cycle of
+a release counts the released entry as active. An L2 request that the
 outcome tables send at once is not held by this rule. Misses, hits and
 errors that are granted at once are never held and never count as active.
 
@@ -747,9 +758,10 @@ Its ring node address is 8'h20 with bit 0 replaced by ``slice_id``, so the
 two nodes can share one ring. Snoops and L2 requests leave out line bit 0,
 and the receiver restores it from the instance that sent them.
 
-The chip ties ``slice_id`` to a constant. It must not change while either
-reset is high, and it must be at its final value when each reset rises. The
-slice neither registers nor synchronizes it.
+The chip ties ``slice_id`` to a constant, and the two instances on one ring
+must have different values. It may change only while both ``rst_n`` and
+``ring_rst_n`` are low, and must be at its final value when each reset rises.
+The slice neither registers nor synchronizes it.
 
 Resets
 ------

@@ -139,8 +139,14 @@ and made its install write.
 
 Each core has one completion port, so ``k`` grants of one core that fall due
 at the same final-acknowledge edge ``A`` leave at ``A + 1`` to ``A + k``. The
-3-cycle limit therefore holds for up to three grants
-due together, and the bench reports the latency for larger ``k``.
+snoop release of the interface specification keeps ``k`` at three or less, so
+every grant leaves within 3 cycles of its final acknowledge. The cost is a
+ceiling on one core's snooping lookups: three active places that each turn
+over in about ``4 + W + K`` cycles (dispatch, snoop delivery ``W``, core
+acknowledge ``K``), so a core whose every request snoops completes at most
+``3 / (4 + W + K)`` of them a cycle. Its held entries keep their tracker
+entries, and lookups of every core still issue one a cycle while entries
+are free.
 
 Scheduler and worst-case wait
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -256,9 +262,9 @@ gate's enable must be low.
    * - north queues
      - credits are returned after the initialisation, or for one of cores 0 to 2:
        ``req_valid`` is high, its request queue holds a request or owes a
-       credit, a snoop for it is queued or at its port, ``ack_valid`` is high
-       in this or the previous cycle, or a grant for it is pending or at its
-       completion port
+       credit, a tracker entry has a snoop for it still to send, a snoop for it
+       is queued or at its port, ``ack_valid`` is high in this or the previous
+       cycle, or a grant for it is pending or at its completion port
    * - south queues
      - the same for cores 3 to 5
    * - tracker
@@ -270,10 +276,14 @@ gate's enable must be low.
    * - ring domain
      - a ring beat arrives or leaves, or a ring handshake sends or loads
 
+The slot pointer, the credit counters, the error counters and the core side
+of the ring handshakes run on the root clock with fine gates of their own, so
+a ring write or a counter change in an idle spell needs no unit gate.
+
 So with every transaction granted, every acknowledge in, no credit owed and no
 request arriving, the four ``clk`` gates are closed, and while only cores 3 to
-5 have traffic on lines that cores 0 to 2 do not hold, the north gate stays
-closed (and the same with the sides swapped). The sign-off bench sees only the
+5 have traffic and no snoop goes to cores 0 to 2, the north gate stays closed
+(and the same with the sides swapped). The sign-off bench sees only the
 ports, so an own simulation (``make gate-check``) binds a checker to the four
 ``clk`` gates and asserts these consequences in idle stretches and under
 one-sided traffic.
