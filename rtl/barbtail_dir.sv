@@ -2,15 +2,14 @@
 module barbtail_dir
   import barbtail_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 24,
-  parameter bit SLICE = 1'b0,
-  parameter logic [7:0] RING_NODE = 8'h20
+  parameter int TRACKER_ENTRIES = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        ring_clk,
   input  logic        ring_rst_n,
   input  logic        test_mode,
+  input  logic        slice_id,           // strap, constant while either reset is released
   input  logic        scan_en,
   input  logic [7:0]  scan_in,
   output logic [7:0]  scan_out,
@@ -327,10 +326,10 @@ module barbtail_dir
   // SCHEDULER
   barbtail_scheduler #(
     .ENTRIES     (ENTRIES),
-    .SLICE       (SLICE),
     .INDEX_WIDTH (INDEX_WIDTH)
   ) u_scheduler (
     .clk           (clk),
+    .slice_id      (slice_id),
     .order_clk     (tracker_clk),
     .rst_n         (core_rst_n),
     .running       (open),
@@ -515,10 +514,9 @@ module barbtail_dir
   );
 
   // REGISTER RING
-  barbtail_ring #(
-    .RING_NODE (RING_NODE)
-  ) u_ring (
+  barbtail_ring u_ring (
     .ring_clk       (ring_clk),
+    .slice_id       (slice_id),
     .ring_rst_n     (ring_rst_n),
     .test_mode      (test_mode),
     .test_enable    (scan_en),

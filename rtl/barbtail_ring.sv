@@ -1,9 +1,8 @@
 // Register ring unit with its own clock, resets and crossing to the core clock.
-module barbtail_ring #(
-  parameter logic [7:0] RING_NODE = 8'h20
-) (
+module barbtail_ring (
   // ring side
   input  logic        ring_clk,
+  input  logic        slice_id,
   input  logic        ring_rst_n,
   input  logic        test_mode,
   input  logic        test_enable,
@@ -89,10 +88,9 @@ module barbtail_ring #(
   );
 
   // NODE
-  barbtail_ring_node #(
-    .RING_NODE (RING_NODE)
-  ) u_node (
+  barbtail_ring_node u_node (
     .clk             (ring_unit_clk),
+    .slice_id        (slice_id),
     .rst_n           (register_rst_n),
     .ring_in_valid   (ring_in_valid),
     .ring_in_data    (ring_in_data),

@@ -1,8 +1,7 @@
 // Register ring node with the programmed registers and the counter copies.
-module barbtail_ring_node #(
-  parameter logic [7:0] RING_NODE = 8'h20
-) (
+module barbtail_ring_node (
   input  logic        clk,
+  input  logic        slice_id,         // bit 0 of the node address
   input  logic        rst_n,
   input  logic        ring_in_valid,
   input  logic [7:0]  ring_in_data,
@@ -20,6 +19,7 @@ module barbtail_ring_node #(
   output logic        active
 );
 
+  localparam logic [7:0] RING_BASE = 8'h20;
   localparam logic [6:0] SLOT_COUNT = 7'd12;
   localparam logic [6:0] INDEX_ENABLE = 7'h0C;
   localparam logic [6:0] INDEX_INJECT = 7'h0D;
@@ -54,7 +54,7 @@ module barbtail_ring_node #(
       else if (beat != 2'd3)
         beat <= beat + 2'd1;
       if (ring_in_valid && beat == 2'd0)
-        addressed <= ring_in_data == RING_NODE;
+        addressed <= ring_in_data == {RING_BASE[7:1], slice_id};
       if (ring_in_valid && beat == 2'd1)
         command <= ring_in_data;
     end

@@ -3,10 +3,10 @@ module barbtail_scheduler
   import barbtail_pkg::*;
 #(
   parameter int ENTRIES = 32,
-  parameter bit SLICE = 1'b0,
   parameter int INDEX_WIDTH = $clog2(ENTRIES)
 ) (
   input  logic                               clk,             // root clock
+  input  logic                               slice_id,        // line bit 0 served here
   input  logic                               order_clk,       // tracker unit clock
   input  logic                               rst_n,
   input  logic                               running,         // initialisation done
@@ -153,7 +153,7 @@ module barbtail_scheduler
 
   always_comb begin
     for (int c = 0; c < CORES; c++) begin
-      if (head_data[c][14] != SLICE) begin
+      if (head_data[c][14] != slice_id) begin
         head_class[c] = CLASS_ERROR;
       end else begin
         case (head_data[c][13:10])
