@@ -17,3 +17,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw
 # a slew limit for the whole design only, so these pins are held to this value instead (half the
 # cells' own 1.5 ns), and sign-off lists them as macro pin exceptions.
 set_max_transition 0.75 [current_design]
+
+# SLICE STRAP
+# slice_id is tied to a constant on the chip and may change only while both resets are low, so it
+# has no timing relation to either clock. Like the resets it is bounded instead of timed.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports slice_id]
+# A strap that holds while the logic runs has no hold relation to either clock.
+set_false_path -hold -from [get_ports slice_id]

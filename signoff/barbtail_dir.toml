@@ -80,6 +80,11 @@ from = ["u_ring.u_bridge.counts_data"]
 reason = "the counter bundle holds from its request toggle until the acknowledge returns, and the ring copy loads on the synchronized toggle"
 
 [[crossing]]
+scheme = "static"
+from = ["slice_id"]
+reason = "slice strap, tied to a constant on the chip and changed only while both resets are low, read by the request decode in the core domain and the node address compare in the ring domain"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n", "u_core_reset.u_sync.u_stage1"]
 modes = ["func"]
