@@ -67,9 +67,39 @@ chip rather than to a core's own cache logic:
   low.
 - The L2 controller serves requests to one line in the order it accepts them.
 
-A core must send each request to the slice whose ``SLICE`` equals bit 0 of
-its line. A request that reaches the other slice gets an error grant and is
-counted as a protocol error.
+A core must send each request to the slice whose ``slice_id`` equals bit 0
+of its line. A request that reaches the other slice gets an error grant and
+is counted as a protocol error.
+
+Placing the block twice
+-----------------------
+
+The chip places this one hardened block twice, one instance for each slice,
+and ties ``slice_id`` (west face) to a constant on each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - ``slice_id``
+     - lines served (address bit 0)
+     - ring node address
+   * - slice 0
+     - tied low
+     - 0
+     - 8'h20
+   * - slice 1
+     - tied high
+     - 1
+     - 8'h21
+
+Tie it with a tie cell or a supply connection next to the pin. The strap has
+no timing relation to either clock and is bounded like the resets (10 ns
+from the port) in the block's constraints, so the chip needs no timing for
+it. It must not change while either reset is high. Snoops and L2 requests
+carry the line address without bit 0, so each core and the L2 controller
+restore it from the instance that sent them. Both instances share one ring;
+a frame reaches the node whose address it carries and passes the other one.
 
 Clocks and resets
 -----------------
@@ -163,19 +193,11 @@ Parameters
    * - parameter
      - default
      - use
-   * - ``SLICE``
-     - 0
-     - value of line address bit 0 that this slice serves
-   * - ``RING_NODE``
-     - 8'h20
-     - node address of the slice on the register ring
    * - ``TRACKER_ENTRIES``
      - 24
      - tracker depth, set from the first synthesis and the workload
 
-The parameters are fixed in the hardened block. The slice for bit 0 = 1 needs
-its own build with ``SLICE`` = 1 and a different ``RING_NODE``, and its own
-views.
+The parameter is fixed in the hardened block.
 
 What is estimated
 -----------------
