@@ -119,6 +119,8 @@ Clocks and resets
      - asynchronous assertion, at least 2 ``ring_clk`` cycles low
    * - ``test_mode``
      - static, low in function
+   * - ``slice_id``
+     - static strap, changed only while both resets are low
 
 Input and output delays are budgeted at 5.8 ns for the core channels, 5.1 ns
 for the L2 channel and 20 ns for the ring, with a ``sky130_fd_sc_hd__buf_2``
@@ -167,7 +169,7 @@ Pins
      - L2 request channel, at mid height
      - met3
    * - west
-     - ``clk``, ``ring_clk``, the resets, the ring, ``test_mode``, ``scan_en`` and the scan chains, at mid height
+     - ``clk``, ``ring_clk``, the resets, the ring, ``slice_id``, ``test_mode``, ``scan_en`` and the scan chains, at mid height
      - met3
 
 No signal or clock of the block uses met5, and the chip should route none over

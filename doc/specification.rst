@@ -497,7 +497,7 @@ Pins
      - met3
      - at the height of the middle channel, 2.72 um pitch, about 114 um
    * - west
-     - clocks, resets, ring, ``test_mode``, ``scan_en``, scan chains
+     - clocks, resets, ring, ``slice_id``, ``test_mode``, ``scan_en``, scan chains
      - 40
      - met3
      - as east, about 109 um
