@@ -65,7 +65,7 @@
     "data": [],
     "seconds": 5,
     "plusargs": [
-      "+test=workload +seed=1",
+      "+test=workload +seed=1 +slice=1",
       "+test=stress +seed=10",
       "+test=idle +seed=2",
       "+test=latency +seed=3",
@@ -73,8 +73,8 @@
       "+test=backpressure +seed=5",
       "+test=review_order +seed=6",
       "+test=review_data +seed=7",
-      "+test=ring +seed=8",
-      "+test=ecc +seed=9",
+      "+test=ring +seed=8 +slice=1",
+      "+test=ecc +seed=9 +slice=1",
       "+test=testmode +seed=11",
       "+test=replays +seed=12"
     ],

@@ -17,7 +17,7 @@ BENCH_THREADS ?= 4
 
 BENCH_RUNS := workload stress idle latency resets backpressure review_order review_data ring ecc \
               testmode replays
-BENCH_ARGS_workload := +test=workload +seed=1
+BENCH_ARGS_workload := +test=workload +seed=1 +slice=1
 BENCH_ARGS_stress := +test=stress +seed=10
 BENCH_ARGS_idle := +test=idle +seed=2
 BENCH_ARGS_latency := +test=latency +seed=3
@@ -25,8 +25,8 @@ BENCH_ARGS_resets := +test=resets +seed=4
 BENCH_ARGS_backpressure := +test=backpressure +seed=5
 BENCH_ARGS_review_order := +test=review_order +seed=6
 BENCH_ARGS_review_data := +test=review_data +seed=7
-BENCH_ARGS_ring := +test=ring +seed=8
-BENCH_ARGS_ecc := +test=ecc +seed=9
+BENCH_ARGS_ring := +test=ring +seed=8 +slice=1
+BENCH_ARGS_ecc := +test=ecc +seed=9 +slice=1
 BENCH_ARGS_testmode := +test=testmode +seed=11
 BENCH_ARGS_replays := +test=replays +seed=12
 RUN ?= $(BENCH_RUNS)
@@ -65,6 +65,19 @@ bench-build: $(BENCH_BIN)
 bench: $(BENCH_BIN)
 	@test -z "$(filter-out $(BENCH_RUNS),$(RUN))" || { echo "bench: unknown run $(filter-out $(BENCH_RUNS),$(RUN))"; exit 1; }
 	@failed=0; $(foreach run,$(RUN),$(call bench_one,$(run))) exit $$failed
+
+# SLICE STRAP CASE
+# The bench must fail when slice_id changes while the resets are released.
+STRAP_CASE := tests/cases/bench_strap_flip.args
+
+.PHONY: bench-strap-case
+bench-strap-case: $(BENCH_BIN)
+	@$(BENCH_BIN) $$(cat $(STRAP_CASE)) +verilator+quiet +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/strap_case.log 2>&1; \
+	  if grep -q '^BENCH FAIL.*slice strap' $(BENCH_DIR)/strap_case.log; then \
+	    echo "bench-strap-case: fails as it must: $$(grep -m1 'slice strap' $(BENCH_DIR)/strap_case.log)"; \
+	  else \
+	    echo "bench-strap-case: the strap change was not caught"; exit 1; \
+	  fi
 
 # PLANTED FAULTS
 # Each line of tests/cases/bench_faults.txt names a run, an RTL file and a sed edit that breaks the

@@ -404,7 +404,7 @@ class barbtail_dir_model;
         victim_of.delete(t.line);
       end
     end
-    if (t.op <= OP_DIRTY_EVICT && t.line[0] == SLICE && dir_state.exists(t.line)
+    if (t.op <= OP_DIRTY_EVICT && t.line[0] == slice_strap[0] && dir_state.exists(t.line)
         && older_open_in_set(sk, t)) begin
       t.deferred = 1;
       t.replay_possible = 1;
@@ -495,7 +495,7 @@ class barbtail_dir_model;
     t.l2_at_ack = 0;
     t.grant_at_ack = 0;
 
-    if (t.op > OP_DIRTY_EVICT || line[0] != SLICE) begin
+    if (t.op > OP_DIRTY_EVICT || line[0] != slice_strap[0]) begin
       t.grant = GRANT_ERROR;
       t.protocol_error = 1;
       bump_proto();
@@ -793,7 +793,7 @@ class barbtail_dir_model;
 
   // SNOOPS
   function barbtail_txn snoop_present(int k, logic [31:0] data, longint now);
-    int unsigned line = {data[31:7], SLICE[0]};
+    int unsigned line = {data[31:7], slice_strap[0]};
     bit downgrade = data[6];
     int j = data[5:0];
     barbtail_txn t;

@@ -7,10 +7,17 @@ package barbtail_bench_pkg;
   // change with them.
   localparam int CORES = 6;
   localparam int TRACKER_ENTRIES = 24;
-  localparam int SLICE = 0;
-  localparam logic [7:0] RING_NODE = 8'h20;
   localparam int QUEUE_DEPTH = 8;
   localparam int INIT_CYCLES = 512;
+
+  // SLICE STRAP
+  // The bench sets the strap from +slice before the power-on reset and never changes it, so every
+  // model reads it from here.
+  int unsigned slice_strap = 0;
+
+  function automatic logic [7:0] ring_node();
+    return {7'h10, slice_strap[0]};
+  endfunction
 
   // OPCODES AND GRANTS
   localparam int OP_READ_SHARED = 0;
@@ -52,8 +59,8 @@ package barbtail_bench_pkg;
     return (line >> 1) & 32'h3FF;
   endfunction
 
-  function automatic int unsigned make_line(int bank, int set, int tag, int slice = SLICE);
-    return ((tag & 32'h7FFF) << 11) | ((set & 32'h1FF) << 2) | ((bank & 1) << 1) | (slice & 1);
+  function automatic int unsigned make_line(int bank, int set, int tag);
+    return ((tag & 32'h7FFF) << 11) | ((set & 32'h1FF) << 2) | ((bank & 1) << 1) | (slice_strap & 1);
   endfunction
 
   function automatic string op_name(int op);

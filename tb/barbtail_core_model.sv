@@ -295,7 +295,7 @@ class barbtail_core_model;
 
   function void snoop(logic [31:0] data, longint now);
     barbtail_core_snoop s = new;
-    s.line = {data[31:7], SLICE[0]};
+    s.line = {data[31:7], slice_strap[0]};
     s.downgrade = data[6];
     s.idx = data[5:0];
     s.arrive_cycle = now;

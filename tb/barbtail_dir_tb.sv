@@ -46,6 +46,7 @@ module barbtail_dir_tb;
   wire ring_out_valid;
   wire [7:0] ring_out_data;
   logic test_mode = 1'b0;
+  logic slice_id = 1'b0;
   logic scan_en = 1'b0;
   logic [7:0] scan_in = 8'h00;
   wire [7:0] scan_out;
@@ -79,8 +80,25 @@ module barbtail_dir_tb;
     .l2_req_valid(l2_req_valid), .l2_req_data(l2_req_data), .l2_req_ready(l2_req_ready),
     .ring_in_valid(ring_in_valid), .ring_in_data(ring_in_data),
     .ring_out_valid(ring_out_valid), .ring_out_data(ring_out_data),
-    .test_mode(test_mode), .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out)
+    .test_mode(test_mode), .slice_id(slice_id), .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out)
   );
+
+  // SLICE STRAP
+  // The strap is set at time 0 and must then hold while either reset is released. +slice_flip_cycle
+  // flips it in mid-run to show that the assertion fires.
+  int slice_flip_cycle = -1;
+
+  always @(slice_id) begin : strap_hold
+    if ($time > 0)
+      assert (rst_n === 1'b0 && ring_rst_n === 1'b0)
+      else report.fail($sformatf("slice strap: slice_id changed to %b while a reset was released", slice_id));
+  end
+
+  always @(posedge rst_n or posedge ring_rst_n) begin : strap_known
+    if ($time > 0)
+      assert (!$isunknown(slice_id))
+      else report.fail("slice strap: slice_id unknown when a reset was released");
+  end
 
   // BENCH STATE
   barbtail_report report;
@@ -301,6 +319,7 @@ module barbtail_dir_tb;
   always @(negedge clk) begin : engine
     cycle++;
     report.cycle = cycle;
+    if (cycle == slice_flip_cycle) slice_id = ~slice_id;
     if (!reset_seen) begin
       reset_seen = !rst_n;
       drive_inputs_idle();
@@ -420,7 +439,7 @@ module barbtail_dir_tb;
     ring_pos = ring_prev_valid ? ring_pos + 1 : 0;
     if (ring_pos == 0) ring_frame_node = data;
     if (ring_pos == 1) ring_frame_command = data;
-    if (ring_pos == 2 && ring_frame_node == RING_NODE) begin
+    if (ring_pos == 2 && ring_frame_node == ring_node()) begin
       int index = ring_frame_command[6:0];
       ring_frames++;
       if (ring_frame_command[7]) begin
@@ -481,12 +500,12 @@ module barbtail_dir_tb;
   endtask
 
   task automatic ring_write(int index, int data);
-    ring_send(RING_NODE, 8'h80 | index[7:0], data[7:0]);
+    ring_send(ring_node(), 8'h80 | index[7:0], data[7:0]);
   endtask
 
   task automatic ring_read(int index, output int value);
     int reads_before = ring_reads_done;
-    ring_send(RING_NODE, index[7:0], 8'(rng.next()));
+    ring_send(ring_node(), index[7:0], 8'(rng.next()));
     while (ring_reads_done <= reads_before) @(negedge ring_bench_clk);
     value = ring_last_value;
   endtask
@@ -1166,10 +1185,10 @@ module barbtail_dir_tb;
     ring_write(REG_CE_COUNT, 8'h55);
     ring_write(8'h0E, 8'h12);
     for (int index = 0; index < 20; index++) ring_read(index, value);
-    ring_send(8'h21, 8'h80 | REG_ENABLE, 8'h00);
-    ring_send(8'h21, REG_ENABLE, 8'h33);
-    ring_send(RING_NODE, REG_SLOT0 + 2, 8'h00, 3);
-    ring_send(RING_NODE, 8'h80 | REG_ENABLE, 8'h3F, 2);
+    ring_send(ring_node() ^ 8'h01, 8'h80 | REG_ENABLE, 8'h00);
+    ring_send(ring_node() ^ 8'h01, REG_ENABLE, 8'h33);
+    ring_send(ring_node(), REG_SLOT0 + 2, 8'h00, 3);
+    ring_send(ring_node(), 8'h80 | REG_ENABLE, 8'h3F, 2);
     ring_read(REG_ENABLE, value);
     for (int index = 0; index < 12; index++) ring_write(index, index % 6);
 
@@ -1318,6 +1337,11 @@ module barbtail_dir_tb;
     // DE_COUNT saturates
     for (int i = 0; i < 260; i++) send(i % CORES, line_at(1, 31, 2 + (i % CORES) * 16 + (i / CORES) % 16), OP_READ_SHARED);
     wait_quiet();
+    read_counters_exact();
+
+    // lines of the other slice get error grants, whatever the opcode
+    for (int op = OP_READ_SHARED; op <= OP_DIRTY_EVICT; op++)
+      send_wait(op, line_at(op % 2, 34, 1 + op) ^ 1, op);
     read_counters_exact();
 
     // R12: an armed injection does not survive a core reset
@@ -1760,6 +1784,9 @@ module barbtail_dir_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     test_mode = test_name == "testmode";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("slice=%d", slice_strap)) slice_strap = 0;
+    slice_id = slice_strap[0];
+    void'($value$plusargs("slice_flip_cycle=%d", slice_flip_cycle));
     report = new();
     rng = new(longint'(seed) * 7919 + 17);
     coherence = new(report);

@@ -138,7 +138,7 @@ class barbtail_l2_model;
 
   // L2 reads its copy when it takes the request, which is the order in which it serves a line.
   function void accept(logic [39:0] data, longint now);
-    int unsigned line = {data[39:15], SLICE[0]};
+    int unsigned line = {data[39:15], slice_strap[0]};
     accepted++;
     fill_due.push_back(now + fill_latency);
     fill_core.push_back(data[12:10]);

@@ -29,9 +29,11 @@ module reset_x_tb;
   logic ring_rst_n = 1'b1;
   int seed;
   real ring_phase_ns;
+  logic slice_id;                                // strap, odd seeds run as slice 1
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    slice_id = seed % 2;
     ring_phase_ns = ((seed * 7919) % 4900 + 50) / 100.0;
     forever #(CLK_PERIOD_NS / 2) clk = ~clk;
   end
@@ -57,7 +59,7 @@ module reset_x_tb;
 
   barbtail_dir dut (
     .clk(clk), .rst_n(rst_n), .ring_clk(ring_clk), .ring_rst_n(ring_rst_n),
-    .test_mode(1'b0), .scan_en(1'b0), .scan_in(8'd0), .scan_out(scan_out),
+    .test_mode(1'b0), .slice_id(slice_id), .scan_en(1'b0), .scan_in(8'd0), .scan_out(scan_out),
     .core0_req_valid(1'b0), .core0_req_data(40'd0), .core0_snp_ready(1'b1), .core0_ack_valid(1'b0), .core0_ack_id(6'd0),
     .core1_req_valid(1'b0), .core1_req_data(40'd0), .core1_snp_ready(1'b1), .core1_ack_valid(1'b0), .core1_ack_id(6'd0),
     .core2_req_valid(1'b0), .core2_req_data(40'd0), .core2_snp_ready(1'b1), .core2_ack_valid(1'b0), .core2_ack_id(6'd0),

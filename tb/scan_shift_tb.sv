@@ -16,7 +16,7 @@ module scan_shift_tb;
   // The ring clock stays low because the clock mux takes the ring domain onto clk in test mode.
   barbtail_dir dut (
     .clk(clk), .rst_n(1'b1), .ring_clk(1'b0), .ring_rst_n(1'b1),
-    .test_mode(1'b1), .scan_en(1'b1), .scan_in(scan_in), .scan_out(scan_out),
+    .test_mode(1'b1), .slice_id(1'b0), .scan_en(1'b1), .scan_in(scan_in), .scan_out(scan_out),
     .core0_req_valid(1'b0), .core0_req_data(40'd0), .core0_snp_ready(1'b0), .core0_ack_valid(1'b0), .core0_ack_id(6'd0),
     .core1_req_valid(1'b0), .core1_req_data(40'd0), .core1_snp_ready(1'b0), .core1_ack_valid(1'b0), .core1_ack_id(6'd0),
     .core2_req_valid(1'b0), .core2_req_data(40'd0), .core2_snp_ready(1'b0), .core2_ack_valid(1'b0), .core2_ack_id(6'd0),
