@@ -48,6 +48,8 @@ class barbtail_txn;
   bit l2_taken;
   bit finished;
   longint release_cycle;
+  bit held;                            // its snoops may have waited for the snoop release
+  longint held_until;                  // cycle its requester had fewer than three active, -1 unknown
   longint first_event_cycle;
   longint finish_cycle;
   bit watchdog_reported;
@@ -94,6 +96,8 @@ class barbtail_txn;
     l2_taken = 0;
     finished = 0;
     release_cycle = 0;
+    held = 0;
+    held_until = -1;
     first_event_cycle = -1;
     finish_cycle = -1;
     watchdog_reported = 0;
@@ -124,6 +128,10 @@ class barbtail_dir_model;
   int snoop_slack = 2;
   int l2_slack = 2;
   int watchdog_cycles = 3000;
+
+  // SNOOP RELEASE
+  localparam int ACTIVE_LIMIT = 3;     // entries of one requester with snoops out and no grant
+  localparam int FINAL_ACK_LIMIT = 3;  // final acknowledge to grant, cycles
 
   // DIRECTORY CONTENT
   int dir_state[int unsigned];
@@ -791,6 +799,50 @@ class barbtail_dir_model;
     return 0;
   endfunction
 
+  // SNOOP RELEASE
+  function bit may_snoop(barbtail_txn a);
+    if (a.finished || a.cpl_seen || !a.committed) return 0;
+    return a.snoop_mask != 0 || a.victim_open || a.evict_optional || a.deferred;
+  endfunction
+
+  // Older entries of t's requester that may still count as active, or wait for release ahead of t.
+  function int older_snooping(barbtail_txn t);
+    int count = 0;
+    foreach (active[i]) begin
+      barbtail_txn a = active[i];
+      if (a == t || a.core != t.core || a.commit_seq >= t.commit_seq) continue;
+      if (may_snoop(a)) count++;
+    end
+    return count;
+  endfunction
+
+  // Snoops of t fall due at dispatch, or once fewer than three older entries of its requester
+  // still wait for their grant.
+  function bit snoops_due(barbtail_txn t, longint now);
+    longint due = t.issue_cycle + 6;
+    if (older_snooping(t) >= ACTIVE_LIMIT) begin
+      t.held = 1;
+      t.held_until = -1;
+      return 0;
+    end
+    if (t.held && t.held_until < 0) t.held_until = now;
+    if (t.held && t.held_until + 4 > due) due = t.held_until + 4;
+    return due + snoop_slack <= now;
+  endfunction
+
+  // An entry is active from its snoops until its grant leaves the port. The bench sees the first
+  // snoop after the release and the grant when it leaves, so its count never exceeds the slice's.
+  function void check_active(barbtail_txn t);
+    int count = 0;
+    foreach (active[i]) begin
+      barbtail_txn a = active[i];
+      if (a.core == t.core && a.snooped != 0 && !a.cpl_seen && a.grant_at_ack) count++;
+    end
+    if (count > ACTIVE_LIMIT)
+      report.fail($sformatf("snoop release: core %0d has %0d transactions with snoops out and no grant, at most %0d may be active (%s is the last)",
+                            t.core, count, ACTIVE_LIMIT, t.describe()));
+  endfunction
+
   // SNOOPS
   function barbtail_txn snoop_present(int k, logic [31:0] data, longint now);
     int unsigned line = {data[31:7], slice_strap[0]};
@@ -807,6 +859,10 @@ class barbtail_dir_model;
       if (line != t.snoop_line || downgrade != t.snoop_downgrade || !t.snoop_mask[k] || t.snooped[k])
         report.fail($sformatf("snoop to core %0d (%s 0x%07h index %0d) does not belong to %s",
                               k, downgrade ? "downgrade" : "invalidate", line, j, t.describe()));
+      if (t.snooped == 0) begin
+        t.snooped[k] = 1;
+        check_active(t);
+      end
       t.snooped[k] = 1;
       t.saw_event(now);
       return t;
@@ -861,6 +917,7 @@ class barbtail_dir_model;
       report.fail($sformatf("snoop for %s before its dispatch", t.describe()));
     t.snooped[k] = 1;
     t.saw_event(now);
+    check_active(t);
     return t;
   endfunction
 
@@ -873,7 +930,7 @@ class barbtail_dir_model;
       foreach (active[i]) begin
         barbtail_txn t = active[i];
         if (t.finished || !t.snoop_mask[k] || t.snooped[k] || t.evicting || !t.timing_exact()) continue;
-        if (t.issue_cycle + 6 + snoop_slack <= now) begin
+        if (snoops_due(t, now)) begin
           report.fail($sformatf("snoop port of core %0d idle while a snoop for %s is due",
                                 k, t.describe()));
           t.snooped[k] = 1;
@@ -954,6 +1011,9 @@ class barbtail_dir_model;
     if (t.grant_at_ack) begin
       if (t.final_ack_cycle < 0 || now < t.final_ack_cycle + 2)
         report.fail($sformatf("%s granted before its final acknowledge", t.describe()));
+      else if (now - t.final_ack_cycle - 1 > FINAL_ACK_LIMIT)
+        report.fail($sformatf("snoop release: %s granted %0d cycles after its final acknowledge, limit %0d",
+                              t.describe(), now - t.final_ack_cycle - 1, FINAL_ACK_LIMIT));
     end else begin
       if (fa_due)
         report.fail($sformatf("%s granted ahead of a due final-acknowledge grant", t.describe()));

@@ -145,6 +145,8 @@ module barbtail_dir_tb;
   int issue_count [CORES];
   longint last_issue_cycle [CORES];
   int max_fa_latency = 0;
+  int final_ack_worst = 0;
+  int final_ack_grants = 0;
   longint last_ack_cycle = -1;
 
   always @(posedge clk) begin
@@ -220,8 +222,12 @@ module barbtail_dir_tb;
       barbtail_txn t = model.cpl_cycle(c, cpl_valid[c], cpl_data[c], cycle);
       if (t != null) begin
         cores[c].grant(t.tag, cpl_data[c][1:0], cycle);
-        if (t.grant_at_ack && t.final_ack_cycle >= 0 && cycle - t.final_ack_cycle - 1 > max_fa_latency)
-          max_fa_latency = int'(cycle - t.final_ack_cycle - 1);
+        if (t.grant_at_ack && t.final_ack_cycle >= 0) begin
+          int latency = int'(cycle - t.final_ack_cycle - 1);
+          final_ack_grants++;
+          if (latency > max_fa_latency) max_fa_latency = latency;
+          if (latency > final_ack_worst) final_ack_worst = latency;
+        end
       end
     end
 
@@ -626,6 +632,7 @@ module barbtail_dir_tb;
     $display("FIGURE cycles %0d", cycle);
     if (init_cycles >= 0) $display("FIGURE init_cycles %0d", init_cycles);
     $display("FIGURE lookups %0d", model.lookups);
+    if (final_ack_grants > 0) $display("FIGURE final_ack_grant_worst_cycles %0d", final_ack_worst);
     if (report.errors > 0) $display("BENCH FAIL %0d errors in run %s", report.errors, test_name);
     else $display("BENCH PASS");
     $finish;
@@ -720,10 +727,55 @@ module barbtail_dir_tb;
   endtask
 
   // LATENCY
-  task automatic six_grants_setup(int count, int set);
-    // victim set for core 0 whose own line is evicted, so core 0 acknowledges its own grant
-    for (int tag = 1; tag <= 4; tag++) send_wait(0, line_at(1, set, tag), OP_READ_SHARED);
-    for (int k = 1; k < count; k++) send_wait(k, line_at(0, set + k / 4, k), OP_READ_UNIQUE);
+  // Every core whose acknowledges are held answers all that it has received in one common cycle.
+  task automatic release_held_acks();
+    all_acks(0);
+    @(posedge clk);
+    all_acks(1);
+  endtask
+
+  // Core 0 asks for six lines with ReadUnique. Cores 1 to 5 own five of them, and the sixth misses
+  // in a full set whose victim core 0 owns, so six cores acknowledge. The owners hold their
+  // acknowledges and release them together, round by round, since only three entries of core 0
+  // may have snoops out at a time.
+  task automatic six_owners(int set);
+    int unsigned lines [6];
+    barbtail_txn owned [6];
+    int rounds = 0;
+
+    for (int tag = 1; tag <= 4; tag++) send_wait(0, line_at(1, set, tag), OP_READ_UNIQUE);
+    for (int k = 1; k < 6; k++) begin
+      lines[k - 1] = line_at(0, set + k / 4, k);
+      send_wait(k, lines[k - 1], OP_READ_UNIQUE);
+    end
+    lines[5] = line_at(1, set, 5);
+
+    all_acks(1);
+    foreach (lines[k]) send(0, lines[k], OP_READ_UNIQUE);
+    cycles(20);
+    foreach (lines[k]) owned[k] = model.find(0, lines[k]);
+    max_fa_latency = 0;
+    while (!cores[0].idle() && rounds < 6) begin
+      cycles(30);
+      release_held_acks();
+      rounds++;
+    end
+    all_acks(0);
+    wait_quiet();
+
+    $display("FIGURE grants6_last_cycles %0d", max_fa_latency);
+    $display("FIGURE grants6_release_rounds %0d", rounds);
+    if (max_fa_latency > 3)
+      report.fail($sformatf("snoop release: six owners acknowledging together, a grant left %0d cycles after its final acknowledge, limit 3",
+                            max_fa_latency));
+    for (int k = 1; k < 6; k++) begin
+      if (owned[k] == null || owned[k - 1] == null) begin
+        report.fail($sformatf("six owners: request %0d of core 0 not found", k));
+      end else if (owned[k].first_event_cycle < owned[k - 1].first_event_cycle) begin
+        report.fail($sformatf("snoop release: %s snooped before %s, which dispatched first",
+                              owned[k].describe(), owned[k - 1].describe()));
+      end
+    end
   endtask
 
   task automatic test_latency();
@@ -763,17 +815,10 @@ module barbtail_dir_tb;
     $display("FIGURE grants2_last_cycles %0d", max_fa_latency);
     if (max_fa_latency != 2) report.fail($sformatf("two grants due together, last after %0d cycles", max_fa_latency));
 
-    // six grants due together
-    six_grants_setup(6, 12);
-    all_acks(1);
-    send(0, line_at(1, 12, 5), OP_READ_SHARED);
-    for (int k = 1; k < 6; k++) send(0, line_at(0, 12 + k / 4, k), OP_READ_UNIQUE);
-    cycles(60);
-    max_fa_latency = 0;
-    all_acks(0);
-    wait_quiet();
-    $display("FIGURE grants6_last_cycles %0d", max_fa_latency);
-    if (max_fa_latency != 6) report.fail($sformatf("six grants due together, last after %0d cycles", max_fa_latency));
+    // six owners acknowledge on one edge, with every snoop port ready
+    for (int c = 0; c < CORES; c++) cores[c].snoop_ready_pct = 100;
+    six_owners(12);
+    for (int c = 0; c < CORES; c++) cores[c].snoop_ready_pct = snoop_ready_pct;
     end_of_run();
   endtask
 
