@@ -71,8 +71,8 @@
       "+test=latency +seed=3",
       "+test=resets +seed=4",
       "+test=backpressure +seed=5",
-      "+test=review_order +seed=6",
-      "+test=review_data +seed=7",
+      "+test=review +seed=6",
+      "+test=misstime +seed=7",
       "+test=ring +seed=8 +slice=1",
       "+test=ecc +seed=9 +slice=1",
       "+test=testmode +seed=11",

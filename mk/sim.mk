@@ -15,7 +15,7 @@ CELL_MODELS := tb/barbtail_cell_models.sv
 BENCH_PERIOD_NS := 12.82
 BENCH_THREADS ?= 4
 
-BENCH_RUNS := workload stress idle latency resets backpressure review_order review_data ring ecc \
+BENCH_RUNS := workload stress idle latency resets backpressure review misstime ring ecc \
               testmode replays
 BENCH_ARGS_workload := +test=workload +seed=1 +slice=1
 BENCH_ARGS_stress := +test=stress +seed=10
@@ -23,8 +23,8 @@ BENCH_ARGS_idle := +test=idle +seed=2
 BENCH_ARGS_latency := +test=latency +seed=3
 BENCH_ARGS_resets := +test=resets +seed=4
 BENCH_ARGS_backpressure := +test=backpressure +seed=5
-BENCH_ARGS_review_order := +test=review_order +seed=6
-BENCH_ARGS_review_data := +test=review_data +seed=7
+BENCH_ARGS_review := +test=review +seed=6
+BENCH_ARGS_misstime := +test=misstime +seed=7
 BENCH_ARGS_ring := +test=ring +seed=8 +slice=1
 BENCH_ARGS_ecc := +test=ecc +seed=9 +slice=1
 BENCH_ARGS_testmode := +test=testmode +seed=11

@@ -31,6 +31,8 @@ class barbtail_txn;
   bit evict_optional;                  // free way uncertain at lookup
   bit replay_possible;
   barbtail_txn blocked_by;             // replays only after this entry completes
+  bit waits_for_way;                   // found every way of its set held at its first lookup
+  barbtail_txn behind;                 // set waiter that it must not overtake
   bit protocol_error;
   bit holds_way;
   bit invalidates_way;
@@ -81,6 +83,8 @@ class barbtail_txn;
     evict_optional = 0;
     replay_possible = 0;
     blocked_by = null;
+    waits_for_way = 0;
+    behind = null;
     protocol_error = 0;
     holds_way = 0;
     invalidates_way = 0;
@@ -191,6 +195,7 @@ class barbtail_dir_model;
   int lifetime_count;
   int occupancy;
   int occupancy_max;
+  int behind_checked;
 
   function new(barbtail_report report);
     this.report = report;
@@ -203,6 +208,7 @@ class barbtail_dir_model;
     lifetime_count = 0;
     occupancy = 0;
     occupancy_max = 0;
+    behind_checked = 0;
     reset();
   endfunction
 
@@ -412,6 +418,9 @@ class barbtail_dir_model;
         victim_of.delete(t.line);
       end
     end
+    if (t.op <= OP_DIRTY_EVICT && t.line[0] == slice_strap[0]
+        && (t.op < OP_CLEAN_EVICT || dir_state.exists(t.line)))
+      join_wait_queue(sk, t);
     if (t.op <= OP_DIRTY_EVICT && t.line[0] == slice_strap[0] && dir_state.exists(t.line)
         && older_open_in_set(sk, t)) begin
       t.deferred = 1;
@@ -419,6 +428,33 @@ class barbtail_dir_model;
       return;
     end
     evaluate(t, now);
+  endfunction
+
+  // SET WAIT QUEUE
+  // A lookup that may take a way waits while an older entry of its set may be waiting, so its
+  // timing is not checked. Behind an entry that surely waits, it must not be granted first.
+  function void join_wait_queue(int sk, barbtail_txn t);
+    foreach (active[i]) begin
+      barbtail_txn h = active[i];
+      if (h == t || h.finished || h.commit_seq >= t.commit_seq || set_key(h.line) != sk) continue;
+      if (!h.replay_possible || h.has_event()) continue;
+      t.replay_possible = 1;
+      if (h.waits_for_way && h.issue_exact && t.issue_exact && t.issue_cycle > h.issue_cycle
+          && (t.behind == null || h.commit_seq < t.behind.commit_seq))
+        t.behind = h;
+    end
+  endfunction
+
+  // A waiter replays at least five cycles before its first event, so a lookup issued earlier
+  // than six cycles before that event was issued while it still waited.
+  function void check_wait_queue(barbtail_txn t);
+    barbtail_txn w = t.behind;
+    if (w == null || t.grant == GRANT_ERROR || (t.op >= OP_CLEAN_EVICT && !t.holds_way)) return;
+    if (w.first_event_cycle >= 0 && t.issue_cycle >= w.first_event_cycle - 6) return;
+    behind_checked++;
+    if (!w.cpl_seen)
+      report.fail($sformatf("set wait queue: %s, issued in cycle %0d, took a way in set 0x%03h ahead of %s, which waited for a way there since its issue in cycle %0d",
+                            t.describe(), t.issue_cycle, set_key(t.line), w.describe(), w.issue_cycle));
   endfunction
 
   // WAY STATE
@@ -614,6 +650,7 @@ class barbtail_dir_model;
     int possible_free = 0;
     int install_way = -1;
     bit install_exact = 1;
+    bit waits = 0;
 
     t.miss = 1;
     t.grant = grant;
@@ -640,6 +677,20 @@ class barbtail_dir_model;
       install_exact = 0;
     end
 
+    // A miss that finds no way free waits, and its replay is a new lookup that may find an
+    // invalid way, so whether it evicts stays open.
+    if (!open && possible_free <= 0 && !(set_unknown.exists(sk) && set_unknown[sk])) begin
+      int free_ways = 0;
+      int held_ways = 0;
+      for (int w = 0; w < 4; w++) begin
+        int status = way_status(sk, w, t, now);
+        if (status == 0) free_ways++;
+        if (status == 2) held_ways++;
+      end
+      if (free_ways == 0) waits = 1;
+      if (held_ways == 4 && t.issue_exact) t.waits_for_way = 1;
+    end
+
     set_entry(t.line, state, sharers);
     set_count[sk] = count + 1;
 
@@ -653,20 +704,13 @@ class barbtail_dir_model;
         way_of[t.line] = -1;
         set_unknown[sk] = 1;
       end
-    end else if (!open && possible_free <= 0) begin
+    end else if (!open && possible_free <= 0 && !waits) begin
       t.evicting = 1;
       t.victim_open = 1;
       t.grant_at_ack = 1;
       t.l2_at_ack = 1;
       way_of[t.line] = -1;
-      if (!(set_unknown.exists(sk) && set_unknown[sk])) begin
-        int free_ways = 0;
-        for (int w = 0; w < 4; w++)
-          if (way_status(sk, w, t, now) == 0) free_ways++;
-        if (free_ways == 0) t.replay_possible = 1;
-      end else begin
-        t.replay_possible = 1;
-      end
+      if (set_unknown.exists(sk) && set_unknown[sk]) t.replay_possible = 1;
     end else begin
       t.evict_optional = 1;
       t.replay_possible = 1;
@@ -1023,6 +1067,7 @@ class barbtail_dir_model;
         ao_latency_max = int'(now - t.sent_cycle - 1);
     end
     if (t.grant_at_ack) check_final_order(c, t, now);
+    check_wait_queue(t);
     t.cpl_seen = 1;
     t.cpl_cycle = now;
     t.saw_event(now);

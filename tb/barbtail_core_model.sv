@@ -37,8 +37,11 @@ class barbtail_core_model;
   int ack_latency;
   int write_back_latency;
   int snoop_ready_pct;
+  int snoop_low_max;                   // longest run of snp_ready low, 0 for no limit
+  int snoop_low_run;
   bit snoop_ready_low;
   bit hold_acks;
+  bit hold_line[int unsigned];         // acknowledges of these lines wait
 
   // CREDITS AND REQUESTS
   int credits;
@@ -76,6 +79,8 @@ class barbtail_core_model;
     ack_latency = 2;
     write_back_latency = 3;
     snoop_ready_pct = 90;
+    snoop_low_max = 0;
+    snoop_low_run = 0;
     snoop_ready_low = 0;
     hold_acks = 0;
     send_pct = 100;
@@ -92,6 +97,7 @@ class barbtail_core_model;
     outstanding.delete();
     line_tag.delete();
     snoops.delete();
+    hold_line.delete();
     script_line.delete();
     script_op.delete();
     script_no_credit.delete();
@@ -289,8 +295,14 @@ class barbtail_core_model;
 
   // SNOOPS AND ACKNOWLEDGES
   function bit snoop_ready();
+    bit ready;
     if (snoop_ready_low) return 0;
-    return rng.chance(snoop_ready_pct);
+    ready = rng.chance(snoop_ready_pct);
+    if (snoop_low_max > 0) begin
+      if (!ready && snoop_low_run >= snoop_low_max) ready = 1;
+      snoop_low_run = ready ? 0 : snoop_low_run + 1;
+    end
+    return ready;
   endfunction
 
   function void snoop(logic [31:0] data, longint now);
@@ -326,7 +338,7 @@ class barbtail_core_model;
     if (hold_acks) return 0;
     foreach (snoops[i]) begin
       barbtail_core_snoop s = snoops[i];
-      if (!s.acted || s.ready_cycle > now) continue;
+      if (!s.acted || s.ready_cycle > now || hold_line.exists(s.line)) continue;
       if (s.write_back && coherence.get(id, s.line) == L1_OWNED && coherence.is_dirty(id, s.line))
         coherence.write_back(id, s.line);
       if (s.downgrade) begin

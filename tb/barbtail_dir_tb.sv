@@ -20,6 +20,15 @@ module barbtail_dir_tb;
   localparam real RING_PERIOD_NS = 50.0;
   localparam int WAKE_LIMIT = 24;                // cycles from a blocker's final acknowledge to the waiter's replay
 
+  // MISS TIME SETTINGS
+  // The misstime run bounds the low spells of both ready inputs, so that the worst-case miss time
+  // has finite terms S and L.
+  localparam int MISS_SNOOP_READY_PCT = 80;
+  localparam int MISS_SNOOP_LOW_MAX = 3;         // longest run of snp_ready low
+  localparam int MISS_L2_LOW = 40;               // l2_req_ready low this long
+  localparam int MISS_L2_HIGH = 6;               // then high this long
+  localparam int MISS_STREAM_CYCLES = 1500;
+
   // CLOCKS AND RESETS
   real period_ns;
   logic clk = 1'b0;
@@ -134,6 +143,8 @@ module barbtail_dir_tb;
   bit prev_l2_valid = 1'b0;
   logic [39:0] prev_l2_data = '0;
   bit prev_l2_ready = 1'b0;
+  int l2_low_run = 0;
+  int l2_low_run_max = 0;
 
   // test controls
   bit bogus_ack_pending [CORES];
@@ -146,6 +157,7 @@ module barbtail_dir_tb;
   longint last_issue_cycle [CORES];
   int max_fa_latency = 0;
   int final_ack_worst = 0;
+  int ready_order_checks = 0;
   int final_ack_grants = 0;
   longint last_ack_cycle = -1;
 
@@ -236,6 +248,8 @@ module barbtail_dir_tb;
     if (prev_l2_valid && !prev_l2_ready && (l2_req_valid !== 1'b1 || l2_req_data !== prev_l2_data))
       report.fail("L2 request dropped or changed before l2_req_ready");
     void'(model.l2_cycle(l2_req_valid, l2_req_data, l2_ready_now, cycle));
+    l2_low_run = (l2_req_valid && !l2_ready_now) ? l2_low_run + 1 : 0;
+    if (l2_low_run > l2_low_run_max) l2_low_run_max = l2_low_run;
     if (l2_req_valid && l2_ready_now) l2.accept(l2_req_data, cycle);
     prev_l2_valid = l2_req_valid;
     prev_l2_data = l2_req_data;
@@ -819,6 +833,152 @@ module barbtail_dir_tb;
     for (int c = 0; c < CORES; c++) cores[c].snoop_ready_pct = 100;
     six_owners(12);
     for (int c = 0; c < CORES; c++) cores[c].snoop_ready_pct = snoop_ready_pct;
+    end_of_run();
+  endtask
+
+  // MISS TIME
+  function automatic longint larger(longint a, longint b);
+    return a > b ? a : b;
+  endfunction
+
+  // Longest distance between two successive slots of one enabled core; 0 when such a core owns no
+  // slot, which leaves its wait unbounded.
+  function automatic int slot_distance();
+    int longest = 0;
+    for (int c = 0; c < CORES; c++) begin
+      int slots [$];
+      if (!ring_enable[c]) continue;
+      for (int slot = 0; slot < 12; slot++) if (ring_slot[slot] == c) slots.push_back(slot);
+      if (slots.size() == 0) return 0;
+      foreach (slots[i]) begin
+        int next = i + 1 < slots.size() ? slots[i + 1] : slots[0] + 12;
+        if (next - slots[i] > longest) longest = next - slots[i];
+      end
+    end
+    return longest;
+  endfunction
+
+  // Worst-case miss time M, term by term as the interface specification gives it.
+  function automatic longint miss_time_bound(longint n, longint g, longint s, longint k, longint l);
+    longint d = (n + 8) * s + 2;
+    longint f = d + k;
+    longint r = ((n + 2) / 3) * (f + 4);
+    longint t = 5 + r + f + larger(3, larger(n * l + 1, n * g + 5));
+    longint w = t + (n - 1) * (n * g + t);
+    longint i = n * g + 6 * (w + t + n * g);
+    $display("miss time terms: D %0d F %0d R %0d T %0d W %0d I %0d", d, f, r, t, w, i);
+    return 8 * i + w + 5 + r + f + 3;
+  endfunction
+
+  // Hits from cores 1 to 4 to the lines that set_key holds, one request per core at a time.
+  task automatic set_stream(int sk, int length);
+    for (int step = 0; step < length; step++) begin
+      for (int c = 1; c <= 4; c++) begin
+        int unsigned resident [$];
+        int unsigned line;
+        if (cores[c].outstanding.size() != 0 || cores[c].script_line.size() != 0) continue;
+        if (cores[c].credits == 0 || !rng.chance(40)) continue;
+        foreach (model.dir_state[candidate])
+          if (set_key(candidate) == sk && !cores[c].snoop_pending(candidate)) resident.push_back(candidate);
+        if (resident.size() == 0) continue;
+        line = resident[rng.range(0, resident.size() - 1)];
+        if (coherence.get(c, line) == L1_INVALID) send(c, line, OP_READ_SHARED);
+        else if (coherence.is_dirty(c, line)) send(c, line, OP_DIRTY_EVICT);
+        else send(c, line, OP_CLEAN_EVICT);
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic test_misstime();
+    int unsigned lines [4];
+    int unsigned miss_line = line_at(0, 260, 5);
+    int sk = set_key(miss_line);
+    barbtail_txn holders [4];
+    barbtail_txn waiter;
+    int blocker;
+    int worst = 0;
+    longint bound;
+    int slot_gap;
+    int snoop_term;
+    int ack_term;
+    int l2_term;
+
+    for (int c = 0; c < CORES; c++) begin
+      cores[c].snoop_ready_pct = MISS_SNOOP_READY_PCT;
+      cores[c].snoop_low_max = MISS_SNOOP_LOW_MAX;
+    end
+    l2.low_stretch = MISS_L2_LOW;
+    l2.high_stretch = MISS_L2_HIGH;
+
+    // core 0 shares every way of the set
+    foreach (lines[w]) begin
+      lines[w] = line_at(0, 260, 1 + w);
+      send_wait(0, lines[w], OP_READ_SHARED);
+    end
+
+    // Cores 1 to 4 take the lines with ReadUnique while core 0 holds the acknowledges, so every
+    // way is held and the miss waits.
+    foreach (lines[w]) begin
+      cores[0].hold_line[lines[w]] = 1;
+      send(1 + w, lines[w], OP_READ_UNIQUE);
+    end
+    cycles(20);
+    foreach (lines[w]) holders[w] = model.find(1 + w, lines[w]);
+    send(5, miss_line, OP_READ_UNIQUE);
+    cycles(20);
+    waiter = model.find(5, miss_line);
+    if (waiter == null || !waiter.committed || !waiter.waits_for_way)
+      report.fail("misstime: the miss did not find every way of its set held");
+
+    // The holders' acknowledges follow one by one while the stream runs, the miss's blocker in the
+    // round-robin way last, so that hits issue on the freed lines while the miss still waits.
+    if (!model.rr_known[0]) report.fail("round-robin pointer of bank 0 unknown to the bench");
+    blocker = model.rr[0];
+    fork
+      begin
+        cycles(100);
+        foreach (lines[w]) begin
+          if (w == blocker) continue;
+          cores[0].hold_line.delete(lines[w]);
+          cycles(rng.range(20, 60));
+        end
+        cycles(300);
+        cores[0].hold_line.delete(lines[blocker]);
+      end
+    join_none
+
+    // hits stream in while the miss waits and L2 takes requests in short bursts
+    set_stream(sk, MISS_STREAM_CYCLES);
+    wait_quiet(6000);
+    $display("FIGURE miss_wait_checks %0d", model.behind_checked);
+    if (model.behind_checked == 0)
+      report.fail("set wait queue: no lookup was issued behind the waiting miss, so the order went unchecked");
+
+    // bound from the bench's own core, L2 and slot settings
+    slot_gap = slot_distance();
+    snoop_term = MISS_SNOOP_LOW_MAX + 1;
+    ack_term = int'(larger(cores[0].ack_latency, l2.fill_latency + cores[0].write_back_latency)) + TRACKER_ENTRIES;
+    l2_term = MISS_L2_LOW + 1;
+    if (l2_low_run_max > MISS_L2_LOW)
+      report.fail($sformatf("misstime: l2_req_ready stayed low %0d cycles under a request, the bound assumes %0d",
+                            l2_low_run_max, MISS_L2_LOW));
+    if (slot_gap == 0) report.fail("misstime: an enabled core owns no slot, so the miss time has no bound");
+    bound = miss_time_bound(TRACKER_ENTRIES, slot_gap, snoop_term, ack_term, l2_term);
+    for (int c = 0; c < CORES; c++) if (cores[c].latency_max > worst) worst = cores[c].latency_max;
+    $display("miss time settings: N %0d G %0d S %0d K %0d L %0d", TRACKER_ENTRIES, slot_gap, snoop_term,
+             ack_term, l2_term);
+    $display("FIGURE miss_time_worst_cycles %0d", worst);
+    $display("FIGURE miss_time_bound_cycles %0d", bound);
+    if (worst > bound)
+      report.fail($sformatf("worst-case miss time: a request was granted %0d cycles after acceptance, bound %0d",
+                            worst, bound));
+
+    l2.low_stretch = 0;
+    for (int c = 0; c < CORES; c++) begin
+      cores[c].snoop_ready_pct = snoop_ready_pct;
+      cores[c].snoop_low_max = 0;
+    end
     end_of_run();
   endtask
 
@@ -1621,6 +1781,89 @@ module barbtail_dir_tb;
     for (int c = 0; c < 5; c++) send_wait(5, line_at(1, set, 1 + c), OP_READ_UNIQUE);
   endtask
 
+  // Core 0 has a waiter in one set of each bank, each blocked by the holder of its set's
+  // round-robin way. Core 5 holds the holders' acknowledges and releases the two blockers three
+  // cycles apart, in either order and in each slot phase. Cores 3 and 4 keep their slots busy and
+  // core 0 owns one slot, so that both waiters are often ready when that slot comes.
+  task automatic ready_order(int round);
+    int set = 260 + round;
+    int unsigned lines [2][4];
+    int unsigned blocker_line [2];
+    barbtail_txn blocker [2];
+    barbtail_txn waiter [2];
+    int first = round % 2;
+    int earlier;
+    int later;
+
+    // Core 5 fills both sets, and a fifth line evicts one way, which shows the bank's pointer.
+    for (int bank = 0; bank < 2; bank++)
+      for (int tag = 1; tag <= 4; tag++) send(5, line_at(bank, set, tag), OP_READ_SHARED);
+    wait_quiet();
+    for (int bank = 0; bank < 2; bank++) send(5, line_at(bank, set, 6), OP_READ_SHARED);
+    wait_quiet();
+    for (int bank = 0; bank < 2; bank++) begin
+      int sk = set_key(line_at(bank, set, 6));
+      model.learn_pointer(bank, line_at(bank, set, 6));
+      for (int w = 0; w < 4; w++) lines[bank][w] = model.way_line[sk * 4 + w];
+      blocker_line[bank] = lines[bank][model.rr[bank]];
+      foreach (lines[bank][w]) cores[5].hold_line[lines[bank][w]] = 1;
+    end
+
+    // Core 1 sends both blockers first, so that its fourth holder, which waits for the snoop
+    // release, blocks no waiter. Core 2 holds the other ways.
+    send(1, blocker_line[0], OP_READ_UNIQUE);
+    send(1, blocker_line[1], OP_READ_UNIQUE);
+    for (int bank = 0; bank < 2; bank++)
+      foreach (lines[bank][w]) begin
+        int unsigned line = lines[bank][w];
+        if (line == blocker_line[0] || line == blocker_line[1]) continue;
+        if (cores[1].script_line.size() + cores[1].outstanding.size() < 4) send(1, line, OP_READ_UNIQUE);
+        else send(2, line, OP_READ_UNIQUE);
+      end
+    cycles(30);
+    for (int bank = 0; bank < 2; bank++) blocker[bank] = model.find(1, blocker_line[bank]);
+
+    // load on cores 3 and 4, then the two waiters
+    for (int c = 3; c <= 4; c++) cores[c].generate_traffic = 1;
+    cycles(40);
+    for (int bank = 0; bank < 2; bank++) begin
+      send(0, line_at(bank, set, 5), OP_READ_SHARED);
+      cycles(2);
+    end
+    cycles(40);
+    for (int bank = 0; bank < 2; bank++) waiter[bank] = model.find(0, line_at(bank, set, 5));
+
+    // blockers freed three cycles apart
+    while ((cycle - model.first_credit_cycle[0]) % 12 != (round / 2) % 12) @(posedge clk);
+    cores[5].hold_line.delete(blocker_line[first]);
+    cycles(3);
+    cores[5].hold_line.delete(blocker_line[1 - first]);
+    for (int wait_cycles = 0; wait_cycles < 300; wait_cycles++) begin
+      if (waiter[0] != null && waiter[1] != null && waiter[0].first_event_cycle >= 0
+          && waiter[1].first_event_cycle >= 0) break;
+      @(posedge clk);
+    end
+    for (int c = 3; c <= 4; c++) cores[c].generate_traffic = 0;
+    cores[5].hold_line.delete();
+    wait_quiet();
+    for (int bank = 0; bank < 2; bank++) model.learn_pointer(bank, line_at(bank, set, 5));
+
+    if (blocker[0] == null || blocker[1] == null || waiter[0] == null || waiter[1] == null
+        || blocker[0].cpl_cycle < 0 || blocker[1].cpl_cycle < 0
+        || waiter[0].first_event_cycle < 0 || waiter[1].first_event_cycle < 0) begin
+      report.fail($sformatf("ready order round %0d: a blocker or waiter of core 0 not seen", round));
+      return;
+    end
+    if (blocker[0].cpl_cycle == blocker[1].cpl_cycle) return;
+    earlier = blocker[0].cpl_cycle < blocker[1].cpl_cycle ? 0 : 1;
+    later = 1 - earlier;
+    ready_order_checks++;
+    if (waiter[later].first_event_cycle < waiter[earlier].first_event_cycle)
+      report.fail($sformatf("ready order: core 0 replayed %s before %s, whose blocker freed %0d cycles earlier",
+                            waiter[later].describe(), waiter[earlier].describe(),
+                            blocker[later].cpl_cycle - blocker[earlier].cpl_cycle));
+  endtask
+
   task automatic test_replays();
     int round = 0;
     for (int c = 0; c < CORES; c++) cores[c].snoop_ready_pct = 100;
@@ -1653,6 +1896,15 @@ module barbtail_dir_tb;
         victim_order(240 + 4 * busy_count + repeat_count, busy_count);
     victim_before_fill(230);
     back_to_back_misses(231);
+
+    // ready order of one core's waiters, core 0 owning one slot of twelve
+    for (int slot = 0; slot < 12; slot++) ring_write(REG_SLOT0 + slot, slot == 0 ? 0 : 3 + slot % 2);
+    ring_settle();
+    set_traffic(0, 16, 0);
+    for (int round = 0; round < 24; round++) ready_order(round);
+    for (int slot = 0; slot < 12; slot++) ring_write(REG_SLOT0 + slot, slot % 6);
+    $display("FIGURE ready_order_checks %0d", ready_order_checks);
+    if (ready_order_checks == 0) report.fail("ready order: no round freed the two blockers in different cycles");
     end_of_run();
   endtask
 
@@ -1726,18 +1978,19 @@ module barbtail_dir_tb;
 
   initial begin
     while (!tests_started) @(posedge clk);
-    if (test_name == "review_order") begin
+    if (test_name == "review") begin
       wait_ready();
       test_review_order();
+      test_review_data();
       finish_run();
     end
   end
 
   initial begin
     while (!tests_started) @(posedge clk);
-    if (test_name == "review_data") begin
+    if (test_name == "misstime") begin
       wait_ready();
-      test_review_data();
+      test_misstime();
       finish_run();
     end
   end
@@ -1802,7 +2055,9 @@ module barbtail_dir_tb;
     case (name)
       "resets": return 90000;
       "replays": return 160000;
-      "latency", "review_data": return 6000;
+      "review": return 18000;
+      "misstime": return 16000;
+      "latency": return 6000;
       default: return 12000;
     endcase
   endfunction
@@ -1818,7 +2073,7 @@ module barbtail_dir_tb;
   end
 
   string known_tests [12] = '{"workload", "stress", "idle", "latency", "resets", "backpressure",
-                              "review_order", "review_data", "ring", "ecc", "testmode", "replays"};
+                              "review", "misstime", "ring", "ecc", "testmode", "replays"};
 
   function automatic bit known_test();
     foreach (known_tests[i]) if (known_tests[i] == test_name) return 1;

@@ -112,6 +112,9 @@ class barbtail_l2_model;
   barbtail_coherence coherence;
   int ready_pct;
   bit force_low;
+  int low_stretch;                     // ready low this many cycles, then high for high_stretch
+  int high_stretch;
+  int stretch_position;
   int fill_latency;
   int accepted;
 
@@ -127,12 +130,19 @@ class barbtail_l2_model;
     this.coherence = coherence;
     ready_pct = 90;
     force_low = 0;
+    low_stretch = 0;
+    high_stretch = 0;
+    stretch_position = 0;
     fill_latency = 4;
     accepted = 0;
   endfunction
 
   function bit decide_ready();
     if (force_low) return 0;
+    if (low_stretch > 0) begin
+      stretch_position = (stretch_position + 1) % (low_stretch + high_stretch);
+      return stretch_position >= low_stretch;
+    end
     return rng.chance(ready_pct);
   endfunction
 
