@@ -3,8 +3,8 @@ CI_DIR := $(BUILD)/ci
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CI_PLACE_TARGET ?= place
 PLACED_DEF ?= $(BUILD)/flow/barbtail_dir.place.def
-CI_STEPS := design-bench synth place equivalence early floorplan route final-equivalence layout-checks \
-            scan-shift reset-x idle-power
+CI_STEPS := design-bench gate-check synth place equivalence early floorplan route final-equivalence \
+            layout-checks scan-shift reset-x idle-power
 SIGNOFF_CONFIG := signoff/barbtail_dir.toml
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -29,6 +29,9 @@ ci:
 
 ci-design-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-ci-bench
+
+ci-gate-check:
+	$(MAKE) --no-print-directory gate-check
 
 ci-synth:
 	$(MAKE) --no-print-directory synth

@@ -62,6 +62,7 @@ class barbtail_core_model;
 
   // WORKLOAD
   bit generate_traffic;
+  int outstanding_max;
   int send_pct;
   int read_shared_pct;
   int private_pct;
@@ -87,6 +88,7 @@ class barbtail_core_model;
     read_shared_pct = 60;
     private_pct = 0;
     generate_traffic = 0;
+    outstanding_max = QUEUE_DEPTH;
     store_after_grant = 1;
     reset();
   endfunction
@@ -147,7 +149,8 @@ class barbtail_core_model;
       line = script_line.pop_front();
       op = script_op.pop_front();
       no_credit = script_no_credit.pop_front();
-    end else if (generate_traffic && credits > 0 && rng.chance(send_pct)) begin
+    end else if (generate_traffic && credits > 0 && outstanding.size() < outstanding_max
+                 && rng.chance(send_pct)) begin
       if (!choose_request(line, op)) return 0;
     end else begin
       return 0;

@@ -982,6 +982,27 @@ module barbtail_dir_tb;
     end_of_run();
   endtask
 
+  // ONE-SIDED TRAFFIC
+  // Not a sign-off run: the gate check uses it to see one edge's queues stay unclocked while only
+  // the other edge's cores send. +side names the edge that sends. Each core keeps at most three
+  // requests open, so that no grant waits for the snoop release.
+  task automatic test_oneside();
+    string side;
+    int first;
+    if (!$value$plusargs("side=%s", side)) side = "south";
+    first = side == "north" ? 0 : 3;
+    for (int c = 0; c < CORES; c++) cores[c].outstanding_max = 3;
+    for (int round = 0; round < 3; round++) begin
+      set_traffic(1, 16, 10);
+      for (int c = 0; c < CORES; c++) cores[c].generate_traffic = c >= first && c < first + 3;
+      cycles(600);
+      stop_traffic();
+      wait_quiet();
+      cycles(60);
+    end
+    end_of_run();
+  endtask
+
   // RESETS
   task automatic enable_check(bit enabled, int tag, string what);
     int issued_before = issue_count[5];
@@ -1988,6 +2009,15 @@ module barbtail_dir_tb;
 
   initial begin
     while (!tests_started) @(posedge clk);
+    if (test_name == "oneside") begin
+      wait_ready();
+      test_oneside();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!tests_started) @(posedge clk);
     if (test_name == "misstime") begin
       wait_ready();
       test_misstime();
@@ -2072,8 +2102,8 @@ module barbtail_dir_tb;
     finish_run();
   end
 
-  string known_tests [12] = '{"workload", "stress", "idle", "latency", "resets", "backpressure",
-                              "review", "misstime", "ring", "ecc", "testmode", "replays"};
+  string known_tests [13] = '{"workload", "stress", "idle", "latency", "resets", "backpressure",
+                              "review", "misstime", "ring", "ecc", "testmode", "replays", "oneside"};
 
   function automatic bit known_test();
     foreach (known_tests[i]) if (known_tests[i] == test_name) return 1;

@@ -1,0 +1,1 @@
+s/\.enable      (pipe_active),/.enable      (1'b1),/

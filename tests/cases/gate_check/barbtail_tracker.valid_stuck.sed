@@ -1,0 +1,1 @@
+s/assign active = |valid;/assign active = 1'b1;/
