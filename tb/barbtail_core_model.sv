@@ -88,7 +88,7 @@ class barbtail_core_model;
     read_shared_pct = 60;
     private_pct = 0;
     generate_traffic = 0;
-    outstanding_max = QUEUE_DEPTH;
+    outstanding_max = 1024;
     store_after_grant = 1;
     reset();
   endfunction
