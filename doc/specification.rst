@@ -863,21 +863,90 @@ Verification plan
    :header-rows: 1
 
    * - run
+     - ``slice_id``
      - checks
    * - ``+test=workload``
+     - 1
      - all six cores sustained, ``FIGURE lookup_rate_pct`` at least 99, activity for power
+   * - ``+test=stress``
+     - 0
+     - acknowledges after 9 cycles, 60% ``snp_ready`` and 70% ``l2_req_ready`` duty, full tracker and evictions
    * - ``+test=idle``
+     - 0
      - all request channels idle, activity for the idle-power figure
    * - ``+test=latency``
-     - every uncontended hit granted within 6 cycles, final acknowledge to grant within ``k`` cycles for ``k`` grants of one core due together
-   * - ``+test=wait``
-     - five cores saturating, the sixth core's issue within the wait bound above
-   * - ``+test=review``
-     - the failing cases of the design review, one ``+case`` each
-   * - ``+test=reset``
+     - 0
+     - every uncontended hit granted within 6 cycles, one and two final acknowledges, and six owners that acknowledge on one edge: every grant within 3 cycles of its final acknowledge, held entries snooped in dispatch order
+   * - ``+test=resets``
+     - 0
      - each reset alone and both together at their minimum length, in mid-traffic, from a random start state, in each cycle of a ring transfer, and an access in the first cycle after each reset
+   * - ``+test=backpressure``
+     - 0
+     - ``snp_ready`` and ``l2_req_ready`` held low for 200 cycles under load
+   * - ``+test=review``
+     - 0
+     - the failing cases of the design review, in order and resources first, then data and the core rules
+   * - ``+test=misstime``
+     - 0
+     - a miss waiting in a set while hits stream in under L2 back-pressure: set wait queue order, worst time from acceptance to grant against ``M``
+   * - ``+test=ring``
+     - 1
+     - registers, node address, enables and slot table under traffic, queue overflow
    * - ``+test=ecc``
-     - single and double injection from the ring, counters, error grants
+     - 1
+     - single and double injection from the ring, counters, error grants, every opcode on a line of the other slice
+   * - ``+test=testmode``
+     - 0
+     - reset synchronizers bypassed, ring domain on ``clk``
+   * - ``+test=replays``
+     - 0
+     - grants due together, longest waiter first, waiter chains, blockers that free during a lookup, victim order, and the ready order of one core's waiters
+
+Every run that grants after acknowledges prints its worst final acknowledge to
+grant time as ``FIGURE final_ack_grant_worst_cycles``. The reference model
+fails a grant later than 3 cycles after its final acknowledge, a requester with
+more than three transactions snooped and not yet granted, and a lookup that
+is granted ahead of a miss that surely waited in its set when the lookup
+issued. A bench assertion fails when ``slice_id`` changes while either reset is
+released (``make bench-strap-case`` shows it failing).
+
+Miss-time bound
+~~~~~~~~~~~~~~~
+
+The ``misstime`` run bounds the low spells of both ready inputs, so that every
+term of the worst-case miss time ``M`` of the interface specification is
+finite for the bench's models. The run computes ``M`` from these settings and
+prints it with the measured worst (``FIGURE miss_time_bound_cycles``,
+``FIGURE miss_time_worst_cycles``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - bench model
+     - value
+   * - ``N``
+     - ``TRACKER_ENTRIES``
+     - 24
+   * - ``G``
+     - reset slot table
+     - 6
+   * - ``S``
+     - ``snp_ready`` 80% duty, never low more than 3 cycles in a row
+     - 4
+   * - ``K``
+     - acknowledge 2 cycles after the snoop, or 3 cycles after a held fill, which arrives 4 cycles after L2 takes the request. A core sends one acknowledge a cycle, so 23 others may go first
+     - 31
+   * - ``L``
+     - ``l2_req_ready`` low for 40 cycles, then high for 6
+     - 41
+   * - ``M``
+     - 
+     - 3,196,345 cycles
+
+A fill hold is bounded by the fill latency alone, because a snoop of a line
+can only come from a transaction that issued after the previous one on that
+line had its L2 request taken.
 
 .. list-table:: Own checks
    :header-rows: 1
@@ -898,6 +967,19 @@ Verification plan
      - no trunk segment below met3 beyond pin access, an empty site beside every padded cell, no shape near a reserved track
    * - floorplan check in CI
      - outline, macro orientation and clearance of reserved tracks, pin sides and layers, chains
+   * - unit clock gates (``make gate-check``)
+     - the four ``clk`` gate enables low after ``G + 7`` idle cycles, and a queue gate enable low while the cores of its edge have sent nothing since reset
+
+The gate check counts an idle stretch from the first cycle in which every
+transaction is granted, every acknowledge is in, no credit is owed and no core
+or L2 port is active. An evicting entry can still wait ``G - 1`` cycles for
+its install write, which is written four cycles after issue, and the entry
+frees in the cycle after. With two cycles for the acknowledge of the previous
+cycle and enables that follow registered state, the check allows ``G + 7``
+cycles (13 with the reset table) before it requires the four enables low. The
+queue gate of an edge is checked once its cores have all their credits and no
+port activity for two cycles, if they have sent nothing since reset, because
+such cores hold no line and can be neither snooped nor granted.
 
 Each of these checks must be seen to fail once on a bad input, which is kept
 under ``tests/cases/``.

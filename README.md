@@ -79,6 +79,7 @@ case under `tests/cases/` that makes it fail):
 | clock skew at ss, ff and tt, one corner a session | `clock-skew` | pass |
 | idle power against the workload's | `idle-power` | pass |
 | scan chain balance (5%) | `scan-shift` | pass |
+| unit clock gates closed when idle and on a quiet edge | `gate-check` | pass on the RTL (not a layout check) |
 | rule report: trunks on met3-met4, empty site beside padded cells, reserved met4 tracks | `rule-report` | 2 passed, 1 open |
 | clock-pin slew | none | not made: the constraints set no clock-path transition limit, only the design-wide 0.75 ns, which sign-off's electrical check judges |
 
@@ -87,9 +88,10 @@ to three grants due together on one core (one completion port carries one
 grant a cycle), two fairness cases of waiting misses, and the east and west
 pin groups taller than the row channel; `doc/design_review.rst` lists each.
 Two mutants of the control logic survive sign-off's mutant check (103 and
-106, which hold a unit clock-gate enable high and change no port); the
-idle-power check's gate items would see them, but they were not run through
-it. Macro timing, power and IR figures rest on the SRAM's typical-only
+106, which hold a unit clock-gate enable high and change no port). The
+sign-off bench cannot see them, and `make gate-check` now checks the four unit
+gate enables on the RTL instead; its cases hold each enable at 1 and make it
+fail. Macro timing, power and IR figures rest on the SRAM's typical-only
 Liberty view and are estimates.
 
 Figures are from commit 4b05c43 (layout run `route-24-h`, sign-off run
@@ -129,7 +131,8 @@ its scripts, settings or inputs changes.
 | `make signoff` | the whole level from a clean checkout: layout to GDS, equivalence of the final netlist, hand-off views, the sign-off command (about 26 minutes) and the own checks; prints a line for each step and the count of failures |
 | `make layout-checks`, `make idle-power`, `make scan-shift`, `make reset-x` | the own checks |
 | `make routed-image`, `make layout-image` | the pictures in `doc/images/` |
-| `make bench` | every run of the testbench in Verilator (`make bench-faults` plants a fault for each run) |
+| `make bench` | every run of the testbench in Verilator (`make bench-faults` plants a fault for each run, `make bench-strap-case` changes `slice_id` in mid-run) |
+| `make gate-check` | the bench with a checker of the four unit clock gates bound to the design (`make -j4 gate-check-cases` holds each enable at 1) |
 | `make model` | both Murphi models (needs the Debian package rumur; outside CI) |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
 | `make equivalence`, `make equivalence-final` | placed and final netlists proved equal to the RTL |
