@@ -1653,7 +1653,7 @@ module barbtail_dir_tb;
     int waiter_cores [3];
     int unsigned filler_line [$];
     int pointer;
-    longint released [4];
+    barbtail_txn holder [4];
     barbtail_txn waiter [3];
 
     for (int i = 0; i < fillers; i++) filler_line.push_back(line_at(1, 420 + i, 1));
@@ -1685,13 +1685,22 @@ module barbtail_dir_tb;
     if (!model.rr_known[0]) report.fail("round-robin pointer of bank 0 unknown to the bench");
     pointer = model.rr[0];
 
-    // free the holders one at a time
-    for (int w = 0; w < 4; w++) begin
-      released[w] = cycle;
+    // Free the holders one acknowledge at a time. The fourth holder's snoop waits for the snoop
+    // release and reaches core 5 after the fillers', so acknowledges go on until every holder has
+    // its final one, and the wake is timed from the blocker's.
+    for (int w = 0; w < 4; w++) holder[w] = model.find(holder_core, line_at(0, set, w + 1));
+    for (int step = 0; step < 8; step++) begin
+      bit all_in = 1;
+      for (int w = 0; w < 4; w++) if (holder[w] != null && holder[w].final_ack_cycle < 0) all_in = 0;
+      if (all_in) break;
       release_one_ack(hold_core);
       cycles(40);
     end
-    check_wake(waiter[0], released[pointer], $sformatf("first waiter with %0d fillers", fillers));
+    if (holder[pointer] == null || holder[pointer].final_ack_cycle < 0)
+      report.fail($sformatf("waiter chain with %0d fillers: the blocker in way %0d never had its final acknowledge",
+                            fillers, pointer));
+    else
+      check_wake(waiter[0], holder[pointer].final_ack_cycle - 1, $sformatf("first waiter with %0d fillers", fillers));
     for (int wait_cycles = 0; wait_cycles < 400; wait_cycles++) begin
       if (waiter[2] == null || waiter[2].finished) break;
       @(posedge clk);
