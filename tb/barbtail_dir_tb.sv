@@ -870,7 +870,7 @@ module barbtail_dir_tb;
     return 8 * i + w + 5 + r + f + 3;
   endfunction
 
-  // Hits from cores 1 to 4 to the lines that set_key holds, one request per core at a time.
+  // Hits from cores 1 to 4 to the lines resident in set sk, one request per core at a time.
   task automatic set_stream(int sk, int length);
     for (int step = 0; step < length; step++) begin
       for (int c = 1; c <= 4; c++) begin
@@ -894,7 +894,6 @@ module barbtail_dir_tb;
     int unsigned lines [4];
     int unsigned miss_line = line_at(0, 260, 5);
     int sk = set_key(miss_line);
-    barbtail_txn holders [4];
     barbtail_txn waiter;
     int blocker;
     int worst = 0;
@@ -924,7 +923,6 @@ module barbtail_dir_tb;
       send(1 + w, lines[w], OP_READ_UNIQUE);
     end
     cycles(20);
-    foreach (lines[w]) holders[w] = model.find(1 + w, lines[w]);
     send(5, miss_line, OP_READ_UNIQUE);
     cycles(20);
     waiter = model.find(5, miss_line);
