@@ -31,6 +31,8 @@ class barbtail_txn;
   bit evict_optional;                  // free way uncertain at lookup
   bit replay_possible;
   barbtail_txn blocked_by;             // replays only after this entry completes
+  bit waits_for_way;                   // found every way of its set held at its first lookup
+  barbtail_txn behind;                 // set waiter that it must not overtake
   bit protocol_error;
   bit holds_way;
   bit invalidates_way;
@@ -48,6 +50,8 @@ class barbtail_txn;
   bit l2_taken;
   bit finished;
   longint release_cycle;
+  bit held;                            // its snoops may have waited for the snoop release
+  longint held_until;                  // cycle its requester had fewer than three active, -1 unknown
   longint first_event_cycle;
   longint finish_cycle;
   bit watchdog_reported;
@@ -79,6 +83,8 @@ class barbtail_txn;
     evict_optional = 0;
     replay_possible = 0;
     blocked_by = null;
+    waits_for_way = 0;
+    behind = null;
     protocol_error = 0;
     holds_way = 0;
     invalidates_way = 0;
@@ -94,6 +100,8 @@ class barbtail_txn;
     l2_taken = 0;
     finished = 0;
     release_cycle = 0;
+    held = 0;
+    held_until = -1;
     first_event_cycle = -1;
     finish_cycle = -1;
     watchdog_reported = 0;
@@ -124,6 +132,10 @@ class barbtail_dir_model;
   int snoop_slack = 2;
   int l2_slack = 2;
   int watchdog_cycles = 3000;
+
+  // SNOOP RELEASE
+  localparam int ACTIVE_LIMIT = 3;     // entries of one requester with snoops out and no grant
+  localparam int FINAL_ACK_LIMIT = 3;  // final acknowledge to grant, cycles
 
   // DIRECTORY CONTENT
   int dir_state[int unsigned];
@@ -183,6 +195,7 @@ class barbtail_dir_model;
   int lifetime_count;
   int occupancy;
   int occupancy_max;
+  int behind_checked;
 
   function new(barbtail_report report);
     this.report = report;
@@ -195,6 +208,7 @@ class barbtail_dir_model;
     lifetime_count = 0;
     occupancy = 0;
     occupancy_max = 0;
+    behind_checked = 0;
     reset();
   endfunction
 
@@ -404,13 +418,43 @@ class barbtail_dir_model;
         victim_of.delete(t.line);
       end
     end
-    if (t.op <= OP_DIRTY_EVICT && t.line[0] == SLICE && dir_state.exists(t.line)
+    if (t.op <= OP_DIRTY_EVICT && t.line[0] == slice_strap[0]
+        && (t.op < OP_CLEAN_EVICT || dir_state.exists(t.line)))
+      join_wait_queue(sk, t);
+    if (t.op <= OP_DIRTY_EVICT && t.line[0] == slice_strap[0] && dir_state.exists(t.line)
         && older_open_in_set(sk, t)) begin
       t.deferred = 1;
       t.replay_possible = 1;
       return;
     end
     evaluate(t, now);
+  endfunction
+
+  // SET WAIT QUEUE
+  // A lookup that may take a way waits while an older entry of its set may be waiting, so its
+  // timing is not checked. Behind an entry that surely waits, it must not be granted first.
+  function void join_wait_queue(int sk, barbtail_txn t);
+    foreach (active[i]) begin
+      barbtail_txn h = active[i];
+      if (h == t || h.finished || h.commit_seq >= t.commit_seq || set_key(h.line) != sk) continue;
+      if (!h.replay_possible || h.has_event()) continue;
+      t.replay_possible = 1;
+      if (h.waits_for_way && h.issue_exact && t.issue_exact && t.issue_cycle > h.issue_cycle
+          && (t.behind == null || h.commit_seq < t.behind.commit_seq))
+        t.behind = h;
+    end
+  endfunction
+
+  // A waiter replays at least five cycles before its first event, so a lookup issued earlier
+  // than six cycles before that event was issued while it still waited.
+  function void check_wait_queue(barbtail_txn t);
+    barbtail_txn w = t.behind;
+    if (w == null || t.grant == GRANT_ERROR || (t.op >= OP_CLEAN_EVICT && !t.holds_way)) return;
+    if (w.first_event_cycle >= 0 && t.issue_cycle >= w.first_event_cycle - 6) return;
+    behind_checked++;
+    if (!w.cpl_seen)
+      report.fail($sformatf("set wait queue: %s, issued in cycle %0d, took a way in set 0x%03h ahead of %s, which waited for a way there since its issue in cycle %0d",
+                            t.describe(), t.issue_cycle, set_key(t.line), w.describe(), w.issue_cycle));
   endfunction
 
   // WAY STATE
@@ -495,7 +539,7 @@ class barbtail_dir_model;
     t.l2_at_ack = 0;
     t.grant_at_ack = 0;
 
-    if (t.op > OP_DIRTY_EVICT || line[0] != SLICE) begin
+    if (t.op > OP_DIRTY_EVICT || line[0] != slice_strap[0]) begin
       t.grant = GRANT_ERROR;
       t.protocol_error = 1;
       bump_proto();
@@ -606,6 +650,7 @@ class barbtail_dir_model;
     int possible_free = 0;
     int install_way = -1;
     bit install_exact = 1;
+    bit waits = 0;
 
     t.miss = 1;
     t.grant = grant;
@@ -632,6 +677,20 @@ class barbtail_dir_model;
       install_exact = 0;
     end
 
+    // A miss that finds no way free waits, and its replay is a new lookup that may find an
+    // invalid way, so whether it evicts stays open.
+    if (!open && possible_free <= 0 && !(set_unknown.exists(sk) && set_unknown[sk])) begin
+      int free_ways = 0;
+      int held_ways = 0;
+      for (int w = 0; w < 4; w++) begin
+        int status = way_status(sk, w, t, now);
+        if (status == 0) free_ways++;
+        if (status == 2) held_ways++;
+      end
+      if (free_ways == 0) waits = 1;
+      if (held_ways == 4 && t.issue_exact) t.waits_for_way = 1;
+    end
+
     set_entry(t.line, state, sharers);
     set_count[sk] = count + 1;
 
@@ -645,20 +704,13 @@ class barbtail_dir_model;
         way_of[t.line] = -1;
         set_unknown[sk] = 1;
       end
-    end else if (!open && possible_free <= 0) begin
+    end else if (!open && possible_free <= 0 && !waits) begin
       t.evicting = 1;
       t.victim_open = 1;
       t.grant_at_ack = 1;
       t.l2_at_ack = 1;
       way_of[t.line] = -1;
-      if (!(set_unknown.exists(sk) && set_unknown[sk])) begin
-        int free_ways = 0;
-        for (int w = 0; w < 4; w++)
-          if (way_status(sk, w, t, now) == 0) free_ways++;
-        if (free_ways == 0) t.replay_possible = 1;
-      end else begin
-        t.replay_possible = 1;
-      end
+      if (set_unknown.exists(sk) && set_unknown[sk]) t.replay_possible = 1;
     end else begin
       t.evict_optional = 1;
       t.replay_possible = 1;
@@ -791,9 +843,53 @@ class barbtail_dir_model;
     return 0;
   endfunction
 
+  // SNOOP RELEASE
+  function bit may_snoop(barbtail_txn a);
+    if (a.finished || a.cpl_seen || !a.committed) return 0;
+    return a.snoop_mask != 0 || a.victim_open || a.evict_optional || a.deferred;
+  endfunction
+
+  // Older entries of t's requester that may still count as active, or wait for release ahead of t.
+  function int older_snooping(barbtail_txn t);
+    int count = 0;
+    foreach (active[i]) begin
+      barbtail_txn a = active[i];
+      if (a == t || a.core != t.core || a.commit_seq >= t.commit_seq) continue;
+      if (may_snoop(a)) count++;
+    end
+    return count;
+  endfunction
+
+  // Snoops of t fall due at dispatch, or once fewer than three older entries of its requester
+  // still wait for their grant.
+  function bit snoops_due(barbtail_txn t, longint now);
+    longint due = t.issue_cycle + 6;
+    if (older_snooping(t) >= ACTIVE_LIMIT) begin
+      t.held = 1;
+      t.held_until = -1;
+      return 0;
+    end
+    if (t.held && t.held_until < 0) t.held_until = now;
+    if (t.held && t.held_until + 4 > due) due = t.held_until + 4;
+    return due + snoop_slack <= now;
+  endfunction
+
+  // An entry is active from its snoops until its grant leaves the port. The bench sees the first
+  // snoop after the release and the grant when it leaves, so its count never exceeds the slice's.
+  function void check_active(barbtail_txn t);
+    int count = 0;
+    foreach (active[i]) begin
+      barbtail_txn a = active[i];
+      if (a.core == t.core && a.snooped != 0 && !a.cpl_seen && a.grant_at_ack) count++;
+    end
+    if (count > ACTIVE_LIMIT)
+      report.fail($sformatf("snoop release: core %0d has %0d transactions with snoops out and no grant, at most %0d may be active (%s is the last)",
+                            t.core, count, ACTIVE_LIMIT, t.describe()));
+  endfunction
+
   // SNOOPS
   function barbtail_txn snoop_present(int k, logic [31:0] data, longint now);
-    int unsigned line = {data[31:7], SLICE[0]};
+    int unsigned line = {data[31:7], slice_strap[0]};
     bit downgrade = data[6];
     int j = data[5:0];
     barbtail_txn t;
@@ -807,6 +903,10 @@ class barbtail_dir_model;
       if (line != t.snoop_line || downgrade != t.snoop_downgrade || !t.snoop_mask[k] || t.snooped[k])
         report.fail($sformatf("snoop to core %0d (%s 0x%07h index %0d) does not belong to %s",
                               k, downgrade ? "downgrade" : "invalidate", line, j, t.describe()));
+      if (t.snooped == 0) begin
+        t.snooped[k] = 1;
+        check_active(t);
+      end
       t.snooped[k] = 1;
       t.saw_event(now);
       return t;
@@ -861,6 +961,7 @@ class barbtail_dir_model;
       report.fail($sformatf("snoop for %s before its dispatch", t.describe()));
     t.snooped[k] = 1;
     t.saw_event(now);
+    check_active(t);
     return t;
   endfunction
 
@@ -873,7 +974,7 @@ class barbtail_dir_model;
       foreach (active[i]) begin
         barbtail_txn t = active[i];
         if (t.finished || !t.snoop_mask[k] || t.snooped[k] || t.evicting || !t.timing_exact()) continue;
-        if (t.issue_cycle + 6 + snoop_slack <= now) begin
+        if (snoops_due(t, now)) begin
           report.fail($sformatf("snoop port of core %0d idle while a snoop for %s is due",
                                 k, t.describe()));
           t.snooped[k] = 1;
@@ -954,6 +1055,9 @@ class barbtail_dir_model;
     if (t.grant_at_ack) begin
       if (t.final_ack_cycle < 0 || now < t.final_ack_cycle + 2)
         report.fail($sformatf("%s granted before its final acknowledge", t.describe()));
+      else if (now - t.final_ack_cycle - 1 > FINAL_ACK_LIMIT)
+        report.fail($sformatf("snoop release: %s granted %0d cycles after its final acknowledge, limit %0d",
+                              t.describe(), now - t.final_ack_cycle - 1, FINAL_ACK_LIMIT));
     end else begin
       if (fa_due)
         report.fail($sformatf("%s granted ahead of a due final-acknowledge grant", t.describe()));
@@ -963,6 +1067,7 @@ class barbtail_dir_model;
         ao_latency_max = int'(now - t.sent_cycle - 1);
     end
     if (t.grant_at_ack) check_final_order(c, t, now);
+    check_wait_queue(t);
     t.cpl_seen = 1;
     t.cpl_cycle = now;
     t.saw_event(now);
