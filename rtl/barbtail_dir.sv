@@ -211,6 +211,7 @@ module barbtail_dir
   logic [ENTRIES-1:0][CORES-1:0]     entry_core_select;
   logic [ENTRIES-1:0][11:0]          entry_completion;
   logic [ENTRIES-1:0]                grant_taken;
+  logic [CORES-1:0]                  final_taken;
   logic [ENTRIES-1:0]                l2_ready;
   logic [ENTRIES-1:0][39:0]          entry_l2_request;
   logic [ENTRIES-1:0]                l2_taken;
@@ -402,6 +403,7 @@ module barbtail_dir
     .entry_core_select   (entry_core_select),
     .entry_completion    (entry_completion),
     .grant_taken         (grant_taken),
+    .final_taken         (final_taken),
     .l2_ready            (l2_ready),
     .entry_l2_request    (entry_l2_request),
     .l2_taken            (l2_taken),
@@ -478,6 +480,7 @@ module barbtail_dir
     .entry_core_select (entry_core_select),
     .entry_completion  (entry_completion),
     .grant_taken       (grant_taken),
+    .final_taken       (final_taken),
     .cpl_valid         (cpl_valid),
     .cpl_data          (cpl_data),
     .active            (grant_active)

@@ -454,6 +454,7 @@ module barbtail_dir_pipe
   always_comb begin
     outcome = '0;
     outcome.index = 6'(s2_index);
+    outcome.core = s2_core;
     outcome.snoop_tag = s2_tag;
     outcome.grant = 1'b1;
     outcome.grant_code = grant_code;

@@ -15,6 +15,7 @@ module barbtail_grant
   input  logic [ENTRIES-1:0][CORES-1:0]  entry_core_select,
   input  logic [ENTRIES-1:0][11:0]       entry_completion,
   output logic [ENTRIES-1:0]             grant_taken,
+  output logic [CORES-1:0]               final_taken,
 
   output logic [CORES-1:0]               cpl_valid,
   output logic [CORES-1:0][11:0]         cpl_data,
@@ -98,6 +99,7 @@ module barbtail_grant
       end
     end
 
+    assign final_taken[p] = found & final_group;
     assign cpl_valid[p] = completion_valid;
     assign cpl_data[p] = completion;
     // The enable is taken from the pending bits, which settle early in the cycle.

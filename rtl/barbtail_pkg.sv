@@ -43,6 +43,7 @@ package barbtail_pkg;
   // Outcome of one lookup, sent from the S3 register to its tracker entry at E4.
   typedef struct packed {
     logic [5:0]  index;
+    logic [2:0]  core;
     logic        install;          // install write made, nothing else changes
     logic        hold_off;         // the lookup waits for the blocker
     logic        ready;            // the blocker freed after the S1 search

@@ -64,6 +64,7 @@ module barbtail_tracker
   output logic [ENTRIES-1:0][CORES-1:0] entry_core_select,
   output logic [ENTRIES-1:0][11:0]    entry_completion,
   input  logic [ENTRIES-1:0]          grant_taken,
+  input  logic [CORES-1:0]            final_taken,
   output logic [ENTRIES-1:0]          l2_ready,
   output logic [ENTRIES-1:0][39:0]    entry_l2_request,
   input  logic [ENTRIES-1:0]          l2_taken,
@@ -89,6 +90,8 @@ module barbtail_tracker
   logic [ENTRIES-1:0]                  downgrade;
   logic [ENTRIES-1:0][14:0]            snoop_tag;
   logic [ENTRIES-1:0][1:0]             grant_code;
+  logic [ENTRIES-1:0]                  release_wait;
+  logic [ENTRIES-1:0][INDEX_WIDTH-1:0] ticket;
 
   // PER-ENTRY CONTROLS
   logic [ENTRIES-1:0]                  alloc_vector;
@@ -99,6 +102,9 @@ module barbtail_tracker
   logic [ENTRIES-1:0][CORES-1:0]       ack_clear;
   logic [ENTRIES-1:0][CORES-1:0]       snoop_taken;
   logic [CORES-1:0][ENTRIES-1:0]       core_member;
+  logic                                dispatch_hold;
+  logic [INDEX_WIDTH-1:0]              dispatch_ticket;
+  logic [ENTRIES-1:0]                  release_vector;
 
   logic [ENTRIES-1:0]                  first_free;
   logic [ENTRIES-1:0]                  next_valid;
@@ -193,7 +199,10 @@ module barbtail_tracker
       .dispatch_grant_final (dispatch.grant_final),
       .dispatch_grant_code  (dispatch.grant_code),
       .dispatch_evict       (dispatch.evict),
+      .dispatch_hold        (dispatch_hold),
+      .dispatch_ticket      (dispatch_ticket),
       .tail_clear           (tail_clear_vector[j]),
+      .release_now          (release_vector[j]),
       .ack_clear            (ack_clear[j]),
       .snoop_taken          (snoop_taken[j]),
       .l2_taken             (l2_taken[j]),
@@ -213,6 +222,8 @@ module barbtail_tracker
       .ready                (ready[j]),
       .snoop_pending        (snoop_pending[j]),
       .ack_pending          (ack_pending[j]),
+      .release_wait         (release_wait[j]),
+      .ticket               (ticket[j]),
       .downgrade            (downgrade[j]),
       .snoop_tag            (snoop_tag[j]),
       .l2_ready             (l2_ready[j]),
@@ -229,6 +240,78 @@ module barbtail_tracker
       for (int j = 0; j < ENTRIES; j++) begin
         core_member[c][j] = valid[j] & (core[j] == 3'(c));
         entry_core_select[j][c] = core[j] == 3'(c);
+      end
+    end
+  end
+
+  // SNOOP RELEASE
+  // At most three entries of one requester have their snoops out with the grant still to send. A
+  // snooping lookup beyond that is held with a ticket, and held entries are released in ticket
+  // order, one each time a final-acknowledge grant of that core leaves its port.
+  logic [CORES-1:0][1:0]             active_count;
+  logic [CORES-1:0][INDEX_WIDTH-1:0] hold_next;
+  logic [CORES-1:0][INDEX_WIDTH-1:0] hold_serve;
+  logic [CORES-1:0]                  held_any;
+  logic [CORES-1:0]                  release_open;
+  logic [CORES-1:0]                  release_go;
+  logic [CORES-1:0]                  direct_open;
+  logic                              dispatch_snooping;
+  logic [CORES-1:0]                  dispatch_direct;
+  logic [CORES-1:0]                  dispatch_held;
+
+  always_comb begin
+    for (int c = 0; c < CORES; c++) begin
+      held_any[c] = hold_next[c] != hold_serve[c];
+      release_open[c] = active_count[c] != 2'd3;
+      release_go[c] = release_open[c] & held_any[c];
+      direct_open[c] = release_open[c] & ~held_any[c];
+    end
+  end
+
+  assign dispatch_snooping = dispatch_valid & ~dispatch.install & ~dispatch.hold_off & (|dispatch.snoop);
+
+  always_comb begin
+    dispatch_hold = 1'b0;
+    dispatch_ticket = '0;
+    for (int c = 0; c < CORES; c++) begin
+      dispatch_direct[c] = dispatch_snooping & (dispatch.core == 3'(c)) & direct_open[c];
+      dispatch_held[c] = dispatch_snooping & (dispatch.core == 3'(c)) & ~direct_open[c];
+      if (dispatch.core == 3'(c)) begin
+        dispatch_hold = dispatch_held[c];
+        dispatch_ticket = hold_next[c];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < ENTRIES; j++) begin
+      release_vector[j] = 1'b0;
+      for (int c = 0; c < CORES; c++) begin
+        if (core[j] == 3'(c)) begin
+          release_vector[j] = release_wait[j] & release_go[c] & (ticket[j] == hold_serve[c]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_count <= '0;
+      hold_next <= '0;
+      hold_serve <= '0;
+    end else begin
+      for (int c = 0; c < CORES; c++) begin
+        if ((dispatch_direct[c] | release_go[c]) && !final_taken[c]) begin
+          active_count[c] <= active_count[c] + 2'd1;
+        end else if (final_taken[c] && !(dispatch_direct[c] | release_go[c])) begin
+          active_count[c] <= active_count[c] - 2'd1;
+        end
+        if (dispatch_held[c]) begin
+          hold_next[c] <= hold_next[c] + INDEX_WIDTH'(1);
+        end
+        if (release_go[c]) begin
+          hold_serve[c] <= hold_serve[c] + INDEX_WIDTH'(1);
+        end
       end
     end
   end
@@ -413,7 +496,7 @@ module barbtail_tracker
 
     always_comb begin
       for (int j = 0; j < ENTRIES; j++) begin
-        request[j] = snoop_pending[j][p];
+        request[j] = snoop_pending[j][p] & ~release_wait[j];
       end
     end
 

@@ -38,7 +38,12 @@ module barbtail_tracker_entry
   input  logic                   dispatch_grant_final,
   input  logic [1:0]             dispatch_grant_code,
   input  logic                   dispatch_evict,
+  input  logic                   dispatch_hold,
+  input  logic [INDEX_WIDTH-1:0] dispatch_ticket,
   input  logic                   tail_clear,
+
+  // SNOOP RELEASE
+  input  logic                   release_now,
 
   // SENDERS AND ACKNOWLEDGES
   input  logic [5:0]             ack_clear,
@@ -62,6 +67,8 @@ module barbtail_tracker_entry
   output logic                   ready,
   output logic [5:0]             snoop_pending,
   output logic [5:0]             ack_pending,
+  output logic                   release_wait,
+  output logic [INDEX_WIDTH-1:0] ticket,
   output logic                   downgrade,
   output logic [14:0]            snoop_tag,
   output logic                   l2_ready,
@@ -232,6 +239,18 @@ module barbtail_tracker_entry
     end
   end
 
+  // SNOOP RELEASE
+  // A held entry keeps its snoops until the tracker releases it in its core's dispatch order.
+  always_ff @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_wait <= 1'b0;
+    end else if (outcome) begin
+      release_wait <= dispatch_hold;
+    end else if (release_now) begin
+      release_wait <= 1'b0;
+    end
+  end
+
   always_ff @(posedge outcome_clk) begin
     way <= dispatch_way;
     downgrade <= dispatch_downgrade;
@@ -239,12 +258,13 @@ module barbtail_tracker_entry
     l2_hold <= dispatch_l2_hold;
     grant_final <= dispatch_grant_final;
     grant_code <= dispatch_grant_code;
+    ticket <= dispatch_ticket;
   end
 
   // SENDER REQUESTS
   // A final-acknowledge grant is due in the cycle its last acknowledge arrives from the port register.
   assign l2_ready = l2_pending & (~l2_hold | ~(|ack_pending));
-  assign grant_due_final = grant_pending & grant_final & ~(|ack_left);
+  assign grant_due_final = grant_pending & grant_final & ~(|ack_left) & ~release_wait;
   assign grant_due_once = grant_pending & ~grant_final;
 
 endmodule
