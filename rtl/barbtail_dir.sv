@@ -195,6 +195,7 @@ module barbtail_dir
   logic [1:0]                        lookup_way;
   logic                              lookup_install;
   logic                              lookup_miss_wait;
+  logic                              lookup_tail;
   logic [WAYS-1:0]                   lookup_busy;
   logic [WAYS-1:0][INDEX_WIDTH-1:0]  lookup_holder;
   logic                              lookup_waiter;
@@ -384,6 +385,7 @@ module barbtail_dir
     .lookup_way          (lookup_way),
     .lookup_install      (lookup_install),
     .lookup_miss_wait    (lookup_miss_wait),
+    .lookup_tail         (lookup_tail),
     .lookup_busy         (lookup_busy),
     .lookup_holder       (lookup_holder),
     .lookup_waiter       (lookup_waiter),
@@ -428,6 +430,7 @@ module barbtail_dir
     .lookup_way          (lookup_way),
     .lookup_install      (lookup_install),
     .lookup_miss_wait    (lookup_miss_wait),
+    .lookup_tail         (lookup_tail),
     .lookup_busy         (lookup_busy),
     .lookup_holder       (lookup_holder),
     .lookup_waiter       (lookup_waiter),

@@ -21,6 +21,7 @@ module barbtail_dir_pipe
   input  logic [1:0]                         lookup_way,
   input  logic                               lookup_install,
   input  logic                               lookup_miss_wait,
+  input  logic                               lookup_tail,
   input  logic [WAYS-1:0]                    lookup_busy,
   input  logic [WAYS-1:0][INDEX_WIDTH-1:0]   lookup_holder,
   input  logic                               lookup_waiter,
@@ -94,6 +95,7 @@ module barbtail_dir_pipe
   logic [1:0]                        s1_way;
   logic                              s1_install;
   logic                              s1_miss_wait;
+  logic                              s1_tail;
   logic [WAYS-1:0]                   s1_busy;
   logic [WAYS-1:0][INDEX_WIDTH-1:0]  s1_holder;
   logic                              s1_waiter;
@@ -125,6 +127,7 @@ module barbtail_dir_pipe
     s1_way <= lookup_way;
     s1_install <= lookup_install;
     s1_miss_wait <= lookup_miss_wait;
+    s1_tail <= lookup_tail;
     s1_busy <= lookup_busy;
     s1_holder <= lookup_holder;
     s1_waiter <= lookup_waiter;
@@ -144,6 +147,7 @@ module barbtail_dir_pipe
   logic [1:0]                        s2_way;
   logic                              s2_install;
   logic                              s2_miss_wait;
+  logic                              s2_tail;
   logic [WAYS-1:0]                   s2_busy;
   logic [WAYS-1:0][INDEX_WIDTH-1:0]  s2_holder;
   logic                              s2_waiter;
@@ -191,6 +195,7 @@ module barbtail_dir_pipe
     s2_way <= s1_way;
     s2_install <= s1_install;
     s2_miss_wait <= s1_miss_wait;
+    s2_tail <= s1_tail;
     s2_busy <= s1_busy;
     s2_holder <= s1_holder;
     s2_waiter <= s1_waiter;
@@ -210,6 +215,7 @@ module barbtail_dir_pipe
   logic                              s3_single;
   logic                              s3_double;
   logic                              s3_protocol;
+  logic                              s3_leave_last;
 
   logic                              copy1_clk;
   logic [INDEX_WIDTH-1:0]            copy1_index;
@@ -217,7 +223,8 @@ module barbtail_dir_pipe
   logic [WAYS-1:0][23:0]             copy1_data;
   logic                              copy1_claim;
   logic [1:0]                        copy1_way;
-  logic                              copy1_miss_wait;
+  logic                              copy1_tail;
+  logic                              copy1_leave_last;
 
   logic                              copy2_valid;
   logic                              copy2_clk;
@@ -226,7 +233,8 @@ module barbtail_dir_pipe
   logic [WAYS-1:0][23:0]             copy2_data;
   logic                              copy2_claim;
   logic [1:0]                        copy2_way;
-  logic                              copy2_miss_wait;
+  logic                              copy2_tail;
+  logic                              copy2_leave_last;
 
   // S3 DECODE
   dir_entry_t [WAYS-1:0] macro_entry;
@@ -268,13 +276,18 @@ module barbtail_dir_pipe
   end
 
   // S3 BUSY WAYS AND WAITERS
-  // The tracker search missed the claims and waits of the three lookups ahead, so they are added here.
+  // The tracker search missed the claims and the wait queue changes of the three lookups ahead, so
+  // they are added here.
   logic [WAYS-1:0]                   busy;
   logic [WAYS-1:0][INDEX_WIDTH-1:0]  holder;
   logic [WAYS-1:0]                   holder_gone;
   logic                              waiter;
   logic [INDEX_WIDTH-1:0]            waiter_index;
   logic                              waiter_gone;
+  logic                              joined_ahead;
+  logic                              last_in_queue;
+  logic                              queue_ahead;
+  logic                              leave_last;
   logic [ENTRIES-1:0]                freed;
   logic [WAYS-1:0]                   searched_holder_freed;
   logic                              searched_waiter_freed;
@@ -317,21 +330,34 @@ module barbtail_dir_pipe
     end
   end
 
+  // A lookup ahead that joined the set's wait queue is its new last waiter, and one that left a
+  // queue in which it was the last waiter emptied it. The newest of them counts.
   always_comb begin
     waiter = 1'b1;
     waiter_gone = 1'b0;
-    if (s2_match[1] && s3_outcome.miss_wait) begin
+    waiter_index = s2_waiter_index;
+    if (s2_match[1] && s3_outcome.tail) begin
       waiter_index = s3_index;
-    end else if (s2_match[2] && copy1_miss_wait) begin
+    end else if (s2_match[1] && s3_leave_last) begin
+      waiter = 1'b0;
+    end else if (s2_match[2] && copy1_tail) begin
       waiter_index = copy1_index;
-    end else if (s2_match[3] && copy2_miss_wait) begin
+    end else if (s2_match[2] && copy1_leave_last) begin
+      waiter = 1'b0;
+    end else if (s2_match[3] && copy2_tail) begin
       waiter_index = copy2_index;
+    end else if (s2_match[3] && copy2_leave_last) begin
+      waiter = 1'b0;
     end else begin
-      waiter_index = s2_waiter_index;
       waiter = s2_waiter;
       waiter_gone = searched_waiter_freed;
     end
   end
+
+  // A replay of a waiter is the head of its queue and never waits behind it.
+  assign joined_ahead = (s2_match[1] & s3_outcome.tail) | (s2_match[2] & copy1_tail) | (s2_match[3] & copy2_tail);
+  assign last_in_queue = s2_tail & ~joined_ahead;
+  assign queue_ahead = waiter & ~s2_miss_wait;
 
   // S3 TAG COMPARE
   logic [WAYS-1:0]   hit_way;
@@ -474,11 +500,23 @@ module barbtail_dir_pipe
       update_way = s2_way;
     end else if (s2_class == CLASS_ERROR || any_double) begin
       outcome.grant_code = GRANT_ERROR;
+    end else if (queue_ahead && (hit || s2_class != CLASS_EVICT)) begin
+      // An earlier lookup of this set still waits for a way, so this one queues behind the last.
+      outcome.grant = 1'b0;
+      outcome.hold_off = 1'b1;
+      outcome.blocker = 6'(waiter_index);
+      outcome.ready = waiter_gone;
+      outcome.miss_wait = 1'b1;
+      outcome.tail = 1'b1;
+      outcome.tail_clear = 1'b1;
+      outcome.tail_clear_index = 6'(waiter_index);
     end else if (hit && busy[hit_index]) begin
       outcome.grant = 1'b0;
       outcome.hold_off = 1'b1;
       outcome.blocker = 6'(holder[hit_index]);
       outcome.ready = holder_gone[hit_index];
+      outcome.miss_wait = 1'b1;
+      outcome.tail = ~s2_miss_wait;
     end else if (hit) begin
       outcome.claim = 1'b1;
       outcome.way = hit_index;
@@ -526,16 +564,6 @@ module barbtail_dir_pipe
       endcase
     end else if (effective_class == CLASS_EVICT) begin
       outcome.grant_code = GRANT_DONE;
-    end else if (waiter && !s2_miss_wait) begin
-      // An older miss already waits for a way of this set, so this one queues behind it.
-      outcome.grant = 1'b0;
-      outcome.hold_off = 1'b1;
-      outcome.blocker = 6'(waiter_index);
-      outcome.ready = waiter_gone;
-      outcome.miss_wait = 1'b1;
-      outcome.tail = 1'b1;
-      outcome.tail_clear = 1'b1;
-      outcome.tail_clear_index = 6'(waiter_index);
     end else if (!victim_found) begin
       outcome.grant = 1'b0;
       outcome.hold_off = 1'b1;
@@ -579,6 +607,8 @@ module barbtail_dir_pipe
     end
   end
 
+  assign leave_last = s2_miss_wait & last_in_queue & ~outcome.hold_off & ~s2_install;
+
   assign next_single = any_single;
   assign next_double = any_double;
   assign next_protocol = ~s2_install & (s2_class == CLASS_ERROR);
@@ -621,6 +651,7 @@ module barbtail_dir_pipe
     s3_single <= next_single;
     s3_double <= next_double;
     s3_protocol <= next_protocol;
+    s3_leave_last <= leave_last;
   end
 
   // BYPASS COPIES
@@ -641,7 +672,8 @@ module barbtail_dir_pipe
     copy1_data <= s3_data;
     copy1_claim <= s3_outcome.claim;
     copy1_way <= s3_outcome.way;
-    copy1_miss_wait <= s3_outcome.miss_wait;
+    copy1_tail <= s3_outcome.tail;
+    copy1_leave_last <= s3_leave_last;
   end
 
   barbtail_clock_gate u_copy2_gate (
@@ -657,7 +689,8 @@ module barbtail_dir_pipe
     copy2_data <= copy1_data;
     copy2_claim <= copy1_claim;
     copy2_way <= copy1_way;
-    copy2_miss_wait <= copy1_miss_wait;
+    copy2_tail <= copy1_tail;
+    copy2_leave_last <= copy1_leave_last;
   end
 
   // DISPATCH

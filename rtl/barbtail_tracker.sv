@@ -37,6 +37,7 @@ module barbtail_tracker
   output logic [1:0]                  lookup_way,
   output logic                        lookup_install,
   output logic                        lookup_miss_wait,
+  output logic                        lookup_tail,
   output logic [WAYS-1:0]             lookup_busy,
   output logic [WAYS-1:0][INDEX_WIDTH-1:0] lookup_holder,
   output logic                        lookup_waiter,
@@ -418,6 +419,7 @@ module barbtail_tracker
     lookup_way = '0;
     lookup_install = 1'b0;
     lookup_miss_wait = 1'b0;
+    lookup_tail = 1'b0;
     for (int j = 0; j < ENTRIES; j++) begin
       if (lookup_select[j]) begin
         lookup_line = lookup_line | line[j][25:1];
@@ -426,6 +428,7 @@ module barbtail_tracker
         lookup_way = lookup_way | way[j];
         lookup_install = lookup_install | install[j];
         lookup_miss_wait = lookup_miss_wait | miss_wait[j];
+        lookup_tail = lookup_tail | tail[j];
       end
     end
   end
