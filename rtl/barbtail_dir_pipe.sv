@@ -291,9 +291,21 @@ module barbtail_dir_pipe
   logic [ENTRIES-1:0]                freed;
   logic [WAYS-1:0]                   searched_holder_freed;
   logic                              searched_waiter_freed;
+  logic                              copy2_freed;
 
   // An entry found by the search may have freed since, and its waiter then wakes at once.
   assign freed = s2_freed | free_vector;
+
+  // The lookup three ahead dispatched one edge after the search, so it can free in this cycle, and
+  // only in this one, before this lookup's own dispatch can see it.
+  always_comb begin
+    copy2_freed = 1'b0;
+    for (int j = 0; j < ENTRIES; j++) begin
+      if (copy2_index == INDEX_WIDTH'(j)) begin
+        copy2_freed = free_vector[j];
+      end
+    end
+  end
 
   always_comb begin
     searched_waiter_freed = 1'b0;
@@ -322,6 +334,7 @@ module barbtail_dir_pipe
         holder[w] = copy1_index;
       end else if (s2_match[3] && copy2_claim && copy2_way == 2'(w)) begin
         holder[w] = copy2_index;
+        holder_gone[w] = copy2_freed;
       end else begin
         holder[w] = s2_holder[w];
         busy[w] = s2_busy[w];
