@@ -92,7 +92,6 @@ module barbtail_tracker
   logic [ENTRIES-1:0][14:0]            snoop_tag;
   logic [ENTRIES-1:0][1:0]             grant_code;
   logic [ENTRIES-1:0]                  release_wait;
-  logic [ENTRIES-1:0][INDEX_WIDTH-1:0] ticket;
 
   // PER-ENTRY CONTROLS
   logic [ENTRIES-1:0]                  alloc_vector;
@@ -104,8 +103,8 @@ module barbtail_tracker
   logic [ENTRIES-1:0][CORES-1:0]       snoop_taken;
   logic [CORES-1:0][ENTRIES-1:0]       core_member;
   logic                                dispatch_hold;
-  logic [INDEX_WIDTH-1:0]              dispatch_ticket;
-  logic [ENTRIES-1:0]                  release_vector;
+  logic [INDEX_WIDTH-1:0]              dispatch_ahead;
+  logic [ENTRIES-1:0]                  order_step;
 
   logic [ENTRIES-1:0]                  first_free;
   logic [ENTRIES-1:0]                  next_valid;
@@ -201,9 +200,9 @@ module barbtail_tracker
       .dispatch_grant_code  (dispatch.grant_code),
       .dispatch_evict       (dispatch.evict),
       .dispatch_hold        (dispatch_hold),
-      .dispatch_ticket      (dispatch_ticket),
+      .dispatch_ahead       (dispatch_ahead),
       .tail_clear           (tail_clear_vector[j]),
-      .release_now          (release_vector[j]),
+      .order_step           (order_step[j]),
       .ack_clear            (ack_clear[j]),
       .snoop_taken          (snoop_taken[j]),
       .l2_taken             (l2_taken[j]),
@@ -224,7 +223,6 @@ module barbtail_tracker
       .snoop_pending        (snoop_pending[j]),
       .ack_pending          (ack_pending[j]),
       .release_wait         (release_wait[j]),
-      .ticket               (ticket[j]),
       .downgrade            (downgrade[j]),
       .snoop_tag            (snoop_tag[j]),
       .l2_ready             (l2_ready[j]),
@@ -247,11 +245,10 @@ module barbtail_tracker
 
   // SNOOP RELEASE
   // At most three entries of one requester have their snoops out with the grant still to send. A
-  // snooping lookup beyond that is held with a ticket, and held entries are released in ticket
-  // order, one each time a final-acknowledge grant of that core leaves its port.
+  // snooping lookup beyond that is held, and held entries are released in dispatch order, one
+  // each time a final-acknowledge grant of that core leaves its port.
   logic [CORES-1:0][1:0]             active_count;
-  logic [CORES-1:0][INDEX_WIDTH-1:0] hold_next;
-  logic [CORES-1:0][INDEX_WIDTH-1:0] hold_serve;
+  logic [CORES-1:0][INDEX_WIDTH-1:0] held_count;
   logic [CORES-1:0]                  held_any;
   logic [CORES-1:0]                  release_open;
   logic [CORES-1:0]                  release_go;
@@ -262,7 +259,7 @@ module barbtail_tracker
 
   always_comb begin
     for (int c = 0; c < CORES; c++) begin
-      held_any[c] = hold_next[c] != hold_serve[c];
+      held_any[c] = held_count[c] != '0;
       release_open[c] = active_count[c] != 2'd3;
       release_go[c] = release_open[c] & held_any[c];
       direct_open[c] = release_open[c] & ~held_any[c];
@@ -271,35 +268,30 @@ module barbtail_tracker
 
   assign dispatch_snooping = dispatch_valid & ~dispatch.install & ~dispatch.hold_off & (|dispatch.snoop);
 
+  // The front held entry leaves in the cycle of a release, so a new one counts one fewer ahead.
   always_comb begin
     dispatch_hold = 1'b0;
-    dispatch_ticket = '0;
+    dispatch_ahead = '0;
     for (int c = 0; c < CORES; c++) begin
       dispatch_direct[c] = dispatch_snooping & (dispatch.core == 3'(c)) & direct_open[c];
       dispatch_held[c] = dispatch_snooping & (dispatch.core == 3'(c)) & ~direct_open[c];
       if (dispatch.core == 3'(c)) begin
         dispatch_hold = dispatch_held[c];
-        dispatch_ticket = hold_next[c];
+        dispatch_ahead = held_count[c] - INDEX_WIDTH'(release_go[c]);
       end
     end
   end
 
   always_comb begin
     for (int j = 0; j < ENTRIES; j++) begin
-      release_vector[j] = 1'b0;
-      for (int c = 0; c < CORES; c++) begin
-        if (core[j] == 3'(c)) begin
-          release_vector[j] = release_wait[j] & release_go[c] & (ticket[j] == hold_serve[c]);
-        end
-      end
+      order_step[j] = release_wait[j] & |(entry_core_select[j] & release_go);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active_count <= '0;
-      hold_next <= '0;
-      hold_serve <= '0;
+      held_count <= '0;
     end else begin
       for (int c = 0; c < CORES; c++) begin
         if ((dispatch_direct[c] | release_go[c]) && !final_taken[c]) begin
@@ -307,11 +299,10 @@ module barbtail_tracker
         end else if (final_taken[c] && !(dispatch_direct[c] | release_go[c])) begin
           active_count[c] <= active_count[c] - 2'd1;
         end
-        if (dispatch_held[c]) begin
-          hold_next[c] <= hold_next[c] + INDEX_WIDTH'(1);
-        end
-        if (release_go[c]) begin
-          hold_serve[c] <= hold_serve[c] + INDEX_WIDTH'(1);
+        if (dispatch_held[c] && !release_go[c]) begin
+          held_count[c] <= held_count[c] + INDEX_WIDTH'(1);
+        end else if (release_go[c] && !dispatch_held[c]) begin
+          held_count[c] <= held_count[c] - INDEX_WIDTH'(1);
         end
       end
     end
@@ -474,12 +465,13 @@ module barbtail_tracker
   end
 
   // ACKNOWLEDGES
-  // An acknowledge that matches no pending bit (wrong core, idle entry or index out of range) is an error.
+  // An acknowledge that matches no pending bit (wrong core, idle entry or index out of range) is an error,
+  // and so is one for a held entry, whose snoops have not been sent.
   always_comb begin
     for (int p = 0; p < CORES; p++) begin
       ack_error[p] = ack_valid[p];
       for (int j = 0; j < ENTRIES; j++) begin
-        ack_clear[j][p] = ack_valid[p] & (ack_id[p] == 6'(j)) & valid[j] & ack_pending[j][p];
+        ack_clear[j][p] = ack_valid[p] & (ack_id[p] == 6'(j)) & valid[j] & ack_pending[j][p] & ~release_wait[j];
         if (ack_clear[j][p]) begin
           ack_error[p] = 1'b0;
         end

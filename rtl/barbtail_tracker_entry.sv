@@ -39,11 +39,11 @@ module barbtail_tracker_entry
   input  logic [1:0]             dispatch_grant_code,
   input  logic                   dispatch_evict,
   input  logic                   dispatch_hold,
-  input  logic [INDEX_WIDTH-1:0] dispatch_ticket,
+  input  logic [INDEX_WIDTH-1:0] dispatch_ahead,
   input  logic                   tail_clear,
 
   // SNOOP RELEASE
-  input  logic                   release_now,
+  input  logic                   order_step,
 
   // SENDERS AND ACKNOWLEDGES
   input  logic [5:0]             ack_clear,
@@ -68,7 +68,6 @@ module barbtail_tracker_entry
   output logic [5:0]             snoop_pending,
   output logic [5:0]             ack_pending,
   output logic                   release_wait,
-  output logic [INDEX_WIDTH-1:0] ticket,
   output logic                   downgrade,
   output logic [14:0]            snoop_tag,
   output logic                   l2_ready,
@@ -91,6 +90,8 @@ module barbtail_tracker_entry
   logic                   grant_final;
   logic                   outcome;
   logic [5:0]             ack_left;
+  logic [INDEX_WIDTH-1:0] ahead;
+  logic                   front;
 
   // ENTRY CLOCK
   barbtail_clock_gate u_gate (
@@ -240,14 +241,25 @@ module barbtail_tracker_entry
   end
 
   // SNOOP RELEASE
-  // A held entry keeps its snoops until the tracker releases it in its core's dispatch order.
+  // A held entry keeps its snoops and counts the held entries of its core ahead of it. Each step
+  // of its core releases the entry at the front and moves the others up by one.
+  assign front = ahead == '0;
+
   always_ff @(posedge entry_clk or negedge rst_n) begin
     if (!rst_n) begin
       release_wait <= 1'b0;
     end else if (outcome) begin
       release_wait <= dispatch_hold;
-    end else if (release_now) begin
+    end else if (release_wait & order_step & front) begin
       release_wait <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge entry_clk) begin
+    if (outcome & dispatch_hold) begin
+      ahead <= dispatch_ahead;
+    end else if (order_step & ~front) begin
+      ahead <= ahead - INDEX_WIDTH'(1);
     end
   end
 
@@ -258,13 +270,12 @@ module barbtail_tracker_entry
     l2_hold <= dispatch_l2_hold;
     grant_final <= dispatch_grant_final;
     grant_code <= dispatch_grant_code;
-    ticket <= dispatch_ticket;
   end
 
   // SENDER REQUESTS
   // A final-acknowledge grant is due in the cycle its last acknowledge arrives from the port register.
   assign l2_ready = l2_pending & (~l2_hold | ~(|ack_pending));
-  assign grant_due_final = grant_pending & grant_final & ~(|ack_left) & ~release_wait;
+  assign grant_due_final = grant_pending & grant_final & ~(|ack_left);
   assign grant_due_once = grant_pending & ~grant_final;
 
 endmodule
