@@ -86,6 +86,8 @@ module barbtail_tracker
   logic [ENTRIES-1:0]                  tail;
   logic [ENTRIES-1:0]                  install;
   logic [ENTRIES-1:0]                  ready;
+  logic [ENTRIES-1:0]                  ready_rise;
+  logic [ENTRIES-1:0]                  front;
   logic [ENTRIES-1:0][CORES-1:0]       snoop_pending;
   logic [ENTRIES-1:0][CORES-1:0]       ack_pending;
   logic [ENTRIES-1:0]                  downgrade;
@@ -105,6 +107,7 @@ module barbtail_tracker
   logic                                dispatch_hold;
   logic [INDEX_WIDTH-1:0]              dispatch_ahead;
   logic [ENTRIES-1:0]                  order_step;
+  logic [ENTRIES-1:0][INDEX_WIDTH-1:0] ready_ahead;
 
   logic [ENTRIES-1:0]                  first_free;
   logic [ENTRIES-1:0]                  next_valid;
@@ -203,6 +206,7 @@ module barbtail_tracker
       .dispatch_ahead       (dispatch_ahead),
       .tail_clear           (tail_clear_vector[j]),
       .order_step           (order_step[j]),
+      .ready_ahead          (ready_ahead[j]),
       .ack_clear            (ack_clear[j]),
       .snoop_taken          (snoop_taken[j]),
       .l2_taken             (l2_taken[j]),
@@ -220,6 +224,8 @@ module barbtail_tracker
       .tail                 (tail[j]),
       .install              (install[j]),
       .ready                (ready[j]),
+      .ready_rise           (ready_rise[j]),
+      .front                (front[j]),
       .snoop_pending        (snoop_pending[j]),
       .ack_pending          (ack_pending[j]),
       .release_wait         (release_wait[j]),
@@ -279,12 +285,6 @@ module barbtail_tracker
         dispatch_hold = dispatch_held[c];
         dispatch_ahead = held_count[c] - INDEX_WIDTH'(release_go[c]);
       end
-    end
-  end
-
-  always_comb begin
-    for (int j = 0; j < ENTRIES; j++) begin
-      order_step[j] = release_wait[j] & |(entry_core_select[j] & release_go);
     end
   end
 
@@ -379,17 +379,67 @@ module barbtail_tracker
   end
 
   // REPLAY OF EACH CORE
-  // The lowest-numbered ready entry of a core replays first. Keeping allocation age for this order
-  // would cost an entry-by-entry matrix of flip-flops.
+  // Entries of a core that became ready in one cycle form a group, and groups replay in the order
+  // they formed. Each ready entry counts the groups ahead of its own, so the candidate is the
+  // lowest-numbered ready entry that counts none. The count steps down when the last entry of the
+  // front group issues.
+  logic [CORES-1:0][ENTRIES-1:0]       front_ready;
+  logic [CORES-1:0][ENTRIES-1:0]       front_first;
+  logic [CORES-1:0]                    front_more;
+  logic [CORES-1:0]                    group_done;
+  logic [CORES-1:0]                    group_new;
+  logic [CORES-1:0][INDEX_WIDTH:0]     groups;
+  logic [CORES-1:0][INDEX_WIDTH-1:0]   ready_base;
+
   always_comb begin
     for (int c = 0; c < CORES; c++) begin
-      replay_valid[c] = 1'b0;
+      logic seen;
+      seen = 1'b0;
       replay_index[c] = '0;
-      for (int j = ENTRIES - 1; j >= 0; j--) begin
-        if (ready[j] && core_member[c][j]) begin
-          replay_valid[c] = 1'b1;
-          replay_index[c] = INDEX_WIDTH'(j);
+      for (int j = 0; j < ENTRIES; j++) begin
+        front_ready[c][j] = ready[j] & front[j] & core_member[c][j];
+        front_first[c][j] = front_ready[c][j] & ~seen;
+        seen = seen | front_ready[c][j];
+        if (front_first[c][j]) begin
+          replay_index[c] = replay_index[c] | INDEX_WIDTH'(j);
         end
+      end
+      replay_valid[c] = seen;
+      front_more[c] = |(front_ready[c] & ~front_first[c]);
+      group_new[c] = |(ready_rise & core_member[c]);
+    end
+  end
+
+  // The issue comes late in the cycle, so it only selects between two counts formed early.
+  always_comb begin
+    for (int c = 0; c < CORES; c++) begin
+      group_done[c] = |(issue_vector & front_first[c]) & ~front_more[c];
+      ready_base[c] = group_done[c] ? INDEX_WIDTH'(groups[c] - (INDEX_WIDTH + 1)'(1)) : INDEX_WIDTH'(groups[c]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      groups <= '0;
+    end else begin
+      for (int c = 0; c < CORES; c++) begin
+        if (group_new[c] && !group_done[c]) begin
+          groups[c] <= groups[c] + (INDEX_WIDTH + 1)'(1);
+        end else if (group_done[c] && !group_new[c]) begin
+          groups[c] <= groups[c] - (INDEX_WIDTH + 1)'(1);
+        end
+      end
+    end
+  end
+
+  // A held entry steps at each release of its core, a ready one when its core's front group empties.
+  always_comb begin
+    for (int j = 0; j < ENTRIES; j++) begin
+      order_step[j] = release_wait[j] ? |(entry_core_select[j] & release_go)
+                                      : ready[j] & |(entry_core_select[j] & group_done);
+      ready_ahead[j] = '0;
+      for (int c = 0; c < CORES; c++) begin
+        ready_ahead[j] = ready_ahead[j] | (ready_base[c] & {INDEX_WIDTH{entry_core_select[j][c]}});
       end
     end
   end

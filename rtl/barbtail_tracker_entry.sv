@@ -42,8 +42,9 @@ module barbtail_tracker_entry
   input  logic [INDEX_WIDTH-1:0] dispatch_ahead,
   input  logic                   tail_clear,
 
-  // SNOOP RELEASE
+  // SNOOP RELEASE AND READY ORDER
   input  logic                   order_step,
+  input  logic [INDEX_WIDTH-1:0] ready_ahead,
 
   // SENDERS AND ACKNOWLEDGES
   input  logic [5:0]             ack_clear,
@@ -65,6 +66,8 @@ module barbtail_tracker_entry
   output logic                   tail,
   output logic                   install,
   output logic                   ready,
+  output logic                   ready_rise,
+  output logic                   front,
   output logic [5:0]             snoop_pending,
   output logic [5:0]             ack_pending,
   output logic                   release_wait,
@@ -91,7 +94,8 @@ module barbtail_tracker_entry
   logic                   outcome;
   logic [5:0]             ack_left;
   logic [INDEX_WIDTH-1:0] ahead;
-  logic                   front;
+  logic                   flag_rise;
+  logic                   install_rise;
 
   // ENTRY CLOCK
   barbtail_clock_gate u_gate (
@@ -240,10 +244,14 @@ module barbtail_tracker_entry
     end
   end
 
-  // SNOOP RELEASE
-  // A held entry keeps its snoops and counts the held entries of its core ahead of it. Each step
-  // of its core releases the entry at the front and moves the others up by one.
+  // SNOOP RELEASE AND READY ORDER
+  // A held entry counts the held entries of its core ahead of it, and a ready entry the groups of
+  // its core that became ready before it. Each step of its core moves it up by one, and a held
+  // entry at the front is released.
   assign front = ahead == '0;
+  assign flag_rise = (dispatch & dispatch_wait) ? dispatch_ready : (waiting & blocker_free);
+  assign install_rise = install & ~inflight & (|ack_pending) & ~(|ack_left);
+  assign ready_rise = flag_rise | install_rise;
 
   always_ff @(posedge entry_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -258,6 +266,8 @@ module barbtail_tracker_entry
   always_ff @(posedge entry_clk) begin
     if (outcome & dispatch_hold) begin
       ahead <= dispatch_ahead;
+    end else if (ready_rise) begin
+      ahead <= ready_ahead;
     end else if (order_step & ~front) begin
       ahead <= ahead - INDEX_WIDTH'(1);
     end
