@@ -194,6 +194,7 @@ module barbtail_dir
   logic [1:0]                        lookup_way;
   logic                              lookup_install;
   logic                              lookup_miss_wait;
+  logic                              lookup_tail;
   logic [WAYS-1:0]                   lookup_busy;
   logic [WAYS-1:0][INDEX_WIDTH-1:0]  lookup_holder;
   logic                              lookup_waiter;
@@ -210,6 +211,7 @@ module barbtail_dir
   logic [ENTRIES-1:0][CORES-1:0]     entry_core_select;
   logic [ENTRIES-1:0][11:0]          entry_completion;
   logic [ENTRIES-1:0]                grant_taken;
+  logic [CORES-1:0]                  final_taken;
   logic [ENTRIES-1:0]                l2_ready;
   logic [ENTRIES-1:0][39:0]          entry_l2_request;
   logic [ENTRIES-1:0]                l2_taken;
@@ -382,6 +384,7 @@ module barbtail_dir
     .lookup_way          (lookup_way),
     .lookup_install      (lookup_install),
     .lookup_miss_wait    (lookup_miss_wait),
+    .lookup_tail         (lookup_tail),
     .lookup_busy         (lookup_busy),
     .lookup_holder       (lookup_holder),
     .lookup_waiter       (lookup_waiter),
@@ -401,6 +404,7 @@ module barbtail_dir
     .entry_core_select   (entry_core_select),
     .entry_completion    (entry_completion),
     .grant_taken         (grant_taken),
+    .final_taken         (final_taken),
     .l2_ready            (l2_ready),
     .entry_l2_request    (entry_l2_request),
     .l2_taken            (l2_taken),
@@ -425,6 +429,7 @@ module barbtail_dir
     .lookup_way          (lookup_way),
     .lookup_install      (lookup_install),
     .lookup_miss_wait    (lookup_miss_wait),
+    .lookup_tail         (lookup_tail),
     .lookup_busy         (lookup_busy),
     .lookup_holder       (lookup_holder),
     .lookup_waiter       (lookup_waiter),
@@ -477,6 +482,7 @@ module barbtail_dir
     .entry_core_select (entry_core_select),
     .entry_completion  (entry_completion),
     .grant_taken       (grant_taken),
+    .final_taken       (final_taken),
     .cpl_valid         (cpl_valid),
     .cpl_data          (cpl_data),
     .active            (grant_active)

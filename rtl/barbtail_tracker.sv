@@ -37,6 +37,7 @@ module barbtail_tracker
   output logic [1:0]                  lookup_way,
   output logic                        lookup_install,
   output logic                        lookup_miss_wait,
+  output logic                        lookup_tail,
   output logic [WAYS-1:0]             lookup_busy,
   output logic [WAYS-1:0][INDEX_WIDTH-1:0] lookup_holder,
   output logic                        lookup_waiter,
@@ -64,6 +65,7 @@ module barbtail_tracker
   output logic [ENTRIES-1:0][CORES-1:0] entry_core_select,
   output logic [ENTRIES-1:0][11:0]    entry_completion,
   input  logic [ENTRIES-1:0]          grant_taken,
+  input  logic [CORES-1:0]            final_taken,
   output logic [ENTRIES-1:0]          l2_ready,
   output logic [ENTRIES-1:0][39:0]    entry_l2_request,
   input  logic [ENTRIES-1:0]          l2_taken,
@@ -84,11 +86,14 @@ module barbtail_tracker
   logic [ENTRIES-1:0]                  tail;
   logic [ENTRIES-1:0]                  install;
   logic [ENTRIES-1:0]                  ready;
+  logic [ENTRIES-1:0]                  ready_rise;
+  logic [ENTRIES-1:0]                  front;
   logic [ENTRIES-1:0][CORES-1:0]       snoop_pending;
   logic [ENTRIES-1:0][CORES-1:0]       ack_pending;
   logic [ENTRIES-1:0]                  downgrade;
   logic [ENTRIES-1:0][14:0]            snoop_tag;
   logic [ENTRIES-1:0][1:0]             grant_code;
+  logic [ENTRIES-1:0]                  release_wait;
 
   // PER-ENTRY CONTROLS
   logic [ENTRIES-1:0]                  alloc_vector;
@@ -99,6 +104,10 @@ module barbtail_tracker
   logic [ENTRIES-1:0][CORES-1:0]       ack_clear;
   logic [ENTRIES-1:0][CORES-1:0]       snoop_taken;
   logic [CORES-1:0][ENTRIES-1:0]       core_member;
+  logic                                dispatch_hold;
+  logic [INDEX_WIDTH-1:0]              dispatch_ahead;
+  logic [ENTRIES-1:0]                  order_step;
+  logic [ENTRIES-1:0][INDEX_WIDTH-1:0] ready_ahead;
 
   logic [ENTRIES-1:0]                  first_free;
   logic [ENTRIES-1:0]                  next_valid;
@@ -193,7 +202,11 @@ module barbtail_tracker
       .dispatch_grant_final (dispatch.grant_final),
       .dispatch_grant_code  (dispatch.grant_code),
       .dispatch_evict       (dispatch.evict),
+      .dispatch_hold        (dispatch_hold),
+      .dispatch_ahead       (dispatch_ahead),
       .tail_clear           (tail_clear_vector[j]),
+      .order_step           (order_step[j]),
+      .ready_ahead          (ready_ahead[j]),
       .ack_clear            (ack_clear[j]),
       .snoop_taken          (snoop_taken[j]),
       .l2_taken             (l2_taken[j]),
@@ -211,8 +224,11 @@ module barbtail_tracker
       .tail                 (tail[j]),
       .install              (install[j]),
       .ready                (ready[j]),
+      .ready_rise           (ready_rise[j]),
+      .front                (front[j]),
       .snoop_pending        (snoop_pending[j]),
       .ack_pending          (ack_pending[j]),
+      .release_wait         (release_wait[j]),
       .downgrade            (downgrade[j]),
       .snoop_tag            (snoop_tag[j]),
       .l2_ready             (l2_ready[j]),
@@ -229,6 +245,65 @@ module barbtail_tracker
       for (int j = 0; j < ENTRIES; j++) begin
         core_member[c][j] = valid[j] & (core[j] == 3'(c));
         entry_core_select[j][c] = core[j] == 3'(c);
+      end
+    end
+  end
+
+  // SNOOP RELEASE
+  // At most three entries of one requester have their snoops out with the grant still to send. A
+  // snooping lookup beyond that is held, and held entries are released in dispatch order, one
+  // each time a final-acknowledge grant of that core leaves its port.
+  logic [CORES-1:0][1:0]             active_count;
+  logic [CORES-1:0][INDEX_WIDTH-1:0] held_count;
+  logic [CORES-1:0]                  held_any;
+  logic [CORES-1:0]                  release_open;
+  logic [CORES-1:0]                  release_go;
+  logic [CORES-1:0]                  direct_open;
+  logic                              dispatch_snooping;
+  logic [CORES-1:0]                  dispatch_direct;
+  logic [CORES-1:0]                  dispatch_held;
+
+  always_comb begin
+    for (int c = 0; c < CORES; c++) begin
+      held_any[c] = held_count[c] != '0;
+      release_open[c] = active_count[c] != 2'd3;
+      release_go[c] = release_open[c] & held_any[c];
+      direct_open[c] = release_open[c] & ~held_any[c];
+    end
+  end
+
+  assign dispatch_snooping = dispatch_valid & ~dispatch.install & ~dispatch.hold_off & (|dispatch.snoop);
+
+  // The front held entry leaves in the cycle of a release, so a new one counts one fewer ahead.
+  always_comb begin
+    dispatch_hold = 1'b0;
+    dispatch_ahead = '0;
+    for (int c = 0; c < CORES; c++) begin
+      dispatch_direct[c] = dispatch_snooping & (dispatch.core == 3'(c)) & direct_open[c];
+      dispatch_held[c] = dispatch_snooping & (dispatch.core == 3'(c)) & ~direct_open[c];
+      if (dispatch.core == 3'(c)) begin
+        dispatch_hold = dispatch_held[c];
+        dispatch_ahead = held_count[c] - INDEX_WIDTH'(release_go[c]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_count <= '0;
+      held_count <= '0;
+    end else begin
+      for (int c = 0; c < CORES; c++) begin
+        if ((dispatch_direct[c] | release_go[c]) && !final_taken[c]) begin
+          active_count[c] <= active_count[c] + 2'd1;
+        end else if (final_taken[c] && !(dispatch_direct[c] | release_go[c])) begin
+          active_count[c] <= active_count[c] - 2'd1;
+        end
+        if (dispatch_held[c] && !release_go[c]) begin
+          held_count[c] <= held_count[c] + INDEX_WIDTH'(1);
+        end else if (release_go[c] && !dispatch_held[c]) begin
+          held_count[c] <= held_count[c] - INDEX_WIDTH'(1);
+        end
       end
     end
   end
@@ -304,17 +379,67 @@ module barbtail_tracker
   end
 
   // REPLAY OF EACH CORE
-  // The lowest-numbered ready entry of a core replays first. Keeping allocation age for this order
-  // would cost an entry-by-entry matrix of flip-flops.
+  // Entries of a core that became ready in one cycle form a group, and groups replay in the order
+  // they formed. Each ready entry counts the groups ahead of its own, so the candidate is the
+  // lowest-numbered ready entry that counts none. The count steps down when the last entry of the
+  // front group issues.
+  logic [CORES-1:0][ENTRIES-1:0]       front_ready;
+  logic [CORES-1:0][ENTRIES-1:0]       front_first;
+  logic [CORES-1:0]                    front_more;
+  logic [CORES-1:0]                    group_done;
+  logic [CORES-1:0]                    group_new;
+  logic [CORES-1:0][INDEX_WIDTH:0]     groups;
+  logic [CORES-1:0][INDEX_WIDTH-1:0]   ready_base;
+
   always_comb begin
     for (int c = 0; c < CORES; c++) begin
-      replay_valid[c] = 1'b0;
+      logic seen;
+      seen = 1'b0;
       replay_index[c] = '0;
-      for (int j = ENTRIES - 1; j >= 0; j--) begin
-        if (ready[j] && core_member[c][j]) begin
-          replay_valid[c] = 1'b1;
-          replay_index[c] = INDEX_WIDTH'(j);
+      for (int j = 0; j < ENTRIES; j++) begin
+        front_ready[c][j] = ready[j] & front[j] & core_member[c][j];
+        front_first[c][j] = front_ready[c][j] & ~seen;
+        seen = seen | front_ready[c][j];
+        if (front_first[c][j]) begin
+          replay_index[c] = replay_index[c] | INDEX_WIDTH'(j);
         end
+      end
+      replay_valid[c] = seen;
+      front_more[c] = |(front_ready[c] & ~front_first[c]);
+      group_new[c] = |(ready_rise & core_member[c]);
+    end
+  end
+
+  // The issue comes late in the cycle, so it only selects between two counts formed early.
+  always_comb begin
+    for (int c = 0; c < CORES; c++) begin
+      group_done[c] = |(issue_vector & front_first[c]) & ~front_more[c];
+      ready_base[c] = group_done[c] ? INDEX_WIDTH'(groups[c] - (INDEX_WIDTH + 1)'(1)) : INDEX_WIDTH'(groups[c]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      groups <= '0;
+    end else begin
+      for (int c = 0; c < CORES; c++) begin
+        if (group_new[c] && !group_done[c]) begin
+          groups[c] <= groups[c] + (INDEX_WIDTH + 1)'(1);
+        end else if (group_done[c] && !group_new[c]) begin
+          groups[c] <= groups[c] - (INDEX_WIDTH + 1)'(1);
+        end
+      end
+    end
+  end
+
+  // A held entry steps at each release of its core, a ready one when its core's front group empties.
+  always_comb begin
+    for (int j = 0; j < ENTRIES; j++) begin
+      order_step[j] = release_wait[j] ? |(entry_core_select[j] & release_go)
+                                      : ready[j] & |(entry_core_select[j] & group_done);
+      ready_ahead[j] = '0;
+      for (int c = 0; c < CORES; c++) begin
+        ready_ahead[j] = ready_ahead[j] | (ready_base[c] & {INDEX_WIDTH{entry_core_select[j][c]}});
       end
     end
   end
@@ -335,6 +460,7 @@ module barbtail_tracker
     lookup_way = '0;
     lookup_install = 1'b0;
     lookup_miss_wait = 1'b0;
+    lookup_tail = 1'b0;
     for (int j = 0; j < ENTRIES; j++) begin
       if (lookup_select[j]) begin
         lookup_line = lookup_line | line[j][25:1];
@@ -343,6 +469,7 @@ module barbtail_tracker
         lookup_way = lookup_way | way[j];
         lookup_install = lookup_install | install[j];
         lookup_miss_wait = lookup_miss_wait | miss_wait[j];
+        lookup_tail = lookup_tail | tail[j];
       end
     end
   end
@@ -388,12 +515,13 @@ module barbtail_tracker
   end
 
   // ACKNOWLEDGES
-  // An acknowledge that matches no pending bit (wrong core, idle entry or index out of range) is an error.
+  // An acknowledge that matches no pending bit (wrong core, idle entry or index out of range) is an error,
+  // and so is one for a held entry, whose snoops have not been sent.
   always_comb begin
     for (int p = 0; p < CORES; p++) begin
       ack_error[p] = ack_valid[p];
       for (int j = 0; j < ENTRIES; j++) begin
-        ack_clear[j][p] = ack_valid[p] & (ack_id[p] == 6'(j)) & valid[j] & ack_pending[j][p];
+        ack_clear[j][p] = ack_valid[p] & (ack_id[p] == 6'(j)) & valid[j] & ack_pending[j][p] & ~release_wait[j];
         if (ack_clear[j][p]) begin
           ack_error[p] = 1'b0;
         end
@@ -413,7 +541,7 @@ module barbtail_tracker
 
     always_comb begin
       for (int j = 0; j < ENTRIES; j++) begin
-        request[j] = snoop_pending[j][p];
+        request[j] = snoop_pending[j][p] & ~release_wait[j];
       end
     end
 

@@ -38,7 +38,13 @@ module barbtail_tracker_entry
   input  logic                   dispatch_grant_final,
   input  logic [1:0]             dispatch_grant_code,
   input  logic                   dispatch_evict,
+  input  logic                   dispatch_hold,
+  input  logic [INDEX_WIDTH-1:0] dispatch_ahead,
   input  logic                   tail_clear,
+
+  // SNOOP RELEASE AND READY ORDER
+  input  logic                   order_step,
+  input  logic [INDEX_WIDTH-1:0] ready_ahead,
 
   // SENDERS AND ACKNOWLEDGES
   input  logic [5:0]             ack_clear,
@@ -60,8 +66,11 @@ module barbtail_tracker_entry
   output logic                   tail,
   output logic                   install,
   output logic                   ready,
+  output logic                   ready_rise,
+  output logic                   front,
   output logic [5:0]             snoop_pending,
   output logic [5:0]             ack_pending,
+  output logic                   release_wait,
   output logic                   downgrade,
   output logic [14:0]            snoop_tag,
   output logic                   l2_ready,
@@ -84,6 +93,9 @@ module barbtail_tracker_entry
   logic                   grant_final;
   logic                   outcome;
   logic [5:0]             ack_left;
+  logic [INDEX_WIDTH-1:0] ahead;
+  logic                   flag_rise;
+  logic                   install_rise;
 
   // ENTRY CLOCK
   barbtail_clock_gate u_gate (
@@ -229,6 +241,35 @@ module barbtail_tracker_entry
       ack_pending <= ack_left;
       l2_pending <= l2_pending & ~l2_taken;
       grant_pending <= grant_pending & ~grant_taken;
+    end
+  end
+
+  // SNOOP RELEASE AND READY ORDER
+  // A held entry counts the held entries of its core ahead of it, and a ready entry the groups of
+  // its core that became ready before it. Each step of its core moves it up by one, and a held
+  // entry at the front is released.
+  assign front = ahead == '0;
+  assign flag_rise = (dispatch & dispatch_wait) ? dispatch_ready : (waiting & blocker_free);
+  assign install_rise = install & ~inflight & (|ack_pending) & ~(|ack_left);
+  assign ready_rise = flag_rise | install_rise;
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_wait <= 1'b0;
+    end else if (outcome) begin
+      release_wait <= dispatch_hold;
+    end else if (release_wait & order_step & front) begin
+      release_wait <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge entry_clk) begin
+    if (outcome & dispatch_hold) begin
+      ahead <= dispatch_ahead;
+    end else if (ready_rise) begin
+      ahead <= ready_ahead;
+    end else if (order_step & ~front) begin
+      ahead <= ahead - INDEX_WIDTH'(1);
     end
   end
 
