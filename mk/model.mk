@@ -2,13 +2,19 @@
 # Run outside CI. Each model must finish within MODEL_SECONDS, or it has to be cut down.
 MODEL_BUILD := $(BUILD)/model
 MODEL_SECONDS := 300
-RUMUR_FLAGS := --threads 4 --pack-state off --set-capacity 536870912 --colour off
+RUMUR_FLAGS := --threads 8 --pack-state off --set-capacity 536870912 --colour off
 
 .PHONY: model model-selftest rumur-present
 
 model: $(MODEL_BUILD)/messages.pass $(MODEL_BUILD)/pipeline.pass
 
-model-selftest: $(MODEL_BUILD)/selftest/messages_early_ack.caught $(MODEL_BUILD)/selftest/pipeline_busy_victim.caught
+model-selftest: $(MODEL_BUILD)/selftest/messages_early_ack.caught \
+                $(MODEL_BUILD)/selftest/pipeline_busy_victim.caught \
+                $(MODEL_BUILD)/selftest/pipeline_hit_passes_waiter.caught \
+                $(MODEL_BUILD)/selftest/pipeline_overtake_unchecked.caught \
+                $(MODEL_BUILD)/selftest/pipeline_replay_behind_later_waiter.caught \
+                $(MODEL_BUILD)/selftest/pipeline_replay_rejoins_tail.caught \
+                $(MODEL_BUILD)/selftest/pipeline_replay_without_wake.caught
 
 rumur-present:
 	@command -v rumur > /dev/null || { echo "model: rumur not found, install the Debian package rumur" >&2; exit 1; }

@@ -2,7 +2,7 @@
 
 const
   CORE_COUNT: 2;
-  LINE_COUNT: 3;           -- three lines in one set of two ways, so misses evict
+  LINE_COUNT: 4;           -- one set of two ways, so misses evict
   WAY_COUNT: 2;
   ENTRY_COUNT: 3;
   GUARANTEED: 1;           -- two in the slice, see the notes
@@ -13,6 +13,8 @@ type
   Way: 0..WAY_COUNT - 1;
   Entry: scalarset(ENTRY_COUNT);
   EntryCount: 0..ENTRY_COUNT;
+  OvertakeCount: 0..1;
+  WaitCount: 0..2;
 
   Opcode: enum { ReadShared, ReadUnique, Evict };
   EntrySet: array [Entry] of boolean;
@@ -58,7 +60,8 @@ type
     claims: boolean;
     way: Way;
     value: DirEntry;
-    waits_for_way: boolean;
+    waits: boolean;        -- entry is in the wait queue after this decision
+    dequeued: boolean;     -- a waiter took its way
   end;
 
   -- TRACKER
@@ -70,8 +73,10 @@ type
     opcode: Opcode;
     holds_way: boolean;
     way: Way;
-    wants_way: boolean;
+    queued: boolean;       -- in the wait queue of the set
     blocker: Entry;
+    overtaken: OvertakeCount;
+    waits_again: WaitCount;
     invalidate: array [Core] of boolean;
     invalidate_line: Line;
     gains_copy: boolean;
@@ -82,6 +87,8 @@ type
 var
   tracker: array [Entry] of TrackerEntry;
   older: array [Entry] of array [Entry] of boolean;
+  queue_order: array [Entry] of array [Entry] of boolean;   -- started waiting earlier
+  ready_order: array [Entry] of array [Entry] of boolean;   -- same core, ready on an earlier edge
   macro: DirWays;
   directory: DirWays;    -- reference: every decided update applied in order
   round_robin: Way;
@@ -135,6 +142,10 @@ begin
   for a: Entry do
     undefine older[a][e];
     undefine older[e][a];
+    undefine queue_order[a][e];
+    undefine queue_order[e][a];
+    undefine ready_order[a][e];
+    undefine ready_order[e][a];
   end;
 end;
 
@@ -151,6 +162,76 @@ end;
 function HeldBy(e: Entry; w: Way): boolean;
 begin
   return Live(e) & tracker[e].holds_way & tracker[e].way = w;
+end;
+
+function Queued(e: Entry): boolean;
+begin
+  return Live(e) & tracker[e].queued;
+end;
+
+-- READY ORDER
+
+function IsReady(e: Entry): boolean;
+begin
+  return Live(e) & (tracker[e].phase = Ready | tracker[e].phase = InstallDue);
+end;
+
+function ReadyFirst(r: Entry): boolean;
+begin
+  return !exists a: Entry do
+    a != r & IsReady(a) & tracker[a].core = tracker[r].core & ready_order[a][r]
+  end;
+end;
+
+function CoreHasReady(c: Core): boolean;
+begin
+  return exists a: Entry do IsReady(a) & tracker[a].core = c end;
+end;
+
+-- Entries of one core that become ready on the same edge are left unordered.
+-- The slice takes them by entry number, which a scalarset cannot express.
+procedure BecomeReady(e: Entry; was_ready: EntrySet);
+begin
+  for a: Entry do
+    if a != e & IsReady(a) & tracker[a].core = tracker[e].core then
+      ready_order[a][e] := was_ready[a];
+      ready_order[e][a] := false;
+    end;
+  end;
+end;
+
+procedure LeaveReady(e: Entry);
+begin
+  for a: Entry do
+    undefine ready_order[a][e];
+    undefine ready_order[e][a];
+  end;
+end;
+
+-- WAIT QUEUE
+
+procedure JoinQueue(e: Entry);
+begin
+  for a: Entry do
+    if a != e & Queued(a) then
+      queue_order[a][e] := true;
+      queue_order[e][a] := false;
+    end;
+  end;
+  tracker[e].queued := true;
+  tracker[e].overtaken := 0;
+  tracker[e].waits_again := 0;
+end;
+
+procedure LeaveQueue(e: Entry);
+begin
+  tracker[e].queued := false;
+  undefine tracker[e].overtaken;
+  undefine tracker[e].waits_again;
+  for a: Entry do
+    undefine queue_order[a][e];
+    undefine queue_order[e][a];
+  end;
 end;
 
 function Owed(c: Core): EntryCount;
@@ -200,21 +281,27 @@ begin
     end;
   end;
   for b: Entry do
-    slot.waiter[b] := b != slot.entry & Live(b) & tracker[b].wants_way;
+    slot.waiter[b] := b != slot.entry & Queued(b);
     slot.freed[b] := freeing[b];
   end;
 end;
 
 -- E3: DECISION
 
+-- A replay that waits again keeps its place in the queue.
 procedure Wait(var result: BackSlot; e: Entry; blocker: Entry; freed: EntrySet;
-               for_way: boolean);
+               was_ready: EntrySet);
 begin
-  result.waits_for_way := for_way;
-  tracker[e].wants_way := for_way;
+  result.waits := true;
+  if !tracker[e].queued then
+    JoinQueue(e);
+  elsif tracker[e].waits_again < 2 then
+    tracker[e].waits_again := tracker[e].waits_again + 1;
+  end;
   if freed[blocker] then
     -- The blocker freed after the search, so no wake will come for it.
     tracker[e].phase := Ready;
+    BecomeReady(e, was_ready);
   else
     tracker[e].phase := Waiting;
     tracker[e].blocker := blocker;
@@ -229,8 +316,26 @@ begin
   result.way := w;
   tracker[e].holds_way := true;
   tracker[e].way := w;
-  tracker[e].wants_way := false;
   tracker[e].phase := Dispatching;
+end;
+
+-- A lookup takes a way. The tracker holds the true queue here, while the
+-- decision worked from the search and the two decisions ahead.
+procedure TakeWay(var result: BackSlot; e: Entry; w: Way; busy: WaySet);
+begin
+  assert !exists b: Entry do
+    b != e & Queued(b) & (!tracker[e].queued | queue_order[b][e])
+  end "later lookup took a way while an earlier waiter waits";
+  for b: Entry do
+    if b != e & Queued(b) & older[b][e] then
+      tracker[b].overtaken := 1;
+    end;
+  end;
+  if tracker[e].queued then
+    LeaveQueue(e);
+    result.dequeued := true;
+  end;
+  Claim(result, e, w, busy);
 end;
 
 procedure Update(var result: BackSlot; w: Way; value: DirEntry);
@@ -274,7 +379,8 @@ begin
   Update(result, w, value);
 end;
 
-procedure Decide(var result: BackSlot; slot: FrontSlot; freeing: EntrySet);
+procedure Decide(var result: BackSlot; slot: FrontSlot; freeing: EntrySet;
+                 was_ready: EntrySet);
 var
   e: Entry;
   view: DirWays;
@@ -286,8 +392,9 @@ var
   victim: Way;
   found: boolean;
   value: DirEntry;
-  oldest_waiter: Entry;
-  has_waiter: boolean;
+  waiting: EntrySet;
+  ahead: Entry;
+  has_ahead: boolean;
 begin
   e := slot.entry;
   undefine result;
@@ -295,7 +402,8 @@ begin
   result.entry := e;
   result.writes := false;
   result.claims := false;
-  result.waits_for_way := false;
+  result.waits := false;
+  result.dequeued := false;
 
   for b: Entry do freed[b] := slot.freed[b] | freeing[b]; end;
 
@@ -342,18 +450,27 @@ begin
     end;
   end;
 
-  -- Oldest entry that waits for a way in this set
-  has_waiter := false;
+  -- Wait queue: the search, then the two decisions ahead, newest last
   for b: Entry do
-    if (slot.waiter[b] |
-        decide_slot.valid & decide_slot.waits_for_way & decide_slot.entry = b |
-        write_slot.valid & write_slot.waits_for_way & write_slot.entry = b) &
-       b != e & Live(b) & older[b][e] then
-      if !has_waiter then
-        has_waiter := true;
-        oldest_waiter := b;
-      elsif older[b][oldest_waiter] then
-        oldest_waiter := b;
+    waiting[b] := slot.waiter[b];
+    if write_slot.valid & write_slot.entry = b then
+      waiting[b] := write_slot.waits;
+    end;
+    if decide_slot.valid & decide_slot.entry = b then
+      waiting[b] := decide_slot.waits;
+    end;
+  end;
+
+  -- Last waiter ahead of this lookup
+  has_ahead := false;
+  for b: Entry do
+    if b != e & waiting[b] &
+       (!tracker[e].queued | Queued(b) & queue_order[b][e]) then
+      if !has_ahead then
+        has_ahead := true;
+        ahead := b;
+      elsif queue_order[ahead][b] then
+        ahead := b;
       end;
     end;
   end;
@@ -366,29 +483,35 @@ begin
     end;
   end;
 
+  -- Evicting miss takes no way and never waits
+  if !hit & tracker[e].opcode = Evict then
+    if tracker[e].queued then
+      LeaveQueue(e);
+    end;
+    tracker[e].phase := Dispatching;
+    return;
+  end;
+
+  -- Wait queue of the set
+  if has_ahead then
+    Wait(result, e, ahead, freed, was_ready);
+    return;
+  end;
+
   -- Hit
   if hit then
     if busy[hit_way] then
-      Wait(result, e, holder[hit_way], freed, false);
+      Wait(result, e, holder[hit_way], freed, was_ready);
       return;
     end;
-    Claim(result, e, hit_way, busy);
+    TakeWay(result, e, hit_way, busy);
     HitUpdate(result, e, hit_way, view[hit_way]);
     return;
   end;
 
   -- Miss
-  if tracker[e].opcode = Evict then
-    tracker[e].phase := Dispatching;
-    tracker[e].wants_way := false;
-    return;
-  end;
-  if has_waiter then
-    Wait(result, e, oldest_waiter, freed, true);
-    return;
-  end;
   if forall w: Way do busy[w] end then
-    Wait(result, e, holder[round_robin], freed, true);
+    Wait(result, e, holder[round_robin], freed, was_ready);
     return;
   end;
 
@@ -406,7 +529,7 @@ begin
     end;
   end;
 
-  Claim(result, e, victim, busy);
+  TakeWay(result, e, victim, busy);
   if tracker[e].opcode = ReadShared then
     SetWord(value, Shared, tracker[e].line, tracker[e].core);
   else
@@ -430,7 +553,7 @@ end;
 
 -- ONE CLOCK EDGE
 
-procedure Cycle();
+procedure Cycle(var was_ready: EntrySet);
 var
   freeing: EntrySet;
   next_read: FrontSlot;
@@ -438,7 +561,10 @@ var
   next_decide: BackSlot;
   e: Entry;
 begin
-  for b: Entry do freeing[b] := tracker[b].phase = Done; end;
+  for b: Entry do
+    freeing[b] := tracker[b].phase = Done;
+    was_ready[b] := IsReady(b);
+  end;
 
   -- E1
   next_read := issue_slot;
@@ -454,7 +580,7 @@ begin
 
   -- E3
   if data_slot.valid then
-    Decide(next_decide, data_slot, freeing);
+    Decide(next_decide, data_slot, freeing, was_ready);
   else
     ClearBack(next_decide);
   end;
@@ -477,7 +603,8 @@ begin
   if history_slot.valid & history_slot.writes then
     undefine history_slot.entry;
     undefine history_slot.claims;
-    undefine history_slot.waits_for_way;
+    undefine history_slot.waits;
+    undefine history_slot.dequeued;
   else
     ClearBack(history_slot);
   end;
@@ -495,6 +622,7 @@ begin
         if tracker[w].phase = Waiting & tracker[w].blocker = b then
           tracker[w].phase := Ready;
           undefine tracker[w].blocker;
+          BecomeReady(w, was_ready);
         end;
       end;
     end;
@@ -503,7 +631,7 @@ end;
 
 -- FINAL ACKNOWLEDGE
 
-procedure Finish(f: Entry);
+procedure Finish(f: Entry; was_ready: EntrySet);
 begin
   for d: Core do
     if tracker[f].invalidate[d] then
@@ -517,6 +645,7 @@ begin
   end;
   if tracker[f].install_due then
     tracker[f].phase := InstallDue;
+    BecomeReady(f, was_ready);
   else
     tracker[f].phase := Done;
   end;
@@ -531,7 +660,7 @@ begin
   tracker[e].line := x;
   tracker[e].opcode := op;
   tracker[e].holds_way := false;
-  tracker[e].wants_way := false;
+  tracker[e].queued := false;
   tracker[e].gains_copy := false;
   tracker[e].install_due := false;
   for d: Core do tracker[e].invalidate[d] := false; end;
@@ -551,6 +680,7 @@ end;
 
 procedure IssueEntry(r: Entry; install: boolean);
 begin
+  LeaveReady(r);
   if install then
     tracker[r].phase := InstallInPipe;
   else
@@ -590,38 +720,44 @@ end;
 -- Each rule is one clock edge. Issue sees the tracker as it was before the
 -- edge, so an entry that frees on this edge is not taken until the next one.
 -- The final acknowledge of one entry may come on any edge after its dispatch.
+-- A core issues its earliest ready entry, else a new request.
 
 rule "cycle without issue"
   true
 ==>
+var was_ready: EntrySet;
 begin
-  Cycle();
+  Cycle(was_ready);
 end;
 
 ruleset c: Core; x: Line; op: Opcode; e: Entry do
   rule "cycle issuing request"
-    !Live(e) & !LineHeld(x) & MayAllocate(c) & (op = Evict) = copy[c][x]
+    !Live(e) & !LineHeld(x) & MayAllocate(c) & !CoreHasReady(c) &
+    (op = Evict) = copy[c][x]
   ==>
+  var was_ready: EntrySet;
   begin
-    Cycle();
+    Cycle(was_ready);
     IssueRequest(e, c, x, op);
   end;
 end;
 
 ruleset r: Entry do
   rule "cycle issuing replay"
-    tracker[r].phase = Ready
+    tracker[r].phase = Ready & ReadyFirst(r)
   ==>
+  var was_ready: EntrySet;
   begin
-    Cycle();
+    Cycle(was_ready);
     IssueEntry(r, false);
   end;
 
   rule "cycle issuing install"
-    tracker[r].phase = InstallDue
+    tracker[r].phase = InstallDue & ReadyFirst(r)
   ==>
+  var was_ready: EntrySet;
   begin
-    Cycle();
+    Cycle(was_ready);
     IssueEntry(r, true);
   end;
 end;
@@ -630,39 +766,44 @@ ruleset f: Entry do
   rule "final acknowledge without issue"
     tracker[f].phase = Active
   ==>
+  var was_ready: EntrySet;
   begin
-    Cycle();
-    Finish(f);
+    Cycle(was_ready);
+    Finish(f, was_ready);
   end;
 
   ruleset c: Core; x: Line; op: Opcode; e: Entry do
     rule "final acknowledge issuing request"
       tracker[f].phase = Active &
-      !Live(e) & !LineHeld(x) & MayAllocate(c) & (op = Evict) = copy[c][x]
+      !Live(e) & !LineHeld(x) & MayAllocate(c) & !CoreHasReady(c) &
+      (op = Evict) = copy[c][x]
     ==>
+    var was_ready: EntrySet;
     begin
-      Cycle();
-      Finish(f);
+      Cycle(was_ready);
+      Finish(f, was_ready);
       IssueRequest(e, c, x, op);
     end;
   end;
 
   ruleset r: Entry do
     rule "final acknowledge issuing replay"
-      tracker[f].phase = Active & tracker[r].phase = Ready
+      tracker[f].phase = Active & tracker[r].phase = Ready & ReadyFirst(r)
     ==>
+    var was_ready: EntrySet;
     begin
-      Cycle();
-      Finish(f);
+      Cycle(was_ready);
+      Finish(f, was_ready);
       IssueEntry(r, false);
     end;
 
     rule "final acknowledge issuing install"
-      tracker[f].phase = Active & tracker[r].phase = InstallDue
+      tracker[f].phase = Active & tracker[r].phase = InstallDue & ReadyFirst(r)
     ==>
+    var was_ready: EntrySet;
     begin
-      Cycle();
-      Finish(f);
+      Cycle(was_ready);
+      Finish(f, was_ready);
       IssueEntry(r, true);
     end;
   end;
@@ -702,15 +843,45 @@ invariant "directory never loses a sharer"
      end)
   end end;
 
+-- WAIT QUEUE AND READY ORDER
+
 invariant "waiting entry has a live blocker"
   forall e: Entry do
     tracker[e].phase != Waiting | Live(tracker[e].blocker)
   end;
 
+invariant "waiting entry is queued"
+  forall e: Entry do
+    !Live(e) | tracker[e].phase != Waiting & tracker[e].phase != Ready |
+    tracker[e].queued
+  end;
+
+invariant "waiter never overtaken by a younger request"
+  forall e: Entry do
+    !Queued(e) | tracker[e].overtaken = 0
+  end;
+
+-- Entries start waiting only at their first lookup, so the queue keeps the
+-- order of allocation.
+invariant "wait queue in allocation order"
+  forall a: Entry do forall b: Entry do
+    a = b | !Queued(a) | !Queued(b) | queue_order[a][b] = older[a][b]
+  end end;
+
 -- PROGRESS
 
-liveness "every waiting entry replays"
-  forall e: Entry do tracker[e].phase != Waiting & tracker[e].phase != Ready end;
+-- Blocking runs from each waiter to an earlier one and ends outside the
+-- queue, at an entry that completes without a way of the set.
+invariant "waiter blocked by an earlier waiter or from outside the queue"
+  forall e: Entry do
+    tracker[e].phase != Waiting | !Queued(tracker[e].blocker) |
+    queue_order[tracker[e].blocker][e]
+  end;
+
+invariant "waiter waits again at most once"
+  forall e: Entry do
+    !Queued(e) | tracker[e].waits_again <= 1
+  end;
 
 -- REACHED CASES
 
@@ -718,12 +889,37 @@ cover "evicting miss holds its victim"
   exists e: Entry do Live(e) & tracker[e].install_due end;
 
 cover "hit on a busy way waits"
-  exists e: Entry do tracker[e].phase = Waiting & !tracker[e].wants_way end;
+  exists e: Entry do exists w: Way do
+    tracker[e].phase = Waiting & HeldBy(tracker[e].blocker, w) &
+    directory[w].state != Invalid & directory[w].tag = tracker[e].line
+  end end;
 
-cover "miss waits behind an older waiting entry"
+cover "two waiters in one queue"
   exists a: Entry do exists b: Entry do
-    tracker[a].phase = Waiting & tracker[a].wants_way & tracker[a].blocker = b &
-    tracker[b].wants_way
+    tracker[a].phase = Waiting & tracker[a].blocker = b & Queued(b)
+  end end;
+
+cover "hit waits behind an earlier waiter"
+  exists a: Entry do exists b: Entry do exists w: Way do
+    tracker[a].phase = Waiting & tracker[a].blocker = b & Queued(b) &
+    directory[w].state != Invalid & directory[w].tag = tracker[a].line
+  end end end;
+
+cover "waiter evicts the line of a later waiting hit"
+  decide_slot.valid & decide_slot.claims & decide_slot.dequeued &
+  tracker[decide_slot.entry].install_due &
+  exists b: Entry do
+    Queued(b) & tracker[decide_slot.entry].invalidate_line = tracker[b].line
+  end;
+
+cover "lookup in flight sees a new waiter"
+  data_slot.valid & !data_slot.install & decide_slot.valid & decide_slot.waits &
+  !data_slot.waiter[decide_slot.entry];
+
+cover "two ready entries of one core in order"
+  exists a: Entry do exists b: Entry do
+    a != b & IsReady(a) & IsReady(b) & tracker[a].core = tracker[b].core &
+    ready_order[a][b]
   end end;
 
 cover "read during write bypassed"
