@@ -88,6 +88,7 @@ module barbtail_tracker
   logic [ENTRIES-1:0]                  ready;
   logic [ENTRIES-1:0]                  ready_rise;
   logic [ENTRIES-1:0]                  front;
+  logic [ENTRIES-1:0]                  second;
   logic [ENTRIES-1:0][CORES-1:0]       snoop_pending;
   logic [ENTRIES-1:0][CORES-1:0]       ack_pending;
   logic [ENTRIES-1:0]                  downgrade;
@@ -226,6 +227,7 @@ module barbtail_tracker
       .ready                (ready[j]),
       .ready_rise           (ready_rise[j]),
       .front                (front[j]),
+      .second               (second[j]),
       .snoop_pending        (snoop_pending[j]),
       .ack_pending          (ack_pending[j]),
       .release_wait         (release_wait[j]),
@@ -381,8 +383,11 @@ module barbtail_tracker
   // REPLAY OF EACH CORE
   // Entries of a core that became ready in one cycle form a group, and groups replay in the order
   // they formed. Each ready entry counts the groups ahead of its own, so the candidate is the
-  // lowest-numbered ready entry that counts none. The count steps down when the last entry of the
-  // front group issues.
+  // lowest-numbered ready entry that counts none. When the last entry of the front group issues,
+  // the counts step down in the next cycle, and in that cycle an entry that counts one is at the
+  // front. The issue thus only sets one flip-flop a core, because it comes late in the cycle.
+  logic [ENTRIES-1:0]                  front_now;
+  logic [CORES-1:0]                    advance;
   logic [CORES-1:0][ENTRIES-1:0]       front_ready;
   logic [CORES-1:0][ENTRIES-1:0]       front_first;
   logic [CORES-1:0]                    front_more;
@@ -392,12 +397,18 @@ module barbtail_tracker
   logic [CORES-1:0][INDEX_WIDTH-1:0]   ready_base;
 
   always_comb begin
+    for (int j = 0; j < ENTRIES; j++) begin
+      front_now[j] = front[j] | (second[j] & |(entry_core_select[j] & advance));
+    end
+  end
+
+  always_comb begin
     for (int c = 0; c < CORES; c++) begin
       logic seen;
       seen = 1'b0;
       replay_index[c] = '0;
       for (int j = 0; j < ENTRIES; j++) begin
-        front_ready[c][j] = ready[j] & front[j] & core_member[c][j];
+        front_ready[c][j] = ready[j] & front_now[j] & core_member[c][j];
         front_first[c][j] = front_ready[c][j] & ~seen;
         seen = seen | front_ready[c][j];
         if (front_first[c][j]) begin
@@ -407,36 +418,38 @@ module barbtail_tracker
       replay_valid[c] = seen;
       front_more[c] = |(front_ready[c] & ~front_first[c]);
       group_new[c] = |(ready_rise & core_member[c]);
+      ready_base[c] = INDEX_WIDTH'(groups[c] - (INDEX_WIDTH + 1)'(advance[c]));
     end
   end
 
-  // The issue comes late in the cycle, so it only selects between two counts formed early.
   always_comb begin
     for (int c = 0; c < CORES; c++) begin
       group_done[c] = |(issue_vector & front_first[c]) & ~front_more[c];
-      ready_base[c] = group_done[c] ? INDEX_WIDTH'(groups[c] - (INDEX_WIDTH + 1)'(1)) : INDEX_WIDTH'(groups[c]);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      advance <= '0;
       groups <= '0;
     end else begin
+      advance <= group_done;
       for (int c = 0; c < CORES; c++) begin
-        if (group_new[c] && !group_done[c]) begin
+        if (group_new[c] && !advance[c]) begin
           groups[c] <= groups[c] + (INDEX_WIDTH + 1)'(1);
-        end else if (group_done[c] && !group_new[c]) begin
+        end else if (advance[c] && !group_new[c]) begin
           groups[c] <= groups[c] - (INDEX_WIDTH + 1)'(1);
         end
       end
     end
   end
 
-  // A held entry steps at each release of its core, a ready one when its core's front group empties.
+  // A held entry steps at each release of its core, a ready one in the cycle after its core's front
+  // group emptied.
   always_comb begin
     for (int j = 0; j < ENTRIES; j++) begin
       order_step[j] = release_wait[j] ? |(entry_core_select[j] & release_go)
-                                      : ready[j] & |(entry_core_select[j] & group_done);
+                                      : ready[j] & |(entry_core_select[j] & advance);
       ready_ahead[j] = '0;
       for (int c = 0; c < CORES; c++) begin
         ready_ahead[j] = ready_ahead[j] | (ready_base[c] & {INDEX_WIDTH{entry_core_select[j][c]}});

@@ -68,6 +68,7 @@ module barbtail_tracker_entry
   output logic                   ready,
   output logic                   ready_rise,
   output logic                   front,
+  output logic                   second,
   output logic [5:0]             snoop_pending,
   output logic [5:0]             ack_pending,
   output logic                   release_wait,
@@ -249,6 +250,7 @@ module barbtail_tracker_entry
   // its core that became ready before it. Each step of its core moves it up by one, and a held
   // entry at the front is released.
   assign front = ahead == '0;
+  assign second = ahead == INDEX_WIDTH'(1);
   assign flag_rise = (dispatch & dispatch_wait) ? dispatch_ready : (waiting & blocker_free);
   assign install_rise = install & ~inflight & (|ack_pending) & ~(|ack_left);
   assign ready_rise = flag_rise | install_rise;
