@@ -615,34 +615,56 @@ tests for the final acknowledge and loads the grant in the next cycle, so a
 final acknowledge accepted at edge ``A`` alone gives its grant at ``A + 1``.
 An acknowledge for an entry that expects none from that core, or an
 ``ack_id`` of ``TRACKER_ENTRIES`` or more, is counted as a protocol error and
-ignored.
+ignored. A held entry (see Snoop release) expects none until it is released.
 
 Snoop release
 ~~~~~~~~~~~~~
 
 One completion port sends one grant per cycle, so the number of grants that
 can fall due together at one core must be bounded. An entry is *active* from
-the time its snoops are released until its final-acknowledge grant leaves the
-completion port. At most three entries with the same requester core are
-active at a time.
+the edge at which its snoops are released until its final-acknowledge grant
+leaves the completion port. At most three entries with the same requester
+core are active at a time.
 
 An entry whose lookup dispatches snoops (invalidates, a downgrade, or the
-invalidates of an eviction) while its requester already has three active
-entries keeps its tracker entry, its line and its way, and its directory
-entry is written by the lookup as usual. Only its snoops stay unsent, and so
-its acknowledges and its grant follow later. Such entries are released in the
-order in which their lookups dispatched, one in the cycle after each grant of
-an active entry of that requester leaves the port. An L2 request that the
-outcome tables send at once is not held by this rule. Misses, hits and
-errors that are granted at once are never held and never count as active.
+invalidates of an eviction) is released at its dispatch edge when its
+requester has fewer than three active entries and no held ones. Otherwise it
+is *held*: it keeps its tracker entry, its line and its way, and its
+directory entry is written by the lookup as usual. Only its snoops stay
+unsent, and so its acknowledges and its grant follow later. Held entries are
+released in the order in which their lookups dispatched, one at the edge
+after each final-acknowledge grant of that requester leaves the port. An L2
+request that the outcome tables send at once is not held by this rule.
+Misses, hits and errors that are granted at once are never held and never
+count as active.
 
-A released entry's snoops enter the snoop queues at the earliest in the cycle
-after the release, and its acknowledges can be accepted at the earliest two
-cycles after that. So when a final acknowledge is accepted at edge ``A``, at
-most two other final-acknowledge grants of that core can be waiting for the
-port or fall due before edge ``A + 3``, and every final acknowledge reaches
-its grant within ``A + 1`` to ``A + 3``. Grants due at once wait behind
-final-acknowledge grants on the port.
+The timing of a release, with the grant of an active entry loaded into the
+completion register at edge ``G``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge or cycle
+     - event, at the earliest
+   * - edge ``G + 1``
+     - the first held entry of that core is released
+   * - edge ``G + 2``
+     - its snoops enter the snoop queues
+   * - cycle ``G + 3``
+     - its snoops are at the ports
+   * - edge ``G + 4``
+     - its final acknowledge is accepted, since a core acknowledges a snoop only
+       after it has taken it
+   * - edge ``G + 5``
+     - its grant is loaded
+
+So when a final acknowledge is accepted at edge ``A``, the final-acknowledge
+grants of that core that can be waiting for the port or fall due before edge
+``A + 3`` are those of the at most two other entries active at edge ``A``.
+An entry released at ``A + 1`` or later cannot have its grant loaded before
+``A + 5``. Every final acknowledge therefore reaches its grant within
+``A + 1`` to ``A + 3``. Grants due at once wait behind final-acknowledge
+grants on the port.
 
 An entry frees in the cycle after it has sent everything, received every
 acknowledge and made its install write, if any.
