@@ -422,9 +422,10 @@ module barbtail_tracker
     end
   end
 
+  // The issuing core arrives on alloc_core for replays as well, ahead of the decoded issue vector.
   always_comb begin
     for (int c = 0; c < CORES; c++) begin
-      group_done[c] = |(issue_vector & front_first[c]) & ~front_more[c];
+      group_done[c] = issue_replay & (alloc_core == 3'(c)) & ~front_more[c];
     end
   end
 
