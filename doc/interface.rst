@@ -410,6 +410,12 @@ replay never waits behind an entry that started waiting later. So a way that
 frees in a set with waiters goes to the first waiter, and hits and misses
 issued after it wait behind it, however many there are.
 
+A lookup judges the wait queue with the outcomes of every lookup issued before
+it, including the one to three lookups still ahead of it in the pipeline. A
+lookup issued one cycle after a lookup of the same set that starts to wait
+therefore queues behind it, and one issued one cycle after the replay with
+which the last waiter of a set takes its way finds the queue empty.
+
 A CleanEvict or DirtyEvict that misses takes no way and completes at once,
 also in a set with waiters. One that hits takes its way like any other lookup.
 
@@ -419,11 +425,12 @@ of an earlier waiter's replay. The replay then misses and is handled as a
 miss. A waiting entry records the entry that blocks it. The first entry of a
 wait queue is blocked by the holder of its hit way, or by the holder of the
 round-robin way when all four are busy. Every later entry is blocked by the
-entry ahead of it in the queue. An entry becomes ready to replay when its
-blocker frees, including a free that happened after its lookup searched the
-tracker. A replay is a new lookup of the same request, with the same outcome
-rules. A replay that waits again keeps its place at the head of the queue
-and records its new blocker.
+entry ahead of it in the queue, so it replays only after that entry has taken
+its way and freed. An entry becomes ready to replay at the edge at which its
+blocker frees, or at its own dispatch when the blocker freed while its lookup
+was in the pipeline. A replay is a new lookup of the same request, with the
+same outcome rules. A replay that waits again keeps its place at the head of
+the queue and records its new blocker.
 
 Replays and install writes are the requester core's candidate, ahead of that
 core's queue head (see Issue and scheduling). An install write reads nothing,
@@ -495,9 +502,12 @@ Issue and scheduling
 One request or replay issues per cycle. A core's *candidate* is the entry of
 that core that became ready earliest (ready to replay, or ready for its install
 write), else its queue head if that is eligible. Entries of one core that
-became ready in the same cycle go in increasing entry number. An entry that
+became ready at the same edge go in increasing entry number. An entry that
 replays and waits again becomes ready again later, and queues behind the
-entries that became ready meanwhile. A head
+entries that became ready meanwhile. An entry becomes ready to replay as given
+in Busy ways and replays, and an install write becomes ready at the edge after
+the final acknowledge of its eviction is accepted, the edge at which its grant
+can load. A head
 is eligible when
 
 - the core is enabled (ENABLE register),
