@@ -581,16 +581,20 @@ The stages, in cycles:
   does not wait for a way (dispatch, release, acknowledges, then the longest
   of the grant, the L2 request and the install write behind the core's ready
   entries).
-- ``W = T + (N - 1) (N G + T)``: the longest wait for a way. The first waiter
-  of the set waits for one holder, and each later place waits for the replay
-  and lifetime of the entry ahead.
+- ``W = N (2 N G + T) + 4``: the longest wait for a way, from the dispatch at
+  which a lookup starts to wait to the dispatch of the replay that takes its
+  way. The first waiter of the set waits for one holder (``T``). Each entry
+  ahead of it in the queue adds its lifetime and up to two replays, since a
+  replay can wait once more for a holder that took its hit way as a victim
+  before the queue formed (``2 N G + T``). The entry's own replays add
+  ``2 N G`` and the last one dispatches 4 cycles after its issue.
 - ``I = N G + 6 (W + T + N G)``: a queue head issues after the core's ready
   entries and its slot, after the holder of its line and up to five heads of
   other cores that waited longer on that line, each with its slot wait, or
   after one of its own entries frees when the core may take no entry.
-- ``M = 8 I + W + 5 + R + F + 3``: the request issues behind at most seven
-  requests of its queue, waits for a way, dispatches, is released and is
-  granted within 3 cycles of its final acknowledge.
+- ``M = 8 I + 4 + W + R + F + 3``: the request issues behind at most seven
+  requests of its queue, dispatches 4 cycles later, waits for a way, is
+  released and is granted within 3 cycles of its final acknowledge.
 
 ``M`` is a loose bound, since it assumes every stage at its worst at the same
 time, but it is finite for every request. The bench's ``misstime`` run
