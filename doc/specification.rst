@@ -121,6 +121,13 @@ result and these claims only. A way that was rewritten only to correct an
 error is not busy. A blocker that frees after the search wakes the waiting
 entry at once.
 
+The set's wait queue is kept in the tracker as a waiting flag and a last-waiter
+mark on each entry. The search gives the last waiter of the set, and the three
+lookups ahead forward whether they joined the queue (and became its last
+waiter) or left it as its only waiter, so S3 knows the queue exactly. A
+joining lookup records the last waiter as its blocker and moves the mark to
+itself.
+
 Tracker
 ~~~~~~~
 
@@ -138,9 +145,21 @@ frees in the cycle after it has sent everything, received every acknowledge
 and made its install write.
 
 Each core has one completion port, so ``k`` grants of one core that fall due
-at the same final-acknowledge edge ``A`` leave at ``A + 1`` to ``A + k``. The
-3-cycle limit therefore holds for up to three grants
-due together, and the bench reports the latency for larger ``k``.
+at the same final-acknowledge edge ``A`` leave at ``A + 1`` to ``A + k``. We
+keep ``k`` at three or less by holding the snoops of a fourth active entry of
+one requester (interface specification, section Snoop release). A per-core
+count of active entries decides at dispatch whether a snooping lookup is held,
+and a held entry counts the held entries of its core ahead of it, so that the
+release, one at the edge after each final-acknowledge grant of that core, goes
+in dispatch order.
+
+The same per-entry count gives the ready order of a core. Entries that become
+ready at one edge form a group, and each ready entry counts the groups of its
+core ahead of its own. The candidate is the lowest-numbered ready entry that
+counts none. When the last entry of the front group issues, a flip-flop per
+core records it and the counts step down in the next cycle, so the issue, which
+comes late in the cycle, never reaches the per-entry registers. An entry is
+never held and ready at once, so one 5-bit count serves both orders.
 
 Scheduler and worst-case wait
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
