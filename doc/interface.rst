@@ -412,6 +412,12 @@ replay never waits behind an entry that started waiting later. So a way that
 frees in a set with waiters goes to the first waiter, and hits and misses
 issued after it wait behind it, however many there are.
 
+A lookup judges the wait queue with the outcomes of every lookup issued before
+it, including the one to three lookups still ahead of it in the pipeline. A
+lookup issued one cycle after a lookup of the same set that starts to wait
+therefore queues behind it, and one issued one cycle after the replay with
+which the last waiter of a set takes its way finds the queue empty.
+
 A CleanEvict or DirtyEvict that misses takes no way and completes at once,
 also in a set with waiters. One that hits takes its way like any other lookup.
 
@@ -421,12 +427,12 @@ of an earlier waiter's replay. The replay then misses and is handled as a
 miss. A waiting entry records the entry that blocks it. The first entry of a
 wait queue is blocked by the holder of its hit way, or by the holder of the
 round-robin way when all four are busy. Every later entry is blocked by the
-entry ahead of it in the queue. An entry becomes ready to replay when its
-blocker frees, including a free that happened after its lookup searched the
-tracker, or when its blocker is the entry ahead in the queue and that entry's
-replay takes its way. A replay is a new lookup of the same request, with the same outcome
-rules. A replay that waits again keeps its place at the head of the queue
-and records its new blocker.
+entry ahead of it in the queue, so it replays only after that entry has taken
+its way and freed. An entry becomes ready to replay at the edge at which its
+blocker frees, or at its own dispatch when the blocker freed while its lookup
+was in the pipeline. A replay is a new lookup of the same request, with the
+same outcome rules. A replay that waits again keeps its place at the head of
+the queue and records its new blocker.
 
 Replays and install writes are the requester core's candidate, ahead of that
 core's queue head (see Issue and scheduling). An install write reads nothing,
@@ -498,9 +504,12 @@ Issue and scheduling
 One request or replay issues per cycle. A core's *candidate* is the entry of
 that core that became ready earliest (ready to replay, or ready for its install
 write), else its queue head if that is eligible. Entries of one core that
-became ready in the same cycle go in increasing entry number. An entry that
+became ready at the same edge go in increasing entry number. An entry that
 replays and waits again becomes ready again later, and queues behind the
-entries that became ready meanwhile. A head
+entries that became ready meanwhile. An entry becomes ready to replay as given
+in Busy ways and replays, and an install write becomes ready at the edge after
+the final acknowledge of its eviction is accepted, the edge at which its grant
+can load. A head
 is eligible when
 
 - the core is enabled (ENABLE register),
@@ -575,19 +584,20 @@ The stages, in cycles:
   does not wait for a way (dispatch, release, acknowledges, then the longest
   of the grant, the L2 request and the install write behind the core's ready
   entries).
-- ``W = N (N G + T)``: the longest wait for a way, up to the issue of the
-  replay that takes it. The first waiter of the set waits for one holder's
-  lifetime, each later place for the replay and lifetime of the entry ahead,
-  and the entry's own replay waits behind the core's ready entries. Every
-  later lookup that takes a way of the set waits behind the waiter, so its
-  replay finds the way it waited for still free and does not wait again.
+- ``W = N (2 N G + T) + 4``: the longest wait for a way, from the dispatch at
+  which a lookup starts to wait to the dispatch of the replay that takes its
+  way. The first waiter of the set waits for one holder (``T``). Each entry
+  ahead of it in the queue adds its lifetime and up to two replays, since a
+  replay can wait once more for a holder that took its hit way as a victim
+  before the queue formed (``2 N G + T``). The entry's own replays add
+  ``2 N G`` and the last one dispatches 4 cycles after its issue.
 - ``I = N G + 6 (W + T + N G)``: a queue head issues after the core's ready
   entries and its slot, after the holder of its line and up to five heads of
   other cores that waited longer on that line, each with its slot wait, or
   after one of its own entries frees when the core may take no entry.
-- ``M = 8 I + W + 5 + R + F + 3``: the request issues behind at most seven
-  requests of its queue, waits for a way, dispatches, is released and is
-  granted within 3 cycles of its final acknowledge.
+- ``M = 8 I + 4 + W + R + F + 3``: the request issues behind at most seven
+  requests of its queue, dispatches 4 cycles later, waits for a way, is
+  released and is granted within 3 cycles of its final acknowledge.
 
 ``M`` is a loose bound, since it assumes every stage at its worst at the same
 time, but it is finite for every request. The bench's ``misstime`` run
@@ -624,36 +634,56 @@ tests for the final acknowledge and loads the grant in the next cycle, so a
 final acknowledge accepted at edge ``A`` alone gives its grant at ``A + 1``.
 An acknowledge for an entry that expects none from that core, or an
 ``ack_id`` of ``TRACKER_ENTRIES`` or more, is counted as a protocol error and
-ignored.
+ignored. A held entry (see Snoop release) expects none until it is released.
 
 Snoop release
 ~~~~~~~~~~~~~
 
 One completion port sends one grant per cycle, so the number of grants that
 can fall due together at one core must be bounded. An entry is *active* from
-the cycle in which its snoops are released, or its release is decided, until
-its final-acknowledge grant leaves the completion port. At most three entries
-with the same requester core are active at a time.
+the edge at which its snoops are released until its final-acknowledge grant
+leaves the completion port. At most three entries with the same requester
+core are active at a time.
 
 An entry whose lookup dispatches snoops (invalidates, a downgrade, or the
-invalidates of an eviction) is *held* when its requester already has three
-active entries, or has any held entry, in the cycle of its dispatch. A held
-entry keeps its tracker entry, its line and its way, and its directory entry
-is written by the lookup as usual. Only its snoops stay unsent, and so its
-acknowledges and its grant follow later. Held entries are released in the
-order in which their lookups dispatched, one in the cycle after each grant of
-an active entry of that requester leaves the port. A dispatch in the cycle of
-a release counts the released entry as active. An L2 request that the
-outcome tables send at once is not held by this rule. Misses, hits and
-errors that are granted at once are never held and never count as active.
+invalidates of an eviction) is released at its dispatch edge when its
+requester has fewer than three active entries and no held ones. Otherwise it
+is *held*: it keeps its tracker entry, its line and its way, and its
+directory entry is written by the lookup as usual. Only its snoops stay
+unsent, and so its acknowledges and its grant follow later. Held entries are
+released in the order in which their lookups dispatched, one at the edge
+after each final-acknowledge grant of that requester leaves the port. An L2
+request that the outcome tables send at once is not held by this rule.
+Misses, hits and errors that are granted at once are never held and never
+count as active.
 
-A released entry's snoops enter the snoop queues at the earliest in the cycle
-after the release, and its acknowledges can be accepted at the earliest two
-cycles after that. So when a final acknowledge is accepted at edge ``A``, at
-most two other final-acknowledge grants of that core can be waiting for the
-port or fall due before edge ``A + 3``, and every final acknowledge reaches
-its grant within ``A + 1`` to ``A + 3``. Grants due at once wait behind
-final-acknowledge grants on the port.
+The timing of a release, with the grant of an active entry loaded into the
+completion register at edge ``G``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge or cycle
+     - event, at the earliest
+   * - edge ``G + 1``
+     - the first held entry of that core is released
+   * - edge ``G + 2``
+     - its snoops enter the snoop queues
+   * - cycle ``G + 3``
+     - its snoops are at the ports
+   * - edge ``G + 4``
+     - its final acknowledge is accepted, since a core acknowledges a snoop only
+       after it has taken it
+   * - edge ``G + 5``
+     - its grant is loaded
+
+So when a final acknowledge is accepted at edge ``A``, the final-acknowledge
+grants of that core that can be waiting for the port or fall due before edge
+``A + 3`` are those of the at most two other entries active at edge ``A``.
+An entry released at ``A + 1`` or later cannot have its grant loaded before
+``A + 5``. Every final acknowledge therefore reaches its grant within
+``A + 1`` to ``A + 3``. Grants due at once wait behind final-acknowledge
+grants on the port.
 
 An entry frees in the cycle after it has sent everything, received every
 acknowledge and made its install write, if any.
