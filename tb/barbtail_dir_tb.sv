@@ -1653,9 +1653,13 @@ module barbtail_dir_tb;
     int pointer;
     barbtail_txn holder [4];
     barbtail_txn waiter [3];
+    int other_cores [$];
 
     for (int i = 0; i < fillers; i++) filler_line.push_back(line_at(1, 420 + i, 1));
-    for (int k = 0; k < 3; k++) waiter_cores[k] = (fillers + k + shift) % CORES;
+    // The waiters come from cores other than the holders' own. A waiter of the holders' core would
+    // find three of its entries active and have its victim snoop held by the snoop release.
+    for (int c = 0; c < CORES; c++) if (c != holder_core) other_cores.push_back(c);
+    for (int k = 0; k < 3; k++) waiter_cores[k] = other_cores[(fillers + k + shift) % other_cores.size()];
 
     // preload
     for (int w = 1; w <= 4; w++) send(hold_core, line_at(0, set, w), OP_READ_SHARED);
@@ -1682,6 +1686,11 @@ module barbtail_dir_tb;
     for (int k = 0; k < 3; k++) waiter[k] = model.find(waiter_cores[k], line_at(0, set, 5 + k));
     if (!model.rr_known[0]) report.fail("round-robin pointer of bank 0 unknown to the bench");
     pointer = model.rr[0];
+
+    // The fillers have pushed the waiters into the upper entries. Their acknowledges go now, so
+    // that the snoop release holds no waiter's victim snoop behind a filler of the same core.
+    cores[filler_hold].hold_acks = 0;
+    cycles(40);
 
     // Free the holders one acknowledge at a time. The fourth holder's snoop waits for the snoop
     // release and reaches core 5 after the fillers', so acknowledges go on until every holder has
