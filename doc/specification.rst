@@ -332,12 +332,32 @@ the core area. We size the core for 45% at 1.4:1.
      - core plus 10 um on each side
      - 2910 um by 2079 um
 
-The outline is set again from the synthesis by the same formula. It is fixed
-at RTL freeze (see the README): the die is 2871.32 um by 2059.04 um, and the
-core 2851.08 um by 2037.28 um (6198 sites by 749 rows, 5.808 mm2, 1.40:1).
-The cells take 336,441 um2 at the floorplan, 44.98% with the macros; after
-the clock tree, repair and the ECO the cells and taps take 613,428 um2, 49.75%
-with the macros (run ``route-24-h``, own utilization check).
+The RTL at freeze synthesizes to 336,441 um2 of cells at 24 tracker entries,
+and the same formula, rounded up to whole sites and rows, gives the outline
+that was frozen then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - corners (um, die coordinates)
+     - size
+   * - die
+     - (0, 0) to (2871.32, 2059.04)
+     - 2871.32 um by 2059.04 um
+   * - core
+     - (10.12, 10.88) to (2861.20, 2048.16)
+     - 2851.08 um by 2037.28 um, 6198 sites by 749 rows, 5.808 mm2, 1.40:1
+
+The margin of 10 um is rounded up to 22 sites and 4 rows. The floorplan stage
+takes these figures as fixed settings and no longer sizes the core from the
+netlist, so later RTL changes move the utilization and not the outline. The
+floorplan check holds the layout to them and reports the utilization that
+the current netlist gives against the planned 45%. One point of utilization
+is 58,000 um2, about 6,000 cells of the present mix. With the frozen netlist
+the cells give 44.98% at the floorplan, and after the clock tree, repair and
+the ECO the cells and taps take 613,428 um2, 49.75% with the macros (run
+``route-24-h``, own utilization check).
 
 Macro groups and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -855,7 +875,7 @@ Verification plan
    * - four-state reset simulation
      - no control output unknown after reset
    * - utilization at floorplan
-     - 45%, within the rounding to sites and rows
+     - 45%, within one point
    * - scan chain balance
      - longest at most 1.05 x shortest
    * - idle power
@@ -863,7 +883,7 @@ Verification plan
    * - manufacturability rule report
      - no trunk segment below met3 beyond pin access, an empty site beside every padded cell, no shape near a reserved track
    * - floorplan check in CI
-     - outline, macro orientation and clearance of reserved tracks, pin sides and layers, chains
+     - frozen outline, macro orientation and clearance of reserved tracks, pin sides and layers, chains
 
 Each of these checks must be seen to fail once on a bad input, which is kept
 under ``tests/cases/``.

@@ -42,21 +42,18 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site_object getWidth]) / $dbu}]
 set row_height [expr {double([$site_object getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
-set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
-set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set core_x0 $margin_x
-set core_y0 $margin_y
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1 [expr {$core_x1 + $margin_x}]
-set die_y1 [expr {$core_y1 + $margin_y}]
+lassign $die_outline die_x0 die_y0 die_x1 die_y1
+lassign $core_outline core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+foreach {name length pitch} [list "core width" $core_width $site_width "core height" $core_height $row_height \
+        "core x" $core_x0 $site_width "core y" $core_y0 $row_height] {
+    if {abs($length / $pitch - round($length / $pitch)) > 1e-6} {
+        error "$name $length um is no whole number of $pitch um"
+    }
+}
 
-initialize_floorplan -site $site \
-    -die_area [list 0 0 $die_x1 $die_y1] \
-    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+initialize_floorplan -site $site -die_area $die_outline -core_area $core_outline
 make_tracks
 
 # MACRO ORIENTATION
@@ -229,10 +226,11 @@ source flow/pins.tcl
 
 # REPORT
 set report [open $report_dir/floorplan.rpt w]
-puts $report [format "die %.2f x %.2f um" $die_x1 $die_y1]
+puts $report [format "die %.2f x %.2f um" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
 puts $report [format "core %.2f x %.2f um at (%.2f, %.2f)" $core_width $core_height $core_x0 $core_y0]
 puts $report [format "cell area %.0f um2, macro area %.0f um2" $cell_area $macro_area]
-puts $report [format "utilization %.2f %%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "utilization %.2f %% (plan %.0f %%)" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+    [expr {100 * $target_utilization}]]
 close $report
 
 write_def $build_dir/$design.floorplan.def

@@ -25,9 +25,13 @@ set dont_use {
 }
 
 # FLOORPLAN
-set target_utilization 0.45      ;# (cells at floorplan + macros) / core
+# The outline was frozen at RTL freeze and no longer follows the netlist. The core is 6198
+# sites by 749 rows, sized for 45 % at 1.4:1 with the cells of that netlist, and the die adds
+# 10 um on each side, rounded up to 22 sites and 4 rows.
+set die_outline {0 0 2871.32 2059.04}
+set core_outline {10.12 10.88 2861.20 2048.16}
+set target_utilization 0.45      ;# (cells at floorplan + macros) / core, reference only
 set aspect_ratio 1.4             ;# core width / height
-set core_margin 10.0             ;# die edge to core edge, both directions
 set macro_channel 60.0           ;# least channel between macros and at pin faces
 set edge_channel 60.0            ;# core edge to the outer pin face of each group
 set tap_distance 14

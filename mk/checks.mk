@@ -6,11 +6,12 @@ CHECK_FLOORPLAN_ENV = FLOW_BUILD=$(BUILD)/flow KIT_VIEWS=$(BUILD)/kit
 
 check-floorplan:
 	$(CHECK_FLOORPLAN_ENV) openroad -exit -no_init scripts/check_floorplan.tcl > $(BUILD)/flow/check_floorplan.log 2>&1; \
-	    status=$$?; grep -E '^(PASS|FAIL)|passed' $(BUILD)/flow/check_floorplan.log; \
+	    status=$$?; grep -E '^(PASS|FAIL|REPORT)|passed' $(BUILD)/flow/check_floorplan.log; \
 	    test $$status -eq 0 && grep -q ', 0 failed$$' $(BUILD)/flow/check_floorplan.log
 
 # The damaged copy turns one macro to R0, moves a core 0 pin to the east edge and cuts chain 3
-# from its scan input, and the check must fail on each of the three.
+# from its scan input, and the check must fail on each of the three. The grown copy has the
+# outline that the cell area of a larger netlist would have given, and must fail on die and core.
 CASE_DIR := $(BUILD)/flow/case
 
 check-floorplan-case:
@@ -23,6 +24,13 @@ check-floorplan-case:
 	grep -q '^FAIL macro orientation' $(CASE_DIR)/check.log
 	grep -q '^FAIL pin sides and layers' $(CASE_DIR)/check.log
 	grep -q '^FAIL scan chain tracing' $(CASE_DIR)/check.log
+	CASE_DEF_IN=$(BUILD)/flow/barbtail_dir.place.def CASE_DEF_OUT=$(CASE_DIR)/outline_grown.def $(CHECK_FLOORPLAN_ENV) \
+	    openroad -exit -no_init tests/cases/check_floorplan/outline_grown.tcl > $(CASE_DIR)/outline_grown.log 2>&1
+	! CHECK_DEF=$(CASE_DIR)/outline_grown.def $(CHECK_FLOORPLAN_ENV) \
+	    openroad -exit -no_init scripts/check_floorplan.tcl > $(CASE_DIR)/check_outline.log 2>&1
+	grep -E '^FAIL' $(CASE_DIR)/check_outline.log
+	grep -q '^FAIL die outline' $(CASE_DIR)/check_outline.log
+	grep -q '^FAIL core outline' $(CASE_DIR)/check_outline.log
 
 # POWER FEED CHECK
 # The committed feed points must equal those that the power stage has just written.

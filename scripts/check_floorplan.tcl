@@ -62,12 +62,26 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
+# The die and core must be the frozen figures of the settings to the database unit.
+proc outline_text {box} {
+    return [format "(%.2f, %.2f) to (%.2f, %.2f)" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+foreach {name box frozen} [list die $die $die_outline core $core $core_outline] {
+    set wanted [lmap value $frozen {expr {round($value * $dbu)}}]
+    set found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    result [expr {$found eq $wanted}] "$name outline" \
+        "[outline_text $box], [format "%.2f x %.2f um" [um [$box dx]] [um [$box dy]]] (frozen [join $frozen " "])"
+}
+
 set aspect [expr {double([$core dx]) / [$core dy]}]
 result [expr {abs($aspect - $aspect_ratio) <= 0.01 * $aspect_ratio}] "core aspect ratio" \
     [format "%.3f (target %.2f)" $aspect $aspect_ratio]
 
-# The floorplan's own DEF gives the cells as synthesized, before taps, scan and repair.
+# The floorplan's own DEF gives the cells as synthesized, before taps, scan and repair. With the
+# outline frozen, the utilization that this netlist gives is reported against the plan's figure.
 set floorplan_cells 0.0
+set unknown {}
 set in_components 0
 set file [open $floorplan_def]
 while {[gets $file line] >= 0} {
@@ -78,18 +92,20 @@ while {[gets $file line] >= 0} {
     } elseif {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
         set master [[ord::get_db] findMaster $master_name]
         if {$master eq "NULL"} {
-            result 0 "floorplan cells" "unknown master $master_name"
+            lappend unknown $master_name
         } elseif {![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}} {
             set floorplan_cells [expr {$floorplan_cells + [area_um2 $master]}]
         }
     }
 }
 close $file
+if {$floorplan_cells <= 0 || $unknown ne {}} {
+    result 0 "utilization at floorplan" \
+        [expr {$unknown ne {} ? "unknown masters [some [lsort -unique $unknown]]" : "no cells in $floorplan_def"}]
+}
 set floorplan_utilization [expr {($floorplan_cells + $macro_area) / $core_area}]
-result [expr {$floorplan_cells > 0 && abs($floorplan_utilization - $target_utilization) <= 0.01}] \
-    "utilization at floorplan" \
-    [format "%.2f %% of %.0f um2 (target %.0f %%)" [expr {100 * $floorplan_utilization}] $core_area \
-        [expr {100 * $target_utilization}]]
+puts [format "REPORT utilization at floorplan: %.2f %% of %.0f um2 with %.0f um2 of cells (plan %.0f %%)" \
+    [expr {100 * $floorplan_utilization}] $core_area $floorplan_cells [expr {100 * $target_utilization}]]
 
 set placed_utilization [expr {($cell_area + $macro_area) / $core_area}]
 result [expr {$placed_utilization >= $floorplan_utilization && $placed_utilization <= $max_placed_utilization}] \

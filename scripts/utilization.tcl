@@ -3,8 +3,9 @@ source flow/settings.tcl
 set floorplan_def [expr {[info exists ::env(UTIL_FLOORPLAN_DEF)] ? $::env(UTIL_FLOORPLAN_DEF) : "$build_dir/$design.floorplan.def"}]
 set final_def [expr {[info exists ::env(UTIL_FINAL_DEF)] ? $::env(UTIL_FINAL_DEF) : "$build_dir/$design.final.def"}]
 
-# The floorplan is sized for the target within the rounding to rows and sites. The final limit
-# is the most that routes clean on met1 to met4 (see the placement settings).
+# The outline is frozen, so the floorplan figure moves with the netlist. It must stay within a
+# point of the target, about 58,000 um2 or 6,000 cells of the present mix. The final limit is
+# the most that routes clean on met1 to met4 (see the placement settings).
 set floorplan_tolerance 0.01
 set final_limit 0.68
 
