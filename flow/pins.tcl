@@ -31,7 +31,7 @@ foreach edge {top bottom} groups [list $pins_north $pins_south] {
 
 # WEST AND EAST
 # L2, clocks, resets and the ring enter in a window around the middle channels of the macro
-# groups. Scan and test pins may use the whole west edge.
+# groups. Scan, test and static strap pins may use the whole west edge.
 set window_low [expr {($die_height - $west_east_pin_span) / 2}]
 set window_high [expr {($die_height + $west_east_pin_span) / 2}]
 set names [port_names $pins_east]

@@ -46,7 +46,7 @@ set pins_north {core0_* core1_* core2_*}
 set pins_south {core3_* core4_* core5_*}
 set pins_east {l2_*}
 set pins_west_middle {clk rst_n ring_clk ring_rst_n ring_in_* ring_out_*}
-set pins_west {scan_in* scan_out* scan_en test_mode}
+set pins_west {scan_in* scan_out* scan_en test_mode slice_id}
 set west_east_pin_span 240.0     ;# pins of the middle window, centred on the core
 set pin_corner_keepout 120.0
 
