@@ -527,6 +527,22 @@ the pin it reaches. Leaf nets, which drive only register and macro clock pins,
 may use any signal layer. The cost is the via stacks at every gate and buffer
 input and the met3 tracks that the trunk takes through the west middle channel.
 
+The 2 um follow from the via stack of a li1 pin. A met2 stub runs from via1 to
+a via2 on a met3 track (0.68 um pitch). From a pin edge halfway between two
+tracks the third track lies 0.34 + 2 x 0.68 = 1.70 um away, and met2 ends
+0.185 um beyond the via2 centre (half the 0.2 um cut and the 0.085 um end
+enclosure), 1.885 um in all. The stub may therefore pass the two nearest
+tracks.
+
+The router does not know this reach. Where the met3 tracks over a trunk pin
+are taken, by the cell's own output, a neighbouring trunk or passing signals,
+the wide spacing of the upper trunk levels keeps the via2 off the tracks
+beside them too, and the router runs on met2 to the next free track. After
+each detailed route the flow finds such pins, takes up the wires of the trunk
+and of every net on met2 to met4 within 3 um of the pin, and routes them
+again with the trunk first, so that its via stack lands over the pin (run
+``route-24-i``).
+
 Power grid
 ----------
 

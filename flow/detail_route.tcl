@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/clock_nets.tcl
 
 read_liberty $cell_lib
 read_liberty $sram_lib
@@ -9,8 +10,13 @@ source flow/timing.tcl
 # DETAILED ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $report_dir/detail_route_drc.rpt -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer -droute_end_iter $route_iterations -verbose 1
+set route_args [list -output_drc $report_dir/detail_route_drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -droute_end_iter $route_iterations -verbose 1]
+detailed_route {*}$route_args
+
+# TRUNK PIN ACCESS
+set block [ord::get_db_block]
+repair_trunk_access $block [clock_trunk_nets $block [list $core_clock_port $ring_clock_port]] $route_args
 check_antennas -report_file $report_dir/detail_route_antennas.rpt
 
 set violations 0

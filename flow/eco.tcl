@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/clock_nets.tcl
 
 define_corners slow fast
 read_liberty -corner slow $cell_lib
@@ -213,8 +214,10 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer -droute_end_iter $route_iterations -verbose 1
+set route_args [list -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -droute_end_iter $route_iterations -verbose 1]
+detailed_route {*}$route_args
+repair_trunk_access $block [clock_trunk_nets $block [list $core_clock_port $ring_clock_port]] $route_args
 check_antennas -report_file $report_dir/eco_antennas.rpt
 
 extract_parasitics -ext_model_file $extraction_rules_slow

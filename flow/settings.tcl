@@ -58,6 +58,14 @@ set reserved_width 0.30          ;# a minimum-width wire of the chip's own routi
 set pad_min_signal_pins 5
 set pad_sites 1
 set clock_trunk_layers met3-met4
+# A trunk shape below met3 is pin access when it lies within this reach of a pin of its net. The
+# li1 pin is left through mcon, met1 and via1, and a met2 stub (vertical) runs to a via2 on a met3
+# track (horizontal, 0.68 um pitch). From a pin edge halfway between two tracks the third track
+# lies 0.34 + 2 x 0.68 = 1.70 um away, and met2 ends 0.185 um beyond the via2 centre (half the
+# 0.2 um cut and the 0.085 um end enclosure), 1.885 um in all, rounded up. The stub may thus pass
+# the two nearest tracks, which a wire on one of them and the wide spacing of the upper trunk
+# levels can both take.
+set clock_pin_access_reach 2.0
 set signal_layers met1-met4
 set grid_only_layer met5
 
@@ -131,6 +139,11 @@ set repair_options {}
 # trunks then follow the signal range, which the rule report fails.
 proc keep_nets_on_layers {layers nets} {
     puts "WARNING: no per-net routing layers in this router; [llength $nets] nets keep the signal layers"
+}
+# Options that put nets ahead of the others in detailed routing. The plain router has none, and
+# the nets take their turn.
+proc route_first_options {nets} {
+    return {}
 }
 if {[info exists ::env(FLOW_TOOL_OPTIONS)] && $::env(FLOW_TOOL_OPTIONS) ne ""} {
     source $::env(FLOW_TOOL_OPTIONS)

@@ -3,10 +3,6 @@ source flow/settings.tcl
 set def_file [expr {[info exists ::env(RULE_DEF)] ? $::env(RULE_DEF) : "$build_dir/$design.final.def"}]
 set report_file [expr {[info exists ::env(RULE_REPORT)] ? $::env(RULE_REPORT) : "build/signoff-own/rule_report.txt"}]
 
-# A clock trunk shape below met3 is pin access when it lies within this reach of a pin of its
-# own net, which covers the via stack and a short stub.
-set pin_access_reach 2.0
-
 if {![file exists $def_file]} {
     puts "FAIL rule report: no layout at $def_file"
     exit 1
@@ -290,7 +286,7 @@ while {[llength $queue] > 0} {
 lassign [split $clock_trunk_layers -] trunk_low trunk_high
 set low_level [[$tech findLayer $trunk_low] getRoutingLevel]
 set high_level [[$tech findLayer $trunk_high] getRoutingLevel]
-set reach [expr {round($pin_access_reach * $dbu)}]
+set reach [expr {round($clock_pin_access_reach * $dbu)}]
 
 set offending {}
 set unrouted {}
@@ -343,7 +339,7 @@ dict for {name net} $trunk_nets {
 say "clock network from $core_clock_port and $ring_clock_port: [dict size $trunk_nets] trunk nets,\
 [dict size $leaf_nets] leaf nets, $sinks register and macro clock pins"
 say "  trunk: a port net or a net that drives a buffer, inverter, clock gate or mux; leaf: drives only clock pins of registers and macros"
-say "  pin access: a shape outside $clock_trunk_layers within $pin_access_reach um of a pin of its net"
+say "  pin access: a shape outside $clock_trunk_layers within $clock_pin_access_reach um of a pin of its net"
 if {[llength $other_loads] > 0} {
     say "  clock reaches [llength $other_loads] pins that neither pass nor capture it (not judged here):"
     detail $other_loads
