@@ -101,10 +101,10 @@ $(BUILD)/stamps/global_route.stamp: $(BUILD)/stamps/cts.stamp FORCE
 	@$(STAMP) $@ flow/settings.tcl $(FLOW_TOOL_OPTIONS) flow/global_route.tcl flow/clock_nets.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<
 
 $(BUILD)/stamps/detail_route.stamp: $(BUILD)/stamps/global_route.stamp FORCE
-	@$(STAMP) $@ flow/settings.tcl $(FLOW_TOOL_OPTIONS) flow/detail_route.tcl $<
+	@$(STAMP) $@ flow/settings.tcl $(FLOW_TOOL_OPTIONS) flow/detail_route.tcl flow/clock_nets.tcl $<
 
 $(BUILD)/stamps/eco.stamp: $(BUILD)/stamps/detail_route.stamp FORCE
-	@$(STAMP) $@ flow/settings.tcl $(FLOW_TOOL_OPTIONS) flow/eco.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<
+	@$(STAMP) $@ flow/settings.tcl $(FLOW_TOOL_OPTIONS) flow/eco.tcl flow/clock_nets.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<
 
 $(BUILD)/stamps/finish.stamp: $(BUILD)/stamps/eco.stamp FORCE
 	@$(STAMP) $@ flow/settings.tcl $(FLOW_TOOL_OPTIONS) flow/finish.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<

@@ -10,3 +10,8 @@ set global_route_options {-keep_to_tracks}
 proc keep_nets_on_layers {layers nets} {
     set_net_routing -layers $layers $nets
 }
+
+# Nets named here are routed in detail before the rest and give way last.
+proc route_first_options {nets} {
+    return [list -first_nets $nets]
+}
