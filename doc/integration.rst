@@ -154,6 +154,75 @@ The chains hold 893 and 894 flip-flops (run ``route-24-h``). ``make
 scan-shift`` shifts a pattern through every chain of the final netlist and
 reads it back.
 
+Spare cells
+-----------
+
+The block carries 360 spare cells for metal-only changes, about 1% of its
+35,430 synthesized cells, in 36 groups of ten. Each group has its own tie
+cell. We chose the mix for the small fixes that a metal change usually needs:
+two-input gates to build any missing term, inverters and a buffer to restore
+polarity or drive, a multiplexer to select between old and new behaviour, and
+a few flip-flops with reset and clock-strength buffers to add a register stage
+or mend a clock branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in each group
+     - count
+   * - ``sky130_fd_sc_hd__nand2_2``
+     - 3
+     - 108
+   * - ``sky130_fd_sc_hd__nor2_2``
+     - 2
+     - 72
+   * - ``sky130_fd_sc_hd__inv_2``
+     - 2
+     - 72
+   * - ``sky130_fd_sc_hd__buf_4``
+     - 1
+     - 36
+   * - ``sky130_fd_sc_hd__mux2_2``
+     - 1
+     - 36
+   * - ``sky130_fd_sc_hd__dfrtp_2``
+     - 1 in even groups
+     - 18
+   * - ``sky130_fd_sc_hd__clkbuf_8``
+     - 1 in odd groups
+     - 18
+   * - ``sky130_fd_sc_hd__conb_1`` (tie)
+     - 1
+     - 36
+
+The groups stand on a grid of 10 columns and 6 rows over the core, 285.1 um
+by 339.5 um apart, at the points that lie in the standard-cell logic area: 10
+groups in the south band, 10 in the north band and 16 in the centre band. No
+group stands in a macro channel or the edge channels. The cells take about
+2,900 um2 (run ``route-24-j``). The placement stage writes each group's point
+and the place of each cell to ``build/flow/reports/spares.rpt``.
+
+Names follow the group number: ``spare_07_nand2_2_1`` is the second
+``nand2_2`` of group 7, ``spare_07_tie`` its tie cell and ``spare_07_low``
+the net from the tie cell's ``LO`` output to every input of the group. The
+outputs are open. A spare flip-flop has its clock, data and reset held low,
+so it holds 0 and is no sink of the clock tree. The cells are on no scan
+chain, are fixed in place and are kept out of every repair, so they reach the
+final netlist, the DEF and the GDS as the placement stage left them.
+
+To use a spare cell in a metal-only change:
+
+- Take the nearest group with a cell of the right kind, disconnect the inputs
+  that the change needs from ``spare_NN_low`` and connect them and the output
+  to the new nets. Inputs left over stay on the tie net.
+- A spare flip-flop needs its ``CLK`` on a leaf net of its clock's tree and
+  its ``RESET_B`` on the reset of its domain. The added clock load moves the
+  skew of that leaf a little, which the timing of the change must include.
+- Route the change on met1 to met4 within the block's rules: clock trunks on
+  met3 and met4 apart from pin access, and no shape on the reserved met4
+  tracks.
+
 Parameters
 ----------
 

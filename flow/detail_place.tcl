@@ -52,6 +52,7 @@ improve_placement
 estimate_parasitics -placement
 repair_design
 detailed_placement -max_displacement $max_displacement
+source flow/spares.tcl
 global_connect
 check_placement -verbose -report_file_name $report_dir/placement_faults.rpt
 
@@ -132,12 +133,31 @@ tee -quiet -variable setup_messages {check_setup -verbose -unconstrained_endpoin
 set setup_file [open $report_dir/check_setup.rpt w]
 puts -nonewline $setup_file $setup_messages
 close $setup_file
+
+# The spare flip-flops have their clock pins tied low on purpose, and the timer lists them as
+# unclocked. A register whose clock pin holds a constant is therefore left out of that warning,
+# and the warning fails only for the others.
+set warnings {}
 foreach line [split $setup_messages \n] {
     if {[regexp {^Warning: (.*)$} $line -> what]} {
-        lappend failures "check_setup: $what"
+        lappend warnings [list $what {}]
+    } elseif {[regexp {^\s+(\S+)$} $line -> pin] && $warnings ne {}} {
+        lset warnings end 1 [concat [lindex $warnings end 1] [list $pin]]
     } elseif {[regexp {^\S} $line]} {
         lappend failures "check_setup: unread line: $line"
     }
+}
+foreach warning $warnings {
+    lassign $warning what pins
+    if {[string match "*unclocked register/latch pins*" $what]} {
+        set loose [lmap pin $pins {expr {[sta::pin_sim_logic_value [get_pins $pin]] in {0 1} ? [continue] : $pin}}]
+        puts "unclocked register clock pins: [llength $pins], [expr {[llength $pins] - [llength $loose]}] of them tied"
+        if {$loose eq {}} {
+            continue
+        }
+        set what "[llength $loose] unclocked register/latch pins not tied: [lrange $loose 0 4]"
+    }
+    lappend failures "check_setup: $what"
 }
 
 # TIMING

@@ -32,12 +32,13 @@ set before_hold [sta::worst_slack -min]
 # CELLS IN PADDING
 # The detailed router places the diodes and load gates of its antenna cure without the padding
 # of their neighbours. A cell of that kind that sits in a padded cell's padding is left free
-# below, so that legalization moves it out.
+# below, so that legalization moves it out. Fixed cells, such as the spare cells, count as
+# neighbours but are never moved.
 set padded_masters [[odb::dbStringProperty_find $block padded_masters] getValue]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set rows {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || ![string match CORE* [[$inst getMaster] getType]]} {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED} || ![string match CORE* [[$inst getMaster] getType]]} {
         continue
     }
     set box [$inst getBBox]
@@ -54,9 +55,9 @@ dict for {y cells} $rows {
         }
         set left_padded [expr {[[$left getMaster] getName] in $padded_masters}]
         set right_padded [expr {[[$right getMaster] getName] in $padded_masters}]
-        if {$left_padded && !$right_padded} {
+        if {$left_padded && !$right_padded && [$right getPlacementStatus] eq "PLACED"} {
             dict set in_padding [$right getName] $right
-        } elseif {$right_padded && !$left_padded} {
+        } elseif {$right_padded && !$left_padded && [$left getPlacementStatus] eq "PLACED"} {
             dict set in_padding [$left getName] $left
         }
     }

@@ -93,6 +93,18 @@ set port_data_buffer sky130_fd_sc_hd__buf_4
 set port_buffer_pattern {*__buf_* *__clkbuf_*}
 set port_buffer_inset 20.0      ;# pin to buffer, in um
 
+# SPARE CELLS
+set spare_cells 350             ;# about 1 % of the standard cells
+set spare_margin 20.0           ;# half side of the free square round each group, in um
+set spare_groups {
+    {sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2
+     sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__buf_4
+     sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__dfrtp_2}
+    {sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2
+     sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__buf_4
+     sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__clkbuf_8}
+}
+
 # SCAN
 set scan_chains 8
 set scan_balance 0.05
