@@ -61,7 +61,7 @@ $(BUILD)/stamps/scan_stitch.stamp: $(BUILD)/stamps/global_place.stamp FORCE
 	@$(STAMP) $@ flow/settings.tcl flow/scan_stitch.tcl $<
 
 $(BUILD)/stamps/detail_place.stamp: $(BUILD)/stamps/scan_stitch.stamp FORCE
-	@$(STAMP) $@ flow/settings.tcl flow/detail_place.tcl flow/pins.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<
+	@$(STAMP) $@ flow/settings.tcl flow/detail_place.tcl flow/pins.tcl flow/spares.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<
 
 $(FLOW_DIR)/1_floorplan.odb: $(BUILD)/stamps/floorplan.stamp | $(KIT_DIR)/$(SRAM).lef
 	@$(call PNR_RUN,floorplan)
