@@ -177,13 +177,14 @@ congestion-image: $(FLOW_DIR)/7_place.odb
 # PLACEMENT CHECK CASES
 # Each case runs the placement stage again on a bad input, a damaged copy of the stitched
 # database or a broken constraint file, and passes only if the stage fails with its message.
-PLACE_CASES := unmatched unconstrained overlap_macro offgrid_macro cut_macro_supply flat_scan_enable
+PLACE_CASES := unmatched unconstrained overlap_macro offgrid_macro cut_macro_supply flat_scan_enable unclocked_flop
 PLACE_CASE_SAYS_unmatched := messages while reading
 PLACE_CASE_SAYS_unconstrained := unconstrained endpoint
 PLACE_CASE_SAYS_overlap_macro := detailed placement checks failed
 PLACE_CASE_SAYS_offgrid_macro := off the manufacturing grid
 PLACE_CASE_SAYS_cut_macro_supply := power grid VDD
 PLACE_CASE_SAYS_flat_scan_enable := with scan_en test_mode switching
+PLACE_CASE_SAYS_unclocked_flop := unclocked register/latch pins not tied
 
 .PHONY: check-place-cases
 
@@ -205,6 +206,7 @@ check-place-cases: $(FLOW_DIR)/6_stitch.odb
 	        overlap_macro) says="$(PLACE_CASE_SAYS_overlap_macro)";; offgrid_macro) says="$(PLACE_CASE_SAYS_offgrid_macro)";; \
 	        cut_macro_supply) says="$(PLACE_CASE_SAYS_cut_macro_supply)";; \
 	        flat_scan_enable) says="$(PLACE_CASE_SAYS_flat_scan_enable)";; \
+	        unclocked_flop) says="$(PLACE_CASE_SAYS_unclocked_flop)";; \
 	    esac; \
 	    grep -m1 -E "FAIL .*$$says|ERROR.*$$says" $$case_dir/place.log || { echo "$$name: failed without '$$says'"; tail -5 $$case_dir/place.log; exit 1; }; \
 	done
