@@ -130,3 +130,8 @@ clock-skew-case:
 .PHONY: dout1-report
 dout1-report:
 	@FINAL_DEF=$(FINAL_DEF) $(LAYOUT_CHECK_ENV) $(LAYOUT_CHECK) scripts/dout1_loads.tcl 2>&1 | grep '^DOUT1'
+
+# A report of the east and west pin groups against the middle channels that their nets pass.
+.PHONY: edge-pin-report
+edge-pin-report:
+	@FINAL_DEF=$(FINAL_DEF) $(LAYOUT_CHECK_ENV) $(LAYOUT_CHECK) scripts/edge_pins.tcl 2>&1 | grep '^EDGE'
