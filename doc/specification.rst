@@ -481,12 +481,17 @@ Pins
      - L2 request channel
      - 42
      - met3
-     - at the height of the middle channel, 2.72 um pitch, about 114 um
+     - in a 240 um window centred on the middle channel (y 910.9 to 1148.9 um in run ``route-24-j``)
    * - west
-     - clocks, resets, ring, ``test_mode``, ``scan_en``, scan chains
-     - 40
+     - clocks, resets, ring
+     - 22
      - met3
-     - as east, about 109 um
+     - as east (y 910.9 to 1142.1 um)
+   * - west
+     - ``test_mode``, ``scan_en``, scan chains, and the ``slice_id`` strap once the RTL has it
+     - 18
+     - met3
+     - anywhere on the edge at least 120 um from the corners
 
 Each core has 96 pins (request 41, credit 1, snoop 34, acknowledge 7,
 completion 13). No signal or clock uses met5.

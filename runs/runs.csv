@@ -29,3 +29,5 @@ signoff-24-b,2026-12-24,whole sign-off of route-24-g,sign-off,0.333,0.00,0.108,0
 route-24-h,2026-12-24,4b05c43 cell LEF with the cells' hidden mcon cuts (flow's figures),detailed route,0.072,0.00,0.108,0,0,,5808448,49.75
 signoff-24-c,2026-12-24,whole sign-off of route-24-h; SIGNOFF PASS,sign-off,0.263,0.00,0.107,0,0,59311,5808448,49.75
 signoff-24-d,2026-12-24,make signoff from a clean checkout of 90a46e6: same layout as route-24-h; SIGNOFF PASS; record matched; own checks 9 passed 1 failed (rule report),sign-off,0.263,0.00,0.107,0,0,59311,5808448,49.75
+route-24-i,2026-12-24,ea3a2c2 frozen outline from the settings; trunk pins beyond pin access routed again with the trunk first (flow's figures),detailed route,0.070,0.00,0.101,0,0,,5808448,49.75
+route-24-j,2026-12-24,ac8aec6 360 spare cells in 36 groups (flow's figures; sign-off structure equiv constrained crossings placement pass),detailed route,0.069,0.00,0.094,0,0,,5808448,49.85
