@@ -52,6 +52,10 @@ improve_placement
 estimate_parasitics -placement
 repair_design
 detailed_placement -max_displacement $max_displacement
+
+# SPARE CELLS
+# They go in after the last legalization, into free sites, so that the placement of the
+# logic does not depend on them.
 source flow/spares.tcl
 global_connect
 check_placement -verbose -report_file_name $report_dir/placement_faults.rpt

@@ -1,14 +1,13 @@
 # SPARE CELLS
-# Groups of spare cells for metal-only changes, one group at each point of a square grid over the
-# logic area. The logic area is the core less the macros and the soft blockages of the macro
-# channels, as the floorplan left them. Every input of a group is tied low through its own tie
-# cell, outputs stay open, and the cells and tie nets are fixed in place and kept from repair.
+# The spare and tie cells and the tie nets are fixed and marked dont_touch once legalized, so
+# that no later stage moves, resizes, buffers or removes them.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 # LOGIC AREA
+# The core less the macros and the soft blockages of the macro channels.
 set keep_out {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
