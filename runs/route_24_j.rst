@@ -5,7 +5,8 @@ Run ``route-24-j`` is the layout of commit ac8aec6: ``make finish
 THREADS=6`` from the placement stage (3.6 minutes), ``make gds``, the own
 checks of the routed design and three sign-off groups. It adds the spare
 cells and gives the routed figures of the pin groups of the design review's
-item L5.
+item L5. Commit c57d774, which changes only comments, gave the same figures
+from the placement stage on.
 
 Spare cells
 -----------
