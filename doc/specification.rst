@@ -398,12 +398,32 @@ the core area. We size the core for 45% at 1.4:1.
      - core plus 10 um on each side
      - 2910 um by 2079 um
 
-The outline is set again from the synthesis by the same formula. It is fixed
-at RTL freeze (see the README): the die is 2871.32 um by 2059.04 um, and the
-core 2851.08 um by 2037.28 um (6198 sites by 749 rows, 5.808 mm2, 1.40:1).
-The cells take 336,441 um2 at the floorplan, 44.98% with the macros; after
-the clock tree, repair and the ECO the cells and taps take 613,428 um2, 49.75%
-with the macros (run ``route-24-h``, own utilization check).
+The RTL at freeze synthesizes to 336,441 um2 of cells at 24 tracker entries,
+and the same formula, rounded up to whole sites and rows, gives the outline
+that was frozen then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - corners (um, die coordinates)
+     - size
+   * - die
+     - (0, 0) to (2871.32, 2059.04)
+     - 2871.32 um by 2059.04 um
+   * - core
+     - (10.12, 10.88) to (2861.20, 2048.16)
+     - 2851.08 um by 2037.28 um, 6198 sites by 749 rows, 5.808 mm2, 1.40:1
+
+The margin of 10 um is rounded up to 22 sites and 4 rows. The floorplan stage
+takes these figures as fixed settings and no longer sizes the core from the
+netlist, so later RTL changes move the utilization and not the outline. The
+floorplan check holds the layout to them and reports the utilization that
+the current netlist gives against the planned 45%. One point of utilization
+is 58,000 um2, about 6,000 cells of the present mix. With the frozen netlist
+the cells give 44.98% at the floorplan, and after the clock tree, repair and
+the ECO the cells and taps take 613,428 um2, 49.75% with the macros (run
+``route-24-h``, own utilization check).
 
 Macro groups and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -527,12 +547,17 @@ Pins
      - L2 request channel
      - 42
      - met3
-     - at the height of the middle channel, 2.72 um pitch, about 114 um
+     - in a 240 um window centred on the middle channel (y 910.9 to 1148.9 um in run ``route-24-j``)
    * - west
-     - clocks, resets, ring, ``slice_id``, ``test_mode``, ``scan_en``, scan chains
-     - 40
+     - clocks, resets, ring
+     - 22
      - met3
-     - as east, about 109 um
+     - as east (y 910.9 to 1142.1 um)
+   * - west
+     - ``slice_id``, ``test_mode``, ``scan_en``, scan chains
+     - 19
+     - met3
+     - anywhere on the edge at least 120 um from the corners
 
 Each core has 96 pins (request 41, credit 1, snoop 34, acknowledge 7,
 completion 13). No signal or clock uses met5.
@@ -572,6 +597,22 @@ met2 shape of a trunk net counts as pin access only when it lies within 2 um of
 the pin it reaches. Leaf nets, which drive only register and macro clock pins,
 may use any signal layer. The cost is the via stacks at every gate and buffer
 input and the met3 tracks that the trunk takes through the west middle channel.
+
+The 2 um follow from the via stack of a li1 pin. A met2 stub runs from via1 to
+a via2 on a met3 track (0.68 um pitch). From a pin edge halfway between two
+tracks the third track lies 0.34 + 2 x 0.68 = 1.70 um away, and met2 ends
+0.185 um beyond the via2 centre (half the 0.2 um cut and the 0.085 um end
+enclosure), 1.885 um in all. The stub may therefore pass the two nearest
+tracks.
+
+The router does not know this reach. Where the met3 tracks over a trunk pin
+are taken, by the cell's own output, a neighbouring trunk or passing signals,
+the wide spacing of the upper trunk levels keeps the via2 off the tracks
+beside them too, and the router runs on met2 to the next free track. After
+each detailed route the flow finds such pins, takes up the wires of the trunk
+and of every net on met2 to met4 within 3 um of the pin, and routes them
+again with the trunk first, so that its via stack lands over the pin (run
+``route-24-i``).
 
 Power grid
 ----------
@@ -990,7 +1031,7 @@ line had its L2 request taken.
    * - four-state reset simulation
      - no control output unknown after reset
    * - utilization at floorplan
-     - 45%, within the rounding to sites and rows
+     - 45%, within one point
    * - scan chain balance
      - longest at most 1.05 x shortest
    * - idle power
@@ -998,7 +1039,7 @@ line had its L2 request taken.
    * - manufacturability rule report
      - no trunk segment below met3 beyond pin access, an empty site beside every padded cell, no shape near a reserved track
    * - floorplan check in CI
-     - outline, macro orientation and clearance of reserved tracks, pin sides and layers, chains
+     - frozen outline, macro orientation and clearance of reserved tracks, pin sides and layers, chains
    * - unit clock gates (``make gate-check``)
      - the four ``clk`` gate enables low after ``G + 7`` idle cycles, and a queue gate enable low while the cores of its edge have sent nothing since reset
 

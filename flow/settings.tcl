@@ -25,9 +25,13 @@ set dont_use {
 }
 
 # FLOORPLAN
-set target_utilization 0.45      ;# (cells at floorplan + macros) / core
+# The outline was frozen at RTL freeze and no longer follows the netlist. The core is 6198
+# sites by 749 rows, sized for 45 % at 1.4:1 with the cells of that netlist, and the die adds
+# 10 um on each side, rounded up to 22 sites and 4 rows.
+set die_outline {0 0 2871.32 2059.04}
+set core_outline {10.12 10.88 2861.20 2048.16}
+set target_utilization 0.45      ;# (cells at floorplan + macros) / core, reference only
 set aspect_ratio 1.4             ;# core width / height
-set core_margin 10.0             ;# die edge to core edge, both directions
 set macro_channel 60.0           ;# least channel between macros and at pin faces
 set edge_channel 60.0            ;# core edge to the outer pin face of each group
 set tap_distance 14
@@ -42,7 +46,7 @@ set pins_north {core0_* core1_* core2_*}
 set pins_south {core3_* core4_* core5_*}
 set pins_east {l2_*}
 set pins_west_middle {clk rst_n ring_clk ring_rst_n ring_in_* ring_out_*}
-set pins_west {scan_in* scan_out* scan_en test_mode}
+set pins_west {scan_in* scan_out* scan_en test_mode slice_id}
 set west_east_pin_span 240.0     ;# pins of the middle window, centred on the core
 set pin_corner_keepout 120.0
 
@@ -54,6 +58,14 @@ set reserved_width 0.30          ;# a minimum-width wire of the chip's own routi
 set pad_min_signal_pins 5
 set pad_sites 1
 set clock_trunk_layers met3-met4
+# A trunk shape below met3 is pin access when it lies within this reach of a pin of its net. The
+# li1 pin is left through mcon, met1 and via1, and a met2 stub (vertical) runs to a via2 on a met3
+# track (horizontal, 0.68 um pitch). From a pin edge halfway between two tracks the third track
+# lies 0.34 + 2 x 0.68 = 1.70 um away, and met2 ends 0.185 um beyond the via2 centre (half the
+# 0.2 um cut and the 0.085 um end enclosure), 1.885 um in all, rounded up. The stub may thus pass
+# the two nearest tracks, which a wire on one of them and the wide spacing of the upper trunk
+# levels can both take.
+set clock_pin_access_reach 2.0
 set signal_layers met1-met4
 set grid_only_layer met5
 
@@ -80,6 +92,18 @@ set port_clock_buffer sky130_fd_sc_hd__clkbuf_8
 set port_data_buffer sky130_fd_sc_hd__buf_4
 set port_buffer_pattern {*__buf_* *__clkbuf_*}
 set port_buffer_inset 20.0      ;# pin to buffer, in um
+
+# SPARE CELLS
+set spare_cells 350             ;# about 1 % of the standard cells
+set spare_margin 20.0           ;# half side of the free square round each group, in um
+set spare_groups {
+    {sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2
+     sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__buf_4
+     sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__dfrtp_2}
+    {sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2
+     sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__buf_4
+     sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__clkbuf_8}
+}
 
 # SCAN
 set scan_chains 8
@@ -127,6 +151,11 @@ set repair_options {}
 # trunks then follow the signal range, which the rule report fails.
 proc keep_nets_on_layers {layers nets} {
     puts "WARNING: no per-net routing layers in this router; [llength $nets] nets keep the signal layers"
+}
+# Options that put nets ahead of the others in detailed routing. The plain router has none, and
+# the nets take their turn.
+proc route_first_options {nets} {
+    return {}
 }
 if {[info exists ::env(FLOW_TOOL_OPTIONS)] && $::env(FLOW_TOOL_OPTIONS) ne ""} {
     source $::env(FLOW_TOOL_OPTIONS)
