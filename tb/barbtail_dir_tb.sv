@@ -864,10 +864,10 @@ module barbtail_dir_tb;
     longint f = d + k;
     longint r = ((n + 2) / 3) * (f + 4);
     longint t = 5 + r + f + larger(3, larger(n * l + 1, n * g + 5));
-    longint w = t + (n - 1) * (n * g + t);
+    longint w = n * (2 * n * g + t) + 4;
     longint i = n * g + 6 * (w + t + n * g);
     $display("miss time terms: D %0d F %0d R %0d T %0d W %0d I %0d", d, f, r, t, w, i);
-    return 8 * i + w + 5 + r + f + 3;
+    return 8 * i + 4 + w + r + f + 3;
   endfunction
 
   // Hits from cores 1 to 4 to the lines resident in set sk, one request per core at a time.
