@@ -1,18 +1,27 @@
 # GDS AND HAND-OFF VIEWS
-# The views are written from the final DEF. Each corner's Liberty model and SPEF come from an
-# openroad session of their own, since a session with several corners loaded gives the fast
-# model the slow clock-to-output. `make -j4 handoff` runs the sessions side by side.
+# The views are written from the final DEF. Each corner's SPEF and each model come from an openroad
+# session of their own, since a session with several corners loaded gives the fast model the slow
+# clock-to-output. `make -j2 handoff` runs the sessions side by side.
 FINAL_DEF ?= $(BUILD)/flow/barbtail_dir.final.def
 FINAL_NETLIST ?= $(BUILD)/flow/barbtail_dir.final.v
 GDS_FILE := $(BUILD)/flow/barbtail_dir.gds
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 1
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_SRAM_LEF := $(BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 HANDOFF_SDC := constraints/barbtail_dir.func.sdc constraints/barbtail_dir.shift.sdc constraints/barbtail_dir.common.sdc
-HANDOFF_FILES := barbtail_dir.gds barbtail_dir.lef barbtail_dir.v barbtail_dir.func.sdc barbtail_dir.shift.sdc \
-                 $(foreach corner,$(HANDOFF_CORNERS),barbtail_dir_$(corner).lib barbtail_dir_$(corner).spef)
+RUN ?= $(shell git describe --always --dirty --abbrev=12 2>/dev/null || echo unknown)
+
+# Each view as file:kind:scope, for the manifest.
+HANDOFF_VIEWS := barbtail_dir.gds:GDS:- barbtail_dir.lef:LEF:- barbtail_dir.v:netlist:- \
+                 $(foreach mode,$(HANDOFF_MODES),barbtail_dir.$(mode).sdc:SDC:$(mode)) \
+                 $(foreach corner,$(HANDOFF_CORNERS),barbtail_dir_$(corner).spef:SPEF:$(corner)) \
+                 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),barbtail_dir_$(mode)_$(corner).lib:Liberty:$(mode)/$(corner)))
+HANDOFF_FILES := $(foreach view,$(HANDOFF_VIEWS),$(firstword $(subst :, ,$(view))))
+HANDOFF_MODELS := $(filter %.lib,$(HANDOFF_FILES))
+
 PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/sky130hd/lef
 GDS_MERGE = $(HANDOFF_PYTHON) scripts/gds_merge.py --lef $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef \
             --lef $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef
@@ -23,7 +32,7 @@ HANDOFF_RUN = mkdir -p $(HANDOFF_DIR)/logs; \
               || { tail -20 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }; \
               echo "$$(tail -1 $(HANDOFF_DIR)/logs/$(1).log) ($$(cat $(HANDOFF_DIR)/logs/$(1).time))"
 
-.PHONY: gds handoff check-liberty gds-case abstract-case liberty-case
+.PHONY: gds handoff handoff-checks check-liberty gds-case abstract-case liberty-case
 
 # GDS
 gds: $(GDS_FILE)
@@ -33,7 +42,7 @@ $(BUILD)/stamps/gds.stamp: FORCE | $(FINAL_DEF) $(HANDOFF_SRAM_LEF)
 	@$(STAMP) $@ scripts/gds_merge.py $(FINAL_DEF) $(HANDOFF_SRAM_LEF)
 
 $(BUILD)/stamps/handoff.stamp: FORCE | $(FINAL_DEF) $(HANDOFF_SRAM_LEF)
-	@$(STAMP) $@ scripts/handoff_views.tcl $(FINAL_DEF) $(FINAL_NETLIST) $(HANDOFF_SDC) $(HANDOFF_SRAM_LEF)
+	@$(STAMP) $@ scripts/handoff_views.tcl flow/settings.tcl $(FINAL_DEF) $(FINAL_NETLIST) $(HANDOFF_SDC) $(HANDOFF_SRAM_LEF)
 
 $(GDS_FILE): $(BUILD)/stamps/gds.stamp
 	@mkdir -p $(BUILD)/flow/logs
@@ -55,25 +64,38 @@ $(HANDOFF_DIR)/barbtail_dir.v: $(BUILD)/stamps/handoff.stamp
 $(HANDOFF_DIR)/barbtail_dir.lef: $(BUILD)/stamps/handoff.stamp
 	@$(call HANDOFF_RUN,abstract)
 
-# The RC of each corner is extracted in the same session as its model: max at ss, nominal at
-# tt and min at ff.
-$(HANDOFF_DIR)/barbtail_dir_%.lib $(HANDOFF_DIR)/barbtail_dir_%.spef: $(BUILD)/stamps/handoff.stamp
-	@$(call HANDOFF_RUN,$*)
-	@echo "$*: $$(grep -c '^\*D_NET' $(HANDOFF_DIR)/barbtail_dir_$*.spef) nets in the SPEF"
+# The RC of each corner: max at ss, nominal at tt and min at ff.
+$(HANDOFF_DIR)/barbtail_dir_%.spef: $(BUILD)/stamps/handoff.stamp
+	@$(call HANDOFF_RUN,spef-$*)
+	@echo "$*: $$(grep -c '^\*D_NET' $@) nets in the SPEF"
 
 # The SDC of each mode is written from the slow corner's session, with its SPEF read back.
 $(HANDOFF_DIR)/barbtail_dir.%.sdc: $(HANDOFF_DIR)/barbtail_dir_ss_100C_1v60.spef $(BUILD)/stamps/handoff.stamp
-	@$(call HANDOFF_RUN,$*)
+	@$(call HANDOFF_RUN,sdc-$*)
 
-check-liberty: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/barbtail_dir_$(corner).lib) $(HANDOFF_DIR)/barbtail_dir.v
-	$(HANDOFF_PYTHON) scripts/check_liberty.py --netlist $(HANDOFF_DIR)/barbtail_dir.v --clock clk --clock ring_clk \
-	    --supply VDD --supply VSS $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/barbtail_dir_$(corner).lib)
+define HANDOFF_MODEL_RULE
+$(HANDOFF_DIR)/barbtail_dir_$(1)_$(2).lib: $(HANDOFF_DIR)/barbtail_dir.$(1).sdc $(HANDOFF_DIR)/barbtail_dir_$(2).spef
+	@$$(call HANDOFF_RUN,model-$(1)-$(2))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call HANDOFF_MODEL_RULE,$(mode),$(corner)))))
+
+# VIEW CHECKS
+handoff-checks: check-liberty
+
+# The clocks that each model must carry are those of its mode's SDC.
+check-liberty: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_MODELS)) $(HANDOFF_DIR)/barbtail_dir.v
+	@status=0; for mode in $(HANDOFF_MODES); do \
+	    clocks=$$(sed -n 's/^create_clock .*\[get_ports \([^]]*\)\].*/--clock \1/p' $(HANDOFF_DIR)/barbtail_dir.$$mode.sdc); \
+	    $(HANDOFF_PYTHON) scripts/check_liberty.py --netlist $(HANDOFF_DIR)/barbtail_dir.v $$clocks --supply VDD --supply VSS \
+	        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/barbtail_dir_$${mode}_$(corner).lib) || status=1; \
+	done; exit $$status
 
 $(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
-	@$(MAKE) --no-print-directory check-liberty
-	@cd $(HANDOFF_DIR) && { printf '%-36s %12s  %s\n' file bytes sha256; \
-	    for file in $(HANDOFF_FILES); do \
-	        printf '%-36s %12s  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
+	@$(MAKE) --no-print-directory -k handoff-checks
+	@cd $(HANDOFF_DIR) && { echo "run $(RUN)"; printf '%-40s %-8s %-20s %12s  %s\n' file view scope bytes sha256; \
+	    for view in $(HANDOFF_VIEWS); do \
+	        set -- $$(echo $$view | tr : ' '); \
+	        printf '%-40s %-8s %-20s %12s  %s\n' $$1 $$2 $$3 $$(stat -c %s $$1) $$(sha256sum $$1 | cut -d' ' -f1); \
 	    done; } > MANIFEST.partial && mv MANIFEST.partial MANIFEST
 	@cat $@
 

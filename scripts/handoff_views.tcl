@@ -6,6 +6,15 @@ set out_dir $::env(HANDOFF_DIR)
 set work_dir $out_dir/work/$step
 file mkdir $work_dir
 
+# STEP
+# abstract, spef-CORNER, sdc-MODE or model-MODE-CORNER. The SDC of a mode is written at the slow corner.
+if {![regexp {^(abstract|spef|sdc|model)(?:-([a-z]+))?(?:-(\w+))?$} $step -> view mode corner]} {
+    error "unknown hand-off step '$step'"
+}
+if {$corner eq ""} {
+    set corner ss_100C_1v60
+}
+
 # Each corner pairs the cell view with the RC of the same side, as sign-off does.
 set corners {
     ss_100C_1v60 max
@@ -19,10 +28,8 @@ set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-if {$step in [dict keys $corners]} {
-    set corner $step
-} else {
-    set corner ss_100C_1v60
+if {![dict exists $corners $corner]} {
+    error "unknown corner '$corner'"
 }
 read_liberty $lib_dir/sky130_fd_sc_hd__$corner.lib
 read_liberty $sram_lib
@@ -35,7 +42,7 @@ set dbu [$block getDbUnitsPerMicron]
 # wires. They are taken out here, or the abstract would close every track it reserves. The
 # abstract obstructs every layer in full but met4, where it keeps the block's own shapes, and
 # met5, where the supply straps are pins.
-if {$step eq "abstract"} {
+if {$view eq "abstract"} {
     set met4 [[ord::get_db_tech] findLayer met4]
     set spacing [$met4 getSpacing]
     set reserved {}
@@ -157,52 +164,121 @@ if {$step eq "abstract"} {
 }
 
 # PARASITICS
-set spef_file $out_dir/barbtail_dir_$corner.spef
-if {$step eq $corner} {
+set spef_file $out_dir/${design}_$corner.spef
+if {$view eq "spef"} {
     define_process_corner -ext_model_index 0 [dict get $corners $corner]
     extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.[dict get $corners $corner].calibre
     write_spef $spef_file.partial
     file rename -force $spef_file.partial $spef_file
+    puts "spef: $corner with RC [dict get $corners $corner], [llength [get_nets *]] nets"
+    exit
 }
 read_spef $spef_file
 
 # CONSTRAINTS BY MODE
-# The hand-off SDC of each mode is written from the slow corner, with the reference pins of the
-# port budgets resolved on this layout, so that it needs neither the sign-off helper nor the
-# shared file it sources.
+# The hand-off SDC is the mode's own file with the common file inlined and the port budgets'
+# reference pins resolved on this layout, so that it needs neither the sign-off helper nor a
+# second file. Comments are kept, since every exception carries its reason.
+set sdc_commands {
+    create_clock create_generated_clock set_clock_uncertainty set_clock_latency set_clock_transition
+    set_clock_groups set_propagated_clock set_case_analysis set_driving_cell set_input_transition set_load
+    set_timing_derate set_max_transition set_max_capacitance set_max_fanout set_input_delay set_output_delay
+    set_max_delay set_min_delay set_false_path set_multicycle_path set_disable_timing group_path
+}
+
+proc reference_options {options} {
+    set words {}
+    foreach {flag value} $options {
+        if {$flag eq "-reference_pin"} {
+            lappend words $flag "\[get_pins {[get_full_name $value]}\]"
+        } else {
+            lappend words $flag $value
+        }
+    }
+    join $words
+}
+
+proc standalone_lines {path} {
+    global sdc_commands resolved
+    set file [open $path]
+    set lines {}
+    foreach line [split [string trimright [read $file] "\n"] "\n"] {
+        if {[regexp {^\s*(#.*)?$} $line]} {
+            lappend lines $line
+            continue
+        }
+        if {[regexp {^\s*source\s+(.+?)\s*$} $line -> target]} {
+            if {[string match */signoff/sdc.tcl $target]} {
+                uplevel #0 [list source $target]
+                lappend lines "# The clock tree is built: clocks are propagated, and each budget counts from a register clock pin"
+                lappend lines "# at the mean arrival of its clock."
+                lappend lines "set_propagated_clock \[all_clocks\]"
+            } else {
+                lappend lines {*}[standalone_lines [subst [string map [list {[info script]} [list $path]] $target]]]
+            }
+            continue
+        }
+        if {[regexp {^\s*set\s+(\w+)\s+\[(.*)\]\s*$} $line -> name body]} {
+            if {[regexp {^at_mean_arrival\s+(\S+)$} $body -> clock]} {
+                set resolved($name) [reference_options [::at_mean_arrival $clock]]
+                lappend ::references $resolved($name)
+            } else {
+                set resolved($name) "\[$body\]"
+            }
+            continue
+        }
+        set expanded ""
+        set next 0
+        foreach {whole name} [regexp -all -inline -indices {(?:\{\*\})?\$(\w+)} $line] {
+            set name [string range $line {*}$name]
+            if {![info exists resolved($name)]} {
+                error "$path: '$line' uses \$$name, which no plain set defines"
+            }
+            append expanded [string range $line $next [expr {[lindex $whole 0] - 1}]] $resolved($name)
+            set next [expr {[lindex $whole 1] + 1}]
+        }
+        set line [append expanded [string range $line $next end]]
+        if {![regexp {^\s*(\S+)} $line -> command] || $command ni $sdc_commands} {
+            error "$path: '$line' is not a plain SDC command"
+        }
+        lappend lines $line
+    }
+    close $file
+    return $lines
+}
+
 set ::clock_tree_built 1
-if {$step in {func shift}} {
-    read_sdc constraints/$design.$step.sdc
-    read_spef $spef_file
-    write_sdc -no_timestamp $out_dir/$design.$step.sdc
-    puts "sdc: $step mode written with [llength [all_clocks]] clocks"
+set references {}
+if {$view eq "sdc"} {
+    read_sdc constraints/$design.$mode.sdc
+    set sdc [open $out_dir/$design.$mode.sdc.partial w]
+    puts $sdc [join [standalone_lines constraints/$design.$mode.sdc] "\n"]
+    close $sdc
+    file rename -force $out_dir/$design.$mode.sdc.partial $out_dir/$design.$mode.sdc
+    puts "sdc: $mode written with [llength [all_clocks]] clocks, port budgets counted from [llength $references] reference pins"
     exit
 }
 
 # TIMING MODEL
-# The model is written from a copy of the functional constraints without the driving cells,
-# which would otherwise be counted into every input arc.
-foreach name [list $design.func.sdc $design.common.sdc] {
-    set source [open constraints/$name]
-    set copy [open $work_dir/$name w]
-    set dropped 0
-    while {[gets $source line] >= 0} {
-        if {[regexp {^\s*set_driving_cell\s} $line]} {
-            incr dropped
-            continue
-        }
-        if {[regexp {^\s*[^#\s].*set_driving_cell} $line]} {
-            error "constraints/$name: a set_driving_cell that is not a line of its own"
-        }
-        puts $copy $line
+# The model is written from the hand-off SDC without its driving cells, which would otherwise be
+# counted into every input arc and the clock insertion delay.
+set source [open $out_dir/$design.$mode.sdc]
+set copy [open $work_dir/$design.$mode.sdc w]
+set dropped 0
+while {[gets $source line] >= 0} {
+    if {[regexp {^\s*set_driving_cell\s} $line]} {
+        incr dropped
+        continue
     }
-    close $source
-    close $copy
-    puts "$name: $dropped set_driving_cell lines left out"
+    if {[regexp {^\s*[^#\s].*set_driving_cell} $line]} {
+        error "$design.$mode.sdc: a set_driving_cell that is not a line of its own"
+    }
+    puts $copy $line
 }
-read_sdc $work_dir/$design.func.sdc
-read_spef $spef_file
-write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib.partial
-file rename -force $out_dir/${design}_$corner.lib.partial $out_dir/${design}_$corner.lib
-puts [format "liberty: %s with RC %s, worst setup slack %.3f ns, worst hold slack %.3f ns" \
-    $corner [dict get $corners $corner] [sta::worst_slack -max] [sta::worst_slack -min]]
+close $source
+close $copy
+read_sdc $work_dir/$design.$mode.sdc
+write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $out_dir/${design}_${mode}_$corner.lib.partial
+file rename -force $out_dir/${design}_${mode}_$corner.lib.partial $out_dir/${design}_${mode}_$corner.lib
+puts [format "liberty: %s at %s with RC %s, %d set_driving_cell lines left out, worst setup slack %.3f ns, worst hold slack %.3f ns" \
+    $mode $corner [dict get $corners $corner] $dropped [sta::worst_slack -max] [sta::worst_slack -min]]
