@@ -32,7 +32,8 @@ HANDOFF_RUN = mkdir -p $(HANDOFF_DIR)/logs; \
               || { tail -20 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }; \
               echo "$$(tail -1 $(HANDOFF_DIR)/logs/$(1).log) ($$(cat $(HANDOFF_DIR)/logs/$(1).time))"
 
-.PHONY: gds handoff handoff-checks check-liberty gds-case abstract-case liberty-case
+.PHONY: gds handoff handoff-checks handoff-cases check-liberty check-abstract check-sdc
+.PHONY: gds-case abstract-case liberty-case abstract-tracks-case sdc-case
 
 # GDS
 gds: $(GDS_FILE)
@@ -80,7 +81,12 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call HANDOFF_MODEL_RULE,$(mode),$(corner)))))
 
 # VIEW CHECKS
-handoff-checks: check-liberty
+TECH_LEF = $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef
+ABSTRACT_CHECK = $(HANDOFF_PYTHON) scripts/check_abstract_tracks.py --tech-lef $(TECH_LEF) --settings flow/settings.tcl \
+                 --def $(FINAL_DEF) --macro-lef $(HANDOFF_SRAM_LEF) --abstract
+SDC_CHECK = SDC_NETLIST=$(HANDOFF_DIR)/barbtail_dir.v KIT_VIEWS=$(BUILD)/kit sta -no_init -exit scripts/check_sdc.tcl
+
+handoff-checks: check-liberty check-abstract check-sdc
 
 # The clocks that each model must carry are those of its mode's SDC.
 check-liberty: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_MODELS)) $(HANDOFF_DIR)/barbtail_dir.v
@@ -88,6 +94,15 @@ check-liberty: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_MODELS)) $(HANDOFF_DIR)/bar
 	    clocks=$$(sed -n 's/^create_clock .*\[get_ports \([^]]*\)\].*/--clock \1/p' $(HANDOFF_DIR)/barbtail_dir.$$mode.sdc); \
 	    $(HANDOFF_PYTHON) scripts/check_liberty.py --netlist $(HANDOFF_DIR)/barbtail_dir.v $$clocks --supply VDD --supply VSS \
 	        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/barbtail_dir_$${mode}_$(corner).lib) || status=1; \
+	done; exit $$status
+
+check-abstract: $(HANDOFF_DIR)/barbtail_dir.lef
+	@$(ABSTRACT_CHECK) $<
+
+check-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/barbtail_dir.$(mode).sdc) $(HANDOFF_DIR)/barbtail_dir.v
+	@status=0; for mode in $(HANDOFF_MODES); do \
+	    SDC_FILE=$(HANDOFF_DIR)/barbtail_dir.$$mode.sdc $(SDC_CHECK) > $(HANDOFF_DIR)/logs/check_sdc_$$mode.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL)|^check_sdc' $(HANDOFF_DIR)/logs/check_sdc_$$mode.log || { tail -5 $(HANDOFF_DIR)/logs/check_sdc_$$mode.log; status=1; }; \
 	done; exit $$status
 
 $(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
@@ -160,3 +175,37 @@ liberty-case:
 	    grep -q "^FAIL .*$$says" $(HANDOFF_DIR)/liberty_case.log || { echo "liberty-case: no '$$says'"; exit 1; }; \
 	done
 	@echo "liberty-case: the check passed the good model and named each fault of the bad one"
+
+# VIEW CHECK CASES
+# Each damaged copy of a view must make its check fail with the fault named. The copies are made
+# from the views just built, by the scripts in tests/cases/handoff_views.
+VIEW_CASES := tests/cases/handoff_views
+VIEW_CASE_DIR := $(HANDOFF_DIR)/cases/views
+
+handoff-cases: abstract-tracks-case sdc-case liberty-case
+
+# A solid met4 obstruction over the whole block, and one small shape 0.40 um from a reserved
+# track's centre line.
+abstract-tracks-case: $(HANDOFF_DIR)/barbtail_dir.lef
+	@mkdir -p $(VIEW_CASE_DIR)
+	@$(HANDOFF_PYTHON) $(VIEW_CASES)/abstract_damage.py $< $(VIEW_CASE_DIR)
+	@for case in solid near; do \
+	    ! $(ABSTRACT_CHECK) $(VIEW_CASE_DIR)/$$case.lef > $(VIEW_CASE_DIR)/abstract_$$case.log 2>&1 \
+	        || { echo "abstract-tracks-case: the check passed $$case.lef"; exit 1; }; \
+	    grep -m1 '^FAIL met4 shape .* closes the reserved track' $(VIEW_CASE_DIR)/abstract_$$case.log \
+	        || { cat $(VIEW_CASE_DIR)/abstract_$$case.log; exit 1; }; \
+	done
+	@echo "abstract-tracks-case: the check stopped on both damaged abstracts"
+
+sdc-case: $(HANDOFF_DIR)/barbtail_dir.func.sdc $(HANDOFF_DIR)/barbtail_dir.v
+	@mkdir -p $(VIEW_CASE_DIR)
+	@for case in unmatched unconstrained; do \
+	    sed -f $(VIEW_CASES)/sdc_$$case.sed $(HANDOFF_DIR)/barbtail_dir.func.sdc > $(VIEW_CASE_DIR)/$$case.sdc; \
+	    ! SDC_FILE=$(VIEW_CASE_DIR)/$$case.sdc $(SDC_CHECK) > $(VIEW_CASE_DIR)/sdc_$$case.log 2>&1 \
+	        || { echo "sdc-case: the check passed $$case.sdc"; exit 1; }; \
+	    grep '^FAIL' $(VIEW_CASE_DIR)/sdc_$$case.log; \
+	done
+	@for says in 'unmatched.sdc stands alone' 'unmatched.sdc reads' "unmatched.sdc names: 3 unmatched" 'unconstrained.sdc endpoints: .* first l2_'; do \
+	    grep -q "^FAIL $$says" $(VIEW_CASE_DIR)/sdc_*.log || { echo "sdc-case: no '$$says'"; exit 1; }; \
+	done
+	@echo "sdc-case: the check named each fault of both damaged SDCs"

@@ -1,0 +1,2 @@
+# L2 outputs left without an output delay
+/^set_output_delay .*l2_\*/d
