@@ -32,8 +32,8 @@ HANDOFF_RUN = mkdir -p $(HANDOFF_DIR)/logs; \
               || { tail -20 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }; \
               echo "$$(tail -1 $(HANDOFF_DIR)/logs/$(1).log) ($$(cat $(HANDOFF_DIR)/logs/$(1).time))"
 
-.PHONY: gds handoff handoff-checks handoff-cases check-liberty check-abstract check-sdc
-.PHONY: gds-case abstract-case liberty-case abstract-tracks-case sdc-case
+.PHONY: gds handoff handoff-checks handoff-cases check-liberty check-abstract check-sdc check-models
+.PHONY: gds-case abstract-case liberty-case abstract-tracks-case sdc-case models-case
 
 # GDS
 gds: $(GDS_FILE)
@@ -86,7 +86,16 @@ ABSTRACT_CHECK = $(HANDOFF_PYTHON) scripts/check_abstract_tracks.py --tech-lef $
                  --def $(FINAL_DEF) --macro-lef $(HANDOFF_SRAM_LEF) --abstract
 SDC_CHECK = SDC_NETLIST=$(HANDOFF_DIR)/barbtail_dir.v KIT_VIEWS=$(BUILD)/kit sta -no_init -exit scripts/check_sdc.tcl
 
-handoff-checks: check-liberty check-abstract check-sdc
+# Interfaces sampled by the model check, and its tolerances (integration notes, Timing models).
+MODEL_INTERFACES := north=core0_*,core1_*,core2_* south=core3_*,core4_*,core5_* l2=l2_* \
+                    ring=ring_in_*,ring_out_* scan=scan_in*,scan_out*
+MODEL_CHECK_TOLERANCE := 0.010
+MODEL_DELAY_TOLERANCE := 0.020
+MODEL_CHECK = $(HANDOFF_PYTHON) scripts/check_models.py --netlist $(HANDOFF_DIR)/barbtail_dir.v \
+              $(foreach interface,$(MODEL_INTERFACES),--interface '$(interface)') \
+              --check-tolerance $(MODEL_CHECK_TOLERANCE) --delay-tolerance $(MODEL_DELAY_TOLERANCE)
+
+handoff-checks: check-liberty check-abstract check-sdc check-models
 
 # The clocks that each model must carry are those of its mode's SDC.
 check-liberty: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_MODELS)) $(HANDOFF_DIR)/barbtail_dir.v
@@ -104,6 +113,14 @@ check-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/barbtail_dir.$(mode).s
 	    SDC_FILE=$(HANDOFF_DIR)/barbtail_dir.$$mode.sdc $(SDC_CHECK) > $(HANDOFF_DIR)/logs/check_sdc_$$mode.log 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL)|^check_sdc' $(HANDOFF_DIR)/logs/check_sdc_$$mode.log || { tail -5 $(HANDOFF_DIR)/logs/check_sdc_$$mode.log; status=1; }; \
 	done; exit $$status
+
+# Each model is held to the block timed with the SDC that the model was written from.
+check-models: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_MODELS)) $(HANDOFF_DIR)/barbtail_dir.v
+	@status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    $(MODEL_CHECK) --model $(HANDOFF_DIR)/barbtail_dir_$${mode}_$$corner.lib --corner $$corner \
+	        --spef $(HANDOFF_DIR)/barbtail_dir_$$corner.spef --sdc $(HANDOFF_DIR)/work/model-$$mode-$$corner/barbtail_dir.$$mode.sdc \
+	        --work $(HANDOFF_DIR)/work/check-$$mode-$$corner || status=1; \
+	done; done; exit $$status
 
 $(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
 	@$(MAKE) --no-print-directory -k handoff-checks
@@ -182,7 +199,7 @@ liberty-case:
 VIEW_CASES := tests/cases/handoff_views
 VIEW_CASE_DIR := $(HANDOFF_DIR)/cases/views
 
-handoff-cases: abstract-tracks-case sdc-case liberty-case
+handoff-cases: abstract-tracks-case sdc-case models-case liberty-case
 
 # A solid met4 obstruction over the whole block, and one small shape 0.40 um from a reserved
 # track's centre line.
@@ -209,3 +226,16 @@ sdc-case: $(HANDOFF_DIR)/barbtail_dir.func.sdc $(HANDOFF_DIR)/barbtail_dir.v
 	    grep -q "^FAIL $$says" $(VIEW_CASE_DIR)/sdc_*.log || { echo "sdc-case: no '$$says'"; exit 1; }; \
 	done
 	@echo "sdc-case: the check named each fault of both damaged SDCs"
+
+# The latest output's clock-to-output arc of the slow functional model, scaled by 2%.
+models-case: $(HANDOFF_DIR)/barbtail_dir_func_ss_100C_1v60.lib $(HANDOFF_DIR)/barbtail_dir.v
+	@mkdir -p $(VIEW_CASE_DIR)
+	@$(HANDOFF_PYTHON) $(VIEW_CASES)/model_damage.py $< $(VIEW_CASE_DIR)/scaled.lib 1.02 | tee $(VIEW_CASE_DIR)/scaled.txt
+	@! $(MODEL_CHECK) --model $(VIEW_CASE_DIR)/scaled.lib --corner ss_100C_1v60 --spef $(HANDOFF_DIR)/barbtail_dir_ss_100C_1v60.spef \
+	    --sdc $(HANDOFF_DIR)/work/model-func-ss_100C_1v60/barbtail_dir.func.sdc --work $(VIEW_CASE_DIR)/scaled \
+	    > $(VIEW_CASE_DIR)/models.log 2>&1 || { cat $(VIEW_CASE_DIR)/models.log; echo "models-case: the check passed a scaled arc"; exit 1; }
+	@grep '^FAIL' $(VIEW_CASE_DIR)/models.log
+	@port=$$(sed -n 's/^model_damage: clock to output of \([^ ]*\) .*/\1/p' $(VIEW_CASE_DIR)/scaled.txt); \
+	    test "$$(grep -c '^FAIL' $(VIEW_CASE_DIR)/models.log)" -eq 1 && grep -qF "clock_to_output of $$port against" $(VIEW_CASE_DIR)/models.log \
+	    || { echo "models-case: the check did not name the scaled arc alone"; exit 1; }
+	@echo "models-case: the check found the scaled arc and no other"

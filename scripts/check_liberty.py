@@ -38,6 +38,8 @@ def liberty_groups(text):
             stack.pop()
         elif token.group(3):
             stack[-1][2][token.group(3)] = token.group(4).strip().strip('"')
+        elif token.group(5):
+            stack[-1][2][token.group(5)] = token.group(6).strip()
     if len(stack) != 1:
         raise ValueError(f"{len(stack) - 1} groups are not closed")
     return root
