@@ -10,50 +10,157 @@ floorplan and budgets in the specification.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout (target ``handoff``).
+The Makefile builds every view from a clean checkout and runs the checks of
+the views (target ``handoff``). All views are written from the final DEF of
+the routed design.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - files
      - content
    * - GDS
+     - ``barbtail_dir.gds``
      - merged layout with the cells and macros, pin shapes on both the pin and
        the drawing datatypes
    * - LEF abstract
+     - ``barbtail_dir.lef``
      - outline, pins, supply straps on met5 and obstructions on met1 to met4
        with the reserved met4 tracks left open outside the macros
    * - Liberty
-     - timing model for each corner: ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+     - ``barbtail_dir_MODE_CORNER.lib``
+     - timing model for each mode (``func``, ``shift``) and corner
+       (``ss_100C_1v60``, ``tt_025C_1v80``, ``ff_n40C_1v95``), six in all
    * - netlist
+     - ``barbtail_dir.v``
      - final Verilog netlist with the scan chains stitched
    * - SPEF
-     - parasitics of the final layout, one file for each RC corner
+     - ``barbtail_dir_CORNER.spef``
+     - parasitics of the final layout, one file for each corner
    * - SDC
-     - the constraints by mode, ``func`` and ``shift``
+     - ``barbtail_dir.MODE.sdc``
+     - the constraints of each mode in one file
+   * - manifest
+     - ``MANIFEST``
+     - the run that made the views, and each file with its view, mode or
+       corner, size and SHA-256
 
-The Liberty models of the slow and fast corners carry the macros' arcs from
-their typical-only view with a 10% derate, so every arc through a macro is an
-estimate.
+How each view is made:
 
-How each view is made, from the final DEF of the routed design:
+- Each corner's SPEF is extracted in a session of its own with the kit's RC
+  rules for that corner: maximum at ss, nominal at tt and minimum at ff.
+- The SDC of a mode is the mode's constraint file with the common file written
+  in and every comment kept. The port budgets of the constraints count from
+  the mean clock arrival at the registers. On the slow corner's session, each
+  budget gets the register clock pin nearest that mean as its reference pin,
+  and the clocks are propagated. The file then needs no other file, procedure
+  or variable.
+- Each timing model is written in a session of its own, with one corner's
+  cell views and SPEF and the mode's hand-off SDC less its
+  ``set_driving_cell`` line. A session with several corners gives the fast
+  model the slow clock-to-output, and a driving cell on the clock port would
+  be counted into every arc and into the insertion delay.
+- The abstract obstructs li1 to met4 over the occupied area, keeps the
+  block's own met4 shapes as they are, so that the reserved tracks stay open,
+  and gives the met5 supply straps as pins.
+- ``MANIFEST`` names the run from the make variable ``RUN`` (for example
+  ``make handoff RUN=route-24-i``), which defaults to the commit.
 
-- Each corner's Liberty model and SPEF come from a session of their own, so
-  that no corner's clock-to-output leaks into another's. The SPEF of each
-  corner is extracted with the kit's RC rules for it: maximum at ss, nominal
-  at tt, minimum at ff. The models are written from a copy of the functional
-  constraints without the ``set_driving_cell`` line, which would otherwise be
-  counted into every arc from an input.
-- The SDC of each mode is written by the timer from the slow corner's session
-  after the clock tree (propagated clocks, the port delays counted from the
-  tree), not copied from ``constraints/``.
-- The abstract obstructs li1 to met4 over the occupied area, leaves the
-  reserved met4 tracks open outside the macros, and gives the met5 supply
-  straps as pins.
-- ``make check-liberty`` reads every model back: 658 ports with their
-  directions, the clocks ``clk`` and ``ring_clk``, 971 timing arcs in each
-  (run ``route-24-h``).
-- ``build/handoff/MANIFEST`` lists each file with its size and SHA-256.
+The views are checked as follows. Each check has a make target that passes
+only when the check fails on its damaged copy of a view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - make target
+     - damaged copy that it must fail on
+   * - every model has the netlist's ports with their directions and the clocks of its mode
+     - ``check-liberty``
+     - ``liberty-case``: a missing bus bit, a turned input, an extra pin, ``clk`` no clock
+   * - a minimum-width route along every reserved met4 track, outside the macros, meets no met4 shape of the abstract within the spacing rule
+     - ``check-abstract``
+     - ``abstract-tracks-case``: one met4 obstruction over the whole block, and one small shape 0.40 um from a track's centre line
+   * - each SDC reads into the timer with the final netlist to its end, uses no other file, procedure or variable, matches a name in every query and leaves no endpoint unconstrained
+     - ``check-sdc``
+     - ``sdc-case``: a ``source`` line, a lost reference pin and a pattern of no port; the L2 outputs without output delay
+   * - each model against the block's own timing, at sampled ports of every interface (see Timing models)
+     - ``check-models``
+     - ``models-case``: the clock-to-output arc of the latest output scaled by 2%
+
+On route-24-h every check passes: the 781 reserved tracks give 1685 routes
+outside the macros (991 mm) and 58,972 met4 shapes, none in the way; each
+model has 658 ports (971 arcs in ``func``, 968 in ``shift``); both SDCs read
+to their end with every query matched and no unconstrained endpoint.
+
+Timing models
+-------------
+
+Each model holds, for every input, a setup and a hold value against the clock
+that captures it; for every output, a clock-to-output table over its load; and
+for each clock port, the earliest and latest insertion delay of the rising
+edge to the register and macro clock pins.
+
+.. list-table:: Clock insertion delay of the rising edge, earliest to latest (``func``)
+   :header-rows: 1
+
+   * - clock
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``clk``
+     - 4.56 to 5.06 ns
+     - 2.48 to 2.81 ns
+     - 1.63 to 1.86 ns
+   * - ``ring_clk``
+     - 2.28 to 2.47 ns
+     - 1.26 to 1.35 ns
+     - 0.83 to 0.89 ns
+
+Note that:
+
+- The models carry no derate. The timer sets the SDC's derates aside while it
+  writes a model, so the chip must apply its own 5% early and late derates to
+  the block's arcs, as to any cell.
+- Output loads are set aside too. An input whose path shares a cell with an
+  output's driver is a few picoseconds faster in the model than in the block
+  with 20 fF on that output (8 ps on ``core2_snp_ready`` at ss).
+- An output has one clock-to-output table, the latest path. The earliest path
+  to the same output arrives up to 0.44 ns earlier at ss (``scan_out[6]``) and
+  0.12 ns at ff (``l2_req_data[0]``). A hold check at the chip on a path that
+  starts at the block's outputs must therefore be timed with the block's
+  netlist and SPEF, or allow for that margin.
+
+``make check-models`` times the block in OpenSTA with the final netlist, the
+corner's SPEF and the SDC that the model was written from, with the derates
+set aside as the model writer does, and compares three figures at ten inputs
+and ten outputs of each interface (north cores, south cores, L2, ring and
+scan): the two with the largest figures of each kind and the rest spread over
+the port names. Setup is the latest arrival at the port, from the clock edge
+at the clock port, that meets every register check behind it, and hold the
+earliest. Clock to output is read from the model's table at the load of the
+port net in the block (its wire and the SDC's 20 fF).
+
+The tolerances follow from what the model leaves out, since the model and the
+check use the same timer on the same netlist, SPEF and SDC:
+
+- Setup, hold and insertion delay: 10 ps. The model's figures equal the
+  block's to the printed digit except where an input path passes an output's
+  driver, which is timed unloaded in the model (8.1 ps at most on route-24-h).
+  10 ps is also a fifth of the 50 ps hold uncertainty, so an error that the
+  check lets through cannot take more than that share of the chip's hold
+  margin.
+- Clock to output: 20 ps. The table is the output driver's own delay table
+  over a lumped load, so it misses the resistance of the wire between the
+  driver and the pin, which the block sees with its extracted RC. This gave up
+  to 11 ps on the longest port nets (``ring_out_data[1]``, 85 fF of wire).
+  Together with the 10 ps above this gives 20 ps, while a model of the wrong
+  corner or an arc scaled by 2% is off by 0.1 ns or more.
+
+On route-24-h the largest differences were 8.1 ps (setup) and 11.0 ps (clock
+to output) at ss, 9.6 ps at tt and 7.4 ps at ff, in both modes, and the
+insertion delays were equal.
 
 Rules the slice relies on
 -------------------------

@@ -677,6 +677,51 @@ this section are from run ``route-24-h`` (commit 4b05c43).
    * - rule report
      - an empty site beside each of 18,329 padded cells and no shape on a reserved met4 track; 4 trunk shapes on met2 lie 2.5 to 2.6 um from a pin, beyond the 2 um allowed for pin access (open)
 
+Clock skew
+~~~~~~~~~~
+
+Two skew figures are reported for the routed design, and they are taken over
+different pins with different latencies. Both time the layout flat with its
+extracted parasitics, the mode's constraints and propagated clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clock pins counted
+     - latency of a pin
+     - skew
+   * - own check (``make clock-skew``)
+     - every register and macro clock pin that the clock reaches in ``func``; clock gates and the clock mux are left out
+     - arrival of the rising edge, late and early apart, with the 5% derates
+     - the larger of the late spread and the early spread, for each clock at each corner (ss, tt, ff)
+   * - sign-off's ``clock_skew_ns``
+     - every register clock pin on its active edge; macro clock pins and clock gates are left out
+     - midpoint of the early and late arrival, with the same derates
+     - latest minus earliest latency, the largest over the clocks, modes and corners that sign-off times
+
+On route-24-h at ss in ``func``, ``clk`` measures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - late spread
+     - midpoint spread
+   * - registers and the eight macros
+     - 0.522 ns (own check)
+     - 0.497 ns
+   * - registers alone
+     - 0.464 ns
+     - 0.442 ns (sign-off reads 0.446 ns)
+
+The macro clock pins account for most of the difference. The latest ``clk``
+pin of the block is a macro's ``clk0``, and the macro read budget (section
+Timing budgets) counts the skew between a macro's clock pin and its S2
+register. The 0.6 ns skew
+limit is therefore held to the own check, at every corner. Sign-off's figure is
+reported beside it, but it cannot show a late macro.
+
 Timing budgets
 --------------
 

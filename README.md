@@ -125,7 +125,7 @@ its scripts, settings or inputs changes.
 | `make finish` | clock tree, global and detailed routing, ECO and fill: final DEF, netlist and SPEF (about 2.5 minutes after placement on 8 threads) |
 | `make final-report` | setup and hold of the final layout in both modes |
 | `make gds` | GDS merged from the final DEF (about 3 minutes) |
-| `make -j4 handoff` | hand-off views in `build/handoff/`: GDS, LEF abstract, Liberty and SPEF for each corner, final netlist, SDC of each mode, with a manifest |
+| `make -j2 handoff` | hand-off views in `build/handoff/`: GDS, LEF abstract, final netlist, SPEF for each corner, a standalone SDC for each mode and a Liberty model for each mode and corner, with a manifest and the checks of the views (about 9 minutes; `make handoff-cases` shows each check failing on a damaged view) |
 | `make signoff` | the whole level from a clean checkout: layout to GDS, equivalence of the final netlist, hand-off views, the sign-off command (about 26 minutes) and the own checks; prints a line for each step and the count of failures |
 | `make layout-checks`, `make idle-power`, `make scan-shift`, `make reset-x` | the own checks |
 | `make routed-image`, `make layout-image` | the pictures in `doc/images/` |
