@@ -79,9 +79,9 @@ only when the check fails on its damaged copy of a view.
    * - every model has the netlist's ports with their directions and the clocks of its mode
      - ``check-liberty``
      - ``liberty-case``: a missing bus bit, a turned input, an extra pin, ``clk`` no clock
-   * - a minimum-width route along every reserved met4 track, outside the macros, meets no met4 shape of the abstract within the spacing rule
+   * - every signal pin of the abstract has the DEF's shapes, face and layer; a minimum-width route along every reserved met4 track, outside the macros, meets no met4 shape of the abstract within the spacing rule
      - ``check-abstract``
-     - ``abstract-tracks-case``: one met4 obstruction over the whole block, and one small shape 0.40 um from a track's centre line
+     - ``abstract-view-case``: one met4 obstruction over the whole block, one small shape 0.40 um from a track's centre line, and a north pin drawn on met3
    * - each SDC reads into the timer with the final netlist to its end, uses no other file, procedure or variable, matches a name in every query and leaves no endpoint unconstrained
      - ``check-sdc``
      - ``sdc-case``: a ``source`` line, a lost reference pin and a pattern of no port; the L2 outputs without output delay
@@ -89,8 +89,10 @@ only when the check fails on its damaged copy of a view.
      - ``check-models``
      - ``models-case``: the clock-to-output arc of the latest output scaled by 2%
 
-On route-24-h every check passes: the 781 reserved tracks give 1685 routes
-outside the macros (991 mm) and 58,972 met4 shapes, none in the way; each
+On route-24-h every check passes: the 658 signal pins of the abstract are
+those of the DEF (288 on met2 on each of the north and south edges, 42 on met3
+on the east and 40 on the west); the 781 reserved tracks give 1685 routes
+outside the macros (991 mm) past 58,972 met4 shapes, none in the way; each
 model has 658 ports (971 arcs in ``func``, 968 in ``shift``); both SDCs read
 to their end with every query matched and no unconstrained endpoint.
 

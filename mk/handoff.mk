@@ -33,7 +33,7 @@ HANDOFF_RUN = mkdir -p $(HANDOFF_DIR)/logs; \
               echo "$$(tail -1 $(HANDOFF_DIR)/logs/$(1).log) ($$(cat $(HANDOFF_DIR)/logs/$(1).time))"
 
 .PHONY: gds handoff handoff-checks handoff-cases check-liberty check-abstract check-sdc check-models
-.PHONY: gds-case abstract-case liberty-case abstract-tracks-case sdc-case models-case
+.PHONY: gds-case abstract-case liberty-case abstract-view-case sdc-case models-case
 
 # GDS
 gds: $(GDS_FILE)
@@ -82,7 +82,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 
 # VIEW CHECKS
 TECH_LEF = $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef
-ABSTRACT_CHECK = $(HANDOFF_PYTHON) scripts/check_abstract_tracks.py --tech-lef $(TECH_LEF) --settings flow/settings.tcl \
+ABSTRACT_CHECK = $(HANDOFF_PYTHON) scripts/check_abstract.py --tech-lef $(TECH_LEF) --settings flow/settings.tcl \
                  --def $(FINAL_DEF) --macro-lef $(HANDOFF_SRAM_LEF) --abstract
 SDC_CHECK = SDC_NETLIST=$(HANDOFF_DIR)/barbtail_dir.v KIT_VIEWS=$(BUILD)/kit sta -no_init -exit scripts/check_sdc.tcl
 
@@ -199,20 +199,22 @@ liberty-case:
 VIEW_CASES := tests/cases/handoff_views
 VIEW_CASE_DIR := $(HANDOFF_DIR)/cases/views
 
-handoff-cases: abstract-tracks-case sdc-case models-case liberty-case
+handoff-cases: abstract-view-case sdc-case models-case liberty-case
 
-# A solid met4 obstruction over the whole block, and one small shape 0.40 um from a reserved
-# track's centre line.
-abstract-tracks-case: $(HANDOFF_DIR)/barbtail_dir.lef
+# A solid met4 obstruction over the whole block, one small shape 0.40 um from a reserved track's
+# centre line, and a north pin drawn on met3.
+abstract-view-case: $(HANDOFF_DIR)/barbtail_dir.lef
 	@mkdir -p $(VIEW_CASE_DIR)
 	@$(HANDOFF_PYTHON) $(VIEW_CASES)/abstract_damage.py $< $(VIEW_CASE_DIR)
-	@for case in solid near; do \
-	    ! $(ABSTRACT_CHECK) $(VIEW_CASE_DIR)/$$case.lef > $(VIEW_CASE_DIR)/abstract_$$case.log 2>&1 \
-	        || { echo "abstract-tracks-case: the check passed $$case.lef"; exit 1; }; \
-	    grep -m1 '^FAIL met4 shape .* closes the reserved track' $(VIEW_CASE_DIR)/abstract_$$case.log \
-	        || { cat $(VIEW_CASE_DIR)/abstract_$$case.log; exit 1; }; \
+	@for case in solid:'met4 shape .* closes the reserved track' near:'met4 shape .* closes the reserved track' \
+	        layer:"pin .* is \[('met3'"; do \
+	    name=$${case%%:*}; says=$${case#*:}; \
+	    ! $(ABSTRACT_CHECK) $(VIEW_CASE_DIR)/$$name.lef > $(VIEW_CASE_DIR)/abstract_$$name.log 2>&1 \
+	        || { echo "abstract-view-case: the check passed $$name.lef"; exit 1; }; \
+	    grep -m1 "^FAIL $$says" $(VIEW_CASE_DIR)/abstract_$$name.log \
+	        || { cat $(VIEW_CASE_DIR)/abstract_$$name.log; echo "abstract-view-case: no '$$says' for $$name.lef"; exit 1; }; \
 	done
-	@echo "abstract-tracks-case: the check stopped on both damaged abstracts"
+	@echo "abstract-view-case: the check stopped on each damaged abstract"
 
 sdc-case: $(HANDOFF_DIR)/barbtail_dir.func.sdc $(HANDOFF_DIR)/barbtail_dir.v
 	@mkdir -p $(VIEW_CASE_DIR)

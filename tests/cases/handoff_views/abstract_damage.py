@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Writes two damaged copies of a block abstract: solid.lef, whose met4 obstructions are one
-rectangle over the whole block, and near.lef, which adds one met4 shape 0.40 um from the centre
-line of the reserved track nearest the middle of the bottom edge."""
+"""Writes three damaged copies of a block abstract: solid.lef, whose met4 obstructions are one
+rectangle over the whole block; near.lef, which adds one met4 shape 0.40 um from the centre
+line of the reserved track nearest the middle of the bottom edge; and layer.lef, whose first
+met2 signal pin is drawn on met3."""
 import re
 import sys
 
@@ -40,9 +41,25 @@ def main():
         near.append(line)
     if not replaced:
         sys.exit(f"{source} has no met4 obstruction to damage")
+
+    layer_copy = list(lines)
+    pin = None
+    for index, line in enumerate(layer_copy):
+        words = line.split()
+        if words[:1] == ["PIN"]:
+            pin = words[1]
+        elif words[:1] == ["USE"] and words[1] in ("POWER", "GROUND"):
+            pin = None
+        elif pin and words[:2] == ["LAYER", "met2"]:
+            layer_copy[index] = line.replace("met2", "met3")
+            break
+    else:
+        sys.exit(f"{source} has no met2 signal pin to damage")
+
     open(f"{out_dir}/solid.lef", "w").write("\n".join(solid) + "\n")
     open(f"{out_dir}/near.lef", "w").write("\n".join(near) + "\n")
-    print(f"abstract_damage: solid.lef and near.lef (shape at x = {track + 0.40:.3f} um) in {out_dir}")
+    open(f"{out_dir}/layer.lef", "w").write("\n".join(layer_copy) + "\n")
+    print(f"abstract_damage: solid.lef, near.lef (shape at x = {track + 0.40:.3f} um) and layer.lef (pin {pin}) in {out_dir}")
 
 
 if __name__ == "__main__":
