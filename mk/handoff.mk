@@ -122,7 +122,10 @@ check-models: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_MODELS)) $(HANDOFF_DIR)/barb
 	        --work $(HANDOFF_DIR)/work/check-$$mode-$$corner || status=1; \
 	done; done; exit $$status
 
-$(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
+HANDOFF_CHECKS := scripts/check_liberty.py scripts/check_abstract.py scripts/check_sdc.tcl scripts/check_models.py \
+                  scripts/block_port_timing.tcl
+
+$(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HANDOFF_CHECKS) mk/handoff.mk
 	@$(MAKE) --no-print-directory -k handoff-checks
 	@cd $(HANDOFF_DIR) && { echo "run $(RUN)"; printf '%-40s %-8s %-20s %12s  %s\n' file view scope bytes sha256; \
 	    for view in $(HANDOFF_VIEWS); do \

@@ -204,10 +204,10 @@ def main():
     extra = sorted(set(written) - set(built))
     moved = sorted(name for name in set(built) & set(written) if built[name][1] != written[name][1])
     turned = sorted(name for name in set(built) & set(written) if built[name][0] != written[name][0])
-    for count, text in ((missing, "pins of the DEF missing from the abstract"), (extra, "pins of the abstract that the DEF lacks"),
+    for names, text in ((missing, "pins of the DEF missing from the abstract"), (extra, "pins of the abstract that the DEF lacks"),
                         (turned, "pins of another direction than in the DEF")):
-        if count:
-            failures.append(f"{len(count)} {text}, such as {', '.join(count[:3])}")
+        if names:
+            failures.append(f"{len(names)} {text}, such as {', '.join(names[:3])}")
     for name in moved[:3]:
         failures.append(f"pin {name} is {sorted(written[name][1])} in the abstract but {sorted(built[name][1])} as built")
     if len(moved) > 3:
@@ -222,7 +222,7 @@ def main():
 
     # TRACK GRID
     # The chip router uses the kit's grid, so the block's own must be the same.
-    for start, count, step, track_layer in def_tracks:
+    for start, _, step, track_layer in def_tracks:
         if track_layer == layer and (abs(start - die[0] - offset) > 0.5 / dbu or abs(step - pitch) > 0.5 / dbu):
             failures.append(f"the DEF's {layer} tracks start at {start:.3f} um with a step of {step:.3f} um, "
                             f"not at the kit's offset {offset:.3f} um and pitch {pitch:.3f} um")
