@@ -1,18 +1,27 @@
 # GDS AND HAND-OFF VIEWS
-# The views are written from the final DEF. Each corner's Liberty model and SPEF come from an
-# openroad session of their own, since a session with several corners loaded gives the fast
-# model the slow clock-to-output. `make -j4 handoff` runs the sessions side by side.
+# The views are written from the final DEF. Each corner's SPEF and each model come from an openroad
+# session of their own, since a session with several corners loaded gives the fast model the slow
+# clock-to-output. `make -j2 handoff` runs the sessions side by side.
 FINAL_DEF ?= $(BUILD)/flow/barbtail_dir.final.def
 FINAL_NETLIST ?= $(BUILD)/flow/barbtail_dir.final.v
 GDS_FILE := $(BUILD)/flow/barbtail_dir.gds
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 1
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_SRAM_LEF := $(BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 HANDOFF_SDC := constraints/barbtail_dir.func.sdc constraints/barbtail_dir.shift.sdc constraints/barbtail_dir.common.sdc
-HANDOFF_FILES := barbtail_dir.gds barbtail_dir.lef barbtail_dir.v barbtail_dir.func.sdc barbtail_dir.shift.sdc \
-                 $(foreach corner,$(HANDOFF_CORNERS),barbtail_dir_$(corner).lib barbtail_dir_$(corner).spef)
+RUN ?= $(shell git describe --always --dirty --abbrev=12 2>/dev/null || echo unknown)
+
+# Each view as file:kind:scope, for the manifest.
+HANDOFF_VIEWS := barbtail_dir.gds:GDS:- barbtail_dir.lef:LEF:- barbtail_dir.v:netlist:- \
+                 $(foreach mode,$(HANDOFF_MODES),barbtail_dir.$(mode).sdc:SDC:$(mode)) \
+                 $(foreach corner,$(HANDOFF_CORNERS),barbtail_dir_$(corner).spef:SPEF:$(corner)) \
+                 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),barbtail_dir_$(mode)_$(corner).lib:Liberty:$(mode)/$(corner)))
+HANDOFF_FILES := $(foreach view,$(HANDOFF_VIEWS),$(firstword $(subst :, ,$(view))))
+HANDOFF_MODELS := $(filter %.lib,$(HANDOFF_FILES))
+
 PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/sky130hd/lef
 GDS_MERGE = $(HANDOFF_PYTHON) scripts/gds_merge.py --lef $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef \
             --lef $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef
@@ -23,7 +32,8 @@ HANDOFF_RUN = mkdir -p $(HANDOFF_DIR)/logs; \
               || { tail -20 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }; \
               echo "$$(tail -1 $(HANDOFF_DIR)/logs/$(1).log) ($$(cat $(HANDOFF_DIR)/logs/$(1).time))"
 
-.PHONY: gds handoff check-liberty gds-case abstract-case liberty-case
+.PHONY: gds handoff handoff-checks handoff-cases check-liberty check-abstract check-sdc check-models
+.PHONY: gds-case abstract-case liberty-case abstract-view-case sdc-case models-case
 
 # GDS
 gds: $(GDS_FILE)
@@ -33,7 +43,7 @@ $(BUILD)/stamps/gds.stamp: FORCE | $(FINAL_DEF) $(HANDOFF_SRAM_LEF)
 	@$(STAMP) $@ scripts/gds_merge.py $(FINAL_DEF) $(HANDOFF_SRAM_LEF)
 
 $(BUILD)/stamps/handoff.stamp: FORCE | $(FINAL_DEF) $(HANDOFF_SRAM_LEF)
-	@$(STAMP) $@ scripts/handoff_views.tcl $(FINAL_DEF) $(FINAL_NETLIST) $(HANDOFF_SDC) $(HANDOFF_SRAM_LEF)
+	@$(STAMP) $@ scripts/handoff_views.tcl flow/settings.tcl $(FINAL_DEF) $(FINAL_NETLIST) $(HANDOFF_SDC) $(HANDOFF_SRAM_LEF)
 
 $(GDS_FILE): $(BUILD)/stamps/gds.stamp
 	@mkdir -p $(BUILD)/flow/logs
@@ -55,25 +65,72 @@ $(HANDOFF_DIR)/barbtail_dir.v: $(BUILD)/stamps/handoff.stamp
 $(HANDOFF_DIR)/barbtail_dir.lef: $(BUILD)/stamps/handoff.stamp
 	@$(call HANDOFF_RUN,abstract)
 
-# The RC of each corner is extracted in the same session as its model: max at ss, nominal at
-# tt and min at ff.
-$(HANDOFF_DIR)/barbtail_dir_%.lib $(HANDOFF_DIR)/barbtail_dir_%.spef: $(BUILD)/stamps/handoff.stamp
-	@$(call HANDOFF_RUN,$*)
-	@echo "$*: $$(grep -c '^\*D_NET' $(HANDOFF_DIR)/barbtail_dir_$*.spef) nets in the SPEF"
+# The RC of each corner: max at ss, nominal at tt and min at ff.
+$(HANDOFF_DIR)/barbtail_dir_%.spef: $(BUILD)/stamps/handoff.stamp
+	@$(call HANDOFF_RUN,spef-$*)
+	@echo "$*: $$(grep -c '^\*D_NET' $@) nets in the SPEF"
 
 # The SDC of each mode is written from the slow corner's session, with its SPEF read back.
 $(HANDOFF_DIR)/barbtail_dir.%.sdc: $(HANDOFF_DIR)/barbtail_dir_ss_100C_1v60.spef $(BUILD)/stamps/handoff.stamp
-	@$(call HANDOFF_RUN,$*)
+	@$(call HANDOFF_RUN,sdc-$*)
 
-check-liberty: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/barbtail_dir_$(corner).lib) $(HANDOFF_DIR)/barbtail_dir.v
-	$(HANDOFF_PYTHON) scripts/check_liberty.py --netlist $(HANDOFF_DIR)/barbtail_dir.v --clock clk --clock ring_clk \
-	    --supply VDD --supply VSS $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/barbtail_dir_$(corner).lib)
+define HANDOFF_MODEL_RULE
+$(HANDOFF_DIR)/barbtail_dir_$(1)_$(2).lib: $(HANDOFF_DIR)/barbtail_dir.$(1).sdc $(HANDOFF_DIR)/barbtail_dir_$(2).spef
+	@$$(call HANDOFF_RUN,model-$(1)-$(2))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call HANDOFF_MODEL_RULE,$(mode),$(corner)))))
 
-$(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
-	@$(MAKE) --no-print-directory check-liberty
-	@cd $(HANDOFF_DIR) && { printf '%-36s %12s  %s\n' file bytes sha256; \
-	    for file in $(HANDOFF_FILES); do \
-	        printf '%-36s %12s  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
+# VIEW CHECKS
+TECH_LEF = $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef
+ABSTRACT_CHECK = $(HANDOFF_PYTHON) scripts/check_abstract.py --tech-lef $(TECH_LEF) --settings flow/settings.tcl \
+                 --def $(FINAL_DEF) --macro-lef $(HANDOFF_SRAM_LEF) --abstract
+SDC_CHECK = SDC_NETLIST=$(HANDOFF_DIR)/barbtail_dir.v KIT_VIEWS=$(BUILD)/kit sta -no_init -exit scripts/check_sdc.tcl
+
+# Interfaces sampled by the model check, and its tolerances (integration notes, Timing models).
+MODEL_INTERFACES := north=core0_*,core1_*,core2_* south=core3_*,core4_*,core5_* l2=l2_* \
+                    ring=ring_in_*,ring_out_* scan=scan_in*,scan_out*
+MODEL_CHECK_TOLERANCE := 0.010
+MODEL_DELAY_TOLERANCE := 0.020
+MODEL_CHECK = $(HANDOFF_PYTHON) scripts/check_models.py --netlist $(HANDOFF_DIR)/barbtail_dir.v \
+              $(foreach interface,$(MODEL_INTERFACES),--interface '$(interface)') \
+              --check-tolerance $(MODEL_CHECK_TOLERANCE) --delay-tolerance $(MODEL_DELAY_TOLERANCE)
+
+handoff-checks: check-liberty check-abstract check-sdc check-models
+
+# The clocks that each model must carry are those of its mode's SDC.
+check-liberty: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_MODELS)) $(HANDOFF_DIR)/barbtail_dir.v
+	@status=0; for mode in $(HANDOFF_MODES); do \
+	    clocks=$$(sed -n 's/^create_clock .*\[get_ports \([^]]*\)\].*/--clock \1/p' $(HANDOFF_DIR)/barbtail_dir.$$mode.sdc); \
+	    $(HANDOFF_PYTHON) scripts/check_liberty.py --netlist $(HANDOFF_DIR)/barbtail_dir.v $$clocks --supply VDD --supply VSS \
+	        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/barbtail_dir_$${mode}_$(corner).lib) || status=1; \
+	done; exit $$status
+
+check-abstract: $(HANDOFF_DIR)/barbtail_dir.lef
+	@$(ABSTRACT_CHECK) $<
+
+check-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/barbtail_dir.$(mode).sdc) $(HANDOFF_DIR)/barbtail_dir.v
+	@status=0; for mode in $(HANDOFF_MODES); do \
+	    SDC_FILE=$(HANDOFF_DIR)/barbtail_dir.$$mode.sdc $(SDC_CHECK) > $(HANDOFF_DIR)/logs/check_sdc_$$mode.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL)|^check_sdc' $(HANDOFF_DIR)/logs/check_sdc_$$mode.log || { tail -5 $(HANDOFF_DIR)/logs/check_sdc_$$mode.log; status=1; }; \
+	done; exit $$status
+
+# Each model is held to the block timed with the SDC that the model was written from.
+check-models: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_MODELS)) $(HANDOFF_DIR)/barbtail_dir.v
+	@status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    $(MODEL_CHECK) --model $(HANDOFF_DIR)/barbtail_dir_$${mode}_$$corner.lib --corner $$corner \
+	        --spef $(HANDOFF_DIR)/barbtail_dir_$$corner.spef --sdc $(HANDOFF_DIR)/work/model-$$mode-$$corner/barbtail_dir.$$mode.sdc \
+	        --work $(HANDOFF_DIR)/work/check-$$mode-$$corner || status=1; \
+	done; done; exit $$status
+
+HANDOFF_CHECKS := scripts/check_liberty.py scripts/check_abstract.py scripts/check_sdc.tcl scripts/check_models.py \
+                  scripts/block_port_timing.tcl
+
+$(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HANDOFF_CHECKS) mk/handoff.mk
+	@$(MAKE) --no-print-directory -k handoff-checks
+	@cd $(HANDOFF_DIR) && { echo "run $(RUN)"; printf '%-40s %-8s %-20s %12s  %s\n' file view scope bytes sha256; \
+	    for view in $(HANDOFF_VIEWS); do \
+	        set -- $$(echo $$view | tr : ' '); \
+	        printf '%-40s %-8s %-20s %12s  %s\n' $$1 $$2 $$3 $$(stat -c %s $$1) $$(sha256sum $$1 | cut -d' ' -f1); \
 	    done; } > MANIFEST.partial && mv MANIFEST.partial MANIFEST
 	@cat $@
 
@@ -138,3 +195,52 @@ liberty-case:
 	    grep -q "^FAIL .*$$says" $(HANDOFF_DIR)/liberty_case.log || { echo "liberty-case: no '$$says'"; exit 1; }; \
 	done
 	@echo "liberty-case: the check passed the good model and named each fault of the bad one"
+
+# VIEW CHECK CASES
+# Each damaged copy of a view must make its check fail with the fault named. The copies are made
+# from the views just built, by the scripts in tests/cases/handoff_views.
+VIEW_CASES := tests/cases/handoff_views
+VIEW_CASE_DIR := $(HANDOFF_DIR)/cases/views
+
+handoff-cases: abstract-view-case sdc-case models-case liberty-case
+
+# A solid met4 obstruction over the whole block, one small shape 0.40 um from a reserved track's
+# centre line, and a north pin drawn on met3.
+abstract-view-case: $(HANDOFF_DIR)/barbtail_dir.lef
+	@mkdir -p $(VIEW_CASE_DIR)
+	@$(HANDOFF_PYTHON) $(VIEW_CASES)/abstract_damage.py $< $(VIEW_CASE_DIR)
+	@for case in solid:'met4 shape .* closes the reserved track' near:'met4 shape .* closes the reserved track' \
+	        layer:"pin .* is \[('met3'"; do \
+	    name=$${case%%:*}; says=$${case#*:}; \
+	    ! $(ABSTRACT_CHECK) $(VIEW_CASE_DIR)/$$name.lef > $(VIEW_CASE_DIR)/abstract_$$name.log 2>&1 \
+	        || { echo "abstract-view-case: the check passed $$name.lef"; exit 1; }; \
+	    grep -m1 "^FAIL $$says" $(VIEW_CASE_DIR)/abstract_$$name.log \
+	        || { cat $(VIEW_CASE_DIR)/abstract_$$name.log; echo "abstract-view-case: no '$$says' for $$name.lef"; exit 1; }; \
+	done
+	@echo "abstract-view-case: the check stopped on each damaged abstract"
+
+sdc-case: $(HANDOFF_DIR)/barbtail_dir.func.sdc $(HANDOFF_DIR)/barbtail_dir.v
+	@mkdir -p $(VIEW_CASE_DIR)
+	@for case in unmatched unconstrained; do \
+	    sed -f $(VIEW_CASES)/sdc_$$case.sed $(HANDOFF_DIR)/barbtail_dir.func.sdc > $(VIEW_CASE_DIR)/$$case.sdc; \
+	    ! SDC_FILE=$(VIEW_CASE_DIR)/$$case.sdc $(SDC_CHECK) > $(VIEW_CASE_DIR)/sdc_$$case.log 2>&1 \
+	        || { echo "sdc-case: the check passed $$case.sdc"; exit 1; }; \
+	    grep '^FAIL' $(VIEW_CASE_DIR)/sdc_$$case.log; \
+	done
+	@for says in 'unmatched.sdc stands alone' 'unmatched.sdc reads' "unmatched.sdc names: 3 unmatched" 'unconstrained.sdc endpoints: .* first l2_'; do \
+	    grep -q "^FAIL $$says" $(VIEW_CASE_DIR)/sdc_*.log || { echo "sdc-case: no '$$says'"; exit 1; }; \
+	done
+	@echo "sdc-case: the check named each fault of both damaged SDCs"
+
+# The latest output's clock-to-output arc of the slow functional model, scaled by 2%.
+models-case: $(HANDOFF_DIR)/barbtail_dir_func_ss_100C_1v60.lib $(HANDOFF_DIR)/barbtail_dir.v
+	@mkdir -p $(VIEW_CASE_DIR)
+	@$(HANDOFF_PYTHON) $(VIEW_CASES)/model_damage.py $< $(VIEW_CASE_DIR)/scaled.lib 1.02 | tee $(VIEW_CASE_DIR)/scaled.txt
+	@! $(MODEL_CHECK) --model $(VIEW_CASE_DIR)/scaled.lib --corner ss_100C_1v60 --spef $(HANDOFF_DIR)/barbtail_dir_ss_100C_1v60.spef \
+	    --sdc $(HANDOFF_DIR)/work/model-func-ss_100C_1v60/barbtail_dir.func.sdc --work $(VIEW_CASE_DIR)/scaled \
+	    > $(VIEW_CASE_DIR)/models.log 2>&1 || { cat $(VIEW_CASE_DIR)/models.log; echo "models-case: the check passed a scaled arc"; exit 1; }
+	@grep '^FAIL' $(VIEW_CASE_DIR)/models.log
+	@port=$$(sed -n 's/^model_damage: clock to output of \([^ ]*\) .*/\1/p' $(VIEW_CASE_DIR)/scaled.txt); \
+	    test "$$(grep -c '^FAIL' $(VIEW_CASE_DIR)/models.log)" -eq 1 && grep -qF "clock_to_output of $$port against" $(VIEW_CASE_DIR)/models.log \
+	    || { echo "models-case: the check did not name the scaled arc alone"; exit 1; }
+	@echo "models-case: the check found the scaled arc and no other"
