@@ -686,7 +686,15 @@ An entry released at ``A + 1`` or later cannot have its grant loaded before
 grants on the port.
 
 An entry frees in the cycle after it has sent everything, received every
-acknowledge and made its install write, if any.
+acknowledge and made its install write, if any. A snoop counts as sent when it
+enters the snoop queue, a grant when it is loaded into the completion register
+and the L2 request when it is loaded into the L2 output register. When the L2
+request is the last of these and is loaded at edge ``X``, the entry frees at
+``X + 1``. Its way is then free for a lookup issued at ``X + 1`` or later,
+although ``l2_req_valid`` may still wait for ``l2_req_ready``. A later
+transaction can therefore snoop the requester for that line before L2 has
+taken the request, and the requester holds that acknowledge until its fill
+arrives.
 
 Rules at the cores and at L2
 ----------------------------
