@@ -74,79 +74,79 @@ sources.VDD = [
     ["met5", 0.000, 1966.030],
     ["met5", 0.000, 1993.630],
     ["met5", 0.000, 2021.230],
-    ["met5", 2870.860, 34.030],
-    ["met5", 2870.860, 61.630],
-    ["met5", 2870.860, 89.230],
-    ["met5", 2870.860, 116.830],
-    ["met5", 2870.860, 144.430],
-    ["met5", 2870.860, 172.030],
-    ["met5", 2870.860, 199.630],
-    ["met5", 2870.860, 227.230],
-    ["met5", 2870.860, 254.830],
-    ["met5", 2870.860, 282.430],
-    ["met5", 2870.860, 310.030],
-    ["met5", 2870.860, 337.630],
-    ["met5", 2870.860, 365.230],
-    ["met5", 2870.860, 392.830],
-    ["met5", 2870.860, 420.430],
-    ["met5", 2870.860, 448.030],
-    ["met5", 2870.860, 475.630],
-    ["met5", 2870.860, 503.230],
-    ["met5", 2870.860, 530.830],
-    ["met5", 2870.860, 558.430],
-    ["met5", 2870.860, 586.030],
-    ["met5", 2870.860, 613.630],
-    ["met5", 2870.860, 641.230],
-    ["met5", 2870.860, 668.830],
-    ["met5", 2870.860, 696.430],
-    ["met5", 2870.860, 724.030],
-    ["met5", 2870.860, 751.630],
-    ["met5", 2870.860, 779.230],
-    ["met5", 2870.860, 806.830],
-    ["met5", 2870.860, 834.430],
-    ["met5", 2870.860, 862.030],
-    ["met5", 2870.860, 889.630],
-    ["met5", 2870.860, 917.230],
-    ["met5", 2870.860, 944.830],
-    ["met5", 2870.860, 972.430],
-    ["met5", 2870.860, 1000.030],
-    ["met5", 2870.860, 1027.630],
-    ["met5", 2870.860, 1055.230],
-    ["met5", 2870.860, 1082.830],
-    ["met5", 2870.860, 1110.430],
-    ["met5", 2870.860, 1138.030],
-    ["met5", 2870.860, 1165.630],
-    ["met5", 2870.860, 1193.230],
-    ["met5", 2870.860, 1220.830],
-    ["met5", 2870.860, 1248.430],
-    ["met5", 2870.860, 1276.030],
-    ["met5", 2870.860, 1303.630],
-    ["met5", 2870.860, 1331.230],
-    ["met5", 2870.860, 1358.830],
-    ["met5", 2870.860, 1386.430],
-    ["met5", 2870.860, 1414.030],
-    ["met5", 2870.860, 1441.630],
-    ["met5", 2870.860, 1469.230],
-    ["met5", 2870.860, 1496.830],
-    ["met5", 2870.860, 1524.430],
-    ["met5", 2870.860, 1552.030],
-    ["met5", 2870.860, 1579.630],
-    ["met5", 2870.860, 1607.230],
-    ["met5", 2870.860, 1634.830],
-    ["met5", 2870.860, 1662.430],
-    ["met5", 2870.860, 1690.030],
-    ["met5", 2870.860, 1717.630],
-    ["met5", 2870.860, 1745.230],
-    ["met5", 2870.860, 1772.830],
-    ["met5", 2870.860, 1800.430],
-    ["met5", 2870.860, 1828.030],
-    ["met5", 2870.860, 1855.630],
-    ["met5", 2870.860, 1883.230],
-    ["met5", 2870.860, 1910.830],
-    ["met5", 2870.860, 1938.430],
-    ["met5", 2870.860, 1966.030],
-    ["met5", 2870.860, 1993.630],
-    ["met5", 2870.860, 2021.230],
+    ["met5", 2871.320, 34.030],
+    ["met5", 2871.320, 61.630],
+    ["met5", 2871.320, 89.230],
+    ["met5", 2871.320, 116.830],
+    ["met5", 2871.320, 144.430],
+    ["met5", 2871.320, 172.030],
+    ["met5", 2871.320, 199.630],
+    ["met5", 2871.320, 227.230],
+    ["met5", 2871.320, 254.830],
+    ["met5", 2871.320, 282.430],
+    ["met5", 2871.320, 310.030],
+    ["met5", 2871.320, 337.630],
+    ["met5", 2871.320, 365.230],
+    ["met5", 2871.320, 392.830],
+    ["met5", 2871.320, 420.430],
+    ["met5", 2871.320, 448.030],
+    ["met5", 2871.320, 475.630],
+    ["met5", 2871.320, 503.230],
+    ["met5", 2871.320, 530.830],
+    ["met5", 2871.320, 558.430],
+    ["met5", 2871.320, 586.030],
+    ["met5", 2871.320, 613.630],
+    ["met5", 2871.320, 641.230],
+    ["met5", 2871.320, 668.830],
+    ["met5", 2871.320, 696.430],
+    ["met5", 2871.320, 724.030],
+    ["met5", 2871.320, 751.630],
+    ["met5", 2871.320, 779.230],
+    ["met5", 2871.320, 806.830],
+    ["met5", 2871.320, 834.430],
+    ["met5", 2871.320, 862.030],
+    ["met5", 2871.320, 889.630],
+    ["met5", 2871.320, 917.230],
+    ["met5", 2871.320, 944.830],
+    ["met5", 2871.320, 972.430],
+    ["met5", 2871.320, 1000.030],
+    ["met5", 2871.320, 1027.630],
+    ["met5", 2871.320, 1055.230],
+    ["met5", 2871.320, 1082.830],
+    ["met5", 2871.320, 1110.430],
+    ["met5", 2871.320, 1138.030],
+    ["met5", 2871.320, 1165.630],
+    ["met5", 2871.320, 1193.230],
+    ["met5", 2871.320, 1220.830],
+    ["met5", 2871.320, 1248.430],
+    ["met5", 2871.320, 1276.030],
+    ["met5", 2871.320, 1303.630],
+    ["met5", 2871.320, 1331.230],
+    ["met5", 2871.320, 1358.830],
+    ["met5", 2871.320, 1386.430],
+    ["met5", 2871.320, 1414.030],
+    ["met5", 2871.320, 1441.630],
+    ["met5", 2871.320, 1469.230],
+    ["met5", 2871.320, 1496.830],
+    ["met5", 2871.320, 1524.430],
+    ["met5", 2871.320, 1552.030],
+    ["met5", 2871.320, 1579.630],
+    ["met5", 2871.320, 1607.230],
+    ["met5", 2871.320, 1634.830],
+    ["met5", 2871.320, 1662.430],
+    ["met5", 2871.320, 1690.030],
+    ["met5", 2871.320, 1717.630],
+    ["met5", 2871.320, 1745.230],
+    ["met5", 2871.320, 1772.830],
+    ["met5", 2871.320, 1800.430],
+    ["met5", 2871.320, 1828.030],
+    ["met5", 2871.320, 1855.630],
+    ["met5", 2871.320, 1883.230],
+    ["met5", 2871.320, 1910.830],
+    ["met5", 2871.320, 1938.430],
+    ["met5", 2871.320, 1966.030],
+    ["met5", 2871.320, 1993.630],
+    ["met5", 2871.320, 2021.230],
 ]
 sources.VSS = [
     ["met5", 0.000, 30.630],
@@ -223,78 +223,78 @@ sources.VSS = [
     ["met5", 0.000, 1990.230],
     ["met5", 0.000, 2017.830],
     ["met5", 0.000, 2045.430],
-    ["met5", 2870.860, 30.630],
-    ["met5", 2870.860, 58.230],
-    ["met5", 2870.860, 85.830],
-    ["met5", 2870.860, 113.430],
-    ["met5", 2870.860, 141.030],
-    ["met5", 2870.860, 168.630],
-    ["met5", 2870.860, 196.230],
-    ["met5", 2870.860, 223.830],
-    ["met5", 2870.860, 251.430],
-    ["met5", 2870.860, 279.030],
-    ["met5", 2870.860, 306.630],
-    ["met5", 2870.860, 334.230],
-    ["met5", 2870.860, 361.830],
-    ["met5", 2870.860, 389.430],
-    ["met5", 2870.860, 417.030],
-    ["met5", 2870.860, 444.630],
-    ["met5", 2870.860, 472.230],
-    ["met5", 2870.860, 499.830],
-    ["met5", 2870.860, 527.430],
-    ["met5", 2870.860, 555.030],
-    ["met5", 2870.860, 582.630],
-    ["met5", 2870.860, 610.230],
-    ["met5", 2870.860, 637.830],
-    ["met5", 2870.860, 665.430],
-    ["met5", 2870.860, 693.030],
-    ["met5", 2870.860, 720.630],
-    ["met5", 2870.860, 748.230],
-    ["met5", 2870.860, 775.830],
-    ["met5", 2870.860, 803.430],
-    ["met5", 2870.860, 831.030],
-    ["met5", 2870.860, 858.630],
-    ["met5", 2870.860, 886.230],
-    ["met5", 2870.860, 913.830],
-    ["met5", 2870.860, 941.430],
-    ["met5", 2870.860, 969.030],
-    ["met5", 2870.860, 996.630],
-    ["met5", 2870.860, 1024.230],
-    ["met5", 2870.860, 1051.830],
-    ["met5", 2870.860, 1079.430],
-    ["met5", 2870.860, 1107.030],
-    ["met5", 2870.860, 1134.630],
-    ["met5", 2870.860, 1162.230],
-    ["met5", 2870.860, 1189.830],
-    ["met5", 2870.860, 1217.430],
-    ["met5", 2870.860, 1245.030],
-    ["met5", 2870.860, 1272.630],
-    ["met5", 2870.860, 1300.230],
-    ["met5", 2870.860, 1327.830],
-    ["met5", 2870.860, 1355.430],
-    ["met5", 2870.860, 1383.030],
-    ["met5", 2870.860, 1410.630],
-    ["met5", 2870.860, 1438.230],
-    ["met5", 2870.860, 1465.830],
-    ["met5", 2870.860, 1493.430],
-    ["met5", 2870.860, 1521.030],
-    ["met5", 2870.860, 1548.630],
-    ["met5", 2870.860, 1576.230],
-    ["met5", 2870.860, 1603.830],
-    ["met5", 2870.860, 1631.430],
-    ["met5", 2870.860, 1659.030],
-    ["met5", 2870.860, 1686.630],
-    ["met5", 2870.860, 1714.230],
-    ["met5", 2870.860, 1741.830],
-    ["met5", 2870.860, 1769.430],
-    ["met5", 2870.860, 1797.030],
-    ["met5", 2870.860, 1824.630],
-    ["met5", 2870.860, 1852.230],
-    ["met5", 2870.860, 1879.830],
-    ["met5", 2870.860, 1907.430],
-    ["met5", 2870.860, 1935.030],
-    ["met5", 2870.860, 1962.630],
-    ["met5", 2870.860, 1990.230],
-    ["met5", 2870.860, 2017.830],
-    ["met5", 2870.860, 2045.430],
+    ["met5", 2871.320, 30.630],
+    ["met5", 2871.320, 58.230],
+    ["met5", 2871.320, 85.830],
+    ["met5", 2871.320, 113.430],
+    ["met5", 2871.320, 141.030],
+    ["met5", 2871.320, 168.630],
+    ["met5", 2871.320, 196.230],
+    ["met5", 2871.320, 223.830],
+    ["met5", 2871.320, 251.430],
+    ["met5", 2871.320, 279.030],
+    ["met5", 2871.320, 306.630],
+    ["met5", 2871.320, 334.230],
+    ["met5", 2871.320, 361.830],
+    ["met5", 2871.320, 389.430],
+    ["met5", 2871.320, 417.030],
+    ["met5", 2871.320, 444.630],
+    ["met5", 2871.320, 472.230],
+    ["met5", 2871.320, 499.830],
+    ["met5", 2871.320, 527.430],
+    ["met5", 2871.320, 555.030],
+    ["met5", 2871.320, 582.630],
+    ["met5", 2871.320, 610.230],
+    ["met5", 2871.320, 637.830],
+    ["met5", 2871.320, 665.430],
+    ["met5", 2871.320, 693.030],
+    ["met5", 2871.320, 720.630],
+    ["met5", 2871.320, 748.230],
+    ["met5", 2871.320, 775.830],
+    ["met5", 2871.320, 803.430],
+    ["met5", 2871.320, 831.030],
+    ["met5", 2871.320, 858.630],
+    ["met5", 2871.320, 886.230],
+    ["met5", 2871.320, 913.830],
+    ["met5", 2871.320, 941.430],
+    ["met5", 2871.320, 969.030],
+    ["met5", 2871.320, 996.630],
+    ["met5", 2871.320, 1024.230],
+    ["met5", 2871.320, 1051.830],
+    ["met5", 2871.320, 1079.430],
+    ["met5", 2871.320, 1107.030],
+    ["met5", 2871.320, 1134.630],
+    ["met5", 2871.320, 1162.230],
+    ["met5", 2871.320, 1189.830],
+    ["met5", 2871.320, 1217.430],
+    ["met5", 2871.320, 1245.030],
+    ["met5", 2871.320, 1272.630],
+    ["met5", 2871.320, 1300.230],
+    ["met5", 2871.320, 1327.830],
+    ["met5", 2871.320, 1355.430],
+    ["met5", 2871.320, 1383.030],
+    ["met5", 2871.320, 1410.630],
+    ["met5", 2871.320, 1438.230],
+    ["met5", 2871.320, 1465.830],
+    ["met5", 2871.320, 1493.430],
+    ["met5", 2871.320, 1521.030],
+    ["met5", 2871.320, 1548.630],
+    ["met5", 2871.320, 1576.230],
+    ["met5", 2871.320, 1603.830],
+    ["met5", 2871.320, 1631.430],
+    ["met5", 2871.320, 1659.030],
+    ["met5", 2871.320, 1686.630],
+    ["met5", 2871.320, 1714.230],
+    ["met5", 2871.320, 1741.830],
+    ["met5", 2871.320, 1769.430],
+    ["met5", 2871.320, 1797.030],
+    ["met5", 2871.320, 1824.630],
+    ["met5", 2871.320, 1852.230],
+    ["met5", 2871.320, 1879.830],
+    ["met5", 2871.320, 1907.430],
+    ["met5", 2871.320, 1935.030],
+    ["met5", 2871.320, 1962.630],
+    ["met5", 2871.320, 1990.230],
+    ["met5", 2871.320, 2017.830],
+    ["met5", 2871.320, 2045.430],
 ]
