@@ -48,8 +48,9 @@ First review
      - H
      - Grant bits in the tracker and a picker per core, final-acknowledge
        grants first. ``k`` grants due together leave at ``A + 1`` to
-       ``A + k``, so up to three meet the 3-cycle limit.
-     - ``+test=latency``: two and six grants due together end at A+2 and A+6
+       ``A + k``. The snoop release (P2 below) keeps ``k`` at three or less.
+     - ``+test=latency``: six owners acknowledge on one edge, every grant
+       within 3 cycles
    * - R4
      - A request accepted at A is picked at A+1, so a hit grant loads at A+6,
        not A+5. With strict time division a lone request that just missed its
@@ -250,24 +251,34 @@ plan. P rows concern the protocol and pipeline, L rows the layout.
      - Four owners acknowledge on the same edge for four ReadUnique requests
        of one core. The fourth grant leaves at A+4, past the 3-cycle limit.
      - H
-     - Not fixed. One completion port carries one grant a cycle, and the
-       first review accepted the bound A+k. A cap on a core's entries would
-       break "outstanding misses equal the tracker entries". Listed as open.
-     - ``+test=latency`` (k = 2 ends at A+2, k = 6 at A+6)
+     - Fixed by the snoop release: at most three entries of one requester
+       have snoops out or a final-acknowledge grant due, and a snooping
+       lookup beyond that keeps its tracker entry and sends its snoops once
+       one of the three is granted. Outstanding misses still equal the
+       tracker entries. See the review of the closure change below (Q1).
+     - ``+test=latency`` (six owners on one edge for six ReadUnique requests
+       of one core), the reference model's check of every grant in every run
+       (``FIGURE final_ack_grant_worst_cycles``), run ``signoff-24-e``
    * - P3
      - A miss that waits for a way is overtaken by hits to the freed way,
        which hold it again, so its wait has no bound under adversarial L2
        back-pressure.
      - M
-     - Open. Proposed fix: hand the freed way to the oldest waiter of the set.
-     - none yet
+     - Fixed. Every lookup that takes a way waits behind the earlier waiters
+       of its set, in a wait queue in the order they started waiting, so a
+       freed way goes to the oldest waiter. The interface specification
+       states the worst-case miss time as a bound.
+     - ``+test=misstime`` (L2 back-pressure and a stream of hits to the
+       set, worst miss time against the bound), ``+test=replays``, pipeline
+       model (wait queue invariants), run ``signoff-24-e``
    * - P4
      - The lowest-numbered ready replay of a core goes first, so a looping
        waiter can hold back an install write of the same core.
      - M
-     - Open, with P3. Proposed fix: replays and installs in the order they
-       became ready.
-     - none yet
+     - Fixed. Replays and install writes of a core issue in the order they
+       became ready, ties in entry order.
+     - ``+test=replays`` (ready-order rounds), pipeline model (ready order at
+       four lines), run ``signoff-24-e``
    * - P5
      - A disabled core's head, or one that can take no entry, stays the
        longest waiter on a line and blocks the others. A core with no slot
@@ -354,8 +365,15 @@ plan. P rows concern the protocol and pipeline, L rows the layout.
    * - L5
      - The east and west pin groups are taller than the row channel.
      - L
-     - Open, for the next floorplan change.
-     -
+     - Closed with the routed figures, pins not moved. On run ``route-24-j``
+       the east group spans 238.0 um and the west 231.2 um against the
+       62.1 um row channel, global route had no overflow, and at the channel
+       mouth the edge nets use 19 and 21 of 91 met3 tracks. Routed length is
+       1.22 and 1.21 times the Manhattan distance. The longest detours come
+       from port buffers placed outside the channel, not from the pin span,
+       and the L2 ports still meet timing by 1.19 ns (input) and 2.42 ns
+       (output).
+     - ``make edge-pin-report``, run ``route-24-j``
    * - L6
      - Some met4 strap origins would cross a macro pin face.
      - L
@@ -370,3 +388,125 @@ plan. P rows concern the protocol and pipeline, L rows the layout.
        is met at ff with minimum RC in sign-off, and the scan shift
        simulation of the final netlist returns every chain's pattern.
      - runs ``route-24-h``, ``signoff-24-c``, ``make scan-shift``
+
+Review of the closure change
+----------------------------
+
+The closure change answers P2, P3 and P4 above and adds the slice strap (S1).
+Before its RTL was written, a reviewer who had no part in the work read the
+requirements and the changed interface specification and worked cases
+through the new rules. Q rows are its findings. S1 is the finding that
+started the strap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 5 32 20
+
+   * - #
+     - failing case
+     - sev
+     - decision
+     - covered by
+   * - S1
+     - ``SLICE`` and ``RING_NODE`` were parameters, so the hardened block,
+       its GDS and every view served only the slice for line bit 0 = 0, and
+       the chip would need a second build with its own sign-off.
+     - H
+     - The static input ``slice_id`` on the west face selects the line bit
+       and bit 0 of the ring node address. It is bounded like the resets in
+       the constraints and may change only while both resets are low.
+     - ``+test=workload``, ``+test=ring`` and ``+test=ecc`` at ``slice_id`` =
+       1, the others at 0; the bench's assertion that the strap holds while
+       a reset is released (``make bench-strap-case``)
+   * - Q1
+     - Core 0 has three active entries and one held. The grant of one leaves
+       at edge 101, and in cycle 102 the held entry is released while a new
+       snooping lookup of core 0 dispatches. With only two entries counted
+       active, the new one is not held, four are active, and the fourth
+       grant leaves 4 cycles after its final acknowledge.
+     - H
+     - A snooping dispatch is released only when its requester has fewer
+       than three active entries and no held ones, and a released entry
+       counts from the edge of its release.
+     - ``+test=latency``; the reference model checks in every run that no
+       requester has more than three snooped transactions without a grant
+   * - Q2
+     - The cap limits one requester's snooping lookups: three active places
+       that each turn over in dispatch, snoop delivery and acknowledge time.
+     - M
+     - Accepted and stated in the specification, section Tracker, as a
+       ceiling on one core's snooping rate. Lookups of all cores still issue
+       one a cycle while entries are free, and held entries keep theirs.
+     - ``+test=workload`` (``FIGURE lookup_rate_pct``)
+   * - Q3
+     - The first waiter of a full set waits for the holder of the
+       round-robin way even when another way frees first, and each later
+       waiter waits until the one ahead has freed.
+     - M
+     - Kept. The wait is bounded by one holder's lifetime per place and is
+       counted in the miss-time bound. Waking on any free in the set would
+       need a set compare between every pair of entries.
+     - pipeline model (the case is noted in the note Protocol models)
+   * - Q4
+     - A request with an error opcode or for the other slice counts as
+       taking a way but never waits, so a stream of them could take the way
+       freed for a waiter.
+     - M
+     - A lookup that ends in an error grant takes no way, holds none and
+       never waits.
+     - ``+test=ecc`` (every opcode on the other slice's lines)
+   * - Q5
+     - A disabled core with an install write pending and no slot never
+       issues under load, and its line and way stay held.
+     - M
+     - Every core must own a slot, enabled or not (a rule for the software
+       that programs the slot table, in the interface specification).
+     - rule only, no test
+   * - Q6
+     - The bound M is so loose that a run can fail it only by hanging.
+     - M
+     - The ``misstime`` run also checks each stage against its own term and
+       the wait-queue order itself.
+     - ``+test=misstime``
+   * - Q7
+     - A south core's miss evicts a line that a north core shares while
+       the north side is otherwise idle. The gate table left out the snoop
+       still to be sent from a tracker entry.
+     - M
+     - Added to the table as a cause of the queue gates.
+     - ``make gate-check``
+   * - Q8
+     - The core side of the ring crossings and the error counters are not a
+       cause of any unit gate, so a ring write in an idle spell would seem
+       lost.
+     - M
+     - They run on the root clock with fine gates of their own, outside the
+       unit gates. The specification now says so.
+     - ``+test=idle`` (ring reads in the idle window)
+   * - Q9
+     - The way-wait term left out the waiter's own replay.
+     - L
+     - The term now counts every place's replays and lifetime and the
+       waiter's own replays: ``W = N (2 N G + T) + 4``.
+     - ``+test=misstime``
+   * - Q10
+     - The specification and the first review still described ``k`` grants
+       due together ending at A+k up to six.
+     - L
+     - Both restated with the snoop release (R3 above).
+     -
+   * - Q11
+     - "While either reset is high" could be read either way for active-low
+       resets, two instances strapped alike are undefined, and the notes
+       still described a second build.
+     - L
+     - The strap may change only while both resets are low, the two
+       instances must differ, and the integration notes say how each
+       instance ties it.
+     - as S1
+   * - Q12
+     - An acknowledge for a held entry whose snoop was never sent would
+       count, and a faulty core could bring it to its final acknowledge.
+     - L
+     - Such an acknowledge is a protocol error and is ignored.
+     - rule only, no directed test
