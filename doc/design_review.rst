@@ -454,7 +454,8 @@ started the strap.
      - M
      - A lookup that ends in an error grant takes no way, holds none and
        never waits.
-     - ``+test=ecc`` (every opcode on the other slice's lines)
+     - ``+test=ecc`` (error grants for every opcode on the other slice's
+       lines); an error lookup in a set with waiters has no directed test
    * - Q5
      - A disabled core with an install write pending and no slot never
        issues under load, and its line and way stay held.
@@ -482,7 +483,8 @@ started the strap.
      - M
      - They run on the root clock with fine gates of their own, outside the
        unit gates. The specification now says so.
-     - ``+test=idle`` (ring reads in the idle window)
+     - ``+test=idle`` reads ring registers around the idle window; a ring
+       write in an idle spell has no directed test
    * - Q9
      - The way-wait term left out the waiter's own replay.
      - L
