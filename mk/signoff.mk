@@ -4,7 +4,8 @@
 # summary counts the failures, which are the next work.
 SIGNOFF_DIR := $(BUILD)/signoff-make
 SIGNOFF_OUT := $(BUILD)/signoff/barbtail_dir
-SIGNOFF_STEPS := layout equivalence handoff command scan-shift reset-x rule-report utilization clock-skew idle-power
+SIGNOFF_STEPS := layout equivalence handoff command gate-check scan-shift reset-x rule-report utilization clock-skew \
+                 idle-power
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
 
@@ -38,6 +39,9 @@ signoff-command:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) > $(SIGNOFF_DIR)/command.txt 2>&1; \
 	    status=$$?; tail -40 $(SIGNOFF_DIR)/command.txt; \
 	    test $$status -eq 0 && tail -1 $(SIGNOFF_DIR)/command.txt | grep -q '^SIGNOFF PASS'
+
+signoff-gate-check:
+	$(MAKE) --no-print-directory gate-check
 
 signoff-scan-shift:
 	$(MAKE) --no-print-directory scan-shift
