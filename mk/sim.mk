@@ -29,7 +29,7 @@ BENCH_ARGS_ring := +test=ring +seed=8 +slice=1
 BENCH_ARGS_ecc := +test=ecc +seed=9 +slice=1
 BENCH_ARGS_testmode := +test=testmode +seed=11
 BENCH_ARGS_replays := +test=replays +seed=12
-RUN ?= $(BENCH_RUNS)
+BENCH_SELECT ?= $(BENCH_RUNS)
 
 BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
@@ -63,8 +63,8 @@ bench_one = run=$(1); args='$(BENCH_ARGS_$(1))'; seed=$${args\#\#*seed=}; \
 bench-build: $(BENCH_BIN)
 
 bench: $(BENCH_BIN)
-	@test -z "$(filter-out $(BENCH_RUNS),$(RUN))" || { echo "bench: unknown run $(filter-out $(BENCH_RUNS),$(RUN))"; exit 1; }
-	@failed=0; $(foreach run,$(RUN),$(call bench_one,$(run))) exit $$failed
+	@test -z "$(filter-out $(BENCH_RUNS),$(BENCH_SELECT))" || { echo "bench: unknown run $(filter-out $(BENCH_RUNS),$(BENCH_SELECT))"; exit 1; }
+	@failed=0; $(foreach run,$(BENCH_SELECT),$(call bench_one,$(run))) exit $$failed
 
 # SLICE STRAP CASE
 # The bench must fail when slice_id changes while the resets are released.
