@@ -860,17 +860,30 @@ class barbtail_dir_model;
     return count;
   endfunction
 
-  // Snoops of t fall due at dispatch, or once fewer than three older entries of its requester
-  // still wait for their grant.
+  // The release is judged every cycle from the one before dispatch, whether or not the snoop port
+  // is busy. An entry counts as held while three older entries of its requester may be active or
+  // held, and is released once fewer remain.
+  function void track_release(longint now);
+    foreach (active[i]) begin
+      barbtail_txn t = active[i];
+      if (t.finished || t.evicting || !t.timing_exact() || t.snoop_mask == 0) continue;
+      if (t.snooped == t.snoop_mask || now < t.issue_cycle + 4) continue;
+      if (older_snooping(t) >= ACTIVE_LIMIT) begin
+        t.held = 1;
+        t.held_until = -1;
+      end else if (t.held && t.held_until < 0) begin
+        t.held_until = now;
+      end
+    end
+  endfunction
+
+  // Snoops of t fall due at dispatch, or after the grant that released it.
   function bit snoops_due(barbtail_txn t, longint now);
     longint due = t.issue_cycle + 6;
-    if (older_snooping(t) >= ACTIVE_LIMIT) begin
-      t.held = 1;
-      t.held_until = -1;
-      return 0;
+    if (t.held) begin
+      if (t.held_until < 0) return 0;
+      if (t.held_until + 4 > due) due = t.held_until + 4;
     end
-    if (t.held && t.held_until < 0) t.held_until = now;
-    if (t.held && t.held_until + 4 > due) due = t.held_until + 4;
     return due + snoop_slack <= now;
   endfunction
 
@@ -1184,6 +1197,7 @@ class barbtail_dir_model;
 
   function void cycle_end(longint now);
     int keep [$];
+    track_release(now);
     occupancy = 0;
     foreach (active[i]) begin
       barbtail_txn t = active[i];
