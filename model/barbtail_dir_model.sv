@@ -458,21 +458,28 @@ class barbtail_dir_model;
   endfunction
 
   // WAY STATE
-  // 0 free, 1 possibly held, 2 held by an older transaction
+  // An entry frees at the edge after its last grant or L2 load, and its way is free for a lookup
+  // issued at that edge or later. An evicting entry frees after its install write, which no port
+  // shows, so its way is only known to be held until its grant.
+  function longint free_edge(barbtail_txn h);
+    longint last = h.cpl_cycle;
+    if (h.l2_op >= 0 && h.l2_cycle > last) last = h.l2_cycle;
+    return last + 1;
+  endfunction
+
+  // 0 free, 1 possibly held, 2 held by an older transaction, at the issue edge of t
   function int way_status(int sk, int w, barbtail_txn t, longint now);
     int status = 0;
-    longint window = t.issue_exact ? now : now + 40;
+    longint lookup = t.issue_exact ? t.issue_cycle + 1 : now;
     foreach (active[i]) begin
       barbtail_txn h = active[i];
       int s;
-      longint sent_all;
       if (h == t || !h.holds_way || h.way != w || set_key(h.line) != sk) continue;
       if (h.commit_seq > t.commit_seq && !t.replay_possible) continue;
-      sent_all = h.evicting ? h.cpl_cycle : (h.l2_cycle > h.cpl_cycle ? h.l2_cycle : h.cpl_cycle);
       if (!h.finished) s = (h.replay_possible && !h.has_event()) ? 1 : 2;
-      else if (sent_all > window + 2) s = 2;
-      else if (window <= h.release_cycle) s = 1;
-      else s = 0;
+      else if (h.evicting) s = lookup <= h.cpl_cycle ? 2 : (lookup <= h.release_cycle ? 1 : 0);
+      else if (!t.issue_exact) s = lookup <= h.release_cycle + 40 ? 1 : 0;
+      else s = lookup < free_edge(h) ? 2 : 0;
       if (h.commit_seq > t.commit_seq && s == 2) s = 1;
       if (s > status) status = s;
     end
@@ -762,10 +769,19 @@ class barbtail_dir_model;
                             t.describe(), victim));
       return;
     end
+    // A replay is judged by its own issue, which comes at least five cycles before its snoop.
     foreach (active[i]) begin
       barbtail_txn h = active[i];
-      if (h == t || h.line != victim || !h.holds_way || h.finished) continue;
-      if (h.commit_seq < t.commit_seq || h.has_event())
+      bit held;
+      if (h == t || h.line != victim || !h.holds_way) continue;
+      if (!h.finished) begin
+        held = h.commit_seq < t.commit_seq || h.has_event();
+      end else begin
+        longint lookup = (t.issue_exact && !t.replay_possible) ? t.issue_cycle + 1 : now - 5;
+        held = !h.evicting && (h.commit_seq < t.commit_seq || t.replay_possible)
+               && lookup < free_edge(h);
+      end
+      if (held)
         report.fail($sformatf("%s takes line 0x%07h as victim while %s holds its way",
                               t.describe(), victim, h.describe()));
     end
@@ -1150,6 +1166,7 @@ class barbtail_dir_model;
           t.l2_cycle = now;
           t.saw_event(now);
           l2_current = t;
+          maybe_finish(t);
         end
       end
     end
@@ -1179,7 +1196,7 @@ class barbtail_dir_model;
   // RETIREMENT
   function void maybe_finish(barbtail_txn t);
     if (t.finished || !t.cpl_seen || t.victim_open || t.deferred) return;
-    if (t.l2_op >= 0 && !t.l2_taken) return;
+    if (t.l2_op >= 0 && !t.l2_loaded) return;
     if (t.acked != t.snoop_mask || t.snooped != t.snoop_mask) return;
     t.finished = 1;
     t.finish_cycle = report.cycle;

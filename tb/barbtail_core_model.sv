@@ -24,6 +24,7 @@ class barbtail_core_snoop;
   longint ready_cycle;
   bit acted;
   bit write_back;
+  bit stalled;                         // its acknowledge was held back by the test
 endclass
 
 class barbtail_core_model;
@@ -54,6 +55,10 @@ class barbtail_core_model;
   int latency_max;
   longint last_grant_cycle;
   longint last_sent_cycle;
+  longint fill_cycle[int unsigned];
+  longint ack_cycle[int unsigned];
+  int ack_time_max;                    // snoop handshake to acknowledge, edges
+  int ack_stall_max;                   // the same for acknowledges that the test held back
 
   // SCRIPTED REQUESTS
   int unsigned script_line[$];
@@ -109,6 +114,10 @@ class barbtail_core_model;
     latency_max = 0;
     last_grant_cycle = -1;
     last_sent_cycle = -1;
+    fill_cycle.delete();
+    ack_cycle.delete();
+    ack_time_max = 0;
+    ack_stall_max = 0;
   endfunction
 
   function bit idle();
@@ -282,6 +291,7 @@ class barbtail_core_model;
                             version, coherence.latest_version(line)));
     r.filled = 1;
     r.fill_version = version;
+    fill_cycle[line] = now;
     try_complete(r, now);
   endfunction
 
@@ -317,6 +327,7 @@ class barbtail_core_model;
     s.ready_cycle = 0;
     s.acted = 0;
     s.write_back = 0;
+    s.stalled = 0;
     snoops.push_back(s);
   endfunction
 
@@ -336,8 +347,14 @@ class barbtail_core_model;
     end
   endfunction
 
+  // The snoop was taken at the edge after its arrival cycle and the acknowledge is taken at the
+  // edge after this one, so the time between them is now minus the arrival cycle.
   function bit next_ack(longint now, output int idx);
     idx = 0;
+    foreach (snoops[i]) begin
+      barbtail_core_snoop s = snoops[i];
+      if (s.acted && s.ready_cycle <= now && (hold_acks || hold_line.exists(s.line))) s.stalled = 1;
+    end
     if (hold_acks) return 0;
     foreach (snoops[i]) begin
       barbtail_core_snoop s = snoops[i];
@@ -354,6 +371,9 @@ class barbtail_core_model;
         end
       end
       idx = s.idx;
+      ack_cycle[s.line] = now;
+      if (!s.stalled && now - s.arrive_cycle > ack_time_max) ack_time_max = int'(now - s.arrive_cycle);
+      if (s.stalled && now - s.arrive_cycle > ack_stall_max) ack_stall_max = int'(now - s.arrive_cycle);
       snoops.delete(i);
       return 1;
     end

@@ -161,6 +161,17 @@ module barbtail_dir_tb;
   int final_ack_grants = 0;
   longint last_ack_cycle = -1;
 
+  // per-stage checks of the misstime run
+  bit stage_checks = 1'b0;
+  int stage_set = -1;
+  int stage_slot_gap = 0;
+  longint snoop_taken_edges [CORES][$];
+  int snoop_delivery_worst = 0;
+  int snoop_delivery_checks = 0;
+  barbtail_txn stage_waiters [$];
+  bit stage_seen [int];
+  longint lifetime_worst = 0;
+
   always @(posedge clk) begin
     if (!rst_n) reset_edges <= reset_edges + 1;
     else reset_edges <= 0;
@@ -262,6 +273,7 @@ module barbtail_dir_tb;
       if (prev_snp_valid[k] && !prev_snp_ready[k] && (snp_valid[k] !== 1'b1 || snp_data[k] !== prev_snp_data[k]))
         report.fail($sformatf("snoop to core %0d dropped or changed before snp_ready", k));
       model.snoop_cycle(k, snp_valid[k], snp_data[k], ready, cycle);
+      if (stage_checks && snp_valid[k] && ready) check_snoop_delivery(k, snp_data[k][5:0], cycle + 1);
       if (snp_valid[k] && ready) cores[k].snoop(snp_data[k], cycle);
       prev_snp_valid[k] = snp_valid[k];
       prev_snp_data[k] = snp_data[k];
@@ -332,6 +344,7 @@ module barbtail_dir_tb;
         end
       end
     end
+    if (stage_checks) collect_stages();
   endfunction
 
   // The engine samples the outputs and drives the inputs at the falling edge, half a cycle away
@@ -890,9 +903,148 @@ module barbtail_dir_tb;
     end
   endtask
 
+  // STAGE CHECKS
+  // A released snoop needs two edges to reach the port, and it and every snoop that the core takes
+  // ahead of it can wait up to S cycles for snp_ready. The release is the dispatch, or the edge
+  // after the grant that released a held entry.
+  function automatic void check_snoop_delivery(int core, int index, longint taken);
+    barbtail_txn t;
+    longint released;
+    int ahead = 0;
+    int bound;
+    snoop_taken_edges[core].push_back(taken);
+    if (snoop_taken_edges[core].size() > 64) void'(snoop_taken_edges[core].pop_front());
+    if (!model.by_idx.exists(index)) return;
+    t = model.by_idx[index];
+    if (!t.timing_exact() || t.evicting) return;
+    if (!t.held) released = t.issue_cycle + 5;
+    else if (t.held_until >= 0) released = t.held_until + 1;
+    else return;
+    foreach (snoop_taken_edges[core][i])
+      if (snoop_taken_edges[core][i] > released && snoop_taken_edges[core][i] < taken) ahead++;
+    bound = (ahead + 1) * (MISS_SNOOP_LOW_MAX + 1) + 2;
+    snoop_delivery_checks++;
+    if (taken - released > snoop_delivery_worst) snoop_delivery_worst = int'(taken - released);
+    if (taken - released > bound)
+      report.fail($sformatf("snoop delivery: core %0d took the snoop of %s %0d cycles after its released, %0d taken ahead of it allow %0d",
+                            core, t.describe(), taken - released, ahead, bound));
+  endfunction
+
+  // Way takers of the stage set that queue behind a waiter, and the lifetime of every entry that
+  // did not wait. An evicting entry's install write can wait behind every ready entry of its core.
+  function automatic void collect_stages();
+    foreach (model.active[i]) begin
+      barbtail_txn t = model.active[i];
+      if (stage_seen.exists(t.serial)) continue;
+      if (set_key(t.line) == stage_set && (t.waits_for_way || t.behind != null)) begin
+        stage_waiters.push_back(t);
+        stage_seen[t.serial] = 1;
+      end else if (t.finished && t.timing_exact()) begin
+        longint free = t.evicting ? t.cpl_cycle + TRACKER_ENTRIES * stage_slot_gap + 6 : model.free_edge(t);
+        if (free - t.issue_cycle - 1 > lifetime_worst) lifetime_worst = free - t.issue_cycle - 1;
+        stage_seen[t.serial] = 1;
+      end
+    end
+  endfunction
+
+  // A waiter waits for the entries ahead of it in the set's queue, each for at most the longest
+  // lifetime seen and two replays, and for its own replays. Its replay dispatches at least one
+  // cycle before its first event.
+  task automatic check_way_waits();
+    int checks = 0;
+    longint worst = 0;
+    int worst_place = 0;
+    foreach (stage_waiters[i]) begin
+      barbtail_txn t = stage_waiters[i];
+      longint start = t.issue_cycle + 5;
+      longint waited;
+      longint bound;
+      int place = 0;
+      if (!t.holds_way || t.first_event_cycle < 0 || !t.issue_exact) continue;
+      foreach (stage_waiters[j]) begin
+        barbtail_txn a = stage_waiters[j];
+        if (j == i || !a.holds_way || a.commit_seq >= t.commit_seq) continue;
+        if (a.first_event_cycle < 0 || a.first_event_cycle - 1 > start) place++;
+      end
+      waited = t.first_event_cycle - 1 - start;
+      bound = (place + 1) * (2 * TRACKER_ENTRIES * stage_slot_gap + lifetime_worst) + 4;
+      checks++;
+      if (waited > worst) begin
+        worst = waited;
+        worst_place = place;
+      end
+      if (waited > bound)
+        report.fail($sformatf("way wait: %s waited %0d cycles at place %0d of its set's queue, bound %0d",
+                              t.describe(), waited, place, bound));
+    end
+    $display("FIGURE way_wait_checks %0d", checks);
+    $display("FIGURE way_wait_worst_cycles %0d", worst);
+    $display("FIGURE way_wait_worst_place %0d", worst_place);
+    $display("FIGURE entry_lifetime_worst_cycles %0d", lifetime_worst);
+    if (checks == 0) report.fail("way wait: no waiter of the set was timed");
+  endtask
+
+  // WAY RELEASE
+  // Core 0 shares the four ways of the set and L2 stops taking requests. Hits of cores 1 to 4
+  // follow one cycle apart. Core 1's L2 request loads the L2 output register, so its entry frees
+  // while the other three wait for that register. Core 5's miss issues at the edge at which core
+  // 1's entry frees (lead 0) or one edge earlier (lead 1).
+  task automatic way_release(int set, int lead);
+    int unsigned lines [4];
+    int unsigned miss_line = line_at(0, set, 5);
+    barbtail_txn holder;
+    barbtail_txn miss;
+    string what = $sformatf("way release, miss %0d edge%s before the holder frees", lead, lead == 1 ? "" : "s");
+
+    foreach (lines[w]) begin
+      lines[w] = line_at(0, set, 1 + w);
+      send_wait(0, lines[w], OP_READ_SHARED);
+    end
+    l2.force_low = 1;
+    for (int c = 1; c <= 4; c++) begin
+      send(c, lines[c - 1], OP_READ_SHARED);
+      cycles(1);
+    end
+    cycles(2 - lead);
+    send(5, miss_line, OP_READ_UNIQUE);
+    cycles(16);
+    l2.force_low = 0;
+    wait_quiet();
+
+    holder = model.find(1, lines[0]);
+    miss = model.find(5, miss_line);
+    if (holder == null || miss == null || !holder.l2_loaded || !miss.issue_exact) begin
+      report.fail($sformatf("%s: the hit of core 1 or the miss not seen", what));
+      return;
+    end
+    if (miss.issue_cycle + 1 != holder.l2_cycle + 1 - lead) begin
+      report.fail($sformatf("%s: the miss issued at edge %0d, core 1's L2 request loaded at %0d",
+                            what, miss.issue_cycle + 1, holder.l2_cycle));
+      return;
+    end
+    if (lead == 1) begin
+      if (miss.first_event_cycle < miss.issue_cycle + 11)
+        report.fail($sformatf("%s: its snoop came %0d cycles after issue, so it took a way without waiting",
+                              what, miss.first_event_cycle - miss.issue_cycle - 1));
+    end else begin
+      if (miss.snoop_line != lines[0] || miss.first_event_cycle != miss.issue_cycle + 6)
+        report.fail($sformatf("%s: line 0x%07h taken as victim %0d cycles after issue, expected way 0 at dispatch",
+                              what, miss.snoop_line, miss.first_event_cycle - miss.issue_cycle - 1));
+      if (l2.accepted_cycle(holder.line) <= miss.first_event_cycle)
+        report.fail($sformatf("%s: L2 took core 1's request before the victim snoop", what));
+      if (!cores[1].fill_cycle.exists(lines[0]) || !cores[1].ack_cycle.exists(lines[0])
+          || cores[1].ack_cycle[lines[0]] < cores[1].fill_cycle[lines[0]])
+        report.fail($sformatf("%s: core 1 acknowledged the invalidate before its fill", what));
+      else if (miss.final_ack_cycle != cores[1].ack_cycle[lines[0]] || miss.cpl_cycle <= miss.final_ack_cycle)
+        report.fail($sformatf("%s: the miss was granted at %0d, core 1 acknowledged at %0d", what,
+                              miss.cpl_cycle, cores[1].ack_cycle[lines[0]]));
+    end
+    model.learn_pointer(0, miss_line);
+  endtask
+
   task automatic test_misstime();
     int unsigned lines [4];
-    int unsigned miss_line = line_at(0, 260, 5);
+    int unsigned miss_line = line_at(0, 262, 5);
     int sk = set_key(miss_line);
     barbtail_txn waiter;
     int blocker;
@@ -901,7 +1053,14 @@ module barbtail_dir_tb;
     int slot_gap;
     int snoop_term;
     int ack_term;
+    int ack_worst = 0;
+    int ack_stall = 0;
     int l2_term;
+
+    // way release at the L2 register load, and one edge before it
+    for (int c = 0; c < CORES; c++) cores[c].snoop_ready_pct = 100;
+    way_release(260, 0);
+    way_release(261, 1);
 
     for (int c = 0; c < CORES; c++) begin
       cores[c].snoop_ready_pct = MISS_SNOOP_READY_PCT;
@@ -909,10 +1068,14 @@ module barbtail_dir_tb;
     end
     l2.low_stretch = MISS_L2_LOW;
     l2.high_stretch = MISS_L2_HIGH;
+    slot_gap = slot_distance();
+    stage_slot_gap = slot_gap;
+    stage_set = sk;
+    stage_checks = 1;
 
     // core 0 shares every way of the set
     foreach (lines[w]) begin
-      lines[w] = line_at(0, 260, 1 + w);
+      lines[w] = line_at(0, 262, 1 + w);
       send_wait(0, lines[w], OP_READ_SHARED);
     end
 
@@ -949,23 +1112,41 @@ module barbtail_dir_tb;
     // hits stream in while the miss waits and L2 takes requests in short bursts
     set_stream(sk, MISS_STREAM_CYCLES);
     wait_quiet(6000);
+    stage_checks = 0;
     $display("FIGURE miss_wait_checks %0d", model.behind_checked);
     if (model.behind_checked == 0)
       report.fail("set wait queue: no lookup was issued behind the waiting miss, so the order went unchecked");
+    $display("FIGURE snoop_delivery_checks %0d", snoop_delivery_checks);
+    $display("FIGURE snoop_delivery_worst_cycles %0d", snoop_delivery_worst);
+    if (snoop_delivery_checks == 0) report.fail("snoop delivery: no released snoop was timed");
+    check_way_waits();
 
-    // bound from the bench's own core, L2 and slot settings
-    slot_gap = slot_distance();
+    // K of the core model: an acknowledge 2 cycles after the snoop, or 3 with a write-back, or a
+    // hold until the fill. The held core's L2 request was loaded at least 7 cycles before the
+    // snoop was taken (free, issue, dispatch, queue, port), L2 takes it within L, and the fill
+    // and the write-back follow. One acknowledge leaves a cycle, so 23 others may go first.
     snoop_term = MISS_SNOOP_LOW_MAX + 1;
-    ack_term = int'(larger(cores[0].ack_latency, l2.fill_latency + cores[0].write_back_latency)) + TRACKER_ENTRIES;
     l2_term = MISS_L2_LOW + 1;
+    ack_term = int'(larger(larger(cores[0].ack_latency, cores[0].write_back_latency),
+                           l2_term + l2.fill_latency + cores[0].write_back_latency - 7)) + TRACKER_ENTRIES - 1;
+    for (int c = 0; c < CORES; c++) begin
+      if (cores[c].ack_time_max > ack_worst) ack_worst = cores[c].ack_time_max;
+      if (cores[c].ack_stall_max > ack_stall) ack_stall = cores[c].ack_stall_max;
+    end
+    $display("FIGURE ack_time_worst_cycles %0d", ack_worst);
+    $display("FIGURE ack_time_held_cycles %0d", ack_stall);
+    if (ack_worst > ack_term)
+      report.fail($sformatf("core model: an acknowledge took %0d cycles, K is %0d", ack_worst, ack_term));
+
+    // bound from the bench's own core, L2 and slot settings, with K covering core 0's held acks
     if (l2_low_run_max > MISS_L2_LOW)
       report.fail($sformatf("misstime: l2_req_ready stayed low %0d cycles under a request, the bound assumes %0d",
                             l2_low_run_max, MISS_L2_LOW));
     if (slot_gap == 0) report.fail("misstime: an enabled core owns no slot, so the miss time has no bound");
-    bound = miss_time_bound(TRACKER_ENTRIES, slot_gap, snoop_term, ack_term, l2_term);
+    bound = miss_time_bound(TRACKER_ENTRIES, slot_gap, snoop_term, larger(ack_term, ack_stall), l2_term);
     for (int c = 0; c < CORES; c++) if (cores[c].latency_max > worst) worst = cores[c].latency_max;
-    $display("miss time settings: N %0d G %0d S %0d K %0d L %0d", TRACKER_ENTRIES, slot_gap, snoop_term,
-             ack_term, l2_term);
+    $display("miss time settings: N %0d G %0d S %0d K %0d (model %0d) L %0d", TRACKER_ENTRIES, slot_gap,
+             snoop_term, larger(ack_term, ack_stall), ack_term, l2_term);
     $display("FIGURE miss_time_worst_cycles %0d", worst);
     $display("FIGURE miss_time_bound_cycles %0d", bound);
     if (worst > bound)

@@ -123,6 +123,7 @@ class barbtail_l2_model;
   int fill_tag [$];
   int unsigned fill_line [$];
   int fill_version [$];
+  longint accept_cycles [int unsigned];
 
   function new(barbtail_report report, barbtail_random rng, barbtail_coherence coherence);
     this.report = report;
@@ -150,11 +151,17 @@ class barbtail_l2_model;
   function void accept(logic [39:0] data, longint now);
     int unsigned line = {data[39:15], slice_strap[0]};
     accepted++;
+    accept_cycles[line] = now;
     fill_due.push_back(now + fill_latency);
     fill_core.push_back(data[12:10]);
     fill_tag.push_back(data[9:0]);
     fill_line.push_back(line);
     fill_version.push_back(coherence.memory_version(line));
+  endfunction
+
+  // Cycle in which L2 last took a request for the line, or -1.
+  function longint accepted_cycle(int unsigned line);
+    return accept_cycles.exists(line) ? accept_cycles[line] : -1;
   endfunction
 
   function bit fill_ready(longint now);
