@@ -1006,7 +1006,7 @@ Verification plan
      - the failing cases of the design review, in order and resources first, then data and the core rules
    * - ``+test=misstime``
      - 0
-     - a miss waiting in a set while hits stream in under L2 back-pressure: set wait queue order, worst time from acceptance to grant against ``M``
+     - a way freed by an L2 request that waits for ``l2_req_ready``, then a miss waiting in a set while hits stream in under L2 back-pressure: set wait queue order, each stage against its own term, worst time from acceptance to grant against ``M``
    * - ``+test=ring``
      - 1
      - registers, node address, enables and slot table under traffic, queue overflow
@@ -1031,10 +1031,20 @@ released (``make bench-strap-case`` shows it failing).
 Miss-time bound
 ~~~~~~~~~~~~~~~
 
-The ``misstime`` run bounds the low spells of both ready inputs, so that every
-term of the worst-case miss time ``M`` of the interface specification is
-finite for the bench's models. The run computes ``M`` from these settings and
-prints it with the measured worst (``FIGURE miss_time_bound_cycles``,
+The ``misstime`` run first checks when a way frees. Core 0 shares the four
+ways of bank 0, set 260, and L2 stops taking requests. Cores 1 to 4 send
+ReadShared hits one cycle apart, so core 1's L2 request loads the L2 output
+register and its entry frees while the other three wait for that register.
+Core 5's ReadUnique miss issued at the edge at which core 1's entry frees
+must take way 0 as its victim at once, while core 1's request still waits
+for ``l2_req_ready``. Core 1 holds the acknowledge of that invalidate until
+its fill arrives, and the miss is granted after it. The same miss issued one
+edge earlier (set 261) must find all four ways busy and wait.
+
+The run then bounds the low spells of both ready inputs, so that every term of
+the worst-case miss time ``M`` of the interface specification is finite for
+the bench's models. The run computes ``M`` from these settings and prints it
+with the measured worst (``FIGURE miss_time_bound_cycles``,
 ``FIGURE miss_time_worst_cycles``).
 
 .. list-table::
@@ -1053,18 +1063,49 @@ prints it with the measured worst (``FIGURE miss_time_bound_cycles``,
      - ``snp_ready`` 80% duty, never low more than 3 cycles in a row
      - 4
    * - ``K``
-     - acknowledge 2 cycles after the snoop, or 3 cycles after a held fill, which arrives 4 cycles after L2 takes the request. A core sends one acknowledge a cycle, so 23 others may go first
-     - 31
+     - acknowledge 2 cycles after the snoop, 3 with a write-back, or 3 cycles after a held fill (below). A core sends one acknowledge a cycle, so 23 others may go first
+     - 64
    * - ``L``
      - ``l2_req_ready`` low for 40 cycles, then high for 6
      - 41
    * - ``M``
-     - 
-     - 3,196,345 cycles
+     - with ``K`` = 64
+     - 3,736,765 cycles
 
-A fill hold is bounded by the fill latency alone, because a snoop of a line
-can only come from a transaction that issued after the previous one on that
-line had its L2 request taken.
+A core holds the acknowledge of a line that it has been granted until the fill
+arrives, and the fill follows L2's acceptance of the core's request. The
+snoop comes from a lookup issued after the held core's entry freed, which is
+at the edge after its L2 request was loaded into the L2 output register. The
+snoop therefore reaches the core at least 7 cycles after that load (free,
+issue, four pipeline edges and the snoop queue), and L2 takes the request
+within ``L`` of the load. The fill follows 4 cycles after that and the
+write-back takes 3 more, so the hold adds at most ``L + 4 + 3 - 7 = 41``
+cycles, and ``K = 41 + 23 = 64``.
+
+The run also holds core 0's acknowledges on purpose for a few hundred cycles
+to make every way of the set busy. It therefore takes ``K`` as the larger of
+64 and the longest acknowledge that it held back (527 cycles with its seed),
+which gives ``M`` = 8,841,340 cycles. It checks every other acknowledge
+against 64 (``FIGURE ack_time_worst_cycles``).
+
+``M`` is loose, so the run checks each stage that the ports show against its
+own term, with the counts seen in the run:
+
+- snoop delivery, from the release (dispatch, or the edge after the grant
+  that released a held entry) to the handshake, at most ``(a + 1) S + 2``
+  where ``a`` is the number of snoops that the core took in between
+  (``FIGURE snoop_delivery_worst_cycles``),
+- final acknowledge to grant, at most 3 cycles
+  (``FIGURE final_ack_grant_worst_cycles``),
+- the wait of each lookup in the set's wait queue, from its dispatch to the
+  cycle before its first grant, snoop or L2 request, at most
+  ``(p + 1) (2 N G + T_m) + 4``, where ``p`` is the number of entries ahead
+  of it in the queue and ``T_m`` the longest lifetime of an entry that did
+  not wait, measured in the run with an evicting entry's install write taken
+  at its limit of ``N G + 5`` after the grant (``FIGURE way_wait_worst_cycles``,
+  ``FIGURE entry_lifetime_worst_cycles``),
+- no lookup issued after a waiter started waiting takes a way of that set
+  before it (``FIGURE miss_wait_checks``).
 
 .. list-table:: Own checks
    :header-rows: 1
