@@ -60,3 +60,14 @@ signoff-clock-skew:
 
 signoff-idle-power:
 	$(MAKE) --no-print-directory idle-power
+
+# The ten worst setup paths of func at ss and the five worst hold paths at ff, for the run record,
+# on the last whole sign-off run's database and parasitics.
+.PHONY: worst-paths
+worst-paths:
+	@for corner in ss ff; do \
+	    SIGNOFF_OUT=$(SIGNOFF_OUT) PATHS_CORNER=$$corner openroad -no_splash -no_init -exit scripts/worst_paths.tcl \
+	        > $(BUILD)/worst_paths_$$corner.rpt 2>&1 || { tail -5 $(BUILD)/worst_paths_$$corner.rpt; exit 1; }; \
+	    grep -q 'slack\|MET\|VIOLATED' $(BUILD)/worst_paths_$$corner.rpt || { echo "worst-paths: no paths at $$corner"; exit 1; }; \
+	    echo "worst-paths: $(BUILD)/worst_paths_$$corner.rpt"; \
+	done
