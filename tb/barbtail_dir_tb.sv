@@ -805,6 +805,45 @@ module barbtail_dir_tb;
     end
   endtask
 
+  // Three owners acknowledge core 5's ReadUnique requests on one edge while those requests sit in
+  // entries 10 to 12, and core 5's last final-acknowledge grant went to entry 0. Misses held by
+  // L2 fill the lower entries. The grants must leave in round-robin order from entry 0.
+  task automatic upper_grants(int set);
+    int unsigned lines [3];
+    barbtail_txn owned [3];
+    for (int k = 0; k < 3; k++) begin
+      lines[k] = line_at(0, set, 1 + k);
+      send_wait(1 + k, lines[k], OP_READ_UNIQUE);
+    end
+    send_wait(1, line_at(1, set, 1), OP_READ_SHARED);
+    send_wait(5, line_at(1, set, 1), OP_READ_UNIQUE);
+
+    l2.force_low = 1;
+    for (int i = 0; i < 11; i++) begin
+      send(i % 5, line_at(1, set + 1 + i / 4, 1 + i % 4), OP_READ_SHARED);
+      cycles(2);
+    end
+    cycles(20);
+    all_acks(1);
+    for (int k = 0; k < 3; k++) begin
+      send(5, lines[k], OP_READ_UNIQUE);
+      cycles(2);
+    end
+    cycles(30);
+    for (int k = 0; k < 3; k++) owned[k] = model.find(5, lines[k]);
+    max_fa_latency = 0;
+    release_held_acks();
+    cycles(20);
+    all_acks(0);
+    l2.force_low = 0;
+    wait_quiet();
+    for (int k = 0; k < 3; k++)
+      if (owned[k] == null || owned[k].idx != 10 + k)
+        report.fail($sformatf("upper grants: core 5's request %0d not in entry %0d", k, 10 + k));
+    if (max_fa_latency != 3)
+      report.fail($sformatf("upper grants: three grants due together, the last after %0d cycles", max_fa_latency));
+  endtask
+
   task automatic test_latency();
     int unsigned line = line_at(0, 10, 1);
 
@@ -845,6 +884,7 @@ module barbtail_dir_tb;
     // six owners acknowledge on one edge, with every snoop port ready
     for (int c = 0; c < CORES; c++) cores[c].snoop_ready_pct = 100;
     six_owners(12);
+    upper_grants(30);
     for (int c = 0; c < CORES; c++) cores[c].snoop_ready_pct = snoop_ready_pct;
     end_of_run();
   endtask
@@ -2082,6 +2122,242 @@ module barbtail_dir_tb;
                             blocker[later].cpl_cycle - blocker[earlier].cpl_cycle));
   endtask
 
+  // Core 5 shares the four ways of the set and holds its acknowledges. Cores 1 to 4 take one line
+  // each with ReadUnique, core 0's miss then finds every way busy and waits for the holder of the
+  // round-robin way, and the other three holders free. Returns that way.
+  task automatic waiting_set(int set, output int pointer);
+    for (int w = 1; w <= 4; w++) send(5, line_at(0, set, w), OP_READ_SHARED);
+    wait_quiet();
+    if (!model.rr_known[0]) report.fail("round-robin pointer of bank 0 unknown to the bench");
+    pointer = model.rr[0];
+    for (int w = 1; w <= 4; w++) begin
+      cores[5].hold_line[line_at(0, set, w)] = 1;
+      send(w, line_at(0, set, w), OP_READ_UNIQUE);
+    end
+    cycles(30);
+    send(0, line_at(0, set, 5), OP_READ_SHARED);
+    cycles(20);
+    for (int w = 0; w < 4; w++) if (w != pointer) cores[5].hold_line.delete(line_at(0, set, w + 1));
+    cycles(30);
+  endtask
+
+  // A fifth line evicts one way of a fresh set, which shows the bank's pointer.
+  task automatic learn_bank0_pointer(int set);
+    for (int w = 1; w <= 4; w++) send(5, line_at(0, set, w), OP_READ_SHARED);
+    wait_quiet();
+    send_wait(5, line_at(0, set, 5), OP_READ_SHARED);
+    model.learn_pointer(0, line_at(0, set, 5));
+  endtask
+
+  // A CleanEvict miss takes no way and leaves the wait queue as it is, so a hit on a freed way one
+  // cycle behind it still waits behind the set's waiter.
+  task automatic evict_ahead_of_hit(int set);
+    int pointer;
+    int way;
+    waiting_set(set, pointer);
+    way = (pointer + 1) % 4;
+    send(5, line_at(0, set, 6), OP_CLEAN_EVICT);
+    cycles(1);
+    send(way + 1, line_at(0, set, way + 1), OP_DIRTY_EVICT);
+    cycles(40);
+    cores[5].hold_line.delete();
+    wait_quiet();
+    model.learn_pointer(0, line_at(0, set, 5));
+  endtask
+
+  // The waiter's replay takes its way, and a hit on a freed way issues near it. A hit issued after
+  // the replay finds the queue empty and is granted 6 cycles after acceptance, and one issued
+  // before it waits behind the waiter.
+  int queue_distance_seen [int];
+
+  task automatic hit_after_last_waiter(int set, int offset);
+    int pointer;
+    int way;
+    barbtail_txn waiter;
+    barbtail_txn hit;
+    longint replay;
+    longint distance;
+    waiting_set(set, pointer);
+    way = (pointer + 1) % 4;
+    cores[5].hold_line.delete(line_at(0, set, pointer + 1));
+    cycles(offset);
+    send(way + 1, line_at(0, set, way + 1), OP_DIRTY_EVICT);
+    wait_quiet();
+    model.learn_pointer(0, line_at(0, set, 5));
+
+    waiter = model.find(0, line_at(0, set, 5));
+    hit = model.find(way + 1, line_at(0, set, way + 1));
+    if (waiter == null || hit == null || waiter.first_event_cycle < 0 || !hit.issue_exact || hit.cpl_cycle < 0) begin
+      report.fail($sformatf("hit after the last waiter, set %0d: the waiter or the hit not seen", set));
+      return;
+    end
+    replay = waiter.first_event_cycle - 5;
+    distance = hit.issue_cycle + 1 - replay;
+    queue_distance_seen[int'(distance)] = 1;
+    if (distance >= 1 && hit.cpl_cycle != hit.issue_cycle + 6)
+      report.fail($sformatf("set wait queue: %s issued %0d cycles after the replay of the set's last waiter, granted %0d cycles after its issue",
+                            hit.describe(), distance, hit.cpl_cycle - hit.issue_cycle - 1));
+    if (distance <= -1 && hit.cpl_cycle < waiter.cpl_cycle)
+      report.fail($sformatf("set wait queue: %s issued %0d cycles before the waiter's replay and was granted first",
+                            hit.describe(), -distance));
+  endtask
+
+  // Three waiters of cores 0, 1 and 2 queue in a set, and a lookup of another set dispatches in
+  // the cycle after the second one moved the set's last-waiter mark. Three ways are free when the
+  // first waiter frees, so the third must still wait for the second to free. A CleanEvict miss
+  // between the holders leaves entry 2 for the first waiter.
+  task automatic waiters_with_free_ways(int set);
+    int pointer;
+    barbtail_txn waiter [3];
+    for (int w = 1; w <= 4; w++) send(5, line_at(0, set, w), OP_READ_SHARED);
+    wait_quiet();
+    if (!model.rr_known[0]) report.fail("round-robin pointer of bank 0 unknown to the bench");
+    pointer = model.rr[0];
+    for (int w = 1; w <= 4; w++) begin
+      cores[5].hold_line[line_at(0, set, w)] = 1;
+      send(w, line_at(0, set, w), OP_READ_UNIQUE);
+      cycles(1);
+      if (w == 2) begin
+        send(5, line_at(1, set, 8), OP_CLEAN_EVICT);
+        cycles(1);
+      end
+    end
+    cycles(30);
+    for (int k = 0; k < 3; k++) begin
+      send(k, line_at(0, set, 5 + k), OP_READ_SHARED);
+      if (k == 1) begin
+        cycles(1);
+        send(4, line_at(1, set, 9), OP_CLEAN_EVICT);
+        cycles(11);
+      end else begin
+        cycles(12);
+      end
+    end
+    for (int w = 0; w < 4; w++) if (w != pointer) cores[5].hold_line.delete(line_at(0, set, w + 1));
+    cycles(40);
+    for (int k = 0; k < 3; k++) waiter[k] = model.find(k, line_at(0, set, 5 + k));
+    cores[5].hold_line.delete();
+    wait_quiet();
+    model.learn_pointer(0, line_at(0, set, 7));
+    if (waiter[0] == null || waiter[0].idx != 2)
+      report.fail($sformatf("waiters with free ways, set %0d: the first waiter is not in entry 2", set));
+    for (int k = 1; k < 3; k++) begin
+      if (waiter[k - 1] == null || waiter[k] == null || waiter[k - 1].finish_cycle < 0 || waiter[k].first_event_cycle < 0)
+        report.fail($sformatf("waiters with free ways, set %0d: waiter %0d not seen to finish", set, k));
+      else if (waiter[k].first_event_cycle <= waiter[k - 1].finish_cycle)
+        report.fail($sformatf("%s replayed before %s, which waited ahead of it, freed",
+                              waiter[k].describe(), waiter[k - 1].describe()));
+    end
+  endtask
+
+  // READY GROUPS
+  // Core 0 owns slots 0 and 1, and cores 3 and 4 keep every other slot busy with CleanEvict misses.
+  // Three waiters of core 0 in three sets become ready on successive edges before core 0's slots
+  // come, so they form three groups. Fillers place the second waiter in entry 22 and the third in
+  // entry 2. Core 0's two slots must replay the first and second waiters, in that order.
+  int ready_group_checks = 0;
+
+  task automatic ready_groups(int base_set, int phase);
+    int unsigned lines [3][4];
+    int unsigned fillers [9];
+    barbtail_txn waiter [3];
+    barbtail_txn blocker [3];
+    longint replay [3];
+    longint ready [3];
+    int pointer;
+
+    // preload
+    for (int k = 0; k < 3; k++)
+      for (int w = 0; w < 4; w++) begin
+        lines[k][w] = line_at(0, base_set + k, w + 1);
+        send(5, lines[k][w], OP_READ_SHARED);
+      end
+    foreach (fillers[i]) begin
+      fillers[i] = line_at(1, 500 + i / 3, 1 + i % 3);
+      send(4, fillers[i], OP_READ_SHARED);
+    end
+    wait_quiet();
+    if (!model.rr_known[0]) report.fail("round-robin pointer of bank 0 unknown to the bench");
+    pointer = model.rr[0];
+    foreach (lines[k, w]) cores[5].hold_line[lines[k][w]] = 1;
+    foreach (fillers[i]) cores[4].hold_line[fillers[i]] = 1;
+
+    // entries 0 to 2, holders in 3 to 14 (core 1 in the round-robin way), held fillers in 15 to 20
+    for (int i = 0; i < 3; i++) begin
+      send(5, fillers[i], OP_READ_UNIQUE);
+      cycles(2);
+    end
+    for (int k = 0; k < 3; k++)
+      for (int w = 0; w < 4; w++) begin
+        send(w == pointer ? 1 : 2 + (w - pointer + 3) % 4, lines[k][w], OP_READ_UNIQUE);
+        cycles(2);
+      end
+    for (int i = 3; i < 9; i++) begin
+      send(5, fillers[i], OP_READ_UNIQUE);
+      cycles(2);
+    end
+    cycles(10);
+
+    // waiters in entries 21 and 22, then in entry 2 once its filler frees
+    for (int k = 0; k < 2; k++) begin
+      send(0, line_at(0, base_set + k, 5), OP_READ_SHARED);
+      cycles(12);
+    end
+    cores[4].hold_line.delete(fillers[2]);
+    cycles(20);
+    send(0, line_at(0, base_set + 2, 5), OP_READ_SHARED);
+    cycles(12);
+
+    // fillers and the other holders go, then the other cores fill their slots
+    cores[4].hold_line.delete();
+    for (int k = 0; k < 3; k++)
+      for (int w = 0; w < 4; w++) if (w != pointer) cores[5].hold_line.delete(lines[k][w]);
+    cycles(120);
+    for (int i = 0; i < 80; i++)
+      for (int c = 3; c <= 4; c++) send(c, line_at(1, 100 + i, 20 + c), OP_CLEAN_EVICT);
+    cycles(30);
+
+    // blockers freed on successive edges
+    while ((cycle - model.first_credit_cycle[0]) % 12 != phase) @(posedge clk);
+    for (int k = 0; k < 3; k++) cores[5].hold_line.delete(lines[k][pointer]);
+    for (int k = 0; k < 3; k++) waiter[k] = model.find(0, line_at(0, base_set + k, 5));
+    for (int wait_cycles = 0; wait_cycles < 200; wait_cycles++) begin
+      if (waiter[0] != null && waiter[1] != null && waiter[2] != null && waiter[0].first_event_cycle >= 0
+          && waiter[1].first_event_cycle >= 0 && waiter[2].first_event_cycle >= 0) break;
+      @(posedge clk);
+    end
+    for (int c = 3; c <= 4; c++) begin
+      cores[c].script_line.delete();
+      cores[c].script_op.delete();
+      cores[c].script_no_credit.delete();
+    end
+    wait_quiet();
+    model.learn_pointer(0, line_at(0, base_set + 2, 5));
+
+    for (int k = 0; k < 3; k++) begin
+      blocker[k] = model.find(1, lines[k][pointer]);
+      if (waiter[k] == null || blocker[k] == null || waiter[k].first_event_cycle < 0 || blocker[k].cpl_cycle < 0) begin
+        report.fail($sformatf("ready groups, sets %0d: waiter %0d or its blocker not seen", base_set, k));
+        return;
+      end
+      replay[k] = waiter[k].first_event_cycle - 5;
+      ready[k] = model.free_edge(blocker[k]);
+    end
+    if (waiter[1].idx != 22 || waiter[2].idx != 2)
+      report.fail($sformatf("ready groups, sets %0d: waiters in entries %0d, %0d and %0d, expected 22 and 2 for the second and third",
+                            base_set, waiter[0].idx, waiter[1].idx, waiter[2].idx));
+    if (!(ready[0] < ready[1] && ready[1] < ready[2])) return;
+    if (!(replay[0] < replay[1] && replay[1] < replay[2]))
+      report.fail($sformatf("ready order: core 0 replayed its waiters at %0d, %0d and %0d, their blockers freed at %0d, %0d and %0d",
+                            replay[0], replay[1], replay[2], ready[0], ready[1], ready[2]));
+    if (ready[2] < replay[0]) begin
+      ready_group_checks++;
+      if (replay[1] != replay[0] + 1)
+        report.fail($sformatf("ready order: core 0 replayed its first waiter at %0d and its second, ready since %0d, at %0d, not in its next own slot",
+                              replay[0], ready[1], replay[1]));
+    end
+  endtask
+
   task automatic test_replays();
     int round = 0;
     for (int c = 0; c < CORES; c++) cores[c].snoop_ready_pct = 100;
@@ -2115,14 +2391,30 @@ module barbtail_dir_tb;
     victim_before_fill(230);
     back_to_back_misses(231);
 
+    // set wait queue seen by lookups right behind a CleanEvict miss or the last waiter's replay
+    learn_bank0_pointer(299);
+    evict_ahead_of_hit(300);
+    for (int offset = 0; offset <= 6; offset++) hit_after_last_waiter(301 + offset, offset);
+    waiters_with_free_ways(308);
+    for (int distance = 1; distance <= 3; distance++)
+      if (!queue_distance_seen.exists(distance))
+        report.fail($sformatf("set wait queue: no hit issued %0d cycles after the last waiter's replay", distance));
+
     // ready order of one core's waiters, core 0 owning one slot of twelve
     for (int slot = 0; slot < 12; slot++) ring_write(REG_SLOT0 + slot, slot == 0 ? 0 : 3 + slot % 2);
     ring_settle();
     set_traffic(0, 16, 0);
     for (int round = 0; round < 24; round++) ready_order(round);
+
+    // three ready groups of core 0, which owns two successive slots
+    for (int slot = 0; slot < 12; slot++) ring_write(REG_SLOT0 + slot, slot < 2 ? 0 : 3 + slot % 2);
+    ring_settle();
+    for (int round = 0; round < 4; round++) ready_groups(310 + 3 * round, 3 * round);
     for (int slot = 0; slot < 12; slot++) ring_write(REG_SLOT0 + slot, slot % 6);
     $display("FIGURE ready_order_checks %0d", ready_order_checks);
+    $display("FIGURE ready_group_checks %0d", ready_group_checks);
     if (ready_order_checks == 0) report.fail("ready order: no round freed the two blockers in different cycles");
+    if (ready_group_checks == 0) report.fail("ready order: no round had three groups of core 0 ready before its slots");
     end_of_run();
   endtask
 
