@@ -31,3 +31,5 @@ signoff-24-c,2026-12-24,whole sign-off of route-24-h; SIGNOFF PASS,sign-off,0.26
 signoff-24-d,2026-12-24,make signoff from a clean checkout of 90a46e6: same layout as route-24-h; SIGNOFF PASS; record matched; own checks 9 passed 1 failed (rule report),sign-off,0.263,0.00,0.107,0,0,59311,5808448,49.75
 route-24-i,2026-12-24,ea3a2c2 frozen outline from the settings; trunk pins beyond pin access routed again with the trunk first (flow's figures),detailed route,0.070,0.00,0.101,0,0,,5808448,49.75
 route-24-j,2026-12-24,ac8aec6 360 spare cells in 36 groups (flow's figures; sign-off structure equiv constrained crossings placement pass),detailed route,0.069,0.00,0.094,0,0,,5808448,49.85
+route-24-k,2026-12-24,8b46f58 closure RTL (P2 P3 P4 S1) on the frozen outline with spares and trunk pin access repair (flow's figures),detailed route,-0.054,-0.05,0.114,0,0,,5808448,50.72
+signoff-24-e,2026-12-24,whole sign-off of route-24-k with the bench of 3082532; SIGNOFF PASS,sign-off,0.127,0.00,0.108,0,0,67258,5808448,50.72

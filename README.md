@@ -10,7 +10,7 @@ as one flat block, `barbtail_dir`.
 
 ![Routed layout](doc/images/barbtail_dir_routed.png)
 
-The picture is the routed design of run `route-24-h` (wires on met1 to met4
+The picture is the routed design of run `route-24-k` (wires on met1 to met4
 and the supply straps, with the macros; standard cells left out), drawn by
 `make routed-image`. `doc/images/barbtail_dir_placed.png` shows the placed
 design of run `place-24-d` as a density map.
@@ -18,84 +18,43 @@ design of run `place-24-d` as a density map.
 ## Status
 
 **SIGNOFF PASS** in modes `func` and `shift`: the whole run of
-`signoff run signoff/barbtail_dir.toml` (run `signoff-24-c`, 29 checks
-passed, none pending) on the routed GDS of run `route-24-h`, commit 4b05c43.
-The signoff command is the project's sign-off; `runs/signoff.csv` is the
-record that this run wrote, and `runs/signoff_24_c.rst` gives its report.
+`signoff run signoff/barbtail_dir.toml` (run `signoff-24-e`, 29 checks
+passed, nothing pending, goals met) on the routed GDS of run `route-24-k`,
+the closure change with the snoop release, set wait queues, ready order and
+the `slice_id` strap (RTL, constraints and flow of commit 8b46f58, bench of
+commit 3082532). `runs/signoff.csv` is that run's record and
+`runs/signoff_24_e.rst` its report, with the figures before the change.
+`make signoff` from a clean checkout was not run on this commit.
 
-`make signoff` on a clean checkout of commit 90a46e6 (run `signoff-24-d`, 48
-minutes on 8 threads) rebuilt the same layout from synthesis to GDS and the
-hand-off views, and ended with SIGNOFF PASS, its record check matching
-`runs/signoff.csv` in all 36 items, and the own checks at 9 passed, 1 failed.
-
-One own check is open and stands in `signoff/pending`: the rule report finds
-4 met2 shapes of 2 clock trunk nets 2.5 to 2.6 um from a pin, beyond the 2 um
-allowed for pin access. Every other own check passes on the same layout.
-
-**RTL freeze** is declared at commit b29dfb1, the last change to `rtl/`. A
-later change to `rtl/` needs a reason from a report, a review or a failing
-test, given in its commit. Coverage on the frozen RTL: 99.78% of lines and
-99.69% of branches, with no exclusion (run `signoff-24-c`); CI runs the
-coverage check.
-
-**Final outline**: die 2871.32 um x 2059.04 um; core 2851.08 um x 2037.28 um
-(5.808 mm2, 6198 sites by 749 rows), 44.98% utilization at the floorplan and
-49.75% final (cells, taps and macros over the core; run `route-24-h`).
-
-The block is one flat level, so flat timing across a hierarchy does not apply
-to it.
+**Final outline** (frozen, taken by the floorplan as settings): die
+2871.32 um x 2059.04 um; core 2851.08 um x 2037.28 um, 45.45% utilization at
+the floorplan and 50.72% final.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at ss, 1.60 V, 100 C, maximum RC, 5% OCV, 0.38 ns uncertainty | >= 0 at 12.82 ns (`func`) and 40 ns (`shift`) | +0.263 ns `func`, +2.500 ns `shift` | `signoff-24-c` |
-| hold at ff, minimum RC | >= 0 | +0.107 ns | `signoff-24-c` |
-| clock skew | 0.6 ns | sign-off 0.446 ns; own check, register and macro clock pins: 0.522 ns at ss, 0.244 at ff, 0.346 at tt | `signoff-24-c`, `route-24-h` |
-| clock latency, `clk` at ss | none | 4.98 ns (sign-off), unit gates 1.5 to 1.9 ns from the port | `signoff-24-c` |
-| ring clock | 20 MHz | met (in the setup and hold figures above) | `signoff-24-c` |
-| scan | 8 chains within 5%, shift at 25 MHz | 893 and 894 flops (0.11%), every chain shifts a pattern through the final netlist | `route-24-h` |
-| four-state reset | no control output unknown after reset | 20 control outputs known, three seeds | `route-24-h` |
-| idle power | within 15% of the workload's standard-cell power | 2.09% (0.74 of 35.29 mW) | `route-24-h` |
-| power, workload | none | 89.83 mW (macros 57.25, clock 10.09) | `signoff-24-c` |
-| static IR drop | 2.5% per rail | 0.711% (12.8 mV) | `signoff-24-c` |
-| cells | about 34,000 | 35,422 synthesized at `TRACKER_ENTRIES` = 24; 59,311 placed with the tree, repair and antenna cells | `signoff-24-c` |
-| macros | eight 512x32 | 2,276,308 um2 | `signoff-24-c` |
-| utilization | 45% at floorplan, at most 68% final | 44.98%, 49.75% | `route-24-h` |
-| router violations, DRC, LVS | 0, clean, clean | 0, 0, clean | `signoff-24-c` |
-| manufacturability rule report | report clean | padding and reserved tracks clean; 4 trunk stubs open | `route-24-h` |
-| lookup rate, sustained workload | >= 99 per 100 cycles | 99.4 | `signoff-24-c` (bench) |
-| uncontended hit latency | <= 6 cycles | 6 | `signoff-24-c` (bench) |
-| final acknowledge to grant | <= 3 cycles | 1 (k grants due together: k) | `signoff-24-c` (bench) |
-| coverage | 90% of lines and branches | 99.78%, 99.69% | `signoff-24-c` |
-| mutants killed | sign-off's bars | 93.3% of all, 90.0% in control logic | `signoff-24-c` |
+| setup at ss, 5% OCV, 0.38 ns uncertainty | >= 0 at 12.82 ns (`func`) and 40 ns (`shift`) | +0.127 ns `func`, +0.625 ns `shift` (flow's own figure -0.054 ns) | `signoff-24-e` |
+| hold at ff | >= 0 | +0.108 ns | `signoff-24-e` |
+| clock skew | 0.6 ns, held to the own check (register and macro clock pins) | own check 0.595 ns at ss; sign-off's `clock_skew_ns` (registers only) 0.568 ns | `route-24-k`, `signoff-24-e` |
+| scan | 8 chains within 5% | 922 and 923 flops (0.11%), shift passes | `route-24-k` |
+| idle power | within 15% | 1.89% | `route-24-k` |
+| power, workload | none | 91.32 mW (macros 57.25, clock 10.42) | `signoff-24-e` |
+| static IR drop | 2.5% per rail | 0.719% | `signoff-24-e` |
+| cells | about 34,000 | 39,550 synthesized; 67,258 placed with tree, repair, 360 spare and antenna cells | `signoff-24-e` |
+| router violations, DRC, LVS | 0, clean, clean | 0, 0, clean | `signoff-24-e` |
+| rule report | clean | 3 of 3 rules pass | `route-24-k` |
+| lookup rate | >= 99 | 99.4 | `signoff-24-e` |
+| uncontended hit latency | <= 6 cycles | 6 | `signoff-24-e` |
+| final acknowledge to grant, worst of every run | <= 3 cycles | 3 | `signoff-24-e` |
+| worst miss time in `misstime` | the bound of the interface specification | 537 cycles against 8,841,300 | `signoff-24-e` |
+| coverage | 90% | 100% lines, 100% branches | `signoff-24-e` |
+| mutants | sign-off's bars | 93.3% all, 90.0% control | `signoff-24-e` |
+| unit clock gates | closed when idle and on a quiet edge | `make gate-check` passes, its 4 cases fail | RTL |
 
-Own checks, which the sign-off command does not make (each has a bad-input
-case under `tests/cases/` that makes it fail):
-
-| check | make target | result on `route-24-h` |
-|---|---|---|
-| scan shift through every chain | `scan-shift` | pass |
-| four-state reset simulation | `reset-x` | pass |
-| utilization at floorplan and final | `utilization` | pass |
-| clock skew at ss, ff and tt, one corner a session | `clock-skew` | pass |
-| idle power against the workload's | `idle-power` | pass |
-| scan chain balance (5%) | `scan-shift` | pass |
-| unit clock gates closed when idle and on a quiet edge | `gate-check` | pass on the RTL (not a layout check) |
-| rule report: trunks on met3-met4, empty site beside padded cells, reserved met4 tracks | `rule-report` | 2 passed, 1 open |
-| clock-pin slew | none | not made: the constraints set no clock-path transition limit, only the design-wide 0.75 ns, which sign-off's electrical check judges |
-
-Open besides the trunk stubs: a 3-cycle grant limit that holds only for up
-to three grants due together on one core (one completion port carries one
-grant a cycle), two fairness cases of waiting misses, and the east and west
-pin groups taller than the row channel; `doc/design_review.rst` lists each.
-Two mutants of the control logic survive sign-off's mutant check (103 and
-106, which hold a unit clock-gate enable high and change no port). The
-sign-off bench cannot see them, and `make gate-check` now checks the four unit
-gate enables on the RTL instead; its cases hold each enable at 1 and make it
-fail. Macro timing, power and IR figures rest on the SRAM's typical-only
-Liberty view and are estimates.
-
-Figures are from commit 4b05c43 (layout run `route-24-h`, sign-off run
-`signoff-24-c`); the run records are in `runs/`.
+Open: the clock skew margin is 5 ps in the own check; mutants 0 and 7 survive
+the bench, and 106 and 109 (unit gate enables held at 1) are seen only by
+`make gate-check`; the flow's final timing reads 0.18 ns below sign-off's.
+Macro timing, power and IR figures rest on the SRAM's typical-only view and
+are estimates. `doc/design_review.rst` lists every finding with its test.
 
 ## Layout of the repository
 
