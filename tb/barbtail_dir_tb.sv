@@ -844,6 +844,50 @@ module barbtail_dir_tb;
       report.fail($sformatf("upper grants: three grants due together, the last after %0d cycles", max_fa_latency));
   endtask
 
+  // L2 takes nothing, and misses of every core hold entries 0 to 22 except entry 9, which an
+  // Upgrade holds until its acknowledge. Core 5 holds one entry and the others at least two. Once
+  // the Upgrade frees, entries 9 and 23 are free and one is owed to core 5, so a miss of core 0
+  // must issue at once.
+  task automatic free_entry_count(int base_set);
+    int unsigned upgraded = line_at(1, base_set, 1);
+    int cores_in_order [22] = '{5, 0, 1, 2, 3, 4, 0, 1, 2, 3, 4, 0, 1, 2, 3, 4, 0, 1, 2, 3, 4, 0};
+    int unsigned probe = line_at(0, base_set + 7, 1);
+    barbtail_txn upgrade;
+    barbtail_txn probe_txn;
+    int next = 0;
+
+    send_wait(1, upgraded, OP_READ_SHARED);
+    send_wait(2, upgraded, OP_READ_SHARED);
+    l2.force_low = 1;
+    send(3, line_at(1, base_set, 2), OP_READ_SHARED);
+    cycles(12);
+    for (int entry = 0; entry < 23; entry++) begin
+      if (entry == 9) begin
+        cores[2].hold_line[upgraded] = 1;
+        send(1, upgraded, OP_UPGRADE);
+      end else begin
+        send(cores_in_order[next], line_at(0, base_set + 1 + next / 4, 1 + next % 4), OP_READ_SHARED);
+        next++;
+      end
+      cycles(2);
+    end
+    cycles(10);
+    upgrade = model.find(1, upgraded);
+    cores[2].hold_line.delete(upgraded);
+    cycles(10);
+    send(0, probe, OP_READ_SHARED);
+    cycles(10);
+    probe_txn = model.find(0, probe);
+    if (upgrade == null || upgrade.idx != 9)
+      report.fail("free entry count: the Upgrade did not hold entry 9");
+    else if (upgrade.cpl_cycle < 0)
+      report.fail("free entry count: the Upgrade was not granted");
+    if (probe_txn == null || !probe_txn.committed || probe_txn.issue_cycle != probe_txn.sent_cycle + 1)
+      report.fail("free entry count: core 0 did not issue at once with two entries free and one owed to core 5");
+    l2.force_low = 0;
+    wait_quiet();
+  endtask
+
   task automatic test_latency();
     int unsigned line = line_at(0, 10, 1);
 
@@ -885,6 +929,7 @@ module barbtail_dir_tb;
     for (int c = 0; c < CORES; c++) cores[c].snoop_ready_pct = 100;
     six_owners(12);
     upper_grants(30);
+    free_entry_count(40);
     for (int c = 0; c < CORES; c++) cores[c].snoop_ready_pct = snoop_ready_pct;
     end_of_run();
   endtask
