@@ -134,3 +134,80 @@ Not checked
   victim, which holds only while no other traffic runs in that bank.
 - The 24-cycle wake bound is checked for the first waiter only. A wake that
   comes early but after the blocker's final acknowledge is not seen.
+
+Way release, snoop release and the second survivors
+---------------------------------------------------
+
+The interface specification now frees an entry at the edge after its L2
+request loads the L2 output register. The reference model kept a hit's way
+and tracker index until L2 took the request, so it failed correct RTL in the
+new way release case of ``misstime`` and in four ``stress`` seeds of 40 (21,
+22, 23 and 28) through a second fault: it decided whether an entry was held
+by the snoop release only in cycles in which the snoop port was idle. Both
+are fixed in the model, and ``stress`` passes on seeds 1 to 40.
+
+The mutant check after the RTL closure changes left five survivors that
+change a port. Each now has a directed case, and each case was seen to fail
+with its mutant applied and to pass on the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - caught by
+   * - 3
+     - ``upper[10]`` stuck at 0 in the completion picker of core 5
+     - ``latency``: three grants due together in entries 10 to 12 after a grant from entry 0
+   * - 30
+     - every lookup leaves the set's wait queue as its last waiter
+     - ``replays``: a CleanEvict miss one cycle ahead of a hit on a freed way while the set has a waiter
+   * - 92
+     - ``second`` of entry 22 stuck at 0
+     - ``replays``: three ready groups of core 0, which owns two successive slots, the second waiter in entry 22
+   * - 101
+     - the last-waiter mark of entry 2 cleared only without a dispatch
+     - ``replays``: three waiters with a lookup of another set right behind the second and three ways free
+   * - 105
+     - ``second`` of entry 2 stuck at 1
+     - ``replays``: the same ready groups, the third waiter in entry 2
+
+A hit sent at distances -2 to 4 from the replay with which a set's last
+waiter takes its way also reaches the forwarding of the last waiter's leave
+from two and three lookups ahead (``barbtail_dir_pipe.sv`` lines 358 to
+363), which coverage had left unreached.
+
+With the model fixed, mutant 7 (entry 9 left out of the free-entry count)
+survived too. Backpressure had caught it before only through the model's
+late release of tracker indices. A latency case now frees entry 9 with one
+entry owed to core 5 and requires a miss of core 0 to issue at once.
+
+The check on the final bench (``--only design,bench,coverage,mutants``)
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - lines covered
+     - 1016 of 1020
+     - 1020 of 1020
+   * - branches covered
+     - 352 of 354
+     - 354 of 354
+   * - mutants caught, all
+     - 27 of 30
+     - 29 of 30
+   * - mutants caught, control
+     - 15 of 20
+     - 18 of 20
+
+The survivors left are 0, 106 and 109. Mutant 0 changes only the innermost
+term of entry 19's blocker decode, which no blocker index reaches. Mutants
+106 and 109 hold a unit clock-gate enable high, which changes no port, and
+``make gate-check-cases`` fails on both enables.
+
+The twelve runs take 6.0 s in all with ``make bench`` (``replays`` 3.0 s,
+``resets`` 1.1 s).
