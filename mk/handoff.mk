@@ -15,7 +15,7 @@ HANDOFF_SDC := constraints/barbtail_dir.func.sdc constraints/barbtail_dir.shift.
 RUN ?= $(shell git describe --always --dirty --abbrev=12 2>/dev/null || echo unknown)
 
 # Each view as file:kind:scope, for the manifest.
-HANDOFF_VIEWS := barbtail_dir.gds:GDS:- barbtail_dir.lef:LEF:- barbtail_dir.v:netlist:- \
+HANDOFF_VIEWS := barbtail_dir.gds:GDS:- barbtail_dir.lef:LEF:- barbtail_dir.v:netlist:- barbtail_dir.rules.rst:rules:- \
                  $(foreach mode,$(HANDOFF_MODES),barbtail_dir.$(mode).sdc:SDC:$(mode)) \
                  $(foreach corner,$(HANDOFF_CORNERS),barbtail_dir_$(corner).spef:SPEF:$(corner)) \
                  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),barbtail_dir_$(mode)_$(corner).lib:Liberty:$(mode)/$(corner)))
@@ -45,6 +45,9 @@ $(BUILD)/stamps/gds.stamp: FORCE | $(FINAL_DEF) $(HANDOFF_SRAM_LEF)
 $(BUILD)/stamps/handoff.stamp: FORCE | $(FINAL_DEF) $(HANDOFF_SRAM_LEF)
 	@$(STAMP) $@ scripts/handoff_views.tcl flow/settings.tcl $(FINAL_DEF) $(FINAL_NETLIST) $(HANDOFF_SDC) $(HANDOFF_SRAM_LEF)
 
+$(BUILD)/stamps/rule_report.stamp: FORCE | $(FINAL_DEF)
+	@$(STAMP) $@ scripts/rule_report.tcl flow/settings.tcl $(FINAL_DEF)
+
 $(GDS_FILE): $(BUILD)/stamps/gds.stamp
 	@mkdir -p $(BUILD)/flow/logs
 	@$(GDS_MERGE) --lef $(HANDOFF_SRAM_LEF) --def $(FINAL_DEF) --out $@ > $(BUILD)/flow/logs/gds_merge.log 2>&1 \
@@ -61,6 +64,10 @@ $(HANDOFF_DIR)/barbtail_dir.gds: $(GDS_FILE)
 $(HANDOFF_DIR)/barbtail_dir.v: $(BUILD)/stamps/handoff.stamp
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_NETLIST) $@
+
+# The manufacturability rule report as a hand-off document; it fails on a broken rule.
+$(HANDOFF_DIR)/barbtail_dir.rules.rst: $(BUILD)/stamps/rule_report.stamp
+	@$(MAKE) --no-print-directory rule-report RULE_DOCUMENT=$@
 
 $(HANDOFF_DIR)/barbtail_dir.lef: $(BUILD)/stamps/handoff.stamp
 	@$(call HANDOFF_RUN,abstract)

@@ -14,9 +14,15 @@ LAYOUT_CHECK = openroad -exit -no_init -threads $(THREADS)
 
 layout-checks: rule-report utilization clock-skew
 
+# The rule report also writes the hand-off document of the rules, with the run and the layout's
+# checksum (integration notes, Hand-off views).
+RULE_DOCUMENT ?= $(BUILD)/handoff/barbtail_dir.rules.rst
+RULE_ENV = RULE_DOCUMENT=$(RULE_DOCUMENT) RULE_RUN='$(RUN)' \
+           RULE_LAYOUT_SHA256=$$(sha256sum $(FINAL_DEF) 2>/dev/null | cut -d' ' -f1)
+
 rule-report:
-	@mkdir -p $(OWN_DIR)
-	@RULE_DEF=$(FINAL_DEF) RULE_REPORT=$(OWN_DIR)/rule_report.txt $(LAYOUT_CHECK_ENV) \
+	@mkdir -p $(OWN_DIR) $(dir $(RULE_DOCUMENT))
+	@RULE_DEF=$(FINAL_DEF) RULE_REPORT=$(OWN_DIR)/rule_report.txt $(RULE_ENV) $(LAYOUT_CHECK_ENV) \
 	    $(LAYOUT_CHECK) scripts/rule_report.tcl > $(OWN_DIR)/rule_report.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL)|^rule report' $(OWN_DIR)/rule_report.log || tail -5 $(OWN_DIR)/rule_report.log; \
 	    test $$status -eq 0 && grep -q '^rule report: 3 passed, 0 failed$$' $(OWN_DIR)/rule_report.log
@@ -42,8 +48,8 @@ rule-report-pending: rule-report-run
 	    done; exit $$status
 
 rule-report-run:
-	@mkdir -p $(OWN_DIR)
-	@RULE_DEF=$(FINAL_DEF) RULE_REPORT=$(OWN_DIR)/rule_report.txt $(LAYOUT_CHECK_ENV) \
+	@mkdir -p $(OWN_DIR) $(dir $(RULE_DOCUMENT))
+	@RULE_DEF=$(FINAL_DEF) RULE_REPORT=$(OWN_DIR)/rule_report.txt $(RULE_ENV) $(LAYOUT_CHECK_ENV) \
 	    $(LAYOUT_CHECK) scripts/rule_report.tcl > $(OWN_DIR)/rule_report.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL)|^rule report' $(OWN_DIR)/rule_report.log || tail -5 $(OWN_DIR)/rule_report.log; \
 	    test $$status -eq 0 -o $$status -eq 1
@@ -80,13 +86,16 @@ rule-report-case:
 	    $(LAYOUT_CHECK) tests/cases/layout_checks/rule_report_damage.tcl > $(LAYOUT_CASE_DIR)/rule_report/damage.log 2>&1 \
 	    || { tail -5 $(LAYOUT_CASE_DIR)/rule_report/damage.log; exit 1; }
 	@! RULE_DEF=$(LAYOUT_CASE_DIR)/rule_report/damaged.def RULE_REPORT=$(LAYOUT_CASE_DIR)/rule_report/rule_report.txt \
-	    $(LAYOUT_CHECK_ENV) $(LAYOUT_CHECK) scripts/rule_report.tcl > $(LAYOUT_CASE_DIR)/rule_report/check.log 2>&1
+	    RULE_DOCUMENT=$(LAYOUT_CASE_DIR)/rule_report/rules.rst $(LAYOUT_CHECK_ENV) $(LAYOUT_CHECK) scripts/rule_report.tcl > $(LAYOUT_CASE_DIR)/rule_report/check.log 2>&1
 	@grep -E '^FAIL' $(LAYOUT_CASE_DIR)/rule_report/check.log
 	@grep -q '^FAIL clock trunks on' $(LAYOUT_CASE_DIR)/rule_report/check.log
 	@grep -q '^FAIL empty site beside padded cells' $(LAYOUT_CASE_DIR)/rule_report/check.log
 	@grep -q '^FAIL no shapes on reserved' $(LAYOUT_CASE_DIR)/rule_report/check.log
+	@test "$$(grep -c '^- Result: FAIL$$' $(LAYOUT_CASE_DIR)/rule_report/rules.rst)" -eq 3 \
+	    || { echo "the document does not fail all three rules"; exit 1; }
 	@while IFS= read -r line; do \
 	    grep -qF -- "$$line" $(LAYOUT_CASE_DIR)/rule_report/rule_report.txt || { echo "not reported: $$line"; exit 1; }; \
+	    grep -qF -- "- \`\`$$line" $(LAYOUT_CASE_DIR)/rule_report/rules.rst || { echo "not in the document: $$line"; exit 1; }; \
 	    echo "reported: $$line"; \
 	done < $(LAYOUT_CASE_DIR)/rule_report/expected.txt
 

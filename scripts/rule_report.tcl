@@ -416,7 +416,7 @@ foreach inst [$block getInsts] {
     }
     if {![dict exists $rows [$box yMin]]} {
         if {$is_padded} {
-            lappend off_row [$inst getName]
+            lappend off_row "[$inst getName] off the rows at ([um [$box xMin]] [um [$box yMin]])"
         }
         continue
     }
@@ -431,11 +431,12 @@ dict for {row_y entries} $by_row {
         if {$previous ne {}} {
             set gap [expr {[lindex $entry 0] - [lindex $previous 1]}]
             if {$gap < $pad_gap} {
+                set edge "([um [lindex $previous 1]] [um $row_y])"
                 if {[lindex $previous 3]} {
-                    lappend crowded "[lindex $previous 2] right side, [lindex $entry 2] at [um $gap] um"
+                    lappend crowded "[lindex $previous 2] right side, [lindex $entry 2] at [um $gap] um, edge at $edge"
                 }
                 if {[lindex $entry 3]} {
-                    lappend crowded "[lindex $entry 2] left side, [lindex $previous 2] at [um $gap] um"
+                    lappend crowded "[lindex $entry 2] left side, [lindex $previous 2] at [um $gap] um, edge at $edge"
                 }
             }
         }
@@ -612,6 +613,104 @@ detail $intrusions
 
 say "rule report: $passed passed, $failed failed"
 close $report
+
+# HAND-OFF DOCUMENT
+# The same results as a document for the chip team: each rule with what was checked, the counts
+# and every exception with its location. It is written on a failing layout too.
+if {[info exists ::env(RULE_DOCUMENT)]} {
+    set run [expr {[info exists ::env(RULE_RUN)] ? $::env(RULE_RUN) : "not given"}]
+    set layout_sum [expr {[info exists ::env(RULE_LAYOUT_SHA256)] ? $::env(RULE_LAYOUT_SHA256) : "not given"}]
+    set doc [open $::env(RULE_DOCUMENT).partial w]
+    proc heading {doc text mark} {
+        puts $doc $text
+        puts $doc [string repeat $mark [string length $text]]
+        puts $doc ""
+    }
+    proc items {doc lines} {
+        if {[llength $lines] == 0} {
+            puts $doc "None."
+        } else {
+            foreach line $lines {
+                puts $doc "- ``$line``"
+            }
+        }
+        puts $doc ""
+    }
+    heading $doc "$design manufacturability rule report" =
+    puts $doc "Written by ``scripts/rule_report.tcl`` (``make rule-report``) from the final layout; do not edit."
+    puts $doc ""
+    puts $doc "- Run: $run"
+    puts $doc "- Layout: ``[file tail $def_file]``, SHA-256 ``$layout_sum``"
+    puts $doc "- Rules: the three manufacturability rules of the specification, section Manufacturing rules and their cost"
+    puts $doc "- Result: $passed passed, $failed failed"
+    puts $doc ""
+    if {[llength $unread_patches] > 0} {
+        puts $doc "The report could not read [llength $unread_patches] wire patches of the layout, so it is incomplete:"
+        puts $doc ""
+        items $doc $unread_patches
+    }
+
+    heading $doc "1. Clock trunks on $clock_trunk_layers" -
+    puts $doc "Checked: the clock network is traced from ``$core_clock_port`` and ``$ring_clock_port`` through every\
+cell with a combinational arc from its clock pin. A trunk net is a clock port net or a net that drives such a cell; a leaf\
+net drives only register and macro clock pins and may use any signal layer. Every wire, via and special shape of every\
+trunk net must lie on $clock_trunk_layers, except pin access: a shape whose reach beyond the nearest pin of its net is at\
+most $clock_pin_access_reach um. A trunk net without wires fails too."
+    puts $doc ""
+    puts $doc "- Trunk nets: [dict size $trunk_nets]; leaf nets: [dict size $leaf_nets]; register and macro clock pins: $sinks"
+    puts $doc "- Trunk shapes checked: $trunk_shapes, of which pin access: $access_shapes"
+    puts $doc "- Shapes outside $clock_trunk_layers beyond pin access: [llength $offending]; unrouted trunk nets: [llength $unrouted]"
+    set by_master {}
+    foreach load $other_loads {
+        set inst [$block findInst [lindex [split $load /] 0]]
+        dict incr by_master [expr {$inst eq "NULL" ? "unknown" : [[$inst getMaster] getName]}]
+    }
+    puts $doc "- Clock net loads that neither pass nor capture the clock, not judged: [expr {[llength $other_loads] ?\
+[join [lmap {master count} $by_master {expr {"$count $master"}}] {, }] : {none}}]"
+    puts $doc "- Result: [expr {[llength $offending] == 0 && [llength $unrouted] == 0 && [dict size $trunk_nets] > 0 ? {PASS} : {FAIL}}]"
+    puts $doc ""
+    puts $doc "Exceptions (net, layer, shape in um, reach beyond the nearest pin):"
+    puts $doc ""
+    items $doc [concat $offending [lmap name $unrouted {expr {"$name unrouted"}}]]
+
+    heading $doc "2. An empty site beside every padded cell" -
+    puts $doc "Checked: every cell with five or more signal pins, and the tie cell, needs $pad_sites empty site\
+([um $pad_gap] um) on each side in its row. A site is empty when no cell or only a filler cell without devices\
+([join [lsort [dict keys $empty]] {, }]) stands on it; two padded cells may share one empty site, and a row end counts as\
+empty. Macros count as cells in every row that they cross."
+    puts $doc ""
+    puts $doc "- Padded masters: [dict size $padded]; padded cells: $padded_count"
+    puts $doc "- Sides without an empty site: [llength $crowded]; padded cells off the rows: [llength $off_row]"
+    puts $doc "- Result: [expr {[llength $crowded] == 0 && [llength $off_row] == 0 && $padded_count > 0 ? {PASS} : {FAIL}}]"
+    puts $doc ""
+    puts $doc "Exceptions (padded cell and side, neighbour, gap, cell edge in um):"
+    puts $doc ""
+    items $doc [concat $crowded $off_row]
+
+    heading $doc "3. No shape on a reserved $reserved_layer track outside the macros" -
+    if {$regular && $reserved_count > 0} {
+        puts $doc "Checked: the reserved tracks are the $reserved_layer tracks of index $reserved_phase mod $reserved_every from\
+the die edge, $reserved_count tracks from x = [um $first_reserved] um to x = [um $last_reserved] um, [um $period] um apart.\
+Each keeps a band of half a $reserved_width um wire plus the layer's spacing for the shape's width each side of its\
+centre ([um [keep_distance [$reserved getWidth]]] um for a minimum-width shape). Every $reserved_layer wire, via and\
+special shape of every net, every pin shape and every $reserved_layer shape of a placed cell must stay out of the bands,\
+except inside a macro."
+    } else {
+        puts $doc "Checked: nothing; the layout has no regular $reserved_layer track grid."
+    }
+    puts $doc ""
+    puts $doc "- $reserved_layer shapes checked: $checked; cell masters with $reserved_layer shapes:\
+[expr {[info exists master_boxes] && [dict size $master_boxes] ? [join [dict keys $master_boxes] {, }] : {none}}]"
+    puts $doc "- Shapes in a reserved band: [llength $intrusions]"
+    puts $doc "- Result: [expr {$regular && $reserved_count > 0 && [llength $intrusions] == 0 ? {PASS} : {FAIL}}]"
+    puts $doc ""
+    puts $doc "Exceptions (owner, shape in um, track):"
+    puts $doc ""
+    items $doc $intrusions
+    close $doc
+    file rename -force $::env(RULE_DOCUMENT).partial $::env(RULE_DOCUMENT)
+    puts "rule report document: $::env(RULE_DOCUMENT)"
+}
 if {$failed > 0} {
     exit 1
 }
