@@ -71,3 +71,11 @@ worst-paths:
 	    grep -q 'slack\|MET\|VIOLATED' $(BUILD)/worst_paths_$$corner.rpt || { echo "worst-paths: no paths at $$corner"; exit 1; }; \
 	    echo "worst-paths: $(BUILD)/worst_paths_$$corner.rpt"; \
 	done
+
+# The worst setup and hold path of each path group in every mode and corner, read from the timing
+# reports of a sign-off run, as a table for its record.
+.PHONY: worst-path-table
+worst-path-table:
+	@python3 scripts/worst_path_table.py $(SIGNOFF_OUT)/timing > $(BUILD)/worst_path_table.rst \
+	    || { cat $(BUILD)/worst_path_table.rst; exit 1; }
+	@tail -1 $(BUILD)/worst_path_table.rst
