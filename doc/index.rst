@@ -13,6 +13,7 @@ for chip integration.
    design_review
    protocol_models
    integration
+   pin_map
 
 - The interface specification gives everything that can be seen at the ports
   and in the ring registers. The testbench and the reference model are written
@@ -24,3 +25,5 @@ for chip integration.
 - The protocol models note says what the two Murphi models check, what
   they leave out and what they found.
 - The integration notes list the hand-off views and what the chip must provide.
+- The pin map lists every pin of the final layout by face, as written by
+  ``make pin-map``.

@@ -1,0 +1,37 @@
+# PIN MAP
+# The table of pins by face in the integration notes, written from the final DEF.
+FINAL_DEF ?= $(BUILD)/flow/barbtail_dir.final.def
+RUN ?= $(shell git describe --always --dirty --abbrev=12 2>/dev/null || echo unknown)
+PIN_MAP := doc/pin_map.rst
+PIN_MAP_DIR := $(BUILD)/pin_map
+PIN_MAP_KIT_LEF := $(BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+PIN_MAP_TOOL = KIT_VIEWS=$(BUILD)/kit FINAL_DEF=$(1) PIN_MAP_RUN=$(RUN) PIN_MAP_OUT=$(2) \
+               openroad -no_init -exit -threads 1 scripts/pin_map.tcl
+
+.PHONY: pin-map pin-map-case
+
+pin-map: $(PIN_MAP_KIT_LEF)
+	@mkdir -p $(PIN_MAP_DIR)
+	@test -f $(FINAL_DEF) || { echo "FAIL pin map: no final DEF $(FINAL_DEF)"; exit 1; }
+	@$(call PIN_MAP_TOOL,$(FINAL_DEF),$(PIN_MAP)) > $(PIN_MAP_DIR)/pin_map.log 2>&1 \
+	    || { grep '^FAIL' $(PIN_MAP_DIR)/pin_map.log || tail -20 $(PIN_MAP_DIR)/pin_map.log; exit 1; }
+	@tail -1 $(PIN_MAP_DIR)/pin_map.log
+
+# The damaged copy has a signal port without a pin shape and a pin moved in from the die edge.
+# The generator must stop on both and write no map.
+PIN_MAP_CASES := tests/cases/pin_map
+PIN_MAP_CASE_DIR := $(PIN_MAP_DIR)/case
+
+pin-map-case: $(PIN_MAP_KIT_LEF)
+	@mkdir -p $(PIN_MAP_CASE_DIR)
+	@rm -f $(PIN_MAP_CASE_DIR)/pin_map.rst
+	@python3 $(PIN_MAP_CASES)/damage_def.py $(FINAL_DEF) $(PIN_MAP_CASE_DIR)/damaged.def
+	@! $(call PIN_MAP_TOOL,$(PIN_MAP_CASE_DIR)/damaged.def,$(PIN_MAP_CASE_DIR)/pin_map.rst) > $(PIN_MAP_CASE_DIR)/pin_map.log 2>&1 \
+	    || { tail -3 $(PIN_MAP_CASE_DIR)/pin_map.log; echo "pin-map-case: the generator passed a damaged DEF"; exit 1; }
+	@grep '^FAIL' $(PIN_MAP_CASE_DIR)/pin_map.log
+	@for says in 'port core4_ack_valid has no pin shape' 'pin l2_req_ready at .* is off the die edge'; do \
+	    grep -q "^FAIL $$says" $(PIN_MAP_CASE_DIR)/pin_map.log || { echo "pin-map-case: no '$$says'"; exit 1; }; \
+	done
+	@test ! -e $(PIN_MAP_CASE_DIR)/pin_map.rst || { echo "pin-map-case: a map was written from the damaged DEF"; exit 1; }
+	@rm -f $(PIN_MAP_CASE_DIR)/damaged.def
+	@echo "pin-map-case: the generator stopped on the damaged DEF and named both faults"
