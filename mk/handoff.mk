@@ -251,3 +251,21 @@ models-case: $(HANDOFF_DIR)/barbtail_dir_func_ss_100C_1v60.lib $(HANDOFF_DIR)/ba
 	    test "$$(grep -c '^FAIL' $(VIEW_CASE_DIR)/models.log)" -eq 1 && grep -qF "clock_to_output of $$port against" $(VIEW_CASE_DIR)/models.log \
 	    || { echo "models-case: the check did not name the scaled arc alone"; exit 1; }
 	@echo "models-case: the check found the scaled arc and no other"
+
+# INTERFACE SLACK
+# The worst setup and hold slack at each interface, timed on the hand-off netlist, SPEF and SDC
+# with the derates kept: setup at ss, hold at ff, in both modes. A report for the integration
+# notes, not a check. VIEWS_DIR may name the views of another build.
+VIEWS_DIR ?= $(HANDOFF_DIR)
+INTERFACE_SLACK_DIR := $(BUILD)/interface_slack
+
+.PHONY: interface-slack
+interface-slack:
+	@mkdir -p $(INTERFACE_SLACK_DIR)
+	@status=0; for mode in $(HANDOFF_MODES); do for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	    INTERFACE_NETLIST=$(VIEWS_DIR)/barbtail_dir.v INTERFACE_SPEF=$(VIEWS_DIR)/barbtail_dir_$$corner.spef \
+	    INTERFACE_SDC=$(VIEWS_DIR)/barbtail_dir.$$mode.sdc INTERFACE_CORNER=$$corner KIT_VIEWS=$(BUILD)/kit \
+	    INTERFACE_OUT=$(INTERFACE_SLACK_DIR)/$$mode-$$corner.tsv \
+	        sta -no_init -exit scripts/interface_slack.tcl > $(INTERFACE_SLACK_DIR)/$$mode-$$corner.log 2>&1 || status=1; \
+	    grep -E '^(FAIL|interface slack)' $(INTERFACE_SLACK_DIR)/$$mode-$$corner.log || { tail -5 $(INTERFACE_SLACK_DIR)/$$mode-$$corner.log; status=1; }; \
+	done; done; exit $$status
