@@ -1,11 +1,15 @@
 Barbtail-DIR integration notes
 ==============================
 
-Barbtail-DIR is delivered as one flat hardened block, ``barbtail_dir``, for
-sky130 HD with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside it.
-The MCU places two of them, one for each value of line address bit 0. The
-ports and their behaviour are in the interface specification, and the
-floorplan and budgets in the specification.
+Barbtail-DIR is delivered as one flat hard macro, ``barbtail_dir``, for sky130
+HD. It holds 67,258 placed cells and eight ``sky130_sram_2kbyte_1rw1r_32x512_8``
+macros and runs at 78 MHz. The MCU places it twice, one instance for each value
+of line address bit 0. The ports and their behaviour are in the interface
+specification, and the floorplan, clocking and budgets in the specification.
+
+Every figure below names its run. The layout and the hand-off views are those
+of run ``route-24-k``, and the sign-off figures come from run ``signoff-24-e``
+on that layout, which gave SIGNOFF PASS.
 
 Hand-off views
 --------------
@@ -26,7 +30,7 @@ the routed design.
        the drawing datatypes
    * - LEF abstract
      - ``barbtail_dir.lef``
-     - outline, pins, supply straps on met5 and obstructions on met1 to met4
+     - outline, pins, supply straps on met5 and obstructions on li1 to met5,
        with the reserved met4 tracks left open outside the macros
    * - Liberty
      - ``barbtail_dir_MODE_CORNER.lib``
@@ -41,6 +45,10 @@ the routed design.
    * - SDC
      - ``barbtail_dir.MODE.sdc``
      - the constraints of each mode in one file
+   * - rule report
+     - ``barbtail_dir.rules.rst``
+     - the three manufacturability rules checked on the final layout, with
+       their counts and every exception
    * - manifest
      - ``MANIFEST``
      - the run that made the views, and each file with its view, mode or
@@ -51,21 +59,20 @@ How each view is made:
 - Each corner's SPEF is extracted in a session of its own with the kit's RC
   rules for that corner: maximum at ss, nominal at tt and minimum at ff.
 - The SDC of a mode is the mode's constraint file with the common file written
-  in and every comment kept. The port budgets of the constraints count from
-  the mean clock arrival at the registers. On the slow corner's session, each
-  budget gets the register clock pin nearest that mean as its reference pin,
-  and the clocks are propagated. The file then needs no other file, procedure
-  or variable.
+  in and every comment kept. The port budgets count from the mean clock
+  arrival at the registers. On the slow corner's session, each budget gets the
+  register clock pin nearest that mean as its reference pin, and the clocks
+  are propagated. The file then needs no other file, procedure or variable.
 - Each timing model is written in a session of its own, with one corner's
   cell views and SPEF and the mode's hand-off SDC less its
   ``set_driving_cell`` line. A session with several corners gives the fast
   model the slow clock-to-output, and a driving cell on the clock port would
   be counted into every arc and into the insertion delay.
-- The abstract obstructs li1 to met4 over the occupied area, keeps the
-  block's own met4 shapes as they are, so that the reserved tracks stay open,
-  and gives the met5 supply straps as pins.
+- The abstract obstructs li1 to met3 over the whole block and met5 between the
+  supply straps. It keeps the block's own met4 shapes as they are, so that the
+  reserved tracks stay open, and gives the met5 straps as pins.
 - ``MANIFEST`` names the run from the make variable ``RUN`` (for example
-  ``make handoff RUN=route-24-i``), which defaults to the commit.
+  ``make handoff RUN=route-24-k``), which defaults to the commit.
 
 The views are checked as follows. Each check has a make target that passes
 only when the check fails on its damaged copy of a view.
@@ -89,102 +96,127 @@ only when the check fails on its damaged copy of a view.
      - ``check-models``
      - ``models-case``: the clock-to-output arc of the latest output scaled by 2%
 
-On route-24-h every check passes: the 658 signal pins of the abstract are
-those of the DEF (288 on met2 on each of the north and south edges, 42 on met3
-on the east and 40 on the west); the 781 reserved tracks give 1685 routes
-outside the macros (991 mm) past 58,972 met4 shapes, none in the way; each
-model has 658 ports (971 arcs in ``func``, 968 in ``shift``); both SDCs read
-to their end with every query matched and no unconstrained endpoint.
+On the views of ``route-24-k`` every check passes. The 659 signal pins of the
+abstract are those of the DEF (288 on met2 on each of the north and south
+faces, 42 on met3 on the east and 41 on the west). The 781 reserved tracks
+give 1685 routes outside the macros (990.6 mm) past 67,601 met4 shapes, none
+in the way. Each model has 659 ports, with 973 arcs in ``func`` and 969 in
+``shift``. Both SDCs read to their end with every query matched (34 queries in
+``func``, 21 in ``shift``) and no unconstrained endpoint.
 
-Timing models
--------------
+Outline and placement
+---------------------
 
-Each model holds, for every input, a setup and a hold value against the clock
-that captures it; for every output, a clock-to-output table over its load; and
-for each clock port, the earliest and latest insertion delay of the rising
-edge to the register and macro clock pins.
+The outline was frozen at RTL freeze, and sign-off holds the die area to at
+most 5,912,200 um2. In block coordinates, with the origin at the lower left
+corner of the die:
 
-.. list-table:: Clock insertion delay of the rising edge, earliest to latest (``func``)
+.. list-table:: Outline, run ``route-24-k``
    :header-rows: 1
 
-   * - clock
-     - ss_100C_1v60
-     - tt_025C_1v80
-     - ff_n40C_1v95
-   * - ``clk``
-     - 4.56 to 5.06 ns
-     - 2.48 to 2.81 ns
-     - 1.63 to 1.86 ns
-   * - ``ring_clk``
-     - 2.28 to 2.47 ns
-     - 1.26 to 1.35 ns
-     - 0.83 to 0.89 ns
+   * - box
+     - corners (um)
+     - size
+     - area
+   * - die
+     - (0, 0) to (2871.32, 2059.04)
+     - 2871.32 um by 2059.04 um
+     - 5.912 mm2
+   * - core
+     - (10.12, 10.88) to (2861.20, 2048.16)
+     - 2851.08 um by 2037.28 um, 6198 sites by 749 rows
+     - 5.808 mm2
 
-Note that:
+The cells and the macros fill 50.72% of the core (sign-off, ``signoff-24-e``).
 
-- The models carry no derate. The timer sets the SDC's derates aside while it
-  writes a model, so the chip must apply its own 5% early and late derates to
-  the block's arcs, as to any cell.
-- Output loads are set aside too. An input whose path shares a cell with an
-  output's driver is a few picoseconds faster in the model than in the block
-  with 20 fF on that output (8 ps on ``core2_snp_ready`` at ss).
-- An output has one clock-to-output table, the latest path. The earliest path
-  to the same output arrives up to 0.44 ns earlier at ss (``scan_out[6]``) and
-  0.12 ns at ff (``l2_req_data[0]``). A hold check at the chip on a path that
-  starts at the block's outputs must therefore be timed with the block's
-  netlist and SPEF, or allow for that margin.
+The block must be placed in R0. Its x origin must lie on the chip's met4
+track grid, a multiple of 0.92 um from the grid origin, or the reserved met4
+tracks (see Routing over the block) do not fall on the chip router's tracks.
+With that x origin the north and south pins also lie on the chip's met2
+tracks. We also place the y origin on a multiple of 0.68 um, so that the east
+and west pins lie on the chip's met3 tracks. Both instances follow the same
+rules.
 
-``make check-models`` times the block in OpenSTA with the final netlist, the
-corner's SPEF and the SDC that the model was written from, with the derates
-set aside as the model writer does, and compares three figures at ten inputs
-and ten outputs of each interface (north cores, south cores, L2, ring and
-scan): the two with the largest figures of each kind and the rest spread over
-the port names. Setup is the latest arrival at the port, from the clock edge
-at the clock port, that meets every register check behind it, and hold the
-earliest. Clock to output is read from the model's table at the load of the
-port net in the block (its wire and the SDC's 20 fF).
+The eight macros stand in two groups of four, inside these boxes:
 
-The tolerances follow from what the model leaves out, since the model and the
-check use the same timer on the same netlist, SPEF and SDC:
+.. list-table:: Macro boxes (um, block coordinates, run ``route-24-k``)
+   :header-rows: 1
 
-- Setup, hold and insertion delay: 10 ps. The model's figures equal the
-  block's to the printed digit except where an input path passes an output's
-  driver, which is timed unloaded in the model (8.1 ps at most on route-24-h).
-  10 ps is also a fifth of the 50 ps hold uncertainty, so an error that the
-  check lets through cannot take more than that share of the chip's hold
-  margin.
-- Clock to output: 20 ps. The table is the output driver's own delay table
-  over a lumped load, so it misses the resistance of the wire between the
-  driver and the pin, which the block sees with its extracted RC. This gave up
-  to 11 ps on the longest port nets (``ring_out_data[1]``, 85 fF of wire).
-  Together with the 10 ps above this gives 20 ps, while a model of the wrong
-  corner or an arc scaled by 2% is off by 0.1 ns or more.
+   * - macros
+     - x
+     - y
+   * - ``g_way[0]``, ``g_way[1]``
+     - 71.87 to 488.41
+     - 304.40 to 987.50, 1049.60 to 1732.70
+   * - ``g_way[2]``, ``g_way[3]``
+     - 550.27 to 966.81
+     - 304.40 to 987.50, 1049.60 to 1732.70
+   * - ``g_way[4]``, ``g_way[5]``
+     - 1904.51 to 2321.05
+     - 304.40 to 987.50, 1049.60 to 1732.70
+   * - ``g_way[6]``, ``g_way[7]``
+     - 2382.91 to 2799.45
+     - 304.40 to 987.50, 1049.60 to 1732.70
 
-On route-24-h the largest differences were 8.1 ps (setup) and 11.0 ps (clock
-to output) at ss, 9.6 ps at tt and 7.4 ps at ff, in both modes, and the
-insertion delays were equal.
+Pins
+----
 
-Rules the slice relies on
--------------------------
+Every signal pin is on the die edge, on met2 on the north and south faces and
+on met3 on the east and west faces. No signal or clock uses met5. The table
+gives each group of pins with the coordinate of its pin centres along the
+face. The full list, port by port with direction, layer, range, pitch and bit
+order, is in the Barbtail-DIR pin map, which ``make pin-map`` writes from the
+final DEF. Bus bits are not in index order along a face, so the chip must
+connect each bit by name.
 
-The cores and the L2 controller must keep every rule of the interface
-specification, section Rules at the cores and at L2. Two of them fall to the
-chip rather than to a core's own cache logic:
+.. list-table:: Pins by face, run ``route-24-k``
+   :header-rows: 1
 
-- ``rst_n`` resets the whole coherence domain, so every core must drop its
-  credits, requests, fills and acknowledges and invalidate its L1 while it is
-  low.
-- The L2 controller serves requests to one line in the order it accepts them.
+   * - face
+     - ports
+     - layer
+     - pins
+     - along the face (um)
+   * - north
+     - core 0, core 1, core 2
+     - met2
+     - 96 each, 288 in all
+     - x 869.17 to 956.57, 1305.25 to 1843.45, 1914.29 to 2001.69
+   * - south
+     - core 3, core 4, core 5
+     - met2
+     - 96 each, 288 in all
+     - x 869.17 to 956.57, 1230.73 to 1794.69, 1914.29 to 2001.69
+   * - east
+     - L2 request channel
+     - met3
+     - 42
+     - y 910.86 to 1148.86
+   * - west
+     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, the ring, ``slice_id``, ``scan_en``
+     - met3
+     - 24
+     - y 910.86 to 1148.86
+   * - west
+     - ``test_mode``
+     - met3
+     - 1
+     - y 1166.54
+   * - west
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - met3
+     - 16
+     - y 259.42 to 1713.26
 
-A core must send each request to the slice whose ``slice_id`` equals bit 0
-of its line. A request that reaches the other slice gets an error grant and
-is counted as a protocol error.
+The north and south pins are 0.14 um wide met2 shapes on a pitch of at least
+0.92 um, and the east and west pins 0.30 um high met3 shapes on a pitch of at
+least 1.36 um. The supply pins are the met5 straps (see Supply hook-up).
 
 Placing the block twice
 -----------------------
 
-The chip places this one hardened block twice, one instance for each slice,
-and ties ``slice_id`` (west face) to a constant on each:
+The chip places the same block twice and ties ``slice_id`` (west face,
+y 955.74 um) to a constant on each instance:
 
 .. list-table::
    :header-rows: 1
@@ -202,111 +234,426 @@ and ties ``slice_id`` (west face) to a constant on each:
      - 1
      - 8'h21
 
-Tie it with a tie cell or a supply connection next to the pin. The strap has
-no timing relation to either clock and is bounded like the resets (10 ns
-from the port) in the block's constraints, so the chip needs no timing for
-it. It must not change while either reset is high. Snoops and L2 requests
-carry the line address without bit 0, so each core and the L2 controller
-restore it from the instance that sent them. Both instances share one ring;
-a frame reaches the node whose address it carries and passes the other one.
+Tie it with a tie cell or a supply connection next to the pin. The strap is
+bounded like the resets (10 ns from the port) in the block's constraints and
+has no timing relation to either clock, so the chip needs no timing for it.
+It may change only while both resets are low. Snoops and L2 requests carry
+the line address without bit 0, so each core and the L2 controller restore it
+from the instance that sent them. Both instances share one ring, and a frame
+reaches the node whose address it carries and passes the other one.
 
-Clocks and resets
------------------
+Supply hook-up
+--------------
+
+The block has no power ring and no supply pins below met5. Its supplies are
+horizontal met5 straps, 1.6 um wide, that run across the whole die and end on
+the west face (x = 0) and the east face (x = 2871.32 um). The straps come in
+pairs with ``VSS`` below ``VDD``, 3.4 um apart centre to centre, every 27.6 um.
+The topmost ``VSS`` strap has no ``VDD`` partner.
+
+.. list-table:: met5 straps, run ``route-24-k``
+   :header-rows: 1
+
+   * - net
+     - straps
+     - centre of first and last (y, um)
+     - pitch
+     - ends
+   * - ``VSS``
+     - 74
+     - 30.63 to 2045.43
+     - 27.6 um
+     - 74 on the west face, 74 on the east face
+   * - ``VDD``
+     - 73
+     - 34.03 to 2021.23
+     - 27.6 um
+     - 73 on the west face, 73 on the east face
+
+The chip must connect every strap end on both faces, 294 ends in all. The
+block's grid is fed only there, and sign-off fed it at every one of them.
+
+The static drop limit of the block is 2.5% of each rail, counted from the
+strap ends. The chip's own drop up to the strap ends adds to it and must come
+out of the chip's share of the supply budget. Sign-off (``signoff-24-e``)
+measured 0.719% on ``VDD`` (12.9 mV) and 0.655% on ``VSS`` (11.8 mV), both at
+macro ``g_way[5]`` (2112.78, 1391.15). The block therefore uses 29% of its
+2.5% share. The limit assumes 3 mW in each macro, but this analysis took
+the macros' power from the workload run instead, 7.15 to 7.16 mW each, so the
+figure is higher than a 3 mW analysis would give. We have not run the
+analysis at 3 mW.
+
+The block draws 91.32 mW on the sustained workload at tt in ``func``
+(``signoff-24-e``): 57.25 mW in the macros, 10.42 mW in the clock network and
+0.14 mW of leakage. With every request channel idle the standard cells draw
+1.89% of their workload figure (own check, ``route-24-k``).
+
+Routing over the block
+----------------------
+
+Reserved met4 tracks
+~~~~~~~~~~~~~~~~~~~~
+
+One met4 track in four is kept free of the block's shapes outside the macros,
+for the chip's own vertical routing. The tracks lie at x = 0.46 + 3.68 j um in
+block coordinates, for j from 0 to 780: 781 tracks, the first at x = 0.46 um
+and the last at x = 2870.86 um. The block keeps every met4 shape of its own at
+least 0.45 um from their centre lines, so a band 0.90 um wide is free along
+each track and a chip wire of minimum width (0.30 um) fits on it.
+
+The tracks stop at the macros. Of the 781 tracks, 329 run free over the whole
+height of the die. The other 452 cross a macro column (the x ranges of the
+macro boxes above) and are free only outside the macro boxes, from y = 0 to
+304.40 um, from 987.50 to 1049.60 um and from 1732.70 to 2059.04 um. This
+gives 1685 free stretches, 990.6 mm in all (run ``route-24-k``, check of the
+abstract). The LEF abstract leaves these stretches open.
+
+Keep-outs
+~~~~~~~~~
+
+The chip may not put these over the block or next to it:
+
+- No signal on met5 over the block. The met5 straps cross the whole die, and
+  the abstract obstructs met5 between them.
+- No met4 over the macro boxes, where the reserved tracks are not free.
+- No met1 to met3 over the block, and no met4 outside the reserved bands. The
+  abstract obstructs them.
+- The block has no halo of its own. Its pins and strap ends lie on the die
+  edge, so the chip keeps room outside each face for the routes to them.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - port
-     - requirement at the boundary
+     - mode ``func``
+     - mode ``shift``
    * - ``clk``
-     - 78 MHz in function, 25 MHz in scan shift
+     - 78 MHz (12.82 ns)
+     - 25 MHz (40 ns)
    * - ``ring_clk``
-     - 20 MHz, asynchronous to ``clk``, not used in scan shift
-   * - ``rst_n``
-     - asynchronous assertion, at least 2 ``clk`` cycles low, released in any cycle
-   * - ``ring_rst_n``
-     - asynchronous assertion, at least 2 ``ring_clk`` cycles low
-   * - ``test_mode``
-     - static, low in function
-   * - ``slice_id``
-     - static strap, changed only while both resets are low
+     - 20 MHz (50 ns), asynchronous to ``clk``
+     - not used, the ring domain runs on ``clk``
 
-Input and output delays are budgeted at 5.8 ns for the core channels, 5.1 ns
-for the L2 channel and 20 ns for the ring, with a ``sky130_fd_sc_hd__buf_2``
-driver and 20 fF of load. They count from the mean clock arrival at the
-block's port registers, so the chip should balance its own registers on these
-paths to the block's clock insertion delay. Figure from the first routed run.
+Each model carries the earliest and latest insertion delay of the rising edge
+at each clock port, without derates. The figures below are read from the
+Liberty models of ``route-24-k``, and ``make check-models`` finds them equal to
+the block's own arrival at its register clock pins, timed the same way. The
+own skew check, which times with the 5% derates and its own extraction, reads
+late latencies of 4.704 to 5.299 ns for ``clk`` at ss.
 
-Power
------
+.. list-table:: Clock insertion delay of the rising edge, earliest to latest (ns)
+   :header-rows: 1
 
-The block has no power ring and no supply pins below met5. Its supplies are
-the met5 straps, which run across the whole die and end on the west and east
-edges. The chip must connect every strap end on both edges. The block's static
-drop limit of 2.5% of each rail counts from the strap ends. The chip's own drop
-up to the strap ends adds to it and must come out of the chip's share of the
-supply budget. The block's figure assumes 3 mW in each macro. Figure from the
-first routed run.
+   * - clock and mode
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``clk``, ``func``
+     - 4.23 to 4.80
+     - 2.32 to 2.64
+     - 1.53 to 1.74
+   * - ``clk``, ``shift``
+     - 4.23 to 4.80
+     - 2.32 to 2.64
+     - 1.53 to 1.74
+   * - ``ring_clk``, ``func``
+     - 2.79 to 2.90
+     - 1.52 to 1.59
+     - 1.00 to 1.06
 
-Reserved met4 tracks
---------------------
+Two skew figures are reported for the whole tree, over different pins and
+with different latencies. The Barbtail-DIR specification, section Clock skew,
+defines them. The own check counts every register and macro clock pin, and
+the block holds the 0.6 ns limit to it. Sign-off's ``clock_skew_ns`` counts
+register clock pins only, over every clock, mode and corner.
 
-One met4 track in four is kept free of the block's shapes outside the macros,
-for the chip's own routing. In block coordinates these are the tracks at
-x = 0.46 + 3.68 j um, and the block keeps its met4 at least 0.45 um from their
-centre lines. The block must be placed in R0 with its origin on the chip's
-met4 track grid (a multiple of 0.92 um from the grid origin in x) for the chip
-router to find them. The chip uses no met4 over the macros, where these tracks
-are not free.
+.. list-table:: Skew of the whole tree
+   :header-rows: 1
 
-Pins
-----
+   * - figure
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - own check, ``clk`` (``route-24-k``)
+     - 0.595 ns
+     - 0.342 ns
+     - 0.225 ns
+   * - own check, ``ring_clk`` (``route-24-k``)
+     - 0.120 ns
+     - 0.070 ns
+     - 0.059 ns
+
+Sign-off's ``clock_skew_ns`` (``signoff-24-e``) is 0.568 ns, the largest over
+the clocks, modes and corners that it times.
+
+The registers that face the ports are the ones the chip times against. Their
+skew is the largest distance of a port register's clock arrival from the mean
+arrival of its clock, which is where the port budgets count from (see Port
+timing). Sign-off (``signoff-24-e``) gives:
+
+.. list-table:: Skew at the port registers
+   :header-rows: 1
+
+   * - clock and mode
+     - port registers
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+     - limit
+   * - ``clk``, ``func``
+     - 2,428
+     - 0.240 ns (mean 4.724 ns)
+     - 0.120 ns (mean 2.604 ns)
+     - 0.082 ns (mean 1.722 ns)
+     - 0.5 ns
+   * - ``clk``, ``shift``
+     - 2,499
+     - 0.241 ns (mean 4.724 ns)
+     - 0.119 ns (mean 2.603 ns)
+     - 0.081 ns (mean 1.721 ns)
+     - 1.2 ns
+   * - ``ring_clk``, ``func``
+     - 71
+     - 0.058 ns (mean 3.018 ns)
+     - 0.034 ns (mean 1.651 ns)
+     - 0.024 ns (mean 1.092 ns)
+     - 1.5 ns
+
+Port timing
+-----------
+
+Each interface has an input and an output delay budget, counted from the mean
+clock arrival at the block's registers. The hand-off SDC names the register
+clock pin nearest that mean as the reference pin of every budget. In
+``func`` these are ``u_tracker.g_entry[18].u_entry.snoop_pending[1]$_DFF_PP0_/CLK``
+for ``clk`` and ``u_ring.u_bridge.held_bit[4]$_DFF_PP0_/CLK`` for ``ring_clk``.
+The chip should therefore balance its own registers on these paths to the
+block's insertion delay. Every input is driven by a ``sky130_fd_sc_hd__buf_2`` and
+every output carries 20 fF. The earliest delay of every budget is 0 ns.
+
+.. list-table:: Budgets, latest input and output delay
+   :header-rows: 1
+
+   * - interface
+     - ``func``
+     - ``shift`` (``clk`` at 40 ns)
+   * - cores 0 to 5
+     - 5.8 ns on ``clk``
+     - 5.8 ns
+   * - L2
+     - 5.1 ns on ``clk``
+     - 5.8 ns
+   * - ring
+     - 20 ns on ``ring_clk``
+     - 20 ns
+   * - scan
+     - 4.0 ns on ``clk`` (chains idle)
+     - 10 ns
+   * - ``rst_n``, ``ring_rst_n``, ``slice_id``
+     - 10 ns maximum delay from the port, not timed to a clock
+     - as ``func``
+
+The worst slack of the block at each interface was timed on the hand-off
+netlist, SPEF and SDC of ``route-24-k``, derates kept, with OpenSTA (``make
+interface-slack VIEWS_DIR=...``). Setup is taken at ss and hold at ff. The
+input figure is the worst path from an input of the interface, and the output
+figure the worst path to one of its outputs.
+
+.. list-table:: Worst slack at each interface in ``func``, run ``route-24-k``
+   :header-rows: 1
+
+   * - interface
+     - input setup (ss)
+     - output setup (ss)
+     - input hold (ff)
+     - output hold (ff)
+   * - north cores (0 to 2)
+     - 0.226 ns (``core0_ack_valid``)
+     - 3.765 ns
+     - 0.240 ns
+     - 0.308 ns
+   * - south cores (3 to 5)
+     - 0.402 ns (``core4_ack_valid``)
+     - 2.856 ns
+     - 0.271 ns
+     - 0.240 ns (``core5_snp_valid``)
+   * - L2
+     - 1.277 ns
+     - 2.657 ns
+     - 0.390 ns
+     - 0.533 ns
+   * - ring
+     - 25.810 ns
+     - 27.389 ns
+     - 0.280 ns
+     - 0.428 ns
+   * - scan
+     - 5.638 ns
+     - 5.581 ns
+     - 0.234 ns
+     - 0.321 ns
+
+The two tightest inputs are the acknowledge valids, which open the north and
+south unit clock gates. A unit gate takes its clock near the root of the tree,
+well ahead of the registers, so these paths have the least of the cycle, and
+the chip must keep the 5.8 ns budget there. Sign-off's figures on the same
+layout agree within 6 ps: 2.652 ns of output setup at ss (``l2_req_data[6]``) and 0.238 ns
+of output hold at ff (``core5_snp_valid``). In ``shift`` every interface has
+at least 15.6 ns of setup slack at ss (ring inputs) and 0.231 ns of hold
+slack at ff (``core5_snp_valid``).
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-stage
+synchronizer of their own clock. The interface specification, section Resets,
+gives what each does.
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - pins
-     - layer
-   * - north
-     - cores 0 to 2, in core order from the west, over the middle of the edge
-     - met2
-   * - south
-     - cores 3 to 5, in core order from the west, over the middle of the edge
-     - met2
-   * - east
-     - L2 request channel, at mid height
-     - met3
-   * - west
-     - ``clk``, ``ring_clk``, the resets, the ring, ``slice_id``, ``test_mode``, ``scan_en`` and the scan chains, at mid height
-     - met3
+   * - reset
+     - minimum length
+     - after release
+   * - ``rst_n``
+     - 2 ``clk`` cycles low
+     - the directory is initialised in 512 cycles, the first credit pulse follows in the next cycle, and a request may be sent in the cycle after it
+   * - ``ring_rst_n``
+     - 2 ``ring_clk`` cycles low
+     - a frame may start at the third rising edge of ``ring_clk``
 
-No signal or clock of the block uses met5, and the chip should route none over
-the block on met5.
+The two resets may be asserted and released in any order, alone or together.
+Each one clears only its own domain, and the other domain goes on. ``slice_id``
+must be at its final value when each reset rises.
 
-Scan
-----
+``test_mode`` is static and must be low in function. When it is high, the
+reset synchronizers are bypassed, so ``rst_n`` and ``ring_rst_n`` act on the
+registers directly, and the ring domain is clocked from ``clk``. The 10 ns
+bound from the reset ports then leaves 0.625 ns of recovery slack at ss
+(``signoff-24-e``, ``rst_n`` to a snoop queue count), the least of any setup
+check in ``shift``. In ``func`` the resets reach the registers through the
+synchronizers, and the worst recovery slack is 3.796 ns at ss.
 
-The block has eight full-scan chains from ``scan_in[i]`` to ``scan_out[i]``,
-equal in length within 5%. In shift both the core and the ring domain run on
-``clk`` at 25 MHz, with ``test_mode`` and ``scan_en`` high. ``test_mode`` also
-bypasses the reset synchronizers, so ``rst_n`` and ``ring_rst_n`` act directly.
-The chains hold 893 and 894 flip-flops (run ``route-24-h``). ``make
-scan-shift`` shifts a pattern through every chain of the final netlist and
-reads it back.
+Timing models
+-------------
+
+Each model holds, for every input, a setup and a hold value against the clock
+that captures it; for every output, a clock-to-output table over its load; and
+for each clock port, the earliest and latest insertion delay of the rising
+edge.
+
+Note that:
+
+- The models carry no derate. The timer sets the SDC's derates aside while it
+  writes a model, so the chip must apply its own 5% early and late derates to
+  the block's arcs, as to any cell.
+- Output loads are set aside too. An input whose path shares a cell with an
+  output's driver is a few picoseconds faster in the model than in the block
+  with 20 fF on that output.
+- An output has one clock-to-output table, the latest path. The earliest path
+  to the same output arrives earlier. Timed the way the models are written,
+  on all 340 outputs of ``route-24-k``, the gap is up to 0.527 ns at ss and
+  0.176 ns at ff (``scan_out[5]`` at both), 0.514 ns at ss on a core output
+  (``core2_snp_data[20]``) and 0.436 ns at ss on an L2 output
+  (``l2_req_data[7]``). At tt the sampled outputs of ``make check-models``
+  give up to 0.284 ns. A hold check at the chip on a path that starts at the
+  block's outputs is optimistic by that much. It must be timed with the
+  block's netlist and SPEF, or allow that margin.
+
+``make check-models`` times the block in OpenSTA with the final netlist, the
+corner's SPEF and the SDC that the model was written from, with the derates
+set aside as the model writer does. It compares three figures at ten inputs
+and ten outputs of each interface (north cores, south cores, L2, ring and
+scan): the two with the largest figures of each kind and the rest spread over
+the port names. Setup is the latest arrival at the port, from the clock edge
+at the clock port, that meets every register check behind it, and hold the
+earliest. Clock to output is read from the model's table at the load of the
+port net in the block (its wire and the SDC's 20 fF).
+
+The tolerances follow from what the model leaves out, since the model and the
+check use the same timer on the same netlist, SPEF and SDC:
+
+- Setup, hold and insertion delay: 10 ps. The model's figures equal the
+  block's to the printed digit except where an input path passes an output's
+  driver, which is timed unloaded in the model. 10 ps is also a fifth of the
+  50 ps hold uncertainty, so an error that the check lets through cannot take
+  more than that share of the chip's hold margin.
+- Clock to output: 20 ps. The table is the output driver's own delay table
+  over a lumped load, so it misses the resistance of the wire between the
+  driver and the pin, which the block sees with its extracted RC. Together
+  with the 10 ps above this gives 20 ps, while a model of the wrong corner or
+  an arc scaled by 2% is off by 0.1 ns or more.
+
+On ``route-24-k`` every model passes. The largest difference was 6.2 ps at
+ss, 7.4 ps at tt and 4.2 ps at ff, each a clock-to-output table of the L2 or
+ring outputs, with the same figures in both modes, and the insertion delays
+were equal to the block's.
+
+Rules the slice relies on
+-------------------------
+
+The cores and the L2 controller must keep every rule of the interface
+specification, section Rules at the cores and at L2. Two of them fall to the
+chip rather than to a core's own cache logic:
+
+- ``rst_n`` resets the whole coherence domain, so every core must drop its
+  credits, requests, fills and acknowledges and invalidate its L1 while it is
+  low.
+- The L2 controller serves requests to one line in the order it accepts them.
+
+A core must send each request to the slice whose ``slice_id`` equals bit 0
+of its line. A request that reaches the other slice gets an error grant and
+is counted as a protocol error.
+
+Scan and test pins
+------------------
+
+The block has eight full-scan chains from ``scan_in[i]`` to ``scan_out[i]``.
+In shift both the core and the ring domain run on ``clk`` at 25 MHz, with
+``test_mode`` and ``scan_en`` high. The 7,379 flip-flops are stitched into
+chains of 922 and 923 (0.11% apart, run ``route-24-k``), so a load shifts in
+37 us. ``make scan-shift`` shifts a pattern through every chain of the final
+netlist and reads it back.
+
+.. list-table:: Test pins (west face, run ``route-24-k``)
+   :header-rows: 1
+
+   * - port
+     - in shift
+     - in function
+     - y (um)
+   * - ``test_mode``
+     - high
+     - low
+     - 1166.54
+   * - ``scan_en``
+     - high
+     - low
+     - 959.82
+   * - ``scan_in[7:0]``
+     - chain inputs
+     - idle
+     - 377.74 to 1713.26
+   * - ``scan_out[7:0]``
+     - chain outputs
+     - idle
+     - 259.42 to 1600.38
 
 Spare cells
 -----------
 
-The block carries 360 spare cells for metal-only changes, about 1% of its
-35,430 synthesized cells, in 36 groups of ten. Each group has its own tie
+The block carries 360 spare cells for metal-only changes, about 0.9% of its
+39,550 synthesized cells, in 36 groups of ten. Each group has its own tie
 cell. We chose the mix for the small fixes that a metal change usually needs:
 two-input gates to build any missing term, inverters and a buffer to restore
 polarity or drive, a multiplexer to select between old and new behaviour, and
 a few flip-flops with reset and clock-strength buffers to add a register stage
 or mend a clock branch.
 
-.. list-table::
+.. list-table:: Spare cells, run ``route-24-k``
    :header-rows: 1
 
    * - cell
@@ -339,10 +686,11 @@ or mend a clock branch.
 
 The groups stand on a grid of 10 columns and 6 rows over the core, 285.1 um
 by 339.5 um apart, at the points that lie in the standard-cell logic area: 10
-groups in the south band, 10 in the north band and 16 in the centre band. No
-group stands in a macro channel or the edge channels. The cells take about
-2,900 um2 (run ``route-24-j``). The placement stage writes each group's point
-and the place of each cell to ``build/flow/reports/spares.rpt``.
+groups in the south band (y 180.65 um), 16 in the centre band and 10 in the
+north band (y 1878.39 um). No group stands in a macro channel or the edge
+channels. The 396 cells, ties included, take 2,928 um2 (run ``route-24-k``).
+The placement stage writes each group's point and the place of each cell to
+``build/flow/reports/spares.rpt``.
 
 Names follow the group number: ``spare_07_nand2_2_1`` is the second
 ``nand2_2`` of group 7, ``spare_07_tie`` its tie cell and ``spare_07_low``
@@ -360,6 +708,7 @@ To use a spare cell in a metal-only change:
 - A spare flip-flop needs its ``CLK`` on a leaf net of its clock's tree and
   its ``RESET_B`` on the reset of its domain. The added clock load moves the
   skew of that leaf a little, which the timing of the change must include.
+  The own check already reads 0.595 ns at ss against the 0.6 ns limit.
 - Route the change on met1 to met4 within the block's rules: clock trunks on
   met3 and met4 apart from pin access, and no shape on the reserved met4
   tracks.
@@ -379,9 +728,23 @@ Parameters
 
 The parameter is fixed in the hardened block.
 
-What is estimated
------------------
+What is estimated and the limits of the views
+---------------------------------------------
 
-- Every timing arc through a macro, in the block's own sign-off and in its
-  Liberty models, rests on the macros' typical-only view with a 10% derate.
-- The block's IR drop rests on the same view and the assumed 3 mW a macro.
+These figures rest on the macros' typical-only Liberty view, which sign-off
+and the models use at every corner with a 10% derate:
+
+- every timing arc through a macro, in the block's own sign-off and in its
+  Liberty models, and so the insertion delay and skew at the macro clock pins
+- the macro power (57.25 mW of the 91.32 mW) and the IR drop, which took the
+  macros at 7.15 to 7.16 mW each
+- the slack of every path that starts or ends at a macro, among them the read
+  path from ``dout1`` to the S2 registers
+
+The views have these known limits:
+
+- The Liberty models carry the latest clock-to-output alone, so a chip hold
+  check on a block output is optimistic by up to 0.527 ns at ss and 0.176 ns
+  at ff (see Timing models).
+- The models carry no derate and set output loads aside.
+- The IR figure was not computed at the assumed 3 mW a macro.
