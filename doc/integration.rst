@@ -127,7 +127,7 @@ corner of the die:
      - 2851.08 um by 2037.28 um, 6198 sites by 749 rows
      - 5.808 mm2
 
-The cells and the macros fill 50.72% of the core (sign-off, ``signoff-24-e``).
+Sign-off (``signoff-24-e``) reports a utilization of 50.72% of the core.
 
 The block must be placed in R0. Its x origin must lie on the chip's met4
 track grid, a multiple of 0.92 um from the grid origin, or the reserved met4
