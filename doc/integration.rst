@@ -107,7 +107,7 @@ in the way. Each model has 659 ports, with 973 arcs in ``func`` and 969 in
 Outline and placement
 ---------------------
 
-The outline was frozen at RTL freeze, and sign-off holds the die area to at
+The outline is frozen in the flow's settings, and sign-off holds the die area to at
 most 5,912,200 um2. In block coordinates, with the origin at the lower left
 corner of the die:
 
@@ -278,10 +278,8 @@ strap ends. The chip's own drop up to the strap ends adds to it and must come
 out of the chip's share of the supply budget. Sign-off (``signoff-24-e``)
 measured 0.719% on ``VDD`` (12.9 mV) and 0.655% on ``VSS`` (11.8 mV), both at
 macro ``g_way[5]`` (2112.78, 1391.15). The block therefore uses 29% of its
-2.5% share. The limit assumes 3 mW in each macro, but this analysis took
-the macros' power from the workload run instead, 7.15 to 7.16 mW each, so the
-figure is higher than a 3 mW analysis would give. We have not run the
-analysis at 3 mW.
+2.5% share. Each macro counts with its Liberty power on the workload (4.15 to
+4.16 mW) plus the assumed 3 mW, 7.15 to 7.16 mW in all.
 
 The block draws 91.32 mW on the sustained workload at tt in ``func``
 (``signoff-24-e``): 57.25 mW in the macros, 10.42 mW in the clock network and
@@ -737,7 +735,7 @@ and the models use at every corner with a 10% derate:
 - every timing arc through a macro, in the block's own sign-off and in its
   Liberty models, and so the insertion delay and skew at the macro clock pins
 - the macro power (57.25 mW of the 91.32 mW) and the IR drop, which took the
-  macros at 7.15 to 7.16 mW each
+  macros at 7.15 to 7.16 mW each (their Liberty power plus the assumed 3 mW)
 - the slack of every path that starts or ends at a macro, among them the read
   path from ``dout1`` to the S2 registers
 
@@ -747,4 +745,3 @@ The views have these known limits:
   check on a block output is optimistic by up to 0.527 ns at ss and 0.176 ns
   at ff (see Timing models).
 - The models carry no derate and set output loads aside.
-- The IR figure was not computed at the assumed 3 mW a macro.

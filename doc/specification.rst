@@ -537,7 +537,7 @@ Pins
      - cores 0, 1, 2 (west to east)
      - 288
      - met2
-     - over the centre band, 2.76 um pitch (every sixth track), about 795 um
+     - each core within its third of the edge, at least 0.92 um apart (two met2 tracks); x 869.2 to 2001.7 um in run ``route-24-k``
    * - south
      - cores 3, 4, 5 (west to east)
      - 288
@@ -547,12 +547,12 @@ Pins
      - L2 request channel
      - 42
      - met3
-     - in a 240 um window centred on the middle channel (y 910.9 to 1148.9 um in run ``route-24-j``)
+     - in a 240 um window centred on the middle channel (y 910.9 to 1148.9 um in run ``route-24-k``)
    * - west
      - clocks, resets, ring
      - 22
      - met3
-     - as east (y 910.9 to 1142.1 um)
+     - as east
    * - west
      - ``slice_id``, ``test_mode``, ``scan_en``, scan chains
      - 19
