@@ -102,7 +102,7 @@ MODEL_CHECK = $(HANDOFF_PYTHON) scripts/check_models.py --netlist $(HANDOFF_DIR)
               $(foreach interface,$(MODEL_INTERFACES),--interface '$(interface)') \
               --check-tolerance $(MODEL_CHECK_TOLERANCE) --delay-tolerance $(MODEL_DELAY_TOLERANCE)
 
-handoff-checks: check-liberty check-abstract check-sdc check-models
+handoff-checks: check-liberty check-abstract check-sdc check-models pin-map-check
 
 # The clocks that each model must carry are those of its mode's SDC.
 check-liberty: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_MODELS)) $(HANDOFF_DIR)/barbtail_dir.v
@@ -209,7 +209,7 @@ liberty-case:
 VIEW_CASES := tests/cases/handoff_views
 VIEW_CASE_DIR := $(HANDOFF_DIR)/cases/views
 
-handoff-cases: abstract-view-case sdc-case models-case liberty-case
+handoff-cases: abstract-view-case sdc-case models-case liberty-case pin-map-case pin-map-check-case
 
 # A solid met4 obstruction over the whole block, one small shape 0.40 um from a reserved track's
 # centre line, and a north pin drawn on met3.

@@ -35,3 +35,34 @@ pin-map-case: $(PIN_MAP_KIT_LEF)
 	@test ! -e $(PIN_MAP_CASE_DIR)/pin_map.rst || { echo "pin-map-case: a map was written from the damaged DEF"; exit 1; }
 	@rm -f $(PIN_MAP_CASE_DIR)/damaged.def
 	@echo "pin-map-case: the generator stopped on the damaged DEF and named both faults"
+
+# The committed pin map must be the one the final DEF gives, apart from the run it names.
+PIN_MAP_COMMITTED ?= $(PIN_MAP)
+PIN_MAP_RUN_OF = sed -n '1s/.* of run \([^ ]*\)\. .*/\1/p' $(1)
+
+.PHONY: pin-map-check pin-map-check-case
+pin-map-check: $(PIN_MAP_KIT_LEF)
+	@mkdir -p $(PIN_MAP_DIR)
+	@test -f $(FINAL_DEF) || { echo "FAIL pin map: no final DEF $(FINAL_DEF)"; exit 1; }
+	@$(call PIN_MAP_TOOL,$(FINAL_DEF),$(PIN_MAP_DIR)/built.rst) > $(PIN_MAP_DIR)/built.log 2>&1 \
+	    || { grep '^FAIL' $(PIN_MAP_DIR)/built.log || tail -20 $(PIN_MAP_DIR)/built.log; exit 1; }
+	@committed=$$($(call PIN_MAP_RUN_OF,$(PIN_MAP_COMMITTED))); built=$$($(call PIN_MAP_RUN_OF,$(PIN_MAP_DIR)/built.rst)); \
+	    test -n "$$committed" -a -n "$$built" || { echo "FAIL pin map: no run named in the first line"; exit 1; }; \
+	    sed "s/$$committed/RUN/g" $(PIN_MAP_COMMITTED) > $(PIN_MAP_DIR)/committed.cmp; \
+	    sed "s/$$built/RUN/g" $(PIN_MAP_DIR)/built.rst > $(PIN_MAP_DIR)/built.cmp; \
+	    if diff -q $(PIN_MAP_DIR)/committed.cmp $(PIN_MAP_DIR)/built.cmp > /dev/null; then \
+	        echo "PASS pin map: $(PIN_MAP_COMMITTED) (run $$committed) is the map of $(FINAL_DEF)"; \
+	    else \
+	        echo "FAIL pin map: $(PIN_MAP_COMMITTED) differs from the map of $(FINAL_DEF) in $$(diff $(PIN_MAP_DIR)/committed.cmp $(PIN_MAP_DIR)/built.cmp | grep -c '^<') lines"; \
+	        exit 1; \
+	    fi
+
+# A copy of the committed map with one pin moved by 0.46 um must fail the comparison.
+pin-map-check-case: $(PIN_MAP_KIT_LEF)
+	@mkdir -p $(PIN_MAP_CASE_DIR)
+	@sed '0,/^     - 869.17$$/s//     - 869.63/' $(PIN_MAP) > $(PIN_MAP_CASE_DIR)/moved.rst
+	@! cmp -s $(PIN_MAP) $(PIN_MAP_CASE_DIR)/moved.rst || { echo "pin-map-check-case: the copy was not changed"; exit 1; }
+	@! $(MAKE) --no-print-directory pin-map-check PIN_MAP_COMMITTED=$(PIN_MAP_CASE_DIR)/moved.rst > $(PIN_MAP_CASE_DIR)/check.log 2>&1 \
+	    || { cat $(PIN_MAP_CASE_DIR)/check.log; echo "pin-map-check-case: the check passed a moved pin"; exit 1; }
+	@grep '^FAIL pin map: .* differs' $(PIN_MAP_CASE_DIR)/check.log
+	@echo "pin-map-check-case: the check found the moved pin"
