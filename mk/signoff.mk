@@ -30,8 +30,9 @@ signoff-layout:
 signoff-equivalence:
 	$(MAKE) --no-print-directory equivalence-final
 
+# The views' sessions take one thread each, so three run side by side.
 signoff-handoff:
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory -j3 handoff
 
 # The command exits 0 on SIGNOFF OPEN, where every miss is in signoff/pending, so the verdict
 # line is read as well.
