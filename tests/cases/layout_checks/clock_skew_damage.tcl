@@ -10,7 +10,9 @@ set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__dlygate4sd3_1]
 
 # DELAY CELL IN ONE LEAF
 # The first clock buffer whose output drives flip-flop clock pins alone becomes a delay gate
-# with the same pins, so that its registers arrive late while the wires stay as routed.
+# with the same pins, so that its registers arrive late. The wires of its input and output nets
+# are removed too, since the delay gate's pins lie elsewhere and the routed wires would short to
+# them in extraction.
 foreach inst [$block getInsts] {
     if {![string match *__clkbuf_* [[$inst getMaster] getName]]} {
         continue
@@ -39,6 +41,12 @@ foreach inst [$block getInsts] {
 
 puts "[$leaf getName] ([[$leaf getMaster] getName]) becomes [$delay_master getName] before [llength $registers] registers"
 $leaf swapMaster $delay_master
+foreach pin {A X} {
+    set net [[$leaf findITerm $pin] getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 set expect [open $::env(CASE_EXPECT) w]
 puts $expect [join $registers "\n"]
 close $expect
