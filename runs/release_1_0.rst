@@ -387,7 +387,10 @@ Hand-off views
 ``make handoff`` wrote the views with the manifest below and passed every
 check of the views (Liberty ports and clocks, the abstract's pins and
 reserved tracks, both SDCs, the six models against the block's own timing,
-and the committed pin map against the final layout)::
+and the committed pin map against the final layout). Every view has the
+SHA-256 of the same view built from ``route-24-k`` on the working build, but
+the SPEF files, whose only difference is the date in their header, and the
+rule report, which names its run::
 
     run a9b73702698e
     file                                     view     scope                       bytes  sha256
