@@ -107,7 +107,7 @@ run table and the record of each run that decided something.
 | `flow/` | floorplan, power grid, rules, scan, placement, clock tree, routing, ECO and finishing scripts (OpenROAD commands) |
 | `tools/` | everything that names the installed synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `signoff/` | sign-off configuration, locked limits and the open items (`pending`) |
-| `scripts/` | own checks and helpers |
+| `scripts/` | own checks, view writers and reports |
 | `runs/` | run table and run records |
 | `tests/cases/` | bad inputs that show each own check failing |
 
