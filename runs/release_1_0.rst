@@ -1,9 +1,10 @@
 Release 1.0
 ===========
 
-Run ``release-1.0`` is the release run of commit a9b7370 (tag
-``release-1.0``). On a fresh clone of that commit, with an empty home folder
-and an empty ``build/``, we ran ``make signoff THREADS=8`` and then ``signoff
+Release 1.0 is commit a9b7370, and run ``release-1.0`` is its release run.
+The repository keeps no tags, so a release is named by its commit. On a
+fresh clone of that commit, with an empty home folder and an empty
+``build/``, we ran ``make signoff THREADS=8`` and then ``signoff
 run signoff/barbtail_dir.toml --release -j 8``. Both passed: every own check
 passed, ``signoff/pending`` holds only its header line, and the release run
 ended in SIGNOFF PASS. The whole release took 89 minutes on 8 threads: ``make
