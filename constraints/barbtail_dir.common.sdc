@@ -2,6 +2,11 @@
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# CLOCK PORTS
+# A clock buffer of the chip's tree drives clk and ring_clk, not a data driver, so this line
+# takes the place of the buf_2 above on both ports in every mode.
+set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk ring_clk}]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -29,6 +29,16 @@ stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
 # PORTS BEYOND THE LOCKED BUDGETS
+# The chip's clock tree drives both clock ports, in every mode, with a clock buffer of at most
+# drive 8, so they are held to that driver and not to the data ports' buf_2.
+[[timing.port]]
+name = "clk"
+driver = "sky130_fd_sc_hd__clkbuf_8"
+
+[[timing.port]]
+name = "ring_clk"
+driver = "sky130_fd_sc_hd__clkbuf_8"
+
 # Clocks, resets, test ports and scan in functional mode, and every port in shift mode, where the
 # chains and the ring domain run on clk at 25 MHz.
 [[timing.port]]
