@@ -78,7 +78,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 unset_case_analysis [get_ports $test_ports]
 repair_design
+# Setup is repaired with test_mode at its functional value. Left free, it also clocks the ring
+# domain from clk at the functional period, and the ring ports' 20 ns budgets against the 10 ns
+# crossing bound then make ends about 16 ns short that steer every step of the repair.
+set_case_analysis 0 [get_ports $mode_port]
 repair_timing -setup -setup_margin $setup_margin {*}$repair_options
+unset_case_analysis [get_ports $mode_port]
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose

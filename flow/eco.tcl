@@ -169,7 +169,12 @@ puts "macro clock pins hung one level up: [dict size $rehung_nets] nets changed"
 
 unset_case_analysis [get_ports $test_ports]
 repair_design
+# Setup is repaired with test_mode at its functional value. Left free, it also clocks the ring
+# domain from clk at the functional period, and the ring ports' 20 ns budgets against the 10 ns
+# crossing bound then make ends about 16 ns short that steer every step of the repair.
+set_case_analysis 0 [get_ports $mode_port]
 repair_timing -setup -setup_margin $eco_setup_margin {*}$repair_options
+unset_case_analysis [get_ports $mode_port]
 repair_timing -hold -hold_margin $eco_hold_margin {*}$repair_options
 
 # PORT BUFFERS

@@ -35,7 +35,12 @@ report_tns >> $report_dir/global_route_before_repair.rpt
 global_route -start_incremental
 unset_case_analysis [get_ports $test_ports]
 repair_design
+# Setup is repaired with test_mode at its functional value. Left free, it also clocks the ring
+# domain from clk at the functional period, and the ring ports' 20 ns budgets against the 10 ns
+# crossing bound then make ends about 16 ns short that steer every step of the repair.
+set_case_analysis 0 [get_ports $mode_port]
 repair_timing -setup -setup_margin $setup_margin {*}$repair_options
+unset_case_analysis [get_ports $mode_port]
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $report_dir/global_route_repair_congestion.rpt

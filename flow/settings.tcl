@@ -116,6 +116,7 @@ set sync_first_stage {*.u_stage0}   ;# first flop of every synchronizer
 set core_clock_port clk
 set ring_clock_port ring_clk         ;# drives the ring clock mux
 set test_ports {scan_en test_mode}   ;# held by case analysis in every mode
+set mode_port test_mode              ;# low in function, high in shift
 
 # TIMING
 set wns_limit -0.64
