@@ -18,6 +18,11 @@ if {$sdc_warnings > 0} {
 }
 source flow/timing.tcl
 
+# IDEAL CLOCKS
+# Until the tree is built, every register would see the slew of one unbuffered clock net, about
+# 1.6 ns, which also follows the clock port's driver. The registers get the leaf slew instead.
+set_clock_transition $leaf_clock_slew [all_clocks]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_placement_padding -masters [[odb::dbStringProperty_find $block padded_masters] getValue] \
@@ -72,6 +77,7 @@ if {$free_violations > 0} {
     lappend failures "$free_violations slew, capacitance or fanout violations with $test_ports switching"
 }
 read_sdc $sdc_file
+set_clock_transition $leaf_clock_slew [all_clocks]
 
 # MACROS
 set macro_boxes {}

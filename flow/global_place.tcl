@@ -6,6 +6,11 @@ read_db $build_dir/4_power.odb
 read_sdc $sdc_file
 source flow/timing.tcl
 
+# IDEAL CLOCKS
+# Until the tree is built, every register would see the slew of one unbuffered clock net, about
+# 1.6 ns, which also follows the clock port's driver. The registers get the leaf slew instead.
+set_clock_transition $leaf_clock_slew [all_clocks]
+
 set block [ord::get_db_block]
 set_placement_padding -masters [[odb::dbStringProperty_find $block padded_masters] getValue] \
     -left $pad_sites -right $pad_sites

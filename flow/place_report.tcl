@@ -11,6 +11,7 @@ read_liberty -corner ff $sram_lib
 read_db $build_dir/7_place.odb
 read_sdc $sdc_file
 source flow/timing.tcl
+set_clock_transition $leaf_clock_slew [all_clocks]
 estimate_parasitics -placement
 
 # REPORTS

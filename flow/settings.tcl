@@ -120,6 +120,7 @@ set mode_port test_mode              ;# low in function, high in shift
 
 # TIMING
 set wns_limit -0.64
+set leaf_clock_slew 0.15         ;# ns, register clock slew of the built tree at ss
 
 # CLOCK TREE
 set clock_buffer_pattern *__clkbuf_*

@@ -5,6 +5,7 @@ read_liberty $sram_lib
 read_db $build_dir/7_place.odb
 read_sdc $sdc_file
 source flow/timing.tcl
+set_clock_transition $leaf_clock_slew [all_clocks]
 
 # TRIAL GLOBAL ROUTE
 # Signals on met1 to met4 with clock trunks on met3 and met4, met5 left to the grid. The route
