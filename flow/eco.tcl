@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/clock_nets.tcl
+source flow/parasitics.tcl
 
 define_corners slow fast
 read_liberty -corner slow $cell_lib
@@ -7,6 +8,15 @@ read_liberty -corner fast $cell_lib_fast
 read_liberty -corner slow $sram_lib
 read_liberty -corner fast $sram_lib
 read_db $build_dir/10_detail_route.odb
+
+# TIMING ON EXTRACTED WIRES
+# The parasitics are read before the constraints, so that the port budgets take their
+# reference pins from the extracted clock tree, as the final report and sign-off do.
+write_def $build_dir/$design.eco_input.def
+extract_corners $build_dir/$design.eco_input.def $build_dir/$design.eco
+file delete $build_dir/$design.eco_input.def
+read_spef -corner slow $build_dir/$design.eco.slow.spef
+read_spef -corner fast $build_dir/$design.eco.fast.spef
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -16,16 +26,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_placement_padding -masters [[odb::dbStringProperty_find $block padded_masters] getValue] \
     -left $pad_sites -right $pad_sites
-
-# TIMING ON EXTRACTED WIRES
-# The timer takes extracted wires only through a SPEF. The slow corner gets the maximum RC
-# and the fast one the minimum, as in sign-off.
-extract_parasitics -ext_model_file $extraction_rules_slow
-write_spef $build_dir/$design.eco.slow.spef
-extract_parasitics -ext_model_file $extraction_rules_fast
-write_spef $build_dir/$design.eco.fast.spef
-read_spef -corner slow $build_dir/$design.eco.slow.spef
-read_spef -corner fast $build_dir/$design.eco.fast.spef
 set before_setup [sta::worst_slack -max]
 set before_hold [sta::worst_slack -min]
 
@@ -211,8 +211,6 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -end_incremental
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 
 lassign [split $signal_layers -] bottom_layer top_layer
 set route_args [list -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $bottom_layer \
@@ -221,12 +219,13 @@ detailed_route {*}$route_args
 repair_trunk_access $block [clock_trunk_nets $block [list $core_clock_port $ring_clock_port]] $route_args
 check_antennas -report_file $report_dir/eco_antennas.rpt
 
-extract_parasitics -ext_model_file $extraction_rules_slow
-write_spef $build_dir/$design.eco.slow.spef
-extract_parasitics -ext_model_file $extraction_rules_fast
-write_spef $build_dir/$design.eco.fast.spef
+write_def $build_dir/$design.eco_output.def
+extract_corners $build_dir/$design.eco_output.def $build_dir/$design.eco
+file delete $build_dir/$design.eco_output.def
 read_spef -corner slow $build_dir/$design.eco.slow.spef
 read_spef -corner fast $build_dir/$design.eco.fast.spef
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 puts [format "eco setup %.3f -> %.3f ns, hold %.3f -> %.3f ns" $before_setup [sta::worst_slack -max] \
     $before_hold [sta::worst_slack -min]]
 

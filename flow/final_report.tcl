@@ -2,18 +2,21 @@ source flow/settings.tcl
 
 # CORNERS
 # Setup at the slow corner with the maximum-RC extraction, hold at the fast one with the minimum.
+# One session holds both, which on this layout gave the same figures as one session a corner.
 define_corners slow fast
 read_liberty -corner slow $cell_lib
 read_liberty -corner slow $sram_lib
 read_liberty -corner fast $cell_lib_fast
 read_liberty -corner fast $sram_lib
 read_db $build_dir/12_final.odb
+# The parasitics come before the constraints, which pick the port budgets' reference pins from
+# the clock arrivals on the extracted wires.
+read_spef -corner slow $build_dir/$design.final.slow.spef
+read_spef -corner fast $build_dir/$design.final.fast.spef
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source flow/timing.tcl
-read_spef -corner slow $build_dir/$design.final.slow.spef
-read_spef -corner fast $build_dir/$design.final.fast.spef
 
 # REPORTS
 set mode [lindex [split [file tail $sdc_file] .] end-1]

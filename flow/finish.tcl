@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/parasitics.tcl
 
 define_corners slow fast
 read_liberty -corner slow $cell_lib
@@ -6,10 +7,6 @@ read_liberty -corner fast $cell_lib_fast
 read_liberty -corner slow $sram_lib
 read_liberty -corner fast $sram_lib
 read_db $build_dir/11_eco.odb
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-source flow/timing.tcl
 
 set block [ord::get_db_block]
 file delete $build_dir/$design.final.def $build_dir/$design.final.v
@@ -20,14 +17,16 @@ global_connect
 check_placement -verbose
 
 # REPORTS
-# The timer takes extracted wires only through a SPEF. The slow corner gets the maximum RC
-# and the fast one the minimum, as in sign-off.
-extract_parasitics -ext_model_file $extraction_rules_slow
-write_spef $build_dir/$design.final.slow.spef
-extract_parasitics -ext_model_file $extraction_rules_fast
-write_spef $build_dir/$design.final.fast.spef
+# The final DEF is written under a working name for the extraction and takes its own name
+# last, so that a failed report leaves no final DEF behind.
+write_def $build_dir/$design.final.def.partial
+extract_corners $build_dir/$design.final.def.partial $build_dir/$design.final
 read_spef -corner slow $build_dir/$design.final.slow.spef
 read_spef -corner fast $build_dir/$design.final.fast.spef
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source flow/timing.tcl
 set timing_file $report_dir/final_timing.rpt
 report_worst_slack -max > $timing_file
 report_worst_slack -min >> $timing_file
@@ -41,5 +40,5 @@ puts [format "final worst setup slack %.3f ns, worst hold slack %.3f ns" [sta::w
 
 # OUTPUTS
 write_db $build_dir/12_final.odb
-write_def $build_dir/$design.final.def
 write_verilog -remove_cells [concat [list $tap_master] $filler_masters] $build_dir/$design.final.v
+file rename -force $build_dir/$design.final.def.partial $build_dir/$design.final.def
