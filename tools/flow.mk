@@ -104,10 +104,12 @@ $(BUILD)/stamps/detail_route.stamp: $(BUILD)/stamps/global_route.stamp FORCE
 	@$(STAMP) $@ flow/settings.tcl $(FLOW_TOOL_OPTIONS) flow/detail_route.tcl flow/clock_nets.tcl $<
 
 $(BUILD)/stamps/eco.stamp: $(BUILD)/stamps/detail_route.stamp FORCE
-	@$(STAMP) $@ flow/settings.tcl $(FLOW_TOOL_OPTIONS) flow/eco.tcl flow/clock_nets.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<
+	@$(STAMP) $@ flow/settings.tcl $(FLOW_TOOL_OPTIONS) flow/eco.tcl flow/clock_nets.tcl flow/timing.tcl flow/parasitics.tcl \
+	    flow/extract.tcl $(FLOW_SDC_ALL) $<
 
 $(BUILD)/stamps/finish.stamp: $(BUILD)/stamps/eco.stamp FORCE
-	@$(STAMP) $@ flow/settings.tcl $(FLOW_TOOL_OPTIONS) flow/finish.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<
+	@$(STAMP) $@ flow/settings.tcl $(FLOW_TOOL_OPTIONS) flow/finish.tcl flow/timing.tcl flow/parasitics.tcl flow/extract.tcl \
+	    $(FLOW_SDC_ALL) $<
 
 $(FLOW_DIR)/8_cts.odb: $(BUILD)/stamps/cts.stamp | $(FLOW_DIR)/7_place.odb
 	@$(call PNR_RUN,cts)
