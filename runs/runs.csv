@@ -35,3 +35,6 @@ route-24-k,2026-12-24,8b46f58 closure RTL (P2 P3 P4 S1) on the frozen outline wi
 signoff-24-e,2026-12-24,whole sign-off of route-24-k with the bench of 3082532; SIGNOFF PASS,sign-off,0.127,0.00,0.108,0,0,67258,5808448,50.72
 signoff-24-f,2026-12-24,make signoff from a clean checkout of b1007a0 (mutant 7 test merged) then signoff run --release: same DEF as route-24-k; SIGNOFF PASS both; own checks 11 passed,sign-off,0.127,0.00,0.108,0,0,67258,5808448,50.72
 release-1.0,2026-12-24,make signoff and signoff run --release from a clean checkout of a9b7370 (tag release-1.0) with an empty home and build: same DEF and GDS as route-24-k; SIGNOFF PASS both; own checks 11 passed; 89 min,sign-off,0.127,0.00,0.108,0,0,67258,5808448,50.72
+corr-24-a,2026-12-24,signoff --only slack on route-24-k (d078a19); the flow's own final timing read -0.054 and 0.114 on the same layout,sign-off (slack),0.127,0.00,0.108,,,,5808448,50.72
+corr-24-b,2026-12-24,1429f00 ECO and final timing on openroad's extraction with the kit's via resistance; make finish from the detailed route of route-24-k; 32 ECO hold buffers against 13 so the final DEF changed (flow's figures),detailed route,0.127,0.00,0.108,0,0,,5808448,50.73
+corr-24-c,2026-12-24,signoff --only slack and electrical on corr-24-b; both pass,sign-off (slack electrical),0.127,0.00,0.108,,,,5808448,50.73
