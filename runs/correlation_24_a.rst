@@ -19,6 +19,8 @@ Runs:
   from the detailed route of ``route-24-k``.
 - ``corr-24-c``: ``signoff run signoff/barbtail_dir.toml --only
   slack,electrical -j 4`` on the layout of ``corr-24-b``.
+- ``corr-24-d``: ``signoff run signoff/barbtail_dir.toml --only
+  routing,antenna -j 4`` on the same layout.
 
 The path
 --------
@@ -230,7 +232,8 @@ now reports it:
      - ``1101eb4e...68b6``
      -
 
-Sign-off's electrical check passes on ``corr-24-c`` (19 of 19 items).
+Sign-off's electrical check passes on ``corr-24-c`` (19 of 19 items), and
+its routing and antenna checks pass on ``corr-24-d``.
 
 What still differs
 ------------------
@@ -291,8 +294,8 @@ of 12 to 18 loads on that path about 1.5 ps more slew, and 4 ps add up over
 Not checked
 -----------
 
-- Sign-off's routing, antenna, DRC and LVS checks and the GDS of
-  ``corr-24-b`` were not run, nor the own checks (rule report, clock skew,
+- Sign-off's DRC and LVS checks and the GDS of ``corr-24-b`` were not run,
+  nor the own checks (rule report, clock skew,
   scan shift, four-state reset, idle power) or the equivalence of the final
   netlist.
 - The tt corner was not compared. The hand-off views were not rebuilt.

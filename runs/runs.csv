@@ -38,3 +38,4 @@ release-1.0,2026-12-24,make signoff and signoff run --release from a clean check
 corr-24-a,2026-12-24,signoff --only slack on route-24-k (d078a19); the flow's own final timing read -0.054 and 0.114 on the same layout,sign-off (slack),0.127,0.00,0.108,,,,5808448,50.72
 corr-24-b,2026-12-24,1429f00 ECO and final timing on openroad's extraction with the kit's via resistance; make finish from the detailed route of route-24-k; 32 ECO hold buffers against 13 so the final DEF changed (flow's figures),detailed route,0.127,0.00,0.108,0,0,,5808448,50.73
 corr-24-c,2026-12-24,signoff --only slack and electrical on corr-24-b; both pass,sign-off (slack electrical),0.127,0.00,0.108,,,,5808448,50.73
+corr-24-d,2026-12-24,signoff --only routing and antenna on corr-24-b; both pass,sign-off (routing antenna),,,,,,,5808448,50.73
