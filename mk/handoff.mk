@@ -1,7 +1,7 @@
 # GDS AND HAND-OFF VIEWS
-# The views are written from the final DEF. Each corner's SPEF and each model come from an openroad
-# session of their own, since a session with several corners loaded gives the fast model the slow
-# clock-to-output. `make -j2 handoff` runs the sessions side by side.
+# The views are written from the final DEF. Each corner's SPEF and each pair of models come from an
+# openroad session of their own, since a session with several corners loaded gives the fast model
+# the slow clock-to-output. `make -j3 handoff` runs the sessions side by side.
 FINAL_DEF ?= $(BUILD)/flow/barbtail_dir.final.def
 FINAL_NETLIST ?= $(BUILD)/flow/barbtail_dir.final.v
 GDS_FILE := $(BUILD)/flow/barbtail_dir.gds
@@ -18,7 +18,8 @@ RUN ?= $(shell git describe --always --dirty --abbrev=12 2>/dev/null || echo unk
 HANDOFF_VIEWS := barbtail_dir.gds:GDS:- barbtail_dir.lef:LEF:- barbtail_dir.v:netlist:- barbtail_dir.rules.rst:rules:- \
                  $(foreach mode,$(HANDOFF_MODES),barbtail_dir.$(mode).sdc:SDC:$(mode)) \
                  $(foreach corner,$(HANDOFF_CORNERS),barbtail_dir_$(corner).spef:SPEF:$(corner)) \
-                 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),barbtail_dir_$(mode)_$(corner).lib:Liberty:$(mode)/$(corner)))
+                 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(foreach side,late early,\
+                     barbtail_dir_$(mode)_$(corner)_$(side).lib:Liberty:$(mode)/$(corner)/$(side))))
 HANDOFF_FILES := $(foreach view,$(HANDOFF_VIEWS),$(firstword $(subst :, ,$(view))))
 HANDOFF_MODELS := $(filter %.lib,$(HANDOFF_FILES))
 
@@ -81,9 +82,15 @@ $(HANDOFF_DIR)/barbtail_dir_%.spef: $(BUILD)/stamps/handoff.stamp
 $(HANDOFF_DIR)/barbtail_dir.%.sdc: $(HANDOFF_DIR)/barbtail_dir_ss_100C_1v60.spef $(BUILD)/stamps/handoff.stamp
 	@$(call HANDOFF_RUN,sdc-$*)
 
+# The late and early model of a mode and corner come from one session, whose writer's model and
+# port timing the rewrite turns into the two.
 define HANDOFF_MODEL_RULE
-$(HANDOFF_DIR)/barbtail_dir_$(1)_$(2).lib: $(HANDOFF_DIR)/barbtail_dir.$(1).sdc $(HANDOFF_DIR)/barbtail_dir_$(2).spef
+$(HANDOFF_DIR)/barbtail_dir_$(1)_$(2)_late.lib $(HANDOFF_DIR)/barbtail_dir_$(1)_$(2)_early.lib &: \
+        $(HANDOFF_DIR)/barbtail_dir.$(1).sdc $(HANDOFF_DIR)/barbtail_dir_$(2).spef scripts/early_late_models.py
 	@$$(call HANDOFF_RUN,model-$(1)-$(2))
+	@$(HANDOFF_PYTHON) scripts/early_late_models.py $(HANDOFF_DIR)/work/model-$(1)-$(2)/writer.lib \
+	    $(HANDOFF_DIR)/work/model-$(1)-$(2)/port_timing.tsv $(HANDOFF_DIR)/barbtail_dir_$(1)_$(2)_late.lib \
+	    $(HANDOFF_DIR)/barbtail_dir_$(1)_$(2)_early.lib
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call HANDOFF_MODEL_RULE,$(mode),$(corner)))))
 
@@ -101,6 +108,7 @@ MODEL_DELAY_TOLERANCE := 0.020
 MODEL_CHECK = $(HANDOFF_PYTHON) scripts/check_models.py --netlist $(HANDOFF_DIR)/barbtail_dir.v \
               $(foreach interface,$(MODEL_INTERFACES),--interface '$(interface)') \
               --check-tolerance $(MODEL_CHECK_TOLERANCE) --delay-tolerance $(MODEL_DELAY_TOLERANCE)
+MODEL_READING = $(HANDOFF_PYTHON) scripts/check_model_reading.py
 
 handoff-checks: check-liberty check-abstract check-sdc check-models pin-map-check
 
@@ -109,7 +117,8 @@ check-liberty: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_MODELS)) $(HANDOFF_DIR)/bar
 	@status=0; for mode in $(HANDOFF_MODES); do \
 	    clocks=$$(sed -n 's/^create_clock .*\[get_ports \([^]]*\)\].*/--clock \1/p' $(HANDOFF_DIR)/barbtail_dir.$$mode.sdc); \
 	    $(HANDOFF_PYTHON) scripts/check_liberty.py --netlist $(HANDOFF_DIR)/barbtail_dir.v $$clocks --supply VDD --supply VSS \
-	        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/barbtail_dir_$${mode}_$(corner).lib) || status=1; \
+	        $(foreach corner,$(HANDOFF_CORNERS),$(foreach side,late early,$(HANDOFF_DIR)/barbtail_dir_$${mode}_$(corner)_$(side).lib)) \
+	        || status=1; \
 	done; exit $$status
 
 check-abstract: $(HANDOFF_DIR)/barbtail_dir.lef
@@ -121,23 +130,26 @@ check-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/barbtail_dir.$(mode).s
 	    grep -E '^(PASS|FAIL)|^check_sdc' $(HANDOFF_DIR)/logs/check_sdc_$$mode.log || { tail -5 $(HANDOFF_DIR)/logs/check_sdc_$$mode.log; status=1; }; \
 	done; exit $$status
 
-# Each model is held to the block timed with the SDC that the model was written from.
+# Each pair of models is held to the block timed with the SDC that the models were written from,
+# and then read by the timer into a small chip, as a chip reads them.
 check-models: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_MODELS)) $(HANDOFF_DIR)/barbtail_dir.v
 	@status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	    $(MODEL_CHECK) --model $(HANDOFF_DIR)/barbtail_dir_$${mode}_$$corner.lib --corner $$corner \
+	    models="--late $(HANDOFF_DIR)/barbtail_dir_$${mode}_$${corner}_late.lib --early $(HANDOFF_DIR)/barbtail_dir_$${mode}_$${corner}_early.lib"; \
+	    $(MODEL_CHECK) $$models --corner $$corner \
 	        --spef $(HANDOFF_DIR)/barbtail_dir_$$corner.spef --sdc $(HANDOFF_DIR)/work/model-$$mode-$$corner/barbtail_dir.$$mode.sdc \
 	        --work $(HANDOFF_DIR)/work/check-$$mode-$$corner || status=1; \
+	    $(MODEL_READING) $$models --work $(HANDOFF_DIR)/work/chip-$$mode-$$corner || status=1; \
 	done; done; exit $$status
 
 HANDOFF_CHECKS := scripts/check_liberty.py scripts/check_abstract.py scripts/check_sdc.tcl scripts/check_models.py \
-                  scripts/block_port_timing.tcl
+                  scripts/block_port_timing.tcl scripts/check_model_reading.py scripts/chip_model_reading.tcl
 
 $(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HANDOFF_CHECKS) mk/handoff.mk
 	@$(MAKE) --no-print-directory -k handoff-checks
-	@cd $(HANDOFF_DIR) && { echo "run $(RUN)"; printf '%-40s %-8s %-20s %12s  %s\n' file view scope bytes sha256; \
+	@cd $(HANDOFF_DIR) && { echo "run $(RUN)"; printf '%-42s %-8s %-24s %12s  %s\n' file view scope bytes sha256; \
 	    for view in $(HANDOFF_VIEWS); do \
 	        set -- $$(echo $$view | tr : ' '); \
-	        printf '%-40s %-8s %-20s %12s  %s\n' $$1 $$2 $$3 $$(stat -c %s $$1) $$(sha256sum $$1 | cut -d' ' -f1); \
+	        printf '%-42s %-8s %-24s %12s  %s\n' $$1 $$2 $$3 $$(stat -c %s $$1) $$(sha256sum $$1 | cut -d' ' -f1); \
 	    done; } > MANIFEST.partial && mv MANIFEST.partial MANIFEST
 	@cat $@
 
@@ -239,18 +251,41 @@ sdc-case: $(HANDOFF_DIR)/barbtail_dir.func.sdc $(HANDOFF_DIR)/barbtail_dir.v
 	done
 	@echo "sdc-case: the check named each fault of both damaged SDCs"
 
-# The latest output's clock-to-output arc of the slow functional model, scaled by 2%.
-models-case: $(HANDOFF_DIR)/barbtail_dir_func_ss_100C_1v60.lib $(HANDOFF_DIR)/barbtail_dir.v
+# The latest output's clock-to-output arc of the slow functional late model scaled by 2%, and the
+# earliest output's arc of the early model scaled by 0.98. The chip reading must fail on a chip
+# that derates the check arcs as well.
+MODEL_CASE_VIEWS := $(HANDOFF_DIR)/barbtail_dir_func_ss_100C_1v60_late.lib $(HANDOFF_DIR)/barbtail_dir_func_ss_100C_1v60_early.lib
+MODEL_CASE_CHECK = $(MODEL_CHECK) --corner ss_100C_1v60 --spef $(HANDOFF_DIR)/barbtail_dir_ss_100C_1v60.spef \
+                   --sdc $(HANDOFF_DIR)/work/model-func-ss_100C_1v60/barbtail_dir.func.sdc
+
+models-case: $(MODEL_CASE_VIEWS) $(HANDOFF_DIR)/barbtail_dir.v
 	@mkdir -p $(VIEW_CASE_DIR)
 	@$(HANDOFF_PYTHON) $(VIEW_CASES)/model_damage.py $< $(VIEW_CASE_DIR)/scaled.lib 1.02 | tee $(VIEW_CASE_DIR)/scaled.txt
-	@! $(MODEL_CHECK) --model $(VIEW_CASE_DIR)/scaled.lib --corner ss_100C_1v60 --spef $(HANDOFF_DIR)/barbtail_dir_ss_100C_1v60.spef \
-	    --sdc $(HANDOFF_DIR)/work/model-func-ss_100C_1v60/barbtail_dir.func.sdc --work $(VIEW_CASE_DIR)/scaled \
+	@! $(MODEL_CASE_CHECK) --late $(VIEW_CASE_DIR)/scaled.lib --early $(word 2,$(MODEL_CASE_VIEWS)) --work $(VIEW_CASE_DIR)/scaled \
 	    > $(VIEW_CASE_DIR)/models.log 2>&1 || { cat $(VIEW_CASE_DIR)/models.log; echo "models-case: the check passed a scaled arc"; exit 1; }
 	@grep '^FAIL' $(VIEW_CASE_DIR)/models.log
 	@port=$$(sed -n 's/^model_damage: clock to output of \([^ ]*\) .*/\1/p' $(VIEW_CASE_DIR)/scaled.txt); \
 	    test "$$(grep -c '^FAIL' $(VIEW_CASE_DIR)/models.log)" -eq 1 && grep -qF "clock_to_output of $$port against" $(VIEW_CASE_DIR)/models.log \
 	    || { echo "models-case: the check did not name the scaled arc alone"; exit 1; }
-	@echo "models-case: the check found the scaled arc and no other"
+	@echo "models-case: the check found the scaled late arc and no other"
+	@$(HANDOFF_PYTHON) $(VIEW_CASES)/early_damage.py $(word 2,$(MODEL_CASE_VIEWS)) $(VIEW_CASE_DIR)/early_scaled.lib \
+	    | tee $(VIEW_CASE_DIR)/early_scaled.txt
+	@! $(MODEL_CASE_CHECK) --late $< --early $(VIEW_CASE_DIR)/early_scaled.lib --work $(VIEW_CASE_DIR)/early_scaled \
+	    > $(VIEW_CASE_DIR)/early_scaled.log 2>&1 \
+	    || { cat $(VIEW_CASE_DIR)/early_scaled.log; echo "models-case: the check passed a scaled early arc"; exit 1; }
+	@grep '^FAIL' $(VIEW_CASE_DIR)/early_scaled.log
+	@port=$$(sed -n 's/^early_damage: clock to output of \([^ ]*\) .*/\1/p' $(VIEW_CASE_DIR)/early_scaled.txt); \
+	    test "$$(grep -c '^FAIL' $(VIEW_CASE_DIR)/early_scaled.log)" -eq 1 \
+	    && grep -qF "earliest_output of $$port against" $(VIEW_CASE_DIR)/early_scaled.log \
+	    || { echo "models-case: the check did not name the scaled early arc alone"; exit 1; }
+	@echo "models-case: the check found the scaled early arc and no other"
+	@! $(MODEL_READING) --late $< --early $(word 2,$(MODEL_CASE_VIEWS)) --work $(VIEW_CASE_DIR)/check_derate \
+	    --chip-constraints $(VIEW_CASES)/chip_check_derate.sdc > $(VIEW_CASE_DIR)/check_derate.log 2>&1 \
+	    || { cat $(VIEW_CASE_DIR)/check_derate.log; echo "models-case: the chip reading passed derated check arcs"; exit 1; }
+	@grep -m2 '^FAIL' $(VIEW_CASE_DIR)/check_derate.log
+	@grep -q '^FAIL setup of .*, derated)' $(VIEW_CASE_DIR)/check_derate.log && grep -q '^FAIL hold of .*, derated)' $(VIEW_CASE_DIR)/check_derate.log \
+	    || { echo "models-case: the chip reading did not name the derated setup and hold"; exit 1; }
+	@echo "models-case: the chip reading found the derated check arcs"
 
 # INTERFACE SLACK
 # The worst setup and hold slack at each interface, timed on the hand-off netlist, SPEF and SDC

@@ -60,13 +60,15 @@ def model_figures(path, top):
     return figures, directions
 
 
-def sample(ports, figures, count):
-    """The ports with the largest figures first, then ports evenly spread over the sorted names."""
+def sample(ports, figures, count, gaps):
+    """The ports with the largest figures and the largest early-to-late gaps first, then ports
+    evenly spread over the sorted names."""
     ranked = []
     for kind in ("setup", "hold", "clock_to_output"):
         scored = [(value if not isinstance(value, tuple) else max(value[1][0], value[2][0]), port)
                   for (figure, port, _), value in figures.items() if figure == kind and port in ports]
         ranked += [port for _, port in sorted(scored, reverse=True)[:2]]
+    ranked += [port for _, port in sorted(((gap, port) for port, gap in gaps.items() if port in ports), reverse=True)[:2]]
     chosen = list(dict.fromkeys(ranked))
     rest = [port for port in ports if port not in chosen]
     spread = max(count - len(chosen), 0)
@@ -75,12 +77,37 @@ def sample(ports, figures, count):
     return list(dict.fromkeys(chosen))
 
 
+def model_pair(late, early):
+    """Faults of the early model against the late one, and the largest gap of each output. The
+    two must have the same arcs and the same checks and insertion delays, and no point of an early
+    delay table may lie above the late one."""
+    faults = []
+    gaps = {}
+    if set(late) != set(early):
+        odd = sorted(set(late) ^ set(early))
+        faults.append(f"the late and early models differ in {len(odd)} arcs, first {odd[0][0]} of {odd[0][1]}")
+    for key in sorted(set(late) & set(early)):
+        late_value, early_value = late[key], early[key]
+        if isinstance(late_value, tuple):
+            if late_value[0] != early_value[0]:
+                faults.append(f"{key[0]} of {key[1]}: the early table has another load axis")
+                continue
+            pairs = list(zip(late_value[1] + late_value[2], early_value[1] + early_value[2]))
+            if any(early_point > late_point for late_point, early_point in pairs):
+                faults.append(f"{key[0]} of {key[1]} against {key[2]}: the early table lies above the late one")
+            gaps[key[1]] = max([gaps.get(key[1], 0.0)] + [late_point - early_point for late_point, early_point in pairs])
+        elif late_value != early_value:
+            faults.append(f"{key[0]} of {key[1]} against {key[2]}: {late_value} in the late model, {early_value} in the early one")
+    return faults, gaps
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Hold a block's timing model to the block's own timing at sampled ports.")
-    parser.add_argument("--model", required=True)
+    parser = argparse.ArgumentParser(description="Hold a block's late and early timing models to the block's own timing at sampled ports.")
+    parser.add_argument("--late", required=True, help="the model read for late (max) analysis")
+    parser.add_argument("--early", required=True, help="the model read for early (min) analysis")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True)
-    parser.add_argument("--sdc", required=True, help="the SDC that the model was written from")
+    parser.add_argument("--sdc", required=True, help="the SDC that the models were written from")
     parser.add_argument("--corner", required=True)
     parser.add_argument("--top", default="barbtail_dir")
     parser.add_argument("--interface", action="append", required=True, help="NAME=PATTERN,PATTERN,...")
@@ -90,11 +117,20 @@ def main():
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
 
-    figures, directions = model_figures(args.model, args.top)
-    others = sorted({figure for figure, _, _ in figures} - {"setup", "hold", "clock_to_output", "insertion_max", "insertion_min"})
+    figures, directions = model_figures(args.late, args.top)
+    early_figures, early_directions = model_figures(args.early, args.top)
     failures = []
+    if early_directions != directions:
+        failures.append("the late and early models have different pins")
+    pair_faults, gaps = model_pair(figures, early_figures)
+    failures += pair_faults
+    others = sorted({figure for figure, _, _ in figures} - {"setup", "hold", "clock_to_output", "insertion_max", "insertion_min"})
     if others:
         failures.append(f"arcs of a kind that the block's ports should not have: {', '.join(others)}")
+    if gaps:
+        port = max(gaps, key=gaps.get)
+        print(f"NOTE every early table lies at or below the late one on {len(gaps)} outputs, "
+              f"the widest gap {gaps[port]:.3f} ns ({port})")
 
     # SAMPLE
     groups = {}
@@ -105,7 +141,7 @@ def main():
         outputs = [port for port in members if directions[port] == "output"]
         if not members:
             failures.append(f"interface {name}: no port of the model matches {patterns}")
-        groups[name] = sample(inputs, figures, args.sample) + sample(outputs, figures, args.sample)
+        groups[name] = sample(inputs, figures, args.sample, gaps) + sample(outputs, figures, args.sample, gaps)
     os.makedirs(args.work, exist_ok=True)
     ports_file = os.path.join(args.work, "ports.txt")
     measured_file = os.path.join(args.work, "block_timing.tsv")
@@ -130,52 +166,69 @@ def main():
         failures.append(f"the block's own timing did not run (exit {status}, see {args.work}/block_timing.log)")
 
     # COMPARISON
+    # An output's table is read at the load of the port net in the block, rise against rise and
+    # fall against fall, and the worse of the two differences is reported.
     def compare(key):
-        model = figures.get(key)
-        measured = block.get(key)
+        figure, port, clock = key
+        model = (figures if figure != "earliest_output" else early_figures).get(("clock_to_output", port, clock)
+                                                                              if figure.endswith("_output") else key)
+        if figure.endswith("_output"):
+            side = "latest" if figure == "clock_to_output" else "earliest"
+            measured = [block.get((f"{side}_{transition}", port, clock)) for transition in ("rise", "fall")]
+            measured = None if None in measured else measured
+        else:
+            measured = block.get(key)
         if model is None and measured is None:
             return None
         if model is None:
-            return f"{key[0]} of {key[1]} against {key[2]}: {measured[0]:.4f} ns in the block, no arc in the model"
+            return f"{figure} of {port} against {clock}: in the block, no arc in the model"
         if measured is None:
-            shown = model if not isinstance(model, tuple) else max(model[1][0], model[2][0])
-            return f"{key[0]} of {key[1]} against {key[2]}: {shown:.4f} ns in the model, no such path in the block"
+            return f"{figure} of {port} against {clock}: in the model, no such path in the block"
         if isinstance(model, tuple):
             axis, rise, fall = model
-            value = max(lookup(axis, rise, measured[1]), lookup(axis, fall, measured[1]))
+            differences = [(lookup(axis, table, value[1]) - value[0], lookup(axis, table, value[1]), value[0])
+                           for table, value in zip((rise, fall), measured)]
+            difference, value, block_value = max(differences, key=lambda item: abs(item[0]))
             tolerance = args.delay_tolerance
         else:
-            value = model
+            value, block_value = model, measured[0]
+            difference = value - block_value
             tolerance = args.check_tolerance
-        difference = value - measured[0]
         compared.append((abs(difference), key))
         if abs(difference) > tolerance:
-            return (f"{key[0]} of {key[1]} against {key[2]}: model {value:.4f} ns, block {measured[0]:.4f} ns, "
+            return (f"{figure} of {port} against {clock}: model {value:.4f} ns, block {block_value:.4f} ns, "
                     f"{difference:+.4f} ns beyond {tolerance} ns")
         return None
+
+    def block_keys(port):
+        keys = set()
+        for figure, name, clock in block:
+            if name == port and figure in ("setup", "hold"):
+                keys.add((figure, name, clock))
+            elif name == port and figure.startswith("latest_"):
+                keys.add(("clock_to_output", name, clock))
+            elif name == port and figure.startswith("earliest_"):
+                keys.add(("earliest_output", name, clock))
+        return keys
 
     for name, ports in groups.items():
         compared = []
         faults = []
-        spread = []
         for port in ports:
-            keys = {key for key in list(figures) + list(block) if key[1] == port and key[0] in ("setup", "hold", "clock_to_output")}
+            keys = {key for key in figures if key[1] == port and key[0] in ("setup", "hold", "clock_to_output")}
+            keys |= {("earliest_output", port, clock) for figure, _, clock in keys if figure == "clock_to_output"}
+            keys |= block_keys(port)
             faults += [fault for fault in map(compare, sorted(keys)) if fault]
-            for figure, _, clock in keys:
-                if figure == "clock_to_output" and ("earliest_output", port, clock) in block and (figure, port, clock) in block:
-                    spread.append((block[(figure, port, clock)][0] - block[("earliest_output", port, clock)][0], port))
-        if spread:
-            gap, port = max(spread)
-            print(f"NOTE interface {name}: the earliest path to an output arrives up to {gap:.3f} ns before the latest ({port}), "
-                  f"and the model gives the latest alone")
         if faults:
             failures += [f"interface {name}: {fault}" for fault in faults]
         elif not compared:
             failures.append(f"interface {name}: none of {len(ports)} sampled ports has a figure in the model or the block")
         else:
-            largest, key = max(compared)
-            print(f"PASS interface {name}: {len(ports)} ports, {len(compared)} figures, largest difference {largest:.4f} ns "
-                  f"({key[0]} of {key[1]})")
+            largest = {}
+            for difference, key in compared:
+                largest[key[0]] = max(largest.get(key[0], (0.0, "")), (difference, key[1]))
+            shown = ", ".join(f"{figure} {value:.4f} ns ({port})" for figure, (value, port) in sorted(largest.items()))
+            print(f"PASS interface {name}: {len(ports)} ports, {len(compared)} figures, largest differences {shown}")
     compared = []
     clocks = sorted({key for key in list(figures) + list(block) if key[0].startswith("insertion_")})
     faults = [fault for fault in map(compare, clocks) if fault]
@@ -187,7 +240,7 @@ def main():
 
     for failure in failures:
         print(f"FAIL {failure}")
-    print(f"check_models: {args.model}: {'FAIL' if failures else 'PASS'}")
+    print(f"check_models: {args.late} and {args.early}: {'FAIL' if failures else 'PASS'}")
     sys.exit(1 if failures else 0)
 
 

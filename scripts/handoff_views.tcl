@@ -259,9 +259,9 @@ if {$view eq "sdc"} {
     exit
 }
 
-# TIMING MODEL
-# The model is written from the hand-off SDC without its driving cells, which would otherwise be
-# counted into every input arc and the clock insertion delay.
+# TIMING MODELS
+# The models are written from the hand-off SDC without its driving cells, which would otherwise be
+# counted into every input arc and the clock insertion delay. A set_input_transition stays.
 set source [open $out_dir/$design.$mode.sdc]
 set copy [open $work_dir/$design.$mode.sdc w]
 set dropped 0
@@ -278,7 +278,105 @@ while {[gets $source line] >= 0} {
 close $source
 close $copy
 read_sdc $work_dir/$design.$mode.sdc
-write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $out_dir/${design}_${mode}_$corner.lib.partial
-file rename -force $out_dir/${design}_${mode}_$corner.lib.partial $out_dir/${design}_${mode}_$corner.lib
-puts [format "liberty: %s at %s with RC %s, %d set_driving_cell lines left out, worst setup slack %.3f ns, worst hold slack %.3f ns" \
-    $mode $corner [dict get $corners $corner] $dropped [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# The writer sets the derates aside and gives each output the latest path alone. Its model is the
+# starting point of both models, and the figures below are what the rewrite puts into them.
+write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $work_dir/writer.lib
+
+set figures [open $work_dir/port_timing.tsv.partial w]
+puts $figures "figure\tport\tclock\tedge\ttransition\tvalue_ns"
+
+# Clock and edge (rise or fall) of a path's launching or capturing clock, from the path's tag
+proc launch_clock {path} {
+    if {![regexp {^\S+ \S+ \S+ (\S+) ([\^v]) } [$path tag] -> clock mark]} {
+        return {}
+    }
+    list $clock [expr {$mark eq "^" ? "rise" : "fall"}]
+}
+
+# SETUP AND HOLD
+# Timed with the SDC's derates in force, as sign-off times the block: setup from the latest data
+# against the earliest capture clock, hold from the earliest data against the latest. No
+# cell-delay derate at the chip reaches a check arc, so the block's own derate has to be in it.
+# Paths under a maximum delay (resets, slice_id) count as the writer counts them. Up to 1000
+# endpoints are looked at, since the worst slack need not give the largest figure of a clock.
+set inputs [lsort [lmap port [all_inputs -no_clocks] { get_full_name $port }]]
+set checked 0
+foreach name $inputs {
+    set port [get_ports $name]
+    set found 0
+    foreach transition {rise fall} {
+        foreach {side figure} {max setup min hold} {
+            set values {}
+            foreach path_end [find_timing_paths -${transition}_from $port -path_delay $side -group_path_count 1000 -endpoint_path_count 1] {
+                if {[$path_end is_unconstrained] || [$path_end target_clk] eq "NULL"} {
+                    continue
+                }
+                set path [$path_end path]
+                set delay [expr {[$path_end data_arrival_time] - [[$path start_path] arrival]}]
+                set latency [$path_end target_clk_delay]
+                if {$side eq "max"} {
+                    set value [expr {$delay - $latency + [$path_end margin]}]
+                } else {
+                    set value [expr {$latency - $delay + [$path_end margin]}]
+                }
+                set edge [expr {[[$path_end target_clk_edge] transition] eq "^" ? "rise" : "fall"}]
+                set key [list [get_name [$path_end target_clk]] $edge]
+                if {![dict exists $values $key] || $value > [dict get $values $key]} {
+                    dict set values $key $value
+                }
+            }
+            dict for {key value} $values {
+                puts $figures [format "%s\t%s\t%s\t%s\t%s\t%.6f" $figure $name {*}$key $transition [expr {$value * 1e9}]]
+                set found 1
+            }
+        }
+    }
+    incr checked $found
+}
+
+# CLOCK TO OUTPUT
+# The latest and earliest arrival at each output for a clock edge at the clock port, rise and fall
+# apart, and the port's slew in the late and the early analysis, all without derates, since the
+# chip derates these arcs as any cell's.
+unset_timing_derate
+set outputs [lsort [lmap port [all_outputs] { get_full_name $port }]]
+set timed 0
+foreach name $outputs {
+    set port [get_ports $name]
+    set values {}
+    foreach transition {rise fall} {
+        foreach {side figure} {max latest min earliest} {
+            foreach path_end [find_timing_paths -${transition}_to $port -path_delay $side -group_path_count 50 -endpoint_path_count 8] {
+                set launch [launch_clock [[$path_end path] start_path]]
+                if {[$path_end is_unconstrained] || ![llength $launch]} {
+                    continue
+                }
+                lassign $launch clock edge
+                set waveform [[lindex [get_clocks $clock] 0] waveform]
+                set value [expr {[$path_end data_arrival_time] - [lindex $waveform [expr {$edge eq "rise" ? 0 : 1}]]}]
+                set key [list $figure $clock $edge $transition]
+                if {![dict exists $values $key] || ($side eq "max") == ($value > [dict get $values $key])} {
+                    dict set values $key $value
+                }
+            }
+        }
+    }
+    dict for {key value} $values {
+        lassign $key figure clock edge transition
+        puts $figures [format "%s\t%s\t%s\t%s\t%s\t%.6f" $figure $name $clock $edge $transition [expr {$value * 1e9}]]
+    }
+    if {[dict size $values]} {
+        incr timed
+        # The port's slew of the early (min) and late (max) analysis, in ns already
+        foreach transition {rise fall} {
+            foreach {side figure} {max latest_slew min earliest_slew} {
+                puts $figures [format "%s\t%s\t-\t-\t%s\t%.6f" $figure $name $transition [get_property $port slew_${side}_$transition]]
+            }
+        }
+    }
+}
+close $figures
+file rename -force $work_dir/port_timing.tsv.partial $work_dir/port_timing.tsv
+puts [format "liberty: %s at %s with RC %s, %d set_driving_cell lines left out, %d of %d inputs checked, %d of %d outputs timed" \
+    $mode $corner [dict get $corners $corner] $dropped $checked [llength $inputs] $timed [llength $outputs]]
