@@ -33,9 +33,11 @@ the routed design.
      - outline, pins, supply straps on met5 and obstructions on li1 to met5,
        with the reserved met4 tracks left open outside the macros
    * - Liberty
-     - ``barbtail_dir_MODE_CORNER.lib``
-     - timing model for each mode (``func``, ``shift``) and corner
-       (``ss_100C_1v60``, ``tt_025C_1v80``, ``ff_n40C_1v95``), six in all
+     - ``barbtail_dir_MODE_CORNER_late.lib``,
+       ``barbtail_dir_MODE_CORNER_early.lib``
+     - late and early timing model of the cell ``barbtail_dir`` for each mode
+       (``func``, ``shift``) and corner (``ss_100C_1v60``, ``tt_025C_1v80``,
+       ``ff_n40C_1v95``), twelve in all
    * - netlist
      - ``barbtail_dir.v``
      - final Verilog netlist with the scan chains stitched
@@ -63,11 +65,12 @@ How each view is made:
   arrival at the registers. On the slow corner's session, each budget gets the
   register clock pin nearest that mean as its reference pin, and the clocks
   are propagated. The file then needs no other file, procedure or variable.
-- Each timing model is written in a session of its own, with one corner's
-  cell views and SPEF and the mode's hand-off SDC less its
-  ``set_driving_cell`` line. A session with several corners gives the fast
-  model the slow clock-to-output, and a driving cell on the clock port would
-  be counted into every arc and into the insertion delay.
+- The late and early model of a mode and corner are written in one session of
+  their own, with one corner's cell views and SPEF and the mode's hand-off
+  SDC less its ``set_driving_cell`` lines (see Timing models). A session with
+  several corners gives the fast model the slow delays, which would hide hold
+  misses at the top, and a driving cell on the clock port would be counted
+  into every arc and into the insertion delay.
 - The abstract obstructs li1 to met3 over the whole block and met5 between the
   supply straps. It keeps the block's own met4 shapes as they are, so that the
   reserved tracks stay open, and gives the met5 straps as pins.
@@ -92,17 +95,18 @@ only when the check fails on its damaged copy of a view.
    * - each SDC reads into the timer with the final netlist to its end, uses no other file, procedure or variable, matches a name in every query and leaves no endpoint unconstrained
      - ``check-sdc``
      - ``sdc-case``: a ``source`` line, a lost reference pin and a pattern of no port; the L2 outputs without output delay
-   * - each model against the block's own timing, at sampled ports of every interface (see Timing models)
+   * - each pair of models against the block's own timing, at sampled ports of every interface, and read by the timer into a small chip (see Timing models)
      - ``check-models``
-     - ``models-case``: the clock-to-output arc of the latest output scaled by 2%
+     - ``models-case``: the clock-to-output arc of the latest output scaled by 2% in the late model, that of the earliest output scaled by 0.98 in the early model, and a chip that derates the check arcs
 
-On the views of ``route-24-k`` every check passes. The 659 signal pins of the
-abstract are those of the DEF (288 on met2 on each of the north and south
-faces, 42 on met3 on the east and 41 on the west). The 781 reserved tracks
-give 1685 routes outside the macros (990.6 mm) past 67,601 met4 shapes, none
-in the way. Each model has 659 ports, with 973 arcs in ``func`` and 969 in
-``shift``. Both SDCs read to their end with every query matched (34 queries in
-``func``, 21 in ``shift``) and no unconstrained endpoint.
+On the views of run ``models-24-a``, built from the layout of ``route-24-k``,
+every check passes. The 659 signal pins of the abstract are those of the DEF
+(288 on met2 on each of the north and south faces, 42 on met3 on the east and
+41 on the west). The 781 reserved tracks give 1685 routes outside the macros
+(990.6 mm) past 67,601 met4 shapes, none in the way. Each of the twelve
+models has 659 ports, with 973 arcs in ``func`` and 969 in ``shift``. Both
+SDCs read to their end with every query matched (34 queries in ``func``, 21
+in ``shift``) and no unconstrained endpoint.
 
 Outline and placement
 ---------------------
@@ -335,9 +339,10 @@ Clocks
      - 20 MHz (50 ns), asynchronous to ``clk``
      - not used, the ring domain runs on ``clk``
 
-Each model carries the earliest and latest insertion delay of the rising edge
-at each clock port, without derates. The figures below are read from the
-Liberty models of ``route-24-k``, and ``make check-models`` finds them equal to
+Both models of a mode and corner carry the earliest and latest insertion
+delay of the rising edge at each clock port, without derates. The figures
+below are read from the Liberty models of ``route-24-k`` and are unchanged in
+those of run ``models-24-a``, and ``make check-models`` finds them equal to
 the block's own arrival at its register clock pins, timed the same way. The
 own skew check, which times with the 5% derates and its own extraction, reads
 late latencies of 4.704 to 5.299 ns for ``clk`` at ss.
@@ -538,57 +543,213 @@ synchronizers, and the worst recovery slack is 3.796 ns at ss.
 Timing models
 -------------
 
-Each model holds, for every input, a setup and a hold value against the clock
-that captures it; for every output, a clock-to-output table over its load; and
-for each clock port, the earliest and latest insertion delay of the rising
-edge.
+Each mode and corner has two models of the cell ``barbtail_dir``, a late
+model for max analysis and an early model for min analysis. The chip reads
+them as a pair, for example::
 
-Note that:
+    read_liberty -max barbtail_dir_func_ss_100C_1v60_late.lib
+    read_liberty -min barbtail_dir_func_ss_100C_1v60_early.lib
 
-- The models carry no derate. The timer sets the SDC's derates aside while it
-  writes a model, so the chip must apply its own 5% early and late derates to
-  the block's arcs, as to any cell.
-- Output loads are set aside too. An input whose path shares a cell with an
-  output's driver is a few picoseconds faster in the model than in the block
-  with 20 fF on that output.
-- An output has one clock-to-output table, the latest path. The earliest path
-  to the same output arrives earlier. Timed the way the models are written,
-  on all 340 outputs of ``route-24-k``, the gap is up to 0.527 ns at ss and
-  0.176 ns at ff (``scan_out[5]`` at both), 0.514 ns at ss on a core output
-  (``core2_snp_data[20]``) and 0.436 ns at ss on an L2 output
-  (``l2_req_data[7]``). At tt the sampled outputs of ``make check-models``
-  give up to 0.284 ns. A hold check at the chip on a path that starts at the
-  block's outputs is optimistic by that much. It must be timed with the
-  block's netlist and SPEF, or allow that margin.
+Both hold, for every input, a setup and a hold value against the clock that
+captures it; for every output, clock-to-output tables over its load; and for
+each clock port, the earliest and latest insertion delay of the rising edge.
+They differ only in the clock-to-output tables.
+
+.. list-table:: Content of the two models
+   :header-rows: 1
+
+   * - arc
+     - late model
+     - early model
+     - derate inside
+   * - clock to output, delay
+     - latest path to the output
+     - earliest path to the output
+     - none
+   * - clock to output, transition
+     - slew of the late analysis
+     - slew of the early analysis
+     - none
+   * - setup of an input
+     - latest data against the earliest capture clock
+     - as the late model
+     - the block's 5%
+   * - hold of an input
+     - earliest data against the latest capture clock
+     - as the late model
+     - the block's 5%
+   * - insertion delay
+     - earliest and latest clock tree path
+     - as the late model
+     - none
+
+The chip applies its own ``-cell_delay`` and ``-net_delay`` derates to the
+block's delay arcs, as to any cell: the early derate to the early model's
+arcs on min paths and the late derate to the late model's arcs on max paths.
+A cell-delay derate never reaches a timing check arc, so the setup and hold
+values carry the block's own 5% inside them, timed the way sign-off times the
+block. The chip must not add a ``-cell_check`` derate for the block, which
+would count it twice.
+
+How the models are made
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both models of a mode and corner come from one OpenROAD session with that
+corner's cell views and SPEF and the mode's hand-off SDC less its
+``set_driving_cell`` lines. A ``set_input_transition`` on a clock port stays,
+and the insertion delay and every clock-to-output arc then count from the
+clock pin at that transition. The session first writes the timer's own model
+(``write_timing_model``), which sets the SDC's derates aside and gives each
+output the latest path alone. It then times the block:
+
+- every input, rise and fall apart, with the derates in force: setup from the
+  latest data against the earliest capture clock, hold from the earliest data
+  against the latest capture clock, with the library check of the register
+  (up to 1000 endpoints of each input are searched)
+- every output, rise and fall apart, without derates: the latest and the
+  earliest arrival for a clock edge at the clock port, and the port's slew
+  in the late and the early analysis
+
+``scripts/early_late_models.py`` then rewrites the timer's model into the
+two. It puts the timed setup and hold values into both, keeps the timer's
+clock-to-output tables in the late model, and shifts each delay table of the
+early model by the difference between the earliest and the latest arrival at
+that output. Both paths end in the same port driver, so the shift holds over
+the load axis to within the driver's response to its input slew. The shift is
+never positive, so no point of an early table lies above the late one. Each
+transition table of the early model is likewise the late one moved by the
+difference between the port's slew in the early and the late analysis. The
+script stops on an arc without a timed figure and on a timed figure without
+an arc.
+
+Note that the clock-to-output tables are the port driver's delay over a
+lumped load, with the output loads of the SDC set aside.
+
+Every output is driven by one register through its port buffers, so the
+earliest and the latest path to an output are the same path, rise against
+rise and fall against fall. The early tables therefore lie at most 3 ps below
+the late ones (ring outputs at ss), and the early transition tables equal the
+late ones. The figure of 0.527 ns given for release 1.0 compared the latest
+rising arrival at ``scan_out[5]`` (6.782 ns at ss) with its earliest falling
+arrival (6.255 ns), and the single model of release 1.0 already held both in
+its separate rise and fall tables. A chip hold check on a block output was
+therefore optimistic by 3 ps at most, not by 0.527 ns.
+
+What release 1.0 did miss is the derate of the checks. Its setup and hold
+values were written without derates, which no chip derate adds back. With
+the 5% derates the values of run ``models-24-a`` rise as follows against the
+timer's own model:
+
+.. list-table:: Largest rise of setup and hold through the derates, run ``models-24-a``
+   :header-rows: 1
+
+   * - corner
+     - setup, interface inputs
+     - setup, resets and ``slice_id``
+     - hold
+   * - ss_100C_1v60
+     - 0.147 to 0.438 ns (``core5_snp_ready``)
+     - 0.493 ns in ``func``, 0.673 ns in ``shift``
+     - 0.193 to 0.357 ns (``core5_req_data[3]``)
+   * - tt_025C_1v80
+     - 0.080 to 0.240 ns (``core0_snp_ready``)
+     - 0.267 ns in ``func``, 0.368 ns in ``shift``
+     - 0.106 to 0.194 ns (``core5_req_data[3]``)
+   * - ff_n40C_1v95
+     - 0.053 to 0.152 ns (``core0_snp_ready``)
+     - 0.170 ns in ``func``, 0.241 ns in ``shift``
+     - 0.070 to 0.127 ns (``core5_req_data[3]``)
+
+The lower hold figures are those of ``func``. In ``shift`` the least rise of
+hold is 0.267, 0.146 and 0.097 ns at ss, tt and ff.
+
+Checks of the models
+~~~~~~~~~~~~~~~~~~~~
 
 ``make check-models`` times the block in OpenSTA with the final netlist, the
-corner's SPEF and the SDC that the model was written from, with the derates
-set aside as the model writer does. It compares three figures at ten inputs
-and ten outputs of each interface (north cores, south cores, L2, ring and
-scan): the two with the largest figures of each kind and the rest spread over
-the port names. Setup is the latest arrival at the port, from the clock edge
-at the clock port, that meets every register check behind it, and hold the
-earliest. Clock to output is read from the model's table at the load of the
-port net in the block (its wire and the SDC's 20 fF).
+corner's SPEF and the SDC that the models were written from. It compares, at
+ten inputs and ten outputs of each interface (north cores, south cores, L2,
+ring and scan):
 
-The tolerances follow from what the model leaves out, since the model and the
-check use the same timer on the same netlist, SPEF and SDC:
+- setup and hold of each input in both models with the block's own, timed
+  with the derates in force (setup from the latest data against the earliest
+  clock, hold from the earliest data against the latest clock)
+- the late clock-to-output tables with the latest arrival at the output and
+  the early tables with the earliest, rise against rise and fall against
+  fall, without derates; a table is read at the load of the port net in the
+  block (its wire and the SDC's 20 fF)
+- the insertion delays with the block's own arrival at its register clock
+  pins, without derates
 
-- Setup, hold and insertion delay: 10 ps. The model's figures equal the
-  block's to the printed digit except where an input path passes an output's
-  driver, which is timed unloaded in the model. 10 ps is also a fifth of the
-  50 ps hold uncertainty, so an error that the check lets through cannot take
-  more than that share of the chip's hold margin.
+The sample takes the two ports with the largest figures of each kind, the two
+outputs with the widest early-to-late gap and the rest spread over the port
+names. Over every output, no point of an early table may lie above the late
+one, and the two models must have the same arcs, checks and insertion
+delays.
+
+The check then reads the pair into a small chip in OpenSTA, with the late
+model as ``-max`` and the early one as ``-min``, 5% early and late cell and
+net derates, and a clock that reaches the block's clock pin without delay.
+It times the output with the widest gap and an input with setup and hold
+arcs. The min path from the output must take the early table and the max
+path the late table, each with its derate, and the setup and hold margins at
+the input must be the model's values with and without the derates. Since the
+two tables of an output can be equal, the chip is timed twice more, with the
+early table moved 1 ns earlier and with the late table moved 1 ns later, and
+only the min path and only the max path may follow. A chip that also derates
+check arcs (``-cell_check``) makes the check fail.
+
+The tolerances follow from what the models leave out, since the models and
+the check use the same timer on the same netlist, SPEF and SDC:
+
+- Setup, hold and insertion delay: 10 ps. The session and the check time the
+  same paths, and the insertion delay equals the block's to the printed
+  digit. Setup differs by a few picoseconds on inputs whose paths the
+  session's timer and the stand-alone one time slightly apart. 10 ps is also
+  a fifth of the 50 ps hold uncertainty, so an error that the check lets
+  through cannot take more than that share of the chip's hold margin.
 - Clock to output: 20 ps. The table is the output driver's own delay table
   over a lumped load, so it misses the resistance of the wire between the
   driver and the pin, which the block sees with its extracted RC. Together
   with the 10 ps above this gives 20 ps, while a model of the wrong corner or
-  an arc scaled by 2% is off by 0.1 ns or more.
+  an arc scaled by 2% is off by 0.1 ns or more. The early table is the late
+  one shifted by a gap timed at the same load, so it carries the same error.
 
-On ``route-24-k`` every model passes. The largest difference was 6.2 ps at
-ss, 7.4 ps at tt and 4.2 ps at ff, each a clock-to-output table of the L2 or
-ring outputs, with the same figures in both modes, and the insertion delays
-were equal to the block's.
+On the views of run ``models-24-a`` (the layout of ``route-24-k``) every
+pair passes in both modes, with the same figures in ``func`` and ``shift``:
+
+.. list-table:: Largest difference of the models from the block, run ``models-24-a``
+   :header-rows: 1
+
+   * - figure
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - late clock to output
+     - 7.1 ps (``ring_out_data[3]``)
+     - 7.9 ps (``core1_snp_data[30]``)
+     - 4.5 ps (``scan_out[4]``)
+   * - early clock to output
+     - 7.1 ps (``ring_out_data[3]``)
+     - 7.9 ps (``core1_snp_data[30]``)
+     - 4.5 ps (``scan_out[4]``)
+   * - setup
+     - 0.2 ps (``core5_snp_ready``)
+     - 3.0 ps (``core5_snp_ready``)
+     - 3.4 ps (``core5_snp_ready``)
+   * - hold
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - insertion delay
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+
+The chip reading passes for every pair. ``core0_cpl_data[0]`` takes the
+early arc on min paths and the late arc on max paths, each with its 5%
+derate, and the setup and hold margins of ``core0_ack_valid`` are the
+model's values with and without the derates.
 
 Rules the slice relies on
 -------------------------
@@ -741,7 +902,10 @@ and the models use at every corner with a 10% derate:
 
 The views have these known limits:
 
-- The Liberty models carry the latest clock-to-output alone, so a chip hold
-  check on a block output is optimistic by up to 0.527 ns at ss and 0.176 ns
-  at ff (see Timing models).
-- The models carry no derate and set output loads aside.
+- The delay arcs of the models carry no derate, and their clock-to-output
+  tables set the output loads aside and lump the wire of the port net into
+  its load (see Timing models).
+- The early model's tables are the late ones moved by a gap that is timed at
+  the port's own load only. On this layout the gap is 3 ps at most, so the
+  two models of a mode and corner are nearly equal, and no check can tell an
+  early model that holds the late tables from a correct one.

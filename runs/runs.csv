@@ -35,3 +35,4 @@ route-24-k,2026-12-24,8b46f58 closure RTL (P2 P3 P4 S1) on the frozen outline wi
 signoff-24-e,2026-12-24,whole sign-off of route-24-k with the bench of 3082532; SIGNOFF PASS,sign-off,0.127,0.00,0.108,0,0,67258,5808448,50.72
 signoff-24-f,2026-12-24,make signoff from a clean checkout of b1007a0 (mutant 7 test merged) then signoff run --release: same DEF as route-24-k; SIGNOFF PASS both; own checks 11 passed,sign-off,0.127,0.00,0.108,0,0,67258,5808448,50.72
 release-1.0,2026-12-24,make signoff and signoff run --release from a clean checkout of a9b7370 (tag release-1.0) with an empty home and build: same DEF and GDS as route-24-k; SIGNOFF PASS both; own checks 11 passed; 89 min,sign-off,0.127,0.00,0.108,0,0,67258,5808448,50.72
+models-24-a,2026-12-24,late and early Liberty models of the route-24-k views at b06dc50 (setup and hold with the 5% derates; early tables at most 3 ps below the late); check-models and the chip reading PASS in both modes at 3 corners,hand-off views,,,,,,67258,5808448,50.72
