@@ -39,3 +39,4 @@ corr-24-a,2026-12-24,signoff --only slack on route-24-k (d078a19); the flow's ow
 corr-24-b,2026-12-24,1429f00 ECO and final timing on openroad's extraction with the kit's via resistance; make finish from the detailed route of route-24-k; 32 ECO hold buffers against 13 so the final DEF changed (flow's figures),detailed route,0.127,0.00,0.108,0,0,,5808448,50.73
 corr-24-c,2026-12-24,signoff --only slack and electrical on corr-24-b; both pass,sign-off (slack electrical),0.127,0.00,0.108,,,,5808448,50.73
 corr-24-d,2026-12-24,signoff --only routing and antenna on corr-24-b; both pass,sign-off (routing antenna),,,,,,,5808448,50.73
+models-24-a,2026-12-24,late and early Liberty models of the route-24-k views at b06dc50 (setup and hold with the 5% derates; early tables at most 3 ps below the late); check-models and the chip reading PASS in both modes at 3 corners,hand-off views,,,,,,67258,5808448,50.72
