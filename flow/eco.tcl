@@ -110,8 +110,45 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# LATE REGISTER CLOCK PINS
+# A register clock pin that arrives more than the skew window after the earliest register or
+# macro pin of its clock is hung one level up in the same way, as long as its buffer's input
+# does not arrive before that earliest pin. This takes the last leaves of a slow branch back
+# inside the skew limit without touching the rest of the tree.
+set skew_window [expr {$skew_limit - 0.05}]
+set earliest_arrival {}
+set register_clock_pins {}
+foreach clock [list $core_clock_port $ring_clock_port] {
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        # The register list ignores case analysis: only pins that this clock alone reaches count,
+        # as in the own skew check.
+        if {[get_name [get_property $pin clocks]] ne $clock} {
+            continue
+        }
+        set late [get_property $pin arrival_max_rise]
+        set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+        if {![string is double -strict $late] || abs($late) >= 1e6 || [string match $clock_gate_pattern [$master getName]]} {
+            continue
+        }
+        if {![dict exists $earliest_arrival $clock] || $late < [dict get $earliest_arrival $clock]} {
+            dict set earliest_arrival $clock $late
+        }
+        if {![$master isBlock]} {
+            lappend pins $pin $late
+        }
+    }
+    foreach {pin late} $pins {
+        if {$late - [dict get $earliest_arrival $clock] > $skew_window} {
+            lappend register_clock_pins [sta::sta_to_db_pin $pin]
+        }
+    }
+}
+
 set rehung_nets {}
-foreach iterm $macro_clock_pins {
+set rehung_pins 0
+foreach iterm [concat $macro_clock_pins $register_clock_pins] {
     set net [$iterm getNet]
     set pin [sta::db_to_sta_pin $iterm]
     set clocks [get_name [get_property $pin clocks]]
@@ -136,16 +173,25 @@ foreach iterm $macro_clock_pins {
         continue
     }
     set upper_late [get_property [sta::db_to_sta_pin [lindex $inputs 0]] arrival_max_rise]
-    if {abs($upper_late - $mean) >= abs($late - $mean)} {
-        continue
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        if {abs($upper_late - $mean) >= abs($late - $mean)} {
+            continue
+        }
+        set kind "macro clock pin"
+    } else {
+        if {$upper_late < [dict get $earliest_arrival $clocks]} {
+            continue
+        }
+        set kind "late register clock pin"
     }
     set upper [[lindex $inputs 0] getNet]
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     $iterm disconnect
     $iterm connect $upper
+    incr rehung_pins
     dict set rehung_nets [$upper getName] $upper
-    puts [format "macro clock pin %s: %.3f ns from the registers' mean (%.3f ns), buffer input %.3f ns; now on %s" \
-        $name [expr {$late - $mean}] $mean [expr {$upper_late - $mean}] [$upper getName]]
+    puts [format "%s %s: %.3f ns from the registers' mean (%.3f ns), buffer input %.3f ns; now on %s" \
+        $kind $name [expr {$late - $mean}] $mean [expr {$upper_late - $mean}] [$upper getName]]
     set loads 0
     foreach load [$net getITerms] {
         if {[$load isInputSignal]} {
@@ -165,7 +211,7 @@ dict for {name net} $rehung_nets {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "macro clock pins hung one level up: [dict size $rehung_nets] nets changed"
+puts "clock pins hung one level up: $rehung_pins pins, [dict size $rehung_nets] nets changed"
 
 unset_case_analysis [get_ports $test_ports]
 repair_design
