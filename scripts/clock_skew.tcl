@@ -41,13 +41,19 @@ if {$spef_file ne ""} {
     read_spef $spef_file
     set parasitics "SPEF $spef_file"
 } else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rules_file
+    # The flow's extraction session gives the cuts the kit's resistance, as sign-off does.
     set extracted $report_dir/$design.$corner.spef
-    write_spef $extracted
+    set ::env(EXTRACT_DEF) $def_file
+    set ::env(EXTRACT_RULES) $rules_file
+    set ::env(EXTRACT_SPEF) $extracted
+    set extract_log $report_dir/extract_$corner.log
+    if {[catch {exec openroad -no_init -exit -threads 1 flow/extract.tcl >& $extract_log}] || ![file exists $extracted]} {
+        puts "FAIL clock skew at $corner: extraction failed, see $extract_log"
+        exit 1
+    }
     read_spef $extracted
     file delete $extracted
-    set parasitics "extracted with $rules_file"
+    set parasitics "extracted with $rules_file and the kit's via resistance"
 }
 
 # CONSTRAINTS
@@ -175,6 +181,28 @@ foreach clock $clocks {
         result 0 "$clock skew at $corner" "no register clock pin with a propagated clock"
         continue
     }
+
+    # CLOCK PORT
+    # The chip's clock buffer (the constraints' driving cell) and the wire from the pin reach the
+    # root buffer at this time. The timing models count insertion from the pin, with the
+    # transition that this driver gives there, and leave the driver's own delay to the chip.
+    set port_net [get_nets -quiet $clock]
+    set roots [expr {$port_net eq "" ? {} : [get_pins -quiet -of_objects $port_net -filter "direction == input"]}]
+    if {[llength $roots] != 1} {
+        result 0 "$clock port at $corner" "[llength $roots] loads on the port net, not one root buffer"
+        continue
+    }
+    with_output_to_variable net_report [list report_net -digits 4 $clock]
+    if {![regexp {Pin capacitance:\s*(\S+)} $net_report -> pin_load] || ![regexp {Wire capacitance:\s*(\S+)} $net_report -> wire_load]} {
+        result 0 "$clock port at $corner" "no load in the net report"
+        continue
+    }
+    set pin [sta::get_port_pin [get_ports $clock]]
+    puts [format "%s port: load %s pF of pins and %s pF of wire, transition at the pin %.4f ns rising and %.4f falling" \
+        $clock $pin_load $wire_load [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+    puts [format "  driver and wire to the root buffer %s: late %.4f ns, early %.4f ns" [get_full_name $roots] \
+        [get_property $roots arrival_max_rise] [get_property $roots arrival_min_rise]]
+
     set by_late [lsort -real -index 3 $latencies]
     set by_early [lsort -real -index 2 $latencies]
     set late_min [lindex $by_late 0 3]

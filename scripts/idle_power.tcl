@@ -45,9 +45,14 @@ if {$clock_tree} {
 # A placed one has no wires, so its parasitics are estimated from placement, and its figures are
 # estimates.
 if {$::env(POWER_PARASITICS) eq "extract"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(POWER_EXTRACTION_RULES)
-    write_spef $report_dir/parasitics.spef
+    set ::env(EXTRACT_DEF) $def_file
+    set ::env(EXTRACT_RULES) $::env(POWER_EXTRACTION_RULES)
+    set ::env(EXTRACT_SPEF) $report_dir/parasitics.spef
+    if {[catch {exec openroad -no_init -exit -threads 1 flow/extract.tcl >& $report_dir/extract.log}] \
+            || ![file exists $report_dir/parasitics.spef]} {
+        result 0 "parasitics" "extraction failed, see $report_dir/extract.log"
+        finish
+    }
     read_spef $report_dir/parasitics.spef
     file delete $report_dir/parasitics.spef
 } elseif {$::env(POWER_PARASITICS) eq "estimate"} {
