@@ -55,5 +55,41 @@ if {$loose ne {}} {
     error "ports without a pin side: $loose"
 }
 
-place_pins -hor_layers $pin_layer_we -ver_layers $pin_layer_ns \
-    -corner_avoidance $pin_corner_keepout -min_distance 2 -min_distance_in_tracks
+# FIXED PIN POSITIONS
+# With a pin position file the pins keep the places of the released layout that it was written
+# from, so that a release that changes no port keeps the chip's pins; the side regions above then
+# serve only the check that every port has a side. Without the file, the pins are placed from
+# the placement.
+if {$pin_positions_file eq ""} {
+    place_pins -hor_layers $pin_layer_we -ver_layers $pin_layer_ns \
+        -corner_avoidance $pin_corner_keepout -min_distance 2 -min_distance_in_tracks
+} else {
+    source $pin_positions_file
+    set tech [ord::get_db_tech]
+    set block [ord::get_db_block]
+    set placed 0
+    foreach row $pin_positions {
+        lassign $row name layer x0 y0 x1 y1
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "$pin_positions_file: no port $name"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+        $bpin setPlacementStatus PLACED
+        incr placed
+    }
+    set unplaced {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+            lappend unplaced [$bterm getName]
+        }
+    }
+    if {$unplaced ne {} || $placed != [llength $constrained]} {
+        error "$pin_positions_file places $placed pins of [llength $constrained]; without a place: $unplaced"
+    }
+    puts "pins: $placed placed from $pin_positions_file"
+}

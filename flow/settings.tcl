@@ -49,6 +49,9 @@ set pins_west_middle {clk rst_n ring_clk ring_rst_n ring_in_* ring_out_*}
 set pins_west {scan_in* scan_out* scan_en test_mode slice_id}
 set west_east_pin_span 240.0     ;# pins of the middle window, centred on the core
 set pin_corner_keepout 120.0
+# The pins of release 1.0, kept so that a release that changes no port keeps the chip's pins
+# (empty: place them from the placement)
+set pin_positions_file flow/pin_positions.tcl
 
 # MANUFACTURING RULES
 set reserved_layer met4
@@ -124,6 +127,7 @@ set leaf_clock_slew 0.15         ;# ns, register clock slew of the built tree at
 
 # CLOCK TREE
 set clock_buffer_pattern *__clkbuf_*
+set clock_buffer_largest sky130_fd_sc_hd__clkbuf_16   ;# a late branch's buffer is upsized to this in the ECO
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_gate_pattern *__sdlclkp_*

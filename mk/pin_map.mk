@@ -66,3 +66,13 @@ pin-map-check-case: $(PIN_MAP_KIT_LEF)
 	    || { cat $(PIN_MAP_CASE_DIR)/check.log; echo "pin-map-check-case: the check passed a moved pin"; exit 1; }
 	@grep '^FAIL pin map: .* differs' $(PIN_MAP_CASE_DIR)/check.log
 	@echo "pin-map-check-case: the check found the moved pin"
+
+# PIN POSITIONS
+# The flow's pin position file from a final DEF: make pin-positions PIN_DEF=... PIN_RUN=NAME.
+.PHONY: pin-positions
+pin-positions:
+	@test -n "$(PIN_DEF)" -a -n "$(PIN_RUN)" || { echo "pin-positions: give PIN_DEF and PIN_RUN"; exit 1; }
+	@KIT_VIEWS=$(BUILD)/kit PIN_DEF=$(PIN_DEF) PIN_POSITIONS_RUN="$(PIN_RUN)" PIN_POSITIONS_OUT=flow/pin_positions.tcl \
+	    openroad -no_init -exit scripts/pin_positions.tcl > $(BUILD)/pin_positions.log 2>&1 \
+	    || { tail -5 $(BUILD)/pin_positions.log; exit 1; }
+	@tail -1 $(BUILD)/pin_positions.log
