@@ -43,7 +43,7 @@ scan-stitch: $(FLOW_DIR)/6_stitch.odb
 place: $(FLOW_DIR)/7_place.odb
 
 $(BUILD)/stamps/floorplan.stamp: $(BUILD)/stamps/kit.stamp $(FLOW_NETLIST) FORCE
-	@$(STAMP) $@ flow/settings.tcl $(FLOW_TOOL_OPTIONS) flow/floorplan.tcl flow/pins.tcl $(FLOW_NETLIST) $(FLOW_SDC_ALL) $<
+	@$(STAMP) $@ flow/settings.tcl $(FLOW_TOOL_OPTIONS) flow/floorplan.tcl flow/pins.tcl flow/pin_positions.tcl $(FLOW_NETLIST) $(FLOW_SDC_ALL) $<
 
 $(BUILD)/stamps/scan_swap.stamp: $(BUILD)/stamps/floorplan.stamp FORCE
 	@$(STAMP) $@ flow/settings.tcl flow/scan_swap.tcl $<
@@ -61,7 +61,7 @@ $(BUILD)/stamps/scan_stitch.stamp: $(BUILD)/stamps/global_place.stamp FORCE
 	@$(STAMP) $@ flow/settings.tcl flow/scan_stitch.tcl $<
 
 $(BUILD)/stamps/detail_place.stamp: $(BUILD)/stamps/scan_stitch.stamp FORCE
-	@$(STAMP) $@ flow/settings.tcl flow/detail_place.tcl flow/pins.tcl flow/spares.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<
+	@$(STAMP) $@ flow/settings.tcl flow/detail_place.tcl flow/pins.tcl flow/pin_positions.tcl flow/spares.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<
 
 $(FLOW_DIR)/1_floorplan.odb: $(BUILD)/stamps/floorplan.stamp | $(KIT_DIR)/$(SRAM).lef
 	@$(call PNR_RUN,floorplan)
