@@ -166,11 +166,47 @@ if {$view eq "abstract"} {
 # PARASITICS
 set spef_file $out_dir/${design}_$corner.spef
 if {$view eq "spef"} {
-    define_process_corner -ext_model_index 0 [dict get $corners $corner]
-    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.[dict get $corners $corner].calibre
-    write_spef $spef_file.partial
-    file rename -force $spef_file.partial $spef_file
-    puts "spef: $corner with RC [dict get $corners $corner], [llength [get_nets *]] nets"
+    # The flow's extraction session, which gives the cuts the kit's resistance as sign-off does
+    set ::env(EXTRACT_DEF) $def_file
+    set ::env(EXTRACT_RULES) $rules_dir/rules.openrcx.sky130A.[dict get $corners $corner].calibre
+    set ::env(EXTRACT_SPEF) $spef_file
+    file delete $spef_file
+    if {[catch {exec openroad -no_init -exit -threads 1 flow/extract.tcl >& $work_dir/extract.log}] || ![file exists $spef_file]} {
+        error "extraction at $corner failed, see $work_dir/extract.log"
+    }
+    read_spef $spef_file
+
+    # CLOCK PORTS
+    # The load of each clock port (pins and wire to the root buffer) and the transition that the
+    # chip's clock buffer of the constraints gives there, at this corner. The models take the
+    # transition in place of the driving cell.
+    set drivers 0
+    set common [open constraints/$design.common.sdc]
+    foreach line [split [read $common] "\n"] {
+        if {[regexp {^\s*set_driving_cell\s.*\[get_ports \{?([^\]\}]*)\}?\]\s*$} $line -> names]
+                && [llength $names] && [llength [lsearch -all -inline -not -regexp $names "^($core_clock_port|$ring_clock_port)\$"]] == 0} {
+            eval $line
+            incr drivers
+        }
+    }
+    close $common
+    if {$drivers != 1} {
+        error "$design.common.sdc: $drivers set_driving_cell lines for the clock ports alone, not one"
+    }
+    set ports [open $work_dir/clock_ports.tsv.partial w]
+    puts $ports "port\tpin_load_pf\twire_load_pf\ttransition_rise_ns\ttransition_fall_ns"
+    foreach clock [list $core_clock_port $ring_clock_port] {
+        with_output_to_variable net_report [list report_net -digits 5 $clock]
+        if {![regexp {Pin capacitance:\s*(\S+)} $net_report -> pin_load] || ![regexp {Wire capacitance:\s*(\S+)} $net_report -> wire_load]} {
+            error "no load in the report of net $clock"
+        }
+        set pin [sta::get_port_pin [get_ports $clock]]
+        puts $ports [format "%s\t%s\t%s\t%.5f\t%.5f" $clock $pin_load $wire_load \
+            [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+    }
+    close $ports
+    file rename -force $work_dir/clock_ports.tsv.partial $work_dir/clock_ports.tsv
+    puts "spef: $corner with RC [dict get $corners $corner] and the kit's via resistance, [llength [get_nets *]] nets"
     exit
 }
 read_spef $spef_file
@@ -261,7 +297,8 @@ if {$view eq "sdc"} {
 
 # TIMING MODELS
 # The models are written from the hand-off SDC without its driving cells, which would otherwise be
-# counted into every input arc and the clock insertion delay. A set_input_transition stays.
+# counted into every input arc and the clock insertion delay. A set_input_transition stays, and the
+# clock ports get the transition of their driver (below).
 set source [open $out_dir/$design.$mode.sdc]
 set copy [open $work_dir/$design.$mode.sdc w]
 set dropped 0
@@ -276,7 +313,23 @@ while {[gets $source line] >= 0} {
     puts $copy $line
 }
 close $source
+# The clock ports keep the transition of the chip's clock buffer, measured in this corner's SPEF
+# session, so that insertion counts from the pin as the chip's tree drives it.
+set clock_ports [open $out_dir/work/spef-$corner/clock_ports.tsv]
+gets $clock_ports
+set transitions 0
+puts $copy "\n# CLOCK PORT TRANSITION\n# The transition that the constraints' clock buffer gives at each clock pin at $corner, in place of\n# its driving cell, which the models leave out."
+while {[gets $clock_ports line] >= 0} {
+    lassign [split $line "\t"] port pin_load wire_load rise fall
+    puts $copy [format "set_input_transition -rise %.5f \[get_ports {%s}\]" $rise $port]
+    puts $copy [format "set_input_transition -fall %.5f \[get_ports {%s}\]" $fall $port]
+    incr transitions
+}
+close $clock_ports
 close $copy
+if {$transitions != 2} {
+    error "clock_ports.tsv at $corner gives $transitions clock ports, not two"
+}
 read_sdc $work_dir/$design.$mode.sdc
 
 # The writer sets the derates aside and gives each output the latest path alone. Its model is the
