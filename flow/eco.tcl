@@ -113,17 +113,17 @@ foreach inst [$block getInsts] {
 
 # LATE REGISTER CLOCK PINS
 # A register clock pin that arrives more than the skew window after the earliest register or
-# macro pin of its clock is hung one level up in the same way, as long as its buffer's input
-# does not arrive before that earliest pin. This takes the last leaves of a slow branch back
-# inside the skew limit without touching the rest of the tree.
+# macro pin of its clock lies on a slow branch. The nearest clock buffer above it that is not yet
+# of the largest size takes that size: a stronger driver makes its edge earlier and sharper,
+# where hanging the pins one level up (as for the macros) loaded the upper net until its edge
+# broke the clock slew limit. Only pins that this clock alone reaches count, as in the own skew
+# check, since the register list ignores case analysis.
 set skew_window [expr {$skew_limit - 0.05}]
 set earliest_arrival {}
-set register_clock_pins {}
+set late_pins {}
 foreach clock [list $core_clock_port $ring_clock_port] {
     set pins {}
     foreach pin [all_registers -clock $clock -clock_pins] {
-        # The register list ignores case analysis: only pins that this clock alone reaches count,
-        # as in the own skew check.
         if {[get_name [get_property $pin clocks]] ne $clock} {
             continue
         }
@@ -141,14 +141,44 @@ foreach clock [list $core_clock_port $ring_clock_port] {
     }
     foreach {pin late} $pins {
         if {$late - [dict get $earliest_arrival $clock] > $skew_window} {
-            lappend register_clock_pins [sta::sta_to_db_pin $pin]
+            lappend late_pins [sta::sta_to_db_pin $pin]
         }
     }
 }
+set largest_buffer [[ord::get_db] findMaster $clock_buffer_largest]
+set upsized {}
+foreach iterm $late_pins {
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+        set buffer [$driver getInst]
+        set master [[$buffer getMaster] getName]
+        if {![string match $clock_buffer_pattern $master]} {
+            break
+        }
+        if {$master ne $clock_buffer_largest} {
+            if {![dict exists $upsized [$buffer getName]]} {
+                dict set upsized [$buffer getName] $master
+                $buffer swapMaster $largest_buffer
+                $buffer setPlacementStatus PLACED
+            }
+            break
+        }
+        set net "NULL"
+        foreach buffer_iterm [$buffer getITerms] {
+            if {[$buffer_iterm isInputSignal]} {
+                set net [$buffer_iterm getNet]
+            }
+        }
+    }
+}
+dict for {name master} $upsized {
+    puts "clock buffer $name above late register clock pins: $master -> $clock_buffer_largest"
+}
+puts [format "late register clock pins: %d more than %.2f ns after their clock's earliest pin, %d clock buffers upsized" \
+    [llength $late_pins] $skew_window [dict size $upsized]]
 
 set rehung_nets {}
-set rehung_pins 0
-foreach iterm [concat $macro_clock_pins $register_clock_pins] {
+foreach iterm $macro_clock_pins {
     set net [$iterm getNet]
     set pin [sta::db_to_sta_pin $iterm]
     set clocks [get_name [get_property $pin clocks]]
@@ -173,25 +203,16 @@ foreach iterm [concat $macro_clock_pins $register_clock_pins] {
         continue
     }
     set upper_late [get_property [sta::db_to_sta_pin [lindex $inputs 0]] arrival_max_rise]
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        if {abs($upper_late - $mean) >= abs($late - $mean)} {
-            continue
-        }
-        set kind "macro clock pin"
-    } else {
-        if {$upper_late < [dict get $earliest_arrival $clocks]} {
-            continue
-        }
-        set kind "late register clock pin"
+    if {abs($upper_late - $mean) >= abs($late - $mean)} {
+        continue
     }
     set upper [[lindex $inputs 0] getNet]
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     $iterm disconnect
     $iterm connect $upper
-    incr rehung_pins
     dict set rehung_nets [$upper getName] $upper
-    puts [format "%s %s: %.3f ns from the registers' mean (%.3f ns), buffer input %.3f ns; now on %s" \
-        $kind $name [expr {$late - $mean}] $mean [expr {$upper_late - $mean}] [$upper getName]]
+    puts [format "macro clock pin %s: %.3f ns from the registers' mean (%.3f ns), buffer input %.3f ns; now on %s" \
+        $name [expr {$late - $mean}] $mean [expr {$upper_late - $mean}] [$upper getName]]
     set loads 0
     foreach load [$net getITerms] {
         if {[$load isInputSignal]} {
@@ -211,7 +232,7 @@ dict for {name net} $rehung_nets {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "clock pins hung one level up: $rehung_pins pins, [dict size $rehung_nets] nets changed"
+puts "macro clock pins hung one level up: [dict size $rehung_nets] nets changed"
 
 unset_case_analysis [get_ports $test_ports]
 repair_design
