@@ -76,3 +76,19 @@ pin-positions:
 	    openroad -no_init -exit scripts/pin_positions.tcl > $(BUILD)/pin_positions.log 2>&1 \
 	    || { tail -5 $(BUILD)/pin_positions.log; exit 1; }
 	@tail -1 $(BUILD)/pin_positions.log
+
+# The committed pin position file must place every pin of the floorplan, and a copy that lacks
+# one pin must stop the floorplan's pin step.
+.PHONY: pin-positions-case
+pin-positions-case: $(BUILD)/flow/1_floorplan.odb
+	@mkdir -p $(PIN_MAP_DIR)/case
+	@grep -v '^    {clk met3 ' flow/pin_positions.tcl > $(PIN_MAP_DIR)/case/no_clk.tcl
+	@KIT_VIEWS=$(BUILD)/kit PIN_CASE_DEF=$(BUILD)/flow/barbtail_dir.floorplan.def PIN_CASE_FILE=flow/pin_positions.tcl \
+	    openroad -no_init -exit tests/cases/pin_positions/place_pins.tcl > $(PIN_MAP_DIR)/case/committed.log 2>&1 \
+	    || { tail -5 $(PIN_MAP_DIR)/case/committed.log; echo "pin-positions-case: the committed file failed"; exit 1; }
+	@grep -m1 '^pins: 659 placed from' $(PIN_MAP_DIR)/case/committed.log
+	@! KIT_VIEWS=$(BUILD)/kit PIN_CASE_DEF=$(BUILD)/flow/barbtail_dir.floorplan.def PIN_CASE_FILE=$(PIN_MAP_DIR)/case/no_clk.tcl \
+	    openroad -no_init -exit tests/cases/pin_positions/place_pins.tcl > $(PIN_MAP_DIR)/case/no_clk.log 2>&1 \
+	    || { echo "pin-positions-case: a file without clk passed"; exit 1; }
+	@grep -m1 'places 658 pins of 659' $(PIN_MAP_DIR)/case/no_clk.log
+	@echo "pin-positions-case: the committed file places every pin and the copy without clk stops"
