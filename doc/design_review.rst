@@ -512,3 +512,69 @@ started the strap.
      - L
      - Such an acknowledge is a protocol error and is ignored.
      - rule only, no directed test
+
+Review of the hand-off (release 1.0.1)
+--------------------------------------
+
+Release 1.0.1 answers four findings of a reading of the release 1.0
+hand-off as the chip team would read it. H rows are those findings. The RTL
+does not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 5 32 20
+
+   * - #
+     - failing case
+     - sev
+     - decision
+     - covered by
+   * - H1
+     - Each output of the Liberty models had one clock-to-output table, the
+       latest path, so a chip hold check on a path from a block output was
+       said to be optimistic by up to 0.527 ns at ss.
+     - H
+     - A late and an early model for each mode and corner, read with
+       ``read_liberty -max`` and ``-min``. The 0.527 ns compared a rising
+       with a falling arrival; the earliest and latest path to an output
+       are the same path, and the early tables lie at most a few
+       picoseconds below the late ones. What release 1.0 did miss is the
+       block's 5% derate in the setup and hold values, which both models
+       now carry (up to +0.56 ns of setup and +0.37 ns of hold at ss).
+     - ``make check-models``; ``make models-case`` (a clock-to-output arc
+       scaled by 2% in the late model and by 0.98 in the early one, and a
+       chip that derates check arcs). A copy whose early table is the late
+       one is not failed, since the two differ by less than the 20 ps
+       tolerance (integration notes, Timing models).
+   * - H2
+     - The constraints drove every input with a ``buf_2``, the clock ports
+       included, while the models left the driving cells out, so the own
+       skew check read clock arrivals about 0.25 ns later at ss than the
+       models' insertion delay with the derate.
+     - H
+     - The clock ports get a ``clkbuf_8`` of the chip's tree in lines of
+       their own, in the constraints and in sign-off's port limits, and the
+       models get that buffer's transition at the pin. The integration notes
+       give each clock pin's load and transition, and the models' insertion
+       agrees with the own check's arrivals once the derate and the driver
+       are added. The layout was rebuilt with release 1.0's pins, and the
+       ECO upsizes the buffers above late register clock pins.
+     - ``make clock-skew`` (and ``make clock-skew-case``); sign-off's sdc
+       check on the clock ports' driver; ``make check-models`` on insertion
+       delay
+   * - H3
+     - The flow's final timing read -0.054 ns where sign-off read
+       +0.127 ns on the same paths, so the ECO worked from figures that
+       sign-off did not share.
+     - M
+     - The ECO, the final report and the own checks extract in OpenROAD
+       with the kit's via resistance, as sign-off does; the router's own
+       extraction read 12% more capacitance.
+     - the correlation run record (Final timing against sign-off:
+       extraction) and the release record, which give both timers' figures
+   * - H4
+     - The README and the release record named a tag that the repository
+       does not hold.
+     - L
+     - Each release is named by its commit.
+     - the release records

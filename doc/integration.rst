@@ -2,14 +2,18 @@ Barbtail-DIR integration notes
 ==============================
 
 Barbtail-DIR is delivered as one flat hard macro, ``barbtail_dir``, for sky130
-HD. It holds 67,258 placed cells and eight ``sky130_sram_2kbyte_1rw1r_32x512_8``
+HD. It holds 65,172 placed cells and eight ``sky130_sram_2kbyte_1rw1r_32x512_8``
 macros and runs at 78 MHz. The MCU places it twice, one instance for each value
 of line address bit 0. The ports and their behaviour are in the interface
 specification, and the floorplan, clocking and budgets in the specification.
 
-Every figure below names its run. The layout and the hand-off views are those
-of run ``route-24-k``, and the sign-off figures come from run ``signoff-24-e``
-on that layout, which gave SIGNOFF PASS.
+Every figure below names its run. The layout of release 1.0.1 is that of run
+``route-24-o``, its hand-off views those of run ``models-24-b``, and its
+sign-off figures come from run ``signoff-24-h`` on that layout, which gave
+SIGNOFF PASS. The outline, macros, pins, supply straps and reserved tracks
+are those of release 1.0 (run ``route-24-k``): the floorplan fixes them, and
+the pins are placed from release 1.0's positions, which the pin map check
+holds.
 
 Hand-off views
 --------------
@@ -59,7 +63,11 @@ the routed design.
 How each view is made:
 
 - Each corner's SPEF is extracted in a session of its own with the kit's RC
-  rules for that corner: maximum at ss, nominal at tt and minimum at ff.
+  rules for that corner (maximum at ss, nominal at tt and minimum at ff) and
+  the kit's via resistance, as the flow's final timing and sign-off extract.
+  The same session reads back the SPEF and records the load of each clock
+  port and the transition that the constraints' clock buffer gives there
+  (see Clocks).
 - The SDC of a mode is the mode's constraint file with the common file written
   in and every comment kept. The port budgets count from the mean clock
   arrival at the registers. On the slow corner's session, each budget gets the
@@ -70,7 +78,9 @@ How each view is made:
   SDC less its ``set_driving_cell`` lines (see Timing models). A session with
   several corners gives the fast model the slow delays, which would hide hold
   misses at the top, and a driving cell on the clock port would be counted
-  into every arc and into the insertion delay.
+  into every arc and into the insertion delay. In place of their driving cell
+  the clock ports get, rise and fall apart, the transition that the
+  constraints' ``sky130_fd_sc_hd__clkbuf_8`` gives at the pin in that corner.
 - The abstract obstructs li1 to met3 over the whole block and met5 between the
   supply straps. It keeps the block's own met4 shapes as they are, so that the
   reserved tracks stay open, and gives the met5 straps as pins.
@@ -99,7 +109,7 @@ only when the check fails on its damaged copy of a view.
      - ``check-models``
      - ``models-case``: the clock-to-output arc of the latest output scaled by 2% in the late model, that of the earliest output scaled by 0.98 in the early model, and a chip that derates the check arcs
 
-On the views of run ``models-24-a``, built from the layout of ``route-24-k``,
+On the views of run ``models-24-b``, built from the layout of ``route-24-o``,
 every check passes. The 659 signal pins of the abstract are those of the DEF
 (288 on met2 on each of the north and south faces, 42 on met3 on the east and
 41 on the west). The 781 reserved tracks give 1685 routes outside the macros
@@ -131,7 +141,7 @@ corner of the die:
      - 2851.08 um by 2037.28 um, 6198 sites by 749 rows
      - 5.808 mm2
 
-Sign-off (``signoff-24-e``) reports a utilization of 50.72% of the core.
+Sign-off (``signoff-24-h``) reports a utilization of 50.75% of the core.
 
 The block must be placed in R0. Its x origin must lie on the chip's met4
 track grid, a multiple of 0.92 um from the grid origin, or the reserved met4
@@ -279,16 +289,16 @@ block's grid is fed only there, and sign-off fed it at every one of them.
 
 The static drop limit of the block is 2.5% of each rail, counted from the
 strap ends. The chip's own drop up to the strap ends adds to it and must come
-out of the chip's share of the supply budget. Sign-off (``signoff-24-e``)
-measured 0.719% on ``VDD`` (12.9 mV) and 0.655% on ``VSS`` (11.8 mV), both at
+out of the chip's share of the supply budget. Sign-off (``signoff-24-h``)
+measured 0.720% on ``VDD`` (13.0 mV) and 0.657% on ``VSS`` (11.8 mV), both at
 macro ``g_way[5]`` (2112.78, 1391.15). The block therefore uses 29% of its
 2.5% share. Each macro counts with its Liberty power on the workload (4.15 to
 4.16 mW) plus the assumed 3 mW, 7.15 to 7.16 mW in all.
 
-The block draws 91.32 mW on the sustained workload at tt in ``func``
-(``signoff-24-e``): 57.25 mW in the macros, 10.42 mW in the clock network and
+The block draws 91.43 mW on the sustained workload at tt in ``func``
+(``signoff-24-h``): 57.25 mW in the macros, 10.71 mW in the clock network and
 0.14 mW of leakage. With every request channel idle the standard cells draw
-1.89% of their workload figure (own check, ``route-24-k``).
+2.36% of their workload figure (own check, ``route-24-o``).
 
 Routing over the block
 ----------------------
@@ -307,7 +317,7 @@ The tracks stop at the macros. Of the 781 tracks, 329 run free over the whole
 height of the die. The other 452 cross a macro column (the x ranges of the
 macro boxes above) and are free only outside the macro boxes, from y = 0 to
 304.40 um, from 987.50 to 1049.60 um and from 1732.70 to 2059.04 um. This
-gives 1685 free stretches, 990.6 mm in all (run ``route-24-k``, check of the
+gives 1685 free stretches, 990.6 mm in all (runs ``route-24-k`` and ``models-24-b``, check of the
 abstract). The LEF abstract leaves these stretches open.
 
 Keep-outs
@@ -339,33 +349,99 @@ Clocks
      - 20 MHz (50 ns), asynchronous to ``clk``
      - not used, the ring domain runs on ``clk``
 
-Both models of a mode and corner carry the earliest and latest insertion
-delay of the rising edge at each clock port, without derates. The figures
-below are read from the Liberty models of ``route-24-k`` and are unchanged in
-those of run ``models-24-a``, and ``make check-models`` finds them equal to
-the block's own arrival at its register clock pins, timed the same way. The
-own skew check, which times with the 5% derates and its own extraction, reads
-late latencies of 4.704 to 5.299 ns for ``clk`` at ss.
+Each clock port is driven on the chip by a clock buffer of the chip's tree,
+not by a data driver. The constraints of both modes give ``clk`` and
+``ring_clk`` a ``sky130_fd_sc_hd__clkbuf_8`` in lines of their own, and every
+other input keeps the ``sky130_fd_sc_hd__buf_2`` of the port budgets. Each
+clock port drives one root buffer (``clkbuf_0_clk`` and
+``clkbuf_0_ring_clk``, both ``clkbuf_16``) over the wire from the west pin.
+The chip should drive each clock pin with a buffer at least as strong, or
+give the pin a transition no slower than below; a slower edge delays the
+whole tree by the difference.
 
-.. list-table:: Clock insertion delay of the rising edge, earliest to latest (ns)
+.. list-table:: Clock pin load and the transition that the figures assume, run ``route-24-o``
+   :header-rows: 1
+
+   * - port
+     - root buffer pin
+     - wire to the root (ss / tt / ff RC)
+     - transition at the pin, rise / fall (ss, tt, ff)
+   * - ``clk``
+     - 0.0070 to 0.0080 pF
+     - 0.0571 / 0.0534 / 0.0500 pF
+     - 0.190 / 0.137, 0.116 / 0.077, 0.083 / 0.053 ns
+   * - ``ring_clk``
+     - 0.0070 to 0.0080 pF
+     - 0.0185 / 0.0173 / 0.0161 pF
+     - 0.099 / 0.077, 0.059 / 0.044, 0.042 / 0.032 ns
+
+The pin load is the root buffer's input capacitance over the rise and fall
+tables of the corner. The transitions are those of the ``clkbuf_8`` into that
+load and wire, read in each corner's SPEF session of the hand-off views.
+
+Both models of a mode and corner carry the earliest and latest insertion
+delay of each clock port, without derates, counted from the pin with the
+transition above and so without the driving buffer's own delay, which is the
+chip's. ``make check-models`` finds them equal to the block's own arrival at
+its register and macro clock pins, timed the same way (largest difference
+0.0 ps). The figures below are the rising edge, read from the models of run
+``models-24-b``; ``shift`` carries the same ``clk`` figures as ``func``.
+
+.. list-table:: Clock insertion delay of the rising edge, earliest to latest (ns), run ``models-24-b``
    :header-rows: 1
 
    * - clock and mode
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - ``clk``, ``func``
-     - 4.23 to 4.80
-     - 2.32 to 2.64
-     - 1.53 to 1.74
-   * - ``clk``, ``shift``
-     - 4.23 to 4.80
-     - 2.32 to 2.64
-     - 1.53 to 1.74
+   * - ``clk``, ``func`` and ``shift``
+     - 4.438 to 4.952
+     - 2.413 to 2.712
+     - 1.584 to 1.776
    * - ``ring_clk``, ``func``
-     - 2.79 to 2.90
-     - 1.52 to 1.59
-     - 1.00 to 1.06
+     - 2.559 to 2.672
+     - 1.398 to 1.453
+     - 0.920 to 0.958
+
+The own skew check (``make clock-skew``) times the block as sign-off does:
+with the ``clkbuf_8`` on the port, the 5% derates and the same extraction.
+Its latencies are therefore the models' insertion delay times the derate,
+plus the buffer's delay and the wire to the root buffer, which it prints.
+The sum counts the wire from the pin to the root buffer twice, so it should
+read slightly above the own check, and it does, by 2 to 6 ps.
+
+.. list-table:: Insertion delay of the models against the own skew check, ``clk`` rising, run ``route-24-o``
+   :header-rows: 1
+
+   * - corner
+     - driver and wire to the root, late / early
+     - latest: 1.05 x model + driver, against own check
+     - earliest: 0.95 x model + driver, against own check
+   * - ss_100C_1v60
+     - 0.153 / 0.138 ns
+     - 5.352 against 5.346 ns
+     - 4.354 against 4.348 ns
+   * - tt_025C_1v80
+     - 0.091 / 0.082 ns
+     - 2.939 against 2.934 ns
+     - 2.374 against 2.371 ns
+   * - ff_n40C_1v95
+     - 0.063 / 0.057 ns
+     - 1.928 against 1.925 ns
+     - 1.562 against 1.559 ns
+
+For ``ring_clk`` at ss the same sums give 2.878 against 2.877 ns and 2.497
+against 2.495 ns.
+
+Release 1.0 gave every input, the clock ports included, a ``buf_2``. Its
+slow edge into the root ``clkbuf_16`` made the own check's arrivals about
+0.25 ns later at ss than the models' insertion with the derate, which the
+models, written without driving cells, did not show. On the layout of
+``route-24-k`` at ss with maximum RC, the latest register clock pin read
+5.047 ns without derates behind the ``buf_2``, 4.909 ns behind a ``clkbuf_8``,
+4.866 ns with a 0.15 ns transition at the pin and 4.799 ns with an ideal
+edge, which is the model's 4.80 ns; the ``buf_2`` alone reached the root
+buffer's input 0.162 ns after the edge, with a 0.210 ns transition.
 
 Two skew figures are reported for the whole tree, over different pins and
 with different latencies. The Barbtail-DIR specification, section Clock skew,
@@ -380,22 +456,22 @@ register clock pins only, over every clock, mode and corner.
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - own check, ``clk`` (``route-24-k``)
-     - 0.595 ns
-     - 0.342 ns
-     - 0.225 ns
-   * - own check, ``ring_clk`` (``route-24-k``)
-     - 0.120 ns
-     - 0.070 ns
-     - 0.059 ns
+   * - own check, ``clk`` (``route-24-o``)
+     - 0.540 ns
+     - 0.314 ns
+     - 0.202 ns
+   * - own check, ``ring_clk`` (``route-24-o``)
+     - 0.118 ns
+     - 0.057 ns
+     - 0.041 ns
 
-Sign-off's ``clock_skew_ns`` (``signoff-24-e``) is 0.568 ns, the largest over
+Sign-off's ``clock_skew_ns`` (``signoff-24-h``) is 0.514 ns, the largest over
 the clocks, modes and corners that it times.
 
 The registers that face the ports are the ones the chip times against. Their
 skew is the largest distance of a port register's clock arrival from the mean
 arrival of its clock, which is where the port budgets count from (see Port
-timing). Sign-off (``signoff-24-e``) gives:
+timing). Sign-off (``signoff-24-h``) gives:
 
 .. list-table:: Skew at the port registers
    :header-rows: 1
@@ -408,21 +484,21 @@ timing). Sign-off (``signoff-24-e``) gives:
      - limit
    * - ``clk``, ``func``
      - 2,428
-     - 0.240 ns (mean 4.724 ns)
-     - 0.120 ns (mean 2.604 ns)
-     - 0.082 ns (mean 1.722 ns)
+     - 0.260 ns (mean 4.832 ns)
+     - 0.145 ns (mean 2.643 ns)
+     - 0.085 ns (mean 1.739 ns)
      - 0.5 ns
    * - ``clk``, ``shift``
      - 2,499
-     - 0.241 ns (mean 4.724 ns)
-     - 0.119 ns (mean 2.603 ns)
-     - 0.081 ns (mean 1.721 ns)
+     - 0.262 ns (mean 4.829 ns)
+     - 0.146 ns (mean 2.642 ns)
+     - 0.086 ns (mean 1.738 ns)
      - 1.2 ns
    * - ``ring_clk``, ``func``
      - 71
-     - 0.058 ns (mean 3.018 ns)
-     - 0.034 ns (mean 1.651 ns)
-     - 0.024 ns (mean 1.092 ns)
+     - 0.066 ns (mean 2.707 ns)
+     - 0.035 ns (mean 1.474 ns)
+     - 0.022 ns (mean 0.974 ns)
      - 1.5 ns
 
 Port timing
@@ -431,11 +507,14 @@ Port timing
 Each interface has an input and an output delay budget, counted from the mean
 clock arrival at the block's registers. The hand-off SDC names the register
 clock pin nearest that mean as the reference pin of every budget. In
-``func`` these are ``u_tracker.g_entry[18].u_entry.snoop_pending[1]$_DFF_PP0_/CLK``
-for ``clk`` and ``u_ring.u_bridge.held_bit[4]$_DFF_PP0_/CLK`` for ``ring_clk``.
+``func`` of run ``models-24-b`` these are
+``u_tracker.g_entry[19].u_entry.line[22]$_DFF_P_/CLK`` for ``clk`` and
+``u_ring.u_node.command_mode[0]$_DFFE_PP0P_/CLK`` for ``ring_clk``.
 The chip should therefore balance its own registers on these paths to the
-block's insertion delay. Every input is driven by a ``sky130_fd_sc_hd__buf_2`` and
-every output carries 20 fF. The earliest delay of every budget is 0 ns.
+block's insertion delay. Every data input is driven by a
+``sky130_fd_sc_hd__buf_2``, the clock ports by a
+``sky130_fd_sc_hd__clkbuf_8`` (see Clocks), and every output carries 20 fF.
+The earliest delay of every budget is 0 ns.
 
 .. list-table:: Budgets, latest input and output delay
    :header-rows: 1
@@ -460,12 +539,12 @@ every output carries 20 fF. The earliest delay of every budget is 0 ns.
      - as ``func``
 
 The worst slack of the block at each interface was timed on the hand-off
-netlist, SPEF and SDC of ``route-24-k``, derates kept, with OpenSTA (``make
-interface-slack VIEWS_DIR=...``). Setup is taken at ss and hold at ff. The
-input figure is the worst path from an input of the interface, and the output
-figure the worst path to one of its outputs.
+netlist, SPEF and SDC of ``models-24-b`` (layout ``route-24-o``), derates
+kept, with OpenSTA (``make interface-slack VIEWS_DIR=...``). Setup is taken
+at ss and hold at ff. The input figure is the worst path from an input of the
+interface, and the output figure the worst path to one of its outputs.
 
-.. list-table:: Worst slack at each interface in ``func``, run ``route-24-k``
+.. list-table:: Worst slack at each interface in ``func``, run ``models-24-b``
    :header-rows: 1
 
    * - interface
@@ -474,39 +553,39 @@ figure the worst path to one of its outputs.
      - input hold (ff)
      - output hold (ff)
    * - north cores (0 to 2)
-     - 0.226 ns (``core0_ack_valid``)
-     - 3.765 ns
-     - 0.240 ns
-     - 0.308 ns
+     - 0.173 ns (``core1_req_valid``)
+     - 3.483 ns
+     - 0.241 ns
+     - 0.404 ns
    * - south cores (3 to 5)
-     - 0.402 ns (``core4_ack_valid``)
-     - 2.856 ns
-     - 0.271 ns
-     - 0.240 ns (``core5_snp_valid``)
+     - 0.080 ns (``core4_req_valid``)
+     - 2.441 ns
+     - 0.244 ns
+     - 0.323 ns
    * - L2
-     - 1.277 ns
-     - 2.657 ns
-     - 0.390 ns
-     - 0.533 ns
+     - 0.678 ns
+     - 3.211 ns
+     - 0.297 ns
+     - 0.543 ns
    * - ring
-     - 25.810 ns
-     - 27.389 ns
-     - 0.280 ns
-     - 0.428 ns
+     - 23.410 ns
+     - 26.570 ns
+     - 0.289 ns
+     - 0.503 ns
    * - scan
-     - 5.638 ns
-     - 5.581 ns
-     - 0.234 ns
-     - 0.321 ns
+     - 4.626 ns
+     - 5.856 ns
+     - 0.193 ns
+     - 0.471 ns
 
-The two tightest inputs are the acknowledge valids, which open the north and
+The two tightest inputs are the request valids, which open the north and
 south unit clock gates. A unit gate takes its clock near the root of the tree,
 well ahead of the registers, so these paths have the least of the cycle, and
-the chip must keep the 5.8 ns budget there. Sign-off's figures on the same
-layout agree within 6 ps: 2.652 ns of output setup at ss (``l2_req_data[6]``) and 0.238 ns
-of output hold at ff (``core5_snp_valid``). In ``shift`` every interface has
-at least 15.6 ns of setup slack at ss (ring inputs) and 0.231 ns of hold
-slack at ff (``core5_snp_valid``).
+the chip must keep the 5.8 ns budget there. Sign-off (``signoff-24-h``) reads
+the same worst input, 0.080 ns from ``core4_req_valid`` to the south unit
+gate, and 2.442 ns of output setup at ss (``core5_cpl_data[7]``). In
+``shift`` every interface has at least 13.09 ns of setup slack at ss (ring
+inputs) and 0.210 ns of hold slack at ff (``scan_in[7]``).
 
 Resets
 ------
@@ -535,10 +614,10 @@ must be at its final value when each reset rises.
 ``test_mode`` is static and must be low in function. When it is high, the
 reset synchronizers are bypassed, so ``rst_n`` and ``ring_rst_n`` act on the
 registers directly, and the ring domain is clocked from ``clk``. The 10 ns
-bound from the reset ports then leaves 0.625 ns of recovery slack at ss
-(``signoff-24-e``, ``rst_n`` to a snoop queue count), the least of any setup
+bound from the reset ports then leaves 1.574 ns of recovery slack at ss
+(``signoff-24-h``, ``rst_n`` to a snoop queue count), the least of any setup
 check in ``shift``. In ``func`` the resets reach the registers through the
-synchronizers, and the worst recovery slack is 3.796 ns at ss.
+synchronizers, and the worst recovery slack is 4.630 ns at ss.
 
 Timing models
 -------------
@@ -635,6 +714,12 @@ arrival (6.255 ns), and the single model of release 1.0 already held both in
 its separate rise and fall tables. A chip hold check on a block output was
 therefore optimistic by 3 ps at most, not by 0.527 ns.
 
+For the same reason a damaged copy whose early tables are the late ones is
+not one that ``make check-models`` can fail: such a copy differs from the
+right one by at most 3 ps, inside the 20 ps tolerance of the clock-to-output
+comparison. ``make models-case`` instead scales the early arc of the
+earliest output by 0.98, which the check fails.
+
 What release 1.0 did miss is the derate of the checks. Its setup and hold
 values were written without derates, which no chip derate adds back. With
 the 5% derates the values of run ``models-24-a`` rise as follows against the
@@ -659,6 +744,11 @@ timer's own model:
      - 0.053 to 0.152 ns (``core0_snp_ready``)
      - 0.170 ns in ``func``, 0.241 ns in ``shift``
      - 0.070 to 0.127 ns (``core5_req_data[3]``)
+
+On the views of release 1.0.1 (run ``models-24-b``, layout ``route-24-o``)
+the largest rises at ss are +0.525 ns of setup and +0.368 ns of hold in
+``func`` and +0.643 ns of setup in ``shift``, and the early tables lie at
+most 1 ps below the late ones.
 
 The lower hold figures are those of ``func``. In ``shift`` the least rise of
 hold is 0.267, 0.146 and 0.097 ns at ss, tt and ff.
@@ -715,10 +805,10 @@ the check use the same timer on the same netlist, SPEF and SDC:
   an arc scaled by 2% is off by 0.1 ns or more. The early table is the late
   one shifted by a gap timed at the same load, so it carries the same error.
 
-On the views of run ``models-24-a`` (the layout of ``route-24-k``) every
+On the views of run ``models-24-b`` (the layout of ``route-24-o``) every
 pair passes in both modes, with the same figures in ``func`` and ``shift``:
 
-.. list-table:: Largest difference of the models from the block, run ``models-24-a``
+.. list-table:: Largest difference of the models from the block, run ``models-24-b``
    :header-rows: 1
 
    * - figure
@@ -726,17 +816,17 @@ pair passes in both modes, with the same figures in ``func`` and ``shift``:
      - tt_025C_1v80
      - ff_n40C_1v95
    * - late clock to output
-     - 7.1 ps (``ring_out_data[3]``)
-     - 7.9 ps (``core1_snp_data[30]``)
-     - 4.5 ps (``scan_out[4]``)
+     - 11.1 ps (``l2_req_data[23]``)
+     - 9.4 ps (``l2_req_data[23]``)
+     - 7.2 ps (``l2_req_data[23]``)
    * - early clock to output
-     - 7.1 ps (``ring_out_data[3]``)
-     - 7.9 ps (``core1_snp_data[30]``)
-     - 4.5 ps (``scan_out[4]``)
+     - 11.1 ps (``l2_req_data[23]``)
+     - 9.4 ps (``l2_req_data[23]``)
+     - 7.2 ps (``l2_req_data[23]``)
    * - setup
-     - 0.2 ps (``core5_snp_ready``)
-     - 3.0 ps (``core5_snp_ready``)
-     - 3.4 ps (``core5_snp_ready``)
+     - 2.6 ps (``core5_snp_ready``)
+     - 1.6 ps (``core5_snp_ready``)
+     - 1.1 ps (``core5_snp_ready``)
    * - hold
      - 0.0 ps
      - 0.0 ps
@@ -746,10 +836,12 @@ pair passes in both modes, with the same figures in ``func`` and ``shift``:
      - 0.0 ps
      - 0.0 ps
 
-The chip reading passes for every pair. ``core0_cpl_data[0]`` takes the
-early arc on min paths and the late arc on max paths, each with its 5%
-derate, and the setup and hold margins of ``core0_ack_valid`` are the
-model's values with and without the derates.
+The chip reading passes for every pair (``models-24-b``). The output it
+times (``core0_cpl_data[0]`` or ``ring_out_data[0]``) takes the early arc on
+min paths and the late arc on max paths, each with its 5% derate, and the
+setup and hold margins of the input it times (``core1_req_valid``,
+``core4_req_valid`` or ``l2_req_ready``) are the model's values with and
+without the derates.
 
 Rules the slice relies on
 -------------------------
@@ -773,7 +865,7 @@ Scan and test pins
 The block has eight full-scan chains from ``scan_in[i]`` to ``scan_out[i]``.
 In shift both the core and the ring domain run on ``clk`` at 25 MHz, with
 ``test_mode`` and ``scan_en`` high. The 7,379 flip-flops are stitched into
-chains of 922 and 923 (0.11% apart, run ``route-24-k``), so a load shifts in
+chains of 922 and 923 (0.11% apart, run ``route-24-o``), so a load shifts in
 37 us. ``make scan-shift`` shifts a pattern through every chain of the final
 netlist and reads it back.
 
@@ -847,7 +939,7 @@ The groups stand on a grid of 10 columns and 6 rows over the core, 285.1 um
 by 339.5 um apart, at the points that lie in the standard-cell logic area: 10
 groups in the south band (y 180.65 um), 16 in the centre band and 10 in the
 north band (y 1878.39 um). No group stands in a macro channel or the edge
-channels. The 396 cells, ties included, take 2,928 um2 (run ``route-24-k``).
+channels. The 396 cells, ties included, take 2,928 um2 (run ``route-24-k``). In ``route-24-o`` the groups stand at the same points, and the cells of 17 groups lie in other places within their group.
 The placement stage writes each group's point and the place of each cell to
 ``build/flow/reports/spares.rpt``.
 

@@ -562,6 +562,12 @@ Pins
 Each core has 96 pins (request 41, credit 1, snoop 34, acknowledge 7,
 completion 13). No signal or clock uses met5.
 
+The regions above placed the pins of release 1.0 from its placement. Since
+release 1.0.1 the flow places every pin where release 1.0 has it, from the
+generated pin position file ``flow/pin_positions.tcl`` (``make
+pin-positions``), so that a release that changes no port keeps the chip's
+pins; the hand-off checks hold the committed pin map to the final layout.
+
 Manufacturing rules and their cost
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -700,7 +706,12 @@ this section are from run ``route-24-h`` (commit 4b05c43).
   and the detailed router cures the rest (238 diodes, 13 jumpers). Detailed
   routing ends with 0 violations.
 - ECO, a script on the routed database: timing is read on extracted wires,
-  maximum RC at ss and minimum at ff as in sign-off. Cells of the antenna cure
+  maximum RC at ss and minimum at ff as in sign-off, from OpenROAD's
+  extraction with the kit's via resistance (the router's own extraction read
+  12% more capacitance than sign-off). Each register clock pin that arrives
+  more than 0.55 ns (the skew limit less 50 ps) after its clock's earliest pin
+  has the nearest smaller clock buffer above it upsized to ``clkbuf_16`` (8
+  buffers above 13 pins in run ``route-24-o``). Cells of the antenna cure
   that sit in a padded cell's padding (27) are legalized out of it. A macro
   clock pin whose leaf buffer's input lies nearer the registers' mean arrival
   than the pin itself is moved one level up the tree (one ``clk1`` pin in
@@ -717,8 +728,11 @@ this section are from run ``route-24-h`` (commit 4b05c43).
   port carries the mcon cuts that the cell's GDS draws there (``SET_B`` of the
   set flip-flops, ``CLK`` of ``dlclkp_2``); without them it placed cuts that
   merged with the hidden ones and broke ct.1_b.
-- Finish: fill and decap, extraction with maximum and minimum RC, the final
-  DEF, netlist and SPEF; ``make gds`` merges the GDS.
+- Finish: fill and decap, extraction with maximum and minimum RC (OpenROAD,
+  with the kit's via resistance), the final DEF, netlist and SPEF; ``make
+  gds`` merges the GDS. The flow's final setup and hold then agree with
+  sign-off's to 1 ps on the worst paths of both modes (run ``route-24-o``
+  against ``signoff-24-h``).
 
 .. list-table:: Routed design, run ``route-24-h``
    :header-rows: 1

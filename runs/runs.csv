@@ -40,3 +40,10 @@ corr-24-b,2026-12-24,1429f00 ECO and final timing on openroad's extraction with 
 corr-24-c,2026-12-24,signoff --only slack and electrical on corr-24-b; both pass,sign-off (slack electrical),0.127,0.00,0.108,,,,5808448,50.73
 corr-24-d,2026-12-24,signoff --only routing and antenna on corr-24-b; both pass,sign-off (routing antenna),,,,,,,5808448,50.73
 models-24-a,2026-12-24,late and early Liberty models of the route-24-k views at b06dc50 (setup and hold with the 5% derates; early tables at most 3 ps below the late); check-models and the chip reading PASS in both modes at 3 corners,hand-off views,,,,,,67258,5808448,50.72
+route-24-l,2026-12-24,17d1dee clkbuf_8 on the clock ports alone (earlier build machine; logs not kept),detailed route,-0.48,,,,4769,,5808448,
+route-24-m,2026-12-24,eb05da0 af6ddc8 setup repair with test_mode 0 and leaf slew before the tree; own clk skew 0.649 ns at ss over the limit (earlier build machine; logs not kept),detailed route,0.303,0.00,0.103,0,0,,5808448,
+route-24-n,2026-12-24,599a888 late register clock pins hung one level up; own skew 0.554 ns; pins moved (96 pin map lines) (flow's figures),detailed route,0.308,0.00,0.102,0,0,,5808448,
+signoff-24-g,2026-12-25,whole sign-off of route-24-n; SIGNOFF FAIL on clocks: 320 ps clock slew at tt on the 16 rehung pins (limit 150),sign-off,0.309,0.00,0.102,0,0,,5808448,
+route-24-o,2026-12-25,b508fff release 1.0's pins and clock buffers above late pins upsized in the ECO; own skew 0.540 ns at ss; rebuilt byte for byte from an empty build (flow's figures),detailed route,0.079,0.00,0.106,0,0,65172,5808448,50.75
+signoff-24-h,2026-12-25,whole sign-off of route-24-o with --record; SIGNOFF PASS,sign-off,0.080,0.00,0.106,0,0,65172,5808448,50.75
+models-24-b,2026-12-25,hand-off views of route-24-o at b508fff: models with the clkbuf_8 transition on the clock ports and SPEF with via resistance; every view check passes,hand-off views,,,,,,65172,5808448,50.75

@@ -12,62 +12,96 @@ as one flat block, `barbtail_dir`.
 
 The routed design (wires on met1 to met4 and the supply straps, with the
 macros; standard cells left out), drawn by `make routed-image` from the
-layout of run `route-24-k`, which the release run rebuilt byte for byte.
+layout of run `route-24-o`, the layout of release 1.0.1.
 
 ## Targets and results
 
-Figures of the release run `release-1.0` (`make signoff` and `signoff run
-signoff/barbtail_dir.toml --release` on a clean checkout of commit
-a9b7370; its run record, Release 1.0, is in `runs/`), in modes `func` and
-`shift`.
+Figures of release 1.0.1: the layout of run `route-24-o` (commit b508fff and
+later; rebuilt byte for byte from a clean build), the whole sign-off run
+`signoff-24-h` on it and the own checks on it, in modes `func` and `shift`.
+The release run (`make signoff` and `signoff run
+signoff/barbtail_dir.toml --release` on a clean checkout) has its record,
+Release 1.0.1, in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 30 checks passed, 5 of 5 goals | `release-1.0` |
-| setup at ss, 5% OCV, 0.38 ns uncertainty | >= 0 at 12.82 ns (`func`) and 40 ns (`shift`) | +0.127 ns `func`, +0.625 ns `shift` | `release-1.0` |
-| hold at ff | >= 0 | +0.108 ns | `release-1.0` |
-| clock skew | 0.6 ns | 0.595 ns at ss, own check | `release-1.0` |
-| scan | 8 chains within 5% | 922 and 923 flops (0.11%), shift passes | `release-1.0` |
-| idle power | within 15% of the workload | 1.89% | `release-1.0` |
-| power, workload | none | 91.32 mW (macros 57.25, clock 10.42) | `release-1.0` |
-| static IR drop | 2.5% per rail | 0.719% | `release-1.0` |
-| die area | <= 5,912,200 um2 | 5,912,163 um2 (2871.32 um x 2059.04 um), 50.72% utilization | `release-1.0` |
-| cells | about 34,000 | 39,550 synthesized; 67,258 placed with tree, repair, 360 spare and antenna cells | `release-1.0` |
-| router violations, DRC, LVS | 0, clean, clean | 0, 0, clean | `release-1.0` |
-| rule report | clean | 3 of 3 rules pass | `release-1.0` |
-| lookup rate | >= 99 per 100 cycles | 99.4 | `release-1.0` |
-| uncontended hit latency | <= 6 cycles | 6 | `release-1.0` |
-| final acknowledge to grant, worst of every run | <= 3 cycles | 3 | `release-1.0` |
-| worst miss time in `misstime` | the bound of the interface specification | 537 cycles against 8,841,340 | `release-1.0` |
-| coverage | 90% | 100% lines, 100% branches | `release-1.0` |
-| mutants | sign-off's bars | 96.7% all, 90.0% control | `release-1.0` |
+| sign-off | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 29 checks passed, 5 of 5 goals | `signoff-24-h` |
+| setup at ss, 5% OCV, 0.38 ns uncertainty | >= 0 at 12.82 ns (`func`) and 40 ns (`shift`) | +0.080 ns `func`, +1.574 ns `shift` | `signoff-24-h` |
+| hold at ff | >= 0 | +0.106 ns | `signoff-24-h` |
+| clock skew | 0.6 ns | 0.540 ns at ss, own check | `route-24-o` |
+| scan | 8 chains within 5% | 922 and 923 flops (0.11%), shift passes | `route-24-o` |
+| idle power | within 15% of the workload | 2.36% | `route-24-o` |
+| power, workload | none | 91.43 mW (macros 57.25, clock 10.71) | `signoff-24-h` |
+| static IR drop | 2.5% per rail | 0.720% | `signoff-24-h` |
+| die area | <= 5,912,200 um2 | 5,912,163 um2 (2871.32 um x 2059.04 um), 50.75% utilization | `signoff-24-h` |
+| cells | about 34,000 | 39,550 synthesized; 65,172 placed with tree, repair, 360 spare and antenna cells | `signoff-24-h` |
+| router violations, DRC, LVS | 0, clean, clean | 0, 0, clean | `signoff-24-h` |
+| rule report | clean | 3 of 3 rules pass | `route-24-o` |
+| lookup rate | >= 99 per 100 cycles | 99.4 | `signoff-24-h` |
+| uncontended hit latency | <= 6 cycles | 6 | `signoff-24-h` |
+| final acknowledge to grant, worst of every run | <= 3 cycles | 3 | `signoff-24-h` |
+| worst miss time in `misstime` | the bound of the interface specification | 537 cycles against 8,841,340 | `signoff-24-h` |
+| coverage | 90% | 100% lines, 100% branches | `signoff-24-h` |
+| mutants | sign-off's bars | 96.7% all, 90.0% control | `signoff-24-h` |
 
 The skew row holds the 0.6 ns limit to the own check (`make clock-skew`),
 which counts every register and macro clock pin with late and early arrivals
-apart. Sign-off's `clock_skew_ns` (0.568 ns) leaves the macro clock pins out,
-and the latest `clk` pin of the block is a macro's, so the own check is the
-larger and the one the macro read budget depends on. The specification,
-section Clock skew, defines both.
+apart. Sign-off's `clock_skew_ns` (0.514 ns) leaves the macro clock pins out,
+so the own check is the larger. The specification, section Clock skew,
+defines both.
 
-## Release 1.0
+The flow's own final timing of `route-24-o` reads +0.079 ns of setup and
++0.106 ns of hold, against sign-off's +0.080 and +0.106 ns on the same paths.
 
-Release 1.0 is commit a9b7370 (tag `release-1.0`). It contains the
-RTL, testbench and models, constraints, the flow and `make handoff`, which
-builds the hand-off views from the closed layout: GDS, LEF abstract, final
-netlist with the spare cells, SPEF for each corner, a standalone SDC for each
-mode, a Liberty model for each mode and corner, the manufacturability rule
-report and a manifest. The integration notes give the chip team the outline,
-pins (with the pin map), slice strap, clocks, port timing, resets,
-supply hook-up, reserved tracks, keep-outs, spare cells and scan.
+## Release 1.0.1
 
-What was run: on a clean checkout with an empty home folder and an empty
-`build/`, `make signoff` (layout, final-netlist equivalence, hand-off views
-and their checks, the sign-off command, and the own checks: unit gate check,
-scan shift, four-state reset, rule report, utilization, clock skew, idle
-power) and `signoff run signoff/barbtail_dir.toml --release`. Both passed, with
-every own check passing and `signoff/pending` empty, in 89 minutes on 8
-threads; the layout, netlist and GDS came out byte for byte those of run
-`route-24-k`, whose figures the integration notes and the pin map give.
+Release 1.0.1 changes no RTL and no port. It answers four findings of a
+reading of the release 1.0 hand-off from the chip team's side (design review,
+Review of the hand-off). What changed for the chip team:
+
+- Timing models: a late and an early Liberty model for each mode and corner
+  (`barbtail_dir_MODE_CORNER_late.lib` and `_early.lib`), read with
+  `read_liberty -max` and `-min`. Setup and hold values now carry the block's
+  5% derates (up to +0.53 ns of setup and +0.37 ns of hold at ss in `func`),
+  which release 1.0 left out; the chip must not add a `-cell_check` derate for
+  the block. The release 1.0 caveat that a chip hold check on a block output
+  was optimistic by up to 0.527 ns is withdrawn: that figure compared a rising
+  with a falling arrival, and the early tables lie at most 1 ps below the late
+  ones. `make check-models` compares both models with the block's own timing.
+- Clock ports: the constraints drive `clk` and `ring_clk` with a
+  `sky130_fd_sc_hd__clkbuf_8` of the chip's tree (data inputs keep the
+  `buf_2` of the port budgets), and the models count insertion from the pin
+  with that buffer's transition there. The integration notes, Clocks, give
+  each clock pin's load (0.0070 to 0.0080 pF of pin and 0.057 pF of wire on
+  `clk` at ss), the transitions assumed, and the agreement of the models'
+  insertion with the own skew check (within 6 ps once the derate and the
+  driver are added). Release 1.0's buf_2 on the clock ports was the cause of
+  the 0.25 ns offset between the two (run record, Clock ports' driver and
+  the rebuilt layout).
+- Layout: rebuilt, since the clock driver moved placement; the pins are
+  placed from release 1.0's positions, so the outline, pins, pin map, straps
+  and reserved tracks are unchanged. The clock tree and every figure of the
+  notes that follows from placement changed: insertion delay (`clk` 4.44 to
+  4.95 ns at ss), interface slack (tightest input now `core4_req_valid`,
+  0.080 ns at ss, against a 5.8 ns budget), power (91.43 mW) and the SPEF.
+- SPEF: extracted with the kit's via resistance, as the flow and sign-off
+  extract.
+
+Inside the block: the flow's final timing now agrees with sign-off (openroad
+extraction with the kit's via resistance instead of the router's own, which
+read 12% more capacitance; run record, Final timing against sign-off:
+extraction); setup repair after the tree runs with `test_mode` at its
+functional value; the ideal clocks before the tree carry the built tree's
+leaf slew; and the ECO upsizes the clock buffers above register clock pins
+that arrive more than 0.55 ns after their clock's earliest pin (own skew at
+ss 0.540 ns, against 0.595 ns in release 1.0).
+
+It contains, as release 1.0 did, the RTL, testbench and models,
+constraints, the flow and `make handoff`, which builds the hand-off views from
+the closed layout: GDS, LEF abstract, final netlist with the spare cells,
+SPEF for each corner, a standalone SDC for each mode, a late and an early
+Liberty model for each mode and corner, the manufacturability rule report and
+a manifest; and the integration notes.
 
 What was not run: the Murphi models (`make model`, outside CI and sign-off;
 last run recorded in the protocol models note), a flat timing run of two
@@ -75,23 +109,34 @@ instances at chip level, and an IR analysis with the chip's own supply.
 
 What is estimated: every timing arc, power figure and IR figure through the
 SRAM macros rests on their typical-only Liberty view (with a 10% derate for
-timing and the assumed 3 mW a macro added to its power). The Liberty models
-of the block give only the latest clock-to-output, so a chip hold check on a
-block output is optimistic by up to 0.527 ns at ss (integration notes, Timing
-models).
+timing and the assumed 3 mW a macro added to its power).
 
 Open:
 
-- The own skew check has 5 ps of margin at ss (0.595 of 0.6 ns).
-- The flow's own final timing reads -0.054 ns where sign-off reads
-  +0.127 ns (request-gate enables of the tracker entries).
 - Mutant 0 survives the bench, and 106 and 109 (unit gate enables held at 1)
   are caught only by `make gate-check`, which sign-off's bench does not run.
 - The miss-time bound of the interface specification is loose (8.8 million
   cycles against 537 measured); the per-stage checks carry the test.
-- The own skew check reads clock arrivals about 0.25 ns later at ss than the
-  Liberty models' insertion delay with the 5% derate applied; the cause was
-  not found (integration notes, Clocks).
+- `make check-models` cannot fail a copy whose early tables are the late
+  ones, since the two differ by at most 1 ps on this design; `make
+  models-case` scales an early arc by 0.98 instead (integration notes,
+  Timing models).
+- Output ports read up to 0.34 ns worse in the flow's final report than in
+  sign-off (the reference-pin treatment of output budgets); the worst paths
+  of each mode agree within 1 ps.
+- The func setup margin is thin: 0.080 ns at ss on the request valids into
+  the unit clock gates.
+
+## Release 1.0
+
+Release 1.0 is commit a9b7370; the repository keeps no tags, so each
+release is named by its commit. Its release run `release-1.0` passed `make
+signoff` and `signoff run signoff/barbtail_dir.toml --release` from a clean
+checkout in 89 minutes (run record, Release 1.0). Its figures were setup
++0.127 ns (`func`) and +0.625 ns (`shift`), hold +0.108 ns, own skew 0.595 ns
+at ss, 91.32 mW, on the layout of run `route-24-k`. Its open items on skew
+margin, the flow's final timing, the models' clock-to-output and the
+insertion offset are answered in release 1.0.1.
 
 The design review lists every finding with its test, and `runs/` holds the
 run table and the record of each run that decided something.
@@ -126,7 +171,7 @@ its scripts, settings or inputs changes.
 | `make finish` | clock tree, global and detailed routing, ECO and fill: final DEF, netlist and SPEF (about 14 minutes from synthesis on 8 threads, 9 of them in detailed routing) |
 | `make final-report` | setup and hold of the final layout in both modes |
 | `make gds` | GDS merged from the final DEF (about 3 minutes) |
-| `make -j3 handoff` | hand-off views in `build/handoff/`: GDS, LEF abstract, final netlist, SPEF for each corner, a standalone SDC for each mode, a Liberty model for each mode and corner and the rule report, with a manifest and the checks of the views, the committed pin map among them (`make handoff-cases` shows each check failing on a damaged view) |
+| `make -j3 handoff` | hand-off views in `build/handoff/`: GDS, LEF abstract, final netlist, SPEF for each corner, a standalone SDC for each mode, a late and an early Liberty model for each mode and corner and the rule report, with a manifest and the checks of the views, the committed pin map among them (`make handoff-cases` shows each check failing on a damaged view) |
 | `make rule-report` | the manufacturability rule report of the final layout, also written as the hand-off document `build/handoff/barbtail_dir.rules.rst` |
 | `make pin-map`, `make interface-slack` | the pin map in `doc/` from the final layout, and the worst slack at each interface on the hand-off views, for the integration notes |
 | `make worst-path-table` | the worst setup and hold path of each path group in every mode and corner of the last sign-off run, for its record |
