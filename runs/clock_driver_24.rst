@@ -95,3 +95,43 @@ there, which were not kept.
      - placed +0.029 ns, global route +0.433 ns, 0 router violations; the
        ECO upsized 8 buffers above 13 late pins and moved 4 macro clock pins;
        setup +0.079 ns, hold +0.106 ns; own skew 0.540 ns at ss
+
+``route-24-o`` was then rebuilt from an empty build folder with the
+committed scripts (``make finish THREADS=8``): the final DEF and netlist came
+out byte for byte the same (DEF SHA-256 ``7227d548...3891``).
+
+Sign-off of ``route-24-o``
+--------------------------
+
+``signoff run signoff/barbtail_dir.toml -j 8 --record`` (``signoff-24-h``)
+ended in ``SIGNOFF PASS barbtail_dir: 29 passed; not applicable: frozen,
+rebuilt, levels, faults, record``. Its figures against the flow's final
+report of the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow (``make final-report``)
+     - sign-off (``signoff-24-h``)
+   * - setup, ``func`` at ss
+     - +0.079 ns (``core4_req_valid`` to the south unit gate)
+     - +0.0799 ns (same path)
+   * - setup, ``shift`` at ss
+     - +1.573 ns
+     - +1.574 ns (recovery, ``rst_n`` to a snoop queue count)
+   * - hold at ff, both modes
+     - +0.106 ns
+     - +0.106 ns
+   * - clock slew at tt (limit 150 ps)
+     -
+     - 97.7 ps
+   * - ``clock_skew_ns`` / own skew check at ss
+     -
+     - 0.514 ns / 0.540 ns
+
+The own checks on ``route-24-o``: clock skew 0.540, 0.314 and 0.202 ns for
+``clk`` at ss, tt and ff (``ring_clk`` 0.118, 0.057, 0.041 ns); scan shift
+with 8 chains of 922 and 923; four-state reset; utilization 50.75%; rule
+report 3 of 3; idle power 2.36%; final-netlist equivalence (eqcheck exit 0).
+All passed.
