@@ -47,3 +47,4 @@ signoff-24-g,2026-12-25,whole sign-off of route-24-n; SIGNOFF FAIL on clocks: 32
 route-24-o,2026-12-25,b508fff release 1.0's pins and clock buffers above late pins upsized in the ECO; own skew 0.540 ns at ss; rebuilt byte for byte from an empty build (flow's figures),detailed route,0.079,0.00,0.106,0,0,65172,5808448,50.75
 signoff-24-h,2026-12-25,whole sign-off of route-24-o with --record; SIGNOFF PASS,sign-off,0.080,0.00,0.106,0,0,65172,5808448,50.75
 models-24-b,2026-12-25,hand-off views of route-24-o at b508fff: models with the clkbuf_8 transition on the clock ports and SPEF with via resistance; every view check passes,hand-off views,,,,,,65172,5808448,50.75
+release-1.0.1,2026-12-25,make signoff and signoff run --release from a clean checkout of 6c1e897 (release 1.0.1) with an empty home and build: same DEF and GDS as route-24-o; SIGNOFF PASS both (lock not applicable outside the project folder; --only lock passed in the working checkout); own checks 11 passed; 94 min,sign-off,0.080,0.00,0.106,0,0,65172,5808448,50.75

@@ -16,33 +16,33 @@ layout of run `route-24-o`, the layout of release 1.0.1.
 
 ## Targets and results
 
-Figures of release 1.0.1: the layout of run `route-24-o` (commit b508fff and
-later; rebuilt byte for byte from a clean build), the whole sign-off run
-`signoff-24-h` on it and the own checks on it, in modes `func` and `shift`.
-The release run (`make signoff` and `signoff run
-signoff/barbtail_dir.toml --release` on a clean checkout) has its record,
-Release 1.0.1, in `runs/`.
+Figures of release 1.0.1, commit 6c1e897, from its release run
+`release-1.0.1` (`make signoff` and `signoff run signoff/barbtail_dir.toml
+--release` on a clean checkout; its run record, Release 1.0.1, is in `runs/`),
+in modes `func` and `shift`. The release rebuilt the layout of run
+`route-24-o` byte for byte, so the figures of `route-24-o` and of its whole
+sign-off `signoff-24-h` hold for it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 29 checks passed, 5 of 5 goals | `signoff-24-h` |
-| setup at ss, 5% OCV, 0.38 ns uncertainty | >= 0 at 12.82 ns (`func`) and 40 ns (`shift`) | +0.080 ns `func`, +1.574 ns `shift` | `signoff-24-h` |
-| hold at ff | >= 0 | +0.106 ns | `signoff-24-h` |
-| clock skew | 0.6 ns | 0.540 ns at ss, own check | `route-24-o` |
-| scan | 8 chains within 5% | 922 and 923 flops (0.11%), shift passes | `route-24-o` |
-| idle power | within 15% of the workload | 2.36% | `route-24-o` |
-| power, workload | none | 91.43 mW (macros 57.25, clock 10.71) | `signoff-24-h` |
-| static IR drop | 2.5% per rail | 0.720% | `signoff-24-h` |
-| die area | <= 5,912,200 um2 | 5,912,163 um2 (2871.32 um x 2059.04 um), 50.75% utilization | `signoff-24-h` |
-| cells | about 34,000 | 39,550 synthesized; 65,172 placed with tree, repair, 360 spare and antenna cells | `signoff-24-h` |
-| router violations, DRC, LVS | 0, clean, clean | 0, 0, clean | `signoff-24-h` |
-| rule report | clean | 3 of 3 rules pass | `route-24-o` |
-| lookup rate | >= 99 per 100 cycles | 99.4 | `signoff-24-h` |
-| uncontended hit latency | <= 6 cycles | 6 | `signoff-24-h` |
-| final acknowledge to grant, worst of every run | <= 3 cycles | 3 | `signoff-24-h` |
-| worst miss time in `misstime` | the bound of the interface specification | 537 cycles against 8,841,340 | `signoff-24-h` |
-| coverage | 90% | 100% lines, 100% branches | `signoff-24-h` |
-| mutants | sign-off's bars | 96.7% all, 90.0% control | `signoff-24-h` |
+| sign-off | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 29 checks passed, 5 of 5 goals (lock compared in a run of its own) | `release-1.0.1` |
+| setup at ss, 5% OCV, 0.38 ns uncertainty | >= 0 at 12.82 ns (`func`) and 40 ns (`shift`) | +0.080 ns `func`, +1.574 ns `shift` | `release-1.0.1` |
+| hold at ff | >= 0 | +0.106 ns | `release-1.0.1` |
+| clock skew | 0.6 ns | 0.540 ns at ss, own check | `release-1.0.1` |
+| scan | 8 chains within 5% | 922 and 923 flops (0.11%), shift passes | `release-1.0.1` |
+| idle power | within 15% of the workload | 2.36% | `release-1.0.1` |
+| power, workload | none | 91.43 mW (macros 57.25, clock 10.71) | `release-1.0.1` |
+| static IR drop | 2.5% per rail | 0.720% | `release-1.0.1` |
+| die area | <= 5,912,200 um2 | 5,912,163 um2 (2871.32 um x 2059.04 um), 50.75% utilization | `release-1.0.1` |
+| cells | about 34,000 | 39,550 synthesized; 65,172 placed with tree, repair, 360 spare and antenna cells | `release-1.0.1` |
+| router violations, DRC, LVS | 0, clean, clean | 0, 0, clean | `release-1.0.1` |
+| rule report | clean | 3 of 3 rules pass | `release-1.0.1` |
+| lookup rate | >= 99 per 100 cycles | 99.4 | `release-1.0.1` |
+| uncontended hit latency | <= 6 cycles | 6 | `release-1.0.1` |
+| final acknowledge to grant, worst of every run | <= 3 cycles | 3 | `release-1.0.1` |
+| worst miss time in `misstime` | the bound of the interface specification | 537 cycles against 8,841,340 | `release-1.0.1` |
+| coverage | 90% | 100% lines, 100% branches | `release-1.0.1` |
+| mutants | sign-off's bars | 96.7% all, 90.0% control | `release-1.0.1` |
 
 The skew row holds the 0.6 ns limit to the own check (`make clock-skew`),
 which counts every register and macro clock pin with late and early arrivals
@@ -55,7 +55,7 @@ The flow's own final timing of `route-24-o` reads +0.079 ns of setup and
 
 ## Release 1.0.1
 
-Release 1.0.1 changes no RTL and no port. It answers four findings of a
+Release 1.0.1 is commit 6c1e897. It changes no RTL and no port. It answers four findings of a
 reading of the release 1.0 hand-off from the chip team's side (design review,
 Review of the hand-off). What changed for the chip team:
 
@@ -126,6 +126,10 @@ Open:
   of each mode agree within 1 ps.
 - The func setup margin is thin: 0.080 ns at ss on the request valids into
   the unit clock gates.
+- The release run's clone sat outside the project folder, so both sign-off
+  runs in it found no locked limits and reported the lock check as not
+  applicable; `signoff run --only lock` in the working checkout, whose
+  `signoff/` equals the release commit's, passed (run record, Release 1.0.1).
 
 ## Release 1.0
 
