@@ -133,5 +133,5 @@ report of the same layout:
 The own checks on ``route-24-o``: clock skew 0.540, 0.314 and 0.202 ns for
 ``clk`` at ss, tt and ff (``ring_clk`` 0.118, 0.057, 0.041 ns); scan shift
 with 8 chains of 922 and 923; four-state reset; utilization 50.75%; rule
-report 3 of 3; idle power 2.36%; final-netlist equivalence (eqcheck exit 0).
+report 3 of 3; idle power 2.36%; final-netlist equivalence (the equivalence check exits 0).
 All passed.

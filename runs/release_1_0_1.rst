@@ -77,15 +77,17 @@ The sign-off command inside ``make signoff`` ended in::
 The own checks in it gave: clock skew 0.540, 0.314 and 0.202 ns for ``clk``
 at ss, tt and ff (``ring_clk`` 0.118, 0.057 and 0.041 ns); idle power 2.36%;
 utilization 50.75%; rule report 3 of 3; scan shift and four-state reset
-pass; the final netlist is equivalent to the RTL (eqcheck exit 0). The views'
+pass; the final netlist is equivalent to the RTL (the equivalence check exits 0). The views'
 checks all passed (68 PASS lines, no FAIL), the pin map check among them.
 
 ``signoff run --release``
 -------------------------
 
+The excerpt leaves out the lock line, which reported the check as not
+applicable because the locked limits were not found (see above).
+
 ::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
     PASS  design       14 of 14 items passed, 3 s
