@@ -9,10 +9,10 @@ LAYOUT_CHECK_ENV = FLOW_BUILD=$(BUILD)/flow KIT_VIEWS=$(BUILD)/kit
 SKEW_CORNERS ?= ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 LAYOUT_CHECK = openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: layout-checks rule-report rule-report-pending rule-report-run utilization clock-skew
-.PHONY: layout-checks-cases rule-report-case utilization-case clock-skew-case
+.PHONY: layout-checks rule-report rule-report-pending rule-report-run utilization clock-skew clock-tree
+.PHONY: layout-checks-cases rule-report-case utilization-case clock-skew-case clock-tree-case
 
-layout-checks: rule-report utilization clock-skew
+layout-checks: rule-report utilization clock-skew clock-tree
 
 # The rule report also writes the hand-off document of the rules, with the run and the layout's
 # checksum (integration notes, Hand-off views).
@@ -72,10 +72,22 @@ clock-skew:
 	    grep -q "^clock skew at $$corner: 3 passed, 0 failed$$" $(OWN_DIR)/clock_skew_$$corner.log || status=1; \
 	done; exit $$status
 
+# The clock tree's buffers and inverters on the final layout, with the tree's branches, levels and
+# arrivals at ss (specification, Clock tree).
+CLOCK_TREE_LIMIT ?= 1500
+
+clock-tree:
+	@mkdir -p $(OWN_DIR)
+	@TREE_DEF=$(FINAL_DEF) TREE_REPORT_DIR=$(OWN_DIR) TREE_BUFFER_LIMIT=$(CLOCK_TREE_LIMIT) $(LAYOUT_CHECK_ENV) \
+	    $(LAYOUT_CHECK) scripts/clock_tree.tcl > $(OWN_DIR)/clock_tree.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|clock tree|branch|gate |clk |ring_clk |macro pin|clock gates)' $(OWN_DIR)/clock_tree.log \
+	    || tail -5 $(OWN_DIR)/clock_tree.log; \
+	    test $$status -eq 0 && grep -q '^PASS clock tree buffers' $(OWN_DIR)/clock_tree.log
+
 # BAD INPUTS
 # Each case damages a copy of the layout and passes only when the check fails and names the
 # damage. The damage scripts write the lines that the check must print.
-layout-checks-cases: rule-report-case utilization-case clock-skew-case
+layout-checks-cases: rule-report-case utilization-case clock-skew-case clock-tree-case
 
 # A met2 segment on the clock port net over a macro, an inverter against a scan flip-flop and
 # a met4 segment on the reserved track nearest the die centre.
@@ -134,6 +146,25 @@ clock-skew-case:
 	@sed -n '/latest (late/{n;p;}' $(LAYOUT_CASE_DIR)/clock_skew/check.log | awk '{print $$3}' \
 	    | grep -xF -f $(LAYOUT_CASE_DIR)/clock_skew/expected.txt \
 	    || { echo "no clock has a pin behind the delay gate as its latest"; exit 1; }
+
+# Three clock buffers are chained before one leaf. The count must grow by three, and the check
+# must fail with its limit set between the two counts.
+clock-tree-case:
+	@rm -rf $(LAYOUT_CASE_DIR)/clock_tree; mkdir -p $(LAYOUT_CASE_DIR)/clock_tree
+	@TREE_DEF=$(FINAL_DEF) TREE_REPORT_DIR=$(LAYOUT_CASE_DIR)/clock_tree TREE_BUFFER_LIMIT=1000000 $(LAYOUT_CHECK_ENV) \
+	    $(LAYOUT_CHECK) scripts/clock_tree.tcl > $(LAYOUT_CASE_DIR)/clock_tree/layout.log 2>&1 \
+	    || { tail -5 $(LAYOUT_CASE_DIR)/clock_tree/layout.log; exit 1; }
+	@CASE_DEF_IN=$(FINAL_DEF) CASE_DEF_OUT=$(LAYOUT_CASE_DIR)/clock_tree/damaged.def $(LAYOUT_CHECK_ENV) \
+	    $(LAYOUT_CHECK) tests/cases/layout_checks/clock_tree_damage.tcl > $(LAYOUT_CASE_DIR)/clock_tree/damage.log 2>&1 \
+	    || { tail -5 $(LAYOUT_CASE_DIR)/clock_tree/damage.log; exit 1; }
+	@count=$$(sed -n 's/^clock tree: \([0-9]*\) buffers and inverters.*/\1/p' $(LAYOUT_CASE_DIR)/clock_tree/layout.log); \
+	    test -n "$$count" || { echo "no count on the layout"; exit 1; }; \
+	    ! TREE_DEF=$(LAYOUT_CASE_DIR)/clock_tree/damaged.def TREE_REPORT_DIR=$(LAYOUT_CASE_DIR)/clock_tree \
+	        TREE_BUFFER_LIMIT=$$((count + 2)) $(LAYOUT_CHECK_ENV) $(LAYOUT_CHECK) scripts/clock_tree.tcl \
+	        > $(LAYOUT_CASE_DIR)/clock_tree/check.log 2>&1 || { echo "the check passed on the damaged layout"; exit 1; }; \
+	    grep -E '^FAIL' $(LAYOUT_CASE_DIR)/clock_tree/check.log; \
+	    grep -qx "FAIL clock tree buffers: $$((count + 3)), at most $$((count + 2))" $(LAYOUT_CASE_DIR)/clock_tree/check.log \
+	        || { echo "the damaged layout does not count $$((count + 3))"; exit 1; }
 
 # A report of the distance from each SRAM dout1 pin to its loads, for the specification.
 .PHONY: dout1-report
