@@ -104,8 +104,16 @@ ci-route:
 ci-final-equivalence:
 	$(MAKE) --no-print-directory equivalence-final
 
+# The checks read the final layout and write files of their own, so they run side by side, each
+# corner of the skew check in its own session.
+CI_LAYOUT_CHECKS := rule-report-pending utilization clock-skew
+
 ci-layout-checks:
-	$(MAKE) --no-print-directory -k rule-report-pending utilization clock-skew
+	$(MAKE) --no-print-directory -j -k -Otarget \
+	    $(patsubst clock-skew,$(addprefix ci-clock-skew-,$(SKEW_CORNERS)),$(CI_LAYOUT_CHECKS))
+
+ci-clock-skew-%:
+	$(MAKE) --no-print-directory clock-skew SKEW_CORNERS=$*
 
 ci-scan-shift:
 	$(MAKE) --no-print-directory scan-shift
