@@ -106,7 +106,7 @@ ci-final-equivalence:
 
 # The checks read the final layout and write files of their own, so they run side by side, each
 # corner of the skew check in its own session.
-CI_LAYOUT_CHECKS := rule-report-pending utilization clock-skew
+CI_LAYOUT_CHECKS := rule-report-pending utilization clock-skew clock-tree
 
 ci-layout-checks:
 	$(MAKE) --no-print-directory -j -k -Otarget \
