@@ -10,6 +10,7 @@ SIGNOFF_CONFIG := signoff/barbtail_dir.toml
 # THREADS
 # The layout keeps THREADS. The sign-off runs beside it get what is left of the 15 cores.
 CI_SIDE_THREADS ?= 6
+CI_POWER_BUILD_JOBS ?= 8
 
 # ORDER
 # A step starts once the steps listed for it have ended, passed or failed. Synthesis, placement,
@@ -121,5 +122,8 @@ ci-scan-shift:
 ci-reset-x:
 	$(MAKE) --no-print-directory reset-x
 
+# The power bench is compiled with more jobs first, since it lies on the longest path. The
+# analysis then runs with its usual thread count.
 ci-idle-power:
+	$(MAKE) --no-print-directory POWER_THREADS=$(CI_POWER_BUILD_JOBS) $(POWER_BENCH)
 	$(MAKE) --no-print-directory idle-power
