@@ -1,7 +1,8 @@
 # Options of laypnr's own, read by flow/settings.tcl through FLOW_TOOL_OPTIONS.
 
-# The tree builder trades skew for slack unless the skew is bounded.
-set cts_options [list -max_skew $skew_limit]
+# The tree builder trades skew for slack unless the skew is bounded. It aims the leaves at the
+# plan's slew and builds the levels above them from one cell.
+set cts_options [list -max_skew $skew_limit -max_slew $leaf_slew_aim -tree_buf $clock_tree_buffer]
 
 # No closer tracks on upper layers, which would land on the reserved met4 tracks.
 set global_route_options {-keep_to_tracks}
