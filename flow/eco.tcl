@@ -121,6 +121,7 @@ foreach inst [$block getInsts] {
 set skew_window [expr {$skew_limit - 0.05}]
 set earliest_arrival {}
 set late_pins {}
+set slow_pins {}
 foreach clock [list $core_clock_port $ring_clock_port] {
     set pins {}
     foreach pin [all_registers -clock $clock -clock_pins] {
@@ -142,13 +143,19 @@ foreach clock [list $core_clock_port $ring_clock_port] {
     foreach {pin late} $pins {
         if {$late - [dict get $earliest_arrival $clock] > $skew_window} {
             lappend late_pins [sta::sta_to_db_pin $pin]
+        } elseif {[get_property $pin slew_max_rise] > $leaf_slew_ceiling} {
+            lappend slow_pins [sta::sta_to_db_pin $pin]
         }
     }
 }
+# A register clock pin whose edge at ss is slower than the ceiling gets the same repair, since
+# sign-off limits the slew at tt and the leaves aim close to that limit.
 set largest_buffer [[ord::get_db] findMaster $clock_buffer_largest]
 set upsized {}
-foreach iterm $late_pins {
+set unrepaired {}
+foreach iterm [concat $late_pins $slow_pins] {
     set net [$iterm getNet]
+    set repaired 0
     while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
         set buffer [$driver getInst]
         set master [[$buffer getMaster] getName]
@@ -161,6 +168,7 @@ foreach iterm $late_pins {
                 $buffer swapMaster $largest_buffer
                 $buffer setPlacementStatus PLACED
             }
+            set repaired 1
             break
         }
         set net "NULL"
@@ -170,12 +178,19 @@ foreach iterm $late_pins {
             }
         }
     }
+    if {!$repaired} {
+        lappend unrepaired "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
 }
 dict for {name master} $upsized {
-    puts "clock buffer $name above late register clock pins: $master -> $clock_buffer_largest"
+    puts "clock buffer $name above late or slow register clock pins: $master -> $clock_buffer_largest"
 }
-puts [format "late register clock pins: %d more than %.2f ns after their clock's earliest pin, %d clock buffers upsized" \
-    [llength $late_pins] $skew_window [dict size $upsized]]
+puts [format "late register clock pins: %d more than %.2f ns after their clock's earliest pin" [llength $late_pins] $skew_window]
+puts [format "slow register clock pins: %d over %.3f ns at ss" [llength $slow_pins] $leaf_slew_ceiling]
+puts "clock buffers upsized: [dict size $upsized]; pins with only $clock_buffer_largest above them: [llength $unrepaired]"
+foreach name [lrange $unrepaired 0 9] {
+    puts "  $name"
+}
 
 set rehung_nets {}
 foreach iterm $macro_clock_pins {
@@ -235,7 +250,7 @@ dict for {name net} $rehung_nets {
 puts "macro clock pins hung one level up: [dict size $rehung_nets] nets changed"
 
 unset_case_analysis [get_ports $test_ports]
-repair_design
+repair_design -slew_margin $eco_slew_margin
 # Setup is repaired with test_mode at its functional value. Left free, it also clocks the ring
 # domain from clk at the functional period, and the ring ports' 20 ns budgets against the 10 ns
 # crossing bound then make ends about 16 ns short that steer every step of the repair.
@@ -298,6 +313,67 @@ read_spef -corner slow $build_dir/$design.eco.slow.spef
 read_spef -corner fast $build_dir/$design.eco.fast.spef
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+
+# SECOND ROUND
+# A net that the router leads round the crowded centre band can still break a limit after the
+# first round: in route-24-r a 267 um connection took 0.16 pF of wire and 0.754 ns of slew, and
+# a buffer that repair put into it was led round the same spot. The driver of each net that
+# breaks a slew or capacitance limit now takes the largest size of its buffer or inverter, and
+# the changed nets are routed again.
+with_output_to_variable limit_report {report_check_types -max_slew -max_capacitance -violators}
+set resized {}
+foreach line [split $limit_report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [set driver [[$iterm getNet] getFirstOutput]] eq "NULL"} {
+        puts "limit fault at $pin_name: no driver found"
+        continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sky130_fd_sc_hd__(?:buf|inv|clkbuf|clkinv))_[0-9]+$} $master -> family]
+            || $master eq "${family}_16" || [dict exists $resized [$inst getName]]} {
+        puts "limit fault at $pin_name: driver [$inst getName] ($master) left as it is"
+        continue
+    }
+    dict set resized [$inst getName] $master
+    $inst swapMaster [[ord::get_db] findMaster ${family}_16]
+    foreach inst_iterm [$inst getITerms] {
+        if {[$inst_iterm getNet] ne "NULL" && [[$inst_iterm getNet] getWire] ne "NULL"} {
+            odb::dbWire_destroy [[$inst_iterm getNet] getWire]
+        }
+    }
+    puts "limit fault at $pin_name: driver [$inst getName] $master -> ${family}_16"
+}
+if {[dict size $resized] > 0} {
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $resized [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    global_route -start_incremental
+    detailed_placement -max_displacement $max_displacement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    global_route -end_incremental
+    detailed_route {*}$route_args
+    repair_trunk_access $block [clock_trunk_nets $block [list $core_clock_port $ring_clock_port]] $route_args
+    check_antennas -report_file $report_dir/eco_antennas.rpt
+
+    write_def $build_dir/$design.eco_output.def
+    extract_corners $build_dir/$design.eco_output.def $build_dir/$design.eco
+    file delete $build_dir/$design.eco_output.def
+    read_spef -corner slow $build_dir/$design.eco.slow.spef
+    read_spef -corner fast $build_dir/$design.eco.fast.spef
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+}
+puts "limit faults: [dict size $resized] drivers resized, [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] faults left"
 puts [format "eco setup %.3f -> %.3f ns, hold %.3f -> %.3f ns" $before_setup [sta::worst_slack -max] \
     $before_hold [sta::worst_slack -min]]
 

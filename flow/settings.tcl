@@ -123,21 +123,26 @@ set mode_port test_mode              ;# low in function, high in shift
 
 # TIMING
 set wns_limit -0.64
-set leaf_clock_slew 0.15         ;# ns, register clock slew of the built tree at ss
+set leaf_clock_slew 0.15         ;# ns, ideal register clock slew before the tree is built
 
 # CLOCK TREE
 set clock_buffer_pattern *__clkbuf_*
 set clock_buffer_largest sky130_fd_sc_hd__clkbuf_16   ;# a late branch's buffer is upsized to this in the ECO
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_buffers {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_tree_buffer sky130_fd_sc_hd__clkbuf_16    ;# every level above the leaves
 set clock_gate_pattern *__sdlclkp_*
-set sink_cluster_size 20
-set sink_cluster_diameter 60     ;# um
+set leaf_slew_aim 0.22           ;# ns at ss on the estimate, register clock pins
+set leaf_slew_ceiling 0.23       ;# ns at ss on routed wires; above it the ECO upsizes the leaf (0.138 ns at tt)
+set sink_cluster_size 48
+set sink_cluster_diameter 350    ;# um
 set skew_limit 0.6
 set setup_margin 0.6             ;# estimates read up to 0.6 ns better than the maximum-RC extraction
 set hold_margin 0.08             ;# ns at ff, for the change from estimated to extracted wires
 set eco_setup_margin 0.03        ;# on extracted wires
 set eco_hold_margin 0.02
+set eco_slew_margin 5            ;# percent of each slew limit kept in hand on routed wires
 
 # ROUTING
 set antenna_iterations 5
