@@ -5,7 +5,7 @@
 SIGNOFF_DIR := $(BUILD)/signoff-make
 SIGNOFF_OUT := $(BUILD)/signoff/barbtail_dir
 SIGNOFF_STEPS := layout equivalence handoff command gate-check scan-shift reset-x rule-report utilization clock-skew \
-                 idle-power
+                 clock-tree idle-power
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
 
@@ -58,6 +58,9 @@ signoff-utilization:
 
 signoff-clock-skew:
 	$(MAKE) --no-print-directory clock-skew
+
+signoff-clock-tree:
+	$(MAKE) --no-print-directory clock-tree
 
 signoff-idle-power:
 	$(MAKE) --no-print-directory idle-power
