@@ -578,3 +578,71 @@ does not change.
      - L
      - Each release is named by its commit.
      - the release records
+
+Review of the clock tree plan
+-----------------------------
+
+Release 1.1 rebuilds the ``clk`` tree from the plan in the specification,
+section Clock tree. One reviewer with no part in the plan read it with the
+requirements and recomputed its figures on the tree-stage trials and on
+release 1.0.1's routed layout. The first routed run of the plan
+(``route-24-p``) was started before the report arrived. C1 and C2 were then
+seen on that run, and the fixes went into ``route-24-q`` and ``route-24-r``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 5 32 20
+
+   * - #
+     - failing case
+     - sev
+     - decision
+     - covered by
+   * - C1
+     - The macro clock pins read 0.4 to 0.6 ns earlier on routed wires than
+       on the tree estimate in release 1.0.1, and the ECO can only make late
+       pins earlier. On the trial's estimate the own skew at ss projects to
+       0.53 to 0.74 ns against the 0.6 ns limit. The tree builder's skew
+       bound does not bind (a 0.4 ns bound built the same tree).
+     - H
+     - The own skew check on the routed layout is the test. On
+       ``route-24-p`` the macros' ``clk1`` pins were the earliest and the own
+       skew at ss read 0.546 ns. The plan no longer says that the bound
+       balances the tree.
+     - ``make clock-skew`` at ss, tt and ff on ``route-24-r``
+   * - C2
+     - The plan took the tt slew at a register as 0.61 of the ss slew; the
+       Liberty tables give 0.66 at equal load, and routing adds to the
+       estimate. With the leaves aimed at 0.22 ns at ss, sign-off's 150 ps
+       limit at tt projects to about 153 ps.
+     - H
+     - Seen on ``route-24-p``: three register clock pins at 155.85 ps at tt
+       (0.26 ns at ss on routed wires, 18% over the aim). The ECO upsizes
+       the leaf above any register clock pin over 0.23 ns at ss on routed
+       wires (0.138 ns at tt at the measured ratio of 0.60). The reviewer's
+       fix, leaves aimed at 0.20 ns, was run as ``route-24-q`` and did not
+       route (6,622 violations left in the centre band), so the aim stays
+       at 0.22 ns.
+     - sign-off's clocks check at tt on ``route-24-r``
+   * - C3
+     - The ECO upsizes the nearest buffer above a late pin that is not yet a
+       ``clkbuf_16``. With ``clkbuf_16`` at every level above the leaves,
+       and 239 of the trial's 999 leaves ``clkbuf_16`` too, a late pin under
+       such a leaf is left as it is, without a word.
+     - M
+     - The ECO lists the late or slow pins that have only ``clkbuf_16``
+       above them. Its other steps stay; the own skew check decides.
+     - the ECO log of ``route-24-r``
+   * - C4
+     - The plan gave the trunk as about 1,000 um and the insertion as 1.4 mm
+       from the pin; the section Clock gating and idle power still gave the
+       release 1.0 gate arrivals; the expected insertion was the tree
+       builder's figure, not the own check's (release 1.0.1's latest pin was
+       5.346 ns there); and ``leaf_clock_slew`` (0.15 ns, the ideal clock
+       slew of placement) was described as the built tree's slew.
+     - L
+     - The plan and the settings were corrected. ``leaf_clock_slew`` keeps
+       its value, since the placement that every trial and routed run was
+       judged on follows from it, and the repairs after the tree time the
+       real slews.
+     - the specification and the settings

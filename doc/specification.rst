@@ -682,8 +682,149 @@ activity (128 mW of cells) and 3 mW a macro, gave 0.96% on VDD and 0.97% on
 VSS (17 mV, run ``place-24-a``). The figures rest on the typical-only macro
 views, and sign-off measures the drop on the routed design.
 
-Clock tree and routing
-----------------------
+Clock tree
+----------
+
+This is the plan of the ``clk`` tree from release 1.1 on. It starts from what
+the tree of release 1.0.1 (run ``route-24-o``) spent its buffers and delay on,
+measured by ``make clock-tree`` and recorded in the run record Clock tree
+plan. The figures marked as trials come from tree-stage runs on the placement
+of ``route-24-o`` (``tree-24-a`` to ``tree-24-v``), with wires estimated from
+placement and the workload's activity.
+
+What the release 1.0.1 tree spent
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- 3,805 buffers for 7,475 clock pins, 15 levels deep, 4.95 ns of insertion at
+  ss. 2,928 of the buffers are leaves, and 2,327 of those drive one
+  register. Clusters of 20 within 60 um could not fill, because the
+  registers of one gate lie far apart: a tracker entry's 43 request
+  registers span 370 by 1,180 um, since placement lays the 24 entries out by
+  bit beside the queue heads that they are compared with. The tracker's entry
+  gates alone took 1,711 buffers.
+- Few buffers only add delay (about 200 drive a single buffer), but every
+  branch is balanced to the slowest. Each stage takes 0.35 to 0.45 ns at ss,
+  and a register behind two gates passed 11 to 13 of them.
+- Of the 10.71 mW of clock network power (sign-off, workload at tt), 5.3 mW
+  drive the trunk and the four unit gates' trees, 2.8 mW the tracker entry
+  gates' trees and 2.0 mW the pipeline's fine gates' trees.
+
+Activity decides where power can be saved. On the workload the gates are open
+for these shares of the cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - open
+   * - the four unit gates of ``clk``, the five pipeline register gates
+     - 100%
+   * - tracker entry gates ``u_gate`` (24)
+     - 47%
+   * - tracker request and outcome gates (48)
+     - 4%
+   * - queue entry and snoop queue gates (96)
+     - 2%
+
+The registers that a unit gate clocks directly (244 in the tracker, 169 and
+171 in the queues, 49 and the 16 macro clock pins in the pipeline) and the
+pipeline's registers are clocked every cycle, so their leaf wires set most of
+the clock power. Those wires follow placement: a spanning tree over the clock
+pins of each gate measures 287 mm, against 412 mm of tree wire in
+``route-24-o``.
+
+Structure
+~~~~~~~~~
+
+- Root and trunk. ``clk`` enters on the west edge at y = 1,010 um, at the
+  height of bank 0's middle channel, which is the only way east past the
+  macros. The root ``clkbuf_16`` stands near the pin. The trunk runs about
+  970 um through the channel to the centre band and on to the unit gates,
+  1.4 to 1.5 mm from the pin, and reaches them at 1.2 to 1.5 ns at ss. The
+  trunk nets are routed on met3 and met4 (Manufacturing rules).
+- Unit gates. The four unit gates of ``clk`` move to the centre of the cells
+  that each clocks, as in release 1.0, so that each unit's gated tree
+  starts among its loads and the ungated trunk ends at four points in the
+  centre band.
+- Entry and register group gates stay where placement puts them, beside
+  their enable logic, whose paths into the gates are the tightest of the
+  block. Moving all of them beside their unit gate was tried
+  (``tree-24-i`` and ``tree-24-m``): the unit trees did not shrink, because
+  the directly clocked registers spread over the same area, and each moved
+  gate's tree then ran from the centre (11.07 mW against 10.93 mW
+  estimated).
+- Macro clock pins. ``clk0`` faces its group's middle channel and ``clk1``
+  the read channel. They are sinks of the pipeline gate's tree like its
+  registers and are balanced with them. The macro read budget (Timing
+  budgets) counts the skew between a macro's clock pin and its S2 register,
+  so a macro pin must not arrive late. The own skew check counts them.
+- Leaf clusters. Sign-off limits the register clock slew to 150 ps at tt.
+  The leaves aim at 0.22 ns at ss on the tree builder's estimate, which a
+  ``clkbuf_16`` gives into 0.128 pF, a ``clkbuf_8`` into 0.075 pF and a
+  ``clkbuf_4`` into 0.043 pF. A clock pin takes 1.7 fF and about
+  0.15 fF/um of wire for its distance to the next. With the pins of one gate
+  18 um apart (pipeline), 24 um (unit gates) and 70 um (tracker entries), a
+  ``clkbuf_16`` leaf then carries about 29, 24 or 10 pins. The cluster size
+  (48) and diameter (350 um, 25 tracker pins at 70 um) are set above these,
+  so that the slew aim, not the count or the span, closes a cluster.
+  Leaves are sized from ``clkbuf_1`` to ``clkbuf_16`` by their load.
+- Leaf slew on routed wires. The ss slew came out 18% above the estimate,
+  and the tt slew was 0.60 of the ss slew, so that three register clock
+  pins read 156 ps at tt (``route-24-p``). The ECO therefore upsizes the
+  leaf above every register clock pin that reads more than 0.23 ns at ss on
+  the routed wires (0.138 ns at tt). Aiming the leaves at 0.20 ns instead
+  gave 34 more buffers and a tree that detailed routing could not close
+  (``route-24-q``, 6,622 violations left in the centre band).
+- Levels above the leaves are built from ``clkbuf_16`` alone. Each stage
+  then takes 0.35 to 0.45 ns at ss with a wide fanout. The trial with mixed
+  sizes (``tree-24-t``) had 1,620 buffers, 4.75 to 5.01 ns and 10.74 mW
+  estimated; with ``clkbuf_16`` above the leaves (``tree-24-u``) it had
+  1,431 buffers, 4.11 to 4.62 ns and 11.57 mW. Insertion and the buffer
+  count take precedence over the 0.8 mW.
+- The tree builder balances every branch to the slowest. Its skew bound
+  (0.6 ns) only limits skew made on purpose, and a tighter bound built the
+  same tree (``tree-24-w``). The ECO upsizes the nearest clock buffer
+  below ``clkbuf_16`` above a register clock pin that arrives more than
+  0.55 ns after its clock's earliest pin, as in release 1.0.1, or that is
+  slower than 0.23 ns at ss, and lists the pins with only ``clkbuf_16`` above them,
+  which it cannot speed up. The macro clock pins came out 0.4 to 0.6 ns
+  earlier on routed wires than on the tree estimate in release 1.0.1, and
+  they are the earliest pins of ``route-24-p``; no step delays an early pin,
+  so the own skew check on the routed layout is the test.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - release 1.0.1 (``route-24-o``)
+     - plan (trial ``tree-24-u``)
+   * - buffers and inverters
+     - 3,805
+     - about 1,430, 1,020 of them leaves
+   * - levels from the port to a register
+     - 12 to 15
+     - 9 to 12
+   * - insertion of ``clk`` at ss, latest pin
+     - 4.95 ns (own skew check)
+     - 4.1 to 4.6 ns on the tree estimate, which read 0.6 ns high on the macro pins of ``route-24-o``
+   * - clock network power, workload at tt
+     - 10.71 mW (sign-off)
+     - about 11% less (estimated 11.57 against 12.98 mW on the same estimate)
+
+The 3.5 ns aim for insertion is not reached by this structure. The trunk
+takes at least 1.0 ns for the 1.4 mm from the pin to the unit gates, the two
+gates about 0.4 ns each, and below each gate the registers spread over 1 to
+1.2 mm, which takes two stages of 0.35 to 0.45 ns even with one wide stage,
+before the leaf. That is 3.3 to 3.6 ns for a tree built by hand with no
+balancing margin. The 25% cut of clock power is not reached either, since the
+registers that are clocked every cycle keep their leaf wires. The run record
+Clock tree plan lists the trials behind both.
+
+Routing
+-------
 
 The stages after placement are ``make cts``, ``global-route``,
 ``detail-route``, ``eco`` and ``finish``; each saves a database. Figures in

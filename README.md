@@ -180,7 +180,7 @@ its scripts, settings or inputs changes.
 | `make pin-map`, `make interface-slack` | the pin map in `doc/` from the final layout, and the worst slack at each interface on the hand-off views, for the integration notes |
 | `make worst-path-table` | the worst setup and hold path of each path group in every mode and corner of the last sign-off run, for its record |
 | `make signoff` | the whole level from a clean checkout: layout to GDS, equivalence of the final netlist, hand-off views, the sign-off command (about 28 minutes) and the own checks; prints a line for each step and the count of failures (about an hour on 8 threads) |
-| `make layout-checks`, `make idle-power`, `make scan-shift`, `make reset-x` | the own checks |
+| `make layout-checks`, `make idle-power`, `make scan-shift`, `make reset-x` | the own checks; the layout checks are the rule report, utilization, clock skew and the clock tree's buffer count (`make clock-tree`) |
 | `make routed-image`, `make layout-image` | the pictures in `doc/images/` |
 | `make bench` | every run of the testbench in Verilator (`make bench-faults` plants a fault for each run, `make bench-strap-case` changes `slice_id` in mid-run) |
 | `make gate-check` | the bench with a checker of the four unit clock gates bound to the design (`make -j4 gate-check-cases` holds each enable at 1) |
@@ -201,7 +201,11 @@ placement, equivalence of the placed netlist with the RTL, the early sign-off
 on the placed DEF and the floorplan check, then the routed design (clock
 tree, routing, ECO, final timing of both modes), equivalence of the final
 netlist, and the own checks of the routed design: rule report, utilization,
-clock skew, scan shift, four-state reset and idle power. In CI a rule of the
+clock skew, clock tree, scan shift, four-state reset and idle power. Steps
+that do not depend on each other run side by side (the sign-off checks of
+the RTL beside the layout, the checks of the routed design beside the idle
+power run), each with its own log in `build/ci/`. In CI a rule of the
 rule report that fails passes only if it stands in `signoff/pending`. It ends
-with a line `N passed, M failed`. The GDS merge, the hand-off views and the
-whole sign-off run are left to `make signoff` for their time.
+with a table of the steps and a line `N passed, M failed`. The GDS merge,
+the hand-off views and the whole sign-off run are left to `make signoff` for
+their time.
