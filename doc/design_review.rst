@@ -587,7 +587,7 @@ section Clock tree. One reviewer with no part in the plan read it with the
 requirements and recomputed its figures on the tree-stage trials and on
 release 1.0.1's routed layout. The first routed run of the plan
 (``route-24-p``) was started before the report arrived. C1 and C2 were then
-seen on that run, and the fixes went into ``route-24-q`` and ``route-24-r``.
+seen on that run, and the fixes went into ``route-24-q`` to ``route-24-u``.
 
 .. list-table::
    :header-rows: 1
@@ -609,7 +609,8 @@ seen on that run, and the fixes went into ``route-24-q`` and ``route-24-r``.
        ``route-24-p`` the macros' ``clk1`` pins were the earliest and the own
        skew at ss read 0.546 ns. The plan no longer says that the bound
        balances the tree.
-     - ``make clock-skew`` at ss, tt and ff on ``route-24-r``
+     - ``make clock-skew`` at ss, tt and ff on ``route-24-u`` (0.546,
+       0.282 and 0.167 ns)
    * - C2
      - The plan took the tt slew at a register as 0.61 of the ss slew; the
        Liberty tables give 0.66 at equal load, and routing adds to the
@@ -623,7 +624,8 @@ seen on that run, and the fixes went into ``route-24-q`` and ``route-24-r``.
        fix, leaves aimed at 0.20 ns, was run as ``route-24-q`` and did not
        route (6,622 violations left in the centre band), so the aim stays
        at 0.22 ns.
-     - sign-off's clocks check at tt on ``route-24-r``
+     - sign-off's clocks check at tt on ``route-24-u`` (``signoff-24-i``,
+       140.48 ps)
    * - C3
      - The ECO upsizes the nearest buffer above a late pin that is not yet a
        ``clkbuf_16``. With ``clkbuf_16`` at every level above the leaves,
@@ -632,7 +634,7 @@ seen on that run, and the fixes went into ``route-24-q`` and ``route-24-r``.
      - M
      - The ECO lists the late or slow pins that have only ``clkbuf_16``
        above them. Its other steps stay; the own skew check decides.
-     - the ECO log of ``route-24-r``
+     - the ECO log of ``route-24-u`` (31 such pins listed)
    * - C4
      - The plan gave the trunk as about 1,000 um and the insertion as 1.4 mm
        from the pin; the section Clock gating and idle power still gave the

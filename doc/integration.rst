@@ -2,15 +2,18 @@ Barbtail-DIR integration notes
 ==============================
 
 Barbtail-DIR is delivered as one flat hard macro, ``barbtail_dir``, for sky130
-HD. It holds 65,172 placed cells and eight ``sky130_sram_2kbyte_1rw1r_32x512_8``
+HD. It holds 64,029 placed cells and eight ``sky130_sram_2kbyte_1rw1r_32x512_8``
 macros and runs at 78 MHz. The MCU places it twice, one instance for each value
 of line address bit 0. The ports and their behaviour are in the interface
 specification, and the floorplan, clocking and budgets in the specification.
 
-Every figure below names its run. The layout of release 1.0.1 is that of run
-``route-24-o``, its hand-off views those of run ``models-24-b``, and its
-sign-off figures come from run ``signoff-24-h`` on that layout, which gave
-SIGNOFF PASS. The outline, macros, pins, supply straps and reserved tracks
+Every figure below names its run. The layout of release 1.1 is that of run
+``route-24-u``, its hand-off views those of run ``models-24-c``, and its
+sign-off figures come from run ``signoff-24-i`` on that layout. Release 1.1
+rebuilt the clock tree (specification, Clock tree), which moves the insertion
+delay, the interface slack and the power; figures that name a release 1.0.1
+run (``route-24-o``, ``models-24-b``, ``signoff-24-h``) are of the views and
+checks that the new tree does not touch. The outline, macros, pins, supply straps and reserved tracks
 are those of release 1.0 (run ``route-24-k``): the floorplan fixes them, and
 the pins are placed from release 1.0's positions, which the pin map check
 holds.
@@ -109,11 +112,11 @@ only when the check fails on its damaged copy of a view.
      - ``check-models``
      - ``models-case``: the clock-to-output arc of the latest output scaled by 2% in the late model, that of the earliest output scaled by 0.98 in the early model, and a chip that derates the check arcs
 
-On the views of run ``models-24-b``, built from the layout of ``route-24-o``,
+On the views of run ``models-24-c``, built from the layout of ``route-24-u``,
 every check passes. The 659 signal pins of the abstract are those of the DEF
 (288 on met2 on each of the north and south faces, 42 on met3 on the east and
 41 on the west). The 781 reserved tracks give 1685 routes outside the macros
-(990.6 mm) past 67,601 met4 shapes, none in the way. Each of the twelve
+(990.6 mm) past 61,946 met4 shapes, none in the way. Each of the twelve
 models has 659 ports, with 973 arcs in ``func`` and 969 in ``shift``. Both
 SDCs read to their end with every query matched (34 queries in ``func``, 21
 in ``shift``) and no unconstrained endpoint.
@@ -141,7 +144,7 @@ corner of the die:
      - 2851.08 um by 2037.28 um, 6198 sites by 749 rows
      - 5.808 mm2
 
-Sign-off (``signoff-24-h``) reports a utilization of 50.75% of the core.
+Sign-off (``signoff-24-i``) reports a utilization of 50.50% of the core.
 
 The block must be placed in R0. Its x origin must lie on the chip's met4
 track grid, a multiple of 0.92 um from the grid origin, or the reserved met4
@@ -289,16 +292,16 @@ block's grid is fed only there, and sign-off fed it at every one of them.
 
 The static drop limit of the block is 2.5% of each rail, counted from the
 strap ends. The chip's own drop up to the strap ends adds to it and must come
-out of the chip's share of the supply budget. Sign-off (``signoff-24-h``)
-measured 0.720% on ``VDD`` (13.0 mV) and 0.657% on ``VSS`` (11.8 mV), both at
+out of the chip's share of the supply budget. Sign-off (``signoff-24-i``)
+measured 0.716% on ``VDD`` (12.9 mV) and 0.653% on ``VSS`` (11.8 mV), both at
 macro ``g_way[5]`` (2112.78, 1391.15). The block therefore uses 29% of its
 2.5% share. Each macro counts with its Liberty power on the workload (4.15 to
 4.16 mW) plus the assumed 3 mW, 7.15 to 7.16 mW in all.
 
-The block draws 91.43 mW on the sustained workload at tt in ``func``
-(``signoff-24-h``): 57.25 mW in the macros, 10.71 mW in the clock network and
+The block draws 90.17 mW on the sustained workload at tt in ``func``
+(``signoff-24-i``): 57.24 mW in the macros, 9.49 mW in the clock network and
 0.14 mW of leakage. With every request channel idle the standard cells draw
-2.36% of their workload figure (own check, ``route-24-o``).
+2.25% of their workload figure (own check, ``route-24-u``).
 
 Routing over the block
 ----------------------
@@ -359,7 +362,7 @@ The chip should drive each clock pin with a buffer at least as strong, or
 give the pin a transition no slower than below; a slower edge delays the
 whole tree by the difference.
 
-.. list-table:: Clock pin load and the transition that the figures assume, run ``route-24-o``
+.. list-table:: Clock pin load and the transition that the figures assume, run ``route-24-u``
    :header-rows: 1
 
    * - port
@@ -367,13 +370,13 @@ whole tree by the difference.
      - wire to the root (ss / tt / ff RC)
      - transition at the pin, rise / fall (ss, tt, ff)
    * - ``clk``
-     - 0.0070 to 0.0080 pF
-     - 0.0571 / 0.0534 / 0.0500 pF
-     - 0.190 / 0.137, 0.116 / 0.077, 0.083 / 0.053 ns
+     - 0.0069 to 0.0080 pF
+     - 0.0383 / 0.0356 / 0.0333 pF
+     - 0.145 / 0.107, 0.087 / 0.060, 0.063 / 0.042 ns
    * - ``ring_clk``
-     - 0.0070 to 0.0080 pF
-     - 0.0185 / 0.0173 / 0.0161 pF
-     - 0.099 / 0.077, 0.059 / 0.044, 0.042 / 0.032 ns
+     - 0.0069 to 0.0080 pF
+     - 0.0015 / 0.0014 / 0.0013 pF
+     - 0.060 / 0.050, 0.036 / 0.029, 0.026 / 0.022 ns
 
 The pin load is the root buffer's input capacitance over the rise and fall
 tables of the corner. The transitions are those of the ``clkbuf_8`` into that
@@ -385,23 +388,34 @@ transition above and so without the driving buffer's own delay, which is the
 chip's. ``make check-models`` finds them equal to the block's own arrival at
 its register and macro clock pins, timed the same way (largest difference
 0.0 ps). The figures below are the rising edge, read from the models of run
-``models-24-b``; ``shift`` carries the same ``clk`` figures as ``func``.
+``models-24-c`` (the layout of ``route-24-u``, release 1.1). In ``shift`` the
+ring domain joins ``clk`` through the clock mux, which moves the earliest
+``clk`` pin by 13 ps at ss and 5 ps at tt.
 
-.. list-table:: Clock insertion delay of the rising edge, earliest to latest (ns), run ``models-24-b``
+Release 1.1 rebuilt the clock tree (specification, Clock tree), and the
+insertion delay of ``clk`` fell by about 0.5 ns at ss against release
+1.0.1 (4.438 to 4.952 ns). The chip must balance its tree to these figures
+again.
+
+.. list-table:: Clock insertion delay of the rising edge, earliest to latest (ns), run ``models-24-c``
    :header-rows: 1
 
    * - clock and mode
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - ``clk``, ``func`` and ``shift``
-     - 4.438 to 4.952
-     - 2.413 to 2.712
-     - 1.584 to 1.776
+   * - ``clk``, ``func``
+     - 3.918 to 4.438
+     - 2.182 to 2.450
+     - 1.445 to 1.604
+   * - ``clk``, ``shift``
+     - 3.906 to 4.438
+     - 2.177 to 2.450
+     - 1.445 to 1.604
    * - ``ring_clk``, ``func``
-     - 2.559 to 2.672
-     - 1.398 to 1.453
-     - 0.920 to 0.958
+     - 2.457 to 2.732
+     - 1.370 to 1.517
+     - 0.918 to 1.015
 
 The own skew check (``make clock-skew``) times the block as sign-off does:
 with the ``clkbuf_8`` on the port, the 5% derates and the same extraction.
@@ -410,7 +424,7 @@ plus the buffer's delay and the wire to the root buffer, which it prints.
 The sum counts the wire from the pin to the root buffer twice, so it should
 read slightly above the own check, and it does, by 2 to 6 ps.
 
-.. list-table:: Insertion delay of the models against the own skew check, ``clk`` rising, run ``route-24-o``
+.. list-table:: Insertion delay of the models against the own skew check, ``clk`` rising, run ``route-24-u``
    :header-rows: 1
 
    * - corner
@@ -418,20 +432,20 @@ read slightly above the own check, and it does, by 2 to 6 ps.
      - latest: 1.05 x model + driver, against own check
      - earliest: 0.95 x model + driver, against own check
    * - ss_100C_1v60
-     - 0.153 / 0.138 ns
-     - 5.352 against 5.346 ns
-     - 4.354 against 4.348 ns
+     - 0.115 / 0.104 ns
+     - 4.775 against 4.772 ns
+     - 3.826 against 3.823 ns
    * - tt_025C_1v80
-     - 0.091 / 0.082 ns
-     - 2.939 against 2.934 ns
-     - 2.374 against 2.371 ns
+     - 0.067 / 0.060 ns
+     - 2.640 against 2.637 ns
+     - 2.133 against 2.131 ns
    * - ff_n40C_1v95
-     - 0.063 / 0.057 ns
-     - 1.928 against 1.925 ns
-     - 1.562 against 1.559 ns
+     - 0.047 / 0.042 ns
+     - 1.731 against 1.729 ns
+     - 1.415 against 1.413 ns
 
-For ``ring_clk`` at ss the same sums give 2.878 against 2.877 ns and 2.497
-against 2.495 ns.
+For ``ring_clk`` at ss the same sums give 2.899 against 2.899 ns and 2.362
+against 2.362 ns.
 
 Release 1.0 gave every input, the clock ports included, a ``buf_2``. Its
 slow edge into the root ``clkbuf_16`` made the own check's arrivals about
@@ -456,22 +470,22 @@ register clock pins only, over every clock, mode and corner.
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - own check, ``clk`` (``route-24-o``)
-     - 0.540 ns
-     - 0.314 ns
-     - 0.202 ns
-   * - own check, ``ring_clk`` (``route-24-o``)
-     - 0.118 ns
-     - 0.057 ns
-     - 0.041 ns
+   * - own check, ``clk`` (``route-24-u``)
+     - 0.546 ns
+     - 0.282 ns
+     - 0.167 ns
+   * - own check, ``ring_clk`` (``route-24-u``)
+     - 0.287 ns
+     - 0.154 ns
+     - 0.102 ns
 
-Sign-off's ``clock_skew_ns`` (``signoff-24-h``) is 0.514 ns, the largest over
+Sign-off's ``clock_skew_ns`` (``signoff-24-i``) is 0.532 ns, the largest over
 the clocks, modes and corners that it times.
 
 The registers that face the ports are the ones the chip times against. Their
 skew is the largest distance of a port register's clock arrival from the mean
 arrival of its clock, which is where the port budgets count from (see Port
-timing). Sign-off (``signoff-24-h``) gives:
+timing). Sign-off (``signoff-24-i``) gives:
 
 .. list-table:: Skew at the port registers
    :header-rows: 1
@@ -484,21 +498,21 @@ timing). Sign-off (``signoff-24-h``) gives:
      - limit
    * - ``clk``, ``func``
      - 2,428
-     - 0.260 ns (mean 4.832 ns)
-     - 0.145 ns (mean 2.643 ns)
-     - 0.085 ns (mean 1.739 ns)
+     - 0.247 ns (mean 4.350 ns)
+     - 0.113 ns (mean 2.411 ns)
+     - 0.076 ns (mean 1.595 ns)
      - 0.5 ns
    * - ``clk``, ``shift``
      - 2,499
-     - 0.262 ns (mean 4.829 ns)
-     - 0.146 ns (mean 2.642 ns)
-     - 0.086 ns (mean 1.738 ns)
+     - 0.245 ns (mean 4.348 ns)
+     - 0.112 ns (mean 2.410 ns)
+     - 0.075 ns (mean 1.595 ns)
      - 1.2 ns
    * - ``ring_clk``, ``func``
      - 71
-     - 0.066 ns (mean 2.707 ns)
-     - 0.035 ns (mean 1.474 ns)
-     - 0.022 ns (mean 0.974 ns)
+     - 0.028 ns (mean 2.733 ns)
+     - 0.019 ns (mean 1.515 ns)
+     - 0.014 ns (mean 1.013 ns)
      - 1.5 ns
 
 Port timing
@@ -507,9 +521,9 @@ Port timing
 Each interface has an input and an output delay budget, counted from the mean
 clock arrival at the block's registers. The hand-off SDC names the register
 clock pin nearest that mean as the reference pin of every budget. In
-``func`` of run ``models-24-b`` these are
-``u_tracker.g_entry[19].u_entry.line[22]$_DFF_P_/CLK`` for ``clk`` and
-``u_ring.u_node.command_mode[0]$_DFFE_PP0P_/CLK`` for ``ring_clk``.
+``func`` of run ``models-24-c`` these are
+``g_core[3].u_snoop_queue.g_entry[3].word[25]$_DFF_P_/CLK`` for ``clk`` and
+``u_ring.u_node.g_slot[0].core[2]$_DFFE_PP0P_/CLK`` for ``ring_clk``.
 The chip should therefore balance its own registers on these paths to the
 block's insertion delay. Every data input is driven by a
 ``sky130_fd_sc_hd__buf_2``, the clock ports by a
@@ -539,12 +553,12 @@ The earliest delay of every budget is 0 ns.
      - as ``func``
 
 The worst slack of the block at each interface was timed on the hand-off
-netlist, SPEF and SDC of ``models-24-b`` (layout ``route-24-o``), derates
+netlist, SPEF and SDC of ``models-24-c`` (layout ``route-24-u``), derates
 kept, with OpenSTA (``make interface-slack VIEWS_DIR=...``). Setup is taken
 at ss and hold at ff. The input figure is the worst path from an input of the
 interface, and the output figure the worst path to one of its outputs.
 
-.. list-table:: Worst slack at each interface in ``func``, run ``models-24-b``
+.. list-table:: Worst slack at each interface in ``func``, run ``models-24-c``
    :header-rows: 1
 
    * - interface
@@ -553,39 +567,40 @@ interface, and the output figure the worst path to one of its outputs.
      - input hold (ff)
      - output hold (ff)
    * - north cores (0 to 2)
-     - 0.173 ns (``core1_req_valid``)
-     - 3.483 ns
-     - 0.241 ns
-     - 0.404 ns
+     - 0.611 ns (``core0_ack_valid``)
+     - 3.556 ns
+     - 0.180 ns
+     - 0.365 ns
    * - south cores (3 to 5)
-     - 0.080 ns (``core4_req_valid``)
-     - 2.441 ns
-     - 0.244 ns
-     - 0.323 ns
+     - 0.973 ns (``core3_req_valid``)
+     - 2.647 ns
+     - 0.166 ns
+     - 0.319 ns
    * - L2
-     - 0.678 ns
-     - 3.211 ns
-     - 0.297 ns
-     - 0.543 ns
+     - 1.066 ns
+     - 2.663 ns
+     - 0.462 ns
+     - 0.535 ns
    * - ring
-     - 23.410 ns
-     - 26.570 ns
-     - 0.289 ns
-     - 0.503 ns
+     - 23.640 ns
+     - 26.116 ns
+     - 0.283 ns
+     - 0.516 ns
    * - scan
-     - 4.626 ns
-     - 5.856 ns
-     - 0.193 ns
-     - 0.471 ns
+     - 4.701 ns
+     - 5.746 ns
+     - 0.180 ns
+     - 0.477 ns
 
-The two tightest inputs are the request valids, which open the north and
-south unit clock gates. A unit gate takes its clock near the root of the tree,
-well ahead of the registers, so these paths have the least of the cycle, and
-the chip must keep the 5.8 ns budget there. Sign-off (``signoff-24-h``) reads
-the same worst input, 0.080 ns from ``core4_req_valid`` to the south unit
-gate, and 2.442 ns of output setup at ss (``core5_cpl_data[7]``). In
-``shift`` every interface has at least 13.09 ns of setup slack at ss (ring
-inputs) and 0.210 ns of hold slack at ff (``scan_in[7]``).
+The two tightest inputs are the acknowledge and request valids, which open
+the north and south unit clock gates. A unit gate takes its clock near the
+root of the tree, well ahead of the registers, so these paths have the least
+of the cycle, and the chip must keep the 5.8 ns budget there. The clock tree
+of release 1.1 takes 0.5 ns less from the port to the registers than release
+1.0.1's, and these inputs gained 0.4 to 0.9 ns (release 1.0.1: 0.173 and
+0.080 ns). In
+``shift`` every interface has at least 13.398 ns of setup slack at ss (ring
+inputs) and 0.162 ns of hold slack at ff (``core4_ack_id[2]``).
 
 Resets
 ------
@@ -614,10 +629,12 @@ must be at its final value when each reset rises.
 ``test_mode`` is static and must be low in function. When it is high, the
 reset synchronizers are bypassed, so ``rst_n`` and ``ring_rst_n`` act on the
 registers directly, and the ring domain is clocked from ``clk``. The 10 ns
-bound from the reset ports then leaves 1.574 ns of recovery slack at ss
-(``signoff-24-h``, ``rst_n`` to a snoop queue count), the least of any setup
-check in ``shift``. In ``func`` the resets reach the registers through the
-synchronizers, and the worst recovery slack is 4.630 ns at ss.
+bound from the reset ports then leaves 0.932 ns of slack at ss
+(``signoff-24-i``, ``rst_n`` to a snoop queue data register), the least of
+any setup check in ``shift``; the bound counts to the register's clock pin,
+so the shorter tree of release 1.1 took 0.64 ns of it. In ``func`` the
+resets reach the registers through the synchronizers, and the worst recovery
+slack is 4.451 ns at ss.
 
 Timing models
 -------------
@@ -745,10 +762,11 @@ timer's own model:
      - 0.170 ns in ``func``, 0.241 ns in ``shift``
      - 0.070 to 0.127 ns (``core5_req_data[3]``)
 
-On the views of release 1.0.1 (run ``models-24-b``, layout ``route-24-o``)
-the largest rises at ss are +0.525 ns of setup and +0.368 ns of hold in
-``func`` and +0.643 ns of setup in ``shift``, and the early tables lie at
-most 1 ps below the late ones.
+On the views of release 1.1 (run ``models-24-c``, layout ``route-24-u``)
+the largest rises are +0.507 ns of setup and +0.354 ns of hold in ``func``
+and +0.655 ns of setup in ``shift``, and the early tables lie at most 1 ps
+below the late ones (release 1.0.1: +0.525, +0.368 and +0.643 ns). The
+table above gives release 1.0.1's figures.
 
 The lower hold figures are those of ``func``. In ``shift`` the least rise of
 hold is 0.267, 0.146 and 0.097 ns at ss, tt and ff.
@@ -805,8 +823,11 @@ the check use the same timer on the same netlist, SPEF and SDC:
   an arc scaled by 2% is off by 0.1 ns or more. The early table is the late
   one shifted by a gap timed at the same load, so it carries the same error.
 
-On the views of run ``models-24-b`` (the layout of ``route-24-o``) every
-pair passes in both modes, with the same figures in ``func`` and ``shift``:
+On the views of release 1.1 (run ``models-24-c``, layout ``route-24-u``)
+every pair passes in both modes; the largest differences are 11.8 ps of clock
+to output (``l2_req_data[23]``), 2.7 ps of setup (``core5_snp_ready``) and
+0.0 ps of hold and insertion delay. The table gives release 1.0.1's figures,
+per corner:
 
 .. list-table:: Largest difference of the models from the block, run ``models-24-b``
    :header-rows: 1
@@ -836,7 +857,7 @@ pair passes in both modes, with the same figures in ``func`` and ``shift``:
      - 0.0 ps
      - 0.0 ps
 
-The chip reading passes for every pair (``models-24-b``). The output it
+The chip reading passes for every pair (``models-24-b`` and ``models-24-c``). The output it
 times (``core0_cpl_data[0]`` or ``ring_out_data[0]``) takes the early arc on
 min paths and the late arc on max paths, each with its 5% derate, and the
 setup and hold margins of the input it times (``core1_req_valid``,

@@ -261,10 +261,10 @@ are in the interface specification, section Resets.
 Clock gating and idle power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Four unit-level gates sit near the root of the ``clk`` tree, 1.5 to 1.9 ns
-from the port of the tree's 5.0 to 5.5 ns at ss, each at the centre of the
-cells that it clocks: north queues, south queues, tracker, and pipeline with the eight
-macro clocks.
+Four unit-level gates sit near the root of the ``clk`` tree, 1.2 to 1.5 ns
+from the port of the tree's 4.2 to 4.8 ns at ss (run ``route-24-u``), each at
+the centre of the cells that it clocks: north queues, south queues, tracker,
+and pipeline with the eight macro clocks.
 A fifth gate after the clock mux at the west edge serves the ring domain. Fine
 gates below them serve each queue entry, each tracker entry and each pipeline
 register group.
@@ -830,14 +830,12 @@ The stages after placement are ``make cts``, ``global-route``,
 ``detail-route``, ``eco`` and ``finish``; each saves a database. Figures in
 this section are from run ``route-24-h`` (commit 4b05c43).
 
-- Clock tree. The four unit gates of ``clk`` move to the centre of the cells
-  that each clocks, so that each unit's gated trunk starts among its loads.
-  The tree is built from ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` with a
-  ``clkbuf_16`` root, clusters of at most 20 sinks within 60 um, balanced
-  levels and a 0.6 ns skew bound: 3,524 buffers, 12 to 14 levels, latency
-  4.9 to 5.3 ns at ss on the tree builder's estimate. The unit gates take
-  their clock 1.5 to 1.9 ns from the port. The constraints are read again once
-  the tree exists, so that the port budgets count from the propagated clock.
+- Clock tree. The tree follows the plan (section Clock tree). In run
+  ``route-24-u`` it has 1,433 buffers, 1 to 11 levels below the port, and
+  the own skew check reads the ``clk`` pins at 4.226 to 4.772 ns at ss; the
+  unit gates take their clock 1.17 to 1.51 ns from the port. The constraints
+  are read again once the tree exists, so that the port budgets count from
+  the propagated clock.
 - Clock trunks. Every net that drives a clock buffer, inverter, gate or the
   clock mux (962 nets, found by tracing from the clock ports) is kept on met3
   and met4 apart from the way into its pins; nets that drive only register
@@ -851,16 +849,22 @@ this section are from run ``route-24-h`` (commit 4b05c43).
   extraction with the kit's via resistance (the router's own extraction read
   12% more capacitance than sign-off). Each register clock pin that arrives
   more than 0.55 ns (the skew limit less 50 ps) after its clock's earliest pin
-  has the nearest smaller clock buffer above it upsized to ``clkbuf_16`` (8
-  buffers above 13 pins in run ``route-24-o``). Cells of the antenna cure
+  has the nearest smaller clock buffer above it upsized to ``clkbuf_16``, and
+  so has each register clock pin slower than 0.23 ns at ss (10 buffers above
+  27 late and 14 slow pins in run ``route-24-u``, where 31 such pins had only
+  ``clkbuf_16`` above them and were left). Cells of the antenna cure
   that sit in a padded cell's padding (27) are legalized out of it. A macro
   clock pin whose leaf buffer's input lies nearer the registers' mean arrival
   than the pin itself is moved one level up the tree (one ``clk1`` pin in
   this run, 0.17 ns after the mean; four ``clk0`` pins and one ``clk1`` in the
   run before, up to 0.45 ns after).
-  Setup and hold are repaired with margins of 0.03 and 0.02 ns, every
-  switching input gets a buffer beside its pin again, and the changed nets
-  are routed again.
+  Setup and hold are repaired with margins of 0.03 and 0.02 ns and slew
+  with 5% of each limit in hand, every switching input gets a buffer beside
+  its pin again, and the changed nets are routed again. A net that still
+  breaks a slew or capacitance limit on the new extraction has its driver
+  given the largest size of its function and is routed again (one net in
+  ``route-24-u``, which the router had led round the crowded middle of the
+  centre band).
 - Every one of the 256 ``dout1`` pins drives cells within 85 um of its pin
   (Manhattan distance, farthest ``g_way[3]`` ``dout1[23]``; ``make
   dout1-report``), inside the 100 um that the pin's 0.028 pF allows; 23 pins

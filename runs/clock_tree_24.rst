@@ -403,3 +403,80 @@ met3 around (1,415, 733) um in the centre band, where global routing had
 read 142% of what detailed routing can fill; ``route-24-p`` had closed the
 same spot. ``route-24-r`` therefore keeps the 0.22 ns aim and relies on the
 ECO's slew repair.
+
+``route-24-r`` rebuilt ``route-24-p``'s layout to the end of detailed routing
+(the same tree and wires) and ran the new ECO. It upsized 10 leaves above 27
+late and 14 slow register clock pins, and found 31 late or slow pins with only
+``clkbuf_16`` above them. The register clock pins then read at most 0.23 ns
+at ss (the three pins of ``route-24-p`` 0.085 ns), and the own skew stayed at
+0.546 ns at ss. The data pin still read 0.754 ns: repair had put a
+``buf_4`` into its net, and the router led the buffer's output round the
+crowded spot, 830 um of wire for 267 um between the pins, west to
+x = 1,117 um and back. Repairing it once more (``route-24-s``) put in a second
+buffer, whose net went the same way (0.79 ns), and routing the changed nets
+ahead of the others (``route-24-t``) changed nothing. ``route-24-u`` gives the
+driver of such a net its largest size of the same function instead:
+
+::
+
+   limit fault at rebuffer23656/A: driver load_slew55225 sky130_fd_sc_hd__buf_4 -> sky130_fd_sc_hd__buf_16
+   limit faults: 1 drivers resized, 0 faults left
+   func: setup 0.446 ns, tns 0.00 ns at ss; hold 0.106 ns, tns 0.00 ns at ff; 0 violations listed
+   shift: setup 0.931 ns, tns 0.00 ns at ss; hold 0.106 ns, tns 0.00 ns at ff; 0 violations listed
+
+.. list-table:: The tree of ``route-24-u`` against release 1.0.1 (``route-24-o``)
+   :header-rows: 1
+
+   * - figure
+     - ``route-24-o``
+     - ``route-24-u``
+   * - clock buffers and inverters (``make clock-tree``)
+     - 3,805
+     - 1,433
+   * - ``clk`` late latency at ss, earliest to latest pin (own skew check)
+     - 4.806 to 5.346 ns
+     - 4.226 to 4.772 ns
+   * - ``clk`` late latency at tt and ff
+     - 2.371 to 2.934, 1.559 to 1.925 ns
+     - 2.355 to 2.637, 1.562 to 1.729 ns
+   * - own skew of ``clk`` at ss, tt, ff
+     - 0.540, 0.314, 0.202 ns
+     - 0.546, 0.282, 0.167 ns
+   * - own skew of ``ring_clk`` at ss
+     - 0.118 ns
+     - 0.287 ns
+   * - flow's final setup, ``func`` and ``shift``, and hold
+     - +0.079, +1.573, +0.106 ns
+     - +0.446, +0.931, +0.106 ns
+
+Sign-off of ``route-24-u``
+--------------------------
+
+The whole sign-off of ``route-24-u`` (``signoff-24-i``) passed every check
+but one, and the own checks of ``make signoff`` passed (clock skew, clock tree,
+rule report, utilization 50.50%, idle power 2.25%, scan shift, four-state
+reset; the hand-off views and their checks):
+
+::
+
+   PASS  clocks       13 of 13 items passed, 631 s
+   PASS  electrical   19 of 19 items passed, 394 s
+   PASS  slack        45 of 45 items passed, 404 s
+   PASS  drc          3 of 3 items passed, 1547 s
+   FAIL  record       49 of 51 items passed, 0 s
+           fail cell_area_um2: 5.9849e+05, recorded as 6.1329e+05 (within 1.23e+04)
+           fail setup_slack_ns: 0.44804, recorded as 0.079867 (within 0.256)
+   SIGNOFF FAIL barbtail_dir (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The record check holds the main figures to those recorded for release 1.0.1,
+and the tree moved two of them on purpose (2.4% less cell area, 0.37 ns more
+setup slack). ``signoff-24-j`` recorded the figures of the four checks that
+moved (placement, routing, power and slack) with ``--record``, and the
+release run compares against them. Sign-off's figures: setup +0.448 ns in
+``func`` and +0.932 ns in ``shift`` at ss, hold +0.106 ns at ff, clock-pin
+slew 140.48 ps at tt, ``clock_skew_ns`` 0.532 ns, port register skew 0.247 ns
+at ss, power 90.17 mW with 9.49 mW in the clock network, IR drop 0.716%.
+
+Not run on ``route-24-u``: the Murphi models, a flat chip-level timing run of
+two instances and an IR analysis with the chip's supply, as for release
+1.0.1.

@@ -48,3 +48,35 @@ route-24-o,2026-12-25,b508fff release 1.0's pins and clock buffers above late pi
 signoff-24-h,2026-12-25,whole sign-off of route-24-o with --record; SIGNOFF PASS,sign-off,0.080,0.00,0.106,0,0,65172,5808448,50.75
 models-24-b,2026-12-25,hand-off views of route-24-o at b508fff: models with the clkbuf_8 transition on the clock ports and SPEF with via resistance; every view check passes,hand-off views,,,,,,65172,5808448,50.75
 release-1.0.1,2026-12-25,make signoff and signoff run --release from a clean checkout of 6c1e897 (release 1.0.1) with an empty home and build: same DEF and GDS as route-24-o; SIGNOFF PASS both (lock not applicable outside the project folder; --only lock passed in the working checkout); own checks 11 passed; 94 min,sign-off,0.080,0.00,0.106,0,0,65172,5808448,50.75
+tree-24-a,2026-12-25,release 1.0.1 settings rebuilt on route-24-o placement; 3805 buffers 4.74-5.12 ns,clock tree,0.442,,0.08,,,,5808448,
+tree-24-b,2026-12-25,a with gate copies; 3444 buffers,clock tree,0.829,,0.08,,,,5808448,
+tree-24-c,2026-12-25,clusters 32 within 150 um; 2503 buffers,clock tree,0.895,,0.055,,,,5808448,
+tree-24-d,2026-12-25,clkinv_4 to clkinv_16 added; 3914 buffers 4.21-4.48 ns,clock tree,1.187,,0.081,,,,5808448,
+tree-24-e,2026-12-25,d with clusters 32 within 250 um and 0.2 ns leaf slew; 1995 buffers,clock tree,0.739,,0.081,,,,5808448,
+tree-24-f,2026-12-25,e with gate copies; 1565 buffers and 481 gate copies; most power,clock tree,1.056,,0.082,,,,5808448,
+tree-24-g,2026-12-25,d with 0.2 ns leaf slew,clock tree,1.158,,0.049,,,,5808448,
+tree-24-h,2026-12-25,e with every gate at the centre of its loads,clock tree,1.061,,0.08,,,,5808448,
+tree-24-i,2026-12-25,e with entry gates beside their unit gate; no power saved,clock tree,0.815,,0.08,,,,5808448,
+tree-24-j,2026-12-25,e with capacitance share 1.0; same tree,clock tree,0.739,,0.081,,,,5808448,
+tree-24-k,2026-12-25,e with slew aim scaled; 0.269 ns at registers,clock tree,0.765,,0.083,,,,5808448,
+tree-24-l,2026-12-25,clkbuf_1 to clkbuf_16, clusters 32 within 250 um, 0.2 ns leaf slew; 1805 buffers,clock tree,0.987,,0.081,,,,5808448,
+tree-24-m,2026-12-25,l with entry gates beside their unit gate,clock tree,0.882,,0.08,,,,5808448,
+tree-24-n,2026-12-25,l with 3 ns skew bound; same tree,clock tree,0.987,,0.081,,,,5808448,
+tree-24-o,2026-12-25,m with 3 ns skew bound; same tree,clock tree,0.882,,0.08,,,,5808448,
+tree-24-p,2026-12-25,l with 1000 um between tree cells; same tree,clock tree,1.007,,0.081,,,,5808448,
+tree-24-q,2026-12-25,l with clkbuf_16 above the leaves; 1775 buffers 4.04-4.49 ns,clock tree,1.084,,0.081,,,,5808448,
+tree-24-r,2026-12-25,clkinv_16 alone above the leaves; the tree did not reach its root,clock tree,,,,,,,5808448,
+tree-24-s,2026-12-25,q with clusters 40 within 300 um; 1583 buffers,clock tree,0.942,,0.082,,,,5808448,
+tree-24-t,2026-12-25,l with clusters 48 within 350 um and 0.22 ns leaf slew; 1620 buffers 10.74 mW estimated,clock tree,1.026,,0.081,,,,5808448,
+tree-24-u,2026-12-25,t with clkbuf_16 above the leaves (the plan); 1431 buffers 4.11-4.62 ns 11.57 mW estimated,clock tree,0.987,,0.084,,,,5808448,
+tree-24-v,2026-12-25,t with clkbuf_8 above the leaves; 0.707 ns tree skew,clock tree,0.849,,0.038,,,,5808448,
+tree-24-w,2026-12-25,u with 0.4 ns skew bound; same tree,clock tree,0.987,,0.084,,,,5808448,
+route-24-p,2026-12-25,the plan as first written (tree-24-u settings); SIGNOFF partial FAIL: 3 register clock pins 155.85 ps at tt and one data pin 0.754 ns at ss; clock power 9.461 mW,detailed route,0.445,0.00,0.107,0,0,,5808448,
+route-24-q,2026-12-25,leaves aimed at 0.20 ns (review fix); detailed routing left 6622 violations in the centre band; abandoned,detailed route,,,,0,6622,,5808448,
+route-24-r,2026-12-25,route-24-p rebuilt with the ECO's slow-pin rule and 5% slew margin; 10 leaves upsized; one data pin still 0.754 ns,detailed route,0.446,0.00,0.107,0,0,,5808448,
+route-24-s,2026-12-25,r with a second repair round after the ECO's routing; the new buffer's net detoured too (0.79 ns),detailed route,0.446,0.00,0.108,0,0,,5808448,
+route-24-t,2026-12-25,s with the changed nets routed first; same detour,detailed route,0.446,0.00,0.106,0,0,,5808448,
+route-24-u,2026-12-25,r with the driver of a net over a limit after the ECO's routing given its largest size; 0 limit faults; 1433 clock buffers; own skew 0.546/0.282/0.167 ns,detailed route,0.446,0.00,0.106,0,0,,5808448,
+signoff-24-i,2026-12-25,whole sign-off of route-24-u: every check passed but record (cell area and setup moved past the figures recorded for release 1.0.1); clock power 9.49 mW; clock slew 140.48 ps at tt,sign-off,0.448,0.00,0.106,0,0,64029,5808448,50.50
+signoff-24-j,2026-12-25,placement routing power and slack of route-24-u run with --record into runs/signoff.csv,sign-off,0.448,0.00,0.106,0,0,64029,5808448,50.50
+models-24-c,2026-12-25,hand-off views of route-24-u; every view check passes; clk insertion 3.918 to 4.438 ns at ss,hand-off views,,,,,,64029,5808448,50.50

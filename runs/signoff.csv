@@ -35,16 +35,16 @@ barbtail_dir,bench_way_wait_worst_cycles,518
 barbtail_dir,bench_way_wait_worst_place,0
 barbtail_dir,bench_window_end_ns,49299
 barbtail_dir,bench_window_start_ns,10839
-barbtail_dir,cell_area_um2,613287
+barbtail_dir,cell_area_um2,598485
 barbtail_dir,core_area_um2,5.80845e+06
 barbtail_dir,die_area_um2,5.91216e+06
 barbtail_dir,excepted_endpoints,3720
 barbtail_dir,exceptions,14
-barbtail_dir,hold_slack_ns,0.10611
+barbtail_dir,hold_slack_ns,0.106374
 barbtail_dir,max_delays_ns,10
 barbtail_dir,period_ns,12.82
-barbtail_dir,power_mw,91.4298
-barbtail_dir,setup_slack_ns,0.079867
+barbtail_dir,power_mw,90.1691
+barbtail_dir,setup_slack_ns,0.448044
 barbtail_dir,synth_cells,39550
 barbtail_dir,timed_endpoints,34380
-barbtail_dir,wire_length_um,5.14546e+06
+barbtail_dir,wire_length_um,5.11733e+06

@@ -12,46 +12,104 @@ as one flat block, `barbtail_dir`.
 
 The routed design (wires on met1 to met4 and the supply straps, with the
 macros; standard cells left out), drawn by `make routed-image` from the
-layout of run `route-24-o`, the layout of release 1.0.1.
+layout of run `route-24-u`, the layout of release 1.1.
 
 ## Targets and results
 
-Figures of release 1.0.1, commit 6c1e897, from its release run
-`release-1.0.1` (`make signoff` and `signoff run signoff/barbtail_dir.toml
---release` on a clean checkout; its run record, Release 1.0.1, is in `runs/`),
-in modes `func` and `shift`. The release rebuilt the layout of run
-`route-24-o` byte for byte, so the figures of `route-24-o` and of its whole
-sign-off `signoff-24-h` hold for it.
+Figures of release 1.1 from the layout of run `route-24-u` and its whole
+sign-off `signoff-24-i` (with the figures of four checks recorded again in
+`signoff-24-j`), in modes `func` and `shift`, beside those of release 1.0.1
+(commit 6c1e897, layout `route-24-o`, release run `release-1.0.1`). The run
+records Clock tree plan and Release 1.1 in `runs/` give the runs.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| sign-off | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 29 checks passed, 5 of 5 goals (lock compared in a run of its own) | `release-1.0.1` |
-| setup at ss, 5% OCV, 0.38 ns uncertainty | >= 0 at 12.82 ns (`func`) and 40 ns (`shift`) | +0.080 ns `func`, +1.574 ns `shift` | `release-1.0.1` |
-| hold at ff | >= 0 | +0.106 ns | `release-1.0.1` |
-| clock skew | 0.6 ns | 0.540 ns at ss, own check | `release-1.0.1` |
-| scan | 8 chains within 5% | 922 and 923 flops (0.11%), shift passes | `release-1.0.1` |
-| idle power | within 15% of the workload | 2.36% | `release-1.0.1` |
-| power, workload | none | 91.43 mW (macros 57.25, clock 10.71) | `release-1.0.1` |
-| static IR drop | 2.5% per rail | 0.720% | `release-1.0.1` |
-| die area | <= 5,912,200 um2 | 5,912,163 um2 (2871.32 um x 2059.04 um), 50.75% utilization | `release-1.0.1` |
-| cells | about 34,000 | 39,550 synthesized; 65,172 placed with tree, repair, 360 spare and antenna cells | `release-1.0.1` |
-| router violations, DRC, LVS | 0, clean, clean | 0, 0, clean | `release-1.0.1` |
-| rule report | clean | 3 of 3 rules pass | `release-1.0.1` |
-| lookup rate | >= 99 per 100 cycles | 99.4 | `release-1.0.1` |
-| uncontended hit latency | <= 6 cycles | 6 | `release-1.0.1` |
-| final acknowledge to grant, worst of every run | <= 3 cycles | 3 | `release-1.0.1` |
-| worst miss time in `misstime` | the bound of the interface specification | 537 cycles against 8,841,340 | `release-1.0.1` |
-| coverage | 90% | 100% lines, 100% branches | `release-1.0.1` |
-| mutants | sign-off's bars | 96.7% all, 90.0% control | `release-1.0.1` |
+| target | limit | release 1.1 | release 1.0.1 | run |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS, nothing pending | 29 checks passed, 5 of 5 goals; the record check passed once the moved figures were recorded | SIGNOFF PASS, 29 checks passed | `signoff-24-i`, `signoff-24-j` |
+| setup at ss, 5% OCV, 0.38 ns uncertainty | >= 0 at 12.82 ns (`func`) and 40 ns (`shift`); release target +0.20 ns in `func` | +0.448 ns `func`, +0.932 ns `shift` | +0.080 ns, +1.574 ns | `signoff-24-i` |
+| hold at ff | >= 0 | +0.106 ns | +0.106 ns | `signoff-24-i` |
+| clock skew | 0.6 ns at every corner, own check | 0.546, 0.282, 0.167 ns at ss, tt, ff | 0.540, 0.314, 0.202 ns | `route-24-u` |
+| clock tree buffers and inverters | release target at most 1,500 (`make clock-tree`) | 1,433 | 3,805 | `route-24-u` |
+| insertion delay of `clk` at ss, latest register or macro pin, own check | release target at most 3.5 ns | 4.772 ns (missed, see below) | 5.346 ns | `route-24-u` |
+| clock network power, workload at tt, `func` | release target at most 8.0 mW | 9.49 mW (missed, see below) | 10.71 mW | `signoff-24-i` |
+| clock-pin slew at tt | 150 ps | 140.5 ps | 97.7 ps | `signoff-24-i` |
+| scan | 8 chains within 5% | 922 and 923 flops (0.11%), shift passes | same | `route-24-u` |
+| idle power | within 15% of the workload | 2.25% | 2.36% | `route-24-u` |
+| power, workload | none | 90.17 mW (macros 57.24, clock 9.49) | 91.43 mW (57.25, 10.71) | `signoff-24-i` |
+| static IR drop | 2.5% per rail | 0.716% | 0.720% | `signoff-24-i` |
+| die area | <= 5,912,200 um2 | 5,912,163 um2 (2871.32 um x 2059.04 um), 50.50% utilization | same, 50.75% | `signoff-24-i` |
+| cells | about 34,000 | 39,550 synthesized; 64,029 placed with tree, repair, 360 spare and antenna cells | 39,550; 65,172 | `signoff-24-i` |
+| router violations, DRC, LVS | 0, clean, clean | 0, 0, clean | same | `signoff-24-i` |
+| rule report | clean | 3 of 3 rules pass | same | `route-24-u` |
+| lookup rate | >= 99 per 100 cycles | 99.4 | 99.4 | `signoff-24-i` |
+| uncontended hit latency | <= 6 cycles | 6 | 6 | `signoff-24-i` |
+| final acknowledge to grant, worst of every run | <= 3 cycles | 3 | 3 | `signoff-24-i` |
+| worst miss time in `misstime` | the bound of the interface specification | 537 cycles against 8,841,340 | same | `signoff-24-i` |
+| coverage | 90% | 100% lines, 100% branches | same | `signoff-24-i` |
+| mutants | sign-off's bars | 96.7% all, 90.0% control | same | `signoff-24-i` |
+
+Two release targets are missed, each after three different attempts at the
+tree stage (run record Clock tree plan, Tree trials). The insertion delay is
+bounded by the structure: the trunk takes at least 1.0 ns over the 1.4 mm from
+the west pin to the unit gates, the two gate levels about 0.4 ns each, and
+the registers below each gate spread over 1 to 1.2 mm, which takes two
+stages of 0.35 to 0.45 ns before the leaf (specification, Clock tree).
+Inverters, `clkbuf_16` above the leaves and copies of the gates each took
+0.5 to 0.7 ns off the tree builder's estimate, and moving the entry gates
+beside their unit gate none. Clock power fell by 11%, not 25%: half of it
+drives the registers that the unit gates clock directly, every cycle of the
+workload, through leaf wires that placement fixes; larger clusters, entry
+gates beside their unit gate and gate copies were tried, and the copies cost
+the most.
 
 The skew row holds the 0.6 ns limit to the own check (`make clock-skew`),
 which counts every register and macro clock pin with late and early arrivals
-apart. Sign-off's `clock_skew_ns` (0.514 ns) leaves the macro clock pins out,
+apart. Sign-off's `clock_skew_ns` (0.532 ns) leaves the macro clock pins out,
 so the own check is the larger. The specification, section Clock skew,
 defines both.
 
-The flow's own final timing of `route-24-o` reads +0.079 ns of setup and
-+0.106 ns of hold, against sign-off's +0.080 and +0.106 ns on the same paths.
+The flow's own final timing of `route-24-u` reads +0.446 ns of setup and
++0.106 ns of hold, against sign-off's +0.448 and +0.106 ns on the same paths.
+
+## Release 1.1
+
+Release 1.1 rebuilds the clock tree of `clk` from a plan (specification,
+Clock tree). It changes no RTL, no port, no pin position and no outline.
+What changes for the chip team:
+
+- Insertion delay: the models' `clk` insertion at ss falls from 4.438 to
+  4.952 ns to 3.918 to 4.438 ns (tt 2.182 to 2.450 ns, ff 1.445 to
+  1.604 ns). The chip must balance its tree to the new figures (integration
+  notes, Clocks). `ring_clk` moves little (2.457 to 2.732 ns at ss).
+- Clock pins: the root buffer now stands near the `clk` pin, so the pin's
+  wire load falls from 0.057 to 0.038 pF at ss; the pin load is unchanged.
+- Timing: the request and acknowledge valids into the unit clock gates, the
+  tightest inputs, gain 0.4 to 0.9 ns (north 0.611 ns, south 0.973 ns of
+  slack at ss in the hand-off views); the block's worst setup is +0.448 ns.
+- Power: 90.17 mW on the workload, of which the clock network takes 9.49 mW
+  (10.71 mW before).
+- Hand-off views: every view is rebuilt from the new layout; the outline,
+  LEF pins, pin map, straps and reserved tracks are those of release 1.0.1.
+
+Inside the block: the tree has 1,433 buffers instead of 3,805, clusters are
+closed by the leaf slew rather than by a 60 um diameter, every level above
+the leaves is a `clkbuf_16`, and the ECO also upsizes leaves above slow
+register clock pins and resizes the driver of a net that routing leaves over
+a slew limit. `make clock-tree` counts the tree's buffers, and CI runs its
+independent steps side by side (about 21 minutes on a quiet machine against
+32).
+
+Open:
+
+- The release targets of 3.5 ns of insertion and 8.0 mW of clock power are
+  missed (see above).
+- The `ring_clk` skew rose from 0.118 to 0.287 ns at ss (limit 0.6 ns), and
+  the `shift` setup margin, on the bypassed reset paths, from +1.574 to
+  +0.932 ns.
+- The ECO leaves 31 late or slow register clock pins that have only
+  `clkbuf_16` above them; the own skew and slew checks pass with them.
+- Mutant 0 survives the bench, and 106 and 109 are caught only by `make
+  gate-check`, as in release 1.0.1; the miss-time bound is loose; `make
+  check-models` cannot fail a copy whose early tables are the late ones.
 
 ## Release 1.0.1
 
