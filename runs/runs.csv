@@ -80,3 +80,4 @@ route-24-u,2026-12-25,r with the driver of a net over a limit after the ECO's ro
 signoff-24-i,2026-12-25,whole sign-off of route-24-u: every check passed but record (cell area and setup moved past the figures recorded for release 1.0.1); clock power 9.49 mW; clock slew 140.48 ps at tt,sign-off,0.448,0.00,0.106,0,0,64029,5808448,50.50
 signoff-24-j,2026-12-25,placement routing power and slack of route-24-u run with --record into runs/signoff.csv,sign-off,0.448,0.00,0.106,0,0,64029,5808448,50.50
 models-24-c,2026-12-25,hand-off views of route-24-u; every view check passes; clk insertion 3.918 to 4.438 ns at ss,hand-off views,,,,,,64029,5808448,50.50
+release-1.1,2026-12-25,make signoff and signoff run --release from a clean checkout of 4250636 beside the project with an empty home and build: same DEF and GDS as route-24-u; SIGNOFF PASS both with the lock compared; own checks 12 passed; 82 min,sign-off,0.448,0.00,0.106,0,0,64029,5808448,50.50

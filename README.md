@@ -16,15 +16,19 @@ layout of run `route-24-u`, the layout of release 1.1.
 
 ## Targets and results
 
-Figures of release 1.1 from the layout of run `route-24-u` and its whole
+Figures of release 1.1, commit 4250636, in modes `func` and `shift`, beside
+those of release 1.0.1 (commit 6c1e897, layout `route-24-o`, release run
+`release-1.0.1`). The release run `release-1.1` (`make signoff` and `signoff
+run signoff/barbtail_dir.toml --release` on a clean checkout beside the
+project, both SIGNOFF PASS with the lock compared) rebuilt the layout of run
+`route-24-u` byte for byte, so the figures of `route-24-u` and of its whole
 sign-off `signoff-24-i` (with the figures of four checks recorded again in
-`signoff-24-j`), in modes `func` and `shift`, beside those of release 1.0.1
-(commit 6c1e897, layout `route-24-o`, release run `release-1.0.1`). The run
-records Clock tree plan and Release 1.1 in `runs/` give the runs.
+`signoff-24-j`) hold for it. The run records Clock tree plan and Release 1.1
+in `runs/` give the runs.
 
 | target | limit | release 1.1 | release 1.0.1 | run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS, nothing pending | 29 checks passed, 5 of 5 goals; the record check passed once the moved figures were recorded | SIGNOFF PASS, 29 checks passed | `signoff-24-i`, `signoff-24-j` |
+| sign-off | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 30 checks passed (lock and record among them), 5 of 5 goals | SIGNOFF PASS, 29 checks passed | `release-1.1` |
 | setup at ss, 5% OCV, 0.38 ns uncertainty | >= 0 at 12.82 ns (`func`) and 40 ns (`shift`); release target +0.20 ns in `func` | +0.448 ns `func`, +0.932 ns `shift` | +0.080 ns, +1.574 ns | `signoff-24-i` |
 | hold at ff | >= 0 | +0.106 ns | +0.106 ns | `signoff-24-i` |
 | clock skew | 0.6 ns at every corner, own check | 0.546, 0.282, 0.167 ns at ss, tt, ff | 0.540, 0.314, 0.202 ns | `route-24-u` |
@@ -72,7 +76,9 @@ The flow's own final timing of `route-24-u` reads +0.446 ns of setup and
 
 ## Release 1.1
 
-Release 1.1 rebuilds the clock tree of `clk` from a plan (specification,
+Release 1.1 is commit 4250636, and its release run `release-1.1` passed
+`make signoff` and `signoff run --release` in 82 minutes (run record,
+Release 1.1). It rebuilds the clock tree of `clk` from a plan (specification,
 Clock tree). It changes no RTL, no port, no pin position and no outline.
 What changes for the chip team:
 
@@ -95,8 +101,8 @@ closed by the leaf slew rather than by a 60 um diameter, every level above
 the leaves is a `clkbuf_16`, and the ECO also upsizes leaves above slow
 register clock pins and resizes the driver of a net that routing leaves over
 a slew limit. `make clock-tree` counts the tree's buffers, and CI runs its
-independent steps side by side (about 21 minutes on a quiet machine against
-32).
+independent steps side by side (18 minutes on a clean clone of 4250636
+against 32 for release 1.0.1).
 
 Open:
 
