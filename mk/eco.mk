@@ -1,0 +1,62 @@
+# ECO 1: RING NODE AT 8'h30
+# The released RTL, bench and model stay as they are. The patches in eco/ are applied to a copy
+# in the build folder, and every ECO step reads that copy.
+ECO_DIR := $(BUILD)/eco1
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN := $(ECO_SRC)/design.json
+ECO_SOURCES := $(ECO_SRC)/applied
+
+.PHONY: eco-sources
+
+eco-sources: $(ECO_SOURCES)
+
+$(BUILD)/stamps/eco1_sources.stamp: FORCE
+	@$(STAMP) $@ $(ECO_PATCHES) scripts/eco_design.py design.json $(wildcard rtl/*.sv tb/*.sv model/*.sv)
+
+# A patch must apply exactly, without fuzz, so that a change to the released files shows.
+$(ECO_SOURCES): $(BUILD)/stamps/eco1_sources.stamp
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl tb model $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	    patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	@python3 scripts/eco_design.py design.json $(ECO_DESIGN) $(ECO_SRC)
+	@touch $@
+	@echo "eco: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
+
+# CHECKS OF THE ECO LAYOUT
+# The layout checks, the views and the gate-level runs of the release read their files from
+# $(BUILD)/flow and write under $(BUILD), so they run on the ECO in a make whose build folder is
+# the ECO's. Its bench and power runs take the patched bench.
+ECO_SIGNOFF_CONFIG := signoff/barbtail_dir_eco1.toml
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/barbtail_dir_eco1
+ECO_BENCH_FILES = $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) LAYOUT_GIVEN=1 DESIGN_JSON=$(ECO_DESIGN) \
+           BENCH_FILES='$(ECO_BENCH_FILES)' RUN='$(RUN)'
+ECO_CHECKS := rule-report utilization clock-skew clock-tree scan-shift reset-x idle-power
+
+.PHONY: eco eco-views eco-equivalence eco-signoff $(addprefix eco-,$(ECO_CHECKS))
+
+eco: eco-layout eco-synth
+
+# The views of the ECO layout. Its abstract and pins must be those of the release.
+eco-views: eco-layout handoff
+	@$(ECO_MAKE) -j3 handoff
+	@cmp $(HANDOFF_DIR)/barbtail_dir.lef $(ECO_DIR)/handoff/barbtail_dir.lef \
+	    && echo "eco views: the abstract equals the release's"
+	@$(ECO_MAKE) pin-map-check
+
+$(addprefix eco-,$(ECO_CHECKS)): eco-%: eco-layout $(ECO_SOURCES)
+	@$(ECO_MAKE) $*
+
+eco-equivalence: eco-layout eco-synth
+	@$(ECO_MAKE) eq-run EQ_NAME=final EQ_NETLIST=$(ECO_DIR)/flow/barbtail_dir.final.v
+
+# The command exits 0 on SIGNOFF OPEN, so the verdict line is read as well.
+eco-signoff: eco-layout eco-synth eco-views
+	@mkdir -p $(SIGNOFF_DIR)
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF_OUT) > $(SIGNOFF_DIR)/eco_command.txt 2>&1; \
+	    status=$$?; tail -40 $(SIGNOFF_DIR)/eco_command.txt; \
+	    test $$status -eq 0 && tail -1 $(SIGNOFF_DIR)/eco_command.txt | grep -q '^SIGNOFF PASS'
