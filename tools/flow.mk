@@ -33,6 +33,10 @@ $(KIT_DIR)/$(SRAM).lef: $(BUILD)/stamps/kit.stamp
 	python3 scripts/kit_views.py $(SRAM_KIT_LEF) $(SRAM_KIT_LIB) $(KIT_DIR)
 	python3 scripts/cell_lef_cuts.py $(CELL_KIT_LEF) $(CELL_KIT_GDS) $(KIT_DIR)/$(notdir $(CELL_KIT_LEF))
 
+# A make that only checks a layout made elsewhere (LAYOUT_GIVEN=1) has no stage rules, so that
+# it never builds one of its own in place of the given files.
+ifeq ($(LAYOUT_GIVEN),)
+
 # STAGES
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 scan-swap: $(FLOW_DIR)/2_scan.odb
@@ -130,6 +134,8 @@ $(FLOW_DIR)/11_eco.odb: $(BUILD)/stamps/eco.stamp | $(FLOW_DIR)/10_detail_route.
 $(FLOW_DIR)/barbtail_dir.final.def: $(BUILD)/stamps/finish.stamp | $(FLOW_DIR)/11_eco.odb
 	@$(call PNR_RUN,finish)
 	@grep '^final' $(FLOW_DIR)/logs/finish.log
+
+endif
 
 # PLACED TIMING AND TRIAL ROUTE
 # Setup at ss and hold at ff in each mode with ideal clocks, and a global route of the placed
