@@ -925,42 +925,64 @@ polarity or drive, a multiplexer to select between old and new behaviour, and
 a few flip-flops with reset and clock-strength buffers to add a register stage
 or mend a clock branch.
 
-.. list-table:: Spare cells, run ``route-24-k``
+.. list-table:: Spare cells, run ``route-24-u`` (release 1.1) and after ECO 1
    :header-rows: 1
 
    * - cell
      - in each group
-     - count
+     - in release 1.1
+     - used by ECO 1
+     - left after ECO 1
    * - ``sky130_fd_sc_hd__nand2_2``
      - 3
+     - 108
+     - 0
      - 108
    * - ``sky130_fd_sc_hd__nor2_2``
      - 2
      - 72
+     - 0
+     - 72
    * - ``sky130_fd_sc_hd__inv_2``
      - 2
      - 72
+     - 1 (``spare_18_inv_2_0``)
+     - 71
    * - ``sky130_fd_sc_hd__buf_4``
      - 1
+     - 36
+     - 0
      - 36
    * - ``sky130_fd_sc_hd__mux2_2``
      - 1
      - 36
+     - 0
+     - 36
    * - ``sky130_fd_sc_hd__dfrtp_2``
      - 1 in even groups
+     - 18
+     - 0
      - 18
    * - ``sky130_fd_sc_hd__clkbuf_8``
      - 1 in odd groups
      - 18
+     - 0
+     - 18
    * - ``sky130_fd_sc_hd__conb_1`` (tie)
      - 1
+     - 36
+     - 0
      - 36
 
 The groups stand on a grid of 10 columns and 6 rows over the core, 285.1 um
 by 339.5 um apart, at the points that lie in the standard-cell logic area: 10
 groups in the south band (y 180.65 um), 16 in the centre band and 10 in the
 north band (y 1878.39 um). No group stands in a macro channel or the edge
-channels. The 396 cells, ties included, take 2,928 um2 (run ``route-24-k``). In ``route-24-o`` the groups stand at the same points, and the cells of 17 groups lie in other places within their group.
+channels. The 396 cells, ties included, take 2,928 um2. In ``route-24-u``
+every spare cell stands where it stood in ``route-24-o`` (the two spare
+reports are equal line for line). The cells of 16 groups stand in one row
+from the left of their point, and the legalizer spread those of the other 20
+over the neighbouring rows, no cell further than 27 um from its point.
 The placement stage writes each group's point and the place of each cell to
 ``build/flow/reports/spares.rpt``.
 
@@ -980,10 +1002,78 @@ To use a spare cell in a metal-only change:
 - A spare flip-flop needs its ``CLK`` on a leaf net of its clock's tree and
   its ``RESET_B`` on the reset of its domain. The added clock load moves the
   skew of that leaf a little, which the timing of the change must include.
-  The own check already reads 0.595 ns at ss against the 0.6 ns limit.
+  The own check reads 0.546 ns at ss against the 0.6 ns limit in release
+  1.1 (run ``route-24-u``).
 - Route the change on met1 to met4 within the block's rules: clock trunks on
   met3 and met4 apart from pin access, and no shape on the reserved met4
   tracks.
+
+ECO 1: ring node at 8'h30
+-------------------------
+
+The chip's register ring map moved the two directory slices from 8'h20 and
+8'h21 to 8'h30 and 8'h31, and gave 8'h20 to 8'h2F to another node. Release
+1.2 makes the change as a metal-only ECO on the spare cells of release 1.1's
+routed layout (``route-24-u``). No cell is added, removed, moved or resized,
+and the ports, pins, outline, clocks and timing stay as released. The RTL,
+bench and model changes stand as patches in ``eco/``, which make applies to
+a copy in the build folder (README, Building).
+
+We wrote this plan from the synthesized netlist and the final netlist of
+``route-24-u`` before the ECO stage first ran in the flow. Trial runs of the
+stage's script on the DEF of ``route-24-u`` came first and showed the pin
+access problem described below, which set the cut and join of the old net.
+
+The address compare is registered in ``u_ring.u_node.addressed``. In the
+synthesized netlist its next state is ``a32o`` ``_63894_``, whose terms are
+``xnor2`` ``_63889_`` (bit 0 against ``slice_id``), ``nor3b`` ``_63893_``
+(bits 7 and 6 low, bit 5 high) and ``nor2`` ``_63892_`` of the frame's first
+beat and ``or4`` ``_63891_`` of bits 3, 4, 1 and 2. Bit 4 enters the ``or4``
+on pin ``B`` in true polarity, so the compare takes it as 0. With an
+inverter in front of that pin the compare takes bit 4 as 1, which is the new
+address. No other gate of the compare changes.
+
+.. list-table:: ECO 1 plan, on the final netlist of ``route-24-u``
+   :header-rows: 1
+
+   * - item
+     - plan
+   * - gate that changes
+     - ``_63891_`` (``or4_1`` at 988.08, 1311.04 um), pin ``B``
+   * - its net now
+     - ``net17645``, driven by ``rebuffer17645`` (``inv_4``), the last of
+       four repair inverters from ``ring_in_data[4]``; it also feeds
+       ``_64681_/B1``, ``_51257_/B2`` and ``_51181_/B2``
+   * - spare cell used
+     - ``spare_18_inv_2_0`` (``inv_2`` at 1016.14, 1196.80 um, 142 um from
+       the gate), the nearest free inverter
+   * - nets that change
+     - ``net17645`` (loses ``_63891_/B``, gains the spare's ``A``),
+       ``spare_18_low`` (loses the spare's ``A``, routed again) and the new
+       net ``eco1_ring_node_address_4_n`` (spare ``Y`` to ``_63891_/B``)
+   * - layers that change
+     - ``li1``, ``mcon``, ``met1``, ``via`` and ``met2``
+   * - layers that keep every shape
+     - ``via2``, ``met3``, ``via3``, ``met4``, ``via4``, ``met5``
+   * - new path on ``ring_clk``
+     - ``ring_in_data[4]`` through the spare and ``_63891_`` to
+       ``u_ring.u_node.addressed``: setup slack at ss 25.78 ns in release
+       1.1, expected near 25.3 ns (one ``inv_2`` and about 0.35 mm of new
+       wire); hold at ff 0.67 ns, expected to grow
+
+``net17645`` runs over pin ``B`` on met1 (987.39 to 993.37 um at y 1313.25
+um) and lands on it with one ``mcon``, so no other wire can reach the pin
+while that run stays. The ECO therefore cuts the two met1 segments and the
+``mcon`` on the pin, and one new met1 and met2 route joins the two cut ends
+and the spare's input. The rest of ``net17645``, on met1 to met4, keeps
+every shape. ``spare_18_low`` runs on met1 and met2 only and is routed again
+as a whole. Every other net keeps its wires exactly, since the router sees
+them as fixed shapes while it routes these.
+
+The three other loads of ``net17645`` see about 35 fF more wire, a few tens
+of picoseconds at ss on ``ring_clk`` paths with more than 26 ns of slack. The
+core clock and the clock trees are not touched, so setup, hold and skew in
+both modes stay at release 1.1's figures.
 
 Parameters
 ----------
