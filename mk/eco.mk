@@ -60,3 +60,26 @@ eco-signoff: eco-layout eco-synth eco-views
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF_OUT) > $(SIGNOFF_DIR)/eco_command.txt 2>&1; \
 	    status=$$?; tail -40 $(SIGNOFF_DIR)/eco_command.txt; \
 	    test $$status -eq 0 && tail -1 $(SIGNOFF_DIR)/eco_command.txt | grep -q '^SIGNOFF PASS'
+
+# CASES
+# Each own step of the ECO must fail on a bad input: a patch on a released file that has moved, a
+# splice that names a wire the released DEF lacks, and an abstract whose pin has moved.
+ECO_CASE_DIR := $(ECO_DIR)/cases
+
+.PHONY: eco-cases
+
+eco-cases: eco-layout
+	@rm -rf $(ECO_CASE_DIR)
+	@mkdir -p $(ECO_CASE_DIR)/src
+	@cp -r rtl tb model $(ECO_CASE_DIR)/src/
+	@sed -i "s/localparam logic \[7:0\] RING_BASE = 8'h20;/localparam logic [7:0] RING_BASE = 8'h22;/" \
+	    $(ECO_CASE_DIR)/src/rtl/barbtail_ring_node.sv
+	@! patch -p1 --fuzz=0 --dry-run -d $(ECO_CASE_DIR)/src < eco/ring_node_rtl.patch > $(ECO_CASE_DIR)/patch.log 2>&1 \
+	    && echo "eco-cases: the RTL patch fails on a moved base address: $$(grep -m1 FAILED $(ECO_CASE_DIR)/patch.log)"
+	@! python3 scripts/def_splice.py $(ECO_START_DEF) $(ECO_ROUTE)/eco_route.def tests/cases/eco/splice_missing_segment.tsv \
+	    $(ECO_CASE_DIR)/spliced.def > $(ECO_CASE_DIR)/splice.log 2>&1 \
+	    && echo "eco-cases: the splice fails on a missing wire: $$(tail -1 $(ECO_CASE_DIR)/splice.log)"
+	@test -f $(ECO_DIR)/handoff/barbtail_dir.lef || { echo "eco-cases: no ECO abstract, run make eco-views first"; exit 1; }
+	@sed '0,/^ *RECT  *[0-9]/s/RECT  *[0-9.]*/RECT 1.0/' $(ECO_DIR)/handoff/barbtail_dir.lef > $(ECO_CASE_DIR)/moved_pin.lef
+	@! cmp -s $(HANDOFF_DIR)/barbtail_dir.lef $(ECO_CASE_DIR)/moved_pin.lef \
+	    && echo "eco-cases: the abstract comparison fails on a moved pin"
