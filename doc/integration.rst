@@ -1075,6 +1075,31 @@ of picoseconds at ss on ``ring_clk`` paths with more than 26 ns of slack. The
 core clock and the clock trees are not touched, so setup, hold and skew in
 both modes stay at release 1.1's figures.
 
+The ECO stage ran as planned (run ``eco1-24-a``, run record ECO 1). Sign-off's
+frozen check (``signoff-eco1-a``) holds the ports, the clock tree, the
+placement, the base layers, the pins, their order, the outline and the
+layers via2 to met5, and reports 0 cells added, removed, resized or moved
+and 3 nets rerouted. A run of the check with the five lower layers frozen
+instead (``frozen-eco1-t``) reports the layers that change:
+
+.. list-table:: Layers that ECO 1 changes, as the frozen check reports them
+   :header-rows: 1
+
+   * - layer
+     - nets with a change
+     - first change reported
+   * - ``li1``, ``mcon``
+     - 1
+     - new ``L1M1_PR`` at 1016.83, 1199.01 um (spare output)
+   * - ``met1``, ``via``, ``met2``
+     - 3
+     - ``eco1_ring_node_address_4_n``, ``net17645``, ``spare_18_low``
+
+The new ``ring_clk`` path has +25.196 ns of setup at ss and +0.775 ns of hold
+at ff in the flow's timing, and the worst setup and hold of the block stay at
++0.448 and +0.106 ns in sign-off. One spare inverter is used and 359 spare
+cells are left (Spare cells).
+
 Parameters
 ----------
 

@@ -728,10 +728,15 @@ consecutive cycles of ``ring_in_valid``: the node address, a command (bit 7
 set for a write, bits 6:0 the register index) and the data. A cycle with
 ``ring_in_valid`` low ends a frame, and beats after the third are passed on
 unchanged. The node passes every beat to ``ring_out`` one cycle later. For a
-frame with its address (``8'h20`` with bit 0 replaced by ``slice_id``, so
-8'h20 for slice 0 and 8'h21 for slice 1) the node
-carries out the command and replaces the data beat of a read with the
-register's value. Frames for other nodes pass unchanged.
+frame with its address (``8'h30`` with bit 0 replaced by ``slice_id``, so
+8'h30 for slice 0 and 8'h31 for slice 1) the node carries out the command
+and replaces the data beat of a read with the register's value. Frames for
+other nodes pass unchanged, among them those for 8'h20 to 8'h2F, which the
+chip gives to another node.
+
+Release 1.2 moved the node to 8'h30 by a metal-only change. Release 1.1 and
+earlier answer at 8'h20 and 8'h21, and their RTL in ``rtl/`` still does:
+the change stands as a patch in ``eco/`` (integration notes, ECO 1).
 
 .. list-table:: Registers
    :header-rows: 1
@@ -792,8 +797,8 @@ Slice strap
 The MCU's two slices are two instances of this block. ``slice_id`` tells an
 instance which slice it is. The instance serves the lines whose bit 0 equals
 ``slice_id`` and answers a request for any other line with an error grant.
-Its ring node address is 8'h20 with bit 0 replaced by ``slice_id``, so the
-two nodes can share one ring. Snoops and L2 requests leave out line bit 0,
+Its ring node address is 8'h30 with bit 0 replaced by ``slice_id`` (8'h20
+in release 1.1), so the two nodes can share one ring. Snoops and L2 requests leave out line bit 0,
 and the receiver restores it from the instance that sent them.
 
 The chip ties ``slice_id`` to a constant, and the two instances on one ring

@@ -436,3 +436,22 @@ What failed or went unchecked
   nets (a commit after the release), and the case passes.
 - Sign-off's ``faults``, ``levels``, ``frozen`` and ``rebuilt`` checks had
   nothing to judge.
+
+Open at the release
+-------------------
+
+- The own skew check had 5 ps of margin at ss (0.595 of 0.6 ns).
+- The flow's own final timing read -0.054 ns where sign-off read +0.127 ns,
+  on the request-gate enables of the tracker entries.
+- The Liberty models gave only the latest clock-to-output, so a chip hold
+  check on a block output was optimistic by up to 0.527 ns at ss.
+- The own skew check read clock arrivals about 0.25 ns later at ss than the
+  models' insertion delay with the 5% derate applied, and the cause was not
+  found.
+- Mutant 0 survived the bench, and 106 and 109 (unit gate enables held at 1)
+  were caught only by ``make gate-check``, which sign-off's bench does not
+  run.
+- The miss-time bound of the interface specification was loose (8.8 million
+  cycles against 537 measured), and the per-stage checks carried the test.
+
+Release 1.0.1 answers the first four items (run record Release 1.0.1).

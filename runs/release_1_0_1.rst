@@ -52,6 +52,59 @@ The RTL and the ports do not change. For the chip team:
   slew before the tree, clock buffers upsized above late register clock pins
   in the ECO, pins placed from ``flow/pin_positions.tcl``.
 
+The release answers four findings of a reading of the release 1.0 hand-off
+from the chip team's side (design review, Review of the hand-off).
+
+Timing models and clock ports
+-----------------------------
+
+The models are ``barbtail_dir_MODE_CORNER_late.lib`` and
+``barbtail_dir_MODE_CORNER_early.lib``. Their setup and hold values carry the
+block's derates, which release 1.0 left out, so the chip must not add a
+``-cell_check`` derate for the block. The withdrawn 0.527 ns caveat had
+compared a rising with a falling arrival. The early tables lie at most 1 ps
+below the late ones. ``make check-models`` compares both models with the
+block's own timing.
+
+The data inputs keep the ``buf_2`` of the port budgets. The models count
+insertion from the clock pin. The integration notes, Clocks, give each clock
+pin's load (0.0070 to 0.0080 pF of pin and 0.057 pF of wire on ``clk`` at
+ss). Once the derate and the driver are added, the models' insertion agrees
+with the own skew check within 6 ps. Release 1.0's ``buf_2`` on the clock
+ports caused the 0.25 ns offset between the two (run record Clock ports'
+driver and the rebuilt layout).
+
+Layout and flow
+---------------
+
+The layout was rebuilt because the clock driver moved placement. The clock
+tree changed, and with it every figure of the integration notes that follows
+from placement: the ``clk`` insertion delay (4.44 to 4.95 ns at ss), the
+interface slack (the tightest input is now ``core4_req_valid``, with
+0.080 ns at ss against a 5.8 ns budget), the power (91.43 mW) and the SPEF.
+
+Inside the block, the flow's final timing now agrees with sign-off. The ECO
+and the final timing extract with openroad and the kit's via resistance
+instead of the router's own extraction, which read 12% more capacitance (run
+record Final timing against sign-off: extraction). The ECO upsizes the clock
+buffers above register clock pins that arrive more than 0.55 ns after their
+clock's earliest pin, which brings the own skew at ss to 0.540 ns from
+0.595 ns in release 1.0.
+
+Contents and estimates
+----------------------
+
+As release 1.0 did, the release contains the RTL, testbench and models,
+constraints, the flow, the integration notes and ``make handoff``, which
+builds the hand-off views from the closed layout: GDS, LEF abstract, final
+netlist with the spare cells, SPEF for each corner, a standalone SDC for each
+mode, a late and an early Liberty model for each mode and corner, the
+manufacturability rule report and a manifest.
+
+What is estimated: every timing arc, power figure and IR figure through the
+SRAM macros rests on their typical-only Liberty view, with a 10% derate for
+timing and the assumed 3 mW a macro added to its power.
+
 ``make signoff``
 ----------------
 
@@ -414,3 +467,22 @@ from ``make worst-path-table`` on the release run's timing reports.
      - ``g_core[5].u_ingress.g_entry[4].word[4]$_DFF_P_``
 
 worst path table: 30 groups over 6 mode and corner pairs, 0 violated
+
+Open at the release
+-------------------
+
+- Mutant 0 survives the bench, and 106 and 109 (unit gate enables held at 1)
+  are caught only by ``make gate-check``, which sign-off's bench does not
+  run.
+- The miss-time bound of the interface specification is loose (8.8 million
+  cycles against 537 measured), and the per-stage checks carry the test.
+- ``make check-models`` cannot fail a copy whose early tables are the late
+  ones, since the two differ by at most 1 ps on this design. ``make
+  models-case`` scales an early arc by 0.98 instead (integration notes,
+  Timing models).
+- Output ports read up to 0.34 ns worse in the flow's final report than in
+  sign-off, because of the reference-pin treatment of output budgets. The
+  worst paths of each mode agree within 1 ps.
+- The ``func`` setup margin is thin, 0.080 ns at ss on the request valids
+  into the unit clock gates.
+- The lock was compared outside the release run (see above).

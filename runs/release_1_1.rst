@@ -18,6 +18,11 @@ DEF (SHA-256 ``a1859687...7085``) and the GDS equal those of that run, so the
 figures of the README, the integration notes and ``signoff-24-i`` hold for
 the release.
 
+The tree moved the cell area and the setup slack past the figures recorded
+for release 1.0.1, so ``signoff-24-j`` recorded the figures of the four
+checks that moved (placement, routing, power and slack) again, and the
+release run compares against them.
+
 What was not run: the Murphi models, a flat chip-level timing run of two
 instances and an IR analysis with the chip's supply, as for release 1.0.1.
 
@@ -41,6 +46,21 @@ change. For the chip team:
 Inside the block: the tree settings and the ECO's clock and slew repairs
 (run record Clock tree plan), the clock tree check ``make clock-tree`` in CI
 and ``make signoff``, and CI steps run side by side.
+
+In more detail, for the chip team:
+
+- The models' ``clk`` insertion is 2.182 to 2.450 ns at tt and 1.445 to
+  1.604 ns at ff. ``ring_clk`` moves little (2.457 to 2.732 ns at ss).
+- The pin load of ``clk`` is unchanged.
+- In the hand-off views, the valids into the unit clock gates have 0.611 ns
+  of slack at ss on the north side and 0.973 ns on the south side.
+- The outline, LEF pins, pin map, straps and reserved tracks of the views are
+  those of release 1.0.1.
+
+Inside the block, the tree's clusters are closed by the leaf slew rather than
+by a 60 um diameter, and every level above the leaves is a ``clkbuf_16``.
+The ECO also upsizes the leaves above slow register clock pins and resizes
+the driver of a net that routing leaves over a slew limit.
 
 .. list-table:: Tree, timing and power, release 1.0.1 against release 1.1
    :header-rows: 1
@@ -90,6 +110,36 @@ power are missed; the run record Clock tree plan gives the attempts and the
 cause. The targets of at most 1,500 buffers and +0.20 ns of ``func`` setup
 are met.
 
+Missed targets
+--------------
+
+Both missed targets had three different attempts at the tree stage (run
+record Clock tree plan, Tree trials). The insertion delay is bounded by the
+structure. The trunk takes at least 1.0 ns over the 1.4 mm from the west pin
+to the unit gates, and the two gate levels take about 0.4 ns each. The
+registers below each gate spread over 1 to 1.2 mm, which takes two stages of
+0.35 to 0.45 ns before the leaf (specification, Clock tree). Inverters,
+``clkbuf_16`` above the leaves and copies of the gates each took 0.5 to
+0.7 ns off the tree builder's estimate, and moving the entry gates beside
+their unit gate took nothing off.
+
+Clock power fell by 11%, not 25%. Half of it drives the registers that the
+unit gates clock directly, in every cycle of the workload, through leaf wires
+that placement fixes. We tried larger clusters, entry gates beside their unit
+gate and gate copies, and the copies cost the most.
+
+Skew and final timing
+---------------------
+
+The skew target of 0.6 ns is held to the own check (``make clock-skew``),
+which counts every register and macro clock pin with late and early arrivals
+apart. Sign-off's ``clock_skew_ns`` (0.532 ns) leaves the macro clock pins
+out, so the own check is the larger. The specification, section Clock skew,
+defines both.
+
+The flow's own final timing of ``route-24-u`` reads +0.446 ns of setup and
++0.106 ns of hold, against sign-off's +0.448 and +0.106 ns on the same paths.
+
 ``make signoff``
 ----------------
 
@@ -137,3 +187,19 @@ The longest path is synthesis, placement, routing and idle power:
     ci: idle-power         PASS    220 s    878   1098
     ci: 1494 s of steps in 1098 s
     13 passed, 0 failed
+
+Open at the release
+-------------------
+
+- The release targets of 3.5 ns of insertion and 8.0 mW of clock power are
+  missed (see Missed targets).
+- The ``ring_clk`` skew rose from 0.118 to 0.287 ns at ss (limit 0.6 ns),
+  and the ``shift`` setup margin, on the bypassed reset paths, fell from
+  +1.574 to +0.932 ns.
+- The ECO leaves 31 late or slow register clock pins that have only
+  ``clkbuf_16`` above them. The own skew and slew checks pass with them.
+- Mutant 0 survives the bench, and 106 and 109 are caught only by ``make
+  gate-check``, as in release 1.0.1.
+- The miss-time bound is loose.
+- ``make check-models`` cannot fail a copy whose early tables are the late
+  ones.

@@ -81,3 +81,11 @@ signoff-24-i,2026-12-25,whole sign-off of route-24-u: every check passed but rec
 signoff-24-j,2026-12-25,placement routing power and slack of route-24-u run with --record into runs/signoff.csv,sign-off,0.448,0.00,0.106,0,0,64029,5808448,50.50
 models-24-c,2026-12-25,hand-off views of route-24-u; every view check passes; clk insertion 3.918 to 4.438 ns at ss,hand-off views,,,,,,64029,5808448,50.50
 release-1.1,2026-12-25,make signoff and signoff run --release from a clean checkout of 4250636 beside the project with an empty home and build: same DEF and GDS as route-24-u; SIGNOFF PASS both with the lock compared; own checks 12 passed; 82 min,sign-off,0.448,0.00,0.106,0,0,64029,5808448,50.50
+eco1-t-a,2026-12-25,ECO 1 trial on the DEF of route-24-u: the three touched nets destroyed and routed again on met1-met2; clean but the old net's met3-met4 wires would have changed; not spliced,ECO route,,,,,0,,,
+eco1-t-b,2026-12-25,ECO 1 trial: only the mcon on _63891_/B cut; the router found no access point on the pin under the old net's met1 run,ECO route,,,,,,,,
+eco1-t-c,2026-12-25,ECO 1 trial: met1 run over the pin cut too and a branch to the driver's pin; short on li1 against the old net's held via there; replaced by a join from the cut ends,ECO route,,,,,2,,,
+eco1-24-a,2026-12-25,make eco-layout on the rebuilt route-24-u: spare_18_inv_2_0 before _63891_/B; 3 nets; 0 router violations on them; 0 fill cells added; ring path +25.196 ns; own checks all pass,ECO,0.446,0.00,0.106,0,0,64029,5808448,50.50
+frozen-eco1-t,2026-12-25,signoff --only frozen of eco1-24-a with li1 mcon met1 via met2 as the frozen list: fails on each and shows the changes (1 1 3 3 3 nets),sign-off (part),,,,,,,,
+signoff-eco1-a,2026-12-25,whole sign-off of barbtail_dir_eco1 on eco1-24-a: 30 passed; record failed for want of a row; frozen 13 of 13,sign-off,0.448,0.00,0.106,0,0,64029,5808448,50.50
+signoff-eco1-b,2026-12-25,bench size placement routing power slack exceptions constrained of eco1-24-a with --record into runs/signoff.csv; 3 of 49 figures differ from release 1.1 by 0.04% at most,sign-off,0.448,0.00,0.106,0,0,64029,5808448,50.50
+models-eco1-a,2026-12-25,hand-off views of eco1-24-a: every view check passes; abstract equal to release 1.1's; pin map check passes,hand-off views,,,,,,64029,5808448,50.50
