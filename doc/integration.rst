@@ -1015,9 +1015,10 @@ The chip's register ring map moved the two directory slices from 8'h20 and
 8'h21 to 8'h30 and 8'h31, and gave 8'h20 to 8'h2F to another node. Release
 1.2 makes the change as a metal-only ECO on the spare cells of release 1.1's
 routed layout (``route-24-u``). No cell is added, removed, moved or resized,
-and the ports, pins, outline, clocks and timing stay as released. The RTL,
-bench and model changes stand as patches in ``eco/``, which make applies to
-a copy in the build folder (README, Building).
+and the ports, pins, outline, clocks and timing stay as released. The RTL
+and bench changes stand as patches in ``eco/``, which make applies to a copy
+in the build folder (README, Building). The reference model takes the node
+address from the bench and needs no patch of its own.
 
 We wrote this plan from the synthesized netlist and the final netlist of
 ``route-24-u`` before the ECO stage first ran in the flow. Trial runs of the

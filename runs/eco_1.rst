@@ -135,5 +135,10 @@ three of the 49 differ, each far inside the record check's 2%:
 
 Setup (+0.448 ns), hold (+0.106 ns) and the bench figures are equal.
 
+Noticed and left alone: ``net17644``, the input of ``rebuffer17645``, already
+carries bit 4 inverted, 126 um from the gate. Moving pin ``B`` onto it would
+have needed no spare cell. We kept the spare inverter of the plan, which
+leaves the repair's inverter chain and its loads as they were timed.
+
 What was not run on the trials: none of them was spliced or signed off, and
 their DEFs are not kept.
