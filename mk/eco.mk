@@ -42,13 +42,17 @@ ECO_CHECKS := rule-report utilization clock-skew clock-tree scan-shift reset-x i
 eco: eco-layout eco-synth
 
 # The views of the ECO layout. Its abstract and pins must be those of the release.
+# The ECO's folder needs its own copy of the kit views before any view or check reads it: the
+# views' own rules do not wait for it, which a clean build shows.
 eco-views: eco-layout handoff
+	@$(ECO_MAKE) kit-views
 	@$(ECO_MAKE) -j3 handoff
 	@cmp $(HANDOFF_DIR)/barbtail_dir.lef $(ECO_DIR)/handoff/barbtail_dir.lef \
 	    && echo "eco views: the abstract equals the release's"
 	@$(ECO_MAKE) pin-map-check
 
 $(addprefix eco-,$(ECO_CHECKS)): eco-%: eco-layout $(ECO_SOURCES)
+	@$(ECO_MAKE) kit-views
 	@$(ECO_MAKE) $*
 
 eco-equivalence: eco-layout eco-synth
