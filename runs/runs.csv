@@ -89,3 +89,5 @@ frozen-eco1-t,2026-12-25,signoff --only frozen of eco1-24-a with li1 mcon met1 v
 signoff-eco1-a,2026-12-25,whole sign-off of barbtail_dir_eco1 on eco1-24-a: 30 passed; record failed for want of a row; frozen 13 of 13,sign-off,0.448,0.00,0.106,0,0,64029,5808448,50.50
 signoff-eco1-b,2026-12-25,bench size placement routing power slack exceptions constrained of eco1-24-a with --record into runs/signoff.csv; 3 of 49 figures differ from release 1.1 by 0.04% at most,sign-off,0.448,0.00,0.106,0,0,64029,5808448,50.50
 models-eco1-a,2026-12-25,hand-off views of eco1-24-a: every view check passes; abstract equal to release 1.1's; pin map check passes,hand-off views,,,,,,64029,5808448,50.50
+release-1.2-a,2026-12-25,first release run of 7464bed from a clean clone beside the project: make signoff passed 15 steps then eco-views failed (the ECO's rule report started before its kit views were written); stopped; fixed in d391be1,sign-off,0.448,0.00,0.106,0,0,64029,5808448,50.50
+release-1.2,2026-12-25,make signoff and signoff run --release on barbtail_dir and barbtail_dir_eco1 from a clean clone of a108cb6 beside the project with an empty home and build: 25 of 25 steps; SIGNOFF PASS on both with the lock compared; route-24-u and eco1-24-a DEF and GDS rebuilt byte for byte,sign-off,0.448,0.00,0.106,0,0,64029,5808448,50.50

@@ -18,8 +18,11 @@ which cannot be seen at this scale.
 ## Targets and results
 
 Release 1.2 is a metal-only ECO on the layout of release 1.1 that moves the
-register ring node from 8'h20 and 8'h21 to 8'h30 and 8'h31. The release 1.1
-column gives the figures of commit 4250636 in modes `func` and `shift`. Its
+register ring node from 8'h20 and 8'h21 to 8'h30 and 8'h31. Its release
+run `release-1.2` (commit a108cb6, run record Release 1.2) rebuilt the layouts
+of `route-24-u` and of the ECO run `eco1-24-a` byte for byte, so the figures
+of `eco1-24-a` and of its sign-off runs `signoff-eco1-a` and `-b` hold for
+release 1.2. The release 1.1 column gives the figures of commit 4250636 in modes `func` and `shift`. Its
 release run `release-1.1` rebuilt the layout of `route-24-u` byte for byte,
 so the figures of that run and of its sign-off `signoff-24-i` hold for it.
 Timing, power and IR figures through the SRAM macros rest on their
@@ -27,7 +30,7 @@ typical-only Liberty view and are estimates.
 
 | target | limit | release 1.2 | release 1.1 | run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS, nothing pending | `barbtail_dir_eco1`: 30 checks passed and record failed for want of a row (`signoff-eco1-a`), recorded in `signoff-eco1-b`; `barbtail_dir` is release 1.1's layout, unchanged | SIGNOFF PASS, 30 checks passed (lock and record among them), 5 of 5 goals | `signoff-eco1-a`, `-b` |
+| sign-off | SIGNOFF PASS, nothing pending | SIGNOFF PASS for `barbtail_dir` (30 checks) and `barbtail_dir_eco1` (31 checks, frozen and record among them), with the lock compared, in `make signoff` and in `--release` | SIGNOFF PASS, 30 checks passed (lock and record among them), 5 of 5 goals | `release-1.2` |
 | setup at ss, 5% OCV, 0.38 ns uncertainty | >= 0 at 12.82 ns (`func`) and 40 ns (`shift`); release target +0.20 ns in `func` | +0.448 ns `func`, +0.932 ns `shift` | +0.448 ns `func`, +0.932 ns `shift` | `signoff-eco1-a` |
 | hold at ff | >= 0 | +0.106 ns | +0.106 ns | `signoff-eco1-a` |
 | clock skew | 0.6 ns at every corner, own check | 0.546, 0.282, 0.167 ns at ss, tt, ff | 0.546, 0.282, 0.167 ns at ss, tt, ff | `eco1-24-a` |
@@ -51,7 +54,7 @@ typical-only Liberty view and are estimates.
 | mutants | sign-off's bars | 96.7% all, 90.0% control | 96.7% all, 90.0% control | `signoff-eco1-a` |
 | ring node address | 8'h30 with bit 0 replaced by `slice_id` | 8'h30, 8'h31 (patched bench, every run at both slice values) | 8'h20 | `eco1-24-a` |
 | ECO frozen check | only met1, met2, li1, mcon and via change, and no cell is added, removed, moved or resized | 13 of 13 items pass; li1 and mcon 1 net, met1, via and met2 3 nets; 0 cells added, removed, moved or resized; 3 nets rerouted | no ECO | `signoff-eco1-a` |
-| ECO sign-off | SIGNOFF PASS for `barbtail_dir_eco1` | 30 checks passed, record renewed (see sign-off row) | no ECO | `signoff-eco1-a`, `-b` |
+| ECO sign-off | SIGNOFF PASS for `barbtail_dir_eco1` | SIGNOFF PASS, 31 checks, 10 of 10 goals | no ECO | `release-1.2` |
 
 The release 1.1 targets for insertion delay and clock network power are
 missed, and the run record Release 1.1 in `runs/` gives the attempts and
@@ -68,7 +71,7 @@ The repository keeps no tags, so each release is named by its commit.
   rebuilt with release 1.0's pins (run record Release 1.0.1).
 - Release 1.1 (commit 4250636, run `release-1.1`) rebuilds the `clk` tree
   from a plan, with 1,433 buffers instead of 3,805 (run record Release 1.1).
-- Release 1.2 (run `release-1.2`, run record Release 1.2) moves the ring node to 8'h30
+- Release 1.2 (commit a108cb6, run `release-1.2`, run record Release 1.2) moves the ring node to 8'h30
   by ECO 1 on the layout of release 1.1.
 
 The design review lists every finding with its test, and `runs/` holds the
