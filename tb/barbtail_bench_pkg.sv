@@ -16,7 +16,7 @@ package barbtail_bench_pkg;
   int unsigned slice_strap = 0;
 
   function automatic logic [7:0] ring_node();
-    return {7'h10, slice_strap[0]};
+    return {7'h18, slice_strap[0]};
   endfunction
 
   // OPCODES AND GRANTS
