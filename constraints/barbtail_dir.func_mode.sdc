@@ -1,5 +1,10 @@
+# Functional mode of both speed grades. The grade's own file (barbtail_dir.func.sdc for the
+# 78 MHz product, barbtail_dir_85.func.sdc for the 85 MHz grade) sets the clock period and the
+# two channel budgets once, in func_clock_period, core_channel_budget and l2_channel_budget, and
+# then reads this file.
+
 # CLOCKS
-create_clock -name clk -period 12.82 [get_ports clk]
+create_clock -name clk -period $func_clock_period [get_ports clk]
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.38 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -18,17 +23,17 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set core_inputs [get_ports -filter "direction == input" core*]
 set core_outputs [get_ports -filter "direction == output" core*]
-set_input_delay {*}$core_clock -max 5.8 $core_inputs
+set_input_delay {*}$core_clock -max $core_channel_budget $core_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_inputs
-set_output_delay {*}$core_clock -max 5.8 $core_outputs
+set_output_delay {*}$core_clock -max $core_channel_budget $core_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_outputs
 
 # L2 CHANNEL
 set l2_inputs [get_ports -filter "direction == input" l2_*]
 set l2_outputs [get_ports -filter "direction == output" l2_*]
-set_input_delay {*}$core_clock -max 5.1 $l2_inputs
+set_input_delay {*}$core_clock -max $l2_channel_budget $l2_inputs
 set_input_delay {*}$core_clock -min 0.0 $l2_inputs
-set_output_delay {*}$core_clock -max 5.1 $l2_outputs
+set_output_delay {*}$core_clock -max $l2_channel_budget $l2_outputs
 set_output_delay {*}$core_clock -min 0.0 $l2_outputs
 
 # SCAN PORTS

@@ -2,7 +2,7 @@
 set design barbtail_dir
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/synth/$design.v"}]
-set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/$design.func.sdc"}]
+set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/${design}_85.func.sdc"}]   ;# the layout closes at the 85 MHz grade
 set kit_views [expr {[info exists ::env(KIT_VIEWS)] ? $::env(KIT_VIEWS) : "build/kit"}]
 set report_dir $build_dir/reports
 

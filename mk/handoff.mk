@@ -11,7 +11,7 @@ HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 1
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_SRAM_LEF := $(BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
-HANDOFF_SDC := constraints/barbtail_dir.func.sdc constraints/barbtail_dir.shift.sdc constraints/barbtail_dir.common.sdc
+HANDOFF_SDC := constraints/barbtail_dir.func.sdc constraints/barbtail_dir.func_mode.sdc constraints/barbtail_dir.shift.sdc constraints/barbtail_dir.common.sdc
 RUN ?= $(shell git describe --always --dirty --abbrev=12 2>/dev/null || echo unknown)
 
 # Each view as file:kind:scope, for the manifest.
