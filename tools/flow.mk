@@ -3,8 +3,8 @@
 # the content of its scripts, settings or inputs changes, or when an earlier stage did.
 FLOW_DIR := $(BUILD)/flow
 FLOW_NETLIST ?= $(BUILD)/synth/barbtail_dir.v
-FLOW_SDC ?= constraints/barbtail_dir.func.sdc
-FLOW_SDC_ALL := $(FLOW_SDC) constraints/barbtail_dir.common.sdc
+FLOW_SDC ?= constraints/barbtail_dir_85.func.sdc
+FLOW_SDC_ALL := $(FLOW_SDC) constraints/barbtail_dir.func_mode.sdc constraints/barbtail_dir.common.sdc
 KIT_DIR := $(BUILD)/kit
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef

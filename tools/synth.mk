@@ -2,8 +2,8 @@
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_TOP := barbtail_dir
 SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
-SYNTH_SDC := constraints/barbtail_dir.func.sdc
-SYNTH_INPUTS := tools/synth.tcl $(SYNTH_SDC) constraints/barbtail_dir.common.sdc
+SYNTH_SDC := constraints/barbtail_dir_85.func.sdc
+SYNTH_INPUTS := tools/synth.tcl $(SYNTH_SDC) constraints/barbtail_dir.func_mode.sdc constraints/barbtail_dir.common.sdc
 DESIGN_JSON ?= design.json
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SIZING_ENTRIES := 24 32 40 48
