@@ -20,7 +20,7 @@ module barbtail_ingress (
   logic [39:0]      entry [DEPTH];
   logic [DEPTH-1:0] entry_clk;
   logic [2:0]       write_ptr;
-  logic [2:0]       read_ptr;
+  logic [DEPTH-1:0] read_slot;  // one-hot read pointer
   logic [3:0]       count;      // 0 to 8
   logic [3:0]       owed;       // credits not yet returned
   logic             arrive;
@@ -55,20 +55,28 @@ module barbtail_ingress (
   end
 
   // HEAD
+  // The read pointer is kept one-hot, so that the head word is selected straight from registers
+  // without a decoder. The head feeds the pick and the tracker allocation, the longest paths of
+  // the block.
   assign head_valid = count != 4'd0;
-  assign head_data = entry[read_ptr];
+
+  always_comb begin
+    head_data = '0;
+    for (int i = 0; i < DEPTH; i++)
+      head_data |= {40{read_slot[i]}} & entry[i];
+  end
 
   // POINTERS
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       write_ptr <= 3'd0;
-      read_ptr <= 3'd0;
+      read_slot <= DEPTH'(1);
       count <= 4'd0;
     end else begin
       if (push)
         write_ptr <= write_ptr + 3'd1;
       if (pop)
-        read_ptr <= read_ptr + 3'd1;
+        read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
       count <= count + {3'd0, push} - {3'd0, pop};
     end
 
