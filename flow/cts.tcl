@@ -15,6 +15,102 @@ set_placement_padding -masters [[odb::dbStringProperty_find $block padded_master
     -left $pad_sites -right $pad_sites
 set report [open $report_dir/cts.rpt w]
 
+# GATE COPIES
+# A gate takes its clock as many stages ahead of its registers as the tree has below it, and its
+# enable loses that time. Registers of a tracker entry lie up to 1.2 mm apart, so their gate took
+# its clock about 1.8 ns (four stages) ahead of them. A gate that clocks registers alone gets a
+# copy for each group of them that one leaf can serve, placed at the group's centre with the
+# same clock, enable and test enable, so that the tree's delay lies above the copies.
+proc gate_sink_groups {sinks} {
+    global gate_copy_size gate_copy_span
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lappend xs [lindex $sink 1]
+        lappend ys [lindex $sink 2]
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $gate_copy_size && $width + $height <= $gate_copy_span} {
+        return [list $sinks]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [gate_sink_groups [lrange $sorted 0 [expr {$half - 1}]]] \
+                   [gate_sink_groups [lrange $sorted $half end]]]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set gate_copies 0
+set copied_gates 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match $clock_gate_pattern [$master getName]]} {
+        continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    set registers_only 1
+    foreach iterm [$gated_net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load_master [[$iterm getInst] getMaster]
+        if {[string match $clock_gate_pattern [$load_master getName]] || [$load_master isBlock]} {
+            set registers_only 0
+            break
+        }
+        set load_box [[$iterm getInst] getBBox]
+        lappend sinks [list $iterm [expr {([$load_box xMin] + [$load_box xMax]) / 2.0 / $dbu}] \
+                                   [expr {([$load_box yMin] + [$load_box yMax]) / 2.0 / $dbu}]]
+    }
+    if {!$registers_only || [llength $sinks] == 0} {
+        continue
+    }
+    set groups [gate_sink_groups $sinks]
+    if {[llength $groups] == 1} {
+        continue
+    }
+    set copy_master [[ord::get_db] findMaster $gate_copy_cell]
+    set index 0
+    foreach group $groups {
+        if {$index == 0} {
+            set gate $inst
+            set net $gated_net
+        } else {
+            set gate [odb::dbInst_create $block $copy_master "[$inst getName]_copy$index"]
+            set net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
+            foreach pin {CLK GATE SCE} {
+                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            [$gate findITerm GCLK] connect $net
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr gate_copies
+        }
+        if {[$gate getMaster] ne $copy_master} {
+            $gate swapMaster $copy_master
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach sink $group {
+            set sum_x [expr {$sum_x + [lindex $sink 1]}]
+            set sum_y [expr {$sum_y + [lindex $sink 2]}]
+        }
+        $gate setLocation [expr {round($sum_x / [llength $group] * $dbu)}] [expr {round($sum_y / [llength $group] * $dbu)}]
+        $gate setPlacementStatus PLACED
+        incr index
+    }
+    incr copied_gates
+}
+global_connect
+puts $report [format "gate copies: %d gates copied, %d copies added" $copied_gates $gate_copies]
+puts [format "gate copies: %d gates copied, %d copies added" $copied_gates $gate_copies]
+
 # UNIT CLOCK GATES
 # A gate whose clock comes from a port or the ring clock mux, not from another gate, shuts a
 # whole unit. Each is moved to the centre of the cells that it clocks, so that its gated
