@@ -256,7 +256,21 @@ repair_design -slew_margin $eco_slew_margin
 # crossing bound then make ends about 16 ns short that steer every step of the repair.
 set_case_analysis 0 [get_ports $mode_port]
 repair_timing -setup -setup_margin $eco_setup_margin {*}$repair_options
-unset_case_analysis [get_ports $mode_port]
+
+# Scan shift bypasses the reset synchronizers, and both resets then reach about 1,600 registers
+# straight from the ports under the 10 ns bound, which the functional repair never sees. The
+# reset net ends 1.9 ns later on routed wires than on the placement estimate, so the bound is
+# repaired here with the mode port high. The ring domain then runs on clk, and the ring ports'
+# budgets, which count from ring_clk, are set to zero for this repair.
+set_case_analysis 1 [get_ports $mode_port]
+set_input_delay 0.0 -clock ring_clk [get_ports ring_in*]
+set_output_delay 0.0 -clock ring_clk [get_ports ring_out*]
+puts [format "shift-mode resets: worst setup %.3f ns before repair" [sta::worst_slack -max]]
+repair_timing -setup -setup_margin $eco_setup_margin {*}$repair_options
+puts [format "shift-mode resets: worst setup %.3f ns after repair" [sta::worst_slack -max]]
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports $test_ports]
 repair_timing -hold -hold_margin $eco_hold_margin {*}$repair_options
 
 # PORT BUFFERS
