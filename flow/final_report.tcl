@@ -19,7 +19,7 @@ set_propagated_clock [all_clocks]
 source flow/timing.tcl
 
 # REPORTS
-set mode [lindex [split [file tail $sdc_file] .] end-1]
+set mode [file rootname [file tail $sdc_file]]   ;# grade and mode, such as barbtail_dir_85.func
 set report_file $report_dir/final_timing_$mode.rpt
 set summary [format "%s: setup %.3f ns, tns %.2f ns at ss; hold %.3f ns, tns %.2f ns at ff" $mode \
     [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \

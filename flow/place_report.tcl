@@ -15,7 +15,7 @@ set_clock_transition $leaf_clock_slew [all_clocks]
 estimate_parasitics -placement
 
 # REPORTS
-set mode [lindex [split [file tail $sdc_file] .] end-1]
+set mode [file rootname [file tail $sdc_file]]   ;# grade and mode, such as barbtail_dir_85.func
 set report_file $report_dir/place_timing_$mode.rpt
 set summary [format "%s: setup %.3f ns, tns %.2f ns at ss; hold %.3f ns, tns %.2f ns at ff" $mode \
     [sta::worst_slack -max -corner ss] [sta::total_negative_slack -max -corner ss] \
