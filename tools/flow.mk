@@ -143,19 +143,19 @@ endif
 .PHONY: place-report final-report trial-route
 
 place-report: $(FLOW_DIR)/7_place.odb
-	@for mode in func shift; do \
-	    FLOW_BUILD=$(FLOW_DIR) FLOW_SDC=constraints/barbtail_dir.$$mode.sdc KIT_VIEWS=$(KIT_DIR) \
+	@for mode in barbtail_dir_85.func barbtail_dir.func barbtail_dir.shift; do \
+	    FLOW_BUILD=$(FLOW_DIR) FLOW_SDC=constraints/$$mode.sdc KIT_VIEWS=$(KIT_DIR) \
 	        $(PNR) -exit -no_init -threads $(THREADS) flow/place_report.tcl > $(FLOW_DIR)/logs/place_report_$$mode.log 2>&1 \
 	        || { tail -20 $(FLOW_DIR)/logs/place_report_$$mode.log; exit 1; }; \
-	    tail -1 $(FLOW_DIR)/logs/place_report_$$mode.log; \
+	    echo "$$mode: $$(tail -1 $(FLOW_DIR)/logs/place_report_$$mode.log)"; \
 	done
 
 final-report: $(FLOW_DIR)/barbtail_dir.final.def
-	@for mode in func shift; do \
-	    FLOW_BUILD=$(FLOW_DIR) FLOW_SDC=constraints/barbtail_dir.$$mode.sdc KIT_VIEWS=$(KIT_DIR) \
+	@for mode in barbtail_dir_85.func barbtail_dir.func barbtail_dir.shift; do \
+	    FLOW_BUILD=$(FLOW_DIR) FLOW_SDC=constraints/$$mode.sdc KIT_VIEWS=$(KIT_DIR) \
 	        $(PNR) -exit -no_init -threads $(THREADS) flow/final_report.tcl > $(FLOW_DIR)/logs/final_report_$$mode.log 2>&1 \
 	        || { tail -20 $(FLOW_DIR)/logs/final_report_$$mode.log; exit 1; }; \
-	    tail -1 $(FLOW_DIR)/logs/final_report_$$mode.log; \
+	    echo "$$mode: $$(tail -1 $(FLOW_DIR)/logs/final_report_$$mode.log)"; \
 	done
 
 trial-route: $(FLOW_DIR)/7_place.odb
