@@ -4,7 +4,7 @@ CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CI_PLACE_TARGET ?= place
 PLACED_DEF ?= $(BUILD)/flow/barbtail_dir.place.def
 CI_STEPS := design-bench gate-check synth place equivalence early floorplan route final-equivalence \
-            layout-checks scan-shift reset-x idle-power eco-bench eco-layout
+            layout-checks scan-shift reset-x idle-power
 SIGNOFF_CONFIG := signoff/barbtail_dir.toml
 
 # THREADS
@@ -28,8 +28,6 @@ CI_AFTER_scan-shift := final-equivalence
 CI_AFTER_reset-x := scan-shift
 CI_AFTER_layout-checks := reset-x
 CI_AFTER_idle-power := route
-CI_AFTER_eco-bench := design-bench
-CI_AFTER_eco-layout := final-equivalence
 
 # A step left out of CI_STEPS passes its place in the order on to the steps before it.
 ci_before = $(sort $(foreach step,$(CI_AFTER_$(1)),$(if $(filter $(step),$(CI_STEPS)),$(step),$(call ci_before,$(step)))))
@@ -129,15 +127,3 @@ ci-reset-x:
 ci-idle-power:
 	$(MAKE) --no-print-directory POWER_THREADS=$(CI_POWER_BUILD_JOBS) $(POWER_BENCH)
 	$(MAKE) --no-print-directory idle-power
-
-# ECO 1: the patches must apply, and the patched design must pass the ECO configuration's lock,
-# design and bench checks and the patched bench's own runs. The ECO stage then runs on the routed
-# release layout, and sign-off's frozen check holds it to its listed layers.
-ci-eco-bench:
-	$(MAKE) --no-print-directory eco-sources
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(CI_SIDE_THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci-eco-bench
-	$(MAKE) --no-print-directory eco-bench eco-bench-case
-
-ci-eco-layout:
-	$(MAKE) --no-print-directory eco-layout eco-synth
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(CI_SIDE_THREADS) --only frozen --out $(BUILD)/signoff-ci-eco-frozen

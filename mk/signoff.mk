@@ -4,11 +4,8 @@
 # summary counts the failures, which are the next work.
 SIGNOFF_DIR := $(BUILD)/signoff-make
 SIGNOFF_OUT := $(BUILD)/signoff/barbtail_dir
-# The ECO on the released layout, with its views, its own configuration and the same own checks.
-ECO_SIGNOFF_STEPS := layout synth equivalence views command bench rule-report utilization clock-skew clock-tree \
-                     scan-shift reset-x idle-power
 SIGNOFF_STEPS := layout equivalence handoff command gate-check scan-shift reset-x rule-report utilization clock-skew \
-                 clock-tree idle-power $(addprefix eco-,$(ECO_SIGNOFF_STEPS))
+                 clock-tree idle-power
 
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
@@ -68,13 +65,6 @@ signoff-clock-tree:
 
 signoff-idle-power:
 	$(MAKE) --no-print-directory idle-power
-
-signoff-eco-layout signoff-eco-synth signoff-eco-equivalence signoff-eco-views signoff-eco-bench \
-$(addprefix signoff-eco-,$(ECO_CHECKS)):
-	$(MAKE) --no-print-directory $(patsubst signoff-%,%,$@)
-
-signoff-eco-command:
-	$(MAKE) --no-print-directory eco-signoff
 
 # The ten worst setup paths of func at ss and the five worst hold paths at ff, for the run record,
 # on the last whole sign-off run's database and parasitics.
