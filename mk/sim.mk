@@ -15,8 +15,11 @@ CELL_MODELS := tb/barbtail_cell_models.sv
 BENCH_PERIOD_NS := 12.82
 BENCH_THREADS ?= 4
 
+# The first twelve are the sign-off bench's runs in design.json, which allows no more. Sign-off
+# sees the foreign node frames only at the start of ring, at slice 1, so they also run here alone
+# at both slice values.
 BENCH_RUNS := workload stress idle latency resets backpressure review misstime ring ecc \
-              testmode replays
+              testmode replays foreign_slice0 foreign_slice1
 BENCH_ARGS_workload := +test=workload +seed=1 +slice=1
 BENCH_ARGS_stress := +test=stress +seed=10
 BENCH_ARGS_idle := +test=idle +seed=2
@@ -29,6 +32,8 @@ BENCH_ARGS_ring := +test=ring +seed=8 +slice=1
 BENCH_ARGS_ecc := +test=ecc +seed=9 +slice=1
 BENCH_ARGS_testmode := +test=testmode +seed=11
 BENCH_ARGS_replays := +test=replays +seed=12
+BENCH_ARGS_foreign_slice0 := +test=foreign +slice=0 +seed=13
+BENCH_ARGS_foreign_slice1 := +test=foreign +slice=1 +seed=13
 BENCH_SELECT ?= $(BENCH_RUNS)
 
 BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
@@ -78,6 +83,46 @@ bench-strap-case: $(BENCH_BIN)
 	  else \
 	    echo "bench-strap-case: the strap change was not caught"; exit 1; \
 	  fi
+
+# FOREIGN NODE CASE
+# The bench is built on a copy of the RTL whose ring node answers at 8'h20 and 8'h21 again, the
+# address of another block on the ring. The foreign run must fail at both slice values, and its
+# first failure must be a frame for the other block that the slice changed on its way. The edit
+# names its RTL file up to the first dot of its own name.
+FOREIGN_CASE_EDIT ?= tests/cases/bench_foreign/barbtail_ring_node.base_20.sed
+FOREIGN_CASE_DIR := $(BENCH_DIR)/foreign_case
+FOREIGN_CASE_FILE := rtl/$(firstword $(subst ., ,$(notdir $(FOREIGN_CASE_EDIT)))).sv
+FOREIGN_CASE_BIN := $(FOREIGN_CASE_DIR)/obj/V$(BENCH_TOP)
+
+.PHONY: bench-foreign-case
+bench-foreign-case: $(FOREIGN_CASE_EDIT) $(BENCH_FILES) $(CELL_MODELS) $(BENCH_RTL) $(SRAM_MODEL)
+	@rm -rf $(FOREIGN_CASE_DIR)
+	@mkdir -p $(FOREIGN_CASE_DIR)/rtl
+	@cp rtl/*.sv $(FOREIGN_CASE_DIR)/rtl/
+	@sed -f $(FOREIGN_CASE_EDIT) $(FOREIGN_CASE_FILE) > $(FOREIGN_CASE_DIR)/$(FOREIGN_CASE_FILE)
+	@! cmp -s $(FOREIGN_CASE_FILE) $(FOREIGN_CASE_DIR)/$(FOREIGN_CASE_FILE) \
+	  || { echo "bench-foreign-case: $(FOREIGN_CASE_EDIT) does not change $(FOREIGN_CASE_FILE)"; exit 1; }
+	@diff $(FOREIGN_CASE_FILE) $(FOREIGN_CASE_DIR)/$(FOREIGN_CASE_FILE) | sed -n 's/^> *//p'
+	@verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  --x-initial unique --x-assign unique --top-module $(BENCH_TOP) -Mdir $(FOREIGN_CASE_DIR)/obj \
+	  $(CELL_MODELS) $(SRAM_MODEL) $(patsubst rtl/%,$(FOREIGN_CASE_DIR)/rtl/%,$(BENCH_RTL)) $(BENCH_FILES) \
+	  > $(FOREIGN_CASE_DIR)/build.log 2>&1 || { tail -40 $(FOREIGN_CASE_DIR)/build.log; exit 1; }
+	@status=0; \
+	for run in foreign_slice0 foreign_slice1; do \
+	  case $$run in foreign_slice0) args='$(BENCH_ARGS_foreign_slice0)';; foreign_slice1) args='$(BENCH_ARGS_foreign_slice1)';; esac; \
+	  seed=$${args##*seed=}; log=$(FOREIGN_CASE_DIR)/$$run.log; \
+	  $(FOREIGN_CASE_BIN) $$args +verilator+rand+reset+2 +verilator+seed+$$seed +verilator+quiet \
+	    +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  failure=$$(grep -m1 '^BENCH FAIL\|%Error' $$log); \
+	  if echo "$$failure" | grep -q '^BENCH FAIL cycle [0-9]*: ring beat 0x[0-9a-f]* passed on as' \
+	     && [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH PASS" ]; then \
+	    echo "bench-foreign-case: $$run fails as it must: $$failure ($$(grep -c '^BENCH FAIL' $$log) failures)"; \
+	  else \
+	    echo "bench-foreign-case: $$run does not fail on a changed foreign frame: $${failure:-$$(grep -v '^- ' $$log | tail -1)}"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # PLANTED FAULTS
 # Each line of tests/cases/bench_faults.txt names a run, an RTL file and a sed edit that breaks the
