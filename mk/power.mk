@@ -15,6 +15,20 @@ POWER_PARASITICS_place := estimate
 POWER_CLOCK_TREE_final := 1
 POWER_CLOCK_TREE_place := 0
 
+# Each speed grade's runs and analysis take the core clock period and the functional constraints
+# of its design description. POWER_GRADE=barbtail_dir_85 measures the 85 MHz grade (make
+# idle-power-85) in a folder of its own, with the same power bench.
+POWER_GRADE ?= barbtail_dir
+POWER_DESIGN_barbtail_dir := design.json
+POWER_DESIGN_barbtail_dir_85 := design_85.json
+POWER_RUN_DIR_barbtail_dir := $(POWER_DIR)
+POWER_RUN_DIR_barbtail_dir_85 := $(POWER_DIR)/grade_85
+POWER_DESIGN := $(POWER_DESIGN_$(POWER_GRADE))
+POWER_RUN_DIR := $(POWER_RUN_DIR_$(POWER_GRADE))
+design_value = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print($(2))' $(1))
+POWER_PERIOD_NS = $(call design_value,$(POWER_DESIGN),[clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk"][0])
+POWER_SDC = $(call design_value,$(POWER_DESIGN),design["flow"]["sdc"][0])
+
 # Idle standard-cell power over the workload's, and the least share of pins with simulated activity.
 POWER_LIMIT := 0.15
 POWER_MIN_COVERAGE := 0.95
@@ -34,14 +48,14 @@ POWER_VERILATE = verilator --binary --timing --trace-vcd --trace-underscore -j $
                  $(2) $(POWER_BENCH_FILES) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }; \
                  touch $(1)/obj/Vbarbtail_power_dump
 
-# Arguments: output folder, bench, and for the idle run a core clock period other than the bench's.
+# Arguments: output folder, bench, and for the idle run a core clock period other than the grade's.
 power_run_idle = scripts/power_activity $(2) $(1) idle idle_start_ns idle_end_ns $(BENCH_ARGS_idle) \
-                 +period_ns=$(or $(3),$(BENCH_PERIOD_NS))
+                 +period_ns=$(or $(3),$(POWER_PERIOD_NS))
 power_run_workload = scripts/power_activity $(2) $(1) workload window_start_ns window_end_ns $(BENCH_ARGS_workload) \
-                     +period_ns=$(BENCH_PERIOD_NS)
+                     +period_ns=$(POWER_PERIOD_NS)
 
 # Arguments: report folder, idle dump, workload dump.
-power_check = POWER_DEF=$(POWER_DEF) POWER_SDC=constraints/barbtail_dir.func.sdc POWER_LIBERTY=$(POWER_LIBERTY) \
+power_check = POWER_DEF=$(POWER_DEF) POWER_SDC=$(POWER_SDC) POWER_LIBERTY=$(POWER_LIBERTY) \
     POWER_EXTRACTION_RULES=$(POWER_EXTRACTION_RULES) \
     POWER_PARASITICS=$(POWER_PARASITICS_$(POWER_STAGE)) POWER_CLOCK_TREE=$(POWER_CLOCK_TREE_$(POWER_STAGE)) \
     POWER_SCOPE=barbtail_power_dump/bench/dut POWER_VCD_IDLE=$(2) POWER_VCD_WORKLOAD=$(3) POWER_REPORT_DIR=$(1) \
@@ -54,7 +68,7 @@ power_check = POWER_DEF=$(POWER_DEF) POWER_SDC=constraints/barbtail_dir.func.sdc
     echo "analysis: $$(tail -1 $(1)/idle_power.time)"; \
     test $$status -eq 0 && grep -q '^idle power: [0-9]* passed, 0 failed$$' $(1)/idle_power.log
 
-.PHONY: idle-power idle-power-case
+.PHONY: idle-power idle-power-85 idle-power-case
 
 $(POWER_DIR)/cells.sv: scripts/liberty_models $(POWER_NETLIST)
 	@mkdir -p $(POWER_DIR)
@@ -65,10 +79,16 @@ $(POWER_BENCH): $(POWER_NETLIST) $(POWER_BENCH_SOURCES) mk/power.mk
 	@$(call POWER_VERILATE,$(POWER_DIR),$(POWER_NETLIST))
 
 idle-power: $(POWER_BENCH)
+	@test -n "$(POWER_DESIGN)" || { echo "FAIL idle power: no design description for grade $(POWER_GRADE)"; exit 1; }
+	@test -n "$(POWER_PERIOD_NS)" -a -n "$(POWER_SDC)" || { echo "FAIL idle power: no clk period or SDC in $(POWER_DESIGN)"; exit 1; }
 	@test -f $(POWER_DEF) || { echo "FAIL idle power: $(POWER_DEF) is missing"; exit 1; }
-	@$(call power_run_workload,$(POWER_DIR),$(POWER_BENCH))
-	@$(call power_run_idle,$(POWER_DIR),$(POWER_BENCH))
-	@$(call power_check,$(POWER_DIR),$(POWER_DIR)/idle.vcd,$(POWER_DIR)/workload.vcd)
+	@echo "idle power: $(POWER_GRADE), clk $(POWER_PERIOD_NS) ns, $(POWER_SDC)"
+	@$(call power_run_workload,$(POWER_RUN_DIR),$(POWER_BENCH))
+	@$(call power_run_idle,$(POWER_RUN_DIR),$(POWER_BENCH))
+	@$(call power_check,$(POWER_RUN_DIR),$(POWER_RUN_DIR)/idle.vcd,$(POWER_RUN_DIR)/workload.vcd)
+
+idle-power-85:
+	@$(MAKE) --no-print-directory idle-power POWER_GRADE=barbtail_dir_85
 
 # CASES
 # Each case gives the check one bad input and passes only when the check fails with the case's

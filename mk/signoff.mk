@@ -66,6 +66,36 @@ signoff-clock-tree:
 signoff-idle-power:
 	$(MAKE) --no-print-directory idle-power
 
+# SPEED GRADES
+# The 85 MHz grade's design description is design.json with the grade's clock period and
+# constraints, so that its sign-off runs the bench, power and IR drop at 11.76 ns. It is written
+# by a script and committed, and CI holds the committed copy to what the script writes.
+GRADE_SDC := constraints/barbtail_dir_85.func.sdc
+GRADE_DESIGN := design_85.json
+GRADE_DIR := $(BUILD)/grade
+
+.PHONY: grade-design check-grade-design check-grade-design-case
+
+grade-design:
+	python3 scripts/grade_design.py design.json $(GRADE_SDC) $(GRADE_DESIGN)
+
+check-grade-design:
+	@mkdir -p $(GRADE_DIR)
+	@python3 scripts/grade_design.py design.json $(GRADE_SDC) $(GRADE_DIR)/design_85.json
+	@diff -u $(GRADE_DESIGN) $(GRADE_DIR)/design_85.json > $(GRADE_DIR)/design_85.diff \
+	    || { cat $(GRADE_DIR)/design_85.diff; echo "check-grade-design: $(GRADE_DESIGN) differs from what scripts/grade_design.py writes (make grade-design)"; exit 1; }
+	@echo "check-grade-design: $(GRADE_DESIGN) equals what scripts/grade_design.py writes"
+
+# A copy that still gives the product's period must fail the check.
+check-grade-design-case:
+	@mkdir -p $(GRADE_DIR)
+	@sed -f tests/cases/grade_design/stale_period.sed $(GRADE_DESIGN) > $(GRADE_DIR)/stale.json
+	@! cmp -s $(GRADE_DESIGN) $(GRADE_DIR)/stale.json || { echo "check-grade-design-case: the edit changes nothing"; exit 1; }
+	@! $(MAKE) --no-print-directory check-grade-design GRADE_DESIGN=$(GRADE_DIR)/stale.json > $(GRADE_DIR)/case.log 2>&1 \
+	    || { echo "check-grade-design-case: the check passed a stale copy"; exit 1; }
+	@grep -m1 '^check-grade-design: .* differs from' $(GRADE_DIR)/case.log
+	@grep '^[-+] .*_ns' $(GRADE_DIR)/case.log
+
 # The ten worst setup paths of func at ss and the five worst hold paths at ff, for the run record,
 # on the last whole sign-off run's database and parasitics.
 .PHONY: worst-paths
