@@ -1,11 +1,13 @@
 # SIGN-OFF
 # Rebuilds the block from synthesis to GDS and the hand-off views, runs the sign-off command on
-# the whole configuration and then the own checks. Every step runs after a failure too, and the
-# summary counts the failures, which are the next work.
+# the whole of each configuration, the 78 MHz product and then the 85 MHz grade of the same
+# layout, and then the own checks, with idle power at both periods. Every step runs after a
+# failure too, and the summary counts the failures, which are the next work.
 SIGNOFF_DIR := $(BUILD)/signoff-make
 SIGNOFF_OUT := $(BUILD)/signoff/barbtail_dir
-SIGNOFF_STEPS := layout equivalence handoff command gate-check scan-shift reset-x rule-report utilization clock-skew \
-                 clock-tree idle-power
+SIGNOFF_OUT_85 := $(BUILD)/signoff/barbtail_dir_85
+SIGNOFF_STEPS := layout equivalence handoff command command-85 gate-check scan-shift reset-x rule-report utilization \
+                 clock-skew clock-tree idle-power idle-power-85
 
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
@@ -36,11 +38,16 @@ signoff-handoff:
 	$(MAKE) --no-print-directory -j3 handoff
 
 # The command exits 0 on SIGNOFF OPEN, where every miss is in signoff/pending, so the verdict
-# line is read as well.
+# line is read as well. Arguments: configuration, output folder, transcript.
+signoff_command = mkdir -p $(SIGNOFF_DIR); signoff run signoff/$(1).toml -j $(THREADS) --out $(2) > $(3) 2>&1; \
+    status=$$?; tail -40 $(3); \
+    test $$status -eq 0 && tail -1 $(3) | grep -q '^SIGNOFF PASS'
+
 signoff-command:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) > $(SIGNOFF_DIR)/command.txt 2>&1; \
-	    status=$$?; tail -40 $(SIGNOFF_DIR)/command.txt; \
-	    test $$status -eq 0 && tail -1 $(SIGNOFF_DIR)/command.txt | grep -q '^SIGNOFF PASS'
+	$(call signoff_command,barbtail_dir,$(SIGNOFF_OUT),$(SIGNOFF_DIR)/command.txt)
+
+signoff-command-85:
+	$(call signoff_command,barbtail_dir_85,$(SIGNOFF_OUT_85),$(SIGNOFF_DIR)/command_85.txt)
 
 signoff-gate-check:
 	$(MAKE) --no-print-directory gate-check
@@ -65,6 +72,9 @@ signoff-clock-tree:
 
 signoff-idle-power:
 	$(MAKE) --no-print-directory idle-power
+
+signoff-idle-power-85:
+	$(MAKE) --no-print-directory idle-power-85
 
 # SPEED GRADES
 # The 85 MHz grade's design description is design.json with the grade's clock period and
