@@ -1,33 +1,41 @@
 # CONTINUOUS INTEGRATION
+# The RTL and its bench, both sign-off configurations up to their early run, and the flow through
+# placement at the 85 MHz grade's constraints. Routing and the checks of the routed layout are
+# left to make signoff.
 CI_DIR := $(BUILD)/ci
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
+CI_SIGNOFF_CHECKS_85 := lock,design
 CI_PLACE_TARGET ?= place
 PLACED_DEF ?= $(BUILD)/flow/barbtail_dir.place.def
-CI_STEPS := design-bench gate-check synth place equivalence early floorplan route final-equivalence \
-            layout-checks scan-shift reset-x idle-power
+CI_NETLIST := $(BUILD)/flow/barbtail_dir.place.v
+CI_STEPS := gate-check design-bench design-85 synth place equivalence equivalence-synth early early-85 floorplan \
+            scan-shift reset-x bench foreign-case grade-design
 SIGNOFF_CONFIG := signoff/barbtail_dir.toml
+SIGNOFF_CONFIG_85 := signoff/barbtail_dir_85.toml
 
 # THREADS
 # The layout keeps THREADS. The sign-off runs beside it get what is left of the 15 cores.
 CI_SIDE_THREADS ?= 6
-CI_POWER_BUILD_JOBS ?= 8
 
 # ORDER
-# A step starts once the steps listed for it have ended, passed or failed. Synthesis, placement,
-# routing and both equivalence runs check the flow's stamps and may rebuild stages, so they run one
-# after another. The sign-off runs before routing share a lane, and so do the short checks of the
-# routed design, while the idle power run takes the longest path alone.
+# A step starts once the steps listed for it have ended, passed or failed. Synthesis, placement
+# and both equivalence runs check the flow's stamps and may rebuild stages, so they run one after
+# another, followed by the gate-level runs of the placed netlist and the bench. Both grades share
+# the RTL and the bench, so the bench, coverage and mutants run for the product alone. The
+# sign-off runs share a second lane.
 CI_AFTER_place := synth
-CI_AFTER_route := place
-CI_AFTER_equivalence := route
-CI_AFTER_final-equivalence := equivalence
-CI_AFTER_design-bench := gate-check
-CI_AFTER_early := place design-bench
-CI_AFTER_floorplan := early
-CI_AFTER_scan-shift := final-equivalence
+CI_AFTER_equivalence := place
+CI_AFTER_equivalence-synth := equivalence
+CI_AFTER_scan-shift := equivalence-synth
 CI_AFTER_reset-x := scan-shift
-CI_AFTER_layout-checks := reset-x
-CI_AFTER_idle-power := route
+CI_AFTER_bench := reset-x
+CI_AFTER_foreign-case := bench
+CI_AFTER_grade-design := foreign-case
+CI_AFTER_design-bench := gate-check
+CI_AFTER_design-85 := design-bench
+CI_AFTER_early := place design-85
+CI_AFTER_early-85 := early
+CI_AFTER_floorplan := early-85
 
 # A step left out of CI_STEPS passes its place in the order on to the steps before it.
 ci_before = $(sort $(foreach step,$(CI_AFTER_$(1)),$(if $(filter $(step),$(CI_STEPS)),$(step),$(call ci_before,$(step)))))
@@ -74,11 +82,14 @@ $(CI_DIR)/%.result:
 	test $$result = PASS || tail -25 $(CI_DIR)/$*.log
 
 # STEPS
+ci-gate-check:
+	$(MAKE) --no-print-directory gate-check
+
 ci-design-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_SIDE_THREADS) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-ci-bench
 
-ci-gate-check:
-	$(MAKE) --no-print-directory gate-check
+ci-design-85:
+	signoff run $(SIGNOFF_CONFIG_85) -j $(CI_SIDE_THREADS) --only $(CI_SIGNOFF_CHECKS_85) --out $(BUILD)/signoff-ci-design-85
 
 ci-synth:
 	$(MAKE) --no-print-directory synth
@@ -89,41 +100,32 @@ ci-place:
 ci-equivalence:
 	$(MAKE) --no-print-directory equivalence
 
+ci-equivalence-synth:
+	$(MAKE) --no-print-directory equivalence-synth
+
 ci-early:
 	test -f $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_SIDE_THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff-ci-early
 
+ci-early-85:
+	test -f $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG_85) -j $(CI_SIDE_THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff-ci-early-85
+
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan
 
-# The routed design: clock tree, routing and ECO to the final DEF, with the timing of both modes,
-# then the own checks of the routed design. The GDS merge and the whole sign-off run stay out of
-# CI for their time (make signoff runs them).
-ci-route:
-	$(MAKE) --no-print-directory finish final-report
-
-ci-final-equivalence:
-	$(MAKE) --no-print-directory equivalence-final
-
-# The checks read the final layout and write files of their own, so they run side by side, each
-# corner of the skew check in its own session.
-CI_LAYOUT_CHECKS := rule-report-pending utilization clock-skew clock-tree
-
-ci-layout-checks:
-	$(MAKE) --no-print-directory -j -k -Otarget \
-	    $(patsubst clock-skew,$(addprefix ci-clock-skew-,$(SKEW_CORNERS)),$(CI_LAYOUT_CHECKS))
-
-ci-clock-skew-%:
-	$(MAKE) --no-print-directory clock-skew SKEW_CORNERS=$*
-
+# The scan chains are stitched at placement, so both gate-level runs take the placed netlist.
 ci-scan-shift:
-	$(MAKE) --no-print-directory scan-shift
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(CI_NETLIST)
 
 ci-reset-x:
-	$(MAKE) --no-print-directory reset-x
+	$(MAKE) --no-print-directory reset-x NETLIST=$(CI_NETLIST)
 
-# The power bench is compiled with more jobs first, since it lies on the longest path. The
-# analysis then runs with its usual thread count.
-ci-idle-power:
-	$(MAKE) --no-print-directory POWER_THREADS=$(CI_POWER_BUILD_JOBS) $(POWER_BENCH)
-	$(MAKE) --no-print-directory idle-power
+ci-bench:
+	$(MAKE) --no-print-directory bench
+
+ci-foreign-case:
+	$(MAKE) --no-print-directory bench-foreign-case
+
+ci-grade-design:
+	$(MAKE) --no-print-directory check-grade-design check-grade-design-case
