@@ -1,14 +1,13 @@
 # SIGN-OFF
 # Rebuilds the block from synthesis to GDS and the hand-off views, runs the sign-off command on
-# the whole configuration and then the own checks. Every step runs after a failure too, and the
-# summary counts the failures, which are the next work.
+# the whole of each configuration, the 78 MHz product and then the 85 MHz grade of the same
+# layout, and then the own checks, with idle power at both periods. Every step runs after a
+# failure too, and the summary counts the failures, which are the next work.
 SIGNOFF_DIR := $(BUILD)/signoff-make
 SIGNOFF_OUT := $(BUILD)/signoff/barbtail_dir
-# The ECO on the released layout, with its views, its own configuration and the same own checks.
-ECO_SIGNOFF_STEPS := layout synth equivalence views command bench rule-report utilization clock-skew clock-tree \
-                     scan-shift reset-x idle-power
-SIGNOFF_STEPS := layout equivalence handoff command gate-check scan-shift reset-x rule-report utilization clock-skew \
-                 clock-tree idle-power $(addprefix eco-,$(ECO_SIGNOFF_STEPS))
+SIGNOFF_OUT_85 := $(BUILD)/signoff/barbtail_dir_85
+SIGNOFF_STEPS := layout equivalence handoff command command-85 gate-check scan-shift reset-x rule-report utilization \
+                 clock-skew clock-tree idle-power idle-power-85
 
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
@@ -39,11 +38,16 @@ signoff-handoff:
 	$(MAKE) --no-print-directory -j3 handoff
 
 # The command exits 0 on SIGNOFF OPEN, where every miss is in signoff/pending, so the verdict
-# line is read as well.
+# line is read as well. Arguments: configuration, output folder, transcript.
+signoff_command = mkdir -p $(SIGNOFF_DIR); signoff run signoff/$(1).toml -j $(THREADS) --out $(2) > $(3) 2>&1; \
+    status=$$?; tail -40 $(3); \
+    test $$status -eq 0 && tail -1 $(3) | grep -q '^SIGNOFF PASS'
+
 signoff-command:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) > $(SIGNOFF_DIR)/command.txt 2>&1; \
-	    status=$$?; tail -40 $(SIGNOFF_DIR)/command.txt; \
-	    test $$status -eq 0 && tail -1 $(SIGNOFF_DIR)/command.txt | grep -q '^SIGNOFF PASS'
+	$(call signoff_command,barbtail_dir,$(SIGNOFF_OUT),$(SIGNOFF_DIR)/command.txt)
+
+signoff-command-85:
+	$(call signoff_command,barbtail_dir_85,$(SIGNOFF_OUT_85),$(SIGNOFF_DIR)/command_85.txt)
 
 signoff-gate-check:
 	$(MAKE) --no-print-directory gate-check
@@ -69,12 +73,38 @@ signoff-clock-tree:
 signoff-idle-power:
 	$(MAKE) --no-print-directory idle-power
 
-signoff-eco-layout signoff-eco-synth signoff-eco-equivalence signoff-eco-views signoff-eco-bench \
-$(addprefix signoff-eco-,$(ECO_CHECKS)):
-	$(MAKE) --no-print-directory $(patsubst signoff-%,%,$@)
+signoff-idle-power-85:
+	$(MAKE) --no-print-directory idle-power-85
 
-signoff-eco-command:
-	$(MAKE) --no-print-directory eco-signoff
+# SPEED GRADES
+# The 85 MHz grade's design description is design.json with the grade's clock period and
+# constraints, so that its sign-off runs the bench, power and IR drop at 11.76 ns. It is written
+# by a script and committed, and CI holds the committed copy to what the script writes.
+GRADE_SDC := constraints/barbtail_dir_85.func.sdc
+GRADE_DESIGN := design_85.json
+GRADE_DIR := $(BUILD)/grade
+
+.PHONY: grade-design check-grade-design check-grade-design-case
+
+grade-design:
+	python3 scripts/grade_design.py design.json $(GRADE_SDC) $(GRADE_DESIGN)
+
+check-grade-design:
+	@mkdir -p $(GRADE_DIR)
+	@python3 scripts/grade_design.py design.json $(GRADE_SDC) $(GRADE_DIR)/design_85.json
+	@diff -u $(GRADE_DESIGN) $(GRADE_DIR)/design_85.json > $(GRADE_DIR)/design_85.diff \
+	    || { cat $(GRADE_DIR)/design_85.diff; echo "check-grade-design: $(GRADE_DESIGN) differs from what scripts/grade_design.py writes (make grade-design)"; exit 1; }
+	@echo "check-grade-design: $(GRADE_DESIGN) equals what scripts/grade_design.py writes"
+
+# A copy that still gives the product's period must fail the check.
+check-grade-design-case:
+	@mkdir -p $(GRADE_DIR)
+	@sed -f tests/cases/grade_design/stale_period.sed $(GRADE_DESIGN) > $(GRADE_DIR)/stale.json
+	@! cmp -s $(GRADE_DESIGN) $(GRADE_DIR)/stale.json || { echo "check-grade-design-case: the edit changes nothing"; exit 1; }
+	@! $(MAKE) --no-print-directory check-grade-design GRADE_DESIGN=$(GRADE_DIR)/stale.json > $(GRADE_DIR)/case.log 2>&1 \
+	    || { echo "check-grade-design-case: the check passed a stale copy"; exit 1; }
+	@grep -m1 '^check-grade-design: .* differs from' $(GRADE_DIR)/case.log
+	@grep '^[-+] .*_ns' $(GRADE_DIR)/case.log
 
 # The ten worst setup paths of func at ss and the five worst hold paths at ff, for the run record,
 # on the last whole sign-off run's database and parasitics.

@@ -1,46 +1,11 @@
-include = ["signoff/barbtail_dir_eco1.limits.toml", "signoff/barbtail_dir.power.toml"]
-design = "build/eco1/src/design.json"
-
-# The patched design: RTL, bench and model with the patches of eco/ applied by make, the
-# patched RTL synthesized again, and the layout of the metal-only ECO on the released layout.
+# SHARED BY BOTH SPEED GRADES
+# One layout is signed off twice, as the 78 MHz product (barbtail_dir) and as the 85 MHz grade
+# (barbtail_dir_85). Each grade's file includes its locked limits and this file, and names its
+# design description and its functional constraints.
 [files]
-synth = "build/eco1/synth/barbtail_dir.v"
-def = "build/eco1/flow/barbtail_dir.final.def"
-gds = "build/eco1/flow/barbtail_dir.gds"
-
-# The ECO starts from the final layout of the release as make rebuilds it. It adds, removes,
-# moves and resizes no cell, so placement and the base layers hold, and the clock tree, ports,
-# pins and outline with them. The layers named here keep every shape. A spare inverter is wired
-# in front of one input of the node address compare: its new connections land on li1 pins through
-# mcon and run on met1 and met2 with via between them, so those five layers may change and the
-# six above them may not.
-[frozen]
-start = "build/flow/barbtail_dir.final.def"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["via2", "met3", "via3", "met4", "via4", "met5"]
-reason = "metal-only change on the spare cells: one spare inverter, its tie net, the net it leaves and the net it drives, routed on met1 and met2 only"
-
-# ECO TARGETS
-# The plan in the integration notes expects three rerouted nets and no cell change.
-[[goal]]
-figure = "nets_rerouted"
-max = 3
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
+synth = "build/synth/barbtail_dir.v"
+def = "build/flow/barbtail_dir.final.def"
+gds = "build/flow/barbtail_dir.gds"
 
 # The layout is made with a run-time copy of the kit's LEF that gives each input an antenna gate
 # area, since the kit's has none.
@@ -50,9 +15,11 @@ model = ["model/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
 
+# The functional mode comes first, since the first is the main one. Its constraints are the
+# grade's own (func_sdc in the grade's [vars]).
 [[mode]]
 name = "func"
-sdc = ["constraints/barbtail_dir.func.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"
