@@ -1,0 +1,1 @@
+0,/_copy1  (\.GATE([^)]*)/s//_copy1  (.GATE(scan_en)/
