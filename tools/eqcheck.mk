@@ -14,12 +14,31 @@ equivalence: place
 	test -f $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory eq-run EQ_NAME=placed EQ_NETLIST=$(PLACED_NETLIST)
 
-# The final netlist of the routed design against the RTL.
+# The final netlist of the routed design against the RTL. The tree stage gives a clock gate a copy
+# for each leaf group of its registers, and a copy has no partner in the RTL, so registers can no
+# longer be paired one to one. Each copy is folded into its gate first, where its clock, enable and
+# test enable are shown to be the gate's, and the rest of the netlist is proved as before.
 FINAL_NETLIST ?= $(BUILD)/flow/barbtail_dir.final.v
+FOLDED_NETLIST := $(BUILD)/eqcheck/barbtail_dir.final.folded.v
 
 equivalence-final: finish
 	test -f $(FINAL_NETLIST)
-	$(MAKE) --no-print-directory eq-run EQ_NAME=final EQ_NETLIST=$(FINAL_NETLIST)
+	mkdir -p $(BUILD)/eqcheck
+	python3 scripts/merge_gate_copies.py $(FINAL_NETLIST) $(FOLDED_NETLIST) $(EQ_CELL_LIB)
+	$(MAKE) --no-print-directory eq-run EQ_NAME=final EQ_NETLIST=$(FOLDED_NETLIST)
+
+# A copy whose enable is moved to another net must not fold.
+GATE_COPY_CASE := tests/cases/gate_copy_enable.sed
+
+.PHONY: gate-copies-case
+gate-copies-case: finish
+	mkdir -p $(BUILD)/eqcheck/case
+	sed -f $(GATE_COPY_CASE) $(FINAL_NETLIST) > $(BUILD)/eqcheck/case/moved_enable.v
+	! cmp -s $(FINAL_NETLIST) $(BUILD)/eqcheck/case/moved_enable.v || { echo "gate-copies-case: the case changed nothing"; exit 1; }
+	! python3 scripts/merge_gate_copies.py $(BUILD)/eqcheck/case/moved_enable.v $(BUILD)/eqcheck/case/folded.v \
+	    $(EQ_CELL_LIB) > $(BUILD)/eqcheck/case/fold.log 2>&1 || { echo "gate-copies-case: a moved enable folded"; exit 1; }
+	grep -q 'GATE on scan_en is not' $(BUILD)/eqcheck/case/fold.log
+	@echo "gate-copies-case: $$(tail -1 $(BUILD)/eqcheck/case/fold.log)"
 
 # The synthesized netlist against the RTL.
 equivalence-synth: $(SYNTH_NETLIST)
