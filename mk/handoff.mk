@@ -7,19 +7,28 @@ FINAL_NETLIST ?= $(BUILD)/flow/barbtail_dir.final.v
 GDS_FILE := $(BUILD)/flow/barbtail_dir.gds
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func func_85 shift
+HANDOFF_MODEL_MODES := func shift
 HANDOFF_THREADS ?= 1
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_SRAM_LEF := $(BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
-HANDOFF_SDC := constraints/barbtail_dir.func.sdc constraints/barbtail_dir.func_mode.sdc constraints/barbtail_dir.shift.sdc constraints/barbtail_dir.common.sdc
+HANDOFF_SDC := constraints/barbtail_dir.func.sdc constraints/barbtail_dir_85.func.sdc constraints/barbtail_dir.func_mode.sdc \
+               constraints/barbtail_dir.shift.sdc constraints/barbtail_dir.common.sdc
 RUN ?= $(shell git describe --always --dirty --abbrev=12 2>/dev/null || echo unknown)
+
+# The 85 MHz grade's functional mode is func_85. Its views are named for its configuration,
+# barbtail_dir_85.func.sdc and barbtail_dir_85_func_CORNER_SIDE.lib, beside the product's
+# barbtail_dir.func.sdc and barbtail_dir_func_CORNER_SIDE.lib.
+mode_view = $(if $(findstring _,$(1)),barbtail_dir_$(word 2,$(subst _, ,$(1)))$(2)$(word 1,$(subst _, ,$(1))),barbtail_dir$(2)$(1))
+mode_sdc = $(call mode_view,$(1),.).sdc
+mode_model = $(call mode_view,$(1),_)_$(2)_$(3).lib
 
 # Each view as file:kind:scope, for the manifest.
 HANDOFF_VIEWS := barbtail_dir.gds:GDS:- barbtail_dir.lef:LEF:- barbtail_dir.v:netlist:- barbtail_dir.rules.rst:rules:- \
-                 $(foreach mode,$(HANDOFF_MODES),barbtail_dir.$(mode).sdc:SDC:$(mode)) \
+                 $(foreach mode,$(HANDOFF_MODES),$(call mode_sdc,$(mode)):SDC:$(mode)) \
                  $(foreach corner,$(HANDOFF_CORNERS),barbtail_dir_$(corner).spef:SPEF:$(corner)) \
-                 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(foreach side,late early,\
-                     barbtail_dir_$(mode)_$(corner)_$(side).lib:Liberty:$(mode)/$(corner)/$(side))))
+                 $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(foreach side,late early,\
+                     $(call mode_model,$(mode),$(corner),$(side)):Liberty:$(mode)/$(corner)/$(side))))
 HANDOFF_FILES := $(foreach view,$(HANDOFF_VIEWS),$(firstword $(subst :, ,$(view))))
 HANDOFF_MODELS := $(filter %.lib,$(HANDOFF_FILES))
 
@@ -79,20 +88,23 @@ $(HANDOFF_DIR)/barbtail_dir_%.spef: $(BUILD)/stamps/handoff.stamp
 	@echo "$*: $$(grep -c '^\*D_NET' $@) nets in the SPEF"
 
 # The SDC of each mode is written from the slow corner's session, with its SPEF read back.
-$(HANDOFF_DIR)/barbtail_dir.%.sdc: $(HANDOFF_DIR)/barbtail_dir_ss_100C_1v60.spef $(BUILD)/stamps/handoff.stamp
-	@$(call HANDOFF_RUN,sdc-$*)
+define HANDOFF_SDC_RULE
+$(HANDOFF_DIR)/$(call mode_sdc,$(1)): $(HANDOFF_DIR)/barbtail_dir_ss_100C_1v60.spef $(BUILD)/stamps/handoff.stamp
+	@$$(call HANDOFF_RUN,sdc-$(1))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call HANDOFF_SDC_RULE,$(mode))))
 
 # The late and early model of a mode and corner come from one session, whose writer's model and
 # port timing the rewrite turns into the two.
 define HANDOFF_MODEL_RULE
-$(HANDOFF_DIR)/barbtail_dir_$(1)_$(2)_late.lib $(HANDOFF_DIR)/barbtail_dir_$(1)_$(2)_early.lib &: \
-        $(HANDOFF_DIR)/barbtail_dir.$(1).sdc $(HANDOFF_DIR)/barbtail_dir_$(2).spef scripts/early_late_models.py
+$(HANDOFF_DIR)/$(call mode_model,$(1),$(2),late) $(HANDOFF_DIR)/$(call mode_model,$(1),$(2),early) &: \
+        $(HANDOFF_DIR)/$(call mode_sdc,$(1)) $(HANDOFF_DIR)/barbtail_dir_$(2).spef scripts/early_late_models.py
 	@$$(call HANDOFF_RUN,model-$(1)-$(2))
 	@$(HANDOFF_PYTHON) scripts/early_late_models.py $(HANDOFF_DIR)/work/model-$(1)-$(2)/writer.lib \
-	    $(HANDOFF_DIR)/work/model-$(1)-$(2)/port_timing.tsv $(HANDOFF_DIR)/barbtail_dir_$(1)_$(2)_late.lib \
-	    $(HANDOFF_DIR)/barbtail_dir_$(1)_$(2)_early.lib
+	    $(HANDOFF_DIR)/work/model-$(1)-$(2)/port_timing.tsv $(HANDOFF_DIR)/$(call mode_model,$(1),$(2),late) \
+	    $(HANDOFF_DIR)/$(call mode_model,$(1),$(2),early)
 endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call HANDOFF_MODEL_RULE,$(mode),$(corner)))))
+$(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call HANDOFF_MODEL_RULE,$(mode),$(corner)))))
 
 # VIEW CHECKS
 TECH_LEF = $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef
@@ -114,42 +126,43 @@ handoff-checks: check-liberty check-abstract check-sdc check-models pin-map-chec
 
 # The clocks that each model must carry are those of its mode's SDC.
 check-liberty: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_MODELS)) $(HANDOFF_DIR)/barbtail_dir.v
-	@status=0; for mode in $(HANDOFF_MODES); do \
-	    clocks=$$(sed -n 's/^create_clock .*\[get_ports \([^]]*\)\].*/--clock \1/p' $(HANDOFF_DIR)/barbtail_dir.$$mode.sdc); \
+	@status=0; $(foreach mode,$(HANDOFF_MODEL_MODES), \
+	    clocks=$$(sed -n 's/^create_clock .*\[get_ports \([^]]*\)\].*/--clock \1/p' $(HANDOFF_DIR)/$(call mode_sdc,$(mode))); \
 	    $(HANDOFF_PYTHON) scripts/check_liberty.py --netlist $(HANDOFF_DIR)/barbtail_dir.v $$clocks --supply VDD --supply VSS \
-	        $(foreach corner,$(HANDOFF_CORNERS),$(foreach side,late early,$(HANDOFF_DIR)/barbtail_dir_$${mode}_$(corner)_$(side).lib)) \
-	        || status=1; \
-	done; exit $$status
+	        $(foreach corner,$(HANDOFF_CORNERS),$(foreach side,late early,$(HANDOFF_DIR)/$(call mode_model,$(mode),$(corner),$(side)))) \
+	        || status=1;) \
+	exit $$status
 
 check-abstract: $(HANDOFF_DIR)/barbtail_dir.lef
 	@$(ABSTRACT_CHECK) $<
 
-check-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/barbtail_dir.$(mode).sdc) $(HANDOFF_DIR)/barbtail_dir.v
-	@status=0; for mode in $(HANDOFF_MODES); do \
-	    SDC_FILE=$(HANDOFF_DIR)/barbtail_dir.$$mode.sdc $(SDC_CHECK) > $(HANDOFF_DIR)/logs/check_sdc_$$mode.log 2>&1 || status=1; \
-	    grep -E '^(PASS|FAIL)|^check_sdc' $(HANDOFF_DIR)/logs/check_sdc_$$mode.log || { tail -5 $(HANDOFF_DIR)/logs/check_sdc_$$mode.log; status=1; }; \
+check-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(call mode_sdc,$(mode))) $(HANDOFF_DIR)/barbtail_dir.v
+	@status=0; for view in $(foreach mode,$(HANDOFF_MODES),$(call mode_sdc,$(mode))); do \
+	    log=$(HANDOFF_DIR)/logs/check_sdc_$${view%.sdc}.log; \
+	    SDC_FILE=$(HANDOFF_DIR)/$$view $(SDC_CHECK) > $$log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL)|^check_sdc' $$log || { tail -5 $$log; status=1; }; \
 	done; exit $$status
 
 # Each pair of models is held to the block timed with the SDC that the models were written from,
 # and then read by the timer into a small chip, as a chip reads them.
 check-models: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_MODELS)) $(HANDOFF_DIR)/barbtail_dir.v
-	@status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	    models="--late $(HANDOFF_DIR)/barbtail_dir_$${mode}_$${corner}_late.lib --early $(HANDOFF_DIR)/barbtail_dir_$${mode}_$${corner}_early.lib"; \
-	    $(MODEL_CHECK) $$models --corner $$corner \
-	        --spef $(HANDOFF_DIR)/barbtail_dir_$$corner.spef --sdc $(HANDOFF_DIR)/work/model-$$mode-$$corner/barbtail_dir.$$mode.sdc \
-	        --work $(HANDOFF_DIR)/work/check-$$mode-$$corner || status=1; \
-	    $(MODEL_READING) $$models --work $(HANDOFF_DIR)/work/chip-$$mode-$$corner || status=1; \
-	done; done; exit $$status
+	@status=0; $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	    models="--late $(HANDOFF_DIR)/$(call mode_model,$(mode),$(corner),late) --early $(HANDOFF_DIR)/$(call mode_model,$(mode),$(corner),early)"; \
+	    $(MODEL_CHECK) $$models --corner $(corner) \
+	        --spef $(HANDOFF_DIR)/barbtail_dir_$(corner).spef --sdc $(HANDOFF_DIR)/work/model-$(mode)-$(corner)/$(call mode_sdc,$(mode)) \
+	        --work $(HANDOFF_DIR)/work/check-$(mode)-$(corner) || status=1; \
+	    $(MODEL_READING) $$models --work $(HANDOFF_DIR)/work/chip-$(mode)-$(corner) || status=1;)) \
+	exit $$status
 
 HANDOFF_CHECKS := scripts/check_liberty.py scripts/check_abstract.py scripts/check_sdc.tcl scripts/check_models.py \
                   scripts/block_port_timing.tcl scripts/check_model_reading.py scripts/chip_model_reading.tcl
 
 $(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HANDOFF_CHECKS) mk/handoff.mk
 	@$(MAKE) --no-print-directory -k handoff-checks
-	@cd $(HANDOFF_DIR) && { echo "run $(RUN)"; printf '%-42s %-8s %-24s %12s  %s\n' file view scope bytes sha256; \
+	@cd $(HANDOFF_DIR) && { echo "run $(RUN)"; printf '%-42s %-8s %-27s %12s  %s\n' file view scope bytes sha256; \
 	    for view in $(HANDOFF_VIEWS); do \
 	        set -- $$(echo $$view | tr : ' '); \
-	        printf '%-42s %-8s %-24s %12s  %s\n' $$1 $$2 $$3 $$(stat -c %s $$1) $$(sha256sum $$1 | cut -d' ' -f1); \
+	        printf '%-42s %-8s %-27s %12s  %s\n' $$1 $$2 $$3 $$(stat -c %s $$1) $$(sha256sum $$1 | cut -d' ' -f1); \
 	    done; } > MANIFEST.partial && mv MANIFEST.partial MANIFEST
 	@cat $@
 
@@ -238,18 +251,25 @@ abstract-view-case: $(HANDOFF_DIR)/barbtail_dir.lef
 	done
 	@echo "abstract-view-case: the check stopped on each damaged abstract"
 
-sdc-case: $(HANDOFF_DIR)/barbtail_dir.func.sdc $(HANDOFF_DIR)/barbtail_dir.v
+# Both functional SDCs, the product's and the grade's, get each damage.
+SDC_CASE_VIEWS := $(call mode_sdc,func) $(call mode_sdc,func_85)
+
+sdc-case: $(addprefix $(HANDOFF_DIR)/,$(SDC_CASE_VIEWS)) $(HANDOFF_DIR)/barbtail_dir.v
 	@mkdir -p $(VIEW_CASE_DIR)
-	@for case in unmatched unconstrained; do \
-	    sed -f $(VIEW_CASES)/sdc_$$case.sed $(HANDOFF_DIR)/barbtail_dir.func.sdc > $(VIEW_CASE_DIR)/$$case.sdc; \
-	    ! SDC_FILE=$(VIEW_CASE_DIR)/$$case.sdc $(SDC_CHECK) > $(VIEW_CASE_DIR)/sdc_$$case.log 2>&1 \
-	        || { echo "sdc-case: the check passed $$case.sdc"; exit 1; }; \
-	    grep '^FAIL' $(VIEW_CASE_DIR)/sdc_$$case.log; \
+	@for view in $(SDC_CASE_VIEWS); do \
+	    for case in unmatched unconstrained; do \
+	        copy=$(VIEW_CASE_DIR)/$${view%.sdc}.$$case; \
+	        sed -f $(VIEW_CASES)/sdc_$$case.sed $(HANDOFF_DIR)/$$view > $$copy.sdc; \
+	        ! SDC_FILE=$$copy.sdc $(SDC_CHECK) > $$copy.log 2>&1 || { echo "sdc-case: the check passed $$copy.sdc"; exit 1; }; \
+	        grep '^FAIL' $$copy.log; \
+	    done; \
+	    stem=$(VIEW_CASE_DIR)/$${view%.sdc}; label=$$(basename $$stem); \
+	    for says in "$$label.unmatched.sdc stands alone" "$$label.unmatched.sdc reads" "$$label.unmatched.sdc names: 3 unmatched" \
+	            "$$label.unconstrained.sdc endpoints: .* first l2_"; do \
+	        grep -q "^FAIL $$says" $$stem.*.log || { echo "sdc-case: no '$$says'"; exit 1; }; \
+	    done; \
 	done
-	@for says in 'unmatched.sdc stands alone' 'unmatched.sdc reads' "unmatched.sdc names: 3 unmatched" 'unconstrained.sdc endpoints: .* first l2_'; do \
-	    grep -q "^FAIL $$says" $(VIEW_CASE_DIR)/sdc_*.log || { echo "sdc-case: no '$$says'"; exit 1; }; \
-	done
-	@echo "sdc-case: the check named each fault of both damaged SDCs"
+	@echo "sdc-case: the check named each fault of both damaged copies of $(SDC_CASE_VIEWS)"
 
 # The latest output's clock-to-output arc of the slow functional late model scaled by 2%, and the
 # earliest output's arc of the early model scaled by 0.98. The chip reading must fail on a chip
@@ -289,7 +309,7 @@ models-case: $(MODEL_CASE_VIEWS) $(HANDOFF_DIR)/barbtail_dir.v
 
 # INTERFACE SLACK
 # The worst setup and hold slack at each interface, timed on the hand-off netlist, SPEF and SDC
-# with the derates kept: setup at ss, hold at ff, in both modes. A report for the integration
+# with the derates kept: setup at ss, hold at ff, in every mode. A report for the integration
 # notes, not a check. VIEWS_DIR may name the views of another build.
 VIEWS_DIR ?= $(HANDOFF_DIR)
 INTERFACE_SLACK_DIR := $(BUILD)/interface_slack
@@ -297,9 +317,10 @@ INTERFACE_SLACK_DIR := $(BUILD)/interface_slack
 .PHONY: interface-slack
 interface-slack:
 	@mkdir -p $(INTERFACE_SLACK_DIR)
-	@status=0; for mode in $(HANDOFF_MODES); do for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	@status=0; for table in $(foreach mode,$(HANDOFF_MODES),$(mode):$(call mode_sdc,$(mode))); do for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	    mode=$${table%%:*}; \
 	    INTERFACE_NETLIST=$(VIEWS_DIR)/barbtail_dir.v INTERFACE_SPEF=$(VIEWS_DIR)/barbtail_dir_$$corner.spef \
-	    INTERFACE_SDC=$(VIEWS_DIR)/barbtail_dir.$$mode.sdc INTERFACE_CORNER=$$corner KIT_VIEWS=$(BUILD)/kit \
+	    INTERFACE_SDC=$(VIEWS_DIR)/$${table#*:} INTERFACE_CORNER=$$corner KIT_VIEWS=$(BUILD)/kit \
 	    INTERFACE_OUT=$(INTERFACE_SLACK_DIR)/$$mode-$$corner.tsv \
 	        sta -no_init -exit scripts/interface_slack.tcl > $(INTERFACE_SLACK_DIR)/$$mode-$$corner.log 2>&1 || status=1; \
 	    grep -E '^(FAIL|interface slack)' $(INTERFACE_SLACK_DIR)/$$mode-$$corner.log || { tail -5 $(INTERFACE_SLACK_DIR)/$$mode-$$corner.log; status=1; }; \

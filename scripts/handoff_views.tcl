@@ -8,12 +8,21 @@ file mkdir $work_dir
 
 # STEP
 # abstract, spef-CORNER, sdc-MODE or model-MODE-CORNER. The SDC of a mode is written at the slow corner.
-if {![regexp {^(abstract|spef|sdc|model)(?:-([a-z]+))?(?:-(\w+))?$} $step -> view mode corner]} {
+if {![regexp {^(abstract|spef|sdc|model)(?:-([a-z]+(?:_\d+)?))?(?:-(\w+))?$} $step -> view mode corner]} {
     error "unknown hand-off step '$step'"
 }
 if {$corner eq ""} {
     set corner ss_100C_1v60
 }
+
+# A speed grade's mode carries its frequency (func_85). Its constraints and views take the
+# grade's configuration name (barbtail_dir_85.func.sdc), while the cell stays barbtail_dir.
+set configuration $design
+set sdc_mode $mode
+if {[regexp {^([a-z]+)_(\d+)$} $mode -> sdc_mode grade]} {
+    set configuration ${design}_$grade
+}
+set view_sdc $configuration.$sdc_mode.sdc
 
 # Each corner pairs the cell view with the RC of the same side, as sign-off does.
 set corners {
@@ -212,9 +221,10 @@ if {$view eq "spef"} {
 read_spef $spef_file
 
 # CONSTRAINTS BY MODE
-# The hand-off SDC is the mode's own file with the common file inlined and the port budgets'
-# reference pins resolved on this layout, so that it needs neither the sign-off helper nor a
-# second file. Comments are kept, since every exception carries its reason.
+# The hand-off SDC is the mode's own file with every sourced file inlined, each plain value
+# written where it is used and the port budgets' reference pins resolved on this layout, so that
+# it needs neither the sign-off helper nor a second file. Comments are kept, since every
+# exception carries its reason.
 set sdc_commands {
     create_clock create_generated_clock set_clock_uncertainty set_clock_latency set_clock_transition
     set_clock_groups set_propagated_clock set_case_analysis set_driving_cell set_input_transition set_load
@@ -234,6 +244,7 @@ proc reference_options {options} {
     join $words
 }
 
+# A variable is set once.
 proc standalone_lines {path} {
     global sdc_commands resolved
     set file [open $path]
@@ -254,12 +265,21 @@ proc standalone_lines {path} {
             }
             continue
         }
-        if {[regexp {^\s*set\s+(\w+)\s+\[(.*)\]\s*$} $line -> name body]} {
-            if {[regexp {^at_mean_arrival\s+(\S+)$} $body -> clock]} {
-                set resolved($name) [reference_options [::at_mean_arrival $clock]]
-                lappend ::references $resolved($name)
+        if {[regexp {^\s*set\s+(\w+)\s+(.*?)\s*$} $line -> name value]} {
+            if {[info exists resolved($name)]} {
+                error "$path: '$line' sets \$$name a second time"
+            }
+            if {[regexp {^\[(.*)\]$} $value -> body]} {
+                if {[regexp {^at_mean_arrival\s+(\S+)$} $body -> clock]} {
+                    set resolved($name) [reference_options [::at_mean_arrival $clock]]
+                    lappend ::references $resolved($name)
+                } else {
+                    set resolved($name) "\[$body\]"
+                }
+            } elseif {[regexp {^[\w.+-]+$} $value]} {
+                set resolved($name) $value
             } else {
-                set resolved($name) "\[$body\]"
+                error "$path: '$line' sets \$$name to neither a plain value nor a command"
             }
             continue
         }
@@ -286,11 +306,11 @@ proc standalone_lines {path} {
 set ::clock_tree_built 1
 set references {}
 if {$view eq "sdc"} {
-    read_sdc constraints/$design.$mode.sdc
-    set sdc [open $out_dir/$design.$mode.sdc.partial w]
-    puts $sdc [join [standalone_lines constraints/$design.$mode.sdc] "\n"]
+    read_sdc constraints/$view_sdc
+    set sdc [open $out_dir/$view_sdc.partial w]
+    puts $sdc [join [standalone_lines constraints/$view_sdc] "\n"]
     close $sdc
-    file rename -force $out_dir/$design.$mode.sdc.partial $out_dir/$design.$mode.sdc
+    file rename -force $out_dir/$view_sdc.partial $out_dir/$view_sdc
     puts "sdc: $mode written with [llength [all_clocks]] clocks, port budgets counted from [llength $references] reference pins"
     exit
 }
@@ -299,8 +319,8 @@ if {$view eq "sdc"} {
 # The models are written from the hand-off SDC without its driving cells, which would otherwise be
 # counted into every input arc and the clock insertion delay. A set_input_transition stays, and the
 # clock ports get the transition of their driver (below).
-set source [open $out_dir/$design.$mode.sdc]
-set copy [open $work_dir/$design.$mode.sdc w]
+set source [open $out_dir/$view_sdc]
+set copy [open $work_dir/$view_sdc w]
 set dropped 0
 while {[gets $source line] >= 0} {
     if {[regexp {^\s*set_driving_cell\s} $line]} {
@@ -308,7 +328,7 @@ while {[gets $source line] >= 0} {
         continue
     }
     if {[regexp {^\s*[^#\s].*set_driving_cell} $line]} {
-        error "$design.$mode.sdc: a set_driving_cell that is not a line of its own"
+        error "$view_sdc: a set_driving_cell that is not a line of its own"
     }
     puts $copy $line
 }
@@ -330,11 +350,11 @@ close $copy
 if {$transitions != 2} {
     error "clock_ports.tsv at $corner gives $transitions clock ports, not two"
 }
-read_sdc $work_dir/$design.$mode.sdc
+read_sdc $work_dir/$view_sdc
 
 # The writer sets the derates aside and gives each output the latest path alone. Its model is the
 # starting point of both models, and the figures below are what the rewrite puts into them.
-write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $work_dir/writer.lib
+write_timing_model -library_name ${configuration}_${sdc_mode}_$corner -cell_name $design $work_dir/writer.lib
 
 set figures [open $work_dir/port_timing.tsv.partial w]
 puts $figures "figure\tport\tclock\tedge\ttransition\tvalue_ns"
