@@ -8,7 +8,6 @@ GDS_FILE := $(BUILD)/flow/barbtail_dir.gds
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func func_85 shift
-HANDOFF_MODEL_MODES := func shift
 HANDOFF_THREADS ?= 1
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_SRAM_LEF := $(BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
@@ -27,7 +26,7 @@ mode_model = $(call mode_view,$(1),_)_$(2)_$(3).lib
 HANDOFF_VIEWS := barbtail_dir.gds:GDS:- barbtail_dir.lef:LEF:- barbtail_dir.v:netlist:- barbtail_dir.rules.rst:rules:- \
                  $(foreach mode,$(HANDOFF_MODES),$(call mode_sdc,$(mode)):SDC:$(mode)) \
                  $(foreach corner,$(HANDOFF_CORNERS),barbtail_dir_$(corner).spef:SPEF:$(corner)) \
-                 $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(foreach side,late early,\
+                 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(foreach side,late early,\
                      $(call mode_model,$(mode),$(corner),$(side)):Liberty:$(mode)/$(corner)/$(side))))
 HANDOFF_FILES := $(foreach view,$(HANDOFF_VIEWS),$(firstword $(subst :, ,$(view))))
 HANDOFF_MODELS := $(filter %.lib,$(HANDOFF_FILES))
@@ -104,7 +103,7 @@ $(HANDOFF_DIR)/$(call mode_model,$(1),$(2),late) $(HANDOFF_DIR)/$(call mode_mode
 	    $(HANDOFF_DIR)/work/model-$(1)-$(2)/port_timing.tsv $(HANDOFF_DIR)/$(call mode_model,$(1),$(2),late) \
 	    $(HANDOFF_DIR)/$(call mode_model,$(1),$(2),early)
 endef
-$(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call HANDOFF_MODEL_RULE,$(mode),$(corner)))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call HANDOFF_MODEL_RULE,$(mode),$(corner)))))
 
 # VIEW CHECKS
 TECH_LEF = $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef
@@ -126,7 +125,7 @@ handoff-checks: check-liberty check-abstract check-sdc check-models pin-map-chec
 
 # The clocks that each model must carry are those of its mode's SDC.
 check-liberty: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_MODELS)) $(HANDOFF_DIR)/barbtail_dir.v
-	@status=0; $(foreach mode,$(HANDOFF_MODEL_MODES), \
+	@status=0; $(foreach mode,$(HANDOFF_MODES), \
 	    clocks=$$(sed -n 's/^create_clock .*\[get_ports \([^]]*\)\].*/--clock \1/p' $(HANDOFF_DIR)/$(call mode_sdc,$(mode))); \
 	    $(HANDOFF_PYTHON) scripts/check_liberty.py --netlist $(HANDOFF_DIR)/barbtail_dir.v $$clocks --supply VDD --supply VSS \
 	        $(foreach corner,$(HANDOFF_CORNERS),$(foreach side,late early,$(HANDOFF_DIR)/$(call mode_model,$(mode),$(corner),$(side)))) \
@@ -146,7 +145,7 @@ check-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(call mode_sdc,$(mode
 # Each pair of models is held to the block timed with the SDC that the models were written from,
 # and then read by the timer into a small chip, as a chip reads them.
 check-models: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_MODELS)) $(HANDOFF_DIR)/barbtail_dir.v
-	@status=0; $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	@status=0; $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
 	    models="--late $(HANDOFF_DIR)/$(call mode_model,$(mode),$(corner),late) --early $(HANDOFF_DIR)/$(call mode_model,$(mode),$(corner),early)"; \
 	    $(MODEL_CHECK) $$models --corner $(corner) \
 	        --spef $(HANDOFF_DIR)/barbtail_dir_$(corner).spef --sdc $(HANDOFF_DIR)/work/model-$(mode)-$(corner)/$(call mode_sdc,$(mode)) \
