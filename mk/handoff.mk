@@ -308,19 +308,37 @@ models-case: $(MODEL_CASE_VIEWS) $(HANDOFF_DIR)/barbtail_dir.v
 
 # INTERFACE SLACK
 # The worst setup and hold slack at each interface, timed on the hand-off netlist, SPEF and SDC
-# with the derates kept: setup at ss, hold at ff, in every mode. A report for the integration
-# notes, not a check. VIEWS_DIR may name the views of another build.
+# with the derates kept: setup at ss, hold at ff, in every mode. The grade is timed once more
+# with the product's channel budgets, for a chip that keeps them, from the SDC that the grade's
+# SDC session writes into its work folder. The summary adds the clock insertion delay that each
+# late model carries. A report for the integration notes, not a check. VIEWS_DIR may name the
+# views of another build.
 VIEWS_DIR ?= $(HANDOFF_DIR)
 INTERFACE_SLACK_DIR := $(BUILD)/interface_slack
+INTERFACE_CORNERS := ss_100C_1v60 ff_n40C_1v95
+INTERFACE_TABLES := func:$(call mode_sdc,func) func_85:$(call mode_sdc,func_85) \
+                    func_85_product_budgets:work/sdc-func_85/$(call mode_view,func_85,.).product_budgets.sdc \
+                    shift:$(call mode_sdc,shift)
+INTERFACE_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                        $(mode):$(corner):$(VIEWS_DIR)/$(call mode_model,$(mode),$(corner),late)))
+INTERFACE_SLACK_FILES := $(foreach table,$(INTERFACE_TABLES),$(foreach corner,$(INTERFACE_CORNERS),\
+                             $(INTERFACE_SLACK_DIR)/$(firstword $(subst :, ,$(table)))-$(corner).tsv))
 
 .PHONY: interface-slack
-interface-slack:
+interface-slack: $(INTERFACE_SLACK_FILES)
+	@INTERFACE_STEP=summary INTERFACE_DIR=$(INTERFACE_SLACK_DIR) INTERFACE_OUT=$(INTERFACE_SLACK_DIR)/summary.txt \
+	    INTERFACE_TABLES='$(foreach table,$(INTERFACE_TABLES),$(firstword $(subst :, ,$(table))))' \
+	    INTERFACE_MODELS='$(strip $(INTERFACE_MODELS))' tclsh scripts/interface_slack.tcl
+
+# One session for each table and corner. The files are remade on every call.
+define INTERFACE_SLACK_RULE
+$(INTERFACE_SLACK_DIR)/$(1)-$(3).tsv: FORCE
 	@mkdir -p $(INTERFACE_SLACK_DIR)
-	@status=0; for table in $(foreach mode,$(HANDOFF_MODES),$(mode):$(call mode_sdc,$(mode))); do for corner in ss_100C_1v60 ff_n40C_1v95; do \
-	    mode=$${table%%:*}; \
-	    INTERFACE_NETLIST=$(VIEWS_DIR)/barbtail_dir.v INTERFACE_SPEF=$(VIEWS_DIR)/barbtail_dir_$$corner.spef \
-	    INTERFACE_SDC=$(VIEWS_DIR)/$${table#*:} INTERFACE_CORNER=$$corner KIT_VIEWS=$(BUILD)/kit \
-	    INTERFACE_OUT=$(INTERFACE_SLACK_DIR)/$$mode-$$corner.tsv \
-	        sta -no_init -exit scripts/interface_slack.tcl > $(INTERFACE_SLACK_DIR)/$$mode-$$corner.log 2>&1 || status=1; \
-	    grep -E '^(FAIL|interface slack)' $(INTERFACE_SLACK_DIR)/$$mode-$$corner.log || { tail -5 $(INTERFACE_SLACK_DIR)/$$mode-$$corner.log; status=1; }; \
-	done; done; exit $$status
+	@INTERFACE_STEP=slack INTERFACE_NETLIST=$(VIEWS_DIR)/barbtail_dir.v INTERFACE_SPEF=$(VIEWS_DIR)/barbtail_dir_$(3).spef \
+	    INTERFACE_SDC=$(VIEWS_DIR)/$(2) INTERFACE_CORNER=$(3) KIT_VIEWS=$(BUILD)/kit INTERFACE_OUT=$$@ \
+	    sta -no_init -exit scripts/interface_slack.tcl > $(INTERFACE_SLACK_DIR)/$(1)-$(3).log 2>&1 \
+	    || { grep '^FAIL' $(INTERFACE_SLACK_DIR)/$(1)-$(3).log || tail -5 $(INTERFACE_SLACK_DIR)/$(1)-$(3).log; exit 1; }
+	@echo "$(1): $$$$(tail -1 $(INTERFACE_SLACK_DIR)/$(1)-$(3).log)"
+endef
+$(foreach table,$(INTERFACE_TABLES),$(foreach corner,$(INTERFACE_CORNERS),\
+    $(eval $(call INTERFACE_SLACK_RULE,$(firstword $(subst :, ,$(table))),$(lastword $(subst :, ,$(table))),$(corner)))))

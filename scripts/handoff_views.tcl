@@ -244,9 +244,9 @@ proc reference_options {options} {
     join $words
 }
 
-# A variable is set once.
+# A variable is set once. A plain value named in overrides is replaced by the value given there.
 proc standalone_lines {path} {
-    global sdc_commands resolved
+    global sdc_commands resolved overrides overridden
     set file [open $path]
     set lines {}
     foreach line [split [string trimright [read $file] "\n"] "\n"] {
@@ -277,6 +277,10 @@ proc standalone_lines {path} {
                     set resolved($name) "\[$body\]"
                 }
             } elseif {[regexp {^[\w.+-]+$} $value]} {
+                if {[dict exists $overrides $name]} {
+                    set value [dict get $overrides $name]
+                    lappend overridden $name
+                }
                 set resolved($name) $value
             } else {
                 error "$path: '$line' sets \$$name to neither a plain value nor a command"
@@ -305,6 +309,8 @@ proc standalone_lines {path} {
 
 set ::clock_tree_built 1
 set references {}
+set overrides {}
+set overridden {}
 if {$view eq "sdc"} {
     read_sdc constraints/$view_sdc
     set sdc [open $out_dir/$view_sdc.partial w]
@@ -312,6 +318,43 @@ if {$view eq "sdc"} {
     close $sdc
     file rename -force $out_dir/$view_sdc.partial $out_dir/$view_sdc
     puts "sdc: $mode written with [llength [all_clocks]] clocks, port budgets counted from [llength $references] reference pins"
+    if {$configuration eq $design} {
+        exit
+    }
+
+    # GRADE AT THE PRODUCT'S BUDGETS
+    # A chip that keeps the product's channel budgets times the grade with them. This copy of the
+    # grade's SDC takes every *_budget value from the product's file. It feeds the interface slack
+    # report and is no hand-off view.
+    set product [open constraints/$design.$sdc_mode.sdc]
+    foreach line [split [read $product] "\n"] {
+        if {[regexp {^\s*set\s+(\w+_budget)\s+([\w.+-]+)\s*$} $line -> name value]} {
+            dict set overrides $name $value
+        }
+    }
+    close $product
+    array unset resolved
+    set references {}
+    set lines [standalone_lines constraints/$view_sdc]
+    set missing {}
+    foreach name [dict keys $overrides] {
+        if {$name ni $overridden} {
+            lappend missing $name
+        }
+    }
+    if {![dict size $overrides]} {
+        error "$design.$sdc_mode.sdc sets no *_budget value"
+    }
+    if {[llength $missing]} {
+        error "$view_sdc never sets [join $missing {, }], which $design.$sdc_mode.sdc sets"
+    }
+    set budget_sdc $work_dir/$configuration.$sdc_mode.product_budgets.sdc
+    set sdc [open $budget_sdc.partial w]
+    puts $sdc "# $view_sdc with the channel budgets of $design.$sdc_mode.sdc, for the interface slack report only"
+    puts $sdc [join $lines "\n"]
+    close $sdc
+    file rename -force $budget_sdc.partial $budget_sdc
+    puts "sdc: $mode at the product's budgets ([join [lmap {name value} $overrides {list $name $value}] {, }]) in $budget_sdc"
     exit
 }
 
