@@ -18,9 +18,9 @@ set report [open $report_dir/cts.rpt w]
 # GATE COPIES
 # A gate takes its clock as many stages ahead of its registers as the tree has below it, and its
 # enable loses that time. Registers of a tracker entry lie up to 1.2 mm apart, so their gate took
-# its clock about 1.8 ns (four stages) ahead of them. A gate that clocks registers alone gets a
-# copy for each group of them that one leaf can serve, placed at the group's centre with the
-# same clock, enable and test enable, so that the tree's delay lies above the copies.
+# its clock about 1.8 ns (four stages) ahead of them. A listed gate that clocks registers alone
+# gets a copy for each group of them that one leaf can serve, placed at the group's centre with
+# the same clock, enable and test enable, so that the tree's delay lies above the copies.
 proc gate_sink_groups {sinks} {
     global gate_copy_size gate_copy_span
     set xs {}
@@ -47,6 +47,15 @@ set copied_gates 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![string match $clock_gate_pattern [$master getName]]} {
+        continue
+    }
+    set listed 0
+    foreach pattern $gate_copy_patterns {
+        if {[string match $pattern [$inst getName]]} {
+            set listed 1
+        }
+    }
+    if {!$listed} {
         continue
     }
     set gated_net [[$inst findITerm GCLK] getNet]

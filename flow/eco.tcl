@@ -266,7 +266,9 @@ set_case_analysis 1 [get_ports $mode_port]
 set_input_delay 0.0 -clock ring_clk [get_ports ring_in*]
 set_output_delay 0.0 -clock ring_clk [get_ports ring_out*]
 puts [format "shift-mode resets: worst setup %.3f ns before repair" [sta::worst_slack -max]]
+reset_bound_repair_begin
 repair_timing -setup -setup_margin $eco_setup_margin {*}$repair_options
+reset_bound_repair_end
 puts [format "shift-mode resets: worst setup %.3f ns after repair" [sta::worst_slack -max]]
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]

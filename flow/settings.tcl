@@ -137,6 +137,9 @@ set leaf_slew_aim 0.22           ;# ns at ss on the estimate, register clock pin
 set leaf_slew_ceiling 0.23       ;# ns at ss on routed wires; above it the ECO upsizes the leaf (0.138 ns at tt)
 set sink_cluster_size 48
 set sink_cluster_diameter 350    ;# um
+# The tracker's entry and request gates, whose enables end the pick path (the worst endpoints at
+# 85 MHz before copies). Copies of every register-only gate (660) cost 4.3 mW of clock power.
+set gate_copy_patterns {u_tracker.g_entry*.u_entry.u_gate.u_cell u_tracker.g_entry*.u_entry.u_request_gate.u_cell}
 set gate_copy_size 48            ;# registers behind one copy of a clock gate, as a leaf
 set gate_copy_span 350           ;# um, width plus height of the registers behind one copy
 set gate_copy_cell sky130_fd_sc_hd__sdlclkp_2
@@ -171,6 +174,9 @@ proc keep_nets_on_layers {layers nets} {
 proc route_first_options {nets} {
     return {}
 }
+# The repair of the resets' bound in shift runs at the repair's own price of area.
+proc reset_bound_repair_begin {} {}
+proc reset_bound_repair_end {} {}
 if {[info exists ::env(FLOW_TOOL_OPTIONS)] && $::env(FLOW_TOOL_OPTIONS) ne ""} {
     source $::env(FLOW_TOOL_OPTIONS)
 }
