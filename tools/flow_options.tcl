@@ -16,3 +16,15 @@ proc keep_nets_on_layers {layers nets} {
 proc route_first_options {nets} {
     return [list -first_nets $nets]
 }
+
+# The resets' bound in shift is repaired at high effort with area priced low, since the repair
+# only buffers the reset nets and the core has room. At normal effort the repair stopped short on
+# the second 85 MHz layout (80 ends at -0.867 ns, RSZ-9933), at the default price and at 20; at
+# high effort it reached +0.016 ns on the same database.
+proc reset_bound_repair_begin {} {
+    set_opt_config -area_per_period 20 -effort high
+}
+
+proc reset_bound_repair_end {} {
+    reset_opt_config -area_per_period -effort
+}
