@@ -31,7 +31,7 @@ signoff-layout:
 	$(MAKE) --no-print-directory finish gds
 
 signoff-equivalence:
-	$(MAKE) --no-print-directory equivalence-final
+	$(MAKE) --no-print-directory equivalence-final gate-copies-case
 
 # The views' sessions take one thread each, so three run side by side.
 signoff-handoff:
