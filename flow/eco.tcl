@@ -153,6 +153,7 @@ foreach clock [list $core_clock_port $ring_clock_port] {
 set largest_buffer [[ord::get_db] findMaster $clock_buffer_largest]
 set upsized {}
 set unrepaired {}
+set slow_at_largest {}
 foreach iterm [concat $late_pins $slow_pins] {
     set net [$iterm getNet]
     set repaired 0
@@ -180,6 +181,9 @@ foreach iterm [concat $late_pins $slow_pins] {
     }
     if {!$repaired} {
         lappend unrepaired "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {$iterm in $slow_pins} {
+            lappend slow_at_largest $iterm
+        }
     }
 }
 dict for {name master} $upsized {
@@ -191,6 +195,78 @@ puts "clock buffers upsized: [dict size $upsized]; pins with only $clock_buffer_
 foreach name [lrange $unrepaired 0 9] {
     puts "  $name"
 }
+
+# SPLIT LEAVES
+# A slow pin whose leaf was already of the largest size sits on a leaf with too much wire and too
+# many pins (57 pipeline pins on route-85-d, 18 of them over sign-off's 150 ps at tt). The slow
+# pins of each such leaf are split into groups that span at most split_leaf_span, and each group
+# gets a leaf of that size of its own on the same input, at the group's centre. One leaf for all
+# 37 slow pins of a leaf gave 159 ps (route-85-e), since they spread along the pipeline.
+proc slow_pin_groups {pins span} {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lappend xs [lindex $pin 1]
+        lappend ys [lindex $pin 2]
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $pins] == 1 || $width + $height <= $span} {
+        return [list $pins]
+    }
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $pins]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [slow_pin_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                   [slow_pin_groups [lrange $sorted $half end] $span]]
+}
+
+set split_leaf_span 120   ;# um, width plus height of the slow pins that one new leaf takes
+set split_leaves {}
+foreach iterm $slow_at_largest {
+    set leaf [[[$iterm getNet] getFirstOutput] getInst]
+    if {[[$leaf getMaster] getName] eq $clock_buffer_largest && ![dict exists $upsized [$leaf getName]]} {
+        set box [[$iterm getInst] getBBox]
+        dict lappend split_leaves [$leaf getName] [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                                                         [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+}
+set split_count 0
+dict for {leaf_name pins} $split_leaves {
+    set leaf [$block findInst $leaf_name]
+    set leaf_net [[$leaf findITerm X] getNet]
+    set input_net [[$leaf findITerm A] getNet]
+    set index 0
+    foreach group [slow_pin_groups $pins $split_leaf_span] {
+        incr index
+        set split [odb::dbInst_create $block $largest_buffer "${leaf_name}_split$index"]
+        set split_net [odb::dbNet_create $block "[$leaf_net getName]_split$index"]
+        $split_net setSigType CLOCK
+        [$split findITerm A] connect $input_net
+        [$split findITerm X] connect $split_net
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach pin $group {
+            lassign $pin iterm x y
+            $iterm disconnect
+            $iterm connect $split_net
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        $split setLocation [expr {round($sum_x / [llength $group] * $dbu)}] [expr {round($sum_y / [llength $group] * $dbu)}]
+        $split setPlacementStatus PLACED
+        incr split_count
+    }
+    foreach net [list $leaf_net $input_net] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "leaf $leaf_name split: [llength $pins] slow pins moved to $index new leaves"
+}
+if {$split_count > 0} {
+    global_connect
+}
+puts "leaves split: [dict size $split_leaves], new leaves: $split_count"
 
 set rehung_nets {}
 foreach iterm $macro_clock_pins {
