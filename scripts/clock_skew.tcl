@@ -186,8 +186,16 @@ foreach clock $clocks {
     # The chip's clock buffer (the constraints' driving cell) and the wire from the pin reach the
     # root buffer at this time. The timing models count insertion from the pin, with the
     # transition that this driver gives there, and leave the driver's own delay to the chip.
+    # An antenna diode that the router puts on the port net is no load of the tree.
     set port_net [get_nets -quiet $clock]
-    set roots [expr {$port_net eq "" ? {} : [get_pins -quiet -of_objects $port_net -filter "direction == input"]}]
+    set roots {}
+    if {$port_net ne ""} {
+        foreach pin [get_pins -quiet -of_objects $port_net -filter "direction == input"] {
+            if {![string match *__diode_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                lappend roots $pin
+            }
+        }
+    }
     if {[llength $roots] != 1} {
         result 0 "$clock port at $corner" "[llength $roots] loads on the port net, not one root buffer"
         continue
