@@ -38,8 +38,10 @@ signoff-handoff:
 	$(MAKE) --no-print-directory -j3 handoff
 
 # The command exits 0 on SIGNOFF OPEN, where every miss is in signoff/pending, so the verdict
-# line is read as well. Arguments: configuration, output folder, transcript.
-signoff_command = mkdir -p $(SIGNOFF_DIR); signoff run signoff/$(1).toml -j $(THREADS) --out $(2) > $(3) 2>&1; \
+# line is read as well. A release runs it with SIGNOFF_FLAGS=--release. Arguments: configuration,
+# output folder, transcript.
+SIGNOFF_FLAGS ?=
+signoff_command = mkdir -p $(SIGNOFF_DIR); signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(2) > $(3) 2>&1; \
     status=$$?; tail -40 $(3); \
     test $$status -eq 0 && tail -1 $(3) | grep -q '^SIGNOFF PASS'
 
