@@ -35,65 +35,65 @@ barbtail_dir,bench_way_wait_worst_cycles,518
 barbtail_dir,bench_way_wait_worst_place,0
 barbtail_dir,bench_window_end_ns,49299
 barbtail_dir,bench_window_start_ns,10839
-barbtail_dir,cell_area_um2,598485
+barbtail_dir,cell_area_um2,609635
 barbtail_dir,core_area_um2,5.80845e+06
 barbtail_dir,die_area_um2,5.91216e+06
-barbtail_dir,excepted_endpoints,3720
+barbtail_dir,excepted_endpoints,3786
 barbtail_dir,exceptions,14
-barbtail_dir,hold_slack_ns,0.106374
+barbtail_dir,hold_slack_ns,0.100765
 barbtail_dir,max_delays_ns,10
 barbtail_dir,period_ns,12.82
-barbtail_dir,power_mw,90.1691
-barbtail_dir,setup_slack_ns,0.448044
-barbtail_dir,synth_cells,39550
-barbtail_dir,timed_endpoints,34380
-barbtail_dir,wire_length_um,5.11733e+06
-barbtail_dir_eco1,bench_ack_time_held_cycles,527
-barbtail_dir_eco1,bench_ack_time_worst_cycles,13
-barbtail_dir_eco1,bench_cycles,4059
-barbtail_dir_eco1,bench_dispatch_latency_max,87
-barbtail_dir_eco1,bench_entry_lifetime_mean_cycles,10.31
-barbtail_dir_eco1,bench_entry_lifetime_worst_cycles,535
-barbtail_dir_eco1,bench_evict_share_pct,0.54
-barbtail_dir_eco1,bench_final_ack_grant_cycles,1
-barbtail_dir_eco1,bench_final_ack_grant_worst_cycles,2
-barbtail_dir_eco1,bench_grants2_last_cycles,2
-barbtail_dir_eco1,bench_grants6_last_cycles,3
-barbtail_dir_eco1,bench_grants6_release_rounds,3
-barbtail_dir_eco1,bench_hit_latency_cycles,6
-barbtail_dir_eco1,bench_idle_end_ns,39569
-barbtail_dir_eco1,bench_idle_start_ns,7528
-barbtail_dir_eco1,bench_init_cycles,515
-barbtail_dir_eco1,bench_lookup_rate_pct,99.4
-barbtail_dir_eco1,bench_lookups,3328
-barbtail_dir_eco1,bench_miss_time_bound_cycles,8.84134e+06
-barbtail_dir_eco1,bench_miss_time_worst_cycles,537
-barbtail_dir_eco1,bench_miss_wait_checks,2
-barbtail_dir_eco1,bench_misses_outstanding,25
-barbtail_dir_eco1,bench_ready_group_checks,3
-barbtail_dir_eco1,bench_ready_order_checks,24
-barbtail_dir_eco1,bench_slot_wait_worst_cycles,11
-barbtail_dir_eco1,bench_snoop_delivery_checks,5
-barbtail_dir_eco1,bench_snoop_delivery_worst_cycles,2
-barbtail_dir_eco1,bench_snoop_share_pct,55.5
-barbtail_dir_eco1,bench_stress_evict_share_pct,0.86
-barbtail_dir_eco1,bench_stress_snoop_share_pct,51.33
-barbtail_dir_eco1,bench_transactions_open_max,15
-barbtail_dir_eco1,bench_way_wait_checks,3
-barbtail_dir_eco1,bench_way_wait_worst_cycles,518
-barbtail_dir_eco1,bench_way_wait_worst_place,0
-barbtail_dir_eco1,bench_window_end_ns,49299
-barbtail_dir_eco1,bench_window_start_ns,10839
-barbtail_dir_eco1,cell_area_um2,598485
-barbtail_dir_eco1,core_area_um2,5.80845e+06
-barbtail_dir_eco1,die_area_um2,5.91216e+06
-barbtail_dir_eco1,excepted_endpoints,3720
-barbtail_dir_eco1,exceptions,14
-barbtail_dir_eco1,hold_slack_ns,0.106374
-barbtail_dir_eco1,max_delays_ns,10
-barbtail_dir_eco1,period_ns,12.82
-barbtail_dir_eco1,power_mw,90.1707
-barbtail_dir_eco1,setup_slack_ns,0.448044
-barbtail_dir_eco1,synth_cells,39537
-barbtail_dir_eco1,timed_endpoints,34380
-barbtail_dir_eco1,wire_length_um,5.11767e+06
+barbtail_dir,power_mw,93.3135
+barbtail_dir,setup_slack_ns,0.103567
+barbtail_dir,synth_cells,40247
+barbtail_dir,timed_endpoints,35357
+barbtail_dir,wire_length_um,5.03608e+06
+barbtail_dir_85,bench_ack_time_held_cycles,574
+barbtail_dir_85,bench_ack_time_worst_cycles,13
+barbtail_dir_85,bench_cycles,4076
+barbtail_dir_85,bench_dispatch_latency_max,99
+barbtail_dir_85,bench_entry_lifetime_mean_cycles,10.66
+barbtail_dir_85,bench_entry_lifetime_worst_cycles,582
+barbtail_dir_85,bench_evict_share_pct,0.39
+barbtail_dir_85,bench_final_ack_grant_cycles,1
+barbtail_dir_85,bench_final_ack_grant_worst_cycles,2
+barbtail_dir_85,bench_grants2_last_cycles,2
+barbtail_dir_85,bench_grants6_last_cycles,3
+barbtail_dir_85,bench_grants6_release_rounds,3
+barbtail_dir_85,bench_hit_latency_cycles,6
+barbtail_dir_85,bench_idle_end_ns,36321
+barbtail_dir_85,bench_idle_start_ns,6928
+barbtail_dir_85,bench_init_cycles,515
+barbtail_dir_85,bench_lookup_rate_pct,99.53
+barbtail_dir_85,bench_lookups,3332
+barbtail_dir_85,bench_miss_time_bound_cycles,9.35952e+06
+barbtail_dir_85,bench_miss_time_worst_cycles,584
+barbtail_dir_85,bench_miss_wait_checks,2
+barbtail_dir_85,bench_misses_outstanding,25
+barbtail_dir_85,bench_ready_group_checks,3
+barbtail_dir_85,bench_ready_order_checks,24
+barbtail_dir_85,bench_slot_wait_worst_cycles,11
+barbtail_dir_85,bench_snoop_delivery_checks,4
+barbtail_dir_85,bench_snoop_delivery_worst_cycles,2
+barbtail_dir_85,bench_snoop_share_pct,52.67
+barbtail_dir_85,bench_stress_evict_share_pct,0.71
+barbtail_dir_85,bench_stress_snoop_share_pct,53.03
+barbtail_dir_85,bench_transactions_open_max,19
+barbtail_dir_85,bench_way_wait_checks,4
+barbtail_dir_85,bench_way_wait_worst_cycles,566
+barbtail_dir_85,bench_way_wait_worst_place,0
+barbtail_dir_85,bench_window_end_ns,45235
+barbtail_dir_85,bench_window_start_ns,9955
+barbtail_dir_85,cell_area_um2,609635
+barbtail_dir_85,core_area_um2,5.80845e+06
+barbtail_dir_85,die_area_um2,5.91216e+06
+barbtail_dir_85,excepted_endpoints,3786
+barbtail_dir_85,exceptions,14
+barbtail_dir_85,hold_slack_ns,0.100765
+barbtail_dir_85,max_delays_ns,10
+barbtail_dir_85,period_ns,11.76
+barbtail_dir_85,power_mw,99.3695
+barbtail_dir_85,setup_slack_ns,0.083267
+barbtail_dir_85,synth_cells,40247
+barbtail_dir_85,timed_endpoints,35357
+barbtail_dir_85,wire_length_um,5.03608e+06
