@@ -648,3 +648,161 @@ seen on that run, and the fixes went into ``route-24-q`` to ``route-24-u``.
        judged on follows from it, and the repairs after the tree time the
        real slews.
      - the specification and the settings
+
+Review of the 85 MHz grade
+--------------------------
+
+Release 1.3 closes the layout at 85 MHz (specification, Speed grade: 85 MHz).
+The plan was reviewed twice by readers with no part in it. The first read the
+requirements and the plan and gave G1 to G4. The second got only the
+specification, with the changed plan, and the interface specification, and
+worked concrete cases (G5 to G17). Its report arrived after the first routed
+runs (``route-85-a`` and ``-b``), and G13 was then seen on ``route-85-b``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 5 32 20
+
+   * - #
+     - failing case
+     - sev
+     - decision
+     - covered by
+   * - G1
+     - A macro moved by one track pitch (3.68 um) puts open reserved track 517
+       (x = 1,903.02 um) over the met4 of ``g_way[4]`` and ``g_way[5]``, and a
+       chip wire on it shorts to the macro.
+     - H
+     - Outline, pins (``flow/pin_positions.tcl``), macro boxes and orientations
+       and the met5 straps stay as in release 1.2. The LEF abstract must equal
+       release 1.2's, and the insertion change is published.
+     - the abstract diff and the pin map check in the run record Release 1.3
+   * - G2
+     - A chip partner that keeps 5.8 ns at 85 MHz leaves ``core0_ack_valid`` at
+       about -0.45 ns.
+     - H
+     - The grade's SDC and the integration notes give 5.32 and 4.68 ns as the
+       chip's budgets, and the notes give the grade's interface slack at the
+       product's budgets as well.
+     - ``make interface-slack`` (three tables), integration notes, Port timing
+   * - G3
+     - Computing the pick a cycle ahead issues a lone hit at A+2 and grants at
+       A+7, over the 6-cycle limit, and useful skew has 0.054 ns. The worst
+       endpoints are the request gate enables, whose gates take their clock
+       about 2.4 ns before their registers.
+     - M
+     - No pipeline change. The tracker's entry and request gates get a copy
+       for each leaf group of their registers, clocked one stage ahead of
+       them, and hold at ff is repaired and signed off.
+     - the sign-off bench's ``latency`` run (hit 6); the gate enable paths in
+       the run record Speed grade 85 MHz
+   * - G4
+     - The lock moved to the folded bench and the grade's limits, so the lock
+       check fails until the fold lands, and release 1.2's commit no longer
+       passes today's lock.
+     - M
+     - The fold (RTL, bench and lock copy) landed in one commit. Release 1.2 was
+       compared with the lock of its day in its release run.
+     - commit 0666407; sign-off's lock check
+   * - G5
+     - The copies' group limits (48 registers, 350 um) were set above what a
+       leaf drives, and a copy is a gate, not a clock buffer, so its slew
+       could break the 150 ps limit at tt with nothing to repair it.
+     - H
+     - The copies drive their registers directly and pass the slew limit.
+       The limit was broken instead below a pipeline leaf that was already a
+       ``clkbuf_16`` (``route-85-d``: 18 pins up to 150.37 ps at tt). The ECO
+       stage now gives such pins new ``clkbuf_16`` leaves, one for each
+       group within 120 um.
+     - sign-off's clocks check on ``route-85-f`` and in the release run
+   * - G6
+     - The enable of a split gate fans out to copies across the entry's
+       370 by 1,180 um, which may eat the gain, and hold repair may put delay
+       on the same enables.
+     - M
+     - The one-hot pointer went in first. Hold is repaired with the margins of
+       release 1.1, and setup is timed again after the hold repair by the ECO
+       stage and sign-off.
+     - the gate enable slack and the hold figures in the run record Speed grade 85 MHz
+   * - G7
+     - Copies with light loads could clock their registers early and push the
+       ss skew over 0.6 ns.
+     - M
+     - The tree builder balances through the copies. The own skew check is
+       the test at every corner.
+     - ``make clock-skew`` on the final layout
+   * - G8
+     - Resynthesis from ``rtl/`` would bring the node back to 8'h20, and only
+       the patched bench's ``foreign`` run notices.
+     - H
+     - ECO 1 is folded into ``rtl/`` and the locked bench is the patched one.
+     - ``make bench`` (``foreign`` at both slice values), ``make
+       bench-foreign-case`` (fails on the RTL at 8'h20), sign-off's bench
+       (the ``ring`` run starts with the foreign frames)
+   * - G9
+     - A partner that keeps 5.8 and 5.1 ns at 85 MHz exceeds the period by
+       0.48 and 0.42 ns, and nothing makes that slack non-negative.
+     - H
+     - The grade's budgets (5.32 and 4.68 ns) are the chip's requirement,
+       stated in the interface specification and the grade's SDC. The slack at
+       the product's budgets is published for information.
+     - interface specification, Speed grades; ``make interface-slack``
+   * - G10
+     - The interface specification gave 78 MHz only, and the chip must change
+       more than "drop-in" says.
+     - M
+     - The interface specification has a section Speed grades (clock, duty
+       cycle, budgets), and the integration notes list what the chip changes.
+     - the documents
+   * - G11
+     - "Within about 5% before routing" accepts a placement that would miss
+       after routing.
+     - M
+     - The placement came out positive, and routed sign-off at both grades
+       is the test.
+     - ``place-85-a`` (+0.182 ns), sign-off of both configurations
+   * - G12
+     - The resets' bound in shift is repaired only after routing, where the
+       repair may stop short, and the functional recovery paths are not timed
+       again after it.
+     - M
+     - Seen on ``route-85-c``, where the repair stopped at -0.867 ns. The
+       repair runs at high effort. Sign-off times recovery in both modes at
+       both periods after it.
+     - sign-off's slack check (recovery in ``shift`` and ``func``)
+   * - G13
+     - Frequency alone adds 9%, not 8%, to dynamic power, and the tree levels
+       above the copies run whenever their unit gate is open.
+     - L
+     - Seen on ``route-85-b``: copies of all 123 register-only gates took the
+       workload from 90.17 to 95.17 mW at 78 MHz, over the 5% target. Only
+       the 48 tracker entry and request gates, whose enables end the pick
+       path, are copied now.
+     - sign-off's power check at both grades
+   * - G14
+     - The idle and gate checks must follow the copies.
+     - L
+     - The idle check reads every ``GCLK`` pin in the netlist and holds the
+       four unit gates, which are never split. The gate check binds to the
+       RTL's gates, which keep their names.
+     - ``make idle-power``, ``make idle-power-85``, ``make gate-check``
+   * - G15
+     - The one-hot read pointer must reset to 8'h01, and an all-zero or
+       two-hot pointer would give wrong heads without an error.
+     - L
+     - It resets to 8'h01. No one-hot assertion was added, since the bench is
+       locked. The bench's runs from random register values after reset and
+       the mutant runs cover the pointer.
+     - sign-off's bench, coverage and mutants (open: no assertion)
+   * - G16
+     - The grade's budget table left out the macro and pipeline paths and the
+       macro's pulse width at 5.88 ns.
+     - L
+     - Rows added. Sign-off checks the minimum pulse width.
+     - specification, Speed grade: 85 MHz; sign-off's slack check
+   * - G17
+     - The starting point should be checked against release 1.2's worst
+       full-cycle slack at 78 MHz.
+     - L
+     - It is +0.448 ns, which is -0.612 ns at 85 MHz, the same path.
+     - run ``grade-85-a``

@@ -37,7 +37,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 78 MHz (12.82 ns); 25 MHz in scan shift
+     - core clock, 78 MHz (12.82 ns), or 85 MHz (11.76 ns) in the 85 MHz grade; 25 MHz in scan shift
    * - ``rst_n``
      - in
      - 1
@@ -126,6 +126,32 @@ Ports
      - scan chains (stitched in the layout; ``scan_out`` is 0 in the RTL)
 
 Every output is driven by a register, except ``scan_out`` after stitching.
+
+Speed grades
+------------
+
+The block comes in two speed grades of one layout, the same cell
+``barbtail_dir`` with the same abstract and pins. The 78 MHz product runs
+``clk`` at 12.82 ns and the 85 MHz grade at 11.76 ns, with a 50% duty
+cycle in both, since the directory macros are read on the falling edge.
+The chip's side of each channel must keep within the grade's budget, the
+input and output delay that the integration notes define for the channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - 78 MHz
+     - 85 MHz
+   * - core request, acknowledge, snoop and grant ports (``coreN_*``)
+     - 5.8 ns
+     - 5.32 ns
+   * - L2 ports (``l2_*``)
+     - 5.1 ns
+     - 4.68 ns
+
+Every cycle count in this note holds in both grades. The ring, the resets,
+scan shift and ``slice_id`` do not depend on the grade.
 
 Field layouts
 -------------
@@ -734,9 +760,9 @@ and replaces the data beat of a read with the register's value. Frames for
 other nodes pass unchanged, among them those for 8'h20 to 8'h2F, which the
 chip gives to another node.
 
-Release 1.2 moved the node to 8'h30 by a metal-only change. Release 1.1 and
-earlier answer at 8'h20 and 8'h21, and their RTL in ``rtl/`` still does:
-the change stands as a patch in ``eco/`` (integration notes, ECO 1).
+Release 1.2 moved the node to 8'h30 by a metal-only change, and from release
+1.3 on the RTL answers at 8'h30 and 8'h31 too. Release 1.1 and earlier answer
+at 8'h20 and 8'h21.
 
 .. list-table:: Registers
    :header-rows: 1

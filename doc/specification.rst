@@ -1000,6 +1000,160 @@ macro's clock pin and its S2 register counts against it. The address and mask
 pins of the macros have a 0.04 ns slew limit that no cell meets. They are
 listed as a macro pin exception and held to the constraints' own limit.
 
+Speed grade: 85 MHz
+-------------------
+
+The block is also sold as an 85 MHz grade (``clk`` at 11.76 ns in ``func``),
+a drop-in replacement on the chip's floorplan. One layout serves both: it is
+closed at 85 MHz and signed off as ``barbtail_dir`` against the product's
+limits at 78 MHz and as ``barbtail_dir_85`` against the grade's. Outline,
+pins, macro boxes and orientations, the met5 straps with their feed points
+and the open reserved met4 tracks stay as in release 1.2, so the LEF abstract
+does not change. A macro moved by one track pitch would put open reserved
+track 517 (x = 1,903.02 um) over the met4 of ``g_way[4]`` and ``g_way[5]``.
+The ring clock, the ring budgets, scan shift, corners, uncertainty, IR,
+idle power, skew and every goal are the product's.
+
+Budgets at ss, 1.60 V, 100 C with 5% OCV and 0.38 ns of setup uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - product, 12.82 ns
+     - grade, 11.76 ns
+   * - period less setup uncertainty
+     - 12.44 ns
+     - 11.38 ns
+   * - core channel input and output delay
+     - 5.8 ns (45.2%)
+     - 5.32 ns (45.2%)
+   * - core input to first register, register to core output
+     - 6.64 ns
+     - 6.06 ns
+   * - L2 channel input and output delay
+     - 5.1 ns (39.8%)
+     - 4.68 ns (39.8%)
+   * - L2 input to register, register to L2 output
+     - 7.34 ns
+     - 6.70 ns
+   * - ``dout1`` to S2 register (estimate)
+     - 12.44 - 6.41 - 0.58 = 5.45 ns
+     - 11.38 - 5.88 - 0.58 = 4.92 ns
+   * - queue heads through tracker search and pick to S0
+     - 12.44 ns
+     - 11.38 ns
+   * - S0 register to macro address and ``csb1``, S3 through ECC encode to ``din0`` (estimate)
+     - 12.33 ns
+     - 11.27 ns
+   * - S2 register through ECC decode to S3, same-set loop S3 to S3
+     - 12.44 ns
+     - 11.38 ns
+   * - macro clock high and low time (the view's minimum pulse width)
+     - 6.41 ns
+     - 5.88 ns
+   * - ring ports, crossings, reset bound, shift
+     - as above
+     - as the product
+
+The constraints set the period and both channel budgets once for each grade
+and share everything else (Timing budgets). A chip partner that keeps the
+product's budgets at 85 MHz is given the grade's interface slack at 5.8 and
+5.1 ns as well, in the integration notes.
+
+Where release 1.2 stood
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's routed layout, timed at 11.76 ns with the grade's constraints
+on its sign-off parasitics (run ``grade-85-a``, no flow run), misses on 230
+endpoints by up to 0.612 ns (-39.71 ns in all). A full-cycle path loses
+1.06 ns from 12.82 to 11.76 ns, and the worst full-cycle path of release 1.2
+at 78 MHz had +0.448 ns, so the worst path is the same at both periods. Every
+failing group ends a path from the queue heads through the tracker search and
+pick:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - count
+     - worst
+   * - tracker request gate enables (``u_request_gate``)
+     - 24
+     - -0.612 ns
+   * - tracker entry gate enables (``u_gate``)
+     - 24
+     - -0.481 ns
+   * - tracker ``ready_flag``, ``first_free``, ``inflight``
+     - 70
+     - -0.351 ns
+   * - queue ``owed`` and ``count``, grant ``completion``, ``lookup_select``
+     - 54
+     - -0.192 ns
+   * - other tracker and pipeline registers, ``u_pipe_gate``
+     - 58
+     - -0.180 ns
+
+The worst path starts at ``g_core[0].u_ingress.read_ptr[2]`` (clock at
+4.31 ns, Q at 5.08 ns). The pointer decode takes 0.84 ns, the 8:1 head select
+and its buffering to the same-line compare and the tracker search another
+1.8 ns, and search, pick and allocation reach the request gate at 14.32 ns.
+That gate takes its clock at 2.47 ns (11.76 + 2.47 = 14.23 ns), 1.77 ns before
+its registers: below it stand the gate and three ``clkbuf_16`` stages, since
+an entry's 43 request registers span 370 by 1,180 um and each branch is
+balanced to the slowest.
+
+Timing fixes
+~~~~~~~~~~~~
+
+Every cycle count of the interface specification stays: uncontended hit 6,
+final acknowledge to grant 3, one lookup per cycle. No pipeline stage is
+added on those paths. Computing the pick a cycle ahead would issue a lone hit
+at A+2 and grant at A+7, and useful skew on registers has only 0.054 ns below
+the skew limit, so neither is used.
+
+- Gate clocks. Each of the tracker's 48 entry and request gates, whose
+  enables end the pick path, is split into one copy for each group of its
+  registers that a single leaf can serve (at most 48 registers within 350 um
+  of width plus height), each copy at its group's centre with the gate's
+  clock, enable and test enable. Copying every gate that clocks registers
+  alone (123 gates) added 4.3 mW of clock power at 78 MHz (run record Speed
+  grade 85 MHz), since the tree above a copy runs whenever its unit gate is
+  open. The tree's delay then
+  lies above the copies, and each copy is clocked about one leaf stage ahead
+  of its registers instead of four. The enable net fans out to the copies
+  and is buffered by repair. Gating hold is checked at ff by the flow's hold
+  repair and by sign-off. The copies are functionally the gate, so the gated
+  registers, the scan test enable and the idle behaviour do not change. The
+  equivalence of the final netlist folds each copy back into its gate once
+  its clock, enable and test enable are shown to be the gate's.
+- Queue head. The ingress read pointer is kept one-hot, and the head word is
+  selected by AND-OR straight from registers, which removes the decode from
+  the start of every failing path.
+- Synthesis and layout at the grade. Synthesis, placement, tree and repair
+  run with the grade's constraints and the margins of release 1.1.
+- Reset bound in shift. Scan shift bypasses the reset synchronizers, and the
+  resets then reach about 1,600 registers straight from the ports under the
+  10 ns bound. The functional repair does not see these paths, and on routed
+  wires the reset net ran 1.9 ns later than on the placement estimate. The
+  ECO stage repairs them on extracted wires with the mode port high.
+- Slow leaves. A register clock pin slower than 0.23 ns at ss whose leaf is
+  already a ``clkbuf_16`` gets a new ``clkbuf_16`` leaf on the same input,
+  one for each group of such pins within 120 um, in the ECO stage. With the
+  copies, 18 pipeline pins read up to 150.37 ps at tt against sign-off's
+  150 ps before this step.
+- Placement grouping of units and duplicated drivers and logic were held in
+  reserve, for paths that the fixes above leave short.
+
+Expected: placed timing at ss with scan, gates, OCV and uncertainty within
+about 5% of 11.76 ns before routing, and the clock tree within its plan (at
+most 1,500 buffers and inverters, skew within 0.6 ns at every corner). The
+copies replace most leaf buffers below the entry gates, so the buffer count
+falls. Dynamic power and IR drop at 85 MHz rise with the clock, by about 9%
+(12.82 / 11.76 = 1.09). The tree levels above the copies run whenever their
+unit gate is open, where they ran only while the entry gate was open, which
+adds clock power on top.
+
 Sizing
 ------
 
