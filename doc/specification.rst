@@ -1341,16 +1341,16 @@ is granted ahead of a miss that surely waited in its set when the lookup
 issued. A bench assertion fails when ``slice_id`` changes while either reset is
 released (``make bench-strap-case`` shows it failing).
 
-ECO 1 moves the ring node to 8'h30 (integration notes, ECO 1). Its patched
-bench addresses the node there and adds the run ``+test=foreign``, which
-sends every command byte to 8'h20 and to 8'h21, some frames with extra
-beats, and checks that each frame passes unchanged, that the registers read
-back as programmed at the node's own address, that no injection took effect
-and that the enables still hold under traffic. The patched ``ring`` run
-starts with the same frames, since sign-off's bench takes at most twelve
-runs. ``make eco-bench`` runs every run and ``foreign`` at both values of
-``slice_id``, and ``make eco-bench-case`` shows ``foreign`` failing on the
-released RTL.
+The ring node answers at 8'h30 (ECO 1 of release 1.2, in the RTL from
+release 1.3 on). The bench addresses the node there and has the run
+``+test=foreign``, which sends every command byte to 8'h20 and to 8'h21, some
+frames with extra beats, and checks that each frame passes unchanged, that
+the registers read back as programmed at the node's own address, that no
+injection took effect and that the enables still hold under traffic. The
+``ring`` run starts with the same frames, since sign-off's bench takes at
+most twelve runs. ``make bench`` runs ``foreign`` at both values of
+``slice_id`` beside the twelve runs, and ``make bench-foreign-case`` shows
+``foreign`` failing on a copy of the RTL with the node at 8'h20.
 
 Miss-time bound
 ~~~~~~~~~~~~~~~
