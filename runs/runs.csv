@@ -91,3 +91,15 @@ signoff-eco1-b,2026-12-25,bench size placement routing power slack exceptions co
 models-eco1-a,2026-12-25,hand-off views of eco1-24-a: every view check passes; abstract equal to release 1.1's; pin map check passes,hand-off views,,,,,,64029,5808448,50.50
 release-1.2-a,2026-12-25,first release run of 7464bed from a clean clone beside the project: make signoff passed 15 steps then eco-views failed (the ECO's rule report started before its kit views were written); stopped; fixed in d391be1,sign-off,0.448,0.00,0.106,0,0,64029,5808448,50.50
 release-1.2,2026-12-25,make signoff and signoff run --release on barbtail_dir and barbtail_dir_eco1 from a clean clone of a108cb6 beside the project with an empty home and build: 25 of 25 steps; SIGNOFF PASS on both with the lock compared; route-24-u and eco1-24-a DEF and GDS rebuilt byte for byte,sign-off,0.448,0.00,0.106,0,0,64029,5808448,50.50
+grade-85-a,2026-12-25,timing only: release 1.2's ECO layout and its sign-off parasitics at 11.76 ns with the grade's constraints; 230 endpoints miss on the pick path,sign-off timing,-0.612,-39.71,,,,64029,5808448,50.50
+place-85-a,2026-12-25,55de896 and c59684c: synthesis at 11.76 ns (40255 cells; estimate +0.13 ns) and placement with ideal clocks,placement,0.182,0.00,,,,,5808448,
+tree-85-a,2026-12-25,tree stage on place-85-a with copies of all 123 register-only clock gates (660 copies); worst is core3_ack_valid to the south unit gate,clock tree,0.479,0.00,0.081,,,,5808448,
+tree-85-b,2026-12-25,tree stage on place-85-a without gate copies; request gates +0.65 ns,clock tree,0.273,0.00,0.082,,,,5808448,
+route-85-a,2026-12-25,route of tree-85-a (flow final at 11.76 ns); sign-off slack-85-a fails recovery in shift at -1.118 ns (73 reset ends),routed,0.184,0.00,0.080,,0,,5808448,50.73
+route-85-b,2026-12-25,84a1ab1: route-85-a with the ECO's repair of the resets' bound in shift (-1.123 to +0.213 ns); signoff-85-c (barbtail_dir whole) SIGNOFF PASS with 95.165 mW at 78 MHz,routed,0.187,0.00,0.080,,0,64340,5808448,50.74
+route-85-c,2026-12-25,copies of the 48 tracker entry and request gates only (397 copies); the shift repair stops at -0.867 ns on 80 reset ends,routed,0.078,0.00,0.101,,0,,5808448,
+route-85-d,2026-12-25,ec9222c: shift repair at high effort (+0.016 ns); signoff-85-e (barbtail_dir_85 whole) 28 passed and clocks failed at 150.37 ps on 18 pipeline clock pins at tt,routed,0.080,0.00,0.101,,0,65714,5808448,50.69
+route-85-e,2026-12-25,one new clkbuf_16 leaf for the 37 slow pins of a clkbuf_16 leaf; clocks-85-e fails at 159.17 ps on 37 pins,routed,0.081,0.00,0.101,,0,,5808448,
+route-85-f,2026-12-25,e643a9c: three new leaves for those pins (clocks-85-f passes); own skew 0.544/0.260/0.168 ns; 1055 clock buffers; insertion 5.650 ns at ss,routed,0.081,0.00,0.101,,0,65722,5808448,50.69
+record-85-f,2026-12-25,barbtail_dir_85 bench size placement routing power slack exceptions constrained of route-85-f with --record: 99.369 mW at 85 MHz,sign-off,0.083,0.00,0.101,0,0,65722,5808448,50.69
+record-78-f,2026-12-25,barbtail_dir bench size placement routing power slack exceptions constrained of route-85-f with --record: 93.313 mW at 78 MHz; func setup +0.663 ns,sign-off,0.104,0.00,0.101,0,0,65722,5808448,50.69
