@@ -2,21 +2,54 @@ Barbtail-DIR integration notes
 ==============================
 
 Barbtail-DIR is delivered as one flat hard macro, ``barbtail_dir``, for sky130
-HD. It holds 64,029 placed cells and eight ``sky130_sram_2kbyte_1rw1r_32x512_8``
-macros and runs at 78 MHz. The MCU places it twice, one instance for each value
-of line address bit 0. The ports and their behaviour are in the interface
-specification, and the floorplan, clocking and budgets in the specification.
+HD. It holds eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and 40,247
+synthesized cells, which become 65,722 placed cells with the clock tree,
+repair, spare and antenna cells (run ``route-85-f``). The MCU places it
+twice, one instance for each value of line address bit 0. The ports and their
+behaviour are in the interface specification, and the floorplan, clocking
+and budgets in the specification.
 
-Every figure below names its run. The layout of release 1.1 is that of run
-``route-24-u``, its hand-off views those of run ``models-24-c``, and its
-sign-off figures come from run ``signoff-24-i`` on that layout. Release 1.1
-rebuilt the clock tree (specification, Clock tree), which moves the insertion
-delay, the interface slack and the power; figures that name a release 1.0.1
-run (``route-24-o``, ``models-24-b``, ``signoff-24-h``) are of the views and
-checks that the new tree does not touch. The outline, macros, pins, supply straps and reserved tracks
-are those of release 1.0 (run ``route-24-k``): the floorplan fixes them, and
-the pins are placed from release 1.0's positions, which the pin map check
-holds.
+From release 1.3 on, one layout serves two speed grades. The 78 MHz product
+runs ``clk`` at 12.82 ns, and the 85 MHz grade runs it at 11.76 ns. Both are
+the same cell with the same GDS, LEF abstract, netlist and pins. The layout is
+closed at 11.76 ns and signed off twice, as ``barbtail_dir`` against the
+product's limits and as ``barbtail_dir_85`` against the grade's
+(specification, Speed grade: 85 MHz). Only the constraints and the timing
+models of the functional mode differ between the grades.
+
+Every figure below names its run. The layout of release 1.3 is that of run
+``route-85-f``, and its hand-off views, interface slack and own checks were
+made from it. Sign-off's timing and power figures of that layout come from
+runs ``record-78-f`` (``barbtail_dir``) and ``record-85-f``
+(``barbtail_dir_85``), and its clock checks from run ``clocks-85-f``. The
+release run ``release-1.3`` gives the IR drop.
+
+The outline, macro boxes and orientations, pins, supply straps and reserved
+tracks are those of release 1.0 (run ``route-24-k``). The floorplan fixes
+them, and the pins are placed from release 1.0's positions, which the pin
+map check holds on ``route-85-f``. The register ring node moved to 8'h30 and 8'h31 in release
+1.2 by a metal-only change, and from release 1.3 on the RTL carries it (see
+ECO 1: ring node at 8'h30).
+
+What the chip changes to use the 85 MHz grade
+---------------------------------------------
+
+The cell name, the LEF abstract, the GDS, the netlist and every pin stay as
+in the 78 MHz product. To run the block at 85 MHz the chip:
+
+- drives ``clk`` at 11.76 ns (85.03 MHz) with a 50% duty cycle, since the
+  directory macros are read on the falling edge
+- holds its side of each channel within the grade's budgets, 5.32 ns on the
+  core channels and 4.68 ns on the L2 channel (see Port timing)
+- reads the grade's constraints, ``barbtail_dir_85.func.sdc``, and its timing
+  models, ``barbtail_dir_85_func_CORNER_late.lib`` and ``_early.lib``, in
+  place of the product's in the functional mode, while scan shift keeps
+  ``barbtail_dir.shift.sdc`` and its models
+- balances its clock tree to the insertion delay published under Clocks,
+  which is the same for both grades and later than release 1.2's
+
+The ring clock, the ring budgets, the resets, ``slice_id`` and scan shift do
+not depend on the grade.
 
 Hand-off views
 --------------
@@ -39,12 +72,17 @@ the routed design.
      - ``barbtail_dir.lef``
      - outline, pins, supply straps on met5 and obstructions on li1 to met5,
        with the reserved met4 tracks left open outside the macros
-   * - Liberty
+   * - Liberty, 78 MHz product
      - ``barbtail_dir_MODE_CORNER_late.lib``,
        ``barbtail_dir_MODE_CORNER_early.lib``
      - late and early timing model of the cell ``barbtail_dir`` for each mode
        (``func``, ``shift``) and corner (``ss_100C_1v60``, ``tt_025C_1v80``,
-       ``ff_n40C_1v95``), twelve in all
+       ``ff_n40C_1v95``), twelve files
+   * - Liberty, 85 MHz grade
+     - ``barbtail_dir_85_func_CORNER_late.lib``,
+       ``barbtail_dir_85_func_CORNER_early.lib``
+     - late and early timing model of the same cell in the grade's functional
+       mode (``func_85``) for each corner, six files, eighteen models in all
    * - netlist
      - ``barbtail_dir.v``
      - final Verilog netlist with the scan chains stitched
@@ -52,7 +90,8 @@ the routed design.
      - ``barbtail_dir_CORNER.spef``
      - parasitics of the final layout, one file for each corner
    * - SDC
-     - ``barbtail_dir.MODE.sdc``
+     - ``barbtail_dir.func.sdc`` (78 MHz), ``barbtail_dir_85.func.sdc``
+       (85 MHz), ``barbtail_dir.shift.sdc`` (both grades)
      - the constraints of each mode in one file
    * - rule report
      - ``barbtail_dir.rules.rst``
@@ -63,6 +102,13 @@ the routed design.
      - the run that made the views, and each file with its view, mode or
        corner, size and SHA-256
 
+The two functional SDCs differ only in the clock period and the two channel
+budgets, and they share every other line. The ``func_85`` session also
+writes a copy of the grade's SDC with the product's budgets
+(``work/sdc-func_85/barbtail_dir_85.func.product_budgets.sdc``), which only
+the third interface slack table reads (see Port timing). It is not a hand-off
+view.
+
 How each view is made:
 
 - Each corner's SPEF is extracted in a session of its own with the kit's RC
@@ -71,8 +117,8 @@ How each view is made:
   The same session reads back the SPEF and records the load of each clock
   port and the transition that the constraints' clock buffer gives there
   (see Clocks).
-- The SDC of a mode is the mode's constraint file with the common file written
-  in and every comment kept. The port budgets count from the mean clock
+- The SDC of a mode is the mode's constraint file with the files that it reads
+  written in and every comment kept. The port budgets count from the mean clock
   arrival at the registers. On the slow corner's session, each budget gets the
   register clock pin nearest that mean as its reference pin, and the clocks
   are propagated. The file then needs no other file, procedure or variable.
@@ -88,7 +134,7 @@ How each view is made:
   supply straps. It keeps the block's own met4 shapes as they are, so that the
   reserved tracks stay open, and gives the met5 straps as pins.
 - ``MANIFEST`` names the run from the make variable ``RUN`` (for example
-  ``make handoff RUN=route-24-k``), which defaults to the commit.
+  ``make handoff RUN=route-85-f``), which defaults to the commit.
 
 The views are checked as follows. Each check has a make target that passes
 only when the check fails on its damaged copy of a view.
@@ -112,14 +158,15 @@ only when the check fails on its damaged copy of a view.
      - ``check-models``
      - ``models-case``: the clock-to-output arc of the latest output scaled by 2% in the late model, that of the earliest output scaled by 0.98 in the early model, and a chip that derates the check arcs
 
-On the views of run ``models-24-c``, built from the layout of ``route-24-u``,
-every check passes. The 659 signal pins of the abstract are those of the DEF
-(288 on met2 on each of the north and south faces, 42 on met3 on the east and
-41 on the west). The 781 reserved tracks give 1685 routes outside the macros
-(990.6 mm) past 61,946 met4 shapes, none in the way. Each of the twelve
-models has 659 ports, with 973 arcs in ``func`` and 969 in ``shift``. Both
-SDCs read to their end with every query matched (34 queries in ``func``, 21
-in ``shift``) and no unconstrained endpoint.
+On the views of the layout of ``route-85-f`` every check passes. The 659
+signal pins of the abstract are those of the DEF (288 on met2 on each of the
+north and south faces, 42 on met3 on the east and 41 on the west). The 781
+reserved tracks give 1685 routes outside the macros (990.6 mm) past 61,071
+met4 shapes, none in the way. Each of the eighteen models has 659 ports, with
+973 arcs in ``func`` and ``func_85`` and 969 in ``shift``. The three SDCs
+read to their end with every query matched (35 queries in each functional
+SDC, 22 in ``shift``) and no unconstrained endpoint. ``sdc-case`` damages
+both functional SDCs.
 
 Outline and placement
 ---------------------
@@ -144,7 +191,8 @@ corner of the die:
      - 2851.08 um by 2037.28 um, 6198 sites by 749 rows
      - 5.808 mm2
 
-Sign-off (``signoff-24-i``) reports a utilization of 50.50% of the core.
+The own utilization check reads 50.69% of the core on ``route-85-f`` (cells,
+taps and macros).
 
 The block must be placed in R0. Its x origin must lie on the chip's met4
 track grid, a multiple of 0.92 um from the grid origin, or the reserved met4
@@ -154,7 +202,9 @@ tracks. We also place the y origin on a multiple of 0.68 um, so that the east
 and west pins lie on the chip's met3 tracks. Both instances follow the same
 rules.
 
-The eight macros stand in two groups of four, inside these boxes:
+The eight macros stand in two groups of four, inside these boxes. Release 1.3
+keeps the boxes and orientations, since a macro moved by one track pitch
+would put an open reserved track over its met4.
 
 .. list-table:: Macro boxes (um, block coordinates, run ``route-24-k``)
    :header-rows: 1
@@ -245,11 +295,11 @@ y 955.74 um) to a constant on each instance:
    * - slice 0
      - tied low
      - 0
-     - 8'h20
+     - 8'h30
    * - slice 1
      - tied high
      - 1
-     - 8'h21
+     - 8'h31
 
 Tie it with a tie cell or a supply connection next to the pin. The strap is
 bounded like the resets (10 ns from the port) in the block's constraints and
@@ -292,16 +342,42 @@ block's grid is fed only there, and sign-off fed it at every one of them.
 
 The static drop limit of the block is 2.5% of each rail, counted from the
 strap ends. The chip's own drop up to the strap ends adds to it and must come
-out of the chip's share of the supply budget. Sign-off (``signoff-24-i``)
-measured 0.716% on ``VDD`` (12.9 mV) and 0.653% on ``VSS`` (11.8 mV), both at
-macro ``g_way[5]`` (2112.78, 1391.15). The block therefore uses 29% of its
-2.5% share. Each macro counts with its Liberty power on the workload (4.15 to
-4.16 mW) plus the assumed 3 mW, 7.15 to 7.16 mW in all.
+out of the chip's share of the supply budget. Sign-off runs the workload at
+each grade's own clock period, so power and drop are given for each grade.
+Each macro counts with its Liberty power on the workload
+plus the assumed 3 mW.
 
-The block draws 90.17 mW on the sustained workload at tt in ``func``
-(``signoff-24-i``): 57.24 mW in the macros, 9.49 mW in the clock network and
-0.14 mW of leakage. With every request channel idle the standard cells draw
-2.25% of their workload figure (own check, ``route-24-u``).
+.. pending: static IR drop of route-85-f on VDD and VSS with its place, and
+   the macro power assumed, at 85 MHz (barbtail_dir_85) and at 78 MHz
+   (barbtail_dir), with the share of the 2.5% limit used, from release-1.3.
+
+.. list-table:: Power on the sustained workload at tt in ``func``, runs ``record-78-f`` and ``record-85-f``
+   :header-rows: 1
+
+   * - figure
+     - 78 MHz (``barbtail_dir``)
+     - 85 MHz (``barbtail_dir_85``)
+   * - total
+     - 93.31 mW
+     - 99.37 mW
+   * - macros
+     - 57.25 mW
+     - 60.15 mW
+   * - clock network
+     - 12.02 mW
+     - 13.11 mW
+   * - leakage
+     - 0.14 mW
+     - 0.14 mW
+
+Release 1.2 drew 90.17 mW at 78 MHz, with 9.49 mW in the clock network. The
+tree levels above the gate copies now run whenever their unit gate is open.
+
+With every request channel idle the standard cells draw 2.87% of their
+workload figure at 78 MHz and 2.86% at 85 MHz (own check, ``route-85-f``),
+within the 15% limit in both grades. The own check times the standard cells
+alone: 39.83 mW on the workload at 78 MHz and 43.38 mW at 85 MHz, of which
+the clock network takes 14.12 and 15.41 mW.
 
 Routing over the block
 ----------------------
@@ -320,8 +396,8 @@ The tracks stop at the macros. Of the 781 tracks, 329 run free over the whole
 height of the die. The other 452 cross a macro column (the x ranges of the
 macro boxes above) and are free only outside the macro boxes, from y = 0 to
 304.40 um, from 987.50 to 1049.60 um and from 1732.70 to 2059.04 um. This
-gives 1685 free stretches, 990.6 mm in all (runs ``route-24-k`` and ``models-24-b``, check of the
-abstract). The LEF abstract leaves these stretches open.
+gives 1685 free stretches, 990.6 mm in all (check of the abstract on
+``route-85-f``). The LEF abstract leaves these stretches open.
 
 Keep-outs
 ~~~~~~~~~
@@ -343,88 +419,155 @@ Clocks
    :header-rows: 1
 
    * - port
-     - mode ``func``
-     - mode ``shift``
+     - ``func``, 78 MHz product
+     - ``func``, 85 MHz grade
+     - ``shift``
    * - ``clk``
      - 78 MHz (12.82 ns)
+     - 85.03 MHz (11.76 ns)
      - 25 MHz (40 ns)
    * - ``ring_clk``
      - 20 MHz (50 ns), asynchronous to ``clk``
+     - 20 MHz (50 ns), asynchronous to ``clk``
      - not used, the ring domain runs on ``clk``
 
+``clk`` must have a 50% duty cycle in both grades, because the macros are
+read on the falling edge.
+
 Each clock port is driven on the chip by a clock buffer of the chip's tree,
-not by a data driver. The constraints of both modes give ``clk`` and
+not by a data driver. The constraints of every mode give ``clk`` and
 ``ring_clk`` a ``sky130_fd_sc_hd__clkbuf_8`` in lines of their own, and every
 other input keeps the ``sky130_fd_sc_hd__buf_2`` of the port budgets. Each
 clock port drives one root buffer (``clkbuf_0_clk`` and
 ``clkbuf_0_ring_clk``, both ``clkbuf_16``) over the wire from the west pin.
 The chip should drive each clock pin with a buffer at least as strong, or
-give the pin a transition no slower than below; a slower edge delays the
+give the pin a transition no slower than below. A slower edge delays the
 whole tree by the difference.
 
-.. list-table:: Clock pin load and the transition that the figures assume, run ``route-24-u``
+.. list-table:: Clock pin load and the transition that the figures assume, run ``route-85-f``
    :header-rows: 1
 
    * - port
-     - root buffer pin
+     - root buffer pin (ss / tt / ff)
      - wire to the root (ss / tt / ff RC)
      - transition at the pin, rise / fall (ss, tt, ff)
    * - ``clk``
-     - 0.0069 to 0.0080 pF
-     - 0.0383 / 0.0356 / 0.0333 pF
-     - 0.145 / 0.107, 0.087 / 0.060, 0.063 / 0.042 ns
+     - 0.0080 to 0.0089 / 0.0078 to 0.0088 / 0.0078 to 0.0088 pF
+     - 0.0252 / 0.0230 / 0.0217 pF
+     - 0.116 / 0.088, 0.069 / 0.049, 0.050 / 0.035 ns
    * - ``ring_clk``
-     - 0.0069 to 0.0080 pF
-     - 0.0015 / 0.0014 / 0.0013 pF
+     - 0.0070 to 0.0079 / 0.0069 to 0.0079 / 0.0070 to 0.0080 pF
+     - 0.0016 / 0.0015 / 0.0014 pF
      - 0.060 / 0.050, 0.036 / 0.029, 0.026 / 0.022 ns
 
-The pin load is the root buffer's input capacitance over the rise and fall
-tables of the corner. The transitions are those of the ``clkbuf_8`` into that
-load and wire, read in each corner's SPEF session of the hand-off views.
+The pin load is the input capacitance of the root buffer over the rise and
+fall tables of the corner. On ``clk`` it also holds an antenna diode
+(``ANTENNA_4``) that the router put on the port net, about 1 fF. The
+transitions are those of the ``clkbuf_8`` into that load and wire, read in
+each corner's SPEF session of the hand-off views. The wire from the ``clk``
+pin to its root buffer carries less capacitance than in release 1.2
+(0.0383 pF at ss), so its edge is faster.
+
+Insertion delay
+~~~~~~~~~~~~~~~
 
 Both models of a mode and corner carry the earliest and latest insertion
 delay of each clock port, without derates, counted from the pin with the
 transition above and so without the driving buffer's own delay, which is the
 chip's. ``make check-models`` finds them equal to the block's own arrival at
 its register and macro clock pins, timed the same way (largest difference
-0.0 ps). The figures below are the rising edge, read from the models of run
-``models-24-c`` (the layout of ``route-24-u``, release 1.1). In ``shift`` the
+0.0 ps). The figures below are the rising edge, read from the models of the
+layout of ``route-85-f``. The two grades share the layout and the tree, and
+their models carry the same insertion to the printed digit. In ``shift`` the
 ring domain joins ``clk`` through the clock mux, which moves the earliest
-``clk`` pin by 13 ps at ss and 5 ps at tt.
+``clk`` pin.
 
-Release 1.1 rebuilt the clock tree (specification, Clock tree), and the
-insertion delay of ``clk`` fell by about 0.5 ns at ss against release
-1.0.1 (4.438 to 4.952 ns). The chip must balance its tree to these figures
-again.
-
-.. list-table:: Clock insertion delay of the rising edge, earliest to latest (ns), run ``models-24-c``
+.. list-table:: Clock insertion delay of the rising edge, earliest to latest (ns), run ``route-85-f``
    :header-rows: 1
 
    * - clock and mode
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - ``clk``, ``func``
-     - 3.918 to 4.438
-     - 2.182 to 2.450
-     - 1.445 to 1.604
+   * - ``clk``, ``func`` at 78 MHz and at 85 MHz
+     - 4.779 to 5.297
+     - 2.656 to 2.904
+     - 1.754 to 1.914
    * - ``clk``, ``shift``
-     - 3.906 to 4.438
-     - 2.177 to 2.450
+     - 4.647 to 5.297
+     - 2.586 to 2.904
+     - 1.712 to 1.914
+   * - ``ring_clk``, ``func`` at 78 MHz and at 85 MHz
+     - 2.786 to 2.846
+     - 1.536 to 1.554
+     - 1.012 to 1.043
+
+The insertion of ``clk`` rose against release 1.2 (models of ``route-24-u``)
+at every corner:
+
+.. list-table:: Insertion delay of ``clk`` in ``func``, release 1.2 against release 1.3 (ns)
+   :header-rows: 1
+
+   * - corner
+     - release 1.2 (``route-24-u``)
+     - release 1.3 (``route-85-f``)
+     - change of the latest pin
+   * - ss_100C_1v60
+     - 3.918 to 4.438
+     - 4.779 to 5.297
+     - +0.859
+   * - tt_025C_1v80
+     - 2.182 to 2.450
+     - 2.656 to 2.904
+     - +0.454
+   * - ff_n40C_1v95
      - 1.445 to 1.604
-   * - ``ring_clk``, ``func``
-     - 2.457 to 2.732
-     - 1.370 to 1.517
-     - 0.918 to 1.015
+     - 1.754 to 1.914
+     - +0.310
+
+``ring_clk`` moved from 2.457 to 2.732 ns at ss to 2.786 to 2.846 ns.
+
+The cause is the timing fix of the grade (specification, Speed grade:
+85 MHz). The tracker's 48 entry and request clock gates now have 397 copies,
+one for each leaf group of their registers, each standing among its group.
+The tree's delay then lies above the copies rather than below the gates, so
+each copy takes its clock close to its registers, and the tree builder
+balances every other branch to the slowest, as before. The copies take the
+place of most leaf buffers below those gates, so the tree has fewer buffers,
+while its trunk is longer and reaches the unit gates later. The own clock
+tree report (``make clock-tree``, maximum RC) gives:
+
+.. list-table:: ``clk`` tree, release 1.2 against release 1.3
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (``route-24-u``)
+     - release 1.3 (``route-85-f``)
+   * - buffers and inverters
+     - 1,433
+     - 1,055
+   * - clock gates
+     - 182
+     - 579
+   * - trunk buffers, levels
+     - 19, 1 to 11
+     - 36, 1 to 15
+   * - clock at the four unit gates
+     - 1.165 to 1.514 ns
+     - 2.285 to 2.441 ns
+
+The chip must therefore balance its tree again, to these figures. They are
+the same for both grades, so a chip that moves from the product to the grade
+on this release needs no second change.
 
 The own skew check (``make clock-skew``) times the block as sign-off does:
 with the ``clkbuf_8`` on the port, the 5% derates and the same extraction.
 Its latencies are therefore the models' insertion delay times the derate,
 plus the buffer's delay and the wire to the root buffer, which it prints.
 The sum counts the wire from the pin to the root buffer twice, so it should
-read slightly above the own check, and it does, by 2 to 6 ps.
+read slightly above the own check, and it does, by 1 to 3 ps.
 
-.. list-table:: Insertion delay of the models against the own skew check, ``clk`` rising, run ``route-24-u``
+.. list-table:: Insertion delay of the models against the own skew check, ``clk`` rising, run ``route-85-f``
    :header-rows: 1
 
    * - corner
@@ -432,62 +575,64 @@ read slightly above the own check, and it does, by 2 to 6 ps.
      - latest: 1.05 x model + driver, against own check
      - earliest: 0.95 x model + driver, against own check
    * - ss_100C_1v60
-     - 0.115 / 0.104 ns
-     - 4.775 against 4.772 ns
-     - 3.826 against 3.823 ns
+     - 0.091 / 0.082 ns
+     - 5.653 against 5.650 ns
+     - 4.622 against 4.620 ns
    * - tt_025C_1v80
-     - 0.067 / 0.060 ns
-     - 2.640 against 2.637 ns
-     - 2.133 against 2.131 ns
+     - 0.051 / 0.046 ns
+     - 3.100 against 3.099 ns
+     - 2.569 against 2.568 ns
    * - ff_n40C_1v95
-     - 0.047 / 0.042 ns
-     - 1.731 against 1.729 ns
-     - 1.415 against 1.413 ns
+     - 0.036 / 0.033 ns
+     - 2.046 against 2.045 ns
+     - 1.699 against 1.698 ns
 
-For ``ring_clk`` at ss the same sums give 2.899 against 2.899 ns and 2.362
-against 2.362 ns.
+For ``ring_clk`` at ss the same sums give 3.019 against 3.019 ns and 2.675
+against 2.674 ns.
 
 Release 1.0 gave every input, the clock ports included, a ``buf_2``. Its
 slow edge into the root ``clkbuf_16`` made the own check's arrivals about
 0.25 ns later at ss than the models' insertion with the derate, which the
-models, written without driving cells, did not show. On the layout of
-``route-24-k`` at ss with maximum RC, the latest register clock pin read
-5.047 ns without derates behind the ``buf_2``, 4.909 ns behind a ``clkbuf_8``,
-4.866 ns with a 0.15 ns transition at the pin and 4.799 ns with an ideal
-edge, which is the model's 4.80 ns; the ``buf_2`` alone reached the root
-buffer's input 0.162 ns after the edge, with a 0.210 ns transition.
+models, written without driving cells, did not show. Since release 1.0.1 the
+constraints give the clock ports the ``clkbuf_8`` above.
+
+Skew
+~~~~
 
 Two skew figures are reported for the whole tree, over different pins and
 with different latencies. The Barbtail-DIR specification, section Clock skew,
 defines them. The own check counts every register and macro clock pin, and
 the block holds the 0.6 ns limit to it. Sign-off's ``clock_skew_ns`` counts
-register clock pins only, over every clock, mode and corner.
+register clock pins only, over every clock, mode and corner. The tree is the
+same in both grades, and so is its skew.
 
-.. list-table:: Skew of the whole tree
+.. list-table:: Skew of the whole tree, own check, run ``route-85-f``
    :header-rows: 1
 
-   * - figure
+   * - clock
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - own check, ``clk`` (``route-24-u``)
-     - 0.546 ns
-     - 0.282 ns
-     - 0.167 ns
-   * - own check, ``ring_clk`` (``route-24-u``)
-     - 0.287 ns
-     - 0.154 ns
-     - 0.102 ns
+   * - ``clk``
+     - 0.544 ns
+     - 0.260 ns
+     - 0.168 ns
+   * - ``ring_clk``
+     - 0.061 ns
+     - 0.018 ns
+     - 0.032 ns
 
-Sign-off's ``clock_skew_ns`` (``signoff-24-i``) is 0.532 ns, the largest over
-the clocks, modes and corners that it times.
+Sign-off's ``clock_skew_ns`` (``clocks-85-f``) is 0.649 ns, the largest over
+the clocks, modes and corners that it times, against 0.532 ns in release 1.2.
+It is reported beside the own check and is not held to the 0.6 ns limit.
 
 The registers that face the ports are the ones the chip times against. Their
 skew is the largest distance of a port register's clock arrival from the mean
 arrival of its clock, which is where the port budgets count from (see Port
-timing). Sign-off (``signoff-24-i``) gives:
+timing). Sign-off (``clocks-85-f``) gives the figures below. The arrivals do
+not depend on the clock period, so they hold for both grades.
 
-.. list-table:: Skew at the port registers
+.. list-table:: Skew at the port registers, run ``clocks-85-f``
    :header-rows: 1
 
    * - clock and mode
@@ -497,22 +642,22 @@ timing). Sign-off (``signoff-24-i``) gives:
      - ff_n40C_1v95
      - limit
    * - ``clk``, ``func``
-     - 2,428
-     - 0.247 ns (mean 4.350 ns)
-     - 0.113 ns (mean 2.411 ns)
-     - 0.076 ns (mean 1.595 ns)
+     - 2,424
+     - 0.248 ns (mean 5.111 ns)
+     - 0.122 ns (mean 2.825 ns)
+     - 0.080 ns (mean 1.873 ns)
      - 0.5 ns
    * - ``clk``, ``shift``
-     - 2,499
-     - 0.245 ns (mean 4.348 ns)
-     - 0.112 ns (mean 2.410 ns)
-     - 0.075 ns (mean 1.595 ns)
+     - 2,495
+     - 0.371 ns (mean 5.103 ns)
+     - 0.187 ns (mean 2.821 ns)
+     - 0.118 ns (mean 1.871 ns)
      - 1.2 ns
    * - ``ring_clk``, ``func``
      - 71
-     - 0.028 ns (mean 2.733 ns)
-     - 0.019 ns (mean 1.515 ns)
-     - 0.014 ns (mean 1.013 ns)
+     - 0.024 ns (mean 2.840 ns)
+     - 0.008 ns (mean 1.559 ns)
+     - 0.007 ns (mean 1.034 ns)
      - 1.5 ns
 
 Port timing
@@ -520,12 +665,11 @@ Port timing
 
 Each interface has an input and an output delay budget, counted from the mean
 clock arrival at the block's registers. The hand-off SDC names the register
-clock pin nearest that mean as the reference pin of every budget. In
-``func`` of run ``models-24-c`` these are
-``g_core[3].u_snoop_queue.g_entry[3].word[25]$_DFF_P_/CLK`` for ``clk`` and
-``u_ring.u_node.g_slot[0].core[2]$_DFFE_PP0P_/CLK`` for ``ring_clk``.
-The chip should therefore balance its own registers on these paths to the
-block's insertion delay. Every data input is driven by a
+clock pin nearest that mean as the reference pin of every budget. On
+``route-85-f`` these are ``u_pipe.copy1_set[3]$_DFF_P_/CLK`` for ``clk`` in
+both functional SDCs and ``u_ring.u_node.program_enable[3]$_DFFE_PP1P_/CLK``
+for ``ring_clk``. The chip should therefore balance its own registers on
+these paths to the block's insertion delay. Every data input is driven by a
 ``sky130_fd_sc_hd__buf_2``, the clock ports by a
 ``sky130_fd_sc_hd__clkbuf_8`` (see Clocks), and every output carries 20 fF.
 The earliest delay of every budget is 0 ns.
@@ -534,31 +678,44 @@ The earliest delay of every budget is 0 ns.
    :header-rows: 1
 
    * - interface
-     - ``func``
+     - ``func``, 78 MHz
+     - ``func``, 85 MHz
      - ``shift`` (``clk`` at 40 ns)
    * - cores 0 to 5
      - 5.8 ns on ``clk``
+     - 5.32 ns on ``clk``
      - 5.8 ns
    * - L2
      - 5.1 ns on ``clk``
+     - 4.68 ns on ``clk``
      - 5.8 ns
    * - ring
+     - 20 ns on ``ring_clk``
      - 20 ns on ``ring_clk``
      - 20 ns
    * - scan
      - 4.0 ns on ``clk`` (chains idle)
+     - 4.0 ns on ``clk`` (chains idle)
      - 10 ns
    * - ``rst_n``, ``ring_rst_n``, ``slice_id``
      - 10 ns maximum delay from the port, not timed to a clock
+     - as at 78 MHz
      - as ``func``
 
-The worst slack of the block at each interface was timed on the hand-off
-netlist, SPEF and SDC of ``models-24-c`` (layout ``route-24-u``), derates
-kept, with OpenSTA (``make interface-slack VIEWS_DIR=...``). Setup is taken
-at ss and hold at ff. The input figure is the worst path from an input of the
-interface, and the output figure the worst path to one of its outputs.
+The grade's budgets keep the product's share of the period, 45.2% on the
+core channels and 39.8% on the L2 channel. At 85 MHz the chip's partners on
+the core channels must meet 5.32 ns and the L2 controller 4.68 ns, in both
+directions. These are the grade's requirements, and the block is signed off
+against them.
 
-.. list-table:: Worst slack at each interface in ``func``, run ``models-24-c``
+The worst slack of the block at each interface was timed on the hand-off
+netlist, SPEF and SDC of ``route-85-f``, derates kept, with OpenSTA (``make
+interface-slack``). Setup is taken at ss and hold at ff. The input figure is
+the worst path from an input of the interface, and the output figure the
+worst path to one of its outputs. Hold does not depend on the period or the
+latest budgets, so it is the same in the three tables.
+
+.. list-table:: Worst slack at each interface, 78 MHz product (``clk`` 12.82 ns, budgets 5.8 and 5.1 ns), run ``route-85-f``
    :header-rows: 1
 
    * - interface
@@ -567,40 +724,113 @@ interface, and the output figure the worst path to one of its outputs.
      - input hold (ff)
      - output hold (ff)
    * - north cores (0 to 2)
-     - 0.611 ns (``core0_ack_valid``)
-     - 3.556 ns
+     - 0.856 ns (``core2_snp_ready``)
+     - 3.058 ns
+     - 0.208 ns
+     - 0.314 ns
+   * - south cores (3 to 5)
+     - 0.663 ns (``core3_ack_valid``)
+     - 3.133 ns
      - 0.180 ns
      - 0.365 ns
-   * - south cores (3 to 5)
-     - 0.973 ns (``core3_req_valid``)
-     - 2.647 ns
-     - 0.166 ns
-     - 0.319 ns
    * - L2
-     - 1.066 ns
-     - 2.663 ns
-     - 0.462 ns
-     - 0.535 ns
+     - 1.181 ns (``l2_req_ready``)
+     - 2.983 ns
+     - 0.320 ns
+     - 0.511 ns
    * - ring
-     - 23.640 ns
-     - 26.116 ns
-     - 0.283 ns
-     - 0.516 ns
+     - 23.459 ns
+     - 27.020 ns
+     - 0.268 ns
+     - 0.493 ns
    * - scan
-     - 4.701 ns
-     - 5.746 ns
-     - 0.180 ns
-     - 0.477 ns
+     - 4.534 ns
+     - 4.973 ns
+     - 0.223 ns
+     - 0.395 ns
 
-The two tightest inputs are the acknowledge and request valids, which open
-the north and south unit clock gates. A unit gate takes its clock near the
-root of the tree, well ahead of the registers, so these paths have the least
-of the cycle, and the chip must keep the 5.8 ns budget there. The clock tree
-of release 1.1 takes 0.5 ns less from the port to the registers than release
-1.0.1's, and these inputs gained 0.4 to 0.9 ns (release 1.0.1: 0.173 and
-0.080 ns). In
-``shift`` every interface has at least 13.398 ns of setup slack at ss (ring
-inputs) and 0.162 ns of hold slack at ff (``core4_ack_id[2]``).
+.. list-table:: Worst slack at each interface, 85 MHz grade (``clk`` 11.76 ns, budgets 5.32 and 4.68 ns), run ``route-85-f``
+   :header-rows: 1
+
+   * - interface
+     - input setup (ss)
+     - output setup (ss)
+     - input hold (ff)
+     - output hold (ff)
+   * - north cores (0 to 2)
+     - 0.276 ns (``core2_snp_ready``)
+     - 2.478 ns
+     - 0.208 ns
+     - 0.314 ns
+   * - south cores (3 to 5)
+     - 0.083 ns (``core3_ack_valid``)
+     - 2.553 ns
+     - 0.180 ns
+     - 0.365 ns
+   * - L2
+     - 0.541 ns (``l2_req_ready``)
+     - 2.343 ns
+     - 0.320 ns
+     - 0.511 ns
+   * - ring
+     - 23.459 ns
+     - 27.020 ns
+     - 0.268 ns
+     - 0.493 ns
+   * - scan
+     - 3.474 ns
+     - 3.913 ns
+     - 0.223 ns
+     - 0.395 ns
+
+The third table is given for information only, for a partner that cannot
+scale its budgets and keeps the product's 5.8 and 5.1 ns at 85 MHz. It is
+the grade's SDC with the product's budgets. Such a partner breaks the
+grade's requirement: two core inputs then fail, ``core2_snp_ready`` by
+0.204 ns and ``core3_ack_valid`` by 0.397 ns, and the L2 inputs keep only
+0.121 ns. The grade is not signed off for such a partner.
+
+.. list-table:: Worst slack at each interface, 85 MHz with the product's budgets (``clk`` 11.76 ns, budgets 5.8 and 5.1 ns), run ``route-85-f``, for information
+   :header-rows: 1
+
+   * - interface
+     - input setup (ss)
+     - output setup (ss)
+     - input hold (ff)
+     - output hold (ff)
+   * - north cores (0 to 2)
+     - -0.204 ns (``core2_snp_ready``)
+     - 1.998 ns
+     - 0.208 ns
+     - 0.314 ns
+   * - south cores (3 to 5)
+     - -0.397 ns (``core3_ack_valid``)
+     - 2.073 ns
+     - 0.180 ns
+     - 0.365 ns
+   * - L2
+     - 0.121 ns (``l2_req_ready``)
+     - 1.923 ns
+     - 0.320 ns
+     - 0.511 ns
+   * - ring
+     - 23.459 ns
+     - 27.020 ns
+     - 0.268 ns
+     - 0.493 ns
+   * - scan
+     - 3.474 ns
+     - 3.913 ns
+     - 0.223 ns
+     - 0.395 ns
+
+The tightest input is ``core3_ack_valid``, which opens the south unit clock
+gate. A unit gate takes its clock near the root of the tree, well ahead of
+the registers, so this path has the least of the cycle. At 78 MHz the worst
+south input has 0.663 ns against 0.973 ns in release 1.2, and the worst north
+input 0.856 ns against 0.611 ns. In ``shift`` every interface has at least
+12.902 ns of setup slack at ss (``ring_in_valid``) and 0.183 ns of hold slack
+at ff (``core3_req_data[12]``).
 
 Resets
 ------
@@ -629,12 +859,15 @@ must be at its final value when each reset rises.
 ``test_mode`` is static and must be low in function. When it is high, the
 reset synchronizers are bypassed, so ``rst_n`` and ``ring_rst_n`` act on the
 registers directly, and the ring domain is clocked from ``clk``. The 10 ns
-bound from the reset ports then leaves 0.932 ns of slack at ss
-(``signoff-24-i``, ``rst_n`` to a snoop queue data register), the least of
-any setup check in ``shift``; the bound counts to the register's clock pin,
-so the shorter tree of release 1.1 took 0.64 ns of it. In ``func`` the
-resets reach the registers through the synchronizers, and the worst recovery
-slack is 4.451 ns at ss.
+bound from the reset ports then reaches about 1,600 registers, and it counts
+to each register's clock pin, so the later tree of release 1.3 takes from
+it. The ECO stage repairs these paths on extracted wires with the mode port
+high. Sign-off reads +0.104 ns of recovery slack at ss in ``shift``
+(``record-78-f`` and ``record-85-f``, ``rst_n`` to a snoop queue data
+register), the least of any setup or recovery check in ``shift``, against
++0.932 ns in release 1.2. In ``func`` the resets reach the registers through the synchronizers,
+and the worst recovery slack at ss is 5.490 ns at 78 MHz and 4.430 ns at
+85 MHz.
 
 Timing models
 -------------
@@ -645,6 +878,21 @@ them as a pair, for example::
 
     read_liberty -max barbtail_dir_func_ss_100C_1v60_late.lib
     read_liberty -min barbtail_dir_func_ss_100C_1v60_early.lib
+
+and, for the 85 MHz grade::
+
+    read_liberty -max barbtail_dir_85_func_ss_100C_1v60_late.lib
+    read_liberty -min barbtail_dir_85_func_ss_100C_1v60_early.lib
+
+The ``func_85`` models are written from the grade's SDC in the same way as
+the ``func`` models from the product's. A model carries no clock period and
+no port budget. Its setup, hold and clock-to-output arcs and its insertion
+delay describe the block's own paths only. The two grades share the layout,
+so their models are equal. On ``route-85-f`` the ``func`` and ``func_85``
+files of each corner differ only in the library name and in a few values by
+0.01 ps. The grade's difference lies in its SDC, the clock period of
+11.76 ns and the budgets of 5.32 and 4.68 ns, which the chip's own
+constraints take over.
 
 Both hold, for every input, a setup and a hold value against the clock that
 captures it; for every output, clock-to-output tables over its load; and for
@@ -762,10 +1010,9 @@ timer's own model:
      - 0.170 ns in ``func``, 0.241 ns in ``shift``
      - 0.070 to 0.127 ns (``core5_req_data[3]``)
 
-On the views of release 1.1 (run ``models-24-c``, layout ``route-24-u``)
-the largest rises are +0.507 ns of setup and +0.354 ns of hold in ``func``
-and +0.655 ns of setup in ``shift``, and the early tables lie at most 1 ps
-below the late ones (release 1.0.1: +0.525, +0.368 and +0.643 ns). The
+On the views of ``route-85-f`` the largest rises are +0.548 ns of setup and
++0.392 ns of hold at ss in ``func`` and ``func_85`` and +0.732 ns of setup in
+``shift``, and the early tables lie at most 2 ps below the late ones. The
 table above gives release 1.0.1's figures.
 
 The lower hold figures are those of ``func``. In ``shift`` the least rise of
@@ -823,31 +1070,24 @@ the check use the same timer on the same netlist, SPEF and SDC:
   an arc scaled by 2% is off by 0.1 ns or more. The early table is the late
   one shifted by a gap timed at the same load, so it carries the same error.
 
-On the views of release 1.1 (run ``models-24-c``, layout ``route-24-u``)
-every pair passes in both modes; the largest differences are 11.8 ps of clock
-to output (``l2_req_data[23]``), 2.7 ps of setup (``core5_snp_ready``) and
-0.0 ps of hold and insertion delay. The table gives release 1.0.1's figures,
-per corner:
+On the views of ``route-85-f`` every pair passes in all three modes. The
+``func`` and ``func_85`` pairs give the same largest differences, per corner:
 
-.. list-table:: Largest difference of the models from the block, run ``models-24-b``
+.. list-table:: Largest difference of the models from the block, ``func`` and ``func_85``, run ``route-85-f``
    :header-rows: 1
 
    * - figure
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - late clock to output
-     - 11.1 ps (``l2_req_data[23]``)
-     - 9.4 ps (``l2_req_data[23]``)
-     - 7.2 ps (``l2_req_data[23]``)
-   * - early clock to output
-     - 11.1 ps (``l2_req_data[23]``)
-     - 9.4 ps (``l2_req_data[23]``)
-     - 7.2 ps (``l2_req_data[23]``)
+   * - late and early clock to output
+     - 5.2 ps (``scan_out[3]``)
+     - 8.9 ps (``core2_cpl_data[3]``)
+     - 7.1 ps (``scan_out[3]``)
    * - setup
-     - 2.6 ps (``core5_snp_ready``)
-     - 1.6 ps (``core5_snp_ready``)
-     - 1.1 ps (``core5_snp_ready``)
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
    * - hold
      - 0.0 ps
      - 0.0 ps
@@ -857,12 +1097,12 @@ per corner:
      - 0.0 ps
      - 0.0 ps
 
-The chip reading passes for every pair (``models-24-b`` and ``models-24-c``). The output it
-times (``core0_cpl_data[0]`` or ``ring_out_data[0]``) takes the early arc on
-min paths and the late arc on max paths, each with its 5% derate, and the
-setup and hold margins of the input it times (``core1_req_valid``,
-``core4_req_valid`` or ``l2_req_ready``) are the model's values with and
-without the derates.
+The chip reading passes for every pair. The output it times
+(``core0_cpl_data[0]`` in ``func`` and ``func_85``, a ring output in
+``shift``) takes the early arc on min paths and the late arc on max paths,
+each with its 5% derate, and the setup and hold margins of the input it
+times (``l2_req_ready``, ``core3_ack_valid`` or ``ring_in_valid``) are the
+model's values with and without the derates.
 
 Rules the slice relies on
 -------------------------
@@ -885,8 +1125,8 @@ Scan and test pins
 
 The block has eight full-scan chains from ``scan_in[i]`` to ``scan_out[i]``.
 In shift both the core and the ring domain run on ``clk`` at 25 MHz, with
-``test_mode`` and ``scan_en`` high. The 7,379 flip-flops are stitched into
-chains of 922 and 923 (0.11% apart, run ``route-24-o``), so a load shifts in
+``test_mode`` and ``scan_en`` high. The 7,409 flip-flops are stitched into
+chains of 926 and 927 (0.11% apart, run ``route-85-f``), so a load shifts in
 37 us. ``make scan-shift`` shifts a pattern through every chain of the final
 netlist and reads it back.
 
@@ -918,73 +1158,62 @@ Spare cells
 -----------
 
 The block carries 360 spare cells for metal-only changes, about 0.9% of its
-39,550 synthesized cells, in 36 groups of ten. Each group has its own tie
+40,247 synthesized cells, in 36 groups of ten. Each group has its own tie
 cell. We chose the mix for the small fixes that a metal change usually needs:
 two-input gates to build any missing term, inverters and a buffer to restore
 polarity or drive, a multiplexer to select between old and new behaviour, and
 a few flip-flops with reset and clock-strength buffers to add a register stage
 or mend a clock branch.
 
-.. list-table:: Spare cells, run ``route-24-u`` (release 1.1) and after ECO 1
+Release 1.3 uses none of them. The spare inverter that ECO 1 used in release
+1.2 is free again, since the RTL now carries that change. In the final
+netlist of ``route-85-f`` every spare cell has its inputs on its group's tie
+net and its outputs open.
+
+.. list-table:: Spare cells, run ``route-85-f``
    :header-rows: 1
 
    * - cell
      - in each group
-     - in release 1.1
-     - used by ECO 1
-     - left after ECO 1
+     - free
    * - ``sky130_fd_sc_hd__nand2_2``
      - 3
-     - 108
-     - 0
      - 108
    * - ``sky130_fd_sc_hd__nor2_2``
      - 2
      - 72
-     - 0
-     - 72
    * - ``sky130_fd_sc_hd__inv_2``
      - 2
      - 72
-     - 1 (``spare_18_inv_2_0``)
-     - 71
    * - ``sky130_fd_sc_hd__buf_4``
      - 1
-     - 36
-     - 0
      - 36
    * - ``sky130_fd_sc_hd__mux2_2``
      - 1
      - 36
-     - 0
-     - 36
    * - ``sky130_fd_sc_hd__dfrtp_2``
      - 1 in even groups
-     - 18
-     - 0
      - 18
    * - ``sky130_fd_sc_hd__clkbuf_8``
      - 1 in odd groups
      - 18
-     - 0
-     - 18
    * - ``sky130_fd_sc_hd__conb_1`` (tie)
      - 1
-     - 36
-     - 0
      - 36
 
 The groups stand on a grid of 10 columns and 6 rows over the core, 285.1 um
 by 339.5 um apart, at the points that lie in the standard-cell logic area: 10
 groups in the south band (y 180.65 um), 16 in the centre band and 10 in the
 north band (y 1878.39 um). No group stands in a macro channel or the edge
-channels. The 396 cells, ties included, take 2,928 um2. In ``route-24-u``
-every spare cell stands where it stood in ``route-24-o`` (the two spare
-reports are equal line for line). The cells of 16 groups stand in one row
-from the left of their point, and the legalizer spread those of the other 20
-over the neighbouring rows, no cell further than 27 um from its point.
-The placement stage writes each group's point and the place of each cell to
-``build/flow/reports/spares.rpt``.
+channels. The 396 cells, ties included, take 2,928 um2. The points are those
+of release 1.2, but release 1.3 was placed again, and the cells of 23 groups
+stand elsewhere around their points than in ``route-24-u``. The cells of 16
+groups stand in one row from the left of their point, and the legalizer
+spread those of the other 20 over the neighbouring rows, no cell further than
+31.3 um from its point (x and y distance added). The placement stage writes
+each group's point and the place of each cell to
+``build/flow/reports/spares.rpt``, and a metal change must start from the
+report of the layout that it changes.
 
 Names follow the group number: ``spare_07_nand2_2_1`` is the second
 ``nand2_2`` of group 7, ``spare_07_tie`` its tie cell and ``spare_07_low``
@@ -994,16 +1223,23 @@ so it holds 0 and is no sink of the clock tree. The cells are on no scan
 chain, are fixed in place and are kept out of every repair, so they reach the
 final netlist, the DEF and the GDS as the placement stage left them.
 
-To use a spare cell in a metal-only change:
+To make a metal-only change:
 
-- Take the nearest group with a cell of the right kind, disconnect the inputs
-  that the change needs from ``spare_NN_low`` and connect them and the output
-  to the new nets. Inputs left over stay on the tie net.
+- First look for an existing net that already carries the needed signal in
+  the needed polarity near the gate, for example the input or output of a
+  repair buffer or inverter on the same path. Moving a pin onto such a net
+  needs no spare cell and adds no stage. In release 1.2, ``net17644``
+  already carried bit 4 inverted 126 um from the gate that ECO 1 changed,
+  while the change used a spare inverter.
+- Only if no such net exists, take the nearest group with a cell of the
+  right kind, disconnect the inputs that the change needs from
+  ``spare_NN_low`` and connect them and the output to the new nets. Inputs
+  left over stay on the tie net.
 - A spare flip-flop needs its ``CLK`` on a leaf net of its clock's tree and
   its ``RESET_B`` on the reset of its domain. The added clock load moves the
   skew of that leaf a little, which the timing of the change must include.
-  The own check reads 0.546 ns at ss against the 0.6 ns limit in release
-  1.1 (run ``route-24-u``).
+  The own check reads 0.544 ns at ss against the 0.6 ns limit on
+  ``route-85-f``.
 - Route the change on met1 to met4 within the block's rules: clock trunks on
   met3 and met4 apart from pin access, and no shape on the reserved met4
   tracks.
@@ -1013,93 +1249,46 @@ ECO 1: ring node at 8'h30
 
 The chip's register ring map moved the two directory slices from 8'h20 and
 8'h21 to 8'h30 and 8'h31, and gave 8'h20 to 8'h2F to another node. Release
-1.2 makes the change as a metal-only ECO on the spare cells of release 1.1's
-routed layout (``route-24-u``). No cell is added, removed, moved or resized,
-and the ports, pins, outline, clocks and timing stay as released. The RTL
-and bench changes stand as patches in ``eco/``, which make applies to a copy
-in the build folder (README, Building). The reference model takes the node
-address from the bench and needs no patch of its own.
+1.2 made the change as a metal-only ECO on the spare cells of release 1.1's
+routed layout (``route-24-u``, ECO run ``eco1-24-a``). From release 1.3 on
+the change is part of the RTL, and the bench that checks it is the one that
+release 1.2 patched. The ECO 1 script of release 1.2, its patches and its
+sign-off configuration ``barbtail_dir_eco1`` are retired. Release 1.2 stays
+buildable from its commit a108cb6, and the run record ECO 1 keeps the
+details.
 
-We wrote this plan from the synthesized netlist and the final netlist of
-``route-24-u`` before the ECO stage first ran in the flow. Trial runs of the
-stage's script on the DEF of ``route-24-u`` came first and showed the pin
-access problem described below, which set the cut and join of the old net.
+How it was done. The address compare is registered in
+``u_ring.u_node.addressed``, and bit 4 of the address entered an ``or4`` of
+the compare (``_63891_``, pin ``B``) in true polarity. One spare inverter
+(``spare_18_inv_2_0``, 142 um from the gate) was put in front of that pin,
+so that the compare took bit 4 as 1. Three nets changed, on ``li1``,
+``mcon``, ``met1``, ``via`` and ``met2`` only. No cell was added, removed,
+moved or resized, and ports, pins, outline, clocks and timing stayed as
+released.
 
-The address compare is registered in ``u_ring.u_node.addressed``. In the
-synthesized netlist its next state is ``a32o`` ``_63894_``, whose terms are
-``xnor2`` ``_63889_`` (bit 0 against ``slice_id``), ``nor3b`` ``_63893_``
-(bits 7 and 6 low, bit 5 high) and ``nor2`` ``_63892_`` of the frame's first
-beat and ``or4`` ``_63891_`` of bits 3, 4, 1 and 2. Bit 4 enters the ``or4``
-on pin ``B`` in true polarity, so the compare takes it as 0. With an
-inverter in front of that pin the compare takes bit 4 as 1, which is the new
-address. No other gate of the compare changes.
+What the next metal change should take from it:
 
-.. list-table:: ECO 1 plan, on the final netlist of ``route-24-u``
-   :header-rows: 1
-
-   * - item
-     - plan
-   * - gate that changes
-     - ``_63891_`` (``or4_1`` at 988.08, 1311.04 um), pin ``B``
-   * - its net now
-     - ``net17645``, driven by ``rebuffer17645`` (``inv_4``), the last of
-       four repair inverters from ``ring_in_data[4]``; it also feeds
-       ``_64681_/B1``, ``_51257_/B2`` and ``_51181_/B2``
-   * - spare cell used
-     - ``spare_18_inv_2_0`` (``inv_2`` at 1016.14, 1196.80 um, 142 um from
-       the gate), the nearest free inverter
-   * - nets that change
-     - ``net17645`` (loses ``_63891_/B``, gains the spare's ``A``),
-       ``spare_18_low`` (loses the spare's ``A``, routed again) and the new
-       net ``eco1_ring_node_address_4_n`` (spare ``Y`` to ``_63891_/B``)
-   * - layers that change
-     - ``li1``, ``mcon``, ``met1``, ``via`` and ``met2``
-   * - layers that keep every shape
-     - ``via2``, ``met3``, ``via3``, ``met4``, ``via4``, ``met5``
-   * - new path on ``ring_clk``
-     - ``ring_in_data[4]`` through the spare and ``_63891_`` to
-       ``u_ring.u_node.addressed``: setup slack at ss 25.78 ns in release
-       1.1, expected near 25.3 ns (one ``inv_2`` and about 0.35 mm of new
-       wire); hold at ff 0.67 ns, expected to grow
-
-``net17645`` runs over pin ``B`` on met1 (987.39 to 993.37 um at y 1313.25
-um) and lands on it with one ``mcon``, so no other wire can reach the pin
-while that run stays. The ECO therefore cuts the two met1 segments and the
-``mcon`` on the pin, and one new met1 and met2 route joins the two cut ends
-and the spare's input. The rest of ``net17645``, on met1 to met4, keeps
-every shape. ``spare_18_low`` runs on met1 and met2 only and is routed again
-as a whole. Every other net keeps its wires exactly, since the router sees
-them as fixed shapes while it routes these.
-
-The three other loads of ``net17645`` see about 35 fF more wire, a few tens
-of picoseconds at ss on ``ring_clk`` paths with more than 26 ns of slack. The
-core clock and the clock trees are not touched, so setup, hold and skew in
-both modes stay at release 1.1's figures.
-
-The ECO stage ran as planned (run ``eco1-24-a``, run record ECO 1). Sign-off's
-frozen check (``signoff-eco1-a``) holds the ports, the clock tree, the
-placement, the base layers, the pins, their order, the outline and the
-layers via2 to met5, and reports 0 cells added, removed, resized or moved
-and 3 nets rerouted. A run of the check with the five lower layers frozen
-instead (``frozen-eco1-t``) reports the layers that change:
-
-.. list-table:: Layers that ECO 1 changes, as the frozen check reports them
-   :header-rows: 1
-
-   * - layer
-     - nets with a change
-     - first change reported
-   * - ``li1``, ``mcon``
-     - 1
-     - new ``L1M1_PR`` at 1016.83, 1199.01 um (spare output)
-   * - ``met1``, ``via``, ``met2``
-     - 3
-     - ``eco1_ring_node_address_4_n``, ``net17645``, ``spare_18_low``
-
-The new ``ring_clk`` path has +25.196 ns of setup at ss and +0.775 ns of hold
-at ff in the flow's timing, and the worst setup and hold of the block stay at
-+0.448 and +0.106 ns in sign-off. One spare inverter is used and 359 spare
-cells are left (Spare cells).
+- Look for an existing net of the needed polarity before taking a spare.
+  The gate's own net, ``net17645``, was the last of four repair inverters
+  from ``ring_in_data[4]``, and the net before it, ``net17644``, already
+  carried bit 4 inverted 126 um from the gate. A reconnection there would
+  have needed no spare cell. The spare was kept because it left the repair's
+  inverter chain and its loads as they were timed.
+- Check pin access before planning the cut. ``net17645`` ran over pin ``B``
+  on met1 and landed on it with one ``mcon``, so no other wire could reach
+  the pin while that run stayed. The change cut the two met1 segments and the
+  ``mcon`` on the pin and joined the two cut ends and the spare's input with
+  one new met1 and met2 route. Trials on the released DEF showed this before
+  the plan was fixed.
+- Let the router see every other net as fixed shapes, so that only the
+  changed nets move. The router then reports faults among the held shapes,
+  which sign-off's routing, DRC and LVS checks of the spliced layout judge.
+- In the frozen check of sign-off, list the layers that must stay unchanged
+  (here ``via2`` to ``met5``), not those that change. A run with the five
+  lower layers frozen instead showed each change.
+- Time the new path and its neighbours on extracted wires. The new
+  ``ring_clk`` path had +25.196 ns of setup at ss and +0.775 ns of hold at ff,
+  and the worst setup and hold of the block did not move.
 
 Parameters
 ----------
@@ -1124,8 +1313,10 @@ and the models use at every corner with a 10% derate:
 
 - every timing arc through a macro, in the block's own sign-off and in its
   Liberty models, and so the insertion delay and skew at the macro clock pins
-- the macro power (57.25 mW of the 91.32 mW) and the IR drop, which took the
-  macros at 7.15 to 7.16 mW each (their Liberty power plus the assumed 3 mW)
+- the macro power (57.25 of 93.31 mW at 78 MHz and 60.15 of 99.37 mW at
+  85 MHz) and the IR drop, which takes each macro at its Liberty power on the
+  workload plus the assumed 3 mW
+
 - the slack of every path that starts or ends at a macro, among them the read
   path from ``dout1`` to the S2 registers
 
@@ -1135,6 +1326,6 @@ The views have these known limits:
   tables set the output loads aside and lump the wire of the port net into
   its load (see Timing models).
 - The early model's tables are the late ones moved by a gap that is timed at
-  the port's own load only. On this layout the gap is 3 ps at most, so the
+  the port's own load only. On this layout the gap is 2 ps at most, so the
   two models of a mode and corner are nearly equal, and no check can tell an
   early model that holds the late tables from a correct one.
