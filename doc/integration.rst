@@ -347,9 +347,21 @@ each grade's own clock period, so power and drop are given for each grade.
 Each macro counts with its Liberty power on the workload
 plus the assumed 3 mW.
 
-.. pending: static IR drop of route-85-f on VDD and VSS with its place, and
-   the macro power assumed, at 85 MHz (barbtail_dir_85) and at 78 MHz
-   (barbtail_dir), with the share of the 2.5% limit used, from release-1.3.
+Static drop on the workload at tt (run ``release-1.3``), both rails worst
+at ``g_way[5].u_sram.u_macro`` (2,112.78, 1,391.15 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - 78 MHz (``barbtail_dir``)
+     - 85 MHz (``barbtail_dir_85``)
+   * - VDD
+     - 0.734% (13.2 mV), 29% of the limit
+     - 0.776% (14.0 mV), 31% of the limit
+   * - VSS
+     - 0.671% (12.1 mV)
+     - 0.710% (12.8 mV)
 
 .. list-table:: Power on the sustained workload at tt in ``func``, runs ``record-78-f`` and ``record-85-f``
    :header-rows: 1

@@ -103,3 +103,4 @@ route-85-e,2026-12-25,one new clkbuf_16 leaf for the 37 slow pins of a clkbuf_16
 route-85-f,2026-12-25,e643a9c: three new leaves for those pins (clocks-85-f passes); own skew 0.544/0.260/0.168 ns; 1055 clock buffers; insertion 5.650 ns at ss,routed,0.081,0.00,0.101,,0,65722,5808448,50.69
 record-85-f,2026-12-25,barbtail_dir_85 bench size placement routing power slack exceptions constrained of route-85-f with --record: 99.369 mW at 85 MHz,sign-off,0.083,0.00,0.101,0,0,65722,5808448,50.69
 record-78-f,2026-12-25,barbtail_dir bench size placement routing power slack exceptions constrained of route-85-f with --record: 93.313 mW at 78 MHz; func setup +0.663 ns,sign-off,0.104,0.00,0.101,0,0,65722,5808448,50.69
+release-1.3,2026-12-25,make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean clone of e643a9c beside the project with an empty home and build: 14 of 14 steps; SIGNOFF PASS with --release on barbtail_dir and barbtail_dir_85 with the lock compared; route-85-f DEF and GDS rebuilt byte for byte,sign-off,0.104,0.00,0.101,0,0,65722,5808448,50.69
