@@ -19,8 +19,11 @@ the supply straps, with the macros; standard cells left out), drawn by
 
 Release 1.3 closes the layout at 85 MHz and signs it off twice, as
 `barbtail_dir` against the product's limits at 78 MHz and as `barbtail_dir_85`
-against the grade's. Its release run `release-1.3` (commit e643a9c, run record Release 1.3) rebuilt the layout of `route-85-f` byte for byte, so the figures of that run and of its sign-off runs `record-78-f` and `record-85-f` hold for the release. Timing, power and IR figures through
-the SRAM macros rest on their typical-only Liberty view and are estimates.
+against the grade's. Its release run `release-1.3` (commit e643a9c, run
+record Release 1.3) rebuilt the layout of `route-85-f` byte for byte, so the
+figures of that run and of its sign-off runs `record-78-f` and `record-85-f`
+hold for the release. Timing, power and IR figures through the SRAM macros
+rest on their typical-only Liberty view and are estimates.
 
 | target | limit | 78 MHz, `barbtail_dir` | 85 MHz, `barbtail_dir_85` | run |
 |---|---|---|---|---|
@@ -63,8 +66,8 @@ each stays buildable from it.
 - Release 1.2 (commit a108cb6, run `release-1.2`) moves the ring node to 8'h30
   by ECO 1 on the layout of release 1.1 (run record Release 1.2). Its ECO
   stage and configuration live in that commit.
-- Release 1.3 (commit e643a9c, run `release-1.3`) adds the 85 MHz grade on a new layout, with
-  ECO 1 in the RTL (run record Release 1.3).
+- Release 1.3 (commit e643a9c, run `release-1.3`) adds the 85 MHz grade on a
+  new layout, with ECO 1 in the RTL (run record Release 1.3).
 
 The design review lists every finding with its test, and `runs/` holds the
 run table and the record of each run that decided something.
@@ -85,7 +88,7 @@ run table and the record of each run that decided something.
   byte for byte the same.
 - The repair of the resets' bound in shift leaves +0.104 ns at sign-off, and
   it works only at high effort (run record Speed grade 85 MHz).
-- Sign-off's own `clock_skew_ns` figure reads 0.649 ns (`clocks-85-f`,
+- Sign-off's `clock_skew_ns` figure reads 0.649 ns (`clocks-85-f`,
   0.532 ns in release 1.2). Sign-off sets no limit on it; the 0.6 ns limit
   is held by the own check (0.544 ns), as the specification's section Clock
   skew defines it.
