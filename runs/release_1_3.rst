@@ -168,7 +168,8 @@ limit read 0.544 ns.
 
 CI, ``.ci/run`` on a fresh clone of e643a9c with an empty home folder (on 6
 cores, beside the release run), gave 15 passed, 0 failed, with 576 s of
-steps in 409 s.
+steps in 409 s. On a fresh clone of be31f94, which adds only the records and
+documents, it gave 15 passed, 0 failed in 346 s on the whole machine.
 
 What was not run: the Murphi models, a flat chip-level timing run of two
 instances, an IR analysis with the chip's supply, and a separate
