@@ -1,11 +1,12 @@
-# SHARED BY BOTH SPEED GRADES
-# One layout is signed off twice, as the 78 MHz product (barbtail_dir) and as the 85 MHz grade
-# (barbtail_dir_85). Each grade's file includes its locked limits and this file, and names its
-# design description and its functional constraints.
+# SHARED BY EVERY CONFIGURATION
+# The full outline is signed off twice, as the 78 MHz product (barbtail_dir) and as the 85 MHz
+# grade (barbtail_dir_85), and the compact outline once, as barbtail_dir_compact at 78 MHz. Each
+# configuration's file includes its locked limits, its layout's supply feed points and this file,
+# and names its design description, its functional constraints and its layout's folder.
 [files]
 synth = "build/synth/barbtail_dir.v"
-def = "build/flow/barbtail_dir.final.def"
-gds = "build/flow/barbtail_dir.gds"
+def = "$layout_dir/barbtail_dir.final.def"
+gds = "$layout_dir/barbtail_dir.gds"
 
 # The layout is made with a run-time copy of the kit's LEF that gives each input an antenna gate
 # area, since the kit's has none.

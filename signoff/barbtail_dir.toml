@@ -3,3 +3,4 @@ design = "design.json"
 
 [vars]
 func_sdc = "constraints/barbtail_dir.func.sdc"
+layout_dir = "build/flow"

@@ -3,3 +3,4 @@ design = "design_85.json"
 
 [vars]
 func_sdc = "constraints/barbtail_dir_85.func.sdc"
+layout_dir = "build/flow"
