@@ -124,6 +124,41 @@ bench-foreign-case: $(FOREIGN_CASE_EDIT) $(BENCH_FILES) $(CELL_MODELS) $(BENCH_R
 	done; \
 	exit $$status
 
+# ONE-HOT POINTER CASE
+# The bench is built on a copy of the RTL whose ingress read pointer leaves reset with two bits
+# set. The run must stop on the pointer assertion of the ingress and on nothing before it.
+ONE_HOT_CASE_EDIT ?= tests/cases/bench_one_hot/reset_two_bits.sed
+ONE_HOT_CASE_RUN ?= workload
+ONE_HOT_CASE_DIR := $(BENCH_DIR)/one_hot_case
+ONE_HOT_CASE_FILE := rtl/barbtail_ingress.sv
+ONE_HOT_CASE_BIN := $(ONE_HOT_CASE_DIR)/obj/V$(BENCH_TOP)
+
+.PHONY: bench-one-hot-case
+bench-one-hot-case: $(ONE_HOT_CASE_EDIT) $(BENCH_FILES) $(CELL_MODELS) $(BENCH_RTL) $(SRAM_MODEL)
+	@test -n "$(BENCH_ARGS_$(ONE_HOT_CASE_RUN))" || { echo "bench-one-hot-case: unknown run $(ONE_HOT_CASE_RUN)"; exit 1; }
+	@rm -rf $(ONE_HOT_CASE_DIR)
+	@mkdir -p $(ONE_HOT_CASE_DIR)/rtl
+	@cp rtl/*.sv $(ONE_HOT_CASE_DIR)/rtl/
+	@sed -f $(ONE_HOT_CASE_EDIT) $(ONE_HOT_CASE_FILE) > $(ONE_HOT_CASE_DIR)/$(ONE_HOT_CASE_FILE)
+	@! cmp -s $(ONE_HOT_CASE_FILE) $(ONE_HOT_CASE_DIR)/$(ONE_HOT_CASE_FILE) \
+	  || { echo "bench-one-hot-case: $(ONE_HOT_CASE_EDIT) does not change $(ONE_HOT_CASE_FILE)"; exit 1; }
+	@diff $(ONE_HOT_CASE_FILE) $(ONE_HOT_CASE_DIR)/$(ONE_HOT_CASE_FILE) | sed -n 's/^> *//p'
+	@verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  --x-initial unique --x-assign unique --top-module $(BENCH_TOP) -Mdir $(ONE_HOT_CASE_DIR)/obj \
+	  $(CELL_MODELS) $(SRAM_MODEL) $(patsubst rtl/%,$(ONE_HOT_CASE_DIR)/rtl/%,$(BENCH_RTL)) $(BENCH_FILES) \
+	  > $(ONE_HOT_CASE_DIR)/build.log 2>&1 || { tail -40 $(ONE_HOT_CASE_DIR)/build.log; exit 1; }
+	@args='$(BENCH_ARGS_$(ONE_HOT_CASE_RUN))'; seed=$${args##*seed=}; log=$(ONE_HOT_CASE_DIR)/$(ONE_HOT_CASE_RUN).log; \
+	  $(ONE_HOT_CASE_BIN) $$args +verilator+rand+reset+2 +verilator+seed+$$seed +verilator+quiet \
+	    +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  failure=$$(grep -m1 '^BENCH FAIL\|%Error' $$log); \
+	  if [ $$status -ne 0 ] \
+	     && echo "$$failure" | grep -q 'Assertion failed in .*\.u_ingress\.read_slot_one_hot: ingress read_slot [01]* is not one-hot$$'; then \
+	    echo "bench-one-hot-case: $(ONE_HOT_CASE_RUN) fails as it must: $$failure"; \
+	  else \
+	    echo "bench-one-hot-case: $(ONE_HOT_CASE_RUN) does not stop on the pointer assertion: $${failure:-$$(grep -v '^- ' $$log | tail -1)}"; \
+	    exit 1; \
+	  fi
+
 # PLANTED FAULTS
 # Each line of tests/cases/bench_faults.txt names a run, an RTL file and a sed edit that breaks the
 # design. The edit is applied to a copy of rtl/, and the named run must fail on it.

@@ -80,6 +80,20 @@ module barbtail_ingress (
       count <= count + {3'd0, push} - {3'd0, pop};
     end
 
+  // POINTER CHECK
+  // Registers start from random values with the reset released, so the check waits for the first
+  // fall of the reset.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(negedge rst_n)
+    reset_seen <= 1'b1;
+
+  read_slot_one_hot: assert property (
+    @(posedge clk) disable iff (!rst_n || !reset_seen) $onehot(read_slot)
+  ) else $error("ingress read_slot %b is not one-hot", read_slot);
+`endif
+
   // CREDITS
   // A credit that falls due is registered at once, so the first of the eight
   // appears in the cycle after credit_init.

@@ -1,0 +1,1 @@
+s/read_slot <= DEPTH'(1);/read_slot <= DEPTH'(3);/
