@@ -33,6 +33,8 @@ set_placement_padding -masters [[odb::dbStringProperty_find $block padded_master
 source flow/pins.tcl
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 
+source flow/reset_tree.tcl
+
 # REPAIR AND LEGALIZATION
 # Case analysis holds the test ports in every mode, and repair leaves the net of a held port
 # with all its loads. The ports are freed while repair builds their buffer trees, and the

@@ -174,6 +174,25 @@ set west_inner [best_column_x [expr {[lindex $west_outer 0] + $macro_width + $ma
 set east_outer [best_column_x [expr {$core_x1 - $edge_channel - $macro_width}] -1 $spans]
 set east_inner [best_column_x [expr {[lindex $east_outer 0] - $macro_channel - $macro_width}] -1 $spans]
 
+# A group's face toward the centre band must not leave a narrow strip of a global routing cell
+# beside the macro, since the read pins' wires crowd into it: on a compact outline a strip of
+# 1.95 um at the east face overflowed in global routing three times. The face must lie within the
+# allowed sliver of a routing cell's edge, free or covered, and the outline is chosen for it.
+proc face_strip {face side} {
+    global gcell_size
+    set part [expr {$face - floor($face / $gcell_size + 1e-9) * $gcell_size}]
+    set free [expr {$side eq "left" ? $part : $gcell_size - $part}]
+    return [expr {min($free, $gcell_size - $free)}]
+}
+
+foreach {group face side} [list west [expr {[lindex $west_inner 0] + $macro_width}] right east [lindex $east_inner 0] left] {
+    set strip [face_strip $face $side]
+    if {$strip > $macro_face_sliver} {
+        error [format "the %s group's face toward the band at x = %.2f um leaves %.2f um of a routing cell (at most %.2f)" \
+            $group $face $strip $macro_face_sliver]
+    }
+}
+
 set slots [list \
     [list [lindex $west_outer 0] $lower_y E N] [list [lindex $west_outer 0] $upper_y E S] \
     [list [lindex $west_inner 0] $lower_y E N] [list [lindex $west_inner 0] $upper_y E S] \

@@ -20,7 +20,7 @@ set_placement_padding -masters [[odb::dbStringProperty_find $block padded_master
 # that held their registers in the bands beside the macros crowded the band edges and cost
 # about 3 ns of slack once the nets were routed globally. Scan inputs are still open here,
 # and the chains are stitched from these places.
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+global_placement -timing_driven {*}$place_options -density $place_density -random_seed $place_seed
 
 estimate_parasitics -placement
 report_worst_slack -max > $report_dir/global_place_timing.rpt

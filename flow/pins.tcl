@@ -16,13 +16,36 @@ set die_width [expr {double([$die_box dx]) / [[ord::get_db_block] getDbUnitsPerM
 set die_height [expr {double([$die_box dy]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 
 # CORE CHANNELS
-# Each core gets a third of its edge, core 0 and core 3 at the west end.
-set third [expr {$die_width / 3}]
+# Each core gets a third of its edge, or a third of the centre band between the macro groups,
+# core 0 and core 3 at the west end.
+if {$core_pin_windows eq "thirds"} {
+    set span_low 0.0
+    set span_high $die_width
+} elseif {$core_pin_windows eq "band"} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set span_low 0.0
+    set span_high $die_width
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] + [$box xMax] < [$die_box xMax]} {
+            set span_low [expr {max($span_low, double([$box xMax]) / $dbu)}]
+        } else {
+            set span_high [expr {min($span_high, double([$box xMin]) / $dbu)}]
+        }
+    }
+    puts [format "pins: core windows over the centre band %.2f to %.2f um" $span_low $span_high]
+} else {
+    error "core_pin_windows is $core_pin_windows, not thirds or band"
+}
+set third [expr {($span_high - $span_low) / 3}]
 set constrained {}
 foreach edge {top bottom} groups [list $pins_north $pins_south] {
     foreach patterns $groups index {0 1 2} {
-        set low [expr {max($pin_corner_keepout, $index * $third)}]
-        set high [expr {min($die_width - $pin_corner_keepout, ($index + 1) * $third)}]
+        set low [expr {max($pin_corner_keepout, $span_low + $index * $third)}]
+        set high [expr {min($die_width - $pin_corner_keepout, $span_low + ($index + 1) * $third)}]
         set names [port_names $patterns]
         set_io_pin_constraint -pin_names $names -region $edge:$low-$high
         lappend constrained {*}$names

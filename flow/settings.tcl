@@ -25,12 +25,10 @@ set dont_use {
 }
 
 # FLOORPLAN
-# The outline was frozen at RTL freeze and no longer follows the netlist. The core is 6198
-# sites by 749 rows, sized for 45 % at 1.4:1 with the cells of that netlist, and the die adds
-# 10 um on each side, rounded up to 22 sites and 4 rows.
-set die_outline {0 0 2871.32 2059.04}
-set core_outline {10.12 10.88 2861.20 2048.16}
-set target_utilization 0.45      ;# (cells at floorplan + macros) / core, reference only
+# The outline and what follows from it are set per outline: flow/outline_full.tcl for the
+# product and the 85 MHz grade, flow/outline_compact.tcl for the compact derivative.
+set outline [expr {[info exists ::env(FLOW_OUTLINE)] ? $::env(FLOW_OUTLINE) : "full"}]
+source flow/outline_$outline.tcl
 set aspect_ratio 1.4             ;# core width / height
 set macro_channel 60.0           ;# least channel between macros and at pin faces
 set edge_channel 60.0            ;# core edge to the outer pin face of each group
@@ -38,6 +36,8 @@ set tap_distance 14
 set sram_read_pins dout1*
 set sram_read_select csb1        ;# faces the middle channel of its group
 set macro_gcell_offset 0.8       ;# lower macro edge above a 6.9 um gcell line
+set gcell_size 6.9               ;# global routing cell, counted from the die origin
+set macro_face_sliver 0.9        ;# um of a routing cell beside a band face, free or covered
 
 # PINS
 set pin_layer_ns met2
@@ -49,9 +49,6 @@ set pins_west_middle {clk rst_n ring_clk ring_rst_n ring_in_* ring_out_*}
 set pins_west {scan_in* scan_out* scan_en test_mode slice_id}
 set west_east_pin_span 240.0     ;# pins of the middle window, centred on the core
 set pin_corner_keepout 120.0
-# The pins of release 1.0, kept so that a release that changes no port keeps the chip's pins
-# (empty: place them from the placement)
-set pin_positions_file flow/pin_positions.tcl
 
 # MANUFACTURING RULES
 set reserved_layer met4
@@ -85,10 +82,6 @@ set sram_ring_vdd_offset 5.63    ;# centre of the lower vccd1 met4 band of an R9
 set sram_ring_vss_offset 2.23
 
 # PLACEMENT
-# The clock tree and repair add 7 to 10 points after placement, and about 68 % is the most
-# that routes clean on met1 to met4, so placement may end at 58 %.
-set max_placed_utilization 0.58
-set place_density 0.45          ;# 0.50 crowded the centre band at the east channel mouth
 set place_seed 1
 set max_displacement 300
 set port_clock_buffer sky130_fd_sc_hd__clkbuf_8
@@ -137,9 +130,6 @@ set leaf_slew_aim 0.22           ;# ns at ss on the estimate, register clock pin
 set leaf_slew_ceiling 0.23       ;# ns at ss on routed wires; above it the ECO upsizes the leaf (0.138 ns at tt)
 set sink_cluster_size 48
 set sink_cluster_diameter 350    ;# um
-# The tracker's entry and request gates, whose enables end the pick path (the worst endpoints at
-# 85 MHz before copies). Copies of every register-only gate (660) cost 4.3 mW of clock power.
-set gate_copy_patterns {u_tracker.g_entry*.u_entry.u_gate.u_cell u_tracker.g_entry*.u_entry.u_request_gate.u_cell}
 set gate_copy_size 48            ;# registers behind one copy of a clock gate, as a leaf
 set gate_copy_span 350           ;# um, width plus height of the registers behind one copy
 set gate_copy_cell sky130_fd_sc_hd__sdlclkp_2

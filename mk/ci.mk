@@ -1,17 +1,20 @@
 # CONTINUOUS INTEGRATION
-# The RTL and its bench, both sign-off configurations up to their early run, and the flow through
-# placement at the 85 MHz grade's constraints. Routing and the checks of the routed layout are
-# left to make signoff.
+# The RTL and its bench, the three sign-off configurations up to their early run, and the flow
+# through placement on both outlines, the full one at the 85 MHz grade's constraints and the
+# compact one at 78 MHz. Routing and the checks of the routed layouts are left to make signoff.
 CI_DIR := $(BUILD)/ci
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CI_SIGNOFF_CHECKS_85 := lock,design
+CI_SIGNOFF_CHECKS_COMPACT := lock,design
 CI_PLACE_TARGET ?= place
 PLACED_DEF ?= $(BUILD)/flow/barbtail_dir.place.def
+PLACED_DEF_COMPACT ?= $(BUILD)/compact/flow/barbtail_dir.place.def
 CI_NETLIST := $(BUILD)/flow/barbtail_dir.place.v
-CI_STEPS := gate-check design-bench design-85 synth place equivalence equivalence-synth early early-85 floorplan \
-            scan-shift reset-x bench foreign-case grade-design
+CI_STEPS := gate-check design-bench design-85 design-compact synth place equivalence equivalence-synth early early-85 \
+            floorplan place-compact early-compact floorplan-compact scan-shift reset-x bench foreign-case grade-design
 SIGNOFF_CONFIG := signoff/barbtail_dir.toml
 SIGNOFF_CONFIG_85 := signoff/barbtail_dir_85.toml
+SIGNOFF_CONFIG_COMPACT := signoff/barbtail_dir_compact.toml
 
 # THREADS
 # The layout keeps THREADS. The sign-off runs beside it get what is left of the 15 cores.
@@ -20,22 +23,27 @@ CI_SIDE_THREADS ?= 6
 # ORDER
 # A step starts once the steps listed for it have ended, passed or failed. Synthesis, placement
 # and both equivalence runs check the flow's stamps and may rebuild stages, so they run one after
-# another, followed by the gate-level runs of the placed netlist and the bench. Both grades share
+# another, followed by the compact outline's placement, the gate-level runs of the placed netlist
+# and the bench. Both grades share
 # the RTL and the bench, so the bench, coverage and mutants run for the product alone. The
 # sign-off runs share a second lane.
 CI_AFTER_place := synth
 CI_AFTER_equivalence := place
 CI_AFTER_equivalence-synth := equivalence
-CI_AFTER_scan-shift := equivalence-synth
+CI_AFTER_place-compact := equivalence-synth
+CI_AFTER_scan-shift := place-compact
 CI_AFTER_reset-x := scan-shift
 CI_AFTER_bench := reset-x
 CI_AFTER_foreign-case := bench
 CI_AFTER_grade-design := foreign-case
 CI_AFTER_design-bench := gate-check
 CI_AFTER_design-85 := design-bench
-CI_AFTER_early := place design-85
+CI_AFTER_design-compact := design-85
+CI_AFTER_early := place design-compact
 CI_AFTER_early-85 := early
 CI_AFTER_floorplan := early-85
+CI_AFTER_early-compact := place-compact floorplan
+CI_AFTER_floorplan-compact := early-compact
 
 # A step left out of CI_STEPS passes its place in the order on to the steps before it.
 ci_before = $(sort $(foreach step,$(CI_AFTER_$(1)),$(if $(filter $(step),$(CI_STEPS)),$(step),$(call ci_before,$(step)))))
@@ -91,6 +99,9 @@ ci-design-bench:
 ci-design-85:
 	signoff run $(SIGNOFF_CONFIG_85) -j $(CI_SIDE_THREADS) --only $(CI_SIGNOFF_CHECKS_85) --out $(BUILD)/signoff-ci-design-85
 
+ci-design-compact:
+	signoff run $(SIGNOFF_CONFIG_COMPACT) -j $(CI_SIDE_THREADS) --only $(CI_SIGNOFF_CHECKS_COMPACT) --out $(BUILD)/signoff-ci-design-compact
+
 ci-synth:
 	$(MAKE) --no-print-directory synth
 
@@ -113,6 +124,16 @@ ci-early-85:
 
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan
+
+ci-place-compact:
+	$(MAKE) --no-print-directory LAYOUT=compact $(CI_PLACE_TARGET)
+
+ci-early-compact:
+	test -f $(PLACED_DEF_COMPACT)
+	signoff run $(SIGNOFF_CONFIG_COMPACT) -j $(CI_SIDE_THREADS) --early $(PLACED_DEF_COMPACT) --out $(BUILD)/signoff-ci-early-compact
+
+ci-floorplan-compact:
+	$(MAKE) --no-print-directory LAYOUT=compact check-floorplan check-power-sources
 
 # The scan chains are stitched at placement, so both gate-level runs take the placed netlist.
 ci-scan-shift:

@@ -2,12 +2,14 @@
 # The views are written from the final DEF. Each corner's SPEF and each pair of models come from an
 # openroad session of their own, since a session with several corners loaded gives the fast model
 # the slow clock-to-output. `make -j3 handoff` runs the sessions side by side.
-FINAL_DEF ?= $(BUILD)/flow/barbtail_dir.final.def
-FINAL_NETLIST ?= $(BUILD)/flow/barbtail_dir.final.v
-GDS_FILE := $(BUILD)/flow/barbtail_dir.gds
-HANDOFF_DIR := $(BUILD)/handoff
+FINAL_DEF ?= $(LAYOUT_BUILD)/flow/barbtail_dir.final.def
+FINAL_NETLIST ?= $(LAYOUT_BUILD)/flow/barbtail_dir.final.v
+GDS_FILE := $(LAYOUT_BUILD)/flow/barbtail_dir.gds
+HANDOFF_DIR := $(LAYOUT_BUILD)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_MODES := func func_85 shift
+HANDOFF_MODES_full := func func_85 shift
+HANDOFF_MODES_compact := func shift
+HANDOFF_MODES := $(HANDOFF_MODES_$(LAYOUT))
 HANDOFF_THREADS ?= 1
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_SRAM_LEF := $(BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
@@ -48,20 +50,20 @@ HANDOFF_RUN = mkdir -p $(HANDOFF_DIR)/logs; \
 gds: $(GDS_FILE)
 
 # The merge and the views run again when the content of their inputs changes (content stamps).
-$(BUILD)/stamps/gds.stamp: FORCE | $(FINAL_DEF) $(HANDOFF_SRAM_LEF)
+$(LAYOUT_BUILD)/stamps/gds.stamp: FORCE | $(FINAL_DEF) $(HANDOFF_SRAM_LEF)
 	@$(STAMP) $@ scripts/gds_merge.py $(FINAL_DEF) $(HANDOFF_SRAM_LEF)
 
-$(BUILD)/stamps/handoff.stamp: FORCE | $(FINAL_DEF) $(HANDOFF_SRAM_LEF)
-	@$(STAMP) $@ scripts/handoff_views.tcl flow/settings.tcl $(FINAL_DEF) $(FINAL_NETLIST) $(HANDOFF_SDC) $(HANDOFF_SRAM_LEF)
+$(LAYOUT_BUILD)/stamps/handoff.stamp: FORCE | $(FINAL_DEF) $(HANDOFF_SRAM_LEF)
+	@$(STAMP) $@ scripts/handoff_views.tcl $(FLOW_SETTINGS) $(FINAL_DEF) $(FINAL_NETLIST) $(HANDOFF_SDC) $(HANDOFF_SRAM_LEF)
 
-$(BUILD)/stamps/rule_report.stamp: FORCE | $(FINAL_DEF)
-	@$(STAMP) $@ scripts/rule_report.tcl flow/settings.tcl $(FINAL_DEF)
+$(LAYOUT_BUILD)/stamps/rule_report.stamp: FORCE | $(FINAL_DEF)
+	@$(STAMP) $@ scripts/rule_report.tcl $(FLOW_SETTINGS) $(FINAL_DEF)
 
-$(GDS_FILE): $(BUILD)/stamps/gds.stamp
-	@mkdir -p $(BUILD)/flow/logs
-	@$(GDS_MERGE) --lef $(HANDOFF_SRAM_LEF) --def $(FINAL_DEF) --out $@ > $(BUILD)/flow/logs/gds_merge.log 2>&1 \
-	    || { grep -v '^Warning' $(BUILD)/flow/logs/gds_merge.log | tail -20; exit 1; }
-	@grep -E '^(DEF|GDS|gds_merge):' $(BUILD)/flow/logs/gds_merge.log
+$(GDS_FILE): $(LAYOUT_BUILD)/stamps/gds.stamp
+	@mkdir -p $(LAYOUT_BUILD)/flow/logs
+	@$(GDS_MERGE) --lef $(HANDOFF_SRAM_LEF) --def $(FINAL_DEF) --out $@ > $(LAYOUT_BUILD)/flow/logs/gds_merge.log 2>&1 \
+	    || { grep -v '^Warning' $(LAYOUT_BUILD)/flow/logs/gds_merge.log | tail -20; exit 1; }
+	@grep -E '^(DEF|GDS|gds_merge):' $(LAYOUT_BUILD)/flow/logs/gds_merge.log
 
 # VIEWS
 handoff: $(HANDOFF_DIR)/MANIFEST
@@ -70,25 +72,25 @@ $(HANDOFF_DIR)/barbtail_dir.gds: $(GDS_FILE)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/barbtail_dir.v: $(BUILD)/stamps/handoff.stamp
+$(HANDOFF_DIR)/barbtail_dir.v: $(LAYOUT_BUILD)/stamps/handoff.stamp
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_NETLIST) $@
 
 # The manufacturability rule report as a hand-off document; it fails on a broken rule.
-$(HANDOFF_DIR)/barbtail_dir.rules.rst: $(BUILD)/stamps/rule_report.stamp
+$(HANDOFF_DIR)/barbtail_dir.rules.rst: $(LAYOUT_BUILD)/stamps/rule_report.stamp
 	@$(MAKE) --no-print-directory rule-report RULE_DOCUMENT=$@
 
-$(HANDOFF_DIR)/barbtail_dir.lef: $(BUILD)/stamps/handoff.stamp
+$(HANDOFF_DIR)/barbtail_dir.lef: $(LAYOUT_BUILD)/stamps/handoff.stamp
 	@$(call HANDOFF_RUN,abstract)
 
 # The RC of each corner: max at ss, nominal at tt and min at ff.
-$(HANDOFF_DIR)/barbtail_dir_%.spef: $(BUILD)/stamps/handoff.stamp
+$(HANDOFF_DIR)/barbtail_dir_%.spef: $(LAYOUT_BUILD)/stamps/handoff.stamp
 	@$(call HANDOFF_RUN,spef-$*)
 	@echo "$*: $$(grep -c '^\*D_NET' $@) nets in the SPEF"
 
 # The SDC of each mode is written from the slow corner's session, with its SPEF read back.
 define HANDOFF_SDC_RULE
-$(HANDOFF_DIR)/$(call mode_sdc,$(1)): $(HANDOFF_DIR)/barbtail_dir_ss_100C_1v60.spef $(BUILD)/stamps/handoff.stamp
+$(HANDOFF_DIR)/$(call mode_sdc,$(1)): $(HANDOFF_DIR)/barbtail_dir_ss_100C_1v60.spef $(LAYOUT_BUILD)/stamps/handoff.stamp
 	@$$(call HANDOFF_RUN,sdc-$(1))
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call HANDOFF_SDC_RULE,$(mode))))
@@ -107,7 +109,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 
 # VIEW CHECKS
 TECH_LEF = $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef
-ABSTRACT_CHECK = $(HANDOFF_PYTHON) scripts/check_abstract.py --tech-lef $(TECH_LEF) --settings flow/settings.tcl \
+ABSTRACT_CHECK = $(HANDOFF_PYTHON) scripts/check_abstract.py --tech-lef $(TECH_LEF) --settings $(FLOW_SETTINGS) \
                  --def $(FINAL_DEF) --macro-lef $(HANDOFF_SRAM_LEF) --abstract
 SDC_CHECK = SDC_NETLIST=$(HANDOFF_DIR)/barbtail_dir.v KIT_VIEWS=$(BUILD)/kit sta -no_init -exit scripts/check_sdc.tcl
 
@@ -250,8 +252,8 @@ abstract-view-case: $(HANDOFF_DIR)/barbtail_dir.lef
 	done
 	@echo "abstract-view-case: the check stopped on each damaged abstract"
 
-# Both functional SDCs, the product's and the grade's, get each damage.
-SDC_CASE_VIEWS := $(call mode_sdc,func) $(call mode_sdc,func_85)
+# Each functional SDC, the product's and on the full outline the grade's, gets each damage.
+SDC_CASE_VIEWS := $(foreach mode,$(filter func%,$(HANDOFF_MODES)),$(call mode_sdc,$(mode)))
 
 sdc-case: $(addprefix $(HANDOFF_DIR)/,$(SDC_CASE_VIEWS)) $(HANDOFF_DIR)/barbtail_dir.v
 	@mkdir -p $(VIEW_CASE_DIR)
@@ -314,11 +316,13 @@ models-case: $(MODEL_CASE_VIEWS) $(HANDOFF_DIR)/barbtail_dir.v
 # late model carries. A report for the integration notes, not a check. VIEWS_DIR may name the
 # views of another build.
 VIEWS_DIR ?= $(HANDOFF_DIR)
-INTERFACE_SLACK_DIR := $(BUILD)/interface_slack
+INTERFACE_SLACK_DIR := $(LAYOUT_BUILD)/interface_slack
 INTERFACE_CORNERS := ss_100C_1v60 ff_n40C_1v95
-INTERFACE_TABLES := func:$(call mode_sdc,func) func_85:$(call mode_sdc,func_85) \
-                    func_85_product_budgets:work/sdc-func_85/$(call mode_view,func_85,.).product_budgets.sdc \
-                    shift:$(call mode_sdc,shift)
+INTERFACE_TABLES_full := func:$(call mode_sdc,func) func_85:$(call mode_sdc,func_85) \
+                         func_85_product_budgets:work/sdc-func_85/$(call mode_view,func_85,.).product_budgets.sdc \
+                         shift:$(call mode_sdc,shift)
+INTERFACE_TABLES_compact := func:$(call mode_sdc,func) shift:$(call mode_sdc,shift)
+INTERFACE_TABLES := $(INTERFACE_TABLES_$(LAYOUT))
 INTERFACE_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
                         $(mode):$(corner):$(VIEWS_DIR)/$(call mode_model,$(mode),$(corner),late)))
 INTERFACE_SLACK_FILES := $(foreach table,$(INTERFACE_TABLES),$(foreach corner,$(INTERFACE_CORNERS),\

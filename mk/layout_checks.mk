@@ -1,11 +1,11 @@
 # LAYOUT CHECKS
 # Own checks of the routed layout that sign-off does not make. Each passes only on its summary
 # line with no failure.
-FINAL_DEF ?= $(BUILD)/flow/barbtail_dir.final.def
-FLOORPLAN_DEF ?= $(BUILD)/flow/barbtail_dir.floorplan.def
-OWN_DIR := $(BUILD)/signoff-own
-LAYOUT_CASE_DIR := $(BUILD)/layout-checks
-LAYOUT_CHECK_ENV = FLOW_BUILD=$(BUILD)/flow KIT_VIEWS=$(BUILD)/kit
+FINAL_DEF ?= $(LAYOUT_BUILD)/flow/barbtail_dir.final.def
+FLOORPLAN_DEF ?= $(LAYOUT_BUILD)/flow/barbtail_dir.floorplan.def
+OWN_DIR := $(LAYOUT_BUILD)/signoff-own
+LAYOUT_CASE_DIR := $(LAYOUT_BUILD)/layout-checks
+LAYOUT_CHECK_ENV = FLOW_BUILD=$(LAYOUT_BUILD)/flow KIT_VIEWS=$(BUILD)/kit
 SKEW_CORNERS ?= ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 LAYOUT_CHECK = openroad -exit -no_init -threads $(THREADS)
 
@@ -16,7 +16,7 @@ layout-checks: rule-report utilization clock-skew clock-tree
 
 # The rule report also writes the hand-off document of the rules, with the run and the layout's
 # checksum (integration notes, Hand-off views).
-RULE_DOCUMENT ?= $(BUILD)/handoff/barbtail_dir.rules.rst
+RULE_DOCUMENT ?= $(LAYOUT_BUILD)/handoff/barbtail_dir.rules.rst
 RULE_ENV = RULE_DOCUMENT=$(RULE_DOCUMENT) RULE_RUN='$(RUN)' \
            RULE_LAYOUT_SHA256=$$(sha256sum $(FINAL_DEF) 2>/dev/null | cut -d' ' -f1)
 

@@ -1,9 +1,9 @@
 # PIN MAP
 # The table of pins by face in the integration notes, written from the final DEF.
-FINAL_DEF ?= $(BUILD)/flow/barbtail_dir.final.def
+FINAL_DEF ?= $(LAYOUT_BUILD)/flow/barbtail_dir.final.def
 RUN ?= $(shell git describe --always --dirty --abbrev=12 2>/dev/null || echo unknown)
 PIN_MAP := doc/pin_map.rst
-PIN_MAP_DIR := $(BUILD)/pin_map
+PIN_MAP_DIR := $(LAYOUT_BUILD)/pin_map
 PIN_MAP_KIT_LEF := $(BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 PIN_MAP_TOOL = KIT_VIEWS=$(BUILD)/kit FINAL_DEF=$(1) PIN_MAP_RUN=$(RUN) PIN_MAP_OUT=$(2) \
                openroad -no_init -exit -threads 1 scripts/pin_map.tcl
@@ -72,22 +72,22 @@ pin-map-check-case: $(PIN_MAP_KIT_LEF)
 .PHONY: pin-positions
 pin-positions:
 	@test -n "$(PIN_DEF)" -a -n "$(PIN_RUN)" || { echo "pin-positions: give PIN_DEF and PIN_RUN"; exit 1; }
-	@KIT_VIEWS=$(BUILD)/kit PIN_DEF=$(PIN_DEF) PIN_POSITIONS_RUN="$(PIN_RUN)" PIN_POSITIONS_OUT=flow/pin_positions.tcl \
-	    openroad -no_init -exit scripts/pin_positions.tcl > $(BUILD)/pin_positions.log 2>&1 \
-	    || { tail -5 $(BUILD)/pin_positions.log; exit 1; }
-	@tail -1 $(BUILD)/pin_positions.log
+	@KIT_VIEWS=$(BUILD)/kit PIN_DEF=$(PIN_DEF) PIN_POSITIONS_RUN="$(PIN_RUN)" PIN_POSITIONS_OUT=$(PIN_POSITIONS_FILE) \
+	    openroad -no_init -exit scripts/pin_positions.tcl > $(LAYOUT_BUILD)/pin_positions.log 2>&1 \
+	    || { tail -5 $(LAYOUT_BUILD)/pin_positions.log; exit 1; }
+	@tail -1 $(LAYOUT_BUILD)/pin_positions.log
 
 # The committed pin position file must place every pin of the floorplan, and a copy that lacks
 # one pin must stop the floorplan's pin step.
 .PHONY: pin-positions-case
-pin-positions-case: $(BUILD)/flow/1_floorplan.odb
+pin-positions-case: $(LAYOUT_BUILD)/flow/1_floorplan.odb
 	@mkdir -p $(PIN_MAP_DIR)/case
-	@grep -v '^    {clk met3 ' flow/pin_positions.tcl > $(PIN_MAP_DIR)/case/no_clk.tcl
-	@KIT_VIEWS=$(BUILD)/kit PIN_CASE_DEF=$(BUILD)/flow/barbtail_dir.floorplan.def PIN_CASE_FILE=flow/pin_positions.tcl \
+	@grep -v '^    {clk met3 ' $(PIN_POSITIONS_FILE) > $(PIN_MAP_DIR)/case/no_clk.tcl
+	@KIT_VIEWS=$(BUILD)/kit PIN_CASE_DEF=$(LAYOUT_BUILD)/flow/barbtail_dir.floorplan.def PIN_CASE_FILE=$(PIN_POSITIONS_FILE) \
 	    openroad -no_init -exit tests/cases/pin_positions/place_pins.tcl > $(PIN_MAP_DIR)/case/committed.log 2>&1 \
 	    || { tail -5 $(PIN_MAP_DIR)/case/committed.log; echo "pin-positions-case: the committed file failed"; exit 1; }
 	@grep -m1 '^pins: 659 placed from' $(PIN_MAP_DIR)/case/committed.log
-	@! KIT_VIEWS=$(BUILD)/kit PIN_CASE_DEF=$(BUILD)/flow/barbtail_dir.floorplan.def PIN_CASE_FILE=$(PIN_MAP_DIR)/case/no_clk.tcl \
+	@! KIT_VIEWS=$(BUILD)/kit PIN_CASE_DEF=$(LAYOUT_BUILD)/flow/barbtail_dir.floorplan.def PIN_CASE_FILE=$(PIN_MAP_DIR)/case/no_clk.tcl \
 	    openroad -no_init -exit tests/cases/pin_positions/place_pins.tcl > $(PIN_MAP_DIR)/case/no_clk.log 2>&1 \
 	    || { echo "pin-positions-case: a file without clk passed"; exit 1; }
 	@grep -m1 'places 658 pins of 659' $(PIN_MAP_DIR)/case/no_clk.log

@@ -4,9 +4,9 @@
 # typical corner. POWER_STAGE=place measures the placed design with parasitics estimated from
 # placement and ideal clocks, for use before the routed design exists.
 POWER_STAGE ?= final
-POWER_DIR := $(BUILD)/power/$(POWER_STAGE)
-POWER_NETLIST ?= $(BUILD)/flow/barbtail_dir.$(POWER_STAGE).v
-POWER_DEF ?= $(BUILD)/flow/barbtail_dir.$(POWER_STAGE).def
+POWER_DIR := $(LAYOUT_BUILD)/power/$(POWER_STAGE)
+POWER_NETLIST ?= $(LAYOUT_BUILD)/flow/barbtail_dir.$(POWER_STAGE).v
+POWER_DEF ?= $(LAYOUT_BUILD)/flow/barbtail_dir.$(POWER_STAGE).def
 POWER_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 POWER_EXTRACTION_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 POWER_THREADS ?= 4

@@ -1,13 +1,17 @@
 # SIGN-OFF
-# Rebuilds the block from synthesis to GDS and the hand-off views, runs the sign-off command on
-# the whole of each configuration, the 78 MHz product and then the 85 MHz grade of the same
-# layout, and then the own checks, with idle power at both periods. Every step runs after a
-# failure too, and the summary counts the failures, which are the next work.
+# Rebuilds the block from synthesis to GDS and the hand-off views on both outlines, runs the
+# sign-off command on the whole of each configuration (the 78 MHz product and the 85 MHz grade
+# of the full outline, then the compact derivative), and the own checks of each layout, with idle
+# power at both periods on the full outline. Every step runs after a failure too, and the summary
+# counts the failures, which are the next work. A step named compact-STEP is STEP on the compact
+# outline.
 SIGNOFF_DIR := $(BUILD)/signoff-make
-SIGNOFF_OUT := $(BUILD)/signoff/barbtail_dir
+SIGNOFF_OUT := $(BUILD)/signoff/$(LAYOUT_CONFIG)
 SIGNOFF_OUT_85 := $(BUILD)/signoff/barbtail_dir_85
-SIGNOFF_STEPS := layout equivalence handoff command command-85 gate-check scan-shift reset-x rule-report utilization \
-                 clock-skew clock-tree idle-power idle-power-85
+SIGNOFF_LAYOUT_STEPS := layout equivalence handoff command scan-shift reset-x rule-report utilization clock-skew \
+                        clock-tree idle-power
+SIGNOFF_STEPS := $(SIGNOFF_LAYOUT_STEPS) command-85 gate-check idle-power-85 \
+                 $(addprefix compact-,$(SIGNOFF_LAYOUT_STEPS))
 
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
@@ -26,6 +30,9 @@ signoff:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+$(addprefix signoff-compact-,$(SIGNOFF_LAYOUT_STEPS)):
+	$(MAKE) --no-print-directory LAYOUT=compact $(subst signoff-compact-,signoff-,$@)
 
 signoff-layout:
 	$(MAKE) --no-print-directory finish gds
@@ -46,7 +53,7 @@ signoff_command = mkdir -p $(SIGNOFF_DIR); signoff run signoff/$(1).toml $(SIGNO
     test $$status -eq 0 && tail -1 $(3) | grep -q '^SIGNOFF PASS'
 
 signoff-command:
-	$(call signoff_command,barbtail_dir,$(SIGNOFF_OUT),$(SIGNOFF_DIR)/command.txt)
+	$(call signoff_command,$(LAYOUT_CONFIG),$(SIGNOFF_OUT),$(SIGNOFF_DIR)/command$(LAYOUT_SUFFIX).txt)
 
 signoff-command-85:
 	$(call signoff_command,barbtail_dir_85,$(SIGNOFF_OUT_85),$(SIGNOFF_DIR)/command_85.txt)
@@ -78,18 +85,21 @@ signoff-idle-power:
 signoff-idle-power-85:
 	$(MAKE) --no-print-directory idle-power-85
 
-# SPEED GRADES
+# SPEED GRADES AND OUTLINES
 # The 85 MHz grade's design description is design.json with the grade's clock period and
-# constraints, so that its sign-off runs the bench, power and IR drop at 11.76 ns. It is written
-# by a script and committed, and CI holds the committed copy to what the script writes.
+# constraints, so that its sign-off runs the bench, power and IR drop at 11.76 ns. The compact
+# outline's is design.json with its own flow settings. Both are written by a script and
+# committed, and CI holds the committed copies to what the script writes.
 GRADE_SDC := constraints/barbtail_dir_85.func.sdc
 GRADE_DESIGN := design_85.json
+COMPACT_DESIGN := design_compact.json
 GRADE_DIR := $(BUILD)/grade
 
 .PHONY: grade-design check-grade-design check-grade-design-case
 
 grade-design:
 	python3 scripts/grade_design.py design.json $(GRADE_SDC) $(GRADE_DESIGN)
+	python3 scripts/grade_design.py design.json constraints/barbtail_dir.func.sdc $(COMPACT_DESIGN) flow/outline_compact.tcl
 
 check-grade-design:
 	@mkdir -p $(GRADE_DIR)
@@ -97,6 +107,10 @@ check-grade-design:
 	@diff -u $(GRADE_DESIGN) $(GRADE_DIR)/design_85.json > $(GRADE_DIR)/design_85.diff \
 	    || { cat $(GRADE_DIR)/design_85.diff; echo "check-grade-design: $(GRADE_DESIGN) differs from what scripts/grade_design.py writes (make grade-design)"; exit 1; }
 	@echo "check-grade-design: $(GRADE_DESIGN) equals what scripts/grade_design.py writes"
+	@python3 scripts/grade_design.py design.json constraints/barbtail_dir.func.sdc $(GRADE_DIR)/design_compact.json flow/outline_compact.tcl
+	@diff -u $(COMPACT_DESIGN) $(GRADE_DIR)/design_compact.json > $(GRADE_DIR)/design_compact.diff \
+	    || { cat $(GRADE_DIR)/design_compact.diff; echo "check-grade-design: $(COMPACT_DESIGN) differs from what scripts/grade_design.py writes (make grade-design)"; exit 1; }
+	@echo "check-grade-design: $(COMPACT_DESIGN) equals what scripts/grade_design.py writes"
 
 # A copy that still gives the product's period must fail the check.
 check-grade-design-case:

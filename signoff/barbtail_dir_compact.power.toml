@@ -67,72 +67,72 @@ sources.VDD = [
     ["met5", 0.000, 1772.830],
     ["met5", 0.000, 1800.430],
     ["met5", 0.000, 1828.030],
-    ["met5", 2599.460, 34.030],
-    ["met5", 2599.460, 61.630],
-    ["met5", 2599.460, 89.230],
-    ["met5", 2599.460, 116.830],
-    ["met5", 2599.460, 144.430],
-    ["met5", 2599.460, 172.030],
-    ["met5", 2599.460, 199.630],
-    ["met5", 2599.460, 227.230],
-    ["met5", 2599.460, 254.830],
-    ["met5", 2599.460, 282.430],
-    ["met5", 2599.460, 310.030],
-    ["met5", 2599.460, 337.630],
-    ["met5", 2599.460, 365.230],
-    ["met5", 2599.460, 392.830],
-    ["met5", 2599.460, 420.430],
-    ["met5", 2599.460, 448.030],
-    ["met5", 2599.460, 475.630],
-    ["met5", 2599.460, 503.230],
-    ["met5", 2599.460, 530.830],
-    ["met5", 2599.460, 558.430],
-    ["met5", 2599.460, 586.030],
-    ["met5", 2599.460, 613.630],
-    ["met5", 2599.460, 641.230],
-    ["met5", 2599.460, 668.830],
-    ["met5", 2599.460, 696.430],
-    ["met5", 2599.460, 724.030],
-    ["met5", 2599.460, 751.630],
-    ["met5", 2599.460, 779.230],
-    ["met5", 2599.460, 806.830],
-    ["met5", 2599.460, 834.430],
-    ["met5", 2599.460, 862.030],
-    ["met5", 2599.460, 889.630],
-    ["met5", 2599.460, 917.230],
-    ["met5", 2599.460, 944.830],
-    ["met5", 2599.460, 972.430],
-    ["met5", 2599.460, 1000.030],
-    ["met5", 2599.460, 1027.630],
-    ["met5", 2599.460, 1055.230],
-    ["met5", 2599.460, 1082.830],
-    ["met5", 2599.460, 1110.430],
-    ["met5", 2599.460, 1138.030],
-    ["met5", 2599.460, 1165.630],
-    ["met5", 2599.460, 1193.230],
-    ["met5", 2599.460, 1220.830],
-    ["met5", 2599.460, 1248.430],
-    ["met5", 2599.460, 1276.030],
-    ["met5", 2599.460, 1303.630],
-    ["met5", 2599.460, 1331.230],
-    ["met5", 2599.460, 1358.830],
-    ["met5", 2599.460, 1386.430],
-    ["met5", 2599.460, 1414.030],
-    ["met5", 2599.460, 1441.630],
-    ["met5", 2599.460, 1469.230],
-    ["met5", 2599.460, 1496.830],
-    ["met5", 2599.460, 1524.430],
-    ["met5", 2599.460, 1552.030],
-    ["met5", 2599.460, 1579.630],
-    ["met5", 2599.460, 1607.230],
-    ["met5", 2599.460, 1634.830],
-    ["met5", 2599.460, 1662.430],
-    ["met5", 2599.460, 1690.030],
-    ["met5", 2599.460, 1717.630],
-    ["met5", 2599.460, 1745.230],
-    ["met5", 2599.460, 1772.830],
-    ["met5", 2599.460, 1800.430],
-    ["met5", 2599.460, 1828.030],
+    ["met5", 2601.300, 34.030],
+    ["met5", 2601.300, 61.630],
+    ["met5", 2601.300, 89.230],
+    ["met5", 2601.300, 116.830],
+    ["met5", 2601.300, 144.430],
+    ["met5", 2601.300, 172.030],
+    ["met5", 2601.300, 199.630],
+    ["met5", 2601.300, 227.230],
+    ["met5", 2601.300, 254.830],
+    ["met5", 2601.300, 282.430],
+    ["met5", 2601.300, 310.030],
+    ["met5", 2601.300, 337.630],
+    ["met5", 2601.300, 365.230],
+    ["met5", 2601.300, 392.830],
+    ["met5", 2601.300, 420.430],
+    ["met5", 2601.300, 448.030],
+    ["met5", 2601.300, 475.630],
+    ["met5", 2601.300, 503.230],
+    ["met5", 2601.300, 530.830],
+    ["met5", 2601.300, 558.430],
+    ["met5", 2601.300, 586.030],
+    ["met5", 2601.300, 613.630],
+    ["met5", 2601.300, 641.230],
+    ["met5", 2601.300, 668.830],
+    ["met5", 2601.300, 696.430],
+    ["met5", 2601.300, 724.030],
+    ["met5", 2601.300, 751.630],
+    ["met5", 2601.300, 779.230],
+    ["met5", 2601.300, 806.830],
+    ["met5", 2601.300, 834.430],
+    ["met5", 2601.300, 862.030],
+    ["met5", 2601.300, 889.630],
+    ["met5", 2601.300, 917.230],
+    ["met5", 2601.300, 944.830],
+    ["met5", 2601.300, 972.430],
+    ["met5", 2601.300, 1000.030],
+    ["met5", 2601.300, 1027.630],
+    ["met5", 2601.300, 1055.230],
+    ["met5", 2601.300, 1082.830],
+    ["met5", 2601.300, 1110.430],
+    ["met5", 2601.300, 1138.030],
+    ["met5", 2601.300, 1165.630],
+    ["met5", 2601.300, 1193.230],
+    ["met5", 2601.300, 1220.830],
+    ["met5", 2601.300, 1248.430],
+    ["met5", 2601.300, 1276.030],
+    ["met5", 2601.300, 1303.630],
+    ["met5", 2601.300, 1331.230],
+    ["met5", 2601.300, 1358.830],
+    ["met5", 2601.300, 1386.430],
+    ["met5", 2601.300, 1414.030],
+    ["met5", 2601.300, 1441.630],
+    ["met5", 2601.300, 1469.230],
+    ["met5", 2601.300, 1496.830],
+    ["met5", 2601.300, 1524.430],
+    ["met5", 2601.300, 1552.030],
+    ["met5", 2601.300, 1579.630],
+    ["met5", 2601.300, 1607.230],
+    ["met5", 2601.300, 1634.830],
+    ["met5", 2601.300, 1662.430],
+    ["met5", 2601.300, 1690.030],
+    ["met5", 2601.300, 1717.630],
+    ["met5", 2601.300, 1745.230],
+    ["met5", 2601.300, 1772.830],
+    ["met5", 2601.300, 1800.430],
+    ["met5", 2601.300, 1828.030],
 ]
 sources.VSS = [
     ["met5", 0.000, 30.630],
@@ -202,71 +202,71 @@ sources.VSS = [
     ["met5", 0.000, 1797.030],
     ["met5", 0.000, 1824.630],
     ["met5", 0.000, 1852.230],
-    ["met5", 2599.460, 30.630],
-    ["met5", 2599.460, 58.230],
-    ["met5", 2599.460, 85.830],
-    ["met5", 2599.460, 113.430],
-    ["met5", 2599.460, 141.030],
-    ["met5", 2599.460, 168.630],
-    ["met5", 2599.460, 196.230],
-    ["met5", 2599.460, 223.830],
-    ["met5", 2599.460, 251.430],
-    ["met5", 2599.460, 279.030],
-    ["met5", 2599.460, 306.630],
-    ["met5", 2599.460, 334.230],
-    ["met5", 2599.460, 361.830],
-    ["met5", 2599.460, 389.430],
-    ["met5", 2599.460, 417.030],
-    ["met5", 2599.460, 444.630],
-    ["met5", 2599.460, 472.230],
-    ["met5", 2599.460, 499.830],
-    ["met5", 2599.460, 527.430],
-    ["met5", 2599.460, 555.030],
-    ["met5", 2599.460, 582.630],
-    ["met5", 2599.460, 610.230],
-    ["met5", 2599.460, 637.830],
-    ["met5", 2599.460, 665.430],
-    ["met5", 2599.460, 693.030],
-    ["met5", 2599.460, 720.630],
-    ["met5", 2599.460, 748.230],
-    ["met5", 2599.460, 775.830],
-    ["met5", 2599.460, 803.430],
-    ["met5", 2599.460, 831.030],
-    ["met5", 2599.460, 858.630],
-    ["met5", 2599.460, 886.230],
-    ["met5", 2599.460, 913.830],
-    ["met5", 2599.460, 941.430],
-    ["met5", 2599.460, 969.030],
-    ["met5", 2599.460, 996.630],
-    ["met5", 2599.460, 1024.230],
-    ["met5", 2599.460, 1051.830],
-    ["met5", 2599.460, 1079.430],
-    ["met5", 2599.460, 1107.030],
-    ["met5", 2599.460, 1134.630],
-    ["met5", 2599.460, 1162.230],
-    ["met5", 2599.460, 1189.830],
-    ["met5", 2599.460, 1217.430],
-    ["met5", 2599.460, 1245.030],
-    ["met5", 2599.460, 1272.630],
-    ["met5", 2599.460, 1300.230],
-    ["met5", 2599.460, 1327.830],
-    ["met5", 2599.460, 1355.430],
-    ["met5", 2599.460, 1383.030],
-    ["met5", 2599.460, 1410.630],
-    ["met5", 2599.460, 1438.230],
-    ["met5", 2599.460, 1465.830],
-    ["met5", 2599.460, 1493.430],
-    ["met5", 2599.460, 1521.030],
-    ["met5", 2599.460, 1548.630],
-    ["met5", 2599.460, 1576.230],
-    ["met5", 2599.460, 1603.830],
-    ["met5", 2599.460, 1631.430],
-    ["met5", 2599.460, 1659.030],
-    ["met5", 2599.460, 1686.630],
-    ["met5", 2599.460, 1714.230],
-    ["met5", 2599.460, 1741.830],
-    ["met5", 2599.460, 1769.430],
-    ["met5", 2599.460, 1797.030],
-    ["met5", 2599.460, 1824.630],
-    ["met5", 2599.460, 1852.230],
+    ["met5", 2601.300, 30.630],
+    ["met5", 2601.300, 58.230],
+    ["met5", 2601.300, 85.830],
+    ["met5", 2601.300, 113.430],
+    ["met5", 2601.300, 141.030],
+    ["met5", 2601.300, 168.630],
+    ["met5", 2601.300, 196.230],
+    ["met5", 2601.300, 223.830],
+    ["met5", 2601.300, 251.430],
+    ["met5", 2601.300, 279.030],
+    ["met5", 2601.300, 306.630],
+    ["met5", 2601.300, 334.230],
+    ["met5", 2601.300, 361.830],
+    ["met5", 2601.300, 389.430],
+    ["met5", 2601.300, 417.030],
+    ["met5", 2601.300, 444.630],
+    ["met5", 2601.300, 472.230],
+    ["met5", 2601.300, 499.830],
+    ["met5", 2601.300, 527.430],
+    ["met5", 2601.300, 555.030],
+    ["met5", 2601.300, 582.630],
+    ["met5", 2601.300, 610.230],
+    ["met5", 2601.300, 637.830],
+    ["met5", 2601.300, 665.430],
+    ["met5", 2601.300, 693.030],
+    ["met5", 2601.300, 720.630],
+    ["met5", 2601.300, 748.230],
+    ["met5", 2601.300, 775.830],
+    ["met5", 2601.300, 803.430],
+    ["met5", 2601.300, 831.030],
+    ["met5", 2601.300, 858.630],
+    ["met5", 2601.300, 886.230],
+    ["met5", 2601.300, 913.830],
+    ["met5", 2601.300, 941.430],
+    ["met5", 2601.300, 969.030],
+    ["met5", 2601.300, 996.630],
+    ["met5", 2601.300, 1024.230],
+    ["met5", 2601.300, 1051.830],
+    ["met5", 2601.300, 1079.430],
+    ["met5", 2601.300, 1107.030],
+    ["met5", 2601.300, 1134.630],
+    ["met5", 2601.300, 1162.230],
+    ["met5", 2601.300, 1189.830],
+    ["met5", 2601.300, 1217.430],
+    ["met5", 2601.300, 1245.030],
+    ["met5", 2601.300, 1272.630],
+    ["met5", 2601.300, 1300.230],
+    ["met5", 2601.300, 1327.830],
+    ["met5", 2601.300, 1355.430],
+    ["met5", 2601.300, 1383.030],
+    ["met5", 2601.300, 1410.630],
+    ["met5", 2601.300, 1438.230],
+    ["met5", 2601.300, 1465.830],
+    ["met5", 2601.300, 1493.430],
+    ["met5", 2601.300, 1521.030],
+    ["met5", 2601.300, 1548.630],
+    ["met5", 2601.300, 1576.230],
+    ["met5", 2601.300, 1603.830],
+    ["met5", 2601.300, 1631.430],
+    ["met5", 2601.300, 1659.030],
+    ["met5", 2601.300, 1686.630],
+    ["met5", 2601.300, 1714.230],
+    ["met5", 2601.300, 1741.830],
+    ["met5", 2601.300, 1769.430],
+    ["met5", 2601.300, 1797.030],
+    ["met5", 2601.300, 1824.630],
+    ["met5", 2601.300, 1852.230],
 ]
