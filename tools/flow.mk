@@ -1,7 +1,7 @@
 # LAYOUT THROUGH PLACEMENT
 # One laypnr run per stage, each reading the database of the stage before. A stage reruns when
 # the content of its scripts, settings or inputs changes, or when an earlier stage did.
-FLOW_DIR := $(BUILD)/flow
+FLOW_DIR := $(LAYOUT_BUILD)/flow
 FLOW_NETLIST ?= $(BUILD)/synth/barbtail_dir.v
 FLOW_SDC ?= constraints/barbtail_dir_85.func.sdc
 FLOW_SDC_ALL := $(FLOW_SDC) constraints/barbtail_dir.func_mode.sdc constraints/barbtail_dir.common.sdc
@@ -46,46 +46,46 @@ global-place: $(FLOW_DIR)/5_global.odb
 scan-stitch: $(FLOW_DIR)/6_stitch.odb
 place: $(FLOW_DIR)/7_place.odb
 
-$(BUILD)/stamps/floorplan.stamp: $(BUILD)/stamps/kit.stamp $(FLOW_NETLIST) FORCE
-	@$(STAMP) $@ flow/settings.tcl $(FLOW_TOOL_OPTIONS) flow/floorplan.tcl flow/pins.tcl flow/pin_positions.tcl $(FLOW_NETLIST) $(FLOW_SDC_ALL) $<
+$(LAYOUT_BUILD)/stamps/floorplan.stamp: $(BUILD)/stamps/kit.stamp $(FLOW_NETLIST) FORCE
+	@$(STAMP) $@ $(FLOW_SETTINGS) $(FLOW_TOOL_OPTIONS) flow/floorplan.tcl flow/pins.tcl $(wildcard $(PIN_POSITIONS_FILE)) $(FLOW_NETLIST) $(FLOW_SDC_ALL) $<
 
-$(BUILD)/stamps/scan_swap.stamp: $(BUILD)/stamps/floorplan.stamp FORCE
-	@$(STAMP) $@ flow/settings.tcl flow/scan_swap.tcl $<
+$(LAYOUT_BUILD)/stamps/scan_swap.stamp: $(LAYOUT_BUILD)/stamps/floorplan.stamp FORCE
+	@$(STAMP) $@ $(FLOW_SETTINGS) flow/scan_swap.tcl $<
 
-$(BUILD)/stamps/rules.stamp: $(BUILD)/stamps/scan_swap.stamp FORCE
-	@$(STAMP) $@ flow/settings.tcl flow/rules.tcl $<
+$(LAYOUT_BUILD)/stamps/rules.stamp: $(LAYOUT_BUILD)/stamps/scan_swap.stamp FORCE
+	@$(STAMP) $@ $(FLOW_SETTINGS) flow/rules.tcl $<
 
-$(BUILD)/stamps/power.stamp: $(BUILD)/stamps/rules.stamp FORCE
-	@$(STAMP) $@ flow/settings.tcl flow/power.tcl $<
+$(LAYOUT_BUILD)/stamps/power.stamp: $(LAYOUT_BUILD)/stamps/rules.stamp FORCE
+	@$(STAMP) $@ $(FLOW_SETTINGS) flow/power.tcl $<
 
-$(BUILD)/stamps/global_place.stamp: $(BUILD)/stamps/power.stamp FORCE
-	@$(STAMP) $@ flow/settings.tcl flow/global_place.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<
+$(LAYOUT_BUILD)/stamps/global_place.stamp: $(LAYOUT_BUILD)/stamps/power.stamp FORCE
+	@$(STAMP) $@ $(FLOW_SETTINGS) flow/global_place.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<
 
-$(BUILD)/stamps/scan_stitch.stamp: $(BUILD)/stamps/global_place.stamp FORCE
-	@$(STAMP) $@ flow/settings.tcl flow/scan_stitch.tcl $<
+$(LAYOUT_BUILD)/stamps/scan_stitch.stamp: $(LAYOUT_BUILD)/stamps/global_place.stamp FORCE
+	@$(STAMP) $@ $(FLOW_SETTINGS) flow/scan_stitch.tcl $<
 
-$(BUILD)/stamps/detail_place.stamp: $(BUILD)/stamps/scan_stitch.stamp FORCE
-	@$(STAMP) $@ flow/settings.tcl flow/detail_place.tcl flow/pins.tcl flow/pin_positions.tcl flow/spares.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<
+$(LAYOUT_BUILD)/stamps/detail_place.stamp: $(LAYOUT_BUILD)/stamps/scan_stitch.stamp FORCE
+	@$(STAMP) $@ $(FLOW_SETTINGS) flow/detail_place.tcl flow/reset_tree.tcl flow/pins.tcl $(wildcard $(PIN_POSITIONS_FILE)) flow/spares.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<
 
-$(FLOW_DIR)/1_floorplan.odb: $(BUILD)/stamps/floorplan.stamp | $(KIT_DIR)/$(SRAM).lef
+$(FLOW_DIR)/1_floorplan.odb: $(LAYOUT_BUILD)/stamps/floorplan.stamp | $(KIT_DIR)/$(SRAM).lef
 	@$(call PNR_RUN,floorplan)
 
-$(FLOW_DIR)/2_scan.odb: $(BUILD)/stamps/scan_swap.stamp | $(FLOW_DIR)/1_floorplan.odb
+$(FLOW_DIR)/2_scan.odb: $(LAYOUT_BUILD)/stamps/scan_swap.stamp | $(FLOW_DIR)/1_floorplan.odb
 	@$(call PNR_RUN,scan_swap)
 
-$(FLOW_DIR)/3_rules.odb: $(BUILD)/stamps/rules.stamp | $(FLOW_DIR)/2_scan.odb
+$(FLOW_DIR)/3_rules.odb: $(LAYOUT_BUILD)/stamps/rules.stamp | $(FLOW_DIR)/2_scan.odb
 	@$(call PNR_RUN,rules)
 
-$(FLOW_DIR)/4_power.odb: $(BUILD)/stamps/power.stamp | $(FLOW_DIR)/3_rules.odb
+$(FLOW_DIR)/4_power.odb: $(LAYOUT_BUILD)/stamps/power.stamp | $(FLOW_DIR)/3_rules.odb
 	@$(call PNR_RUN,power)
 
-$(FLOW_DIR)/5_global.odb: $(BUILD)/stamps/global_place.stamp | $(FLOW_DIR)/4_power.odb
+$(FLOW_DIR)/5_global.odb: $(LAYOUT_BUILD)/stamps/global_place.stamp | $(FLOW_DIR)/4_power.odb
 	@$(call PNR_RUN,global_place)
 
-$(FLOW_DIR)/6_stitch.odb: $(BUILD)/stamps/scan_stitch.stamp | $(FLOW_DIR)/5_global.odb
+$(FLOW_DIR)/6_stitch.odb: $(LAYOUT_BUILD)/stamps/scan_stitch.stamp | $(FLOW_DIR)/5_global.odb
 	@$(call PNR_RUN,scan_stitch)
 
-$(FLOW_DIR)/7_place.odb: $(BUILD)/stamps/detail_place.stamp | $(FLOW_DIR)/6_stitch.odb
+$(FLOW_DIR)/7_place.odb: $(LAYOUT_BUILD)/stamps/detail_place.stamp | $(FLOW_DIR)/6_stitch.odb
 	@$(call PNR_RUN,detail_place)
 	@sed -n 's/^placed worst/place: worst/p' $(FLOW_DIR)/logs/detail_place.log
 
@@ -98,40 +98,40 @@ detail-route: $(FLOW_DIR)/10_detail_route.odb
 eco: $(FLOW_DIR)/11_eco.odb
 finish: $(FLOW_DIR)/barbtail_dir.final.def
 
-$(BUILD)/stamps/cts.stamp: $(BUILD)/stamps/detail_place.stamp FORCE
-	@$(STAMP) $@ flow/settings.tcl $(FLOW_TOOL_OPTIONS) flow/cts.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<
+$(LAYOUT_BUILD)/stamps/cts.stamp: $(LAYOUT_BUILD)/stamps/detail_place.stamp FORCE
+	@$(STAMP) $@ $(FLOW_SETTINGS) $(FLOW_TOOL_OPTIONS) flow/cts.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<
 
-$(BUILD)/stamps/global_route.stamp: $(BUILD)/stamps/cts.stamp FORCE
-	@$(STAMP) $@ flow/settings.tcl $(FLOW_TOOL_OPTIONS) flow/global_route.tcl flow/clock_nets.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<
+$(LAYOUT_BUILD)/stamps/global_route.stamp: $(LAYOUT_BUILD)/stamps/cts.stamp FORCE
+	@$(STAMP) $@ $(FLOW_SETTINGS) $(FLOW_TOOL_OPTIONS) flow/global_route.tcl flow/clock_nets.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<
 
-$(BUILD)/stamps/detail_route.stamp: $(BUILD)/stamps/global_route.stamp FORCE
-	@$(STAMP) $@ flow/settings.tcl $(FLOW_TOOL_OPTIONS) flow/detail_route.tcl flow/clock_nets.tcl $<
+$(LAYOUT_BUILD)/stamps/detail_route.stamp: $(LAYOUT_BUILD)/stamps/global_route.stamp FORCE
+	@$(STAMP) $@ $(FLOW_SETTINGS) $(FLOW_TOOL_OPTIONS) flow/detail_route.tcl flow/clock_nets.tcl $<
 
-$(BUILD)/stamps/eco.stamp: $(BUILD)/stamps/detail_route.stamp FORCE
-	@$(STAMP) $@ flow/settings.tcl $(FLOW_TOOL_OPTIONS) flow/eco.tcl flow/clock_nets.tcl flow/timing.tcl flow/parasitics.tcl \
+$(LAYOUT_BUILD)/stamps/eco.stamp: $(LAYOUT_BUILD)/stamps/detail_route.stamp FORCE
+	@$(STAMP) $@ $(FLOW_SETTINGS) $(FLOW_TOOL_OPTIONS) flow/eco.tcl flow/clock_nets.tcl flow/timing.tcl flow/parasitics.tcl \
 	    flow/extract.tcl $(FLOW_SDC_ALL) $<
 
-$(BUILD)/stamps/finish.stamp: $(BUILD)/stamps/eco.stamp FORCE
-	@$(STAMP) $@ flow/settings.tcl $(FLOW_TOOL_OPTIONS) flow/finish.tcl flow/timing.tcl flow/parasitics.tcl flow/extract.tcl \
+$(LAYOUT_BUILD)/stamps/finish.stamp: $(LAYOUT_BUILD)/stamps/eco.stamp FORCE
+	@$(STAMP) $@ $(FLOW_SETTINGS) $(FLOW_TOOL_OPTIONS) flow/finish.tcl flow/timing.tcl flow/parasitics.tcl flow/extract.tcl \
 	    $(FLOW_SDC_ALL) $<
 
-$(FLOW_DIR)/8_cts.odb: $(BUILD)/stamps/cts.stamp | $(FLOW_DIR)/7_place.odb
+$(FLOW_DIR)/8_cts.odb: $(LAYOUT_BUILD)/stamps/cts.stamp | $(FLOW_DIR)/7_place.odb
 	@$(call PNR_RUN,cts)
 	@grep '^cts worst' $(FLOW_DIR)/logs/cts.log
 
-$(FLOW_DIR)/9_global_route.odb: $(BUILD)/stamps/global_route.stamp | $(FLOW_DIR)/8_cts.odb
+$(FLOW_DIR)/9_global_route.odb: $(LAYOUT_BUILD)/stamps/global_route.stamp | $(FLOW_DIR)/8_cts.odb
 	@$(call PNR_RUN,global_route)
 	@grep '^global route worst' $(FLOW_DIR)/logs/global_route.log
 
-$(FLOW_DIR)/10_detail_route.odb: $(BUILD)/stamps/detail_route.stamp | $(FLOW_DIR)/9_global_route.odb
+$(FLOW_DIR)/10_detail_route.odb: $(LAYOUT_BUILD)/stamps/detail_route.stamp | $(FLOW_DIR)/9_global_route.odb
 	@$(call PNR_RUN,detail_route)
 	@grep '^detail route' $(FLOW_DIR)/logs/detail_route.log
 
-$(FLOW_DIR)/11_eco.odb: $(BUILD)/stamps/eco.stamp | $(FLOW_DIR)/10_detail_route.odb
+$(FLOW_DIR)/11_eco.odb: $(LAYOUT_BUILD)/stamps/eco.stamp | $(FLOW_DIR)/10_detail_route.odb
 	@$(call PNR_RUN,eco)
 	@grep '^eco setup' $(FLOW_DIR)/logs/eco.log
 
-$(FLOW_DIR)/barbtail_dir.final.def: $(BUILD)/stamps/finish.stamp | $(FLOW_DIR)/11_eco.odb
+$(FLOW_DIR)/barbtail_dir.final.def: $(LAYOUT_BUILD)/stamps/finish.stamp | $(FLOW_DIR)/11_eco.odb
 	@$(call PNR_RUN,finish)
 	@grep '^final' $(FLOW_DIR)/logs/finish.log
 
@@ -168,12 +168,12 @@ trial-route: $(FLOW_DIR)/7_place.odb
 .PHONY: layout-image routed-image congestion-image
 
 layout-image: $(FLOW_DIR)/7_place.odb
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/barbtail_dir.place.def IMAGE_PNG=doc/images/barbtail_dir_placed.png \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/barbtail_dir.place.def IMAGE_PNG=doc/images/$(LAYOUT_CONFIG)_placed.png \
 	IMAGE_WIDTH=900 IMAGE_COLOURS=64 KIT_VIEWS=$(KIT_DIR) openroad -no_init -exit scripts/layout_image.tcl \
 	    > $(FLOW_DIR)/logs/layout_image.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/layout_image.log; exit 1; }
 
 routed-image: $(FLOW_DIR)/barbtail_dir.final.def
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/barbtail_dir.final.def IMAGE_PNG=doc/images/barbtail_dir_routed.png \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/barbtail_dir.final.def IMAGE_PNG=doc/images/$(LAYOUT_CONFIG)_routed.png \
 	IMAGE_WIDTH=900 IMAGE_COLOURS=64 IMAGE_ROUTED=1 KIT_VIEWS=$(KIT_DIR) openroad -no_init -exit scripts/layout_image.tcl \
 	    > $(FLOW_DIR)/logs/routed_image.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/routed_image.log; exit 1; }
 

@@ -21,10 +21,15 @@ proc route_first_options {nets} {
 # only buffers the reset nets and the core has room. At normal effort the repair stopped short on
 # the second 85 MHz layout (80 ends at -0.867 ns, RSZ-9933), at the default price and at 20; at
 # high effort it reached +0.016 ns on the same database.
+# An outline whose reset_bound_effort is normal repairs at the router's defaults.
 proc reset_bound_repair_begin {} {
-    set_opt_config -area_per_period 20 -effort high
+    if {$::reset_bound_effort eq "high"} {
+        set_opt_config -area_per_period 20 -effort high
+    }
 }
 
 proc reset_bound_repair_end {} {
-    reset_opt_config -area_per_period -effort
+    if {$::reset_bound_effort eq "high"} {
+        reset_opt_config -area_per_period -effort
+    }
 }

@@ -3,9 +3,9 @@
 # unknown start. The flops get a unit clock-to-output delay (1 ns) because the models give clock
 # buffers, the clock mux and clock gates none, so a flop whose clock arrives a few zero-delay steps
 # late would otherwise take its neighbour's new value.
-NETLIST ?= $(BUILD)/flow/barbtail_dir.final.v
-CHAIN_REPORT ?= $(BUILD)/flow/reports/scan_chains.rpt
-GATESIM_DIR := $(BUILD)/gatesim
+NETLIST ?= $(LAYOUT_BUILD)/flow/barbtail_dir.final.v
+CHAIN_REPORT ?= $(LAYOUT_BUILD)/flow/reports/scan_chains.rpt
+GATESIM_DIR := $(LAYOUT_BUILD)/gatesim
 GATESIM_THREADS ?= 4
 GATESIM_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 GATESIM_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
