@@ -30,6 +30,7 @@ set_placement_padding -masters [[odb::dbStringProperty_find $block padded_master
 
 # PINS AND PLACEMENT
 # The scan pins now have loads, so every pin is placed again from the first placement.
+set pin_step placement
 source flow/pins.tcl
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 

@@ -425,6 +425,56 @@ foreach line [split $limit_report "\n"] {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
+    set net [$iterm getNet]
+    if {$master eq $clock_buffer_largest && [$net getSigType] eq "CLOCK" && ![dict exists $resized [$inst getName]]} {
+        # A clock net whose driver is already of the largest size, such as one that the split
+        # leaves above made longer, gets a second driver of that size on the same input. It
+        # takes the half of the loads on the far side of the median of their longer spread.
+        set loads {}
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                set box [[$load getInst] getBBox]
+                lappend loads [list $load [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+            }
+        }
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set sorted [lsort -real -index $index $loads]
+        set half [expr {[llength $sorted] / 2}]
+        set box [$inst getBBox]
+        set driver_at [expr {([$box [expr {$index == 1 ? "xMin" : "yMin"}]]) / double($dbu)}]
+        set low [lrange $sorted 0 [expr {$half - 1}]]
+        set high [lrange $sorted $half end]
+        set far [expr {abs([lindex [lindex $low 0] $index] - $driver_at) > abs([lindex [lindex $high end] $index] - $driver_at) ? $low : $high}]
+        set clone [odb::dbInst_create $block $largest_buffer "[$inst getName]_clone"]
+        set clone_net [odb::dbNet_create $block "[$net getName]_clone"]
+        $clone_net setSigType CLOCK
+        set input_net [[$inst findITerm A] getNet]
+        [$clone findITerm A] connect $input_net
+        [$clone findITerm X] connect $clone_net
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $far {
+            lassign $load load_iterm x y
+            $load_iterm disconnect
+            $load_iterm connect $clone_net
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        $clone setLocation [expr {round($sum_x / [llength $far] * $dbu)}] [expr {round($sum_y / [llength $far] * $dbu)}]
+        $clone setPlacementStatus PLACED
+        dict set resized [$inst getName] $master
+        dict set resized [$clone getName] $clock_buffer_largest
+        foreach changed [list $net $input_net] {
+            if {[$changed getWire] ne "NULL"} {
+                odb::dbWire_destroy [$changed getWire]
+            }
+        }
+        puts "limit fault at $pin_name: driver [$inst getName] ($master) cloned, [llength $far] of [llength $loads] loads moved"
+        continue
+    }
     if {![regexp {^(sky130_fd_sc_hd__(?:buf|inv|clkbuf|clkinv))_[0-9]+$} $master -> family]
             || $master eq "${family}_16" || [dict exists $resized [$inst getName]]} {
         puts "limit fault at $pin_name: driver [$inst getName] ($master) left as it is"
@@ -445,6 +495,7 @@ if {[dict size $resized] > 0} {
             $inst setPlacementStatus LOCKED
         }
     }
+    global_connect
     global_route -start_incremental
     detailed_placement -max_displacement $max_displacement
     foreach inst [$block getInsts] {

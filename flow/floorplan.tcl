@@ -241,6 +241,7 @@ soft_blockage $east_left [expr {$lower_y + $macro_height}] $east_right $upper_y
 tapcell -distance $tap_distance -tapcell_master $tap_master -halo_width_x 0 -halo_width_y 0
 
 # PINS
+set pin_step floorplan
 source flow/pins.tcl
 
 # REPORT

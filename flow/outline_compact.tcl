@@ -13,9 +13,11 @@ set target_utilization 0.55      ;# (cells at floorplan + macros) / core, refere
 
 # PINS
 # Each core's pins get a third of the centre band between the macro groups, so that its queues
-# sit in the band and not in the narrow bands beside the groups.
+# sit in the band and not in the narrow bands beside the groups. The pins are placed in those
+# windows for the first placement and then kept where the layout route-c-d has them.
 set core_pin_windows band
-set pin_positions_file {}
+set pin_positions_file flow/pin_positions_compact.tcl
+set pin_positions_from placement
 
 # PLACEMENT
 # The start is about 61 % as placed with this netlist, and routing allows about 68 % at the end.
@@ -29,6 +31,7 @@ set place_density 0.40
 set place_options {-routability_driven}
 
 # CLOCK TREE
+set sink_cluster_diameter 350    ;# um, registers under one leaf
 set gate_copy_patterns {}
 
 # RESET TREES

@@ -14,6 +14,7 @@ set target_utilization 0.45      ;# (cells at floorplan + macros) / core, refere
 # that a release that changes no port keeps the chip's pins (empty: place them from the placement).
 set core_pin_windows thirds
 set pin_positions_file flow/pin_positions.tcl
+set pin_positions_from floorplan
 
 # PLACEMENT
 # The clock tree and repair add 7 to 10 points after placement, and about 68 % is the most
@@ -23,6 +24,7 @@ set place_density 0.45          ;# 0.50 crowded the centre band at the east chan
 set place_options {}
 
 # CLOCK TREE
+set sink_cluster_diameter 350    ;# um, registers under one leaf
 # The tracker's entry and request gates, whose enables end the pick path (the worst endpoints at
 # 85 MHz before copies). Copies of every register-only gate (660) cost 4.3 mW of clock power.
 set gate_copy_patterns {u_tracker.g_entry*.u_entry.u_gate.u_cell u_tracker.g_entry*.u_entry.u_request_gate.u_cell}

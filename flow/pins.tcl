@@ -82,8 +82,11 @@ if {$loose ne {}} {
 # With a pin position file the pins keep the places of the released layout that it was written
 # from, so that a release that changes no port keeps the chip's pins; the side regions above then
 # serve only the check that every port has a side. Without the file, the pins are placed from
-# the placement.
-if {$pin_positions_file eq ""} {
+# the placement. An outline whose pin_positions_from is placement places its pins in the windows
+# for the first placement, as the layout that the file was written from did, and takes the file
+# from the detailed placement on.
+set pins_from_file [expr {$pin_positions_file ne "" && ($pin_step eq "placement" || $pin_positions_from eq "floorplan")}]
+if {!$pins_from_file} {
     place_pins -hor_layers $pin_layer_we -ver_layers $pin_layer_ns \
         -corner_avoidance $pin_corner_keepout -min_distance 2 -min_distance_in_tracks
 } else {

@@ -129,7 +129,6 @@ set clock_gate_pattern *__sdlclkp_*
 set leaf_slew_aim 0.22           ;# ns at ss on the estimate, register clock pins
 set leaf_slew_ceiling 0.23       ;# ns at ss on routed wires; above it the ECO upsizes the leaf (0.138 ns at tt)
 set sink_cluster_size 48
-set sink_cluster_diameter 350    ;# um
 set gate_copy_size 48            ;# registers behind one copy of a clock gate, as a leaf
 set gate_copy_span 350           ;# um, width plus height of the registers behind one copy
 set gate_copy_cell sky130_fd_sc_hd__sdlclkp_2

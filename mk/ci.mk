@@ -11,7 +11,8 @@ PLACED_DEF ?= $(BUILD)/flow/barbtail_dir.place.def
 PLACED_DEF_COMPACT ?= $(BUILD)/compact/flow/barbtail_dir.place.def
 CI_NETLIST := $(BUILD)/flow/barbtail_dir.place.v
 CI_STEPS := gate-check design-bench design-85 design-compact synth place equivalence equivalence-synth early early-85 \
-            floorplan place-compact early-compact floorplan-compact scan-shift reset-x bench foreign-case grade-design
+            floorplan full-placement place-compact early-compact floorplan-compact scan-shift reset-x bench foreign-case \
+            grade-design
 SIGNOFF_CONFIG := signoff/barbtail_dir.toml
 SIGNOFF_CONFIG_85 := signoff/barbtail_dir_85.toml
 SIGNOFF_CONFIG_COMPACT := signoff/barbtail_dir_compact.toml
@@ -30,6 +31,7 @@ CI_SIDE_THREADS ?= 6
 CI_AFTER_place := synth
 CI_AFTER_equivalence := place
 CI_AFTER_equivalence-synth := equivalence
+CI_AFTER_full-placement := place-compact
 CI_AFTER_place-compact := equivalence-synth
 CI_AFTER_scan-shift := place-compact
 CI_AFTER_reset-x := scan-shift
@@ -125,6 +127,9 @@ ci-early-85:
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan
 
+ci-full-placement:
+	$(MAKE) --no-print-directory check-full-placement check-full-placement-case
+
 ci-place-compact:
 	$(MAKE) --no-print-directory LAYOUT=compact $(CI_PLACE_TARGET)
 
@@ -146,7 +151,26 @@ ci-bench:
 	$(MAKE) --no-print-directory bench
 
 ci-foreign-case:
-	$(MAKE) --no-print-directory bench-foreign-case
+	$(MAKE) --no-print-directory bench-foreign-case bench-one-hot-case
 
 ci-grade-design:
 	$(MAKE) --no-print-directory check-grade-design check-grade-design-case
+
+# FULL OUTLINE
+# Both outlines share the scripts, so a change made for the compact one must leave the full one as
+# it was. Its placed DEF must be byte for byte that of release 1.3 (route-85-f, placed at 8 threads),
+# and a DEF of the other outline must fail the comparison.
+FULL_PLACEMENT_SHA256 := e41dad4753cb111e7e6ade22cb9db8da1f841b2ac66b0fceb5773e1c6c05ce52
+
+.PHONY: check-full-placement check-full-placement-case
+check-full-placement:
+	@test -f $(PLACED_DEF) || { echo "check-full-placement: no placed DEF $(PLACED_DEF)"; exit 1; }
+	@sum=$$(sha256sum $(PLACED_DEF) | cut -d' ' -f1); \
+	    test "$$sum" = "$(FULL_PLACEMENT_SHA256)" \
+	    || { echo "check-full-placement: $(PLACED_DEF) is $$sum, not release 1.3's placement"; exit 1; }
+	@echo "check-full-placement: $(PLACED_DEF) is release 1.3's placement"
+
+check-full-placement-case:
+	@! $(MAKE) --no-print-directory check-full-placement PLACED_DEF=$(PLACED_DEF_COMPACT) > $(CI_DIR)/full_placement_case.log 2>&1 \
+	    || { echo "check-full-placement-case: the compact outline's DEF passed"; exit 1; }
+	@grep -m1 'not release 1.3' $(CI_DIR)/full_placement_case.log

@@ -37,8 +37,9 @@ $(addprefix signoff-compact-,$(SIGNOFF_LAYOUT_STEPS)):
 signoff-layout:
 	$(MAKE) --no-print-directory finish gds
 
+# The compact outline has no gate copies, so its case has nothing to move.
 signoff-equivalence:
-	$(MAKE) --no-print-directory equivalence-final gate-copies-case
+	$(MAKE) --no-print-directory equivalence-final $(if $(filter full,$(LAYOUT)),gate-copies-case)
 
 # The views' sessions take one thread each, so three run side by side.
 signoff-handoff:
@@ -140,3 +141,10 @@ worst-path-table:
 	@python3 scripts/worst_path_table.py $(SIGNOFF_OUT)/timing > $(BUILD)/worst_path_table.rst \
 	    || { cat $(BUILD)/worst_path_table.rst; exit 1; }
 	@tail -1 $(BUILD)/worst_path_table.rst
+
+# The mode, corner and pair of register clock pins that give sign-off's clock_skew_ns, read from
+# the clock pin latencies of the last whole sign-off run of the layout's configuration.
+.PHONY: skew-pair
+skew-pair:
+	@python3 scripts/skew_pair.py $(SIGNOFF_OUT) > $(LAYOUT_BUILD)/skew_pair.txt || { cat $(LAYOUT_BUILD)/skew_pair.txt; exit 1; }
+	@grep 'largest' $(LAYOUT_BUILD)/skew_pair.txt
