@@ -391,11 +391,24 @@ foreach inst [$block getInsts] {
 }
 global_route -end_incremental
 
+# A route of the ECO's few changed nets can stop with violations left where the band is crowded
+# (76 at two macro corners of the compact outline). They are mended on the routed design then.
+proc mend_left_violations {report} {
+    set left 0
+    if {[file exists $report]} {
+        set left [llength [regexp -all -inline {violation type} [read [open $report]]]]
+    }
+    if {$left > 0} {
+        puts "eco route: $left violations left, mended to [mend_routing]"
+    }
+}
+
 lassign [split $signal_layers -] bottom_layer top_layer
 set route_args [list -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -droute_end_iter $route_iterations -verbose 1]
 detailed_route {*}$route_args
 repair_trunk_access $block [clock_trunk_nets $block [list $core_clock_port $ring_clock_port]] $route_args
+mend_left_violations $report_dir/eco_drc.rpt
 check_antennas -report_file $report_dir/eco_antennas.rpt
 
 write_def $build_dir/$design.eco_output.def
@@ -506,6 +519,7 @@ if {[dict size $resized] > 0} {
     global_route -end_incremental
     detailed_route {*}$route_args
     repair_trunk_access $block [clock_trunk_nets $block [list $core_clock_port $ring_clock_port]] $route_args
+    mend_left_violations $report_dir/eco_drc.rpt
     check_antennas -report_file $report_dir/eco_antennas.rpt
 
     write_def $build_dir/$design.eco_output.def

@@ -32,6 +32,10 @@ set place_options {-routability_driven}
 
 # CLOCK TREE
 set sink_cluster_diameter 350    ;# um, registers under one leaf
+# The 85 MHz grade's copies of the tracker's 48 entry and request gates are not used: at
+# 12.82 ns no path calls for them, and with them the compact's ECO left setup at -0.576 ns and
+# 123 route faults (route-c-f). Without them the tree has more buffers than the limit
+# (1,658 against 1,500 on route-c-e).
 set gate_copy_patterns {}
 
 # RESET TREES

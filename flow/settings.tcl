@@ -163,6 +163,12 @@ proc keep_nets_on_layers {layers nets} {
 proc route_first_options {nets} {
     return {}
 }
+# Mends the violations that a route left and returns the count left. The plain router has no such
+# step, and the violations stay for the checks to find.
+proc mend_routing {} {
+    puts "WARNING: no step that mends a route in this router"
+    return unknown
+}
 # The repair of the resets' bound in shift runs at the repair's own price of area.
 proc reset_bound_repair_begin {} {}
 proc reset_bound_repair_end {} {}

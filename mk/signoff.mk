@@ -148,3 +148,11 @@ worst-path-table:
 skew-pair:
 	@python3 scripts/skew_pair.py $(SIGNOFF_OUT) > $(LAYOUT_BUILD)/skew_pair.txt || { cat $(LAYOUT_BUILD)/skew_pair.txt; exit 1; }
 	@grep 'largest' $(LAYOUT_BUILD)/skew_pair.txt
+
+# Cell area inside and outside the centre band and the planned reset trees of the final layout,
+# for the run record.
+.PHONY: band-report
+band-report:
+	@KIT_VIEWS=$(BUILD)/kit FLOW_BUILD=$(LAYOUT_BUILD)/flow openroad -no_init -exit scripts/band_report.tcl \
+	    > $(LAYOUT_BUILD)/band_report.txt 2>&1 || { tail -5 $(LAYOUT_BUILD)/band_report.txt; exit 1; }
+	@grep -E '^(band|reset trees):' $(LAYOUT_BUILD)/band_report.txt
