@@ -33,3 +33,8 @@ proc reset_bound_repair_end {} {
         reset_opt_config -area_per_period -effort
     }
 }
+
+# Violations left by a route are mended on the routed design, which returns the count left.
+proc mend_routing {} {
+    return [finish_route]
+}
