@@ -794,10 +794,9 @@ runs (``route-85-a`` and ``-b``), and G13 was then seen on ``route-85-b``.
      - The one-hot read pointer must reset to 8'h01, and an all-zero or
        two-hot pointer would give wrong heads without an error.
      - L
-     - It resets to 8'h01. No one-hot assertion was added, since the bench is
-       locked. The bench's runs from random register values after reset and
-       the mutant runs cover the pointer.
-     - sign-off's bench, coverage and mutants (open: no assertion)
+     - It resets to 8'h01. Release 1.3 added no assertion, since the bench is
+       locked. Release 1.4 adds one in the RTL, outside synthesis (R1.3-e).
+     - sign-off's bench, coverage and mutants; ``make bench-one-hot-case``
    * - G16
      - The grade's budget table left out the macro and pipeline paths and the
        macro's pulse width at 5.88 ns.

@@ -153,6 +153,19 @@ input and output delay that the integration notes define for the channel:
 Every cycle count in this note holds in both grades. The ring, the resets,
 scan shift and ``slice_id`` do not depend on the grade.
 
+Compact outline
+---------------
+
+A cost-down chip takes the block in a compact outline (2601.30 um by
+1865.92 um), signed off as ``barbtail_dir_compact`` at 78 MHz only. It is
+the same cell ``barbtail_dir`` from the same netlist, so its ports, their
+behaviour and every cycle count in this note are as above, with ``clk`` at
+12.82 ns and the 78 MHz budgets (5.8 ns on the core channels, 5.1 ns on the
+L2 ports). It must not be run at the 85 MHz grade's period. Its abstract,
+pin positions, supply feed points, clock insertion and interface timing are
+its own, and the integration notes give them. A chip uses the full outline
+or the compact outline, never views of one with the layout of the other.
+
 Field layouts
 -------------
 

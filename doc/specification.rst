@@ -1154,6 +1154,184 @@ falls. Dynamic power and IR drop at 85 MHz rise with the clock, by about 9%
 unit gate is open, where they ran only while the entry gate was open, which
 adds clock power on top.
 
+Compact derivative
+------------------
+
+A cost-down MCU derivative gives each directory slice a slot of at most
+4,900,000 um2 of die. The same synthesized netlist is laid out a second time
+in a compact outline and signed off as ``barbtail_dir_compact`` against the
+product's limits at 78 MHz, with the slot as its die goal. The floorplan
+onward (outline, macros, pins, grid, placement, scan order, tree, route and
+views) is the derivative's own. The product and the 85 MHz grade stay on the
+full outline, which the shared scripts still build byte for byte as release
+1.3's layout.
+
+Outline
+~~~~~~~
+
+Both outlines come from one formula with the frozen cell area of the full
+outline's derivation (336,441 um2 of cells and 2,276,332 um2 of macros), at
+1.4:1 and a margin of 10 um rounded up to 22 sites and 4 rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - full outline
+     - compact outline
+   * - starting utilization
+     - 45%
+     - 55%
+   * - core area from the formula
+     - 5.806 mm2
+     - 4.750 mm2
+   * - core
+     - 6198 sites by 749 rows, 2851.08 um by 2037.28 um
+     - 5611 sites by 678 rows, 2581.06 um by 1844.16 um, 1.40:1
+   * - die
+     - 2871.32 um by 2059.04 um, 5,912,163 um2
+     - 2601.30 um by 1865.92 um, 4,853,817 um2
+   * - utilization at floorplan with release 1.3's netlist (369,234 um2 of cells)
+     - 45.55%
+     - 55.58%
+
+The formula gives 5607 sites. The east group's face toward the centre band
+then lies 3.79 um into a global routing cell (6.9 um), and that strip beside
+the read pins was the hottest spot of the trial route. The floorplan stage
+refuses a band face that lies more than 0.9 um from the nearest edge of a
+routing cell. Macro positions repeat every reserved period (3.68 um), so the
+nearest clean position of the east group is 0.57 um past a cell edge, which
+needs 5611 sites. A core of 5663 sites (the slot allows 5664) put the face
+1.95 um into a cell and overflowed there in global routing (runs in the run
+record Compact derivative).
+
+Floorplan as placed
+~~~~~~~~~~~~~~~~~~~
+
+The data-flow plan of the full outline stays: a 2x2 group per bank on the
+west and east, channels of at least 60 um (read channels 61.86 um, middle
+channels 62.1 um, edge channels 61.75 um on the west and 60.37 um on the
+east), rows on the 27.6 um strap pitch under the macros' supply bands, and
+each macro x clear of the reserved tracks (0.98 um of clearance on every
+column, as the floorplan stage reports it). What shrinks is the centre band, from 937.7 um to
+669.1 um wide, and the north and south bands.
+
+.. list-table:: Compact floorplan (die coordinates, um)
+   :header-rows: 1
+
+   * - region
+     - x
+     - y
+   * - west edge channel
+     - 10.1 to 71.9
+     - whole height
+   * - bank 0 outer column, read channel, inner column
+     - 71.9 to 488.4, 488.4 to 550.3, 550.3 to 966.8
+     - 221.6 to 1649.9
+   * - centre band
+     - 966.8 to 1635.9
+     - whole height
+   * - bank 1 inner column, read channel, outer column
+     - 1635.9 to 2052.4, 2052.4 to 2114.3, 2114.3 to 2530.8
+     - 221.6 to 1649.9
+   * - east edge channel
+     - 2530.8 to 2591.2
+     - whole height
+   * - south band, bottom row, middle channel, top row, north band
+     - whole width
+     - 10.9 to 221.6, 221.6 to 904.7, 904.7 to 966.8, 966.8 to 1649.9, 1649.9 to 1855.0
+
+Each core's 96 pins lie in its own third of the centre band on the north or
+south edge, cores 0 and 3 at the west (x 966.8 to 1189.8, 1189.8 to 1412.9
+and 1412.9 to 1635.9 um), so that its queues sit in the band and not in the
+narrow bands beside the groups. The L2 pins on the east edge and the clock,
+reset and ring pins on the west edge lie in a 240 um window centred on the
+die, over the middle channel. The pins are placed in those windows for the
+first placement and from the detailed placement on taken from the compact's
+own pin position file, ``flow/pin_positions_compact.tcl``, written from the
+layout of run ``route-c-d``.
+
+Sign-off feeds the grid at the ends of the met5 straps on the west and east
+edges, as on the full outline: 132 VDD and 134 VSS points on the compact
+(146 and 148 on the full outline), written by the power stage into each
+configuration's feed-point file and held to the build by ``make
+check-power-sources``.
+
+Settings of each outline
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+One set of scripts builds both outlines. What differs is held in
+``flow/outline_full.tcl`` and ``flow/outline_compact.tcl``, chosen by
+``LAYOUT=full`` (the default) or ``LAYOUT=compact``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - full outline
+     - compact outline
+   * - outline in sites and rows
+     - 6198 by 749
+     - 5611 by 678
+   * - core pin windows
+     - a third of the edge for each core, pins from ``flow/pin_positions.tcl``
+     - a third of the centre band for each core, pins from ``flow/pin_positions_compact.tcl``
+   * - feed points
+     - ``signoff/barbtail_dir.power.toml``
+     - ``signoff/barbtail_dir_compact.power.toml``
+   * - global placement
+     - density 0.45, timing-driven
+     - density 0.40, timing- and routability-driven
+   * - utilization at floorplan (utilization check), as placed (floorplan check)
+     - 45% plus or minus 1, at most 58%
+     - 55% plus or minus 1, at most 64%
+   * - tracker gate copies
+     - the 48 entry and request gates
+     - none
+   * - reset distribution
+     - repair's buffers, high-effort repair of the shift bound
+     - planned trees, repair at normal effort
+   * - pins
+     - from the file at the floorplan
+     - in the windows for the first placement, from the file from the detailed placement on
+   * - constraints of the flow
+     - the 85 MHz grade's
+     - the product's (78 MHz)
+
+The final limit of 68% routes clean on met1 to met4 on both outlines. The
+ceiling as placed is 64% on the compact, since its tree and repair add less
+than on the full outline: on ``route-c-e`` the utilization check reads
+55.58% at floorplan, the floorplan check 60.08% as placed, and the final
+layout 62.15% (cells, taps and macros over the core).
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+Scan shift bypasses the reset synchronizers, and both resets then reach their
+reset and set pins straight from the ports under the 10 ns bound. On the full
+outline the placement's repair buffers them as it buffers any large net (up
+to nine buffers deep on the core reset), and the bound is met only by the
+ECO's high-effort repair on routed wires. On the compact outline that repair
+at normal effort left the bound at -0.757 ns. The compact therefore plans its
+reset trees at detailed placement: every net that drives at least 50 reset
+or set pins (the core reset with 1,397, the ring reset with 94 and the
+crossing reset with 58) loses the repair's buffers, and its pins are split in
+four by the median of x and then of y until a group has at most 24 pins. Each
+group gets a ``buf_8`` at the centre of its pins, and each buffer above drives
+the four below it from their centre. The core reset's tree has four levels of 1, 4, 16
+and 64 buffers. Other loads of a reset net stay on its root.
+
+Tracker gate copies
+~~~~~~~~~~~~~~~~~~~
+
+The 85 MHz grade copied the tracker's 48 entry and request gates, for the
+pick path at 11.76 ns. At 12.82 ns the compact's own paths do not call for
+them, so it has none. With them (run ``route-c-f``) the ECO ended at
+-0.576 ns with 123 route faults. Without them the tracker's entry gates each
+drive their own tree over registers spread across the band, and the clock
+tree comes to 1,658 buffers and inverters against the limit of 1,500
+(``route-c-e``).
+
 Sizing
 ------
 
@@ -1351,6 +1529,20 @@ injection took effect and that the enables still hold under traffic. The
 most twelve runs. ``make bench`` runs ``foreign`` at both values of
 ``slice_id`` beside the twelve runs, and ``make bench-foreign-case`` shows
 ``foreign`` failing on a copy of the RTL with the node at 8'h20.
+
+The ingress read pointer is one-hot. An assertion in the RTL, outside
+synthesis, checks it in every cycle from the first reset on, so the bench
+and sign-off's bench run it, and ``make bench-one-hot-case`` shows it failing
+on a copy whose pointer leaves reset with two bits set.
+
+Both outlines are laid out from the same netlist and the same scripts. Each
+layout gets the floorplan check, the feed-point check, equivalence of its
+final netlist, scan shift and reset-x on its netlist, the rule report,
+utilization, skew, clock tree and idle power checks, and its own sign-off
+configuration. CI holds the full outline's placed DEF to release 1.3's byte
+for byte (``make check-full-placement``), so that a change made for the
+compact outline cannot move the full one. The bench runs on the RTL, so it
+is the same for both outlines.
 
 Miss-time bound
 ~~~~~~~~~~~~~~~
