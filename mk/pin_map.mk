@@ -2,7 +2,7 @@
 # The table of pins by face in the integration notes, written from the final DEF.
 FINAL_DEF ?= $(LAYOUT_BUILD)/flow/barbtail_dir.final.def
 RUN ?= $(shell git describe --always --dirty --abbrev=12 2>/dev/null || echo unknown)
-PIN_MAP := doc/pin_map.rst
+PIN_MAP := doc/pin_map$(LAYOUT_SUFFIX).rst
 PIN_MAP_DIR := $(LAYOUT_BUILD)/pin_map
 PIN_MAP_KIT_LEF := $(BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 PIN_MAP_TOOL = KIT_VIEWS=$(BUILD)/kit FINAL_DEF=$(1) PIN_MAP_RUN=$(RUN) PIN_MAP_OUT=$(2) \
@@ -57,10 +57,12 @@ pin-map-check: $(PIN_MAP_KIT_LEF)
 	        exit 1; \
 	    fi
 
-# A copy of the committed map with one pin moved by 0.46 um must fail the comparison.
+# A copy of the committed map with its first pin coordinate moved by 0.46 um must fail the
+# comparison.
 pin-map-check-case: $(PIN_MAP_KIT_LEF)
 	@mkdir -p $(PIN_MAP_CASE_DIR)
-	@sed '0,/^     - 869.17$$/s//     - 869.63/' $(PIN_MAP) > $(PIN_MAP_CASE_DIR)/moved.rst
+	@awk '!done && /^     - [0-9]+\.[0-9][0-9]$$/ { printf "     - %.2f\n", $$2 + 0.46; done = 1; next } { print }' \
+	    $(PIN_MAP) > $(PIN_MAP_CASE_DIR)/moved.rst
 	@! cmp -s $(PIN_MAP) $(PIN_MAP_CASE_DIR)/moved.rst || { echo "pin-map-check-case: the copy was not changed"; exit 1; }
 	@! $(MAKE) --no-print-directory pin-map-check PIN_MAP_COMMITTED=$(PIN_MAP_CASE_DIR)/moved.rst > $(PIN_MAP_CASE_DIR)/check.log 2>&1 \
 	    || { cat $(PIN_MAP_CASE_DIR)/check.log; echo "pin-map-check-case: the check passed a moved pin"; exit 1; }
