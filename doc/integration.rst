@@ -637,6 +637,15 @@ same in both grades, and so is its skew.
 Sign-off's ``clock_skew_ns`` (``clocks-85-f``) is 0.649 ns, the largest over
 the clocks, modes and corners that it times, against 0.532 ns in release 1.2.
 It is reported beside the own check and is not held to the 0.6 ns limit.
+``make skew-pair`` reads the pins behind it from the clock pin latencies of a
+sign-off run. On the full outline (run ``release-1.3``) it comes from ``shift``
+at ss_100C_1v60 on ``clk``: the earliest register clock pin is
+``u_ring.u_node.ring_out_data[5]$_DFFE_PP0P_/CLK`` at 4.732 ns and the latest
+``u_tracker.g_entry[5].u_entry.l2_hold$_DFF_P_/CLK`` at 5.381 ns. In shift the
+ring clock mux hands the ring's registers to ``clk``, and their branch is
+shorter than the core's. In ``func`` the spread of ``clk`` at ss is 0.518 ns,
+between ``g_core[0].u_ack_port.ack_valid$_DFF_PP0_/CLK`` (4.863 ns) and the same
+tracker pin.
 
 The registers that face the ports are the ones the chip times against. Their
 skew is the largest distance of a port register's clock arrival from the mean

@@ -109,7 +109,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 
 # VIEW CHECKS
 TECH_LEF = $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef
-ABSTRACT_CHECK = $(HANDOFF_PYTHON) scripts/check_abstract.py --tech-lef $(TECH_LEF) --settings $(FLOW_SETTINGS) \
+ABSTRACT_CHECK = $(HANDOFF_PYTHON) scripts/check_abstract.py --tech-lef $(TECH_LEF) --settings flow/settings.tcl \
                  --def $(FINAL_DEF) --macro-lef $(HANDOFF_SRAM_LEF) --abstract
 SDC_CHECK = SDC_NETLIST=$(HANDOFF_DIR)/barbtail_dir.v KIT_VIEWS=$(BUILD)/kit sta -no_init -exit scripts/check_sdc.tcl
 

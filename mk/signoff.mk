@@ -41,9 +41,10 @@ signoff-layout:
 signoff-equivalence:
 	$(MAKE) --no-print-directory equivalence-final $(if $(filter full,$(LAYOUT)),gate-copies-case)
 
-# The views' sessions take one thread each, so three run side by side.
+# The views' sessions take one thread each, so three run side by side. A view that fails leaves
+# the others to be built.
 signoff-handoff:
-	$(MAKE) --no-print-directory -j3 handoff
+	$(MAKE) --no-print-directory -k -j3 handoff
 
 # The command exits 0 on SIGNOFF OPEN, where every miss is in signoff/pending, so the verdict
 # line is read as well. A release runs it with SIGNOFF_FLAGS=--release. Arguments: configuration,
