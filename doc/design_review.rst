@@ -809,3 +809,177 @@ runs (``route-85-a`` and ``-b``), and G13 was then seen on ``route-85-b``.
      - L
      - It is +0.448 ns, which is -0.612 ns at 85 MHz, the same path.
      - run ``grade-85-a``
+
+Review of the compact derivative
+--------------------------------
+
+Release 1.4 lays the same netlist out a second time in a compact outline
+(specification, Compact derivative). The plan was reviewed before the work
+(C1 to C5), beside a reading of release 1.3 (R1.3-a to R1.3-e). The layout
+that came out differs from the plan in its outline (5611 sites, not 5607),
+its placement, its reset trees and the band-face rule, so one more reader
+with only the specification and the interface specification reviewed those
+(K1 to K12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 5 32 20
+
+   * - #
+     - failing case
+     - sev
+     - decision
+     - covered by
+   * - C1
+     - Almost every standard cell lands in the centre band, and at 60% the
+       band would be about 67% full at the end of the flow.
+     - H
+     - The compact starts at 55%, and a trial placement and global route on
+       release 1.3's netlist came before any later stage.
+     - run record Compact derivative, runs ``trial-c-a`` to ``trial-c-h``
+   * - C2
+     - Core pins placed by thirds of the die would land outside the band.
+     - H
+     - One window per core over the centre band, and a pin file of the
+       compact's own (``flow/pin_positions_compact.tcl``).
+     - floorplan check (pin sides and layers), pin map check of the compact
+   * - C3
+     - The compact's start breaks the floorplan check's ceiling of 58%.
+     - H
+     - The limits are per outline: 55% at floorplan and at most 64% as
+       placed on the compact.
+     - ``make LAYOUT=compact check-floorplan utilization`` in CI and make signoff
+   * - C4
+     - A die goal at the planned outline leaves no width for relief.
+     - M
+     - The goal is the slot. The layout uses 5611 sites (4,853,817 um2) and
+       leaves the rest of the slot unused, since wider outlines put the east
+       band face inside a routing cell (K5).
+     - sign-off's size check against 4,900,000 um2
+   * - C5
+     - Sign-off's IR reads a committed feed-point file of the full outline.
+     - M
+     - Each outline has its own feed-point file, held to the build.
+     - ``make LAYOUT=compact check-power-sources``
+   * - R1.3-a
+     - The abstract is not byte-equal to release 1.2's.
+     - L
+     - Accepted. The full outline's abstract stays that of release 1.3.
+     - the full outline's DEF byte for byte (CI ``full-placement``, release run)
+   * - R1.3-b
+     - The gate copies bought the grade for 2.53 mW of clock power and
+       0.88 ns of insertion.
+     - M
+     - The compact uses none, since it closes at 78 MHz without them.
+     - sign-off of ``barbtail_dir_compact``
+   * - R1.3-c
+     - The shift bound rests on high-effort repair.
+     - M
+     - The compact plans reset trees from the placement and repairs at normal
+       effort. Both ways are recorded.
+     - run record Compact derivative, section Resets in shift
+   * - R1.3-d
+     - Nobody names the mode, corner and pins behind ``clock_skew_ns``.
+     - L
+     - ``make skew-pair`` reads them from a sign-off run, and the integration
+       notes give them for each layout.
+     - integration notes, Skew
+   * - R1.3-e
+     - The one-hot read pointer has no assertion.
+     - L
+     - A simulation-only assertion in the ingress, outside synthesis.
+     - ``make bench``, ``make bench-one-hot-case``; the synthesized netlist is unchanged
+   * - K1
+     - The interface specification knows only one layout, so the compact
+       cell has no governing interface, and its ``clk`` row could be read as
+       allowing 85 MHz.
+     - H
+     - The interface specification gains the section Compact outline: same
+       cell, ports, behaviour and cycle counts, 78 MHz only, its own
+       abstract, pins, feed points, insertion and interface timing.
+     - interface specification, Compact outline
+   * - K2
+     - The integration facts of the compact (open reserved tracks, pin
+       positions, feed points, insertion, scan order) are not given.
+     - M
+     - The integration notes gain the section Compact outline with its own
+       views. The compact's abstract is checked like the full one's (every
+       reserved track open). Scan patterns are not a deliverable of either
+       outline.
+     - integration notes, Compact outline; ``make LAYOUT=compact handoff``
+   * - K3
+     - The utilization chain (64% as placed plus what the tree adds) does
+       not add up against the 68% final limit.
+     - M
+     - The specification gives the measured figures instead: 55.58% at
+       floorplan, 60.08% as placed and 62.15% final on ``route-c-e``.
+     - ``make LAYOUT=compact check-floorplan utilization``
+   * - K4
+     - Clearance, the east edge channel, the slot's width in sites and the
+       band-face rule's wording were wrong or loose.
+     - L
+     - Corrected: 0.98 um of clearance as the floorplan stage reports it,
+       edge channels 61.75 and 60.37 um, the slot allows 5664 sites, and the
+       rule bounds the face's distance from a cell edge.
+     - specification, Compact derivative
+   * - K5
+     - The band-face rule may check the wrong face, and the read channels'
+       faces are not checked.
+     - M
+     - The band face carries the inner column's read pins (the floorplan
+       check holds every ``dout1`` face toward the centre). Every failed
+       compact route had its worst spot on the east band face, none on a
+       read-channel face, so the rule stays on the band faces.
+     - run record Compact derivative; floorplan stage
+   * - K6
+     - At a density of 0.40 the band's cells spill beside the groups.
+     - M
+     - Measured: on ``route-c-g`` 27.5% of the cell area lies outside the
+       band's x range, against 2.8% on the full outline. Higher densities
+       did not route (``route-c-a``, ``-b``).
+     - ``make LAYOUT=compact band-report``
+   * - K7
+     - No routed compact figures support dropping the gate copies.
+     - M
+     - The compact with copies (``route-c-f``) ended at -0.576 ns with 123
+       route faults; without them the routed layout meets setup. The routed
+       table is in the run record.
+     - run record Compact derivative
+   * - K8
+     - The reset trees' routed result is not given, and repair may undo
+       them.
+     - M
+     - Sign-off's shift setup is the routed figure. The band report counts
+       the tree buffers left in the final layout (93 of 95 on ``route-c-g``;
+       repair removed two).
+     - sign-off of ``barbtail_dir_compact``; ``make band-report``
+   * - K9
+     - Faster reset trees could fail removal (hold) at ff.
+     - M
+     - Sign-off times recovery and removal on every reset pin at every
+       corner with the constraints' bound, and its hold check covers them.
+     - sign-off's slack check
+   * - K10
+     - A tree buffer at the centre of its pins can fall inside a macro.
+     - M
+     - Legalization moves it out. On ``route-c-g`` the tree buffers sit
+       53.2 um from the centre of their loads on average and 265.5 um at
+       most.
+     - ``make band-report``
+   * - K11
+     - Nets below 50 pins stay with repair, and the removal of buffers is
+       under-specified.
+     - M
+     - One reset net of 31 pins stays with repair. The tree replaces only
+       ``buf`` and ``clkbuf`` cells below a reset net; inverters and the
+       synchronizers' cells stay. The compact's final netlist is proved
+       equal to the RTL.
+     - ``make LAYOUT=compact equivalence-final``; sign-off's equiv
+   * - K12
+     - The verification plan and CI cover only the full outline.
+     - L
+     - CI places both outlines with their floorplan and feed-point checks
+       and early sign-off, and holds the full outline's placed DEF to
+       release 1.3's. The gate-level scan and reset runs take each layout's
+       netlist; no SDF-annotated run is made on either.
+     - ``make ci``; ``make signoff``

@@ -104,3 +104,26 @@ route-85-f,2026-12-25,e643a9c: three new leaves for those pins (clocks-85-f pass
 record-85-f,2026-12-25,barbtail_dir_85 bench size placement routing power slack exceptions constrained of route-85-f with --record: 99.369 mW at 85 MHz,sign-off,0.083,0.00,0.101,0,0,65722,5808448,50.69
 record-78-f,2026-12-25,barbtail_dir bench size placement routing power slack exceptions constrained of route-85-f with --record: 93.313 mW at 78 MHz; func setup +0.663 ns,sign-off,0.104,0.00,0.101,0,0,65722,5808448,50.69
 release-1.3,2026-12-25,make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean clone of e643a9c beside the project with an empty home and build: 14 of 14 steps; SIGNOFF PASS with --release on barbtail_dir and barbtail_dir_85 with the lock compared; route-85-f DEF and GDS rebuilt byte for byte,sign-off,0.104,0.00,0.101,0,0,65722,5808448,50.69
+trial-85-f,2026-12-25,release 1.3's placement (route-85-f) routed globally for comparison: 8.3% of the die above 100% and at most 121% at (1048.8; 1076.4) um; usage 20.9%,placed,0.182,,,0,,,5808448,
+trial-c-a,2026-12-25,compact outline 5607 x 678 at density 0.45: 16.7% above 100% and at most 144% at the east middle channel's mouth (1628.4; 966.0); usage 31.7%,placed,0.671,,,0,,,4756489,
+trial-c-b,2026-12-25,as trial-c-a with routability-driven placement: 17.1% and 133%; usage 33.1%,placed,0.388,,,0,,,4756489,
+trial-c-c,2026-12-25,as trial-c-a at density 0.55: 16.2% and 144% at the band centre; usage 29.5%,placed,0.848,,,0,,,4756489,
+trial-c-d,2026-12-25,5663 sites at 0.45 routability-driven: 14.5% and 124%; usage 30.9%,placed,0.547,,,0,,,4803959,
+trial-c-e,2026-12-25,5663 sites at 0.55: 15.5% and 154% at the east band face (1656.0; 1062.6),placed,1.037,,,0,,,4803959,
+trial-c-f,2026-12-25,5663 sites at 0.55 routability-driven: 17.2% and 141%,placed,0.814,,,0,,,4803959,
+trial-c-g,2026-12-25,5663 sites at 0.45: 16.0% and 144% at the east band face (1656.0; 1614.6); one edge over,placed,0.554,,,1,,,4803959,
+route-c-a,2026-12-25,as trial-c-d routed: global route after the tree and repair overflowed at the east band face (GRT-0232),global route,,,,1,,,4803959,
+gr-c-a,2026-12-25,strips of 40 x 60 um kept free in front of both mouths: global route overflowed (138 edges; 180%),global route,,,,138,,,4803959,
+route-c-b,2026-12-25,strips of 80 x 100 um: global route passed; detailed routing left 3527 faults in the band centre,detailed route,0.687,,,0,3527,,4803959,
+route-c-c,2026-12-25,5663 sites at density 0.40 without strips: routed clean; shift bound -0.757 ns before and after normal-effort repair,routed,0.229,0.00,0.058,0,0,,4803959,
+route-c-r,2026-12-25,route-c-c with planned reset trees: global route overflowed at the east band face (3 edges; 155%),global route,,,,3,,,4803959,
+route-c-d,2026-12-25,5611 sites (clean east band face) at 0.40 with reset trees: routed clean; shift bound +0.094 ns before repair; 23 limit faults after the ECO,routed,0.022,0.00,0.060,0,0,,4759888,
+place-c-e1,2026-12-25,route-c-d's pins from the floorplan on at 0.45 routability-driven: global route overflowed (1 edge),global route,,,,1,,,4759888,
+place-c-e2,2026-12-25,as route-c-d with pins from the floorplan on and leaf clusters of 250 um: global route overflowed (529 edges),global route,,,,529,,,4759888,
+place-c-e3,2026-12-25,route-c-d's pins from the floorplan on at 0.45 timing-driven alone: global route overflowed (1410 edges),global route,,,,1410,,,4759888,
+route-c-h,2026-12-25,as route-c-d without reset trees and with high-effort repair: shift bound -1.167 ns before and -0.067 ns after repair,routed,,,,0,0,,4759888,
+route-c-e,2026-12-25,route-c-d's placement (8f2c986a) with its own pin file from the detailed placement on and a second driver for overloaded clock nets: 1 limit fault; 1658 clock buffers; sign-off signoff-c-e fails routing (58 shorts at two macro corners); antenna (73 nets) and electrical (1 slew),routed,0.026,0.00,0.091,0,,,4759888,62.15
+route-c-f,2026-12-25,route-c-e with copies of the 48 tracker gates: the ECO ended at -0.576 ns with 123 route faults and 10 limit faults,routed,-0.576,,0.095,0,123,,4759888,
+route-c-i,2026-12-26,route-c-e with leaf clusters of 450 um: the ECO ended at -2.101 ns and hold -1.417 ns,routed,-2.101,,-1.417,0,0,,4759888,
+signoff-c-e,2026-12-26,barbtail_dir_compact on route-c-e: SIGNOFF FAIL; failed routing (58 shorts at two band corners); drc; lvs; antenna (73 nets); clocks (151.8 ps at tt); electrical (one net at 1.07 ns) and record; 97.70 mW; IR 0.706%,sign-off,0.026,0.00,0.062,0,58,71639,4759888,62.15
+route-c-g,2026-12-26,route-c-e with the ECO mending its left route violations (80 to 77; 56 to 61): own checks: clock tree 1658 (fail); skew 0.673/0.387/0.261 ns (fail at ss); rule report 2 of 3 (70 trunk shapes off met3-met4); idle 2.63%; scan and reset-x pass; equivalent,routed,0.019,0.00,0.088,0,61,,4759888,62.15
