@@ -9,6 +9,10 @@ twice, one instance for each value of line address bit 0. The ports and their
 behaviour are in the interface specification, and the floorplan, clocking
 and budgets in the specification.
 
+Release 1.4 keeps that layout and its views for the product and the grade,
+and adds a compact outline of the same cell for a cost-down derivative,
+which is laid out but not signed off (see Compact outline).
+
 From release 1.3 on, one layout serves two speed grades. The 78 MHz product
 runs ``clk`` at 12.82 ns, and the 85 MHz grade runs it at 11.76 ns. Both are
 the same cell with the same GDS, LEF abstract, netlist and pins. The layout is
@@ -1310,6 +1314,151 @@ What the next metal change should take from it:
 - Time the new path and its neighbours on extracted wires. The new
   ``ring_clk`` path had +25.196 ns of setup at ss and +0.775 ns of hold at ff,
   and the worst setup and hold of the block did not move.
+
+Compact outline
+---------------
+
+Release 1.4 lays the same netlist out a second time in a compact outline for
+a cost-down derivative's slot of at most 4,900,000 um2 (specification,
+Compact derivative). A chip for the product or the 85 MHz grade takes the
+full outline's views, which are release 1.3's and unchanged. A chip with the
+derivative's slot would take the compact's own views, a second hand-off set
+built by ``make LAYOUT=compact handoff``: it is not a drop-in for the full
+outline. In this release the compact is laid out but not signed off, so its
+views are not for a chip's tape-out (README, Open). Everything below is from
+run ``route-c-g``, which the release rebuilt.
+
+The ports, their behaviour, every cycle count and the 78 MHz budgets are the
+product's (interface specification, Compact outline). The compact is never
+run at the 85 MHz grade's period, and it has no ``func_85`` views.
+
+.. list-table:: Compact outline (block coordinates, um)
+   :header-rows: 1
+
+   * - box
+     - corners or x and y
+   * - die
+     - (0, 0) to (2601.30, 1865.92), 4,853,817 um2
+   * - core
+     - (10.12, 10.88) to (2591.18, 1855.04), 5611 sites by 678 rows
+   * - ``g_way[0]``, ``g_way[1]``
+     - x 71.87 to 488.41, y 221.60 to 904.70 and 966.80 to 1649.90
+   * - ``g_way[2]``, ``g_way[3]``
+     - x 550.27 to 966.81, the same rows
+   * - ``g_way[4]``, ``g_way[5]``
+     - x 1635.87 to 2052.41, the same rows
+   * - ``g_way[6]``, ``g_way[7]``
+     - x 2114.27 to 2530.81, the same rows
+
+The macro orientations are the full outline's, and every macro's met4 pins
+keep their clearance from the reserved tracks. The placement rules of the
+block (R0, x origin on the chip's met4 grid, y origin on a multiple of
+0.68 um) are the same. The abstract leaves the reserved met4 tracks open
+outside the macros, and its check passes on the compact's LEF.
+
+Pins lie on the same faces and layers as on the full outline, but at places
+of their own, kept by the compact's pin file and listed in the Barbtail-DIR
+pin map of the compact outline (``doc/pin_map_compact.rst``, run
+``route-c-d``, held to the layout by ``make LAYOUT=compact pin-map-check``).
+Each core's pins lie over its third of the centre band:
+
+.. list-table:: Pin windows of the compact outline
+   :header-rows: 1
+
+   * - face
+     - ports
+     - window (um)
+   * - north
+     - core 0, core 1, core 2
+     - x 966.8 to 1189.8, 1189.8 to 1412.9, 1412.9 to 1635.9
+   * - south
+     - core 3, core 4, core 5
+     - as north
+   * - east
+     - L2 request channel
+     - y 813.0 to 1053.0
+   * - west
+     - clocks, resets, ring, ``slice_id``, ``scan_en``
+     - y 813.0 to 1053.0
+   * - west
+     - ``test_mode``, scan chains
+     - y 120.0 to 1745.9
+
+The supply straps on met5 end at the west and east die edges as on the full
+outline, at 132 VDD and 134 VSS feed points (``signoff/barbtail_dir_compact.power.toml``).
+
+.. list-table:: Clock insertion delay of the rising edge of the compact, earliest to latest (ns), from its late models, run ``route-c-g``
+   :header-rows: 1
+
+   * - clock and mode
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``clk``, ``func`` and ``shift``
+     - 4.705 to 5.346
+     - 2.604 to 2.972
+     - 1.705 to 1.954
+   * - ``ring_clk``, ``func``
+     - 3.073 to 3.614
+     - 1.702 to 1.971
+     - 1.135 to 1.287
+
+The compact's tree has 1,658 buffers and inverters and no gate copies. Its
+own skew check reads 0.673 ns at ss (over the 0.6 ns limit), 0.387 ns at tt
+and 0.261 ns at ff, and the latest ``clk`` pin is 5.751 ns from the port at
+ss. Sign-off's ``clock_skew_ns`` on the compact (run ``release-1.4``)
+is 0.641 ns, from ``shift`` at ss_100C_1v60 on ``clk``: the earliest register
+clock pin is ``g_core[2].u_ingress.write_ptr[1]$_DFFE_PP0P_/CLK`` at 4.835 ns and
+the latest ``u_tracker.g_entry[23].u_entry.release_wait$_DFFE_PP0P_/CLK`` at
+5.477 ns (``make LAYOUT=compact skew-pair``).
+
+.. list-table:: Worst interface slack of the compact at 78 MHz (ns), setup at ss and hold at ff, run ``route-c-g``
+   :header-rows: 1
+
+   * - interface
+     - budget in/out
+     - input setup
+     - output setup
+     - input hold
+     - output hold
+   * - north
+     - 5.8/5.8
+     - +0.280 (``core1_ack_valid``)
+     - +1.422
+     - +0.198
+     - +0.334
+   * - south
+     - 5.8/5.8
+     - +0.022 (``core3_req_valid``)
+     - +2.461
+     - +0.201
+     - +0.315
+   * - L2
+     - 5.1/5.1
+     - +1.145 (``l2_req_ready``)
+     - +3.300
+     - +0.233
+     - +0.518
+   * - ring
+     - 20.0/20.0
+     - +22.397
+     - +27.094
+     - +0.328
+     - +0.442
+
+In the release's sign-off of the compact (run ``release-1.4``) the workload
+draws 97.69 mW at 78 MHz, 12.16 mW of it in the clock network, against
+93.31 mW and 12.02 mW on the full outline, and the static IR drop is 0.706%
+on VDD with the same feed at the ends of the met5 straps. The idle share is
+2.63% (own check on ``route-c-g``).
+
+The compact carries the same 360 spare cells in 36 groups of ten as the
+full outline, placed by the same script, all free.
+
+The resets reach their pins through planned buffer trees, not through the
+repair's buffers (specification, Compact derivative). In ``shift`` the
+resets' 10 ns bound holds with +0.094 ns in the flow's ECO on ``route-c-g``.
+
 
 Parameters
 ----------

@@ -127,3 +127,4 @@ route-c-f,2026-12-25,route-c-e with copies of the 48 tracker gates: the ECO ende
 route-c-i,2026-12-26,route-c-e with leaf clusters of 450 um: the ECO ended at -2.101 ns and hold -1.417 ns,routed,-2.101,,-1.417,0,0,,4759888,
 signoff-c-e,2026-12-26,barbtail_dir_compact on route-c-e: SIGNOFF FAIL; failed routing (58 shorts at two band corners); drc; lvs; antenna (73 nets); clocks (151.8 ps at tt); electrical (one net at 1.07 ns) and record; 97.70 mW; IR 0.706%,sign-off,0.026,0.00,0.062,0,58,71639,4759888,62.15
 route-c-g,2026-12-26,route-c-e with the ECO mending its left route violations (80 to 77; 56 to 61): own checks: clock tree 1658 (fail); skew 0.673/0.387/0.261 ns (fail at ss); rule report 2 of 3 (70 trunk shapes off met3-met4); idle 2.63%; scan and reset-x pass; equivalent,routed,0.019,0.00,0.088,0,61,,4759888,62.15
+release-1.4,2026-12-26,make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean clone of fd6e34f beside the project: 20 of 25 steps; SIGNOFF PASS with --release on barbtail_dir and barbtail_dir_85; route-85-f rebuilt byte for byte; barbtail_dir_compact SIGNOFF FAIL (routing; drc; lvs; antenna; clocks; electrical; record) on route-c-g rebuilt byte for byte; 97.69 mW; IR 0.706%,sign-off,0.022,0.00,0.072,0,102,71639,4759888,62.15
