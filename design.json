@@ -6,6 +6,8 @@
     "rtl/barbtail_clock_mux.sv",
     "rtl/barbtail_sync.sv",
     "rtl/barbtail_reset_sync.sv",
+    "rtl/barbtail_sync_plain.sv",
+    "rtl/barbtail_link_leader.sv",
     "rtl/barbtail_rr_arbiter.sv",
     "rtl/barbtail_popcount.sv",
     "rtl/barbtail_ecc_encode.sv",

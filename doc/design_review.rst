@@ -292,10 +292,11 @@ plan. P rows concern the protocol and pipeline, L rows the layout.
      - A reset of one domain leaves the toggle handshake matched, so the core
        copy or the counters stay stale.
      - M
-     - Already handled. A reset of either domain resets both ends of both
-       handshakes and both sides send again. The interface specification now
-       says so.
-     - ``+test=resets`` (each reset swept across a transfer)
+     - A reset of either domain resets both ends of both handshakes and
+       both sides send again, each end on an edge of its own clock (X2,
+       X3). The interface specification says so.
+     - ``+test=resets`` (each reset swept across a transfer);
+       ``ring_reset_skew``, ``core_reset_skew``
    * - P7
      - After ``rst_n`` the edge detector re-arms a consumed INJECT.
      - M
@@ -983,3 +984,123 @@ with only the specification and the interface specification reviewed those
        release 1.3's. The gate-level scan and reset runs take each layout's
        netlist; no SDF-annotated run is made on either.
      - ``make ci``; ``make signoff``
+
+Review of the ring crossings' resets
+------------------------------------
+
+Two faults of the ring crossing were found in the RTL of release 1.4 (X1 to
+X3). The mend changed the reset plan of the crossings (specification,
+section Resets of the crossings), so one more reader with only the
+specification and the interface specification reviewed the new plan (Y1 to
+Y10). ``ring_counts``, ``ring_reset_skew`` and ``core_reset_skew`` are runs of
+the ring reset testbench in ``make bench``, not of the sign-off bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 5 32 20
+
+   * - #
+     - failing case
+     - sev
+     - decision
+     - covered by
+   * - X1
+     - PROTO_COUNT is 5. After a ring reset of two ``ring_clk`` cycles, a read
+       in the first frame allowed returns 0, and reads return 0 for about ten
+       ring cycles, since the ring copies were cleared by the ring reset and
+       refilled only by the counter transfer. CE_COUNT and DE_COUNT alike.
+     - H
+     - The ring copies are cleared only by the core reset, taken to the ring
+       clock on an edge.
+     - ``ring_counts`` (all three counters); ``make bench-ring-reset-case``
+   * - X2
+     - A ring reset alone cleared the core end's synchronizer and
+       acknowledge at two unrelated moments. With the synchronizer cleared
+       50 ps before a ``clk`` edge and the acknowledge 50 ps after it, the
+       load enable is high at that edge and re-arms the last INJECT command,
+       and the core copy can load a transfer register that is clearing.
+     - H
+     - Each end of a handshake is cleared by a link reset launched from a
+       register of its own clock, the receiving end first; the transfer
+       registers have no reset.
+     - ``ring_reset_skew``; ``make bench-ring-reset-case``
+   * - X3
+     - A core reset alone cleared the ring end's request and send enable at
+       unrelated moments, so a pending INJECT command could be taken at a
+       ring edge with no transfer to carry it; the ring copies could load a
+       counter transfer register that was clearing.
+     - H
+     - As X2; the counter copies also clear on the core reset alone (X1).
+     - ``core_reset_skew`` (the command); the counter register's case has
+       no skew test
+   * - Y1
+     - The receiving end's clear changes its acknowledge while the sending
+       end runs, so a command sent just before a core reset is taken as
+       delivered and lost.
+     - H
+     - The acknowledge is a toggle read through a synchronizer and changes
+       on an edge of its own clock. A command that crosses while ``rst_n``
+       is low is dropped with the armed injection, which the specification
+       now states.
+     - ``core_reset_skew`` checks that no command is taken without a
+       transfer; the drop itself has no directed test
+   * - Y2
+     - With a long core reset the core end is released early, and a ring
+       write during the reset is loaded into a copy held in reset and then
+       lost.
+     - H
+     - Not so: every link reset is held while either reset is low. The
+       release edges are now in the table.
+     - rule only; ``resets`` covers core resets of minimum length
+   * - Y3
+     - The INJECT one-shot toggle has its ends cleared by different resets,
+       so a reload re-arms or disarms the injection.
+     - H
+     - There is no such toggle: the command rides in the transfer register
+       and is dropped at the ring side as the transfer starts. The
+       specification was reworded.
+     - ``ecc`` (inject, core reset, traffic); ``ring_reset_skew``
+   * - Y4
+     - A command pending when ``ring_rst_n`` falls can still be sent at the
+       next ring edge and arm the injection.
+     - M
+     - Accepted and stated: the ring side can start a transfer at the 1st
+       ring edge after the fall, and the core side loads until its end
+       clears.
+     - rule only
+   * - Y5
+     - After a core reset the ring end loads a counter transfer one edge
+       after the copies were cleared, so a stale count returns.
+     - M
+     - Not so: the copies' clear is held until the 4th ring edge after the
+       core reset's release, and the ring end stops loading at the 3rd edge
+       after it began, so such a load does not take.
+     - ``core_reset_skew`` reads PROTO_COUNT 0 after the core reset
+   * - Y6
+     - The table said the link resets clear the dirty flags, so nothing
+       would be sent after a reset.
+     - M
+     - They set them; the table says so.
+     - ``resets``, ``ring``
+   * - Y7
+     - The scan behaviour of the link resets was not stated.
+     - M
+     - In ``test_mode`` each is taken from the reset ports; stated.
+     - ``make scan-shift``, ``make reset-x``
+   * - Y8
+     - Release edges, the catch of a short core reset and the need for both
+       clocks were not stated.
+     - M
+     - Added to the table and the text.
+     - the specification
+   * - Y9
+     - The interface specification said a ring reset returns every ring
+       register to its reset value, counters included.
+     - L
+     - Reworded: the counters keep their values.
+     - ``ring_counts``
+   * - Y10
+     - "About ten ring cycles" cannot be verified.
+     - L
+     - Open: no bound in edges is stated yet.
+     - none

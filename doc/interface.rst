@@ -868,9 +868,9 @@ bypassed.
        is reloaded from them.
    * - ``ring_rst_n`` alone
      - 2 ``ring_clk`` cycles
-     - Returns the ring registers to their reset values and drops any frame
-       in progress. The core copy takes the reset values at the next reload.
-       Core traffic goes on.
+     - Returns the slot table and ENABLE to their reset values and drops any
+       frame in progress. The counters keep their values. The core copy takes
+       the reset values at the next reload. Core traffic goes on.
    * - both
      - as each
      - both of the above

@@ -230,8 +230,85 @@ request toggle through a two-stage synchronizer and loads its whole copy in
 one cycle. The counters come back the same way. The transfer data are bounded
 by a maximum delay of 10 ns, under one core period, so they arrive before the
 synchronized toggle. The handshake must return to a full reload from any
-state in which one side was reset alone. The INJECT write crosses as a one-shot
-toggle and is not part of the reload.
+state in which one side was reset alone.
+
+An INJECT command rides in the transfer register of the next program
+transfer, and the ring side drops it as that transfer starts. A reload
+therefore carries a command only if one is pending when the reload starts, and
+the core side arms the injection only on a load that carries one.
+
+Resets of the crossings
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of one domain must never clear a register that the other, running
+domain samples without a synchronizer, and must never clear the two registers
+that form one end's load enable (its synchronized toggle and its acknowledge)
+at two unrelated moments. The two transfer registers therefore have no reset,
+and each end of a handshake (its toggle, acknowledge, synchronizer and dirty
+flag) is cleared by a link reset launched from a register of its own clock, so
+that the whole end clears just after one edge. Every one of these resets is
+held while its cause is low, and both clocks must run for the link resets to
+be released. Edge counts are from a change of the reset port (or of the
+core-domain reset, which follows ``rst_n`` at once and is released on the 2nd
+``clk`` edge after it rises). A synchronizer whose first stage goes metastable
+adds one edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - asserted
+     - released
+   * - core reset
+     - core domain, core copy of the program, armed injection
+     - at once
+     - 2nd ``clk`` edge
+   * - ring reset
+     - frame logic and ring outputs of the node
+     - at once
+     - 2nd ``ring_clk`` edge
+   * - ring reset on a ring edge
+     - slot table, enables, INJECT command
+     - 2nd ``ring_clk`` edge
+     - 4th ``ring_clk`` edge
+   * - core reset on a ring edge
+     - ring copies of the counters
+     - 2nd ``ring_clk`` edge after the core reset, which a flip-flop pair cleared by the core reset alone holds until the ring clock has seen it
+     - 4th ``ring_clk`` edge after the core reset
+   * - program link, core end
+     - request synchronizer, acknowledge
+     - 3rd ``clk`` edge after either reset
+     - 5th ``clk`` edge after ``ring_rst_n`` and the core reset are both high, and not before the ring end was seen cleared
+   * - program link, ring end
+     - request (cleared), dirty flag (set), acknowledge synchronizer, send enable
+     - 2nd ``ring_clk`` edge after the core end
+     - 2nd ``ring_clk`` edge after the core end
+   * - counter link, ring end
+     - request synchronizer, acknowledge
+     - 3rd ``ring_clk`` edge after either reset
+     - 5th ``ring_clk`` edge after ``ring_rst_n`` and the core reset are both high, and not before the core end was seen cleared
+   * - counter link, core end
+     - request (cleared), dirty flag (set), acknowledge synchronizer
+     - 2nd ``clk`` edge after the ring end
+     - 2nd ``clk`` edge after the ring end
+
+The receiving end of each transfer clears first and is released only after
+the sending end has been seen cleared, because a toggle that the sending end
+drops as it clears would otherwise reach a running receiver as a new transfer
+and reload a stale bundle (with its INJECT command). Each end's request and
+acknowledge change only on edges of its own clock and reach the other end
+through its synchronizer, like any toggle. In ``test_mode`` every one of these
+resets is taken from the reset ports.
+
+While the ring end of the program link is cleared nothing is sent, so an
+INJECT command written then stays pending and goes with the reload. A command
+that crosses while ``rst_n`` is low is dropped with the armed injection. After
+``ring_rst_n`` falls, the ring side can still start a transfer at the 1st ring
+edge, and the core side loads until its end clears, so a command pending or in
+flight when a ring reset begins may still arm the injection. A later one is
+dropped. The counter copies are cleared only by the core reset, so a ring
+reset leaves them valid from the first frame allowed after it.
 
 Clocks, resets and modes
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -252,8 +329,9 @@ Clocks, resets and modes
      - not used
      - the ring domain
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer of its own clock. In ``test_mode`` the synchronizers are
+Each reset is released through a two-stage synchronizer of the clock whose
+registers it clears, and is asserted at once or on an edge of that clock as in
+section Resets of the crossings. In ``test_mode`` the synchronizers are
 bypassed to the port, and ``barbtail_clock_mux`` drives the ring domain from
 ``clk`` so that every chain shifts on one clock. The reset lengths and effects
 are in the interface specification, section Resets.

@@ -26,10 +26,23 @@ module barbtail_ring (
   logic        ring_root_clk;       // ring_clk, or clk in test_mode
   logic        ring_unit_clk;
   logic        ring_unit_enable;
-  logic        register_rst_n;      // ring reset, ring domain
+  logic        register_rst_n;      // ring reset, frame and ring outputs
+  logic        program_reset_seen_n;
+  logic        program_rst_n;       // ring reset on a ring edge, programmed registers
+  logic        copy_reset_caught_n;
+  logic        copy_reset_seen_n;
+  logic        copy_rst_n;          // core reset on a ring edge, counter copies
   logic        either_rst_n;
-  logic        ring_link_rst_n;     // either reset, ring domain
-  logic        core_link_rst_n;     // either reset, core domain
+  logic        link_caught_n;
+  logic        link_cause_n;
+  logic        core_link_lead_n;
+  logic        core_link_rst_n;     // program transfer, core end
+  logic        ring_link_seen_n;
+  logic        ring_link_rst_n;     // program transfer, ring end
+  logic        ring_counts_lead_n;
+  logic        ring_counts_rst_n;   // counter transfer, ring end
+  logic        core_counts_seen_n;
+  logic        core_counts_rst_n;   // counter transfer, core end
   logic        node_active;
   logic        bridge_active;
   logic [35:0] program_slot;
@@ -68,30 +81,90 @@ module barbtail_ring (
     .rst_n_out (register_rst_n)
   );
 
-  // Both ends of the handshakes restart from idle after a reset of either
-  // domain. Otherwise the side that kept its toggle would see a transfer that
-  // was never sent, or lose one that was.
+  // The programmed registers and the inject command clear on a ring edge, so that the held
+  // bundle never samples them while they clear.
+  barbtail_sync_plain u_program_reset (
+    .clk (ring_root_clk),
+    .d   (register_rst_n),
+    .q   (program_reset_seen_n)
+  );
+
+  assign program_rst_n = test_mode ? ring_rst_n : program_reset_seen_n;
+
+  // The counter copies clear on a core reset alone, on a ring edge. A core reset can be shorter
+  // than a ring cycle, so the catch holds it until the ring clock has seen it.
+  barbtail_sync u_copy_reset_catch (
+    .clk   (ring_root_clk),
+    .rst_n (rst_n),
+    .d     (1'b1),
+    .q     (copy_reset_caught_n)
+  );
+
+  barbtail_sync_plain u_copy_reset (
+    .clk (ring_root_clk),
+    .d   (copy_reset_caught_n),
+    .q   (copy_reset_seen_n)
+  );
+
+  assign copy_rst_n = test_mode ? rst_n : copy_reset_seen_n;
+
+  // A reset of either domain clears both ends of both handshakes, each end on an edge of its own
+  // clock. The receiving end of each transfer clears first and stays cleared until the sending
+  // end has cleared, so neither end takes a toggle that the other end dropped.
   assign either_rst_n = ring_rst_n & rst_n;
 
-  barbtail_reset_sync u_ring_link_reset (
-    .clk       (ring_root_clk),
-    .rst_n_in  (either_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (ring_link_rst_n)
+  barbtail_sync u_link_catch (
+    .clk   (clk),
+    .rst_n (either_rst_n),
+    .d     (1'b1),
+    .q     (link_caught_n)
   );
 
-  barbtail_reset_sync u_core_link_reset (
-    .clk       (clk),
-    .rst_n_in  (either_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_link_rst_n)
+  barbtail_sync_plain u_link_cause (
+    .clk (clk),
+    .d   (link_caught_n),
+    .q   (link_cause_n)
   );
+
+  barbtail_link_leader u_core_link (
+    .clk            (clk),
+    .cause_n        (link_cause_n),
+    .follower_rst_n (ring_link_seen_n),
+    .link_rst_n     (core_link_lead_n)
+  );
+
+  barbtail_sync_plain u_ring_link (
+    .clk (ring_root_clk),
+    .d   (core_link_lead_n),
+    .q   (ring_link_seen_n)
+  );
+
+  barbtail_link_leader u_ring_counts_link (
+    .clk            (ring_root_clk),
+    .cause_n        (program_reset_seen_n & copy_reset_seen_n),
+    .follower_rst_n (core_counts_seen_n),
+    .link_rst_n     (ring_counts_lead_n)
+  );
+
+  barbtail_sync_plain u_core_counts_link (
+    .clk (clk),
+    .d   (ring_counts_lead_n),
+    .q   (core_counts_seen_n)
+  );
+
+  // Scan drives every link reset from the ports.
+  assign core_link_rst_n = test_mode ? either_rst_n : core_link_lead_n;
+  assign ring_link_rst_n = test_mode ? either_rst_n : ring_link_seen_n;
+  assign ring_counts_rst_n = test_mode ? either_rst_n : ring_counts_lead_n;
+  assign core_counts_rst_n = test_mode ? either_rst_n : core_counts_seen_n;
 
   // NODE
   barbtail_ring_node u_node (
     .clk             (ring_unit_clk),
     .slice_id        (slice_id),
     .rst_n           (register_rst_n),
+    .program_rst_n   (program_rst_n),
+    .copy_rst_n      (copy_rst_n),
     .ring_in_valid   (ring_in_valid),
     .ring_in_data    (ring_in_data),
     .ring_out_valid  (ring_out_valid),
@@ -110,31 +183,33 @@ module barbtail_ring (
 
   // CROSSING
   barbtail_ring_bridge u_bridge (
-    .ring_clk        (ring_unit_clk),
-    .ring_root_clk   (ring_root_clk),
-    .ring_rst_n      (ring_link_rst_n),
-    .test_enable     (test_enable),
-    .program_slot    (program_slot),
-    .program_enable  (program_enable),
-    .program_write   (program_write),
-    .command_pending (command_pending),
-    .command_mode    (command_mode),
-    .command_bit     (command_bit),
-    .command_taken   (command_taken),
-    .counts_load     (counts_load),
-    .counts_data     (counts_data),
-    .ring_active     (bridge_active),
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .link_rst_n      (core_link_rst_n),
-    .slot_table      (slot_table),
-    .core_enable     (core_enable),
-    .inject_valid    (inject_valid),
-    .inject_mode     (inject_mode),
-    .inject_bit      (inject_bit),
-    .ce_count        (ce_count),
-    .de_count        (de_count),
-    .proto_count     (proto_count)
+    .ring_clk           (ring_unit_clk),
+    .ring_root_clk      (ring_root_clk),
+    .ring_program_rst_n (ring_link_rst_n),
+    .ring_counts_rst_n  (ring_counts_rst_n),
+    .test_enable        (test_enable),
+    .program_slot       (program_slot),
+    .program_enable     (program_enable),
+    .program_write      (program_write),
+    .command_pending    (command_pending),
+    .command_mode       (command_mode),
+    .command_bit        (command_bit),
+    .command_taken      (command_taken),
+    .counts_load        (counts_load),
+    .counts_data        (counts_data),
+    .ring_active        (bridge_active),
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .core_program_rst_n (core_link_rst_n),
+    .core_counts_rst_n  (core_counts_rst_n),
+    .slot_table         (slot_table),
+    .core_enable        (core_enable),
+    .inject_valid       (inject_valid),
+    .inject_mode        (inject_mode),
+    .inject_bit         (inject_bit),
+    .ce_count           (ce_count),
+    .de_count           (de_count),
+    .proto_count        (proto_count)
   );
 
 endmodule

@@ -3,7 +3,8 @@ module barbtail_ring_bridge (
   // ring side
   input  logic        ring_clk,           // ring unit clock
   input  logic        ring_root_clk,      // ungated, for the synchronizers
-  input  logic        ring_rst_n,         // either reset, ring domain
+  input  logic        ring_program_rst_n, // program transfer, ring end
+  input  logic        ring_counts_rst_n,  // counter transfer, ring end
   input  logic        test_enable,
   input  logic [35:0] program_slot,
   input  logic [5:0]  program_enable,
@@ -18,7 +19,8 @@ module barbtail_ring_bridge (
   // core side
   input  logic        clk,
   input  logic        rst_n,              // core reset, for the copy
-  input  logic        link_rst_n,         // either reset, core domain
+  input  logic        core_program_rst_n, // program transfer, core end
+  input  logic        core_counts_rst_n,  // counter transfer, core end
   output logic [35:0] slot_table,
   output logic [5:0]  core_enable,
   output logic        inject_valid,
@@ -58,15 +60,15 @@ module barbtail_ring_bridge (
   // PROGRAM TRANSFER, RING SIDE
   barbtail_sync u_program_ack_sync (
     .clk   (ring_root_clk),
-    .rst_n (ring_rst_n),
+    .rst_n (ring_program_rst_n),
     .d     (program_ack),
     .q     (program_ack_seen)
   );
 
-  // The link waits one edge after its reset, so an inject command written
-  // during a core reset stays pending instead of being taken into the reset bundle.
-  always_ff @(posedge ring_root_clk or negedge ring_rst_n)
-    if (!ring_rst_n)
+  // Nothing is sent while the ring end is cleared, so an inject command written during a reset
+  // of the core domain stays pending and goes with the reload.
+  always_ff @(posedge ring_root_clk or negedge ring_program_rst_n)
+    if (!ring_program_rst_n)
       link_ready <= 1'b0;
     else
       link_ready <= 1'b1;
@@ -76,8 +78,8 @@ module barbtail_ring_bridge (
   assign program_send = link_ready & (program_request == program_ack_seen) & (program_dirty | command_pending);
   assign command_taken = program_send;
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n)
-    if (!ring_rst_n) begin
+  always_ff @(posedge ring_clk or negedge ring_program_rst_n)
+    if (!ring_program_rst_n) begin
       program_dirty <= 1'b1;
       program_request <= 1'b0;
     end else begin
@@ -92,33 +94,28 @@ module barbtail_ring_bridge (
     .gated_clk   (held_clk)
   );
 
-  always_ff @(posedge held_clk or negedge ring_rst_n)
-    if (!ring_rst_n) begin
-      held_slot <= SLOT_RESET;
-      held_enable <= 6'h3F;
-      held_command <= 1'b0;
-      held_mode <= 2'd0;
-      held_bit <= 5'd0;
-    end else begin
-      held_slot <= program_slot;
-      held_enable <= program_enable;
-      held_command <= command_pending;
-      held_mode <= command_mode;
-      held_bit <= command_bit;
-    end
+  // No reset, so the bundle changes only when a transfer starts, never while the core end may
+  // load it.
+  always_ff @(posedge held_clk) begin
+    held_slot <= program_slot;
+    held_enable <= program_enable;
+    held_command <= command_pending;
+    held_mode <= command_mode;
+    held_bit <= command_bit;
+  end
 
   // PROGRAM TRANSFER, CORE SIDE
   barbtail_sync u_program_request_sync (
     .clk   (clk),
-    .rst_n (link_rst_n),
+    .rst_n (core_program_rst_n),
     .d     (program_request),
     .q     (program_request_seen)
   );
 
   assign program_load = program_request_seen ^ program_ack;
 
-  always_ff @(posedge clk or negedge link_rst_n)
-    if (!link_rst_n)
+  always_ff @(posedge clk or negedge core_program_rst_n)
+    if (!core_program_rst_n)
       program_ack <= 1'b0;
     else
       program_ack <= program_request_seen;
@@ -154,15 +151,15 @@ module barbtail_ring_bridge (
 
   barbtail_sync u_counts_ack_sync (
     .clk   (clk),
-    .rst_n (link_rst_n),
+    .rst_n (core_counts_rst_n),
     .d     (counts_ack),
     .q     (counts_ack_seen)
   );
 
   assign counts_send = (counts_request == counts_ack_seen) & (counts_dirty | counts != counts_data);
 
-  always_ff @(posedge clk or negedge link_rst_n)
-    if (!link_rst_n) begin
+  always_ff @(posedge clk or negedge core_counts_rst_n)
+    if (!core_counts_rst_n) begin
       counts_dirty <= 1'b1;
       counts_request <= 1'b0;
     end else begin
@@ -177,24 +174,22 @@ module barbtail_ring_bridge (
     .gated_clk   (counts_clk)
   );
 
-  always_ff @(posedge counts_clk or negedge link_rst_n)
-    if (!link_rst_n)
-      counts_data <= 24'd0;
-    else
-      counts_data <= counts;
+  // No reset, like the program bundle.
+  always_ff @(posedge counts_clk)
+    counts_data <= counts;
 
   // COUNTER TRANSFER, RING SIDE
   barbtail_sync u_counts_request_sync (
     .clk   (ring_root_clk),
-    .rst_n (ring_rst_n),
+    .rst_n (ring_counts_rst_n),
     .d     (counts_request),
     .q     (counts_request_seen)
   );
 
   assign counts_load = counts_request_seen ^ counts_ack;
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n)
-    if (!ring_rst_n)
+  always_ff @(posedge ring_clk or negedge ring_counts_rst_n)
+    if (!ring_counts_rst_n)
       counts_ack <= 1'b0;
     else
       counts_ack <= counts_request_seen;

@@ -2,7 +2,9 @@
 module barbtail_ring_node (
   input  logic        clk,
   input  logic        slice_id,         // bit 0 of the node address
-  input  logic        rst_n,
+  input  logic        rst_n,            // frame and ring outputs
+  input  logic        program_rst_n,    // programmed registers and inject command
+  input  logic        copy_rst_n,       // counter copies
   input  logic        ring_in_valid,
   input  logic [7:0]  ring_in_data,
   output logic        ring_out_valid,
@@ -72,8 +74,8 @@ module barbtail_ring_node (
   for (genvar i = 0; i < 12; i++) begin : g_slot
     logic [2:0] core;
 
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n)
+    always_ff @(posedge clk or negedge program_rst_n)
+      if (!program_rst_n)
         core <= 3'(i % 6);
       else if (write && index == i)
         core <= ring_in_data[2:0];
@@ -81,15 +83,15 @@ module barbtail_ring_node (
     assign program_slot[3*i +: 3] = core;
   end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+  always_ff @(posedge clk or negedge program_rst_n)
+    if (!program_rst_n)
       program_enable <= 6'h3F;
     else if (write && index == INDEX_ENABLE)
       program_enable <= ring_in_data[5:0];
 
   // INJECT COMMAND
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge program_rst_n)
+    if (!program_rst_n) begin
       command_pending <= 1'b0;
       command_mode <= 2'd0;
       command_bit <= 5'd0;
@@ -102,8 +104,8 @@ module barbtail_ring_node (
     end
 
   // COUNTER COPIES
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge copy_rst_n)
+    if (!copy_rst_n) begin
       ce_copy <= 8'd0;
       de_copy <= 8'd0;
       proto_copy <= 8'd0;

@@ -84,14 +84,19 @@ from = ["u_ring.u_bridge.program_request", "u_ring.u_bridge.program_ack", "u_rin
 reason = "request and acknowledge toggles of the two ring handshakes, each through a two-stage synchronizer of the receiving clock"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_core_link.link_rst_n", "u_ring.u_ring_link.q", "u_ring.u_ring_counts_link.link_rst_n", "u_ring.u_core_counts_link.q"]
+reason = "link reset of each handshake's receiving end, passed to the sending end's clock, and the sending end's reset passed back, each through a two-stage synchronizer without reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_bridge.held_slot", "u_ring.u_bridge.held_enable", "u_ring.u_bridge.held_command", "u_ring.u_bridge.held_mode", "u_ring.u_bridge.held_bit"]
-reason = "the program bundle holds from its request toggle until the acknowledge returns, and the core copy loads through a gate enabled by the synchronized toggle"
+reason = "the program bundle has no reset and loads only when a transfer starts, so it holds from its request toggle until the acknowledge returns; the core copy loads through a gate enabled by the synchronized toggle, whose two ends clear on one core edge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_bridge.counts_data"]
-reason = "the counter bundle holds from its request toggle until the acknowledge returns, and the ring copy loads on the synchronized toggle"
+reason = "the counter bundle has no reset and loads only when a transfer starts, so it holds from its request toggle until the acknowledge returns; the ring copy loads on the synchronized toggle, whose two ends clear on one ring edge"
 
 [[crossing]]
 scheme = "static"
@@ -102,7 +107,7 @@ reason = "slice strap, tied to a constant on the chip and changed only while bot
 scheme = "reset"
 from = ["rst_n", "ring_rst_n", "u_core_reset.u_sync.u_stage1"]
 modes = ["func"]
-reason = "each reset is asserted at once and released through a two-stage synchronizer of the clock it resets"
+reason = "each reset reaches only two-stage synchronizers of the clock whose registers it clears: the ring node's frame logic and the core domain take it at once, the programmed registers, the counter copies and the handshake ends on an edge of their own clock, and every one is released through its synchronizer"
 
 [[crossing]]
 scheme = "other"
