@@ -67,9 +67,10 @@ bench_one = run=$(1); args='$(BENCH_ARGS_$(1))'; seed=$${args\#\#*seed=}; \
 .PHONY: bench bench-build
 bench-build: $(BENCH_BIN)
 
-bench: $(BENCH_BIN)
+bench: $(BENCH_BIN) $(RING_RESET_BIN)
 	@test -z "$(filter-out $(BENCH_RUNS),$(BENCH_SELECT))" || { echo "bench: unknown run $(filter-out $(BENCH_RUNS),$(BENCH_SELECT))"; exit 1; }
-	@failed=0; $(foreach run,$(BENCH_SELECT),$(call bench_one,$(run))) exit $$failed
+	@failed=0; $(foreach run,$(BENCH_SELECT),$(call bench_one,$(run))) \
+	  $(foreach run,$(RING_RESET_SELECT),$(call ring_reset_one,$(run))) exit $$failed
 
 # SLICE STRAP CASE
 # The bench must fail when slice_id changes while the resets are released.
@@ -187,3 +188,79 @@ bench-faults: $(BENCH_FAULTS)
 	  fi; \
 	done < $(BENCH_FAULTS); \
 	exit $$status
+
+# RING RESET BENCH
+# A top of its own for the ring resets, on the bench's RTL list, cell models and SRAM model. Its
+# runs follow the bench's runs in make bench (RING_RESET_SELECT), with the same pass rule.
+RING_RESET_DIR := $(BUILD)/bench_ring_reset
+RING_RESET_TOP := ring_reset_tb
+RING_RESET_FILES := tb/barbtail_bench_pkg.sv tb/barbtail_report.sv tb/ring_reset_tb.sv
+RING_RESET_BIN := $(RING_RESET_DIR)/obj/V$(RING_RESET_TOP)
+RING_RESET_RUNS := ring_counts ring_reset_skew core_reset_skew
+RING_RESET_ARGS_ring_counts := +test=ring_counts +seed=21
+RING_RESET_ARGS_ring_reset_skew := +test=ring_reset_skew +seed=22
+RING_RESET_ARGS_core_reset_skew := +test=core_reset_skew +seed=23
+RING_RESET_SELECT ?= $(RING_RESET_RUNS)
+
+ring_reset_build = verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+  --x-initial unique --x-assign unique --top-module $(RING_RESET_TOP) -Mdir $(1)/obj \
+  $(CELL_MODELS) $(SRAM_MODEL) $(2) $(RING_RESET_FILES) > $(1)/build.log 2>&1 \
+  || { tail -40 $(1)/build.log; exit 1; }
+
+$(RING_RESET_BIN): $(RING_RESET_FILES) $(CELL_MODELS) $(BENCH_RTL) $(SRAM_MODEL) mk/sim.mk
+	@test -n "$(BENCH_RTL)" || { echo "bench-ring-reset: no RTL in rtl/"; exit 1; }
+	mkdir -p $(RING_RESET_DIR)
+	$(call ring_reset_build,$(RING_RESET_DIR),$(BENCH_RTL))
+
+# One run of the binary in directory $(2), leaving its log, first failure and last line.
+ring_reset_run = run=$(1); args='$(RING_RESET_ARGS_$(1))'; seed=$${args\#\#*seed=}; log=$(2)/$$run.log; \
+  start=$$(date +%s%N); \
+  $(2)/obj/V$(RING_RESET_TOP) $$args +verilator+rand+reset+2 +verilator+seed+$$seed +verilator+quiet > $$log 2>&1; status=$$?; \
+  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+  last=$$(grep -v '^- ' $$log | tail -1); \
+  failure=$$(grep -m1 'BENCH FAIL\|%Error\|Assertion failed' $$log);
+
+ring_reset_one = $(call ring_reset_run,$(1),$(RING_RESET_DIR)) \
+  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && [ -z "$$failure" ]; then \
+    printf '%-14s PASS %6d ms\n' $$run $$milliseconds; \
+  else \
+    printf '%-14s FAIL %6d ms  %s\n' $$run $$milliseconds "$$failure"; failed=1; \
+  fi;
+
+.PHONY: bench-ring-reset
+bench-ring-reset: $(RING_RESET_BIN)
+	@failed=0; $(foreach run,$(RING_RESET_RUNS),$(call ring_reset_one,$(run))) exit $$failed
+
+
+# RELEASED RING CASE
+# The ring reset top is built on a copy of rtl/ with the released ring restored by the patch, which
+# also deletes two files that the released RTL does not have. Each run must fail, and its first
+# failure must be the fault that it was written for. RING_RESET_CASE_PATCH=no leaves the copy as
+# rtl/ is, and the case must then fail.
+RING_RESET_PATCH := tests/cases/ring_reset/released_ring.patch
+RING_RESET_CASE_PATCH ?= yes
+RING_RESET_CASE_DIR := $(RING_RESET_DIR)/released_case
+RING_RESET_FAILURE_ring_counts := ^BENCH FAIL cycle [0-9]*: register 0x12 reads 0 in the first frame after a ring reset, expected 5$$
+RING_RESET_FAILURE_ring_reset_skew := ^BENCH FAIL cycle [0-9]*: inject_valid pulsed at [0-9.]* ns, after ring_rst_n fell$$
+RING_RESET_FAILURE_core_reset_skew := ^BENCH FAIL cycle [0-9]*: INJECT command taken at the ring edge at [0-9.]* ns with program_request held at 0$$
+
+ring_reset_expect = $(call ring_reset_run,$(1),$(RING_RESET_CASE_DIR)) \
+  if [ "$$last" != "BENCH PASS" ] && echo "$$failure" | grep -q '$(RING_RESET_FAILURE_$(1))'; then \
+    echo "bench-ring-reset-case: $$run fails as it must ($$milliseconds ms): $$failure"; \
+  else \
+    echo "bench-ring-reset-case: $$run does not fail on its fault: $${failure:-$$last}"; status=1; \
+  fi;
+
+.PHONY: bench-ring-reset-case
+bench-ring-reset-case: $(RING_RESET_PATCH) $(RING_RESET_FILES) $(CELL_MODELS) $(BENCH_RTL) $(SRAM_MODEL)
+	@rm -rf $(RING_RESET_CASE_DIR)
+	@mkdir -p $(RING_RESET_CASE_DIR)
+	@cp -r rtl $(RING_RESET_CASE_DIR)/
+	@if [ "$(RING_RESET_CASE_PATCH)" = yes ]; then \
+	  patch -s -p1 -d $(RING_RESET_CASE_DIR) < $(RING_RESET_PATCH) || exit 1; \
+	else \
+	  echo "bench-ring-reset-case: the copy of rtl/ is not patched"; \
+	fi
+	@rtl="$$(ls $(RING_RESET_CASE_DIR)/rtl/*_pkg.sv) $$(ls $(RING_RESET_CASE_DIR)/rtl/*.sv | grep -v '_pkg\.sv$$')"; \
+	  $(call ring_reset_build,$(RING_RESET_CASE_DIR),$$rtl)
+	@status=0; $(foreach run,$(RING_RESET_RUNS),$(call ring_reset_expect,$(run))) exit $$status
