@@ -1102,5 +1102,7 @@ the ring reset testbench in ``make bench``, not of the sign-off bench.
    * - Y10
      - "About ten ring cycles" cannot be verified.
      - L
-     - Open: no bound in edges is stated yet.
-     - none
+     - The interface specification gives worst-case delays in ring and
+       ``clk`` cycles, in operation and after each reset, and the window in
+       which a ring reset can drop an INJECT command.
+     - rule only

@@ -398,8 +398,8 @@ with the downgrade.
 
 A request with an opcode of 5 or more, or whose line bit 0 is not ``slice_id``,
 takes its tracker entry and its lookup like any other, then gets an error
-grant with no snoop, no L2 request and no directory change, and is counted as
-a protocol error.
+grant with no snoop, no L2 request and no directory change other than
+single-bit corrections, and is counted as a protocol error.
 
 "At once" means at the dispatch stage. The directory entry is written with
 its new value by the lookup itself, so a later lookup of the line already
@@ -438,7 +438,7 @@ A lookup *takes a way* when it hits, or when it misses and needs a victim
 (every miss except a CleanEvict or DirtyEvict). A lookup that ends in an error
 grant (an error opcode, the other slice's line, or a set with a double-bit
 error) takes no way, holds none and never waits. Any other lookup waits in its
-entry, with no directory change, when
+entry, with no directory change other than single-bit corrections, when
 
 - it hits a busy way,
 - it misses and every way of its set is busy, or
@@ -482,23 +482,27 @@ Double-bit errors
 
 A way with a double-bit error has an unknown line. Such a way is never a
 victim and is never rewritten by a lookup. Every lookup of its set gets an
-error grant, with no snoop, no L2 request, no directory write (single-bit
-scrubs in that set included), and the double-bit count rises. The set stays
+error grant with no snoop, no L2 request and no directory write, single-bit
+scrubs included. The double-bit count rises, and so does the single-bit count
+when the lookup finds a single-bit error in another way. The set stays
 in this state while any of its ways holds a double-bit error, which lasts
 until the next core-domain reset initialises the directory, unless an install
 write replaces that way. An install write of an entry that holds a way of that
 set still writes its own way. Requests with an error opcode or the wrong
-slice bit get their error grant at once and never wait.
+slice bit get their error grant at once and never wait for a way.
 
 Single-bit errors
 ~~~~~~~~~~~~~~~~~
 
-A lookup corrects single-bit errors in the ways it reads, uses the corrected
-values and writes each corrected way back in its own write cycle. Errors are
-detected only in ways read from the macros, never in values taken from the
-bypass. The single-bit count rises by one for each lookup that corrected one
-or more ways, and the double-bit count by one for each lookup that found one
-or more double-bit errors.
+Every lookup that reads the macros, outside a set with a double-bit error,
+corrects single-bit errors in the ways it reads, uses the corrected values and
+writes each corrected way back in its own write cycle. This includes a lookup
+that waits and one that gets an error grant for its opcode or slice bit.
+Errors are detected only in ways read from the macros, never in values taken
+from the bypass. The single-bit count rises by one for each lookup that found
+one or more single-bit errors, and the double-bit count by one for each lookup
+that found one or more double-bit errors. A replay counts only the errors that
+it finds itself.
 
 Error injection
 ~~~~~~~~~~~~~~~
@@ -508,8 +512,12 @@ next directory write made by a lookup or an install write (not the
 initialisation) flips bit ``p`` of the stored 30-bit codeword (single) or bits
 ``p`` and ``p + 1`` mod 30 (double) of the lowest-numbered way that it writes.
 A lookup writes only the ways whose value changes (a scrub is such a write),
-so a lookup that writes nothing does not take the injection. A ring reset
-drops a command still in flight but leaves an armed injection armed.
+so a lookup that writes nothing does not take the injection. When the data
+beat of the INJECT frame falls outside a reset of either domain and the reload
+that follows it, a ring reset that falls less than 5.3 ring cycles after that
+beat can drop the command, and a later one cannot. This bound includes a
+transfer already under way and counts 4 ring and 5 ``clk`` cycles as in
+Register ring. A ring reset leaves an armed injection armed.
 Only the stored copy is changed: a lookup of that set issued one to three
 cycles after the writing lookup takes the intended value from the bypass, and
 a later one reads the error from the macro. The armed injection is cleared by a core-domain
@@ -564,12 +572,13 @@ Slots: the 12-entry slot table holds a core number per slot (6 and 7 mean no
 owner). The slot pointer advances by one every cycle once the initialisation
 ends, starting at slot 0. The owner of the current slot issues its candidate
 if it has one. Otherwise the slot passes to the first core with a candidate
-after the core that won the last passed slot, in increasing order mod 6. So
-no cycle is lost while any core has a candidate, and a core's candidate
-issues at the latest in the core's next own slot. With ``G`` the longest
-distance between two successive slots of a core in the table (12 for a core
-with one slot, 6 with the reset table), its candidate waits at most ``G - 1``
-cycles after it becomes a candidate.
+after the core that won the last passed slot, in increasing order mod 6.
+After ``rst_n``, the first passed slot goes to the lowest-numbered core with a
+candidate. So no cycle is lost while any core has a candidate, and a core's
+candidate issues at the latest in the core's next own slot. With ``G`` the
+longest distance between two successive slots of a core in the table (12 for a
+core with one slot, 6 with the reset table), its candidate waits at most
+``G - 1`` cycles after it becomes a candidate.
 
 Every core must own at least one slot, enabled or not. A core without one
 issues only in passed slots, so under load its replays and install writes,
@@ -579,9 +588,11 @@ only its queue head, never its replays and install writes.
 Same-line order: a head that is blocked because a tracker entry holds its line
 is *waiting* from the first such cycle until it issues. When a line frees,
 among the heads for that line the one that has been waiting longest issues
-first. A waiting head whose core is disabled, or may take no tracker entry,
-gives way to the others until it can issue again, and keeps its place in the
-order. The order of heads that started waiting in the same cycle is free.
+first. A head whose line was held can issue from the edge after the one at
+which its holder frees. A waiting head whose core is disabled, or may take no
+tracker entry, gives way to the others until it can issue again, and keeps its
+place in the order. The order of heads that started waiting in the same cycle
+is free.
 
 Worst-case miss time
 ~~~~~~~~~~~~~~~~~~~~
@@ -766,10 +777,11 @@ The ring is an 8-bit daisy chain on ``ring_clk``. A frame is three beats on
 consecutive cycles of ``ring_in_valid``: the node address, a command (bit 7
 set for a write, bits 6:0 the register index) and the data. A cycle with
 ``ring_in_valid`` low ends a frame, and beats after the third are passed on
-unchanged. The node passes every beat to ``ring_out`` one cycle later. For a
-frame with its address (``8'h30`` with bit 0 replaced by ``slice_id``, so
-8'h30 for slice 0 and 8'h31 for slice 1) the node carries out the command
-and replaces the data beat of a read with the register's value. Frames for
+unchanged. A frame of fewer than three beats is passed on and has no effect.
+The node passes every beat to ``ring_out`` one cycle later. For a frame with
+its address (``8'h30`` with bit 0 replaced by ``slice_id``, so 8'h30 for
+slice 0 and 8'h31 for slice 1) the node carries out the command and replaces
+the data beat of a read with the register's value. Frames for
 other nodes pass unchanged, among them those for 8'h20 to 8'h2F, which the
 chip gives to another node.
 
@@ -804,7 +816,7 @@ at 8'h20 and 8'h21.
      - CE_COUNT
      - read only
      - 0
-     - lookups that corrected a single-bit error, saturating at 255
+     - lookups that found a single-bit error, saturating at 255
    * - 0x11
      - DE_COUNT
      - read only
@@ -818,17 +830,40 @@ at 8'h20 and 8'h21.
 
 Other indices read as 0 and ignore writes. Unused bits read as 0.
 
-The counters are kept in the core domain and cleared only by ``rst_n``. A
-lookup that waits and replays is counted again at its replay. The
+The counters are kept in the core domain and cleared only by ``rst_n``. The
 programmed registers (slot table and enables) are kept in the ring domain.
 The core domain uses a copy that is reloaded by a handshake whenever the ring
-registers change and after each reset of either domain. A write reaches the
-core copy about ten ring cycles after its frame, and the whole copy changes in
-one cycle. Counter values reach the ring registers the same way, so a read
-returns a value up to about ten ring cycles old. A reset of either domain
-resets both ends of both handshakes, and each side then sends its whole
-content again (programmed registers to the core, counters to the ring), so
-neither copy can stay stale after a reset.
+registers change and after each reset of either domain, and the whole copy
+changes in one cycle. Counter values reach the ring registers the same way. A
+reset of either domain resets both ends of both handshakes, and each side then
+sends its whole content again (programmed registers to the core, counters to
+the ring), so neither copy can stay stale after a reset.
+
+The delays below are worst cases. Each counts the edges of the handshake and
+of its link resets, with one more edge for every synchronizer whose first
+stage goes metastable, and converts ``clk`` cycles at 12.82 ns, the longest
+functional period. In operation the delay includes a transfer already under
+way, which a new value must wait for, so a read returns a counter value at
+most 9.1 ring cycles old. After a reset the delay runs from the rise of the
+reset port to the end of the reload, for any reset length from the minimum up.
+The reload carries the registers and counts as they are when it starts, and a
+later write or count takes the delay in operation.
+
+.. list-table:: Crossing delays
+   :header-rows: 1
+
+   * - case
+     - write, data beat to core copy
+     - counter change to ring registers
+   * - in operation
+     - 4 ring and 8 ``clk`` cycles (6.1 ring cycles)
+     - 8 ring and 4 ``clk`` cycles (9.1 ring cycles)
+   * - after ``ring_rst_n`` rises
+     - 6 ring and 13 ``clk`` cycles (9.4 ring cycles)
+     - 11 ring and 7 ``clk`` cycles (12.8 ring cycles)
+   * - after ``rst_n`` rises
+     - 8 ring and 11 ``clk`` cycles (10.9 ring cycles)
+     - 13 ring and 5 ``clk`` cycles (14.3 ring cycles)
 
 Slice strap
 -----------
@@ -875,12 +910,15 @@ bypassed.
      - as each
      - both of the above
 
-While ``rst_n`` is low and during the initialisation, every core output is
-low, and ``req_valid``, ``ack_valid``, ``snp_ready`` and ``l2_req_ready`` are
-ignored. The first credit pulse is in the cycle after the initialisation
-ends, and a request may be sent in the cycle after it. While ``ring_rst_n`` is
-low, ``ring_out_valid`` is low and ``ring_in_valid`` is ignored. A frame may
-start at the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
+While ``rst_n`` is low and during the initialisation, every output of the core
+domain (``coreN_*`` and ``l2_*``, data included) is low, and ``req_valid``,
+``ack_valid``, ``snp_ready`` and ``l2_req_ready`` are ignored. The first credit
+pulse is in the cycle after the initialisation ends (cycle ``R + 515`` when
+``rst_n`` is first sampled high at rising edge ``R``, ``R + 513`` in
+``test_mode``), and a request may be sent in the cycle after it. While
+``ring_rst_n`` is low, ``ring_out_valid`` is low and ``ring_in_valid`` is
+ignored. A frame may start at the third rising edge of ``ring_clk`` after
+``ring_rst_n`` rises.
 
 Ordering summary
 ----------------

@@ -304,10 +304,11 @@ resets is taken from the reset ports.
 While the ring end of the program link is cleared nothing is sent, so an
 INJECT command written then stays pending and goes with the reload. A command
 that crosses while ``rst_n`` is low is dropped with the armed injection. After
-``ring_rst_n`` falls, the ring side can still start a transfer at the 1st ring
-edge, and the core side loads until its end clears, so a command pending or in
-flight when a ring reset begins may still arm the injection. A later one is
-dropped. The counter copies are cleared only by the core reset, so a ring
+``ring_rst_n`` falls, the ring side can still start a transfer at the 1st and
+2nd ring edges, and the core side loads until its end clears on the 3rd
+``clk`` edge, so a command pending or in flight when a ring reset begins may
+still arm the injection (only a transfer started at the 1st ring edge can
+reach the core side in time). A later one is dropped. The counter copies are cleared only by the core reset, so a ring
 reset leaves them valid from the first frame allowed after it.
 
 Clocks, resets and modes
