@@ -331,7 +331,34 @@ repair_design -slew_margin $eco_slew_margin
 # domain from clk at the functional period, and the ring ports' 20 ns budgets against the 10 ns
 # crossing bound then make ends about 16 ns short that steer every step of the repair.
 set_case_analysis 0 [get_ports $mode_port]
-repair_timing -setup -setup_margin $eco_setup_margin {*}$repair_options
+# Sizes only. A buffer added here is timed on an estimate of its new wires, which came out longer
+# once routed: in route-85-g this repair read +0.042 ns and the routed design -0.216 ns.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning {*}$repair_options
+
+# KEPT ROUTES
+# The repairs below and the route of the nets that they change can lead the routed nets of
+# near-critical functional paths round crowded spots: the ECO took 0.195 ns from the worst
+# functional path of route-85-f and 0.156 ns from that of route-85-g that way. The routed nets
+# of the paths within 0.25 ns of failing keep their wires until the end of the stage.
+set kept_route_slack 0.25
+set kept_nets {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 4 \
+        -slack_max $kept_route_slack] {
+    foreach pin [[$path_end path] pins] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        set db_net [$block findNet [get_full_name $net]]
+        if {$db_net ne "NULL" && [$db_net getWire] ne "NULL" && [$db_net getSigType] eq "SIGNAL"} {
+            dict set kept_nets [get_full_name $net] 1
+        }
+    }
+}
+puts "kept routes: [dict size $kept_nets] nets"
+if {[dict size $kept_nets] > 0} {
+    set_dont_touch [dict keys $kept_nets]
+}
 
 # Scan shift bypasses the reset synchronizers, and both resets then reach about 1,600 registers
 # straight from the ports under the 10 ns bound, which the functional repair never sees. The
@@ -534,4 +561,7 @@ puts "limit faults: [dict size $resized] drivers resized, [expr {[sta::max_slew_
 puts [format "eco setup %.3f -> %.3f ns, hold %.3f -> %.3f ns" $before_setup [sta::worst_slack -max] \
     $before_hold [sta::worst_slack -min]]
 
+if {[dict size $kept_nets] > 0} {
+    unset_dont_touch [dict keys $kept_nets]
+}
 write_db $build_dir/11_eco.odb
