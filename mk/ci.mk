@@ -158,19 +158,19 @@ ci-grade-design:
 
 # FULL OUTLINE
 # Both outlines share the scripts, so a change made for the compact one must leave the full one as
-# it was. Its placed DEF must be byte for byte that of release 1.3 (route-85-f, placed at 8 threads),
+# it was. Its placed DEF must be byte for byte that of release 1.5 (route-85-h, placed at 8 threads),
 # and a DEF of the other outline must fail the comparison.
-FULL_PLACEMENT_SHA256 := e41dad4753cb111e7e6ade22cb9db8da1f841b2ac66b0fceb5773e1c6c05ce52
+FULL_PLACEMENT_SHA256 := 74c8a3fd7f5e2c0cbb34f7ed554015c547dc1f400e7c131b8224f1e595da3eb9
 
 .PHONY: check-full-placement check-full-placement-case
 check-full-placement:
 	@test -f $(PLACED_DEF) || { echo "check-full-placement: no placed DEF $(PLACED_DEF)"; exit 1; }
 	@sum=$$(sha256sum $(PLACED_DEF) | cut -d' ' -f1); \
 	    test "$$sum" = "$(FULL_PLACEMENT_SHA256)" \
-	    || { echo "check-full-placement: $(PLACED_DEF) is $$sum, not release 1.3's placement"; exit 1; }
-	@echo "check-full-placement: $(PLACED_DEF) is release 1.3's placement"
+	    || { echo "check-full-placement: $(PLACED_DEF) is $$sum, not release 1.5's placement"; exit 1; }
+	@echo "check-full-placement: $(PLACED_DEF) is release 1.5's placement"
 
 check-full-placement-case:
 	@! $(MAKE) --no-print-directory check-full-placement PLACED_DEF=$(PLACED_DEF_COMPACT) > $(CI_DIR)/full_placement_case.log 2>&1 \
 	    || { echo "check-full-placement-case: the compact outline's DEF passed"; exit 1; }
-	@grep -m1 'not release 1.3' $(CI_DIR)/full_placement_case.log
+	@grep -m1 'not release 1.5' $(CI_DIR)/full_placement_case.log
