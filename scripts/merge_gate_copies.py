@@ -79,9 +79,11 @@ def liberty_functions(path):
     return {cell: pins for cell, pins in functions.items() if cell not in sequential and pins}
 
 
-def python_expression(function, mask):
+def python_expression(function):
+    # The mask stays a name: written out, a table of 20 leaves is over a million bits, more
+    # digits than Python turns into a string.
     expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
-    expression = re.sub(r"~\s*(\w+|\([^()]*\))", lambda term: f"({mask} ^ {term.group(1)})", expression)
+    expression = re.sub(r"~\s*(\w+|\([^()]*\))", lambda term: f"(mask ^ {term.group(1)})", expression)
     return expression
 
 
@@ -146,8 +148,9 @@ def cone_equal(first, second, cells, drivers, functions, leaf_limit=20):
         for net in order:
             master, pins = cells[drivers[net]]
             output = next(pin for pin in pins if pin in OUTPUTS)
-            expression = python_expression(functions[master][output], mask)
-            expression = re.sub(r"[A-Za-z_]\w*", lambda term: f"values[{pins[term.group(0)]!r}]", expression)
+            expression = python_expression(functions[master][output])
+            expression = re.sub(r"[A-Za-z_]\w*", lambda term: term.group(0) if term.group(0) == "mask"
+                                else f"values[{pins[term.group(0)]!r}]", expression)
             values[net] = eval(expression) & mask
         if values[first] == values[second]:
             return True
