@@ -151,7 +151,7 @@ ci-bench:
 	$(MAKE) --no-print-directory bench
 
 ci-foreign-case:
-	$(MAKE) --no-print-directory bench-foreign-case bench-one-hot-case bench-ring-reset-case
+	$(MAKE) --no-print-directory bench-foreign-case bench-one-hot-case bench-ring-reset-case bench-ring-reset-faults
 
 ci-grade-design:
 	$(MAKE) --no-print-directory check-grade-design check-grade-design-case

@@ -196,10 +196,12 @@ RING_RESET_DIR := $(BUILD)/bench_ring_reset
 RING_RESET_TOP := ring_reset_tb
 RING_RESET_FILES := tb/barbtail_bench_pkg.sv tb/barbtail_report.sv tb/ring_reset_tb.sv
 RING_RESET_BIN := $(RING_RESET_DIR)/obj/V$(RING_RESET_TOP)
-RING_RESET_RUNS := ring_counts ring_reset_skew core_reset_skew
+RING_RESET_RUNS := ring_counts ring_reset_skew core_reset_skew core_reset_copies testmode_ring_reset
 RING_RESET_ARGS_ring_counts := +test=ring_counts +seed=21
 RING_RESET_ARGS_ring_reset_skew := +test=ring_reset_skew +seed=22
 RING_RESET_ARGS_core_reset_skew := +test=core_reset_skew +seed=23
+RING_RESET_ARGS_core_reset_copies := +test=core_reset_copies +seed=24
+RING_RESET_ARGS_testmode_ring_reset := +test=testmode_ring_reset +seed=25
 RING_RESET_SELECT ?= $(RING_RESET_RUNS)
 
 ring_reset_build = verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
@@ -234,10 +236,11 @@ bench-ring-reset: $(RING_RESET_BIN)
 
 # RELEASED RING CASE
 # The ring reset top is built on a copy of rtl/ with the released ring restored by the patch, which
-# also deletes two files that the released RTL does not have. Each run must fail, and its first
-# failure must be the fault that it was written for. RING_RESET_CASE_PATCH=no leaves the copy as
-# rtl/ is, and the case must then fail.
+# also deletes two files that the released RTL does not have. Each run written for the released
+# ring must fail, and its first failure must be the fault that it was written for.
+# RING_RESET_CASE_PATCH=no leaves the copy as rtl/ is, and the case must then fail.
 RING_RESET_PATCH := tests/cases/ring_reset/released_ring.patch
+RING_RESET_CASE_RUNS := ring_counts ring_reset_skew core_reset_skew
 RING_RESET_CASE_PATCH ?= yes
 RING_RESET_CASE_DIR := $(RING_RESET_DIR)/released_case
 RING_RESET_FAILURE_ring_counts := ^BENCH FAIL cycle [0-9]*: register 0x12 reads 0 in the first frame after a ring reset, expected 5$$
@@ -263,4 +266,36 @@ bench-ring-reset-case: $(RING_RESET_PATCH) $(RING_RESET_FILES) $(CELL_MODELS) $(
 	fi
 	@rtl="$$(ls $(RING_RESET_CASE_DIR)/rtl/*_pkg.sv) $$(ls $(RING_RESET_CASE_DIR)/rtl/*.sv | grep -v '_pkg\.sv$$')"; \
 	  $(call ring_reset_build,$(RING_RESET_CASE_DIR),$$rtl)
-	@status=0; $(foreach run,$(RING_RESET_RUNS),$(call ring_reset_expect,$(run))) exit $$status
+	@status=0; $(foreach run,$(RING_RESET_CASE_RUNS),$(call ring_reset_expect,$(run))) exit $$status
+
+# RING RESET FAULTS
+# Each line of tests/cases/ring_reset_faults.txt names a ring reset run, an RTL file and a sed edit.
+# The ring reset top is built on a copy of rtl/ with the edit, and the run must fail on it.
+RING_RESET_FAULTS := tests/cases/ring_reset_faults.txt
+RING_RESET_FAULTS_DIR := $(RING_RESET_DIR)/faults
+ring_reset_args_case = case $$run in $(foreach name,$(RING_RESET_RUNS),$(name)$(close_paren) args='$(RING_RESET_ARGS_$(name))';;) esac;
+
+.PHONY: bench-ring-reset-faults
+bench-ring-reset-faults: $(RING_RESET_FAULTS) $(RING_RESET_FILES) $(CELL_MODELS) $(BENCH_RTL) $(SRAM_MODEL)
+	@status=0; number=0; \
+	while read -r run file edit; do \
+	  number=$$((number + 1)); dir=$(RING_RESET_FAULTS_DIR)/$$number; \
+	  args=''; $(call ring_reset_args_case) \
+	  if [ -z "$$args" ]; then echo "fault $$number: unknown run $$run"; status=1; continue; fi; \
+	  rm -rf $$dir; mkdir -p $$dir/rtl; cp rtl/*.sv $$dir/rtl/; \
+	  sed -e "$$edit" $$file > $$dir/$$file; \
+	  if cmp -s $$file $$dir/$$file; then echo "fault $$number: edit does not change $$file"; status=1; continue; fi; \
+	  ( $(call ring_reset_build,$$dir,$(patsubst rtl/%,$$dir/rtl/%,$(BENCH_RTL))) ) \
+	    || { echo "fault $$number: build failed"; status=1; continue; }; \
+	  seed=$${args##*seed=}; log=$$dir/$$run.log; start=$$(date +%s%N); \
+	  $$dir/obj/V$(RING_RESET_TOP) $$args +verilator+rand+reset+2 +verilator+seed+$$seed +verilator+quiet \
+	    > $$log 2>&1 < /dev/null; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  failure=$$(grep -m1 'BENCH FAIL\|%Error\|Assertion failed' $$log); \
+	  if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && [ -z "$$failure" ]; then \
+	    echo "fault $$number ($$file): run $$run still passes ($$milliseconds ms)"; status=1; \
+	  else \
+	    echo "fault $$number ($$file): run $$run fails ($$milliseconds ms): $$failure"; \
+	  fi; \
+	done < $(RING_RESET_FAULTS); \
+	exit $$status

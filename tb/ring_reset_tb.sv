@@ -21,6 +21,7 @@ module ring_reset_tb;
   logic rst_n = 1'b1;
   logic ring_rst_n = 1'b1;
   logic slice_id = 1'b0;
+  logic test_mode = 1'b0;
   int seed;
   string test_name;
   real ring_phase_ns;
@@ -28,6 +29,7 @@ module ring_reset_tb;
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "ring_counts";
+    test_mode = test_name == "testmode_ring_reset";
     ring_phase_ns = ((seed * 7919) % 4900 + 50) / 100.0;
     forever #(CLK_PERIOD_NS / 2.0) clk = ~clk;
   end
@@ -36,8 +38,10 @@ module ring_reset_tb;
   // asynchronously between the falling and the rising edge.
   event ring_edge_due;
 
+  // In test_mode the ring domain runs on clk, so the ring port is driven on that clock too.
   initial begin
     #1.0;
+    if (test_mode) forever @(clk) ring_clk = clk;
     #(ring_phase_ns);
     forever begin
       #(RING_PERIOD_NS / 2.0 - PRE_EDGE_NS);
@@ -69,7 +73,7 @@ module ring_reset_tb;
 
   barbtail_dir dut (
     .clk(clk), .rst_n(rst_n), .ring_clk(ring_clk), .ring_rst_n(ring_rst_n),
-    .test_mode(1'b0), .slice_id(slice_id), .scan_en(1'b0), .scan_in(8'd0), .scan_out(scan_out),
+    .test_mode(test_mode), .slice_id(slice_id), .scan_en(1'b0), .scan_in(8'd0), .scan_out(scan_out),
     .core0_req_valid(req_valid[0]), .core0_req_data(req_data[0]), .core0_req_credit(req_credit[0]),
     .core0_snp_valid(snp_valid[0]), .core0_snp_data(snp_data[0]), .core0_snp_ready(1'b1),
     .core0_ack_valid(1'b0), .core0_ack_id(6'd0), .core0_cpl_valid(cpl_valid[0]), .core0_cpl_data(cpl_data[0]),
@@ -209,6 +213,11 @@ module ring_reset_tb;
       ring_in_data = 8'h00;
     end
   end
+
+  // ring outputs held in a ring reset
+  always @(negedge ring_clk)
+    if (ring_rst_n === 1'b0 && ring_out_valid !== 1'b0)
+      report.fail($sformatf("ring_out_valid is %b at %0.3f ns while ring_rst_n is low", ring_out_valid, $realtime));
 
   task automatic ring_queue(logic [7:0] command, logic [7:0] data);
     ring_beats.push_back({1'b1, ring_node()});
@@ -438,6 +447,26 @@ module ring_reset_tb;
     end
   end
 
+  // COUNTER LINK ORDER
+  // The core end of the counter transfer must clear just after a clk edge and only once the ring
+  // end has cleared. The check is off in test_mode, where both ends take the reset ports.
+  bit link_check = 1'b0;
+  int link_resets = 0;
+  real clk_rise_ns = 0.0;
+
+  always @(posedge clk) clk_rise_ns = $realtime;
+
+  always @(negedge dut.u_ring.u_bridge.u_counts_ack_sync.u_stage0.RESET_B) begin
+    if (link_check && !test_mode) begin
+      link_resets++;
+      if (dut.u_ring.u_bridge.u_counts_request_sync.u_stage0.RESET_B !== 1'b0)
+        report.fail($sformatf("core end of the counter transfer cleared at %0.3f ns before the ring end", $realtime));
+      if ($realtime - clk_rise_ns > 1.0)
+        report.fail($sformatf("core end of the counter transfer cleared at %0.3f ns, %0.3f ns after a clk edge",
+                              $realtime, $realtime - clk_rise_ns));
+    end
+  end
+
   // TESTS
   task automatic expect_register(int index, int expected, string what);
     int value;
@@ -446,13 +475,12 @@ module ring_reset_tb;
       report.fail($sformatf("register 0x%02h reads %0d %s, expected %0d", index, value, what, expected));
   endtask
 
-  task automatic test_ring_counts();
+  // Leaves CE_COUNT at 1, DE_COUNT at 1 and PROTO_COUNT at 5, settled in the ring copies.
+  task automatic raise_counts();
     int unsigned error_line;
     int unsigned single_line;
     int unsigned double_line;
-    int counts [3];
 
-    power_up();
     error_line = make_line(0, 9, 1);
     single_line = make_line(0, 20, 2);
     double_line = make_line(1, 21, 3);
@@ -479,10 +507,14 @@ module ring_reset_tb;
     repeat (8) @(negedge clk);
     send_requests(6'b000001, double_line, OP_CLEAN_EVICT);
     expect_grant(0, GRANT_ERROR, "CleanEvict of a line with a double-bit error");
-
-    // counts settled in the ring copy
-    counts = '{1, 1, 5};
     ring_cycles(30);
+  endtask
+
+  task automatic test_ring_counts();
+    int counts [3] = '{1, 1, 5};
+
+    power_up();
+    raise_counts();
     for (int i = 0; i < 3; i++) expect_register(REG_CE_COUNT + i, counts[i], "before the ring reset");
 
     // one ring reset per counter, read in the first frame allowed
@@ -594,12 +626,79 @@ module ring_reset_tb;
     $display("ring end reset at %0.3f ns, %0d INJECT commands taken", ring_skew_time, commands_taken);
   endtask
 
+  task automatic test_core_reset_copies();
+    int counts [3] = '{1, 1, 5};
+    int value;
+
+    power_up();
+    raise_counts();
+    for (int i = 0; i < 3; i++) expect_register(REG_CE_COUNT + i, counts[i], "before the core reset");
+    link_check = 1'b1;
+
+    // core reset falling half a ring cycle before the data beat of a read
+    fork
+      ring_read(REG_PROTO_COUNT, value);
+      begin
+        wait (ring_in_valid === 1'b1 && ring_in_data === 8'h5A);
+        #(RING_PERIOD_NS / 4.0);
+        rst_n = 1'b0;
+      end
+    join
+    if (value != counts[2])
+      report.fail($sformatf("register 0x%02h reads %0d with its data beat at the 1st ring edge of a core reset, expected %0d",
+                            REG_PROTO_COUNT, value, counts[2]));
+
+    // copies cleared from the 2nd ring edge while the core reset lasts
+    for (int i = 0; i < 3; i++) expect_register(REG_CE_COUNT + i, 0, "during a core reset");
+    ring_cycles(2);
+    @(posedge ring_clk);
+    #(RING_PERIOD_NS / 2.0);
+    rst_n = 1'b1;
+    wait_credits();
+    for (int i = 0; i < 3; i++) expect_register(REG_CE_COUNT + i, 0, "after the core reset");
+
+    // ring reset alone, for the order of the link resets
+    ring_reset(RING_PERIOD_NS * 0.4);
+    expect_register(REG_CE_COUNT, 0, "after the ring reset");
+    if (link_resets != 2)
+      report.fail($sformatf("core end of the counter transfer cleared %0d times, expected 2", link_resets));
+  endtask
+
+  task automatic test_testmode_ring_reset();
+    int reads_before;
+
+    power_up();
+    ring_cycles(8);
+    ring_write(REG_ENABLE, 8'h15);
+    expect_register(REG_ENABLE, 8'h15, "in test_mode");
+
+    // ring reset between the command and data beats of a read, with beats still arriving
+    reads_before = ring_reads;
+    ring_beats.push_back({1'b1, ring_node()});
+    ring_beats.push_back({1'b1, 8'(REG_ENABLE)});
+    ring_beats.push_back({1'b1, 8'h5A});
+    repeat (3) ring_beats.push_back({1'b1, 8'hA5});
+    ring_beats.push_back({1'b0, 8'h00});
+    wait (ring_in_valid === 1'b1 && ring_in_data === 8'h5A);
+    #(CLK_PERIOD_NS / 4.0);
+    ring_rst_n = 1'b0;
+    repeat (RING_RESET_EDGES + 2) @(posedge ring_clk);
+    #(CLK_PERIOD_NS / 4.0);
+    ring_rst_n = 1'b1;
+    ring_cycles(4);
+    if (ring_reads != reads_before)
+      report.fail($sformatf("read cut by a ring reset in test_mode returned %0d", ring_value));
+    expect_register(REG_ENABLE, 8'h3F, "after a ring reset in test_mode");
+  endtask
+
   initial begin
     #0.5;
     case (test_name)
       "ring_counts": test_ring_counts();
       "ring_reset_skew": test_ring_reset_skew();
       "core_reset_skew": test_core_reset_skew();
+      "core_reset_copies": test_core_reset_copies();
+      "testmode_ring_reset": test_testmode_ring_reset();
       default: report.fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (4) @(negedge clk);
