@@ -151,15 +151,30 @@ foreach clock [list $core_clock_port $ring_clock_port] {
 # A register clock pin whose edge at ss is slower than the ceiling gets the same repair, since
 # sign-off limits the slew at tt and the leaves aim close to that limit.
 set largest_buffer [[ord::get_db] findMaster $clock_buffer_largest]
+set largest_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set upsized {}
 set unrepaired {}
 set slow_at_largest {}
 foreach iterm [concat $late_pins $slow_pins] {
     set net [$iterm getNet]
     set repaired 0
+    set first_driver 1
     while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
         set buffer [$driver getInst]
         set master [[$buffer getMaster] getName]
+        # A tracker gate copy drives its registers without a leaf below it, and a sdlclkp_1
+        # there left 4 pins at 151.68 ps at tt (route-85-j). A gate that drives slow pins itself
+        # takes the largest size; one above a leaf stays, since sizing it moves the leaf's
+        # clock (route-85-k sized those too and lost 0.031 ns of setup).
+        if {[string match sky130_fd_sc_hd__sdlclkp_* $master] && $first_driver && $iterm in $slow_pins} {
+            if {$master ne $largest_gate_cell && ![dict exists $upsized [$buffer getName]]} {
+                dict set upsized [$buffer getName] $master
+                $buffer swapMaster [[ord::get_db] findMaster $largest_gate_cell]
+                $buffer setPlacementStatus PLACED
+            }
+            set repaired [expr {$master ne $largest_gate_cell || [dict exists $upsized [$buffer getName]]}]
+            break
+        }
         if {![string match $clock_buffer_pattern $master]} {
             break
         }
@@ -172,6 +187,7 @@ foreach iterm [concat $late_pins $slow_pins] {
             set repaired 1
             break
         }
+        set first_driver 0
         set net "NULL"
         foreach buffer_iterm [$buffer getITerms] {
             if {[$buffer_iterm isInputSignal]} {
@@ -187,7 +203,7 @@ foreach iterm [concat $late_pins $slow_pins] {
     }
 }
 dict for {name master} $upsized {
-    puts "clock buffer $name above late or slow register clock pins: $master -> $clock_buffer_largest"
+    puts "clock cell $name above late or slow register clock pins: $master -> [[[$block findInst $name] getMaster] getName]"
 }
 puts [format "late register clock pins: %d more than %.2f ns after their clock's earliest pin" [llength $late_pins] $skew_window]
 puts [format "slow register clock pins: %d over %.3f ns at ss" [llength $slow_pins] $leaf_slew_ceiling]
