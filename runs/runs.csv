@@ -128,3 +128,14 @@ route-c-i,2026-12-26,route-c-e with leaf clusters of 450 um: the ECO ended at -2
 signoff-c-e,2026-12-26,barbtail_dir_compact on route-c-e: SIGNOFF FAIL; failed routing (58 shorts at two band corners); drc; lvs; antenna (73 nets); clocks (151.8 ps at tt); electrical (one net at 1.07 ns) and record; 97.70 mW; IR 0.706%,sign-off,0.026,0.00,0.062,0,58,71639,4759888,62.15
 route-c-g,2026-12-26,route-c-e with the ECO mending its left route violations (80 to 77; 56 to 61): own checks: clock tree 1658 (fail); skew 0.673/0.387/0.261 ns (fail at ss); rule report 2 of 3 (70 trunk shapes off met3-met4); idle 2.63%; scan and reset-x pass; equivalent,routed,0.019,0.00,0.088,0,61,,4759888,62.15
 release-1.4,2026-12-26,make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean clone of fd6e34f beside the project: 20 of 25 steps; SIGNOFF PASS with --release on barbtail_dir and barbtail_dir_85; route-85-f rebuilt byte for byte; barbtail_dir_compact SIGNOFF FAIL (routing; drc; lvs; antenna; clocks; electrical; record) on route-c-g rebuilt byte for byte; 97.69 mW; IR 0.706%,sign-off,0.022,0.00,0.072,0,102,71639,4759888,62.15
+place-85-g,2026-12-26,first RTL of the ring crossing mend (the programmed registers' reset sampled the ring reset port): the flow's setup check stopped on u_ring.u_program_reset.first_stage/D as an unconstrained endpoint,placed,,,,,,,5808448,
+route-85-g,2026-12-26,d613482 with release 1.4's scripts: routed -0.060 ns at 11.76 ns; the ECO ends at -0.216 ns on 5 tracker gate enables (a new inv_16 drives 0.35 pF),routed,-0.216,-0.54,0.094,,0,,5808448,50.73
+route-85-h,2026-12-26,route-85-g with setup repaired again with buffers on the routed wires after the ECO's route,routed,-0.410,-74.03,0.094,,0,,5808448,
+route-85-i,2026-12-26,route-85-g with setup repaired again by sizes only on the routed wires after the ECO's route,routed,-0.238,,0.094,,0,,5808448,
+eco-85-j6,2026-12-26,the ECO with sizes only in its functional repair and the routed nets of paths within 0.25 ns kept (428 nets); at 6 threads on route-85-g's routed database; 0 route violations,routed,0.004,0.00,0.094,,0,,5808448,
+route-85-j,2026-12-26,3e40ea8 at 8 threads: +0.004 ns; sign-off of barbtail_dir_85 28 passed and clocks failed (4 pins of a tracker gate copy at 151.68 ps at tt),routed,0.004,0.00,0.094,,0,,5808448,50.73
+route-85-k,2026-12-26,every clock gate above slow register clock pins sized to sdlclkp_4 (leaves included),routed,-0.027,,0.094,,0,,5808448,
+route-85-l,2026-12-26,48edfee: only the 2 gates that drive slow pins themselves sized; own checks: scan and reset-x pass; rule report 3 of 3; utilization 45.56/50.73%; clock tree 1174; equivalent,routed,0.025,0.00,0.094,,0,,5808448,50.73
+record-78-l,2026-12-26,barbtail_dir bench size placement routing power slack exceptions constrained of route-85-l with --record: 92.61 mW at 78 MHz; worst setup over modes +0.049 ns (shift),sign-off,0.049,0.00,0.094,0,0,,5808448,50.73
+record-85-l,2026-12-26,barbtail_dir_85 whole sign-off of route-85-l with --record: SIGNOFF PASS (29 passed); 98.689 mW at 85 MHz; setup +0.027 ns at 11.76 ns,sign-off,0.027,0.00,0.094,0,0,,5808448,50.73
+route-c-j,2026-12-26,compact outline with 3e40ea8's ECO (no path within 0.25 ns; no gate sized): +0.432 ns at 12.82 ns; the ECO's route ends with 0 violations; 3 slew or capacitance faults left; own checks: rule report 2 of 3; clock tree 1666; skew fails at ss; scan and reset-x pass; equivalent,routed,0.432,0.00,0.107,,0,,4759888,62.02

@@ -35,19 +35,19 @@ barbtail_dir,bench_way_wait_worst_cycles,518
 barbtail_dir,bench_way_wait_worst_place,0
 barbtail_dir,bench_window_end_ns,49299
 barbtail_dir,bench_window_start_ns,10839
-barbtail_dir,cell_area_um2,609635
+barbtail_dir,cell_area_um2,612009
 barbtail_dir,core_area_um2,5.80845e+06
 barbtail_dir,die_area_um2,5.91216e+06
-barbtail_dir,excepted_endpoints,3786
+barbtail_dir,excepted_endpoints,3722
 barbtail_dir,exceptions,14
-barbtail_dir,hold_slack_ns,0.100765
+barbtail_dir,hold_slack_ns,0.094045
 barbtail_dir,max_delays_ns,10
 barbtail_dir,period_ns,12.82
-barbtail_dir,power_mw,93.3135
-barbtail_dir,setup_slack_ns,0.103567
-barbtail_dir,synth_cells,40247
-barbtail_dir,timed_endpoints,35357
-barbtail_dir,wire_length_um,5.03608e+06
+barbtail_dir,power_mw,92.6099
+barbtail_dir,setup_slack_ns,0.0485
+barbtail_dir,synth_cells,40380
+barbtail_dir,timed_endpoints,35298
+barbtail_dir,wire_length_um,5.10065e+06
 barbtail_dir_85,bench_ack_time_held_cycles,574
 barbtail_dir_85,bench_ack_time_worst_cycles,13
 barbtail_dir_85,bench_cycles,4076
@@ -84,16 +84,16 @@ barbtail_dir_85,bench_way_wait_worst_cycles,566
 barbtail_dir_85,bench_way_wait_worst_place,0
 barbtail_dir_85,bench_window_end_ns,45235
 barbtail_dir_85,bench_window_start_ns,9955
-barbtail_dir_85,cell_area_um2,609635
+barbtail_dir_85,cell_area_um2,612009
 barbtail_dir_85,core_area_um2,5.80845e+06
 barbtail_dir_85,die_area_um2,5.91216e+06
-barbtail_dir_85,excepted_endpoints,3786
+barbtail_dir_85,excepted_endpoints,3722
 barbtail_dir_85,exceptions,14
-barbtail_dir_85,hold_slack_ns,0.100765
+barbtail_dir_85,hold_slack_ns,0.094045
 barbtail_dir_85,max_delays_ns,10
 barbtail_dir_85,period_ns,11.76
-barbtail_dir_85,power_mw,99.3695
-barbtail_dir_85,setup_slack_ns,0.083267
-barbtail_dir_85,synth_cells,40247
-barbtail_dir_85,timed_endpoints,35357
-barbtail_dir_85,wire_length_um,5.03608e+06
+barbtail_dir_85,power_mw,98.6891
+barbtail_dir_85,setup_slack_ns,0.026809
+barbtail_dir_85,synth_cells,40380
+barbtail_dir_85,timed_endpoints,35298
+barbtail_dir_85,wire_length_um,5.10065e+06
