@@ -38,6 +38,21 @@ BENCH_SELECT ?= $(BENCH_RUNS)
 
 BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
+# RING RESET BENCH
+# A top of its own for the ring resets, on the bench's RTL list, cell models and SRAM model. Its
+# runs follow the bench's runs in make bench (RING_RESET_SELECT), with the same pass rule.
+RING_RESET_DIR := $(BUILD)/bench_ring_reset
+RING_RESET_TOP := ring_reset_tb
+RING_RESET_FILES := tb/barbtail_bench_pkg.sv tb/barbtail_report.sv tb/ring_reset_tb.sv
+RING_RESET_BIN := $(RING_RESET_DIR)/obj/V$(RING_RESET_TOP)
+RING_RESET_RUNS := ring_counts ring_reset_skew core_reset_skew core_reset_copies testmode_ring_reset
+RING_RESET_ARGS_ring_counts := +test=ring_counts +seed=21
+RING_RESET_ARGS_ring_reset_skew := +test=ring_reset_skew +seed=22
+RING_RESET_ARGS_core_reset_skew := +test=core_reset_skew +seed=23
+RING_RESET_ARGS_core_reset_copies := +test=core_reset_copies +seed=24
+RING_RESET_ARGS_testmode_ring_reset := +test=testmode_ring_reset +seed=25
+RING_RESET_SELECT ?= $(RING_RESET_RUNS)
+
 $(BENCH_BIN): $(BENCH_FILES) $(CELL_MODELS) $(BENCH_RTL) $(SRAM_MODEL) mk/sim.mk
 	@test -n "$(BENCH_RTL)" || { echo "bench: no RTL in rtl/"; exit 1; }
 	@test -f $(SRAM_MODEL) || { echo "bench: SRAM model $(SRAM_MODEL) is missing"; exit 1; }
@@ -189,21 +204,6 @@ bench-faults: $(BENCH_FAULTS)
 	done < $(BENCH_FAULTS); \
 	exit $$status
 
-# RING RESET BENCH
-# A top of its own for the ring resets, on the bench's RTL list, cell models and SRAM model. Its
-# runs follow the bench's runs in make bench (RING_RESET_SELECT), with the same pass rule.
-RING_RESET_DIR := $(BUILD)/bench_ring_reset
-RING_RESET_TOP := ring_reset_tb
-RING_RESET_FILES := tb/barbtail_bench_pkg.sv tb/barbtail_report.sv tb/ring_reset_tb.sv
-RING_RESET_BIN := $(RING_RESET_DIR)/obj/V$(RING_RESET_TOP)
-RING_RESET_RUNS := ring_counts ring_reset_skew core_reset_skew core_reset_copies testmode_ring_reset
-RING_RESET_ARGS_ring_counts := +test=ring_counts +seed=21
-RING_RESET_ARGS_ring_reset_skew := +test=ring_reset_skew +seed=22
-RING_RESET_ARGS_core_reset_skew := +test=core_reset_skew +seed=23
-RING_RESET_ARGS_core_reset_copies := +test=core_reset_copies +seed=24
-RING_RESET_ARGS_testmode_ring_reset := +test=testmode_ring_reset +seed=25
-RING_RESET_SELECT ?= $(RING_RESET_RUNS)
-
 ring_reset_build = verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
   --x-initial unique --x-assign unique --top-module $(RING_RESET_TOP) -Mdir $(1)/obj \
   $(CELL_MODELS) $(SRAM_MODEL) $(2) $(RING_RESET_FILES) > $(1)/build.log 2>&1 \
@@ -232,7 +232,6 @@ ring_reset_one = $(call ring_reset_run,$(1),$(RING_RESET_DIR)) \
 .PHONY: bench-ring-reset
 bench-ring-reset: $(RING_RESET_BIN)
 	@failed=0; $(foreach run,$(RING_RESET_RUNS),$(call ring_reset_one,$(run))) exit $$failed
-
 
 # RELEASED RING CASE
 # The ring reset top is built on a copy of rtl/ with the released ring restored by the patch, which
