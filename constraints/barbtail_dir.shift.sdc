@@ -41,7 +41,10 @@ set_output_delay {*}$core_clock -min 0.0 $ring_outputs
 
 # RESETS
 # With the synchronizers bypassed, both resets reach the flip-flops straight from the ports.
-# They are still asynchronous and are bounded instead of timed.
+# They are still asynchronous and are bounded instead of timed. The ring reset also reaches the
+# data input of a synchronizer's first stage through the bypass, which is an endpoint only for
+# a port with an input delay, so both ports get one of zero, under the bound.
+set_input_delay 0.0 -clock clk [get_ports {rst_n ring_rst_n}]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # An asynchronous assertion has no hold relation to the shift clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
