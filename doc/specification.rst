@@ -1393,8 +1393,8 @@ to nine buffers deep on the core reset), and the bound is met only by the
 ECO's high-effort repair on routed wires. On the compact outline that repair
 at normal effort left the bound at -0.757 ns. The compact therefore plans its
 reset trees at detailed placement: every net that drives at least 50 reset
-or set pins (the core reset with 1,397, the ring reset with 94 and the
-crossing reset with 58) loses the repair's buffers, and its pins are split in
+or set pins (the core reset with 1,399 and the programmed registers' ring
+reset with 50) loses the repair's buffers, and its pins are split in
 four by the median of x and then of y until a group has at most 24 pins. Each
 group gets a ``buf_8`` at the centre of its pins, and each buffer above drives
 the four below it from their centre. The core reset's tree has four levels of 1, 4, 16
