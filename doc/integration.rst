@@ -2,16 +2,18 @@ Barbtail-DIR integration notes
 ==============================
 
 Barbtail-DIR is delivered as one flat hard macro, ``barbtail_dir``, for sky130
-HD. It holds eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and 40,247
-synthesized cells, which become 65,722 placed cells with the clock tree,
-repair, spare and antenna cells (run ``route-85-f``). The MCU places it
+HD. It holds eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and 40,380
+synthesized cells, which become 65,193 placed cells with the clock tree,
+repair, spare and antenna cells (run ``route-85-l``). The MCU places it
 twice, one instance for each value of line address bit 0. The ports and their
 behaviour are in the interface specification, and the floorplan, clocking
 and budgets in the specification.
 
-Release 1.4 keeps that layout and its views for the product and the grade,
-and adds a compact outline of the same cell for a cost-down derivative,
-which is laid out but not signed off (see Compact outline).
+Release 1.5 mends the resets of the register ring's crossing (specification,
+Resets of the crossings), and the new netlist was laid out again on the same
+floorplan. The compact outline of the same cell for a cost-down derivative,
+added in release 1.4, is laid out again too but not signed off (see Compact
+outline).
 
 From release 1.3 on, one layout serves two speed grades. The 78 MHz product
 runs ``clk`` at 12.82 ns, and the 85 MHz grade runs it at 11.76 ns. Both are
@@ -21,17 +23,18 @@ product's limits and as ``barbtail_dir_85`` against the grade's
 (specification, Speed grade: 85 MHz). Only the constraints and the timing
 models of the functional mode differ between the grades.
 
-Every figure below names its run. The layout of release 1.3 is that of run
-``route-85-f``, and its hand-off views, interface slack and own checks were
-made from it. Sign-off's timing and power figures of that layout come from
-runs ``record-78-f`` (``barbtail_dir``) and ``record-85-f``
-(``barbtail_dir_85``), and its clock checks from run ``clocks-85-f``. The
-release run ``release-1.3`` gives the IR drop.
+Every figure below names its run. The layout of release 1.5 is that of run
+``route-85-l``, which replaces ``route-85-f`` of releases 1.3 and 1.4, and
+its hand-off views, interface slack and own checks were made from it.
+Sign-off's timing and power figures of that layout come from runs
+``record-78-l`` (``barbtail_dir``) and ``record-85-l``
+(``barbtail_dir_85``). The whole sign-off of ``record-85-l`` also gives the
+clock checks and the IR drop at 85 MHz.
 
 The outline, macro boxes and orientations, pins, supply straps and reserved
 tracks are those of release 1.0 (run ``route-24-k``). The floorplan fixes
 them, and the pins are placed from release 1.0's positions, which the pin
-map check holds on ``route-85-f``. The register ring node moved to 8'h30 and 8'h31 in release
+map check holds on ``route-85-l``. The register ring node moved to 8'h30 and 8'h31 in release
 1.2 by a metal-only change, and from release 1.3 on the RTL carries it (see
 ECO 1: ring node at 8'h30).
 
@@ -50,7 +53,7 @@ in the 78 MHz product. To run the block at 85 MHz the chip:
   place of the product's in the functional mode, while scan shift keeps
   ``barbtail_dir.shift.sdc`` and its models
 - balances its clock tree to the insertion delay published under Clocks,
-  which is the same for both grades and later than release 1.2's
+  which is the same for both grades and earlier than release 1.4's
 
 The ring clock, the ring budgets, the resets, ``slice_id`` and scan shift do
 not depend on the grade.
@@ -138,7 +141,7 @@ How each view is made:
   supply straps. It keeps the block's own met4 shapes as they are, so that the
   reserved tracks stay open, and gives the met5 straps as pins.
 - ``MANIFEST`` names the run from the make variable ``RUN`` (for example
-  ``make handoff RUN=route-85-f``), which defaults to the commit.
+  ``make handoff RUN=route-85-l``), which defaults to the commit.
 
 The views are checked as follows. Each check has a make target that passes
 only when the check fails on its damaged copy of a view.
@@ -162,15 +165,15 @@ only when the check fails on its damaged copy of a view.
      - ``check-models``
      - ``models-case``: the clock-to-output arc of the latest output scaled by 2% in the late model, that of the earliest output scaled by 0.98 in the early model, and a chip that derates the check arcs
 
-On the views of the layout of ``route-85-f`` every check passes. The 659
-signal pins of the abstract are those of the DEF (288 on met2 on each of the
-north and south faces, 42 on met3 on the east and 41 on the west). The 781
-reserved tracks give 1685 routes outside the macros (990.6 mm) past 61,071
+On the views of the layout of ``route-85-l`` every check passes. The
+659 signal pins of the abstract are those of the DEF (288 on met2 on each of
+the north and south faces, 42 on met3 on the east and 41 on the west). The 781
+reserved tracks give 1685 routes outside the macros (990.6 mm) past 60,247
 met4 shapes, none in the way. Each of the eighteen models has 659 ports, with
-973 arcs in ``func`` and ``func_85`` and 969 in ``shift``. The three SDCs
-read to their end with every query matched (35 queries in each functional
-SDC, 22 in ``shift``) and no unconstrained endpoint. ``sdc-case`` damages
-both functional SDCs.
+973 arcs in ``func`` and ``func_85`` and 969 in ``shift``. The three SDCs read
+to their end with every query matched (35 queries in each functional SDC, 23
+in ``shift``) and leave no endpoint unconstrained. ``sdc-case`` damages both
+functional SDCs.
 
 Outline and placement
 ---------------------
@@ -195,7 +198,7 @@ corner of the die:
      - 2851.08 um by 2037.28 um, 6198 sites by 749 rows
      - 5.808 mm2
 
-The own utilization check reads 50.69% of the core on ``route-85-f`` (cells,
+The own utilization check reads 50.73% of the core on ``route-85-l`` (cells,
 taps and macros).
 
 The block must be placed in R0. Its x origin must lie on the chip's met4
@@ -206,7 +209,7 @@ tracks. We also place the y origin on a multiple of 0.68 um, so that the east
 and west pins lie on the chip's met3 tracks. Both instances follow the same
 rules.
 
-The eight macros stand in two groups of four, inside these boxes. Release 1.3
+The eight macros stand in two groups of four, inside these boxes. Release 1.5
 keeps the boxes and orientations, since a macro moved by one track pitch
 would put an open reserved track over its met4.
 
@@ -351,49 +354,51 @@ each grade's own clock period, so power and drop are given for each grade.
 Each macro counts with its Liberty power on the workload
 plus the assumed 3 mW.
 
-Static drop on the workload at tt (run ``release-1.3``), both rails worst
-at ``g_way[5].u_sram.u_macro`` (2,112.78, 1,391.15 um):
+Static drop on the workload at tt, both rails worst at
+``g_way[5].u_sram.u_macro`` (2,112.78, 1,391.15 um). The 85 MHz figures are
+those of ``route-85-l`` (run ``record-85-l``), and the 78 MHz figures are
+the release's sign-off of the same layout (run ``release-1.5``).
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - 78 MHz (``barbtail_dir``)
-     - 85 MHz (``barbtail_dir_85``)
+     - 78 MHz (``barbtail_dir``, ``release-1.5``)
+     - 85 MHz (``barbtail_dir_85``, ``record-85-l``)
    * - VDD
-     - 0.734% (13.2 mV), 29% of the limit
-     - 0.776% (14.0 mV), 31% of the limit
+     - 0.725% (13.0 mV), 29% of the limit
+     - 0.766% (13.8 mV), 31% of the limit
    * - VSS
-     - 0.671% (12.1 mV)
-     - 0.710% (12.8 mV)
+     - 0.661% (11.9 mV)
+     - 0.699% (12.6 mV)
 
-.. list-table:: Power on the sustained workload at tt in ``func``, runs ``record-78-f`` and ``record-85-f``
+.. list-table:: Power on the sustained workload at tt in ``func``, runs ``record-78-l`` and ``record-85-l``
    :header-rows: 1
 
    * - figure
      - 78 MHz (``barbtail_dir``)
      - 85 MHz (``barbtail_dir_85``)
    * - total
-     - 93.31 mW
-     - 99.37 mW
+     - 92.61 mW
+     - 98.69 mW
    * - macros
-     - 57.25 mW
+     - 57.24 mW
      - 60.15 mW
    * - clock network
-     - 12.02 mW
-     - 13.11 mW
+     - 11.74 mW
+     - 12.80 mW
    * - leakage
      - 0.14 mW
      - 0.14 mW
 
-Release 1.2 drew 90.17 mW at 78 MHz, with 9.49 mW in the clock network. The
-tree levels above the gate copies now run whenever their unit gate is open.
+Release 1.4 (``record-78-f``) drew 93.31 mW at 78 MHz, with 12.02 mW in the
+clock network.
 
-With every request channel idle the standard cells draw 2.87% of their
-workload figure at 78 MHz and 2.86% at 85 MHz (own check, ``route-85-f``),
+With every request channel idle the standard cells draw 2.13% of their
+workload figure at 78 MHz and 2.12% at 85 MHz (own check, ``route-85-l``),
 within the 15% limit in both grades. The own check times the standard cells
-alone: 39.83 mW on the workload at 78 MHz and 43.38 mW at 85 MHz, of which
-the clock network takes 14.12 and 15.41 mW.
+alone: 38.92 mW on the workload at 78 MHz and 42.41 mW at 85 MHz, of which
+the clock network takes 13.85 and 15.10 mW.
 
 Routing over the block
 ----------------------
@@ -413,7 +418,7 @@ height of the die. The other 452 cross a macro column (the x ranges of the
 macro boxes above) and are free only outside the macro boxes, from y = 0 to
 304.40 um, from 987.50 to 1049.60 um and from 1732.70 to 2059.04 um. This
 gives 1685 free stretches, 990.6 mm in all (check of the abstract on
-``route-85-f``). The LEF abstract leaves these stretches open.
+``route-85-l``). The LEF abstract leaves these stretches open.
 
 Keep-outs
 ~~~~~~~~~
@@ -460,7 +465,7 @@ The chip should drive each clock pin with a buffer at least as strong, or
 give the pin a transition no slower than below. A slower edge delays the
 whole tree by the difference.
 
-.. list-table:: Clock pin load and the transition that the figures assume, run ``route-85-f``
+.. list-table:: Clock pin load and the transition that the figures assume, run ``route-85-l``
    :header-rows: 1
 
    * - port
@@ -468,21 +473,21 @@ whole tree by the difference.
      - wire to the root (ss / tt / ff RC)
      - transition at the pin, rise / fall (ss, tt, ff)
    * - ``clk``
-     - 0.0080 to 0.0089 / 0.0078 to 0.0088 / 0.0078 to 0.0088 pF
-     - 0.0252 / 0.0230 / 0.0217 pF
-     - 0.116 / 0.088, 0.069 / 0.049, 0.050 / 0.035 ns
+     - 0.0070 to 0.0079 / 0.0069 to 0.0079 / 0.0070 to 0.0080 pF
+     - 0.0390 / 0.0375 / 0.0349 pF
+     - 0.146 / 0.108, 0.090 / 0.062, 0.065 / 0.043 ns
    * - ``ring_clk``
      - 0.0070 to 0.0079 / 0.0069 to 0.0079 / 0.0070 to 0.0080 pF
-     - 0.0016 / 0.0015 / 0.0014 pF
-     - 0.060 / 0.050, 0.036 / 0.029, 0.026 / 0.022 ns
+     - 0.0014 / 0.0013 / 0.0012 pF
+     - 0.060 / 0.050, 0.035 / 0.029, 0.025 / 0.022 ns
 
 The pin load is the input capacitance of the root buffer over the rise and
-fall tables of the corner. On ``clk`` it also holds an antenna diode
-(``ANTENNA_4``) that the router put on the port net, about 1 fF. The
-transitions are those of the ``clkbuf_8`` into that load and wire, read in
-each corner's SPEF session of the hand-off views. The wire from the ``clk``
-pin to its root buffer carries less capacitance than in release 1.2
-(0.0383 pF at ss), so its edge is faster.
+fall tables of the corner. The transitions are those of the ``clkbuf_8`` into
+that load and wire, read in each corner's SPEF session of the hand-off views.
+The wire from the ``clk`` pin to its root buffer carries more capacitance
+than in release 1.4 (0.0252 pF at ss), so its edge is slower. The antenna
+diode that the router put on the ``clk`` port net of release 1.4, about
+1 fF, is not in this layout.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -493,12 +498,12 @@ transition above and so without the driving buffer's own delay, which is the
 chip's. ``make check-models`` finds them equal to the block's own arrival at
 its register and macro clock pins, timed the same way (largest difference
 0.0 ps). The figures below are the rising edge, read from the models of the
-layout of ``route-85-f``. The two grades share the layout and the tree, and
+layout of ``route-85-l``. The two grades share the layout and the tree, and
 their models carry the same insertion to the printed digit. In ``shift`` the
-ring domain joins ``clk`` through the clock mux, which moves the earliest
-``clk`` pin.
+ring domain joins ``clk`` through the clock mux, but on this layout the
+earliest and latest ``clk`` pins stay those of ``func``.
 
-.. list-table:: Clock insertion delay of the rising edge, earliest to latest (ns), run ``route-85-f``
+.. list-table:: Clock insertion delay of the rising edge, earliest to latest (ns), run ``route-85-l``
    :header-rows: 1
 
    * - clock and mode
@@ -506,71 +511,70 @@ ring domain joins ``clk`` through the clock mux, which moves the earliest
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``, ``func`` at 78 MHz and at 85 MHz
-     - 4.779 to 5.297
-     - 2.656 to 2.904
-     - 1.754 to 1.914
+     - 3.715 to 4.247
+     - 2.059 to 2.343
+     - 1.366 to 1.543
    * - ``clk``, ``shift``
-     - 4.647 to 5.297
-     - 2.586 to 2.904
-     - 1.712 to 1.914
+     - 3.715 to 4.247
+     - 2.059 to 2.343
+     - 1.366 to 1.543
    * - ``ring_clk``, ``func`` at 78 MHz and at 85 MHz
-     - 2.786 to 2.846
-     - 1.536 to 1.554
-     - 1.012 to 1.043
+     - 2.438 to 2.617
+     - 1.364 to 1.433
+     - 0.916 to 0.949
 
-The insertion of ``clk`` rose against release 1.2 (models of ``route-24-u``)
+The insertion of ``clk`` fell against release 1.4 (models of ``route-85-f``)
 at every corner:
 
-.. list-table:: Insertion delay of ``clk`` in ``func``, release 1.2 against release 1.3 (ns)
+.. list-table:: Insertion delay of ``clk`` in ``func``, release 1.4 against release 1.5 (ns)
    :header-rows: 1
 
    * - corner
-     - release 1.2 (``route-24-u``)
-     - release 1.3 (``route-85-f``)
+     - release 1.4 (``route-85-f``)
+     - release 1.5 (``route-85-l``)
      - change of the latest pin
    * - ss_100C_1v60
-     - 3.918 to 4.438
      - 4.779 to 5.297
-     - +0.859
+     - 3.715 to 4.247
+     - -1.050
    * - tt_025C_1v80
-     - 2.182 to 2.450
      - 2.656 to 2.904
-     - +0.454
+     - 2.059 to 2.343
+     - -0.561
    * - ff_n40C_1v95
-     - 1.445 to 1.604
      - 1.754 to 1.914
-     - +0.310
+     - 1.366 to 1.543
+     - -0.371
 
-``ring_clk`` moved from 2.457 to 2.732 ns at ss to 2.786 to 2.846 ns.
+``ring_clk`` moved from 2.786 to 2.846 ns at ss to 2.438 to 2.617 ns.
 
-The cause is the timing fix of the grade (specification, Speed grade:
-85 MHz). The tracker's 48 entry and request clock gates now have 397 copies,
-one for each leaf group of their registers, each standing among its group.
-The tree's delay then lies above the copies rather than below the gates, so
-each copy takes its clock close to its registers, and the tree builder
-balances every other branch to the slowest, as before. The copies take the
-place of most leaf buffers below those gates, so the tree has fewer buffers,
-while its trunk is longer and reaches the unit gates later. The own clock
-tree report (``make clock-tree``, maximum RC) gives:
+The tree keeps the structure of the timing fix of the grade (specification,
+Speed grade: 85 MHz). The tracker's 48 entry and request clock gates have 405
+copies, one for each leaf group of their registers, each standing among its
+group, so each copy takes its clock close to its registers, and the tree
+builder balances every other branch to the slowest. The tree was built again
+with the new placement. Its trunk is shorter than in release 1.4 and reaches
+the unit gates earlier. The own clock tree report (``make clock-tree``,
+maximum RC) gives:
 
-.. list-table:: ``clk`` tree, release 1.2 against release 1.3
+.. list-table:: ``clk`` tree, release 1.4 against release 1.5
    :header-rows: 1
 
    * - figure
-     - release 1.2 (``route-24-u``)
-     - release 1.3 (``route-85-f``)
+     - release 1.4 (``route-85-f``)
+     - release 1.5 (``route-85-l``)
    * - buffers and inverters
-     - 1,433
      - 1,055
+     - 1,174
    * - clock gates
-     - 182
      - 579
+     - 587
    * - trunk buffers, levels
-     - 19, 1 to 11
      - 36, 1 to 15
+     - 17, 1 to 10
    * - clock at the four unit gates
-     - 1.165 to 1.514 ns
      - 2.285 to 2.441 ns
+     - 1.120 to 1.537 ns
 
 The chip must therefore balance its tree again, to these figures. They are
 the same for both grades, so a chip that moves from the product to the grade
@@ -583,7 +587,7 @@ plus the buffer's delay and the wire to the root buffer, which it prints.
 The sum counts the wire from the pin to the root buffer twice, so it should
 read slightly above the own check, and it does, by 1 to 3 ps.
 
-.. list-table:: Insertion delay of the models against the own skew check, ``clk`` rising, run ``route-85-f``
+.. list-table:: Insertion delay of the models against the own skew check, ``clk`` rising, run ``route-85-l``
    :header-rows: 1
 
    * - corner
@@ -591,20 +595,20 @@ read slightly above the own check, and it does, by 1 to 3 ps.
      - latest: 1.05 x model + driver, against own check
      - earliest: 0.95 x model + driver, against own check
    * - ss_100C_1v60
-     - 0.091 / 0.082 ns
-     - 5.653 against 5.650 ns
-     - 4.622 against 4.620 ns
+     - 0.116 / 0.105 ns
+     - 4.575 against 4.572 ns
+     - 3.634 against 3.631 ns
    * - tt_025C_1v80
-     - 0.051 / 0.046 ns
-     - 3.100 against 3.099 ns
-     - 2.569 against 2.568 ns
+     - 0.069 / 0.063 ns
+     - 2.529 against 2.527 ns
+     - 2.019 against 2.017 ns
    * - ff_n40C_1v95
-     - 0.036 / 0.033 ns
-     - 2.046 against 2.045 ns
-     - 1.699 against 1.698 ns
+     - 0.048 / 0.044 ns
+     - 1.668 against 1.666 ns
+     - 1.341 against 1.340 ns
 
-For ``ring_clk`` at ss the same sums give 3.019 against 3.019 ns and 2.675
-against 2.674 ns.
+For ``ring_clk`` at ss the same sums give 2.779 against 2.778 ns and 2.344
+against 2.344 ns.
 
 Release 1.0 gave every input, the clock ports included, a ``buf_2``. Its
 slow edge into the root ``clkbuf_16`` made the own check's arrivals about
@@ -622,7 +626,7 @@ the block holds the 0.6 ns limit to it. Sign-off's ``clock_skew_ns`` counts
 register clock pins only, over every clock, mode and corner. The tree is the
 same in both grades, and so is its skew.
 
-.. list-table:: Skew of the whole tree, own check, run ``route-85-f``
+.. list-table:: Skew of the whole tree, own check, run ``route-85-l``
    :header-rows: 1
 
    * - clock
@@ -630,34 +634,31 @@ same in both grades, and so is its skew.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``
-     - 0.544 ns
-     - 0.260 ns
-     - 0.168 ns
+     - 0.559 ns
+     - 0.298 ns
+     - 0.185 ns
    * - ``ring_clk``
-     - 0.061 ns
-     - 0.018 ns
-     - 0.032 ns
+     - 0.186 ns
+     - 0.072 ns
+     - 0.035 ns
 
-Sign-off's ``clock_skew_ns`` (``clocks-85-f``) is 0.649 ns, the largest over
-the clocks, modes and corners that it times, against 0.532 ns in release 1.2.
+Sign-off's ``clock_skew_ns`` (``record-85-l``) is 0.533 ns, the largest over
+the clocks, modes and corners that it times, against 0.649 ns in release 1.4.
 It is reported beside the own check and is not held to the 0.6 ns limit.
 ``make skew-pair`` reads the pins behind it from the clock pin latencies of a
-sign-off run. On the full outline (run ``release-1.3``) it comes from ``shift``
-at ss_100C_1v60 on ``clk``: the earliest register clock pin is
-``u_ring.u_node.ring_out_data[5]$_DFFE_PP0P_/CLK`` at 4.732 ns and the latest
-``u_tracker.g_entry[5].u_entry.l2_hold$_DFF_P_/CLK`` at 5.381 ns. In shift the
-ring clock mux hands the ring's registers to ``clk``, and their branch is
-shorter than the core's. In ``func`` the spread of ``clk`` at ss is 0.518 ns,
-between ``g_core[0].u_ack_port.ack_valid$_DFF_PP0_/CLK`` (4.863 ns) and the same
-tracker pin.
+sign-off run. On the full outline (run ``record-85-l``) it comes from
+``clk`` at ss_100C_1v60, with the same pins in ``func`` and in ``shift``: the
+earliest register clock pin is ``g_core[0].u_snoop_queue.count[2]$_DFF_PP0_/CLK``
+at 3.822 ns and the latest ``u_tracker.g_entry[17].u_entry.line[0]$_DFF_P_/CLK``
+at 4.355 ns.
 
 The registers that face the ports are the ones the chip times against. Their
 skew is the largest distance of a port register's clock arrival from the mean
 arrival of its clock, which is where the port budgets count from (see Port
-timing). Sign-off (``clocks-85-f``) gives the figures below. The arrivals do
+timing). Sign-off (``record-85-l``) gives the figures below. The arrivals do
 not depend on the clock period, so they hold for both grades.
 
-.. list-table:: Skew at the port registers, run ``clocks-85-f``
+.. list-table:: Skew at the port registers, run ``record-85-l``
    :header-rows: 1
 
    * - clock and mode
@@ -667,22 +668,22 @@ not depend on the clock period, so they hold for both grades.
      - ff_n40C_1v95
      - limit
    * - ``clk``, ``func``
-     - 2,424
-     - 0.248 ns (mean 5.111 ns)
-     - 0.122 ns (mean 2.825 ns)
-     - 0.080 ns (mean 1.873 ns)
+     - 2,425
+     - 0.322 ns (mean 4.144 ns)
+     - 0.173 ns (mean 2.296 ns)
+     - 0.110 ns (mean 1.520 ns)
      - 0.5 ns
    * - ``clk``, ``shift``
-     - 2,495
-     - 0.371 ns (mean 5.103 ns)
-     - 0.187 ns (mean 2.821 ns)
-     - 0.118 ns (mean 1.871 ns)
+     - 2,496
+     - 0.321 ns (mean 4.143 ns)
+     - 0.173 ns (mean 2.296 ns)
+     - 0.109 ns (mean 1.520 ns)
      - 1.2 ns
    * - ``ring_clk``, ``func``
      - 71
-     - 0.024 ns (mean 2.840 ns)
-     - 0.008 ns (mean 1.559 ns)
-     - 0.007 ns (mean 1.034 ns)
+     - 0.022 ns (mean 2.575 ns)
+     - 0.007 ns (mean 1.422 ns)
+     - 0.005 ns (mean 0.947 ns)
      - 1.5 ns
 
 Port timing
@@ -691,8 +692,8 @@ Port timing
 Each interface has an input and an output delay budget, counted from the mean
 clock arrival at the block's registers. The hand-off SDC names the register
 clock pin nearest that mean as the reference pin of every budget. On
-``route-85-f`` these are ``u_pipe.copy1_set[3]$_DFF_P_/CLK`` for ``clk`` in
-both functional SDCs and ``u_ring.u_node.program_enable[3]$_DFFE_PP1P_/CLK``
+``route-85-l`` these are ``u_pipe.copy1_data[56]$_DFF_P_/CLK`` for ``clk`` in
+both functional SDCs and ``u_ring.u_node.g_slot[3].core[2]$_DFFE_PP0P_/CLK``
 for ``ring_clk``. The chip should therefore balance its own registers on
 these paths to the block's insertion delay. Every data input is driven by a
 ``sky130_fd_sc_hd__buf_2``, the clock ports by a
@@ -734,13 +735,13 @@ directions. These are the grade's requirements, and the block is signed off
 against them.
 
 The worst slack of the block at each interface was timed on the hand-off
-netlist, SPEF and SDC of ``route-85-f``, derates kept, with OpenSTA (``make
+netlist, SPEF and SDC of ``route-85-l``, derates kept, with OpenSTA (``make
 interface-slack``). Setup is taken at ss and hold at ff. The input figure is
 the worst path from an input of the interface, and the output figure the
 worst path to one of its outputs. Hold does not depend on the period or the
 latest budgets, so it is the same in the three tables.
 
-.. list-table:: Worst slack at each interface, 78 MHz product (``clk`` 12.82 ns, budgets 5.8 and 5.1 ns), run ``route-85-f``
+.. list-table:: Worst slack at each interface, 78 MHz product (``clk`` 12.82 ns, budgets 5.8 and 5.1 ns), run ``route-85-l``
    :header-rows: 1
 
    * - interface
@@ -749,32 +750,32 @@ latest budgets, so it is the same in the three tables.
      - input hold (ff)
      - output hold (ff)
    * - north cores (0 to 2)
-     - 0.856 ns (``core2_snp_ready``)
-     - 3.058 ns
-     - 0.208 ns
-     - 0.314 ns
+     - 0.785 ns (``core1_req_valid``)
+     - 3.512 ns
+     - 0.168 ns
+     - 0.311 ns
    * - south cores (3 to 5)
-     - 0.663 ns (``core3_ack_valid``)
-     - 3.133 ns
-     - 0.180 ns
-     - 0.365 ns
+     - 1.025 ns (``core5_ack_valid``)
+     - 2.699 ns
+     - 0.171 ns
+     - 0.281 ns
    * - L2
-     - 1.181 ns (``l2_req_ready``)
-     - 2.983 ns
-     - 0.320 ns
-     - 0.511 ns
+     - 1.525 ns (``l2_req_ready``)
+     - 2.937 ns
+     - 0.338 ns
+     - 0.586 ns
    * - ring
-     - 23.459 ns
-     - 27.020 ns
-     - 0.268 ns
-     - 0.493 ns
+     - 23.155 ns
+     - 26.867 ns
+     - 0.342 ns
+     - 0.566 ns
    * - scan
-     - 4.534 ns
-     - 4.973 ns
-     - 0.223 ns
-     - 0.395 ns
+     - 5.703 ns
+     - 5.358 ns
+     - 0.220 ns
+     - 0.461 ns
 
-.. list-table:: Worst slack at each interface, 85 MHz grade (``clk`` 11.76 ns, budgets 5.32 and 4.68 ns), run ``route-85-f``
+.. list-table:: Worst slack at each interface, 85 MHz grade (``clk`` 11.76 ns, budgets 5.32 and 4.68 ns), run ``route-85-l``
    :header-rows: 1
 
    * - interface
@@ -783,39 +784,39 @@ latest budgets, so it is the same in the three tables.
      - input hold (ff)
      - output hold (ff)
    * - north cores (0 to 2)
-     - 0.276 ns (``core2_snp_ready``)
-     - 2.478 ns
-     - 0.208 ns
-     - 0.314 ns
+     - 0.205 ns (``core1_req_valid``)
+     - 2.932 ns
+     - 0.168 ns
+     - 0.311 ns
    * - south cores (3 to 5)
-     - 0.083 ns (``core3_ack_valid``)
-     - 2.553 ns
-     - 0.180 ns
-     - 0.365 ns
+     - 0.445 ns (``core5_ack_valid``)
+     - 2.119 ns
+     - 0.171 ns
+     - 0.281 ns
    * - L2
-     - 0.541 ns (``l2_req_ready``)
-     - 2.343 ns
-     - 0.320 ns
-     - 0.511 ns
+     - 0.885 ns (``l2_req_ready``)
+     - 2.297 ns
+     - 0.338 ns
+     - 0.586 ns
    * - ring
-     - 23.459 ns
-     - 27.020 ns
-     - 0.268 ns
-     - 0.493 ns
+     - 23.155 ns
+     - 26.867 ns
+     - 0.342 ns
+     - 0.566 ns
    * - scan
-     - 3.474 ns
-     - 3.913 ns
-     - 0.223 ns
-     - 0.395 ns
+     - 4.643 ns
+     - 4.298 ns
+     - 0.220 ns
+     - 0.461 ns
 
 The third table is given for information only, for a partner that cannot
 scale its budgets and keeps the product's 5.8 and 5.1 ns at 85 MHz. It is
 the grade's SDC with the product's budgets. Such a partner breaks the
-grade's requirement: two core inputs then fail, ``core2_snp_ready`` by
-0.204 ns and ``core3_ack_valid`` by 0.397 ns, and the L2 inputs keep only
-0.121 ns. The grade is not signed off for such a partner.
+grade's requirement: two core inputs then fail, ``core1_req_valid`` by
+0.275 ns and ``core5_ack_valid`` by 0.035 ns, and the L2 inputs keep only
+0.465 ns. The grade is not signed off for such a partner.
 
-.. list-table:: Worst slack at each interface, 85 MHz with the product's budgets (``clk`` 11.76 ns, budgets 5.8 and 5.1 ns), run ``route-85-f``, for information
+.. list-table:: Worst slack at each interface, 85 MHz with the product's budgets (``clk`` 11.76 ns, budgets 5.8 and 5.1 ns), run ``route-85-l``, for information
    :header-rows: 1
 
    * - interface
@@ -824,38 +825,38 @@ grade's requirement: two core inputs then fail, ``core2_snp_ready`` by
      - input hold (ff)
      - output hold (ff)
    * - north cores (0 to 2)
-     - -0.204 ns (``core2_snp_ready``)
-     - 1.998 ns
-     - 0.208 ns
-     - 0.314 ns
+     - -0.275 ns (``core1_req_valid``)
+     - 2.452 ns
+     - 0.168 ns
+     - 0.311 ns
    * - south cores (3 to 5)
-     - -0.397 ns (``core3_ack_valid``)
-     - 2.073 ns
-     - 0.180 ns
-     - 0.365 ns
+     - -0.035 ns (``core5_ack_valid``)
+     - 1.639 ns
+     - 0.171 ns
+     - 0.281 ns
    * - L2
-     - 0.121 ns (``l2_req_ready``)
-     - 1.923 ns
-     - 0.320 ns
-     - 0.511 ns
+     - 0.465 ns (``l2_req_ready``)
+     - 1.877 ns
+     - 0.338 ns
+     - 0.586 ns
    * - ring
-     - 23.459 ns
-     - 27.020 ns
-     - 0.268 ns
-     - 0.493 ns
+     - 23.155 ns
+     - 26.867 ns
+     - 0.342 ns
+     - 0.566 ns
    * - scan
-     - 3.474 ns
-     - 3.913 ns
-     - 0.223 ns
-     - 0.395 ns
+     - 4.643 ns
+     - 4.298 ns
+     - 0.220 ns
+     - 0.461 ns
 
-The tightest input is ``core3_ack_valid``, which opens the south unit clock
+The tightest input is ``core1_req_valid``, which opens the north unit clock
 gate. A unit gate takes its clock near the root of the tree, well ahead of
 the registers, so this path has the least of the cycle. At 78 MHz the worst
-south input has 0.663 ns against 0.973 ns in release 1.2, and the worst north
-input 0.856 ns against 0.611 ns. In ``shift`` every interface has at least
-12.902 ns of setup slack at ss (``ring_in_valid``) and 0.183 ns of hold slack
-at ff (``core3_req_data[12]``).
+north input has 0.785 ns against 0.856 ns in release 1.4, and the worst south
+input 1.025 ns against 0.663 ns. In ``shift`` every interface has at least
+12.950 ns of setup slack at ss (``ring_in_valid``) and 0.153 ns of hold slack
+at ff (``core2_req_data[21]``).
 
 Resets
 ------
@@ -885,14 +886,13 @@ must be at its final value when each reset rises.
 reset synchronizers are bypassed, so ``rst_n`` and ``ring_rst_n`` act on the
 registers directly, and the ring domain is clocked from ``clk``. The 10 ns
 bound from the reset ports then reaches about 1,600 registers, and it counts
-to each register's clock pin, so the later tree of release 1.3 takes from
-it. The ECO stage repairs these paths on extracted wires with the mode port
-high. Sign-off reads +0.104 ns of recovery slack at ss in ``shift``
-(``record-78-f`` and ``record-85-f``, ``rst_n`` to a snoop queue data
-register), the least of any setup or recovery check in ``shift``, against
-+0.932 ns in release 1.2. In ``func`` the resets reach the registers through the synchronizers,
-and the worst recovery slack at ss is 5.490 ns at 78 MHz and 4.430 ns at
-85 MHz.
+to each register's clock pin. The ECO stage repairs these paths on extracted
+wires with the mode port high. Sign-off reads +0.049 ns of recovery slack at
+ss in ``shift`` (``record-78-l`` and ``record-85-l``, ``rst_n`` to an L2
+request data register), the least of any setup or recovery check in ``shift``,
+against +0.104 ns in release 1.4. In ``func`` the resets reach the registers
+through the synchronizers, and the worst recovery slack at ss is 4.712 ns at
+78 MHz and 3.652 ns at 85 MHz.
 
 Timing models
 -------------
@@ -913,7 +913,7 @@ The ``func_85`` models are written from the grade's SDC in the same way as
 the ``func`` models from the product's. A model carries no clock period and
 no port budget. Its setup, hold and clock-to-output arcs and its insertion
 delay describe the block's own paths only. The two grades share the layout,
-so their models are equal. On ``route-85-f`` the ``func`` and ``func_85``
+so their models are equal. On ``route-85-l`` the ``func`` and ``func_85``
 files of each corner differ only in the library name and in a few values by
 0.01 ps. The grade's difference lies in its SDC, the clock period of
 11.76 ns and the budgets of 5.32 and 4.68 ns, which the chip's own
@@ -1035,8 +1035,8 @@ timer's own model:
      - 0.170 ns in ``func``, 0.241 ns in ``shift``
      - 0.070 to 0.127 ns (``core5_req_data[3]``)
 
-On the views of ``route-85-f`` the largest rises are +0.548 ns of setup and
-+0.392 ns of hold at ss in ``func`` and ``func_85`` and +0.732 ns of setup in
+On the views of ``route-85-l`` the largest rises are +0.546 ns of setup and
++0.342 ns of hold at ss in ``func`` and ``func_85`` and +0.690 ns of setup in
 ``shift``, and the early tables lie at most 2 ps below the late ones. The
 table above gives release 1.0.1's figures.
 
@@ -1095,10 +1095,10 @@ the check use the same timer on the same netlist, SPEF and SDC:
   an arc scaled by 2% is off by 0.1 ns or more. The early table is the late
   one shifted by a gap timed at the same load, so it carries the same error.
 
-On the views of ``route-85-f`` every pair passes in all three modes. The
+On the views of ``route-85-l`` every pair passes in all three modes. The
 ``func`` and ``func_85`` pairs give the same largest differences, per corner:
 
-.. list-table:: Largest difference of the models from the block, ``func`` and ``func_85``, run ``route-85-f``
+.. list-table:: Largest difference of the models from the block, ``func`` and ``func_85``, run ``route-85-l``
    :header-rows: 1
 
    * - figure
@@ -1106,15 +1106,15 @@ On the views of ``route-85-f`` every pair passes in all three modes. The
      - tt_025C_1v80
      - ff_n40C_1v95
    * - late and early clock to output
-     - 5.2 ps (``scan_out[3]``)
-     - 8.9 ps (``core2_cpl_data[3]``)
-     - 7.1 ps (``scan_out[3]``)
+     - 12.0 ps (``ring_out_valid``)
+     - 8.5 ps (``ring_out_valid``)
+     - 7.5 ps (``ring_out_valid``)
    * - setup
-     - 0.0 ps
-     - 0.0 ps
-     - 0.0 ps
+     - 1.6 ps (``core2_snp_ready``)
+     - 1.0 ps (``core5_snp_ready``)
+     - 0.7 ps (``core2_snp_ready``)
    * - hold
-     - 0.0 ps
+     - 0.5 ps (``core5_snp_ready``)
      - 0.0 ps
      - 0.0 ps
    * - insertion delay
@@ -1123,10 +1123,10 @@ On the views of ``route-85-f`` every pair passes in all three modes. The
      - 0.0 ps
 
 The chip reading passes for every pair. The output it times
-(``core0_cpl_data[0]`` in ``func`` and ``func_85``, a ring output in
+(``core0_cpl_data[0]`` in ``func`` and ``func_85``, ``ring_out_data[0]`` in
 ``shift``) takes the early arc on min paths and the late arc on max paths,
 each with its 5% derate, and the setup and hold margins of the input it
-times (``l2_req_ready``, ``core3_ack_valid`` or ``ring_in_valid``) are the
+times (``core1_req_valid``, ``core0_req_valid`` or ``ring_in_valid``) are the
 model's values with and without the derates.
 
 Rules the slice relies on
@@ -1150,8 +1150,8 @@ Scan and test pins
 
 The block has eight full-scan chains from ``scan_in[i]`` to ``scan_out[i]``.
 In shift both the core and the ring domain run on ``clk`` at 25 MHz, with
-``test_mode`` and ``scan_en`` high. The 7,409 flip-flops are stitched into
-chains of 926 and 927 (0.11% apart, run ``route-85-f``), so a load shifts in
+``test_mode`` and ``scan_en`` high. The 7,427 flip-flops are stitched into
+chains of 928 and 929 (0.11% apart, run ``route-85-l``), so a load shifts in
 37 us. ``make scan-shift`` shifts a pattern through every chain of the final
 netlist and reads it back.
 
@@ -1183,19 +1183,19 @@ Spare cells
 -----------
 
 The block carries 360 spare cells for metal-only changes, about 0.9% of its
-40,247 synthesized cells, in 36 groups of ten. Each group has its own tie
+40,380 synthesized cells, in 36 groups of ten. Each group has its own tie
 cell. We chose the mix for the small fixes that a metal change usually needs:
 two-input gates to build any missing term, inverters and a buffer to restore
 polarity or drive, a multiplexer to select between old and new behaviour, and
 a few flip-flops with reset and clock-strength buffers to add a register stage
 or mend a clock branch.
 
-Release 1.3 uses none of them. The spare inverter that ECO 1 used in release
+Release 1.5 uses none of them. The spare inverter that ECO 1 used in release
 1.2 is free again, since the RTL now carries that change. In the final
-netlist of ``route-85-f`` every spare cell has its inputs on its group's tie
+netlist of ``route-85-l`` every spare cell has its inputs on its group's tie
 net and its outputs open.
 
-.. list-table:: Spare cells, run ``route-85-f``
+.. list-table:: Spare cells, run ``route-85-l``
    :header-rows: 1
 
    * - cell
@@ -1231,11 +1231,11 @@ by 339.5 um apart, at the points that lie in the standard-cell logic area: 10
 groups in the south band (y 180.65 um), 16 in the centre band and 10 in the
 north band (y 1878.39 um). No group stands in a macro channel or the edge
 channels. The 396 cells, ties included, take 2,928 um2. The points are those
-of release 1.2, but release 1.3 was placed again, and the cells of 23 groups
-stand elsewhere around their points than in ``route-24-u``. The cells of 16
+of release 1.2, but release 1.5 was placed again, and the cells of 20 groups
+stand elsewhere around their points than in ``route-85-f``. The cells of 16
 groups stand in one row from the left of their point, and the legalizer
 spread those of the other 20 over the neighbouring rows, no cell further than
-31.3 um from its point (x and y distance added). The placement stage writes
+28.3 um from its point (x and y distance added). The placement stage writes
 each group's point and the place of each cell to
 ``build/flow/reports/spares.rpt``, and a metal change must start from the
 report of the layout that it changes.
@@ -1263,8 +1263,8 @@ To make a metal-only change:
 - A spare flip-flop needs its ``CLK`` on a leaf net of its clock's tree and
   its ``RESET_B`` on the reset of its domain. The added clock load moves the
   skew of that leaf a little, which the timing of the change must include.
-  The own check reads 0.544 ns at ss against the 0.6 ns limit on
-  ``route-85-f``.
+  The own check reads 0.559 ns at ss against the 0.6 ns limit on
+  ``route-85-l``.
 - Route the change on met1 to met4 within the block's rules: clock trunks on
   met3 and met4 apart from pin access, and no shape on the reserved met4
   tracks.
@@ -1318,15 +1318,18 @@ What the next metal change should take from it:
 Compact outline
 ---------------
 
-Release 1.4 lays the same netlist out a second time in a compact outline for
-a cost-down derivative's slot of at most 4,900,000 um2 (specification,
-Compact derivative). A chip for the product or the 85 MHz grade takes the
-full outline's views, which are release 1.3's and unchanged. A chip with the
+Since release 1.4 the same netlist is laid out a second time in a compact
+outline for a cost-down derivative's slot of at most 4,900,000 um2
+(specification, Compact derivative). A chip for the product or the 85 MHz
+grade takes the full outline's views, those of ``route-85-l``. A chip with the
 derivative's slot would take the compact's own views, a second hand-off set
 built by ``make LAYOUT=compact handoff``: it is not a drop-in for the full
 outline. In this release the compact is laid out but not signed off, so its
-views are not for a chip's tape-out (README, Open). Everything below is from
-run ``route-c-g``, which the release rebuilt.
+views are not for a chip's tape-out (README, Open). The compact layout of
+release 1.5 is run ``route-c-j``, which replaces ``route-c-g``, and the layout
+figures below are from it, and the sign-off figures from the release run
+``release-1.5`` on it. The insertion delay and the interface slack below were
+measured on ``route-c-g`` and not again on ``route-c-j``.
 
 The ports, their behaviour, every cycle count and the 78 MHz budgets are the
 product's (interface specification, Compact outline). The compact is never
@@ -1354,7 +1357,9 @@ The macro orientations are the full outline's, and every macro's met4 pins
 keep their clearance from the reserved tracks. The placement rules of the
 block (R0, x origin on the chip's met4 grid, y origin on a multiple of
 0.68 um) are the same. The abstract leaves the reserved met4 tracks open
-outside the macros, and its check passes on the compact's LEF.
+outside the macros, and its check passed on the compact's LEF of
+``route-c-g``. The own rule report finds no shape on the reserved tracks of
+``route-c-j``.
 
 Pins lie on the same faces and layers as on the full outline, but at places
 of their own, kept by the compact's pin file and listed in the Barbtail-DIR
@@ -1403,14 +1408,12 @@ outline, at 132 VDD and 134 VSS feed points (``signoff/barbtail_dir_compact.powe
      - 1.702 to 1.971
      - 1.135 to 1.287
 
-The compact's tree has 1,658 buffers and inverters and no gate copies. Its
-own skew check reads 0.673 ns at ss (over the 0.6 ns limit), 0.387 ns at tt
-and 0.261 ns at ff, and the latest ``clk`` pin is 5.751 ns from the port at
-ss. Sign-off's ``clock_skew_ns`` on the compact (run ``release-1.4``)
-is 0.641 ns, from ``shift`` at ss_100C_1v60 on ``clk``: the earliest register
-clock pin is ``g_core[2].u_ingress.write_ptr[1]$_DFFE_PP0P_/CLK`` at 4.835 ns and
-the latest ``u_tracker.g_entry[23].u_entry.release_wait$_DFFE_PP0P_/CLK`` at
-5.477 ns (``make LAYOUT=compact skew-pair``).
+On ``route-c-j`` the compact's tree has 1,666 buffers and inverters (over the
+own check's limit of 1,500) and no gate copies. Its own skew check reads
+0.792 ns at ss (over the 0.6 ns limit), 0.423 ns at tt and 0.271 ns at ff, and
+the latest ``clk`` pin is 5.939 ns from the port at ss. Sign-off's
+``clock_skew_ns`` on the compact (run ``release-1.5``) is 0.754 ns, and its
+clock latency 5.279 ns.
 
 .. list-table:: Worst interface slack of the compact at 78 MHz (ns), setup at ss and hold at ff, run ``route-c-g``
    :header-rows: 1
@@ -1446,18 +1449,21 @@ the latest ``u_tracker.g_entry[23].u_entry.release_wait$_DFFE_PP0P_/CLK`` at
      - +0.328
      - +0.442
 
-In the release's sign-off of the compact (run ``release-1.4``) the workload
-draws 97.69 mW at 78 MHz, 12.16 mW of it in the clock network, against
-93.31 mW and 12.02 mW on the full outline, and the static IR drop is 0.706%
-on VDD with the same feed at the ends of the met5 straps. The idle share is
-2.63% (own check on ``route-c-g``).
+In the release's sign-off of the compact (run ``release-1.5``) the workload
+draws 93.84 mW at 78 MHz, 12.27 mW of it in the clock network, against
+92.61 mW and 11.74 mW on the full outline, and the static IR drop is 0.666%
+on VDD with the same feed at the ends of the met5 straps. The
+idle share is 2.63% (own check on ``route-c-j``).
 
 The compact carries the same 360 spare cells in 36 groups of ten as the
 full outline, placed by the same script, all free.
 
 The resets reach their pins through planned buffer trees, not through the
 repair's buffers (specification, Compact derivative). In ``shift`` the
-resets' 10 ns bound holds with +0.094 ns in the flow's ECO on ``route-c-g``.
+resets' 10 ns bound held with +0.094 ns in the flow's ECO on ``route-c-g``.
+On ``route-c-j`` it fails by 2.861 ns at 309 reset pins after the ECO
+(worst at ``g_core[1].u_snoop_queue.snp_data[28]$_DFF_PP0_/RESET_B``), and
+the ECO's repair changed no cell.
 
 
 Parameters
@@ -1483,7 +1489,7 @@ and the models use at every corner with a 10% derate:
 
 - every timing arc through a macro, in the block's own sign-off and in its
   Liberty models, and so the insertion delay and skew at the macro clock pins
-- the macro power (57.25 of 93.31 mW at 78 MHz and 60.15 of 99.37 mW at
+- the macro power (57.24 of 92.61 mW at 78 MHz and 60.15 of 98.69 mW at
   85 MHz) and the IR drop, which takes each macro at its Liberty power on the
   workload plus the assumed 3 mW
 

@@ -1270,9 +1270,9 @@ outline's derivation (336,441 um2 of cells and 2,276,332 um2 of macros), at
    * - die
      - 2871.32 um by 2059.04 um, 5,912,163 um2
      - 2601.30 um by 1865.92 um, 4,853,817 um2
-   * - utilization at floorplan with release 1.3's netlist (369,234 um2 of cells)
-     - 45.55%
-     - 55.58%
+   * - utilization at floorplan with release 1.5's netlist (370,134 um2 of cells)
+     - 45.56%
+     - 55.60%
 
 The formula gives 5607 sites. The east group's face toward the centre band
 then lies 3.79 um into a global routing cell (6.9 um), and that strip beside
@@ -1614,11 +1614,22 @@ synthesis, checks it in every cycle from the first reset on, so the bench
 and sign-off's bench run it, and ``make bench-one-hot-case`` shows it failing
 on a copy whose pointer leaves reset with two bits set.
 
+The ring crossing's resets have a testbench of their own (``ring_reset_tb``),
+whose runs ``make bench`` adds to the bench's: ``ring_counts`` reads each
+counter in the first frame allowed after a ring reset, ``ring_reset_skew`` and
+``core_reset_skew`` clear one end of the program handshake 100 ps before the
+other, at the moment the reset reaches the flip-flop, during a reset of each
+domain alone, ``core_reset_copies`` checks the counter copies and the order of
+the counter link's resets during a core reset, and ``testmode_ring_reset`` a
+ring reset in ``test_mode``. ``make bench-ring-reset-case`` shows the first
+three failing on the release 1.4 RTL, and ``make bench-ring-reset-faults``
+shows the last two failing on four planted faults of the crossing resets.
+
 Both outlines are laid out from the same netlist and the same scripts. Each
 layout gets the floorplan check, the feed-point check, equivalence of its
 final netlist, scan shift and reset-x on its netlist, the rule report,
 utilization, skew, clock tree and idle power checks, and its own sign-off
-configuration. CI holds the full outline's placed DEF to release 1.3's byte
+configuration. CI holds the full outline's placed DEF to release 1.5's byte
 for byte (``make check-full-placement``), so that a change made for the
 compact outline cannot move the full one. The bench runs on the RTL, so it
 is the same for both outlines.

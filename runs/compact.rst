@@ -254,3 +254,17 @@ sign-off, is in the README and the release record. Causes, in short:
 The likely next step is a band wider than the slot allows, or a netlist with
 fewer cells in the band (the tracker's entries laid out by entry rather than
 by bit), which this release leaves open.
+
+Release 1.5
+-----------
+
+Release 1.5's netlist (the ring crossing's mend) was laid out on the compact
+outline with the same scripts and the ECO of that release (``route-c-j``).
+Its ECO route ends with no violation, so the band corners above no longer
+stop the route, and the release's sign-off of it (``release-1.5``) passes
+routing, DRC, LVS, antenna and clocks. It fails slack, electrical (one net at
+160.9 fF and 2.41 ns of slew) and record. Its shift reset bound fails by 2.861 ns on 309
+core-reset pins, where ``route-c-g`` had +0.094 ns, and the ECO's repair at
+normal effort inserted nothing. Read from the path on ``route-c-j``: the path from ``rst_n`` to ``g_core[1].u_snoop_queue.snp_data[28]`` runs through 54 slew buffers that repair strung between 7 of the reset tree's buffers (13.3 ns of arrival against the 10 ns bound). Its own checks: clock
+tree 1,666, skew 0.792/0.423/0.271 ns, rule report 2 of 3 (105 trunk shapes
+off met3-met4).

@@ -153,7 +153,10 @@ no gate is sized; its ECO route ends with no violation (that of
 ``route-c-g`` left violations at two band corners), with three slew or
 capacitance faults left. Its shift reset
 bound fails by 2.861 ns on 309 core-reset pins (``route-c-g``: +0.094 ns), and
-the ECO's repair at normal effort inserted nothing; the cause was not read.
+the ECO's repair at normal effort inserted nothing. The path from ``rst_n``
+to ``g_core[1].u_snoop_queue.snp_data[28]`` runs through 54 slew buffers
+that repair strung between 7 of the reset tree's buffers (13.3 ns of arrival
+against the 10 ns bound).
 Its own checks: clock tree 1,666 (at most 1,500), skew 0.792/0.423/0.271 ns
 (missed at ss), rule report 2 of 3 (105 trunk shapes off met3-met4), scan and
 reset-x pass, equivalent.

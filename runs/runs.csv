@@ -139,3 +139,4 @@ route-85-l,2026-12-26,48edfee: only the 2 gates that drive slow pins themselves 
 record-78-l,2026-12-26,barbtail_dir bench size placement routing power slack exceptions constrained of route-85-l with --record: 92.61 mW at 78 MHz; worst setup over modes +0.049 ns (shift),sign-off,0.049,0.00,0.094,0,0,,5808448,50.73
 record-85-l,2026-12-26,barbtail_dir_85 whole sign-off of route-85-l with --record: SIGNOFF PASS (29 passed); 98.689 mW at 85 MHz; setup +0.027 ns at 11.76 ns,sign-off,0.027,0.00,0.094,0,0,,5808448,50.73
 route-c-j,2026-12-26,compact outline with 3e40ea8's ECO (no path within 0.25 ns; no gate sized): +0.432 ns at 12.82 ns; the ECO's route ends with 0 violations; 3 slew or capacitance faults left; own checks: rule report 2 of 3; clock tree 1666; skew fails at ss; scan and reset-x pass; equivalent,routed,0.432,0.00,0.107,,0,,4759888,62.02
+release-1.5,2026-12-26,make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean clone of 41f053c beside the project: 20 of 25 steps; SIGNOFF PASS with --release on barbtail_dir and barbtail_dir_85; route-85-l rebuilt byte for byte; barbtail_dir_compact SIGNOFF FAIL (slack: shift recovery -2.884 ns; electrical: one net; record; and stale pending rows) on route-c-j rebuilt byte for byte; 92.61 mW; IR 0.725%,sign-off,0.049,0.00,0.094,0,0,65193,5808448,50.73

@@ -13,45 +13,45 @@ out but does not sign off.
 
 ![Routed layout](doc/images/barbtail_dir_routed.png)
 
-The routed full outline of releases 1.3 and 1.4, run `route-85-f` (wires on
-met1 to met4 and the supply straps, with the macros; standard cells left out),
-drawn by `make routed-image`. The compact outline's picture is
+The routed full outline of release 1.5, run `route-85-l` (wires on met1 to
+met4 and the supply straps, with the macros; standard cells left out), drawn
+by `make routed-image`. The compact outline's picture is
 `doc/images/barbtail_dir_compact_routed.png` (`make LAYOUT=compact routed-image`).
 
 ## Targets and results
 
-Release 1.4 (commit fd6e34f, run `release-1.4`, run record Release
-1.4) rebuilt the full outline byte for byte as `route-85-f`, so the product's
-and the grade's figures are those of release 1.3 (runs `record-78-f`,
-`record-85-f`), confirmed by the release's sign-off. The compact column gives
-the layout `route-c-g`, which the release rebuilt, with its own checks and the
-release's sign-off of it. Timing, power and IR figures through the SRAM macros
-rest on their typical-only Liberty view and are estimates.
+Release 1.5 (commit 41f053c, run `release-1.5`, run record Release 1.5)
+mends the register ring's crossing and lays both outlines out again. The
+product's and the grade's figures are those of the layout `route-85-l` and of
+its sign-off runs `record-78-l` and `record-85-l`, which the release rebuilt
+and confirmed. The compact column gives the layout `route-c-j` with its own
+checks and the release's sign-off of it. Timing, power and IR figures through
+the SRAM macros rest on their typical-only Liberty view and are estimates.
 
 | target | limit | `barbtail_dir` (78 MHz) | `barbtail_dir_85` (85 MHz) | `barbtail_dir_compact` (78 MHz) |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS with `--release`, nothing pending | SIGNOFF PASS with `--release`, 30 checks passed (`release-1.4`) | SIGNOFF PASS with `--release`, 30 checks passed (`release-1.4`) | SIGNOFF FAIL with `--release` (`release-1.4`): 23 checks passed; routing, DRC, LVS, antenna, clocks, electrical and record failed (not signed off, items in `signoff/pending`) |
+| sign-off | SIGNOFF PASS with `--release`, nothing pending | SIGNOFF PASS with `--release`, 30 checks passed (`release-1.5`) | SIGNOFF PASS with `--release`, 30 checks passed (`release-1.5`) | SIGNOFF FAIL with `--release` (`release-1.5`): 22 checks passed; slack (shift recovery), electrical (one net) and record failed, and routing, antenna, DRC, LVS and clocks failed only on release 1.4's rows of `signoff/pending`, under which nothing failed (the rows are removed); not signed off |
 | die area | 5,912,200 um2; compact 4,900,000 um2 | 5,912,163 um2 | the same | 4,853,817 um2 (2601.30 x 1865.92 um) |
-| utilization at floorplan, final | | 45.55%, 50.69% | the same | 55.58%, 62.15% |
-| setup at ss, `func` (5% OCV, 0.38 ns uncertainty) | >= 0 at 12.82 or 11.76 ns | +0.663 ns | +0.083 ns | +0.022 ns |
-| setup at ss, `shift` (resets' 10 ns bound) | >= 0 | +0.104 ns | +0.104 ns | +1.093 ns (reset trees) |
-| hold at ff | >= 0 | +0.101 ns | +0.101 ns | +0.072 ns |
-| clock skew, own check, ss/tt/ff | 0.6 ns | 0.544, 0.260, 0.168 ns | the same | 0.673, 0.387, 0.261 ns (missed at ss) |
-| clock tree buffers and inverters | at most 1,500 | 1,055 (579 gates, 397 of them copies) | the same | 1,658 (missed; 182 gates, no copies) |
-| insertion of `clk` at ss, latest pin (release 1.1's 3.5 ns, not a target) | | 5.650 ns | the same | 5.751 ns |
-| power, workload at tt (clock network) | | 93.31 mW (12.02 mW) | 99.37 mW (13.11 mW) | 97.69 mW (12.16 mW) |
-| idle power | within 15% of the workload | 2.87% | 2.86% | 2.63% |
-| static IR drop, VDD | 2.5% per rail | 0.734% | 0.776% | 0.706% |
-| rule report | clean | 3 of 3 | the same | 2 of 3 (70 trunk shapes off met3-met4, missed) |
-| router violations, DRC, LVS, antenna | clean | clean | the same | 0 after detailed routing; the ECO leaves 102 faults and 49 shorts at two band corners; 1 DRC fault; 24 LVS shorts; 81 antenna nets (missed) |
-| scan | 8 chains within 5% | 926 and 927 flops, shift passes | the same | 926 and 927, shift passes |
-| setup at 11.76 ns (information) | | | | -0.949 ns (flow timing of `route-c-g`) |
+| utilization at floorplan, final | | 45.56%, 50.73% | the same | 55.60%, 62.02% |
+| setup at ss, `func` (5% OCV, 0.38 ns uncertainty) | >= 0 at 12.82 or 11.76 ns | +0.785 ns | +0.027 ns | +0.433 ns |
+| setup at ss, `shift` (resets' 10 ns bound) | >= 0 | +0.049 ns | +0.049 ns | -2.884 ns (missed; slew buffers strung in the reset tree) |
+| hold at ff | >= 0 | +0.094 ns | +0.094 ns | +0.107 ns |
+| clock skew, own check, ss/tt/ff | 0.6 ns | 0.559, 0.298, 0.185 ns | the same | 0.792, 0.423, 0.271 ns (missed at ss) |
+| clock tree buffers and inverters | at most 1,500 | 1,174 (587 gates, 405 of them copies) | the same | 1,666 (missed; 182 gates, no copies) |
+| insertion of `clk` at ss, latest pin (release 1.1's 3.5 ns, not a target) | | 4.144 ns | the same | 5.279 ns |
+| power, workload at tt (clock network) | | 92.61 mW (11.74 mW) | 98.69 mW (12.80 mW) | 93.84 mW (12.27 mW) |
+| idle power | within 15% of the workload | 2.13% | 2.12% | 2.63% |
+| static IR drop, VDD | 2.5% per rail | 0.725% | 0.766% | 0.666% |
+| rule report | clean | 3 of 3 | the same | 2 of 3 (105 trunk shapes off met3-met4, missed) |
+| router violations, DRC, LVS, antenna | clean | clean | the same | clean |
+| scan | 8 chains within 5% | 928 and 929 flops, shift passes | the same | 928 and 929, shift passes |
 | lookup rate, hit latency, final acknowledge | >= 99, <= 6, <= 3 cycles | 99.4, 6, 2 | 99.53, 6, 2 | the same RTL and bench |
-| coverage, mutants | 90%; sign-off's bars | 100% lines and branches; 96.7% of all, 90.0% of control | the same | the same |
+| coverage, mutants | 90%; sign-off's bars | 100% lines and branches; 86.7% of all, 90.0% of control | the same | the same |
 
-The run record Compact derivative in `runs/` gives the trial, the runs that
-set the outline and why the compact is not signed off, and the run record
-Release 1.4 the before-and-after table against `route-85-f`.
+The run record Ring crossing resets in `runs/` gives the faults, the mend and
+the layout runs at 85 MHz, the run record Release 1.5 the before-and-after
+table against release 1.4 (`route-85-f`, `route-c-g`), and the run record
+Compact derivative why the compact is not signed off.
 
 ## Releases
 
@@ -70,23 +70,31 @@ each stays buildable from it.
   a third configuration (laid out, not signed off), one set of scripts for
   both outlines with the full outline unchanged, and a one-hot assertion on
   the ingress read pointer.
+- Release 1.5 (commit 41f053c, run `release-1.5`): the register ring's
+  crossing mended (counter reads after a ring reset, and each end of both
+  handshakes cleared on an edge of its own clock), both outlines laid out
+  again, and the interface specification made exact where the ports left
+  readers to guess.
 
 ## Open
 
 - `barbtail_dir_compact` is not signed off. Its open items stand in
-  `signoff/pending`: the clock tree's buffer count and the own skew at ss,
-  the rule report's trunk layers, and, at two corners of the centre band
-  where the ECO's routes do not close, routing, DRC, LVS and antenna faults,
-  with one slow net. The run record Compact derivative gives the attempts and
-  the causes. A chip that needs the slot cannot take this release's compact
-  views.
-- Full outline, as in release 1.3: the release 1.1 targets of 3.5 ns of
-  insertion and 8.0 mW of clock power are missed (5.650 ns, 12.02 mW); a
-  partner that keeps 5.8 and 5.1 ns at 85 MHz leaves `core3_ack_valid` at
-  -0.397 ns; the shift repair needs high effort; sign-off's `clock_skew_ns`
-  reads 0.649 ns (shift, ss), beside the own check's 0.544 ns.
-- Mutant 0 survives the bench, and mutants 106 and 109 are caught only by
-  `make gate-check`.
+  `signoff/pending`: the shift reset bound (-2.884 ns, where repair strung 54 slew buffers between the reset tree's buffers), one net over the slew and capacitance limits, the clock tree's buffer count and the own skew at ss, and the rule report's trunk layers. The run record Compact derivative gives
+  the attempts and the causes. A chip that needs the slot cannot take this
+  release's compact views.
+- Full outline: the release 1.1 targets of 3.5 ns of insertion and 8.0 mW of
+  clock power are missed (4.144 ns, 11.74 mW); a partner that keeps 5.8 and
+  5.1 ns at 85 MHz leaves ports short (integration notes, section Interface
+  timing); the shift repair needs high effort; sign-off's `clock_skew_ns`
+  reads 0.533 ns beside the own check's 0.559 ns at ss.
+- Of the sign-off bench's mutants, 0 and 107 survive as before (107 holds a
+  unit gate's enable at 1), and 11, 16, 23 and 104 (around the crossing
+  resets) survive the sign-off bench and are caught by the ring reset
+  testbench (`make bench-ring-reset-faults`). The sign-off score is 86.7%
+  against the 85% bar.
+- The ring reset testbench models reset-tree skew at two points of the
+  program handshake and one order of the counter handshake's link resets; the
+  counter bundle's own skew case has no test.
 - The miss-time bound of the interface specification is loose.
 - `make check-models` cannot fail a copy whose early tables are the late
   ones.
@@ -124,7 +132,7 @@ the compact outline (default `LAYOUT=full`).
 | `make signoff` | the whole level from a clean checkout: both layouts, their views, the sign-off command on `barbtail_dir`, `barbtail_dir_85` and `barbtail_dir_compact`, and the own checks of each layout (`SIGNOFF_FLAGS=--release` for a release) |
 | `make layout-checks`, `make idle-power`, `make scan-shift`, `make reset-x`, `make equivalence-final` | own checks of a routed layout |
 | `make skew-pair`, `make band-report`, `make interface-slack`, `make pin-map` | reports for the integration notes and run records |
-| `make bench` | the testbench's runs in Verilator (`make bench-foreign-case`, `make bench-one-hot-case`, `make bench-strap-case` and `make bench-faults` show its checks failing) |
+| `make bench` | the testbench's runs and the ring reset testbench's runs in Verilator (`make bench-foreign-case`, `make bench-one-hot-case`, `make bench-strap-case`, `make bench-faults`, `make bench-ring-reset-case` and `make bench-ring-reset-faults` show their checks failing) |
 | `make ci` | the CI test |
 
 ## Test
@@ -137,9 +145,10 @@ make ci
 and design checks for all three configurations and its bench, coverage and
 mutant checks once, the gate check, synthesis, the flow through placement on
 both outlines with each floorplan and feed-point check, the check that the
-full outline's placement is release 1.3's byte for byte, equivalence of the
+full outline's placement is release 1.5's byte for byte, equivalence of the
 synthesized and placed netlists, the early sign-off of each configuration on
 its own placed DEF, scan shift and the four-state reset on the placed
-netlist, `make bench` with its foreign-node and one-hot cases, and the check
+netlist, `make bench` (with the ring reset testbench) and its foreign-node,
+one-hot, released-ring and planted-fault cases, and the check
 of the design descriptions. Routing, views, own checks of routed layouts and
 whole sign-off runs are left to `make signoff` for their time.
