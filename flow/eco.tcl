@@ -355,7 +355,8 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_
 # The repairs below and the route of the nets that they change can lead the routed nets of
 # near-critical functional paths round crowded spots: the ECO took 0.195 ns from the worst
 # functional path of route-85-f and 0.156 ns from that of route-85-g that way. The routed nets
-# of the paths within 0.25 ns of failing keep their wires until the end of the stage.
+# of the paths within 0.25 ns of failing keep their wires until the end of the stage, unless a
+# functional failure is left to repair on the routed design (below).
 set kept_route_slack 0.25
 set kept_nets {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 4 \
@@ -420,6 +421,11 @@ foreach bterm [$block getBTerms] {
     set core [$block getCoreArea]
     set buffer_x [expr {min(max($pin_x, double([$core xMin]) / $dbu + $port_buffer_inset), double([$core xMax]) / $dbu - $port_buffer_inset)}]
     set buffer_y [expr {min(max($pin_y, double([$core yMin]) / $dbu + $port_buffer_inset), double([$core yMax]) / $dbu - $port_buffer_inset)}]
+    # A port net on a near-critical path keeps its route above; it is changed here all the same.
+    if {[dict exists $kept_nets [$net getName]]} {
+        unset_dont_touch [list [$net getName]]
+        dict unset kept_nets [$net getName]
+    }
     set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
     insert_buffer -net [$net getName] -buffer_cell $port_data_buffer -location [list $buffer_x $buffer_y] \
         -buffer_name ${name}_port_buffer -net_name ${name}_port
@@ -466,8 +472,36 @@ set_propagated_clock [all_clocks]
 # A net that the router leads round the crowded centre band can still break a limit after the
 # first round: in route-24-r a 267 um connection took 0.16 pF of wire and 0.754 ns of slew, and
 # a buffer that repair put into it was led round the same spot. The driver of each net that
-# breaks a slew or capacitance limit now takes the largest size of its buffer or inverter, and
-# the changed nets are routed again.
+# breaks a slew or capacitance limit now takes the largest size of its function (buffer,
+# inverter or logic gate), and the changed nets are routed again.
+# Logic gates count too: on route-c-j an a22o_1 whose load the ECO's route led 707 um round the
+# north-east band corner (97 um before) was left at 160.9 fF and 2.41 ns of slew.
+proc largest_drive {master} {
+    global dont_use
+    if {![regexp {^(sky130_fd_sc_hd__\w+?)_([0-9]+)$} $master -> family size]} {
+        return $master
+    }
+    set largest $master
+    foreach lib [[ord::get_db] getLibs] {
+        foreach other [$lib getMasters] {
+            set name [$other getName]
+            if {![regexp "^${family}_(\[0-9\]+)\$" $name -> other_size] || $other_size <= $size} {
+                continue
+            }
+            set barred 0
+            foreach pattern $dont_use {
+                if {[string match $pattern $name]} {
+                    set barred 1
+                }
+            }
+            if {!$barred} {
+                set size $other_size
+                set largest $name
+            }
+        }
+    }
+    return $largest
+}
 with_output_to_variable limit_report {report_check_types -max_slew -max_capacitance -violators}
 set resized {}
 foreach line [split $limit_report "\n"] {
@@ -531,19 +565,19 @@ foreach line [split $limit_report "\n"] {
         puts "limit fault at $pin_name: driver [$inst getName] ($master) cloned, [llength $far] of [llength $loads] loads moved"
         continue
     }
-    if {![regexp {^(sky130_fd_sc_hd__(?:buf|inv|clkbuf|clkinv))_[0-9]+$} $master -> family]
-            || $master eq "${family}_16" || [dict exists $resized [$inst getName]]} {
+    set largest [largest_drive $master]
+    if {$largest eq $master || [dict exists $resized [$inst getName]]} {
         puts "limit fault at $pin_name: driver [$inst getName] ($master) left as it is"
         continue
     }
     dict set resized [$inst getName] $master
-    $inst swapMaster [[ord::get_db] findMaster ${family}_16]
+    $inst swapMaster [[ord::get_db] findMaster $largest]
     foreach inst_iterm [$inst getITerms] {
         if {[$inst_iterm getNet] ne "NULL" && [[$inst_iterm getNet] getWire] ne "NULL"} {
             odb::dbWire_destroy [[$inst_iterm getNet] getWire]
         }
     }
-    puts "limit fault at $pin_name: driver [$inst getName] $master -> ${family}_16"
+    puts "limit fault at $pin_name: driver [$inst getName] $master -> $largest"
 }
 if {[dict size $resized] > 0} {
     foreach inst [$block getInsts] {
@@ -574,6 +608,65 @@ if {[dict size $resized] > 0} {
     set_propagated_clock [all_clocks]
 }
 puts "limit faults: [dict size $resized] drivers resized, [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] faults left"
+
+# SETUP ON THE ROUTED REPAIR
+# The buffers that the slew repair put in at the start of this stage are timed on estimates of
+# their new wires. Routed, they can come out longer: with the tracker gate copies on the compact
+# outline, three of them on a request gate copy's enable took setup from +0.343 ns to -0.184 ns.
+# A functional setup failure left after the rounds above is repaired once more by sizes alone on
+# the extracted wires, and the changed nets are routed again. The kept routes are given up for it,
+# since the failing path is among them.
+set routed_setup [sta::worst_slack -max]
+if {$routed_setup < 0} {
+    if {[dict size $kept_nets] > 0} {
+        unset_dont_touch [dict keys $kept_nets]
+        set kept_nets {}
+    }
+    # Cells are sized while they are free to move (the repair leaves locked cells as they are), and
+    # only those that changed are then legalized.
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [$inst getMaster]
+    }
+    global_route -start_incremental
+    set_case_analysis 0 [get_ports $mode_port]
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning {*}$repair_options
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    set sized 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] eq [$inst getMaster]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        } else {
+            incr sized
+        }
+    }
+    detailed_placement -max_displacement $max_displacement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    puts "routed setup repair: $sized cells sized"
+    global_connect
+    global_route -end_incremental
+    detailed_route {*}$route_args
+    repair_trunk_access $block [clock_trunk_nets $block [list $core_clock_port $ring_clock_port]] $route_args
+    mend_left_violations $report_dir/eco_drc.rpt
+    check_antennas -report_file $report_dir/eco_antennas.rpt
+
+    write_def $build_dir/$design.eco_output.def
+    extract_corners $build_dir/$design.eco_output.def $build_dir/$design.eco
+    file delete $build_dir/$design.eco_output.def
+    read_spef -corner slow $build_dir/$design.eco.slow.spef
+    read_spef -corner fast $build_dir/$design.eco.fast.spef
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    puts [format "routed setup repair: %.3f -> %.3f ns, %d slew or capacitance faults" $routed_setup \
+        [sta::worst_slack -max] [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
+}
 puts [format "eco setup %.3f -> %.3f ns, hold %.3f -> %.3f ns" $before_setup [sta::worst_slack -max] \
     $before_hold [sta::worst_slack -min]]
 

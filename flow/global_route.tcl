@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/clock_nets.tcl
+source flow/reset_tree_keep.tcl
 
 define_corners slow fast
 read_liberty -corner slow $cell_lib
@@ -39,9 +40,11 @@ repair_design
 # domain from clk at the functional period, and the ring ports' 20 ns budgets against the 10 ns
 # crossing bound then make ends about 16 ns short that steer every step of the repair.
 set_case_analysis 0 [get_ports $mode_port]
+keep_reset_trees $block
 repair_timing -setup -setup_margin $setup_margin {*}$repair_options
 unset_case_analysis [get_ports $mode_port]
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
+free_reset_trees
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $report_dir/global_route_repair_congestion.rpt
 read_sdc $sdc_file

@@ -32,11 +32,12 @@ set place_options {-routability_driven}
 
 # CLOCK TREE
 set sink_cluster_diameter 350    ;# um, registers under one leaf
-# The 85 MHz grade's copies of the tracker's 48 entry and request gates are not used: at
-# 12.82 ns no path calls for them, and with them the compact's ECO left setup at -0.576 ns and
-# 123 route faults (route-c-f). Without them the tree has more buffers than the limit
-# (1,658 against 1,500 on route-c-e).
-set gate_copy_patterns {}
+# The tracker's 48 entry and request gates get copies, as on the full outline. Without them each
+# entry gate drove its own tree over registers that the band spreads out, and release 1.5's
+# layout had 1,666 clock buffers and 0.792 ns of skew at ss (route-c-j). With them the tree's
+# delay lies above the copies: 1,254 buffers on route-c-l. The earlier trial of copies on this
+# outline (route-c-f) failed in an ECO that still buffered in its functional repair.
+set gate_copy_patterns {u_tracker.g_entry*.u_entry.u_gate.u_cell u_tracker.g_entry*.u_entry.u_request_gate.u_cell}
 
 # RESET TREES
 # Normal-effort repair left the shift bound at -0.757 ns on this outline, so the resets get trees

@@ -61,17 +61,10 @@ proc reset_tree_build {sinks master} {
     return [reset_tree_buffer $inputs $master]
 }
 
+source flow/reset_tree_keep.tcl   ;# reset_tree_is_buffer
+
 # Loads of a net and of the buffers below it, and those buffers. Timing-driven placement has
 # already buffered the large nets.
-proc reset_tree_is_buffer {inst} {
-    foreach pattern $::reset_tree_rebuilt {
-        if {[string match $pattern [[$inst getMaster] getName]]} {
-            return 1
-        }
-    }
-    return 0
-}
-
 proc reset_tree_loads {net} {
     set loads {}
     set buffers {}

@@ -37,9 +37,9 @@ $(addprefix signoff-compact-,$(SIGNOFF_LAYOUT_STEPS)):
 signoff-layout:
 	$(MAKE) --no-print-directory finish gds
 
-# The compact outline has no gate copies, so its case has nothing to move.
+# Both outlines copy the tracker's gates, so the case runs on each.
 signoff-equivalence:
-	$(MAKE) --no-print-directory equivalence-final $(if $(filter full,$(LAYOUT)),gate-copies-case)
+	$(MAKE) --no-print-directory equivalence-final gate-copies-case
 
 # The views' sessions take one thread each, so three run side by side. A view that fails leaves
 # the others to be built.
