@@ -65,7 +65,7 @@ $(LAYOUT_BUILD)/stamps/scan_stitch.stamp: $(LAYOUT_BUILD)/stamps/global_place.st
 	@$(STAMP) $@ $(FLOW_SETTINGS) flow/scan_stitch.tcl $<
 
 $(LAYOUT_BUILD)/stamps/detail_place.stamp: $(LAYOUT_BUILD)/stamps/scan_stitch.stamp FORCE
-	@$(STAMP) $@ $(FLOW_SETTINGS) flow/detail_place.tcl flow/reset_tree.tcl flow/pins.tcl $(wildcard $(PIN_POSITIONS_FILE)) flow/spares.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<
+	@$(STAMP) $@ $(FLOW_SETTINGS) flow/detail_place.tcl flow/reset_tree.tcl flow/reset_tree_keep.tcl flow/pins.tcl $(wildcard $(PIN_POSITIONS_FILE)) flow/spares.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<
 
 $(FLOW_DIR)/1_floorplan.odb: $(LAYOUT_BUILD)/stamps/floorplan.stamp | $(KIT_DIR)/$(SRAM).lef
 	@$(call PNR_RUN,floorplan)
@@ -99,10 +99,10 @@ eco: $(FLOW_DIR)/11_eco.odb
 finish: $(FLOW_DIR)/barbtail_dir.final.def
 
 $(LAYOUT_BUILD)/stamps/cts.stamp: $(LAYOUT_BUILD)/stamps/detail_place.stamp FORCE
-	@$(STAMP) $@ $(FLOW_SETTINGS) $(FLOW_TOOL_OPTIONS) flow/cts.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<
+	@$(STAMP) $@ $(FLOW_SETTINGS) $(FLOW_TOOL_OPTIONS) flow/cts.tcl flow/reset_tree_keep.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<
 
 $(LAYOUT_BUILD)/stamps/global_route.stamp: $(LAYOUT_BUILD)/stamps/cts.stamp FORCE
-	@$(STAMP) $@ $(FLOW_SETTINGS) $(FLOW_TOOL_OPTIONS) flow/global_route.tcl flow/clock_nets.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<
+	@$(STAMP) $@ $(FLOW_SETTINGS) $(FLOW_TOOL_OPTIONS) flow/global_route.tcl flow/clock_nets.tcl flow/reset_tree_keep.tcl flow/timing.tcl $(FLOW_SDC_ALL) $<
 
 $(LAYOUT_BUILD)/stamps/detail_route.stamp: $(LAYOUT_BUILD)/stamps/global_route.stamp FORCE
 	@$(STAMP) $@ $(FLOW_SETTINGS) $(FLOW_TOOL_OPTIONS) flow/detail_route.tcl flow/clock_nets.tcl $<
