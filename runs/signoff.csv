@@ -97,3 +97,52 @@ barbtail_dir_85,setup_slack_ns,0.026809
 barbtail_dir_85,synth_cells,40380
 barbtail_dir_85,timed_endpoints,35298
 barbtail_dir_85,wire_length_um,5.10065e+06
+barbtail_dir_compact,bench_ack_time_held_cycles,527
+barbtail_dir_compact,bench_ack_time_worst_cycles,13
+barbtail_dir_compact,bench_cycles,4059
+barbtail_dir_compact,bench_dispatch_latency_max,87
+barbtail_dir_compact,bench_entry_lifetime_mean_cycles,10.31
+barbtail_dir_compact,bench_entry_lifetime_worst_cycles,535
+barbtail_dir_compact,bench_evict_share_pct,0.54
+barbtail_dir_compact,bench_final_ack_grant_cycles,1
+barbtail_dir_compact,bench_final_ack_grant_worst_cycles,2
+barbtail_dir_compact,bench_grants2_last_cycles,2
+barbtail_dir_compact,bench_grants6_last_cycles,3
+barbtail_dir_compact,bench_grants6_release_rounds,3
+barbtail_dir_compact,bench_hit_latency_cycles,6
+barbtail_dir_compact,bench_idle_end_ns,39569
+barbtail_dir_compact,bench_idle_start_ns,7528
+barbtail_dir_compact,bench_init_cycles,515
+barbtail_dir_compact,bench_lookup_rate_pct,99.4
+barbtail_dir_compact,bench_lookups,3328
+barbtail_dir_compact,bench_miss_time_bound_cycles,8.84134e+06
+barbtail_dir_compact,bench_miss_time_worst_cycles,537
+barbtail_dir_compact,bench_miss_wait_checks,2
+barbtail_dir_compact,bench_misses_outstanding,25
+barbtail_dir_compact,bench_ready_group_checks,3
+barbtail_dir_compact,bench_ready_order_checks,24
+barbtail_dir_compact,bench_slot_wait_worst_cycles,11
+barbtail_dir_compact,bench_snoop_delivery_checks,5
+barbtail_dir_compact,bench_snoop_delivery_worst_cycles,2
+barbtail_dir_compact,bench_snoop_share_pct,55.5
+barbtail_dir_compact,bench_stress_evict_share_pct,0.86
+barbtail_dir_compact,bench_stress_snoop_share_pct,51.33
+barbtail_dir_compact,bench_transactions_open_max,15
+barbtail_dir_compact,bench_way_wait_checks,3
+barbtail_dir_compact,bench_way_wait_worst_cycles,518
+barbtail_dir_compact,bench_way_wait_worst_place,0
+barbtail_dir_compact,bench_window_end_ns,49299
+barbtail_dir_compact,bench_window_start_ns,10839
+barbtail_dir_compact,cell_area_um2,633239
+barbtail_dir_compact,core_area_um2,4.75989e+06
+barbtail_dir_compact,die_area_um2,4.85382e+06
+barbtail_dir_compact,excepted_endpoints,3702
+barbtail_dir_compact,exceptions,14
+barbtail_dir_compact,hold_slack_ns,0.103354
+barbtail_dir_compact,max_delays_ns,10
+barbtail_dir_compact,period_ns,12.82
+barbtail_dir_compact,power_mw,95.4635
+barbtail_dir_compact,setup_slack_ns,0.064485
+barbtail_dir_compact,synth_cells,40380
+barbtail_dir_compact,timed_endpoints,35562
+barbtail_dir_compact,wire_length_um,5.61051e+06
