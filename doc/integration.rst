@@ -11,9 +11,9 @@ and budgets in the specification.
 
 Release 1.5 mends the resets of the register ring's crossing (specification,
 Resets of the crossings), and the new netlist was laid out again on the same
-floorplan. The compact outline of the same cell for a cost-down derivative,
-added in release 1.4, is laid out again too but not signed off (see Compact
-outline).
+floorplan. Release 1.6 keeps that layout of the full outline and lays out
+again the compact outline of the same cell for a cost-down derivative, added
+in release 1.4 (see Compact outline).
 
 From release 1.3 on, one layout serves two speed grades. The 78 MHz product
 runs ``clk`` at 12.82 ns, and the 85 MHz grade runs it at 11.76 ns. Both are
@@ -1322,14 +1322,12 @@ Since release 1.4 the same netlist is laid out a second time in a compact
 outline for a cost-down derivative's slot of at most 4,900,000 um2
 (specification, Compact derivative). A chip for the product or the 85 MHz
 grade takes the full outline's views, those of ``route-85-l``. A chip with the
-derivative's slot would take the compact's own views, a second hand-off set
+derivative's slot takes the compact's own views, a second hand-off set
 built by ``make LAYOUT=compact handoff``: it is not a drop-in for the full
-outline. In this release the compact is laid out but not signed off, so its
-views are not for a chip's tape-out (README, Open). The compact layout of
-release 1.5 is run ``route-c-j``, which replaces ``route-c-g``, and the layout
-figures below are from it, and the sign-off figures from the release run
-``release-1.5`` on it. The insertion delay and the interface slack below were
-measured on ``route-c-g`` and not again on ``route-c-j``.
+outline. The compact layout is run ``route-c-m``, which replaces
+``route-c-j``; the layout figures below are from it and from its own checks,
+and the sign-off figures from its sign-off run ``record-c-m``. Its own skew
+check at ss is still over its limit (README, Open).
 
 The ports, their behaviour, every cycle count and the 78 MHz budgets are the
 product's (interface specification, Compact outline). The compact is never
@@ -1358,8 +1356,8 @@ keep their clearance from the reserved tracks. The placement rules of the
 block (R0, x origin on the chip's met4 grid, y origin on a multiple of
 0.68 um) are the same. The abstract leaves the reserved met4 tracks open
 outside the macros, and its check passed on the compact's LEF of
-``route-c-g``. The own rule report finds no shape on the reserved tracks of
-``route-c-j``.
+``route-c-m``. The own rule report finds no shape on the reserved tracks of
+``route-c-m``.
 
 Pins lie on the same faces and layers as on the full outline, but at places
 of their own, kept by the compact's pin file and listed in the Barbtail-DIR
@@ -1392,30 +1390,39 @@ Each core's pins lie over its third of the centre band:
 The supply straps on met5 end at the west and east die edges as on the full
 outline, at 132 VDD and 134 VSS feed points (``signoff/barbtail_dir_compact.power.toml``).
 
-.. list-table:: Clock insertion delay of the rising edge of the compact, earliest to latest (ns), from its late models, run ``route-c-g``
+.. list-table:: Clock insertion delay of the rising edge of the compact, earliest to latest (ns), from its late models, run ``route-c-m``
    :header-rows: 1
 
    * - clock and mode
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - ``clk``, ``func`` and ``shift``
-     - 4.705 to 5.346
-     - 2.604 to 2.972
-     - 1.705 to 1.954
+   * - ``clk``, ``func``
+     - 4.659 to 5.291
+     - 2.551 to 2.930
+     - 1.673 to 1.912
+   * - ``clk``, ``shift``
+     - 4.630 to 5.291
+     - 2.551 to 2.930
+     - 1.673 to 1.912
    * - ``ring_clk``, ``func``
-     - 3.073 to 3.614
-     - 1.702 to 1.971
-     - 1.135 to 1.287
+     - 2.247 to 2.374
+     - 1.250 to 1.293
+     - 0.837 to 0.858
 
-On ``route-c-j`` the compact's tree has 1,666 buffers and inverters (over the
-own check's limit of 1,500) and no gate copies. Its own skew check reads
-0.792 ns at ss (over the 0.6 ns limit), 0.423 ns at tt and 0.271 ns at ff, and
-the latest ``clk`` pin is 5.939 ns from the port at ss. Sign-off's
-``clock_skew_ns`` on the compact (run ``release-1.5``) is 0.754 ns, and its
-clock latency 5.279 ns.
+On ``route-c-m`` the compact's tree has 1,254 buffers and inverters (the own
+check's limit is 1,500), with copies of the tracker's 48 entry and request
+gates as on the full outline (535 copies, 717 clock gates in all). Its own
+skew check reads 0.664 ns at ss (over the 0.6 ns limit), 0.398 ns at tt and
+0.251 ns at ff, between ``u_tracker.g_entry[21].u_entry.way[1]`` (5.011 ns
+from the port at ss, on a ``clkbuf_1`` leaf with one register) and
+``u_pipe.s1_freed[19]`` (5.675 ns). Sign-off's ``clock_skew_ns`` on the
+compact (run ``record-c-m``) is 0.660 ns, in ``shift`` at ss between
+``u_ring.u_ring_counts_link.u_follower_sync.q`` (4.745 ns) and
+``u_pipe.s1_freed[19]`` (5.405 ns) (``make LAYOUT=compact skew-pair``); its
+clock latency is 5.088 ns, and its port skew 0.275 ns at ss against 0.5 ns.
 
-.. list-table:: Worst interface slack of the compact at 78 MHz (ns), setup at ss and hold at ff, run ``route-c-g``
+.. list-table:: Worst interface slack of the compact at 78 MHz (ns), setup at ss and hold at ff, run ``route-c-m``
    :header-rows: 1
 
    * - interface
@@ -1426,44 +1433,44 @@ clock latency 5.279 ns.
      - output hold
    * - north
      - 5.8/5.8
-     - +0.280 (``core1_ack_valid``)
-     - +1.422
-     - +0.198
-     - +0.334
+     - +0.315 (``core1_snp_ready``)
+     - +2.321
+     - +0.241
+     - +0.300
    * - south
      - 5.8/5.8
-     - +0.022 (``core3_req_valid``)
-     - +2.461
-     - +0.201
-     - +0.315
+     - +0.831 (``core5_req_valid``)
+     - +2.506
+     - +0.198
+     - +0.327
    * - L2
      - 5.1/5.1
-     - +1.145 (``l2_req_ready``)
-     - +3.300
-     - +0.233
-     - +0.518
+     - +1.095 (``l2_req_ready``)
+     - +2.135
+     - +0.427
+     - +0.429
    * - ring
      - 20.0/20.0
-     - +22.397
-     - +27.094
-     - +0.328
-     - +0.442
+     - +23.194
+     - +27.020
+     - +0.324
+     - +0.394
 
-In the release's sign-off of the compact (run ``release-1.5``) the workload
-draws 93.84 mW at 78 MHz, 12.27 mW of it in the clock network, against
-92.61 mW and 11.74 mW on the full outline, and the static IR drop is 0.666%
-on VDD with the same feed at the ends of the met5 straps. The
-idle share is 2.63% (own check on ``route-c-j``).
+In the compact's sign-off (run ``record-c-m``) the workload draws 95.46 mW
+at 78 MHz, 13.75 mW of it in the clock network, against 92.61 mW and
+11.74 mW on the full outline, and the static IR drop is 0.668% on VDD with
+the same feed at the ends of the met5 straps. The idle share is 2.72%
+(own check on ``route-c-m``).
 
 The compact carries the same 360 spare cells in 36 groups of ten as the
 full outline, placed by the same script, all free.
 
 The resets reach their pins through planned buffer trees, not through the
 repair's buffers (specification, Compact derivative). In ``shift`` the
-resets' 10 ns bound held with +0.094 ns in the flow's ECO on ``route-c-g``.
-On ``route-c-j`` it fails by 2.861 ns at 309 reset pins after the ECO
-(worst at ``g_core[1].u_snoop_queue.snp_data[28]$_DFF_PP0_/RESET_B``), and
-the ECO's repair changed no cell.
+resets' 10 ns bound holds with +0.880 ns at ss in sign-off (worst at
+``g_core[3].u_ingress.write_ptr[1]$_DFFE_PP0P_/RESET_B``), and with
++0.062 ns on the ECO's own extraction before its repair, which changed no
+cell.
 
 
 Parameters

@@ -1243,7 +1243,7 @@ product's limits at 78 MHz, with the slot as its die goal. The floorplan
 onward (outline, macros, pins, grid, placement, scan order, tree, route and
 views) is the derivative's own. The product and the 85 MHz grade stay on the
 full outline, which the shared scripts still build byte for byte as release
-1.3's layout.
+1.5's layout (``route-85-l``).
 
 Outline
 ~~~~~~~
@@ -1366,10 +1366,10 @@ One set of scripts builds both outlines. What differs is held in
      - 55% plus or minus 1, at most 64%
    * - tracker gate copies
      - the 48 entry and request gates
-     - none
+     - the same
    * - reset distribution
      - repair's buffers, high-effort repair of the shift bound
-     - planned trees, repair at normal effort
+     - planned trees kept out of the timing repairs, repair at normal effort
    * - pins
      - from the file at the floorplan
      - in the windows for the first placement, from the file from the detailed placement on
@@ -1398,18 +1398,25 @@ reset with 50) loses the repair's buffers, and its pins are split in
 four by the median of x and then of y until a group has at most 24 pins. Each
 group gets a ``buf_8`` at the centre of its pins, and each buffer above drives
 the four below it from their centre. The core reset's tree has four levels of 1, 4, 16
-and 64 buffers. Other loads of a reset net stay on its root.
+and 64 buffers. Other loads of a reset net stay on its root. The slew repair
+may buffer and size the trees' nets, but the timing repairs after the clock
+tree and at global routing leave the tree buffers, the buffers below them and
+their nets alone: those repairs size every cell for slack and area and take
+out the buffering of paths with slack to spare, which the reset trees have in
+function, and in doing so they strung the core reset's buffers in series
+(run record Compact derivative).
 
 Tracker gate copies
 ~~~~~~~~~~~~~~~~~~~
 
-The 85 MHz grade copied the tracker's 48 entry and request gates, for the
-pick path at 11.76 ns. At 12.82 ns the compact's own paths do not call for
-them, so it has none. With them (run ``route-c-f``) the ECO ended at
--0.576 ns with 123 route faults. Without them the tracker's entry gates each
-drive their own tree over registers spread across the band, and the clock
-tree comes to 1,658 buffers and inverters against the limit of 1,500
-(``route-c-e``).
+Both outlines copy the tracker's 48 entry and request gates, one copy for
+each group of their registers that one leaf can serve, placed at the group's
+centre (section Speed grade: 85 MHz, Timing fixes). The compact's band
+spreads each entry's registers along it, and without copies each entry gate
+drives a tree of up to three levels of its own over them, which on this
+outline gave more clock buffers and more skew than the limits allow (run
+record Compact derivative). With the copies the tree's delay lies above them,
+and the compact's tree has 1,254 buffers and inverters (run ``route-c-m``).
 
 Sizing
 ------

@@ -268,3 +268,177 @@ core-reset pins, where ``route-c-g`` had +0.094 ns, and the ECO's repair at
 normal effort inserted nothing. Read from the path on ``route-c-j``: the path from ``rst_n`` to ``g_core[1].u_snoop_queue.snp_data[28]`` runs through 54 slew buffers that repair strung between 7 of the reset tree's buffers (13.3 ns of arrival against the 10 ns bound). Its own checks: clock
 tree 1,666, skew 0.792/0.423/0.271 ns, rule report 2 of 3 (105 trunk shapes
 off met3-met4).
+
+Reset trees kept and gate copies
+--------------------------------
+
+Release 1.5's compact layout (``route-c-j``) was worse than release 1.4's
+(``route-c-g``) in five figures: the shift reset bound, the own skew at ss,
+the clock tree's buffer count, the rule report's trunk shapes and the worst
+electrical net. ``route-c-g`` was rebuilt from release 1.4's commit for the
+comparison (byte for byte, final DEF ``cd08309d...``), and both were read
+stage by stage.
+
+What was read
+~~~~~~~~~~~~~
+
+- Shift reset bound. On ``route-c-j`` the core reset reached
+  ``g_core[1].u_snoop_queue.snp_data[28]`` through 25 cells after detailed
+  placement, with the planned tree in order (leaf, two levels, root, slew
+  buffers between them), through 38 after the clock tree stage and 61 after
+  global routing. The timing repair after the tree sizes every cell for slack
+  and area and takes out the buffering of paths with slack to spare (5,848
+  buffers removed and 5,786 inserted in that stage); in function the reset
+  trees have such slack, and the repair strung their leaves and levels in
+  series (``reset_tree_13``, a leaf, under ``reset_tree_40``, a
+  second-level buffer of another quarter, under ``reset_tree_3``, a leaf). The repair at
+  global routing and its slew repair then added 23 more cells. The same
+  repair had done it on ``route-c-g`` too, but less (15 cells after the tree
+  stage), and its bound held by +0.094 ns. The core reset's synchronizer and
+  bypass mux also moved from near the die's centre (x 991 um) to the
+  north-west corner (x 461, y 1695 um), next to ring node registers (the
+  ring crossing's mend takes the core reset into the ring unit; the
+  placement was not read further), which lengthens the port's way to the
+  tree's root.
+- Skew, clock tree and trunk shapes. Each of the 48 entry and request gates
+  of the tracker drove a tree of its own, up to three levels, over registers
+  that the band spreads out. The ECO found 789 register clock pins more than
+  0.55 ns after the earliest (163 on ``route-c-g``) and upsized 130 leaf
+  buffers (32), so that its incremental route took up the wires of 106 clock
+  nets; in that route the tracker trunk ``clknet_leaf_9__00633_`` (the
+  tracker gate's leaf to six entry gates, which also got two antenna diodes)
+  could not keep to met3-met4 in any of six tries (all 105 shapes of the rule
+  report are on it). The tree came to 1,664 buffers at the tree stage
+  (1,647 on ``route-c-g``), and the own skew to 0.792 ns at ss, between
+  ``g_core[4].u_snoop_queue.read_ptr[0]`` on a ``clkbuf_1`` leaf with one
+  register (5.147 ns) and ``u_tracker.g_entry[0].u_entry.tag[4]`` below the
+  entry's request gate tree (5.939 ns).
+- Electrical. The load of ``_65078_`` (``a22o_1``) to
+  ``u_tracker.g_entry[19].u_entry.blocker[0]`` was 97 um of wire after the
+  main route and 707 um after the ECO's routes, led round the north-east band
+  corner. The ECO's second round sized only buffers and inverters and left
+  this driver as it was.
+
+Runs
+~~~~
+
+Runs in scratch folders start from ``route-c-j``'s placement, which none of
+the changes touches (the scripts of the detailed placement change only in
+where a procedure is defined).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - ``route-c-k``
+     - the reset trees kept out of the timing repairs (8 threads to the route,
+       6 in the ECO)
+     - core reset to ``snp_data[28]`` through 18 cells after the tree stage
+       and 24 after global routing; shift bound +0.104 ns before the ECO's
+       repair; the ECO first stopped on RSZ-3003 (the input ``core1_snp_ready``
+       was among the kept routes when its port buffer went in), and with that
+       mended: setup +0.159 ns, 0 slew or capacitance faults; own checks:
+       skew 0.779 ns at ss, clock tree 1,669, rule report 3 of 3
+   * - ``cts-c-s``
+     - ``route-c-k`` with leaves of one or two registers merged into the
+       nearest larger leaf of their gate within 175 um (tree and global
+       route only)
+     - 46 leaves merged, 1,618 clock buffers, but a ``clkbuf_1`` leaf that
+       took merged pins became the latest pin at 5.99 ns on the estimate
+       (5.82 before); not kept
+   * - ``route-c-l``
+     - ``route-c-k`` with copies of the tracker's 48 entry and request gates
+       (4 threads to the route, 6 in the ECO)
+     - 535 copies, 1,251 clock buffers after the tree stage; the first ECO
+       stopped on RSZ-3003 as ``route-c-k``'s did, and in the next one 82
+       late pins and 16 leaves upsized; shift bound +0.062 ns; setup +0.343 ns
+       before the ECO's routes and -0.184 ns after them (three slew buffers
+       that the ECO's slew repair put on a request gate copy's enable came
+       out longer routed); own checks: skew 0.664 ns at ss, clock tree 1,254,
+       rule report 3 of 3, 0 slew or capacitance faults
+   * - ``route-c-l``, second ECO
+     - a sizes-only setup repair on the routed design, with the kept routes
+       released and the cells locked
+     - changed no cell (the repair leaves locked cells as they are)
+   * - ``route-c-l``, third ECO
+     - the same repair with the cells free, and a ``clkbuf_1`` put before
+       every clock net whose registers all arrive more than 0.55 ns before
+       the latest
+     - 48 nets delayed; setup -0.177 ns before the repair and +0.043 ns after
+       it (one cell sized); skew 0.554 ns at ss, clock tree 1,302, but the
+       rule report failed (98 trunk shapes) and the skew check found 106
+       clock drivers without parasitics; the delays were not kept
+   * - ``route-c-m``
+     - commit 359cc1e at 8 threads (``make LAYOUT=compact finish``): the
+       trees kept, the gate copies, and the ECO's routed setup repair with
+       the cells free
+     - see below
+
+Result
+~~~~~~
+
+``route-c-m`` is the compact's layout from this change on; its sign-off run
+is ``record-c-m`` (the whole configuration with ``--record``), in which every
+check passed but slack, electrical and record, and those three failed only on
+release 1.5's pending rows, under which nothing failed any more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (limit)
+     - ``route-c-g`` (release 1.4)
+     - ``route-c-j`` (release 1.5)
+     - ``route-c-m``
+   * - shift, resets' 10 ns bound, recovery at ss (>= 0)
+     - +0.094 ns before the ECO's repair, +1.093 ns in sign-off
+     - -2.884 ns (sign-off), -2.861 ns before and after the ECO's repair
+     - +0.062 ns before the ECO's repair, +0.880 ns in sign-off
+   * - core reset to ``snp_data[28]``, cells on the way
+     - 15 after the tree stage
+     - 61 after global routing
+     - 25 after global routing, all 90 tree buffers in place
+   * - own clock skew at ss (0.6 ns)
+     - 0.673 ns
+     - 0.792 ns
+     - 0.664 ns (0.398 at tt, 0.251 at ff)
+   * - clock buffers and inverters (at most 1,500)
+     - 1,658
+     - 1,666
+     - 1,254
+   * - rule report, trunk shapes off met3-met4 (none)
+     - 70
+     - 105
+     - 0 (3 of 3)
+   * - electrical, worst net (0.75 ns, 99.8 fF at ss)
+     - one net at 1.05 ns
+     - one net at 2.41 ns and 160.9 fF
+     - no pin over a limit
+   * - functional setup at ss, hold at ff
+     - +0.022 ns, +0.072 ns
+     - +0.433 ns, +0.107 ns
+     - +0.064 ns, +0.103 ns
+   * - router violations, DRC, LVS, antenna
+     - failed at two band corners
+     - clean
+     - clean
+   * - power at 78 MHz (clock network), IR drop on VDD
+     - 97.69 mW (12.16 mW), 0.706%
+     - 93.84 mW (12.27 mW), 0.666%
+     - 95.46 mW (13.75 mW), 0.668%
+   * - sign-off's ``clock_skew_ns``, clock latency at ss
+     -
+     - 0.754 ns, 5.279 ns
+     - 0.660 ns, 5.088 ns
+
+Functional setup fell from +0.433 to +0.064 ns: the copies' enables fan out
+across the band, and the worst path ends at a request gate copy's enable
+after the ECO's routed repair sized one cell. The clock network draws
+1.48 mW more, since the tree above a copy runs whenever the tracker's unit
+gate is open. The own skew is under release 1.4's figure but still over the
+limit: its earliest pins are on ``clkbuf_1`` leaves with one or two registers
+under the tracker's outcome gates, which are not copied, and on copies with
+one register, and its latest on the ``u_pipe.u_s1_gate`` tree. The delay
+cells of the third ECO of ``route-c-l`` brought it under the limit but broke
+the trunk layers, and were not kept.

@@ -140,3 +140,10 @@ record-78-l,2026-12-26,barbtail_dir bench size placement routing power slack exc
 record-85-l,2026-12-26,barbtail_dir_85 whole sign-off of route-85-l with --record: SIGNOFF PASS (29 passed); 98.689 mW at 85 MHz; setup +0.027 ns at 11.76 ns,sign-off,0.027,0.00,0.094,0,0,,5808448,50.73
 route-c-j,2026-12-26,compact outline with 3e40ea8's ECO (no path within 0.25 ns; no gate sized): +0.432 ns at 12.82 ns; the ECO's route ends with 0 violations; 3 slew or capacitance faults left; own checks: rule report 2 of 3; clock tree 1666; skew fails at ss; scan and reset-x pass; equivalent,routed,0.432,0.00,0.107,,0,,4759888,62.02
 release-1.5,2026-12-26,make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean clone of 41f053c beside the project: 20 of 25 steps; SIGNOFF PASS with --release on barbtail_dir and barbtail_dir_85; route-85-l rebuilt byte for byte; barbtail_dir_compact SIGNOFF FAIL (slack: shift recovery -2.884 ns; electrical: one net; record; and stale pending rows) on route-c-j rebuilt byte for byte; 92.61 mW; IR 0.725%,sign-off,0.049,0.00,0.094,0,0,65193,5808448,50.73
+route-c-g-rebuilt,2026-12-26,release 1.4's commit fd6e34f rebuilt for comparison (final DEF cd08309d byte for byte); its ECO: 163 late register clock pins and 32 leaves upsized; core reset to snp_data[28] through 15 cells after the tree stage,routed,0.019,,0.088,,0,,4759888,
+route-c-k,2026-12-26,route-c-j's placement with the reset trees kept out of the timing repairs (scratch; 8 threads to the route and 6 in the ECO): shift bound +0.104 ns; ECO mended for a kept port net (RSZ-3003); own checks: skew 0.779 ns at ss; clock tree 1669; rule report 3 of 3,routed,0.159,,0.107,,0,,4759888,
+cts-c-s,2026-12-26,route-c-k with leaves of one or two registers merged into the nearest larger leaf of their gate within 175 um: 46 merged; 1618 clock buffers; a clkbuf_1 leaf that took pins became the latest pin (5.99 ns on the estimate); not kept,global route,,,,,,,4759888,
+route-c-l,2026-12-26,route-c-k with the tracker gate copies (scratch; 4 threads to the route and 6 in the ECO): 1254 clock buffers; skew 0.664 ns at ss; rule report 3 of 3; setup -0.184 ns after the ECO's routes; a sizes-only repair with the cells locked changed nothing; with the cells free and early clock nets delayed by clkbuf_1: +0.043 ns but 98 trunk shapes and 106 clock drivers without parasitics (not kept),routed,-0.184,,0.103,,0,,4759888,
+route-c-m,2026-12-26,359cc1e at 8 threads: trees kept; tracker gate copies; the ECO's routed setup repair sized 1 cell (-0.184 to +0.064 ns); 0 slew or capacitance faults; final DEF bb0c27e6; own checks: skew 0.664/0.398/0.251 ns; clock tree 1254; rule report 3 of 3; utilization 55.60/61.99%,routed,0.064,0.00,0.103,,0,,4759888,61.99
+full-m,2026-12-26,359cc1e full outline from an empty build folder at 8 threads: final DEF 3a9f4ca2 (route-85-l byte for byte),routed,0.025,0.00,0.094,,0,,5808448,50.73
+record-c-m,2026-12-26,barbtail_dir_compact whole sign-off of route-c-m with --record: 27 passed; slack electrical and record failed only on release 1.5's pending rows (nothing failed under them); 95.46 mW at 78 MHz (clock 13.75); IR 0.668%; shift recovery +0.880 ns; clock_skew_ns 0.660,sign-off,0.064,0.00,0.103,0,0,69728,4759888,61.99
