@@ -441,4 +441,8 @@ limit: its earliest pins are on ``clkbuf_1`` leaves with one or two registers
 under the tracker's outcome gates, which are not copied, and on copies with
 one register, and its latest on the ``u_pipe.u_s1_gate`` tree. The delay
 cells of the third ECO of ``route-c-l`` brought it under the limit but broke
-the trunk layers, and were not kept.
+the trunk layers, and were not kept. Copying the outcome gates as well
+(``cts-c-o``, tree stage only) cut the tree to 1,119 buffers but widened the
+spread of the estimated arrivals from 0.401 to 0.482 ns, with new early pins
+on leaves of the root (``u_scheduler.pass_last`` at 4.879 ns), so the own
+skew stays open.
