@@ -337,8 +337,9 @@ where a procedure is defined).
        6 in the ECO)
      - core reset to ``snp_data[28]`` through 18 cells after the tree stage
        and 24 after global routing; shift bound +0.104 ns before the ECO's
-       repair; the ECO first stopped on RSZ-3003 (the input ``core1_snp_ready``
-       was among the kept routes when its port buffer went in), and with that
+       repair; the ECO first stopped with an error (the net of the input
+       ``core1_snp_ready`` was among the kept routes when its port buffer went
+       in), and with that
        mended: setup +0.159 ns, 0 slew or capacitance faults; own checks:
        skew 0.779 ns at ss, clock tree 1,669, rule report 3 of 3
    * - ``cts-c-s``
@@ -352,7 +353,7 @@ where a procedure is defined).
      - ``route-c-k`` with copies of the tracker's 48 entry and request gates
        (4 threads to the route, 6 in the ECO)
      - 535 copies, 1,251 clock buffers after the tree stage; the first ECO
-       stopped on RSZ-3003 as ``route-c-k``'s did, and in the next one 82
+       stopped on the same error as ``route-c-k``'s, and in the next one 82
        late pins and 16 leaves upsized; shift bound +0.062 ns; setup +0.343 ns
        before the ECO's routes and -0.184 ns after them (three slew buffers
        that the ECO's slew repair put on a request gate copy's enable came
