@@ -148,3 +148,4 @@ route-c-m,2026-12-26,359cc1e at 8 threads: trees kept; tracker gate copies; the 
 full-m,2026-12-26,359cc1e full outline from an empty build folder at 8 threads: final DEF 3a9f4ca2 (route-85-l byte for byte),routed,0.025,0.00,0.094,,0,,5808448,50.73
 record-c-m,2026-12-26,barbtail_dir_compact whole sign-off of route-c-m with --record: 27 passed; slack electrical and record failed only on release 1.5's pending rows (nothing failed under them); 95.46 mW at 78 MHz (clock 13.75); IR 0.668%; shift recovery +0.880 ns; clock_skew_ns 0.660,sign-off,0.064,0.00,0.103,0,0,69728,4759888,61.99
 cts-c-o,2026-12-26,route-c-m's placement with the tracker's 24 outcome gates copied too (tree stage only; scratch): 654 copies; 1119 clock buffers; latency spread on the estimate 0.482 ns (0.401 on route-c-m) with new early pins on root leaves (u_scheduler.pass_last at 4.879 ns); not kept,clock tree,,,,,,,4759888,
+release-1.6,2026-12-26,make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean clone of 40b4b5c beside the project: 24 of 25 steps; SIGNOFF PASS with --release on barbtail_dir barbtail_dir_85 and barbtail_dir_compact (30 passed each); route-85-l and route-c-m rebuilt byte for byte; the compact's own skew at ss failed (0.664 ns),sign-off,0.064,0.00,0.103,0,0,69728,4759888,61.99

@@ -8,50 +8,56 @@ the requester and asks the L2 controller for the data, at one lookup per cycle.
 It is built for sky130 HD (sky130_fd_sc_hd and sky130_sram_macros) as one flat
 block, `barbtail_dir`, from one netlist in two outlines: the full outline,
 signed off as the 78 MHz product and the 85 MHz grade, and a compact outline
-for a cost-down derivative's slot of 4,900,000 um2, which this release lays
-out but does not sign off.
+for a cost-down derivative's slot of 4,900,000 um2, signed off by the sign-off
+command with one of its own checks (the clock skew at ss) still open.
 
 ![Routed layout](doc/images/barbtail_dir_routed.png)
 
 The routed full outline of release 1.5, run `route-85-l` (wires on met1 to
 met4 and the supply straps, with the macros; standard cells left out), drawn
-by `make routed-image`. The compact outline's picture is
-`doc/images/barbtail_dir_compact_routed.png` (`make LAYOUT=compact routed-image`).
+by `make routed-image`; release 1.6 leaves it unchanged. The compact outline's
+picture, run `route-c-m`, is `doc/images/barbtail_dir_compact_routed.png`
+(`make LAYOUT=compact routed-image`).
 
 ## Targets and results
 
-Release 1.5 (commit 41f053c, run `release-1.5`, run record Release 1.5)
-mends the register ring's crossing and lays both outlines out again. The
-product's and the grade's figures are those of the layout `route-85-l` and of
-its sign-off runs `record-78-l` and `record-85-l`, which the release rebuilt
-and confirmed. The compact column gives the layout `route-c-j` with its own
-checks and the release's sign-off of it. Timing, power and IR figures through
-the SRAM macros rest on their typical-only Liberty view and are estimates.
+Release 1.6 (commit 40b4b5c, run `release-1.6`, run record Release 1.6) lays
+the compact outline out again (`route-c-m`): its reset trees are kept out of
+the timing repairs, the tracker's gates are copied as on the full outline,
+and the ECO sizes logic drivers of slew faults and repairs setup left on the
+routed design. The full outline is release 1.5's layout `route-85-l`, which
+the release rebuilt byte for byte; the product's and the grade's figures are
+those of its sign-off runs `record-78-l` and `record-85-l`. The compact
+column gives `route-c-m` with its own checks and its sign-off run
+`record-c-m`, which the release confirmed. Timing, power and IR figures
+through the SRAM macros rest on their typical-only Liberty view and are
+estimates.
 
 | target | limit | `barbtail_dir` (78 MHz) | `barbtail_dir_85` (85 MHz) | `barbtail_dir_compact` (78 MHz) |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS with `--release`, nothing pending | SIGNOFF PASS with `--release`, 30 checks passed (`release-1.5`) | SIGNOFF PASS with `--release`, 30 checks passed (`release-1.5`) | SIGNOFF FAIL with `--release` (`release-1.5`): 22 checks passed; slack (shift recovery), electrical (one net) and record failed, and routing, antenna, DRC, LVS and clocks failed only on release 1.4's rows of `signoff/pending`, under which nothing failed (the rows are removed); not signed off |
+| sign-off | SIGNOFF PASS with `--release`, nothing pending | SIGNOFF PASS with `--release`, 30 checks passed (`release-1.6`) | SIGNOFF PASS with `--release`, 30 checks passed (`release-1.6`) | SIGNOFF PASS with `--release`, 30 checks passed (`release-1.6`); the own skew check at ss is open (below) |
 | die area | 5,912,200 um2; compact 4,900,000 um2 | 5,912,163 um2 | the same | 4,853,817 um2 (2601.30 x 1865.92 um) |
-| utilization at floorplan, final | | 45.56%, 50.73% | the same | 55.60%, 62.02% |
-| setup at ss, `func` (5% OCV, 0.38 ns uncertainty) | >= 0 at 12.82 or 11.76 ns | +0.785 ns | +0.027 ns | +0.433 ns |
-| setup at ss, `shift` (resets' 10 ns bound) | >= 0 | +0.049 ns | +0.049 ns | -2.884 ns (missed; slew buffers strung in the reset tree) |
-| hold at ff | >= 0 | +0.094 ns | +0.094 ns | +0.107 ns |
-| clock skew, own check, ss/tt/ff | 0.6 ns | 0.559, 0.298, 0.185 ns | the same | 0.792, 0.423, 0.271 ns (missed at ss) |
-| clock tree buffers and inverters | at most 1,500 | 1,174 (587 gates, 405 of them copies) | the same | 1,666 (missed; 182 gates, no copies) |
-| insertion of `clk` at ss, latest pin (release 1.1's 3.5 ns, not a target) | | 4.144 ns | the same | 5.279 ns |
-| power, workload at tt (clock network) | | 92.61 mW (11.74 mW) | 98.69 mW (12.80 mW) | 93.84 mW (12.27 mW) |
-| idle power | within 15% of the workload | 2.13% | 2.12% | 2.63% |
-| static IR drop, VDD | 2.5% per rail | 0.725% | 0.766% | 0.666% |
-| rule report | clean | 3 of 3 | the same | 2 of 3 (105 trunk shapes off met3-met4, missed) |
+| utilization at floorplan, final | | 45.56%, 50.73% | the same | 55.60%, 61.99% |
+| setup at ss, `func` (5% OCV, 0.38 ns uncertainty) | >= 0 at 12.82 or 11.76 ns | +0.785 ns | +0.027 ns | +0.064 ns |
+| setup at ss, `shift` (resets' 10 ns bound) | >= 0 | +0.049 ns | +0.049 ns | +0.880 ns |
+| hold at ff | >= 0 | +0.094 ns | +0.094 ns | +0.103 ns |
+| clock skew, own check, ss/tt/ff | 0.6 ns | 0.559, 0.298, 0.185 ns | the same | 0.664, 0.398, 0.251 ns (missed at ss) |
+| clock tree buffers and inverters | at most 1,500 | 1,174 (587 gates, 405 of them copies) | the same | 1,254 (717 gates, 535 of them copies) |
+| sign-off's clock latency of `clk` at ss, mean over the register pins (release 1.1's 3.5 ns, not a target) | | 4.144 ns | the same | 5.088 ns |
+| power, workload at tt (clock network) | | 92.61 mW (11.74 mW) | 98.69 mW (12.80 mW) | 95.46 mW (13.75 mW) |
+| idle power | within 15% of the workload | 2.13% | 2.12% | 2.72% |
+| static IR drop, VDD | 2.5% per rail | 0.725% | 0.766% | 0.668% |
+| rule report | clean | 3 of 3 | the same | 3 of 3 |
 | router violations, DRC, LVS, antenna | clean | clean | the same | clean |
 | scan | 8 chains within 5% | 928 and 929 flops, shift passes | the same | 928 and 929, shift passes |
 | lookup rate, hit latency, final acknowledge | >= 99, <= 6, <= 3 cycles | 99.4, 6, 2 | 99.53, 6, 2 | the same RTL and bench |
 | coverage, mutants | 90%; sign-off's bars | 100% lines and branches; 86.7% of all, 90.0% of control | the same | the same |
 
-The run record Ring crossing resets in `runs/` gives the faults, the mend and
-the layout runs at 85 MHz, the run record Release 1.5 the before-and-after
-table against release 1.4 (`route-85-f`, `route-c-g`), and the run record
-Compact derivative why the compact is not signed off.
+The run record Compact derivative in `runs/` (section Reset trees kept and
+gate copies) gives what was read on release 1.5's compact layout, the runs
+that followed, and the compact's figures against releases 1.4 and 1.5; the
+run record Release 1.6 gives the release run. The run record Ring crossing
+resets gives release 1.5's mend and the full outline's layout runs.
 
 ## Releases
 
@@ -75,13 +81,27 @@ each stays buildable from it.
   handshakes cleared on an edge of its own clock), both outlines laid out
   again, and the interface specification made exact where the ports left
   readers to guess.
+- Release 1.6 (commit 40b4b5c, run `release-1.6`): the compact outline laid
+  out again with its reset trees kept, the tracker's gates copied and the
+  ECO's repairs mended; the full outline unchanged.
 
 ## Open
 
-- `barbtail_dir_compact` is not signed off. Its open items stand in
-  `signoff/pending`: the shift reset bound (-2.884 ns, where repair strung 54 slew buffers between the reset tree's buffers), one net over the slew and capacitance limits, the clock tree's buffer count and the own skew at ss, and the rule report's trunk layers. The run record Compact derivative gives
-  the attempts and the causes. A chip that needs the slot cannot take this
-  release's compact views.
+- Compact outline: its own skew check at ss reads 0.664 ns against 0.6 ns
+  (0.398 and 0.251 ns at tt and ff pass); the row stands in
+  `signoff/pending`. The earliest pins sit on `clkbuf_1` leaves with one or
+  two registers under the tracker's outcome gates, which are not copied, and
+  on gate copies with one register; the latest on the `u_pipe.u_s1_gate`
+  tree (run record Compact derivative, with the trial that was not kept).
+  The compact's functional setup margin is +0.064 ns, at a request gate
+  copy's enable, and the release 1.1 targets of 3.5 ns of insertion and
+  8.0 mW of clock power are missed (5.088 ns, 13.75 mW).
+- The ECO stage's functional repair before its routes runs with every cell
+  locked, and the repair leaves locked cells as they are, so it sizes none on
+  either outline (on `route-85-l` it ends at -0.042 ns and the shift repair
+  that follows closes the path). It is left as it is, since freeing the cells
+  there would move the signed-off full outline; the repair after the routes
+  frees them.
 - Full outline: the release 1.1 targets of 3.5 ns of insertion and 8.0 mW of
   clock power are missed (4.144 ns, 11.74 mW); a partner that keeps 5.8 and
   5.1 ns at 85 MHz leaves ports short (integration notes, section Interface
