@@ -1327,7 +1327,8 @@ built by ``make LAYOUT=compact handoff``: it is not a drop-in for the full
 outline. The compact layout is run ``route-c-m``, which replaces
 ``route-c-j``; the layout figures below are from it and from its own checks,
 and the sign-off figures from its sign-off run ``record-c-m``. Its own skew
-check at ss is still over its limit (README, Open).
+check at ss fails (0.664 ns against 0.6 ns), so the compact outline is not
+signed off (README, Open).
 
 The ports, their behaviour, every cycle count and the 78 MHz budgets are the
 product's (interface specification, Compact outline). The compact is never

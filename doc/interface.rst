@@ -157,9 +157,11 @@ Compact outline
 ---------------
 
 A cost-down chip takes the block in a compact outline (2601.30 um by
-1865.92 um), signed off as ``barbtail_dir_compact`` at 78 MHz only. It is
-the same cell ``barbtail_dir`` from the same netlist, so its ports, their
-behaviour and every cycle count in this note are as above, with ``clk`` at
+1865.92 um), under the sign-off configuration ``barbtail_dir_compact`` at
+78 MHz only; it is not signed off while its own clock skew check at ss fails
+(README, Open). It is the same cell ``barbtail_dir`` from the same netlist,
+so its ports, their behaviour and every cycle count in this note are as
+above, with ``clk`` at
 12.82 ns and the 78 MHz budgets (5.8 ns on the core channels, 5.1 ns on the
 L2 ports). It must not be run at the 85 MHz grade's period. Its abstract,
 pin positions, supply feed points, clock insertion and interface timing are

@@ -1238,8 +1238,9 @@ Compact derivative
 
 A cost-down MCU derivative gives each directory slice a slot of at most
 4,900,000 um2 of die. The same synthesized netlist is laid out a second time
-in a compact outline and signed off as ``barbtail_dir_compact`` against the
-product's limits at 78 MHz, with the slot as its die goal. The floorplan
+in a compact outline and held by the sign-off configuration
+``barbtail_dir_compact`` to the product's limits at 78 MHz, with the slot as
+its die goal. The floorplan
 onward (outline, macros, pins, grid, placement, scan order, tree, route and
 views) is the derivative's own. The product and the 85 MHz grade stay on the
 full outline, which the shared scripts still build byte for byte as release

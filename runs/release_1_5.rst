@@ -79,9 +79,9 @@ Before and after
      - 1,055, 579 (397)
      - 1,174, 587 (405)
      - a new tree
-   * - insertion of ``clk`` at ss, latest pin
+   * - insertion of ``clk`` at ss, latest pin (own skew check)
      - 5.650 ns
-     - 4.144 ns
+     - 4.572 ns
      - a shorter trunk (17 buffers in 10 levels against 36 in 15)
    * - own skew at ss, tt, ff
      - 0.544, 0.260, 0.168 ns

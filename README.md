@@ -8,8 +8,8 @@ the requester and asks the L2 controller for the data, at one lookup per cycle.
 It is built for sky130 HD (sky130_fd_sc_hd and sky130_sram_macros) as one flat
 block, `barbtail_dir`, from one netlist in two outlines: the full outline,
 signed off as the 78 MHz product and the 85 MHz grade, and a compact outline
-for a cost-down derivative's slot of 4,900,000 um2, signed off by the sign-off
-command with one of its own checks (the clock skew at ss) still open.
+for a cost-down derivative's slot of 4,900,000 um2, which is not signed off:
+its own clock skew check at ss fails (0.664 ns against 0.6 ns).
 
 ![Routed layout](doc/images/barbtail_dir_routed.png)
 
@@ -35,7 +35,7 @@ estimates.
 
 | target | limit | `barbtail_dir` (78 MHz) | `barbtail_dir_85` (85 MHz) | `barbtail_dir_compact` (78 MHz) |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS with `--release`, nothing pending | SIGNOFF PASS with `--release`, 30 checks passed (`release-1.6`) | SIGNOFF PASS with `--release`, 30 checks passed (`release-1.6`) | SIGNOFF PASS with `--release`, 30 checks passed (`release-1.6`); the own skew check at ss is open (below) |
+| sign-off | SIGNOFF PASS with `--release`, nothing pending | SIGNOFF PASS with `--release`, 30 checks passed (`release-1.6`) | SIGNOFF PASS with `--release`, 30 checks passed (`release-1.6`) | missed, not signed off: the own skew check at ss fails (0.664 ns against 0.6 ns) and stands in `signoff/pending`; the sign-off command gave SIGNOFF PASS with `--release`, 30 checks passed (`release-1.6`) |
 | die area | 5,912,200 um2; compact 4,900,000 um2 | 5,912,163 um2 | the same | 4,853,817 um2 (2601.30 x 1865.92 um) |
 | utilization at floorplan, final | | 45.56%, 50.73% | the same | 55.60%, 61.99% |
 | setup at ss, `func` (5% OCV, 0.38 ns uncertainty) | >= 0 at 12.82 or 11.76 ns | +0.785 ns | +0.027 ns | +0.064 ns |
@@ -43,7 +43,8 @@ estimates.
 | hold at ff | >= 0 | +0.094 ns | +0.094 ns | +0.103 ns |
 | clock skew, own check, ss/tt/ff | 0.6 ns | 0.559, 0.298, 0.185 ns | the same | 0.664, 0.398, 0.251 ns (missed at ss) |
 | clock tree buffers and inverters | at most 1,500 | 1,174 (587 gates, 405 of them copies) | the same | 1,254 (717 gates, 535 of them copies) |
-| sign-off's clock latency of `clk` at ss, mean over the register pins (release 1.1's 3.5 ns, not a target) | | 4.144 ns | the same | 5.088 ns |
+| insertion of `clk` at ss, latest register or macro clock pin, own skew check | release 1.1: at most 3.5 ns | 4.572 ns (missed; `route-85-l`) | the same | 5.675 ns (missed; `route-c-m`) |
+| sign-off's clock latency of `clk` at ss, mean over the register pins | | 4.144 ns | the same | 5.088 ns |
 | power, workload at tt (clock network) | | 92.61 mW (11.74 mW) | 98.69 mW (12.80 mW) | 95.46 mW (13.75 mW) |
 | idle power | within 15% of the workload | 2.13% | 2.12% | 2.72% |
 | static IR drop, VDD | 2.5% per rail | 0.725% | 0.766% | 0.668% |
@@ -83,19 +84,21 @@ each stays buildable from it.
   readers to guess.
 - Release 1.6 (commit 40b4b5c, run `release-1.6`): the compact outline laid
   out again with its reset trees kept, the tracker's gates copied and the
-  ECO's repairs mended; the full outline unchanged.
+  ECO's repairs mended, still not signed off (its own skew check at ss
+  fails); the full outline unchanged.
 
 ## Open
 
-- Compact outline: its own skew check at ss reads 0.664 ns against 0.6 ns
-  (0.398 and 0.251 ns at tt and ff pass); the row stands in
+- Compact outline, not signed off: its own skew check at ss reads 0.664 ns
+  against 0.6 ns (0.398 and 0.251 ns at tt and ff pass); the row stands in
   `signoff/pending`. The earliest pins sit on `clkbuf_1` leaves with one or
   two registers under the tracker's outcome gates, which are not copied, and
   on gate copies with one register; the latest on the `u_pipe.u_s1_gate`
   tree (run record Compact derivative, with the trial that was not kept).
   The compact's functional setup margin is +0.064 ns, at a request gate
   copy's enable, and the release 1.1 targets of 3.5 ns of insertion and
-  8.0 mW of clock power are missed (5.088 ns, 13.75 mW).
+  8.0 mW of clock power are missed (latest clock pin at 5.675 ns on the own
+  skew check at ss, clock network 13.75 mW).
 - The ECO stage's functional repair before its routes runs with every cell
   locked, and the repair leaves locked cells as they are, so it sizes none on
   either outline (on `route-85-l` it ends at -0.042 ns and the shift repair
@@ -103,7 +106,8 @@ each stays buildable from it.
   there would move the signed-off full outline; the repair after the routes
   frees them.
 - Full outline: the release 1.1 targets of 3.5 ns of insertion and 8.0 mW of
-  clock power are missed (4.144 ns, 11.74 mW); a partner that keeps 5.8 and
+  clock power are missed (latest clock pin at 4.572 ns on the own skew check
+  at ss, clock network 11.74 mW); a partner that keeps 5.8 and
   5.1 ns at 85 MHz leaves ports short (integration notes, section Interface
   timing); the shift repair needs high effort; sign-off's `clock_skew_ns`
   reads 0.533 ns beside the own check's 0.559 ns at ss.
